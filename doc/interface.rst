@@ -1,0 +1,473 @@
+Eudialyte-PDEC interface
+========================
+
+This is what the block shows at its ports and registers. The function behind them
+is in the specification (doc/spec.rst).
+
+Ports
+-----
+
+Every port except the ring's is synchronous to ``clk``. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. Budgets count from the mean
+clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Budget
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - west
+     -
+     - core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - asynchronous
+     - core reset, low active
+   * - ``pt_in_data``
+     - in
+     - 256
+     - north
+     - 425 ps
+     - main-decoder LLR bus
+   * - ``pt_in_valid``
+     - in
+     - 1
+     - north
+     - 425 ps
+     - its valid
+   * - ``pt_out_data``
+     - out
+     - 256
+     - south
+     - 425 ps
+     - the bus two cycles later
+   * - ``pt_out_valid``
+     - out
+     - 1
+     - south
+     - 425 ps
+     - its valid two cycles later
+   * - ``llr_data``
+     - in
+     - 96
+     - north
+     - 375 ps
+     - 16 LLRs of 6 bits, LLR i in bits 6i+5 to 6i
+   * - ``llr_valid``
+     - in
+     - 1
+     - north
+     - 375 ps
+     - beat valid
+   * - ``llr_last``
+     - in
+     - 1
+     - north
+     - 375 ps
+     - last beat of a codeword
+   * - ``llr_ready``
+     - out
+     - 1
+     - north
+     - 375 ps
+     - beat taken when valid and ready
+   * - ``trs_data``
+     - in
+     - 48
+     - north
+     - 470 ps
+     - two elements, element e in bits 24e+23 to 24e (I in the low 12 bits)
+   * - ``trs_valid``
+     - in
+     - 1
+     - north
+     - 470 ps
+     - beat valid
+   * - ``trs_first``
+     - in
+     - 1
+     - north
+     - 470 ps
+     - first beat of a burst
+   * - ``trs_last``
+     - in
+     - 1
+     - north
+     - 470 ps
+     - last beat of a burst
+   * - ``trs_ready``
+     - out
+     - 1
+     - north
+     - 470 ps
+     - beat taken when valid and ready
+   * - ``seq_start``
+     - in
+     - 1
+     - west
+     - 470 ps
+     - start request, taken when ``seq_ready`` is high
+   * - ``seq_lift``
+     - in
+     - 6
+     - west
+     - 470 ps
+     - lifting size for the codewords that follow
+   * - ``seq_restore``
+     - in
+     - 1
+     - west
+     - 470 ps
+     - restore the loops from ``CTX_FREQ`` and ``CTX_TIME``
+   * - ``seq_ready``
+     - out
+     - 1
+     - west
+     - 470 ps
+     - a start can be taken
+   * - ``dec_data``
+     - out
+     - 32
+     - west
+     - 510 ps
+     - decoded word
+   * - ``dec_valid``
+     - out
+     - 1
+     - west
+     - 510 ps
+     - word valid
+   * - ``dec_last``
+     - out
+     - 1
+     - west
+     - 510 ps
+     - last word of a codeword
+   * - ``dec_pass``
+     - out
+     - 1
+     - west
+     - 510 ps
+     - the codeword was accepted (CRC and parity)
+   * - ``dec_ready``
+     - in
+     - 1
+     - west
+     - 510 ps
+     - word taken when valid and ready
+   * - ``corr_freq``
+     - out
+     - 16
+     - west
+     - 510 ps
+     - frequency correction, two's complement
+   * - ``corr_time``
+     - out
+     - 16
+     - west
+     - 510 ps
+     - timing correction, two's complement
+   * - ``corr_valid``
+     - out
+     - 1
+     - west
+     - 510 ps
+     - one cycle per cleanly ended burst
+   * - ``ring_clk``
+     - in
+     - 1
+     - east
+     -
+     - ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - east
+     - asynchronous
+     - ring reset, low active
+   * - ``ring_in_data``
+     - in
+     - 8
+     - east
+     - 4.0 ns of ring_clk
+     - ring byte from upstream
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - east
+     - 4.0 ns
+     - byte valid
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - east
+     - 4.0 ns
+     - byte taken when valid and ready
+   * - ``ring_out_data``
+     - out
+     - 8
+     - east
+     - 4.0 ns
+     - ring byte to downstream
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - east
+     - 4.0 ns
+     - byte valid
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - east
+     - 4.0 ns
+     - byte taken when valid and ready
+   * - ``scan_en``
+     - in
+     - 1
+     - east
+     - 40% of 10 ns in shift
+     - scan shift enable, 0 in mode func
+   * - ``scan_in``
+     - in
+     - 9
+     - east
+     - 40% of 10 ns in shift
+     - chain inputs, chains 0 to 7 on clk, chain 8 on ring_clk
+   * - ``scan_out``
+     - out
+     - 9
+     - east
+     - 40% of 10 ns in shift
+     - chain outputs, low in the RTL until the chains are stitched
+
+Handshakes
+----------
+
+A transfer on a valid/ready port happens in a cycle where both are high. A valid
+never waits for its ready, and data and flags hold while valid is high and ready
+low. On the block's outputs (``dec_*``, ``ring_out_*``) this holds too.
+``corr_valid`` and ``pt_out_valid`` have no ready. ``seq_start`` acts as the valid of
+the sequencer port, and ``seq_lift`` and ``seq_restore`` are sampled with it.
+
+Sequencer
+---------
+
+A taken start does the following.
+
+1. ``seq_lift`` becomes the lifting size for codewords whose first beat comes
+   later. A value that is not a BG2 lifting size of 2 to 32 is not taken, the
+   previous size stays, and ``STAT_DEC.LIFT_ERR`` is set.
+2. The core requests a configuration snapshot from the ring.
+3. When the snapshot has landed and ``seq_restore`` was 1, the loops are restored
+   from its ``CTX_FREQ`` and ``CTX_TIME``.
+
+``seq_ready`` is low while the core is in reset, from a taken start until its
+snapshot has landed, and while a burst is in progress. ``trs_ready`` is low from a
+taken start until its snapshot has landed. The lifting size after a core reset
+is 32.
+
+Register ring
+-------------
+
+The ring node passes every byte from ``ring_in`` to ``ring_out`` through one
+register stage. Bytes form frames of three: node, command and data. The node
+counts bytes modulo three from the end of a ring reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Meaning
+   * - 0
+     - 7 to 0
+     - node address. This node answers to 0x50 and passes other frames unchanged.
+   * - 1
+     - 7
+     - 1 for a write, 0 for a read
+   * - 1
+     - 6 to 0
+     - register address
+   * - 2
+     - 7 to 0
+     - write data; for a read addressed to this node the node replaces it with the
+       register's value
+
+A write to this node is performed and its frame forwarded unchanged. A read to this
+node is forwarded with byte 2 replaced. A write to a read-only or unmapped address
+is ignored, and a read of an unmapped address returns 0.
+
+Registers
+~~~~~~~~~
+
+Configuration registers are read-write and return to their defaults at a ring
+reset. The core works on a snapshot of them, taken on request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Default
+     - Meaning
+   * - 0x00
+     - ``DEC_CFG``
+     - 3 to 0 ``MAX_ITER``
+     - 0x0A
+     - largest number of iterations, 1 to 15 (0 acts as 1)
+   * - 0x01
+     - ``TRS_LEN_LO``
+     - 7 to 0
+     - 0xFF
+     - elements per symbol minus one, bits 7 to 0
+   * - 0x02
+     - ``TRS_LEN_HI``
+     - 0
+     - 0x00
+     - elements per symbol minus one, bit 8
+   * - 0x03
+     - ``FREQ_GAIN``
+     - 3 to 0 ``FREQ_KP``, 7 to 4 ``FREQ_KI``
+     - 0x52
+     - frequency loop shifts
+   * - 0x04
+     - ``TIME_GAIN``
+     - 3 to 0 ``TIME_K``
+     - 0x03
+     - timing loop shift
+   * - 0x08 to 0x0B
+     - ``CINIT0``
+     - 30 to 0, low byte first
+     - 0
+     - Gold sequence initialiser of symbol 0, 4, 8 and so on (bit 7 of 0x0B ignored)
+   * - 0x0C to 0x0F
+     - ``CINIT1``
+     - as ``CINIT0``
+     - 0
+     - symbols 1, 5, 9
+   * - 0x10 to 0x13
+     - ``CINIT2``
+     - as ``CINIT0``
+     - 0
+     - symbols 2, 6, 10
+   * - 0x14 to 0x17
+     - ``CINIT3``
+     - as ``CINIT0``
+     - 0
+     - symbols 3, 7, 11
+   * - 0x18, 0x19
+     - ``CTX_FREQ``
+     - 15 to 0, low byte first
+     - 0
+     - stored frequency context
+   * - 0x1A, 0x1B
+     - ``CTX_TIME``
+     - 15 to 0, low byte first
+     - 0
+     - stored timing context
+
+Status registers are read-only copies of the core's status. A read of 0x40 copies
+every status register into a shadow, and reads of 0x41 to 0x47 return the shadow,
+so a multi-byte value read from 0x40 upwards is consistent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Meaning
+   * - 0x40, 0x41
+     - ``STAT_FREQ``
+     - frequency loop output freq_out, low byte first
+   * - 0x42, 0x43
+     - ``STAT_TIME``
+     - timing loop output time_out, low byte first
+   * - 0x44
+     - ``STAT_DEC``
+     - 3 to 0 iterations of the last codeword, 4 its pass, 5 ``LEN_ERR`` (sticky),
+       6 reference valid, 7 ``LIFT_ERR`` (sticky)
+   * - 0x45
+     - ``DEC_COUNT``
+     - codewords sent out, modulo 256
+   * - 0x46
+     - ``BURST_COUNT``
+     - bursts ended cleanly, modulo 256
+   * - 0x47
+     - ``ABANDON_COUNT``
+     - bursts abandoned, modulo 256
+
+Crossings
+~~~~~~~~~
+
+The configuration crosses from ring to core as a snapshot: the core raises a
+request, the ring copies every configuration register into a held word and
+answers through a synchronizer, and the core takes the held word. The core
+requests a snapshot in the first cycle after its own reset and at each taken start.
+A snapshot that lands while no request is outstanding is ignored. The snapshot
+holds the registers as they were in the ring cycle in which the copy was made, and a
+write taken in that same cycle is not in it. Each burst uses the snapshot in force at
+its first beat and each codeword the one in force at its first LLR beat.
+
+Status crosses from core to ring as a held word with a synchronized handshake.
+The core captures a new word as soon as the previous one has been taken, so the
+ring's copy is at most 16 ring-clock cycles old.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` may be asserted at any time, each alone or both, for at
+least eight cycles of their own clock with that clock running. The block sees a
+reset three core cycles (core) or two ring cycles (ring) after the pin, through its
+synchronizers, and releases it the same number of cycles after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core domain
+     - Ring domain
+   * - Core reset alone
+     - The codeword and burst in hand are dropped, with no further words or
+       corrections. Loops, counters, sticky flags, the reference-valid flag and the
+       lifting size return to their reset values, and the configuration copy to the
+       defaults. ``llr_ready``, ``trs_ready``, ``seq_ready``, ``dec_valid`` and
+       ``corr_valid`` are low while it is asserted, and the readies are high in the
+       first cycle after it ends. A snapshot is then requested.
+     - Registers keep their values. The status copy keeps the last word until the
+       core's first capture after its reset, which carries the reset values.
+   * - Ring reset alone
+     - The core keeps its configuration copy and finishes the work in hand. A
+       snapshot request outstanding at the ring reset is issued again after it
+       ends.
+     - Configuration registers return to their defaults and the status copy to
+       zero until the next capture. ``ring_in_ready`` and ``ring_out_valid`` are low
+       while it is asserted, a byte held in the node is dropped, and the frame count
+       restarts.
+
+The pass-through stages have no reset and run through either reset.
+
+Order where requests meet
+-------------------------
+
+- A start taken in the same cycle as a codeword's first beat does not apply to that
+  codeword.
+- A snapshot that lands in the same cycle as a burst's or codeword's first beat is
+  not used by it. It is used from the next cycle.
+- A ring write and a snapshot copy in the same ring cycle: the snapshot has the old
+  value.
+- A ring read of status while a new status word lands: the read returns either the
+  old or the new byte, and a read of 0x40 copies one whole word into the shadow.
+- A burst and a codeword share no resource and run in any order or overlap.
+- The decoder and the resync path never contend for a memory. Inside the decoder
+  the message macros take one read and one write a layer. A read has priority and
+  a colliding write waits in a one-word buffer, which is invisible at the ports.

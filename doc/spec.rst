@@ -1,0 +1,514 @@
+Eudialyte-PDEC specification
+============================
+
+Eudialyte-PDEC is the paging fast-resync and short-LDPC decoder of the handset
+modem. After a paging early indication the modem pulses the sequencer start. The
+block restores its frequency and timing loops from stored context, tracks them on
+the TRS bursts that follow and sends corrections to the RF front end. It decodes
+short paging codewords of base graph 2 (BG2) with lifting sizes up to 32. The main
+demapper's 256-bit LLR bus passes through the block from north to south.
+
+The block is one flat macro on ASAP7, top module ``pdec``, with eight SRAM macros.
+The core clock ``clk`` runs at 1.0625 GHz (941 ps). The register ring runs on its own
+clock ``ring_clk`` at 100 MHz, asynchronous to ``clk``.
+
+Ports, registers, the ring frame and the reset rules are given in the interface
+specification (doc/interface.rst). This document gives the function, the number
+formats and the internal organisation. Every arithmetic rule below is bit-exact,
+and the reference model (``model/pdec_model``) implements it.
+
+Sizing
+------
+
+The sizing parameter is ``LANES``, the number of check-node lanes, set to 32. The
+largest lifting size equals ``LANES``, an APP word is 8 x ``LANES`` bits and a
+compressed message word is 24 x ``LANES`` bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Largest lifting size Z
+     - 32
+     - equal to ``LANES``
+   * - APP word
+     - 256 bits
+     - 8 bits x 32 lanes, four 64-bit macros
+   * - Message word
+     - 768 bits
+     - 24 bits x 32 lanes, three 256-bit macros
+   * - Codeword on the LLR port
+     - 50Z LLRs, 100 beats at Z = 32
+     - columns 2 to 51, 16 LLRs a beat
+   * - Decoded block
+     - 10Z bits, ten 32-bit words at Z = 32
+     - the ten systematic columns
+   * - One iteration
+     - 428 cycles
+     - 197 edges with both schedule holds, first read to last write
+   * - Ten iterations
+     - about 4,450 cycles
+     - 4,280 plus the gap between iterations
+   * - Codeword latency at Z = 32
+     - about 4,600 cycles, against 6,500
+     - loading, ten iterations and ten output words
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Clock
+   * - ``pdec``
+     - top, wiring only
+     -
+   * - ``pdec_seq``
+     - sequencer start, context restore, configuration request, status capture
+     - clk
+   * - ``pdec_trs_desc``
+     - Gold sequence and descrambling, four sequence bits a cycle
+     - clk
+   * - ``pdec_trs_corr``
+     - reference and neighbour correlation, complex accumulators
+     - clk
+   * - ``pdec_trs_ref``
+     - reference store control, 256x64 single-port wrapper
+     - clk
+   * - ``pdec_trs_angle``
+     - CORDIC vectoring to a 16-bit phase
+     - clk
+   * - ``pdec_trs_loop``
+     - frequency and timing loops, context, correction output
+     - clk
+   * - ``pdec_ldr``
+     - loader, column words, zero columns 0 and 1
+     - clk
+   * - ``pdec_sched``
+     - layer schedule, BG2 table, shift values, holds, iteration count
+     - clk
+   * - ``pdec_shift``
+     - cyclic shift of ``LANES`` x 8 bits, forward and reverse instances
+     - clk
+   * - ``pdec_lane``
+     - offset min-sum lane with its Q FIFO, ``LANES`` instances
+     - clk
+   * - ``pdec_msg``
+     - compressed message pack and unpack, 64x256 wrappers
+     - clk
+   * - ``pdec_app``
+     - 64x64 1R1W wrappers
+     - clk
+   * - ``pdec_check``
+     - parity and change flags, hard decisions, CRC-16
+     - clk
+   * - ``pdec_out``
+     - decoded word packing, valid/ready
+     - clk
+   * - ``pdec_pt``
+     - pass-through, two flop stages
+     - clk
+   * - ``pdec_ring``
+     - ring node and register file
+     - ring_clk
+   * - ``pdec_cdc``
+     - configuration snapshot and status crossing
+     - both
+
+Clock gates, synchronizers and SRAMs sit behind the wrappers ``pdec_icg``,
+``pdec_sync`` and one wrapper module for each macro type.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Contents
+   * - APP
+     - ``fakeregfile_64x64`` (1R1W)
+     - 4
+     - word c holds column c of the codeword, macro j holds lanes 8j to 8j+7
+   * - Check messages
+     - ``fakeram7_64x256`` (single port)
+     - 3
+     - word l holds layer l, 24 bits a lane, macro j holds bits 256j to 256j+255
+       of the 768-bit word
+   * - TRS reference
+     - ``fakeram_256x64`` (single port)
+     - 1
+     - two regions of 128 words, four subcarriers a word
+
+A single-port macro performs one read or one write in a cycle. The 1R1W macro
+returns the old word when one address is read and written in the same cycle, and
+the design never relies on that case. The kit's views of these macros are
+typical-only, so timing through them carries a 10% derate.
+
+Decoder
+-------
+
+Code
+~~~~
+
+The code is BG2 of TS 38.212 (section 5.3.2), 42 rows and 52 columns, with the
+lifting sizes of that section up to 32: 2 to 16, 18, 20, 22, 24, 26, 28, 30 and 32.
+The set index of Z is the one whose lifting sizes contain Z. The shift value of
+the edge at row r and column c is V(r, c) mod Z, where V is Table 5.3.2-3 for that
+set index. Lane k of layer r is check node rZ + k, and on the edge to column c it
+reads variable cZ + ((k + s) mod Z), with s the shift value.
+
+The information block has 10Z bits, the systematic columns 0 to 9 in order (bit
+cZ + k is column c, lane k). Its last 16 bits are the CRC-16 of the first 10Z - 16
+bits (gCRC16 = D^16 + D^12 + D^5 + 1, zero initial value, no inversion), so the CRC
+of all 10Z bits is zero for a valid block. The codeword is the 52Z-bit BG2 codeword
+of that block. The first 2Z bits (columns 0 and 1) are never sent.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - LLR at the port
+     - 6-bit two's complement, -32 to 31, positive means bit 0
+   * - APP value
+     - 8-bit two's complement, saturated to -128 to 127
+   * - Q value
+     - 8-bit two's complement, saturated to -128 to 127
+   * - Check message R
+     - sign and 5-bit magnitude, -31 to 31
+   * - Hard decision
+     - 1 where the value is negative, else 0
+
+Loading
+~~~~~~~
+
+The LLR stream of a codeword holds 50Z LLRs, LLR j belonging to column 2 + j div Z,
+lane j mod Z. A beat carries 16 LLRs, LLR 16b + i of beat b in bits 6i+5 to 6i of
+``llr_data``. The codeword takes ceil(50Z/16) beats. The unused LLRs of the last beat
+are ignored. The lifting size of a codeword is the one in force at its first beat.
+
+Each column word is written to APP address c with the LLRs sign-extended to 8 bits,
+and lanes at or beyond Z are zero. Columns 0 and 1 are written as zero words.
+Because the APP macros take one write a cycle, ``llr_ready`` drops while a completed
+column word waits for the write port, which happens below Z = 16 where a beat can
+complete two columns. ``llr_last`` is expected on the last beat of the codeword. A
+mismatch sets the length error flag, and the codeword is decoded with the beats
+counted from Z (the loader ignores ``llr_last`` for framing).
+
+One codeword is in the block at a time. ``llr_ready`` is low from the last beat of a
+codeword until its last decoded word has been taken.
+
+Layered schedule
+~~~~~~~~~~~~~~~~
+
+An iteration processes layers 0 to 41 in order. A layer reads the APP words of its
+edges, one edge a cycle across all lanes, in its read order. The read order puts the
+columns that the layer shares with the next layer first, then the columns shared
+with neither neighbour, then the columns shared with the previous layer, ties taken
+in ascending column order. The previous layer of layer 0 is layer 41 and the next
+layer of layer 41 is layer 0. A column shared with both neighbours counts as
+shared with the previous layer. Formally, the columns are sorted by the key
+(shared with previous, not shared with next, column).
+
+Edge e of a layer (e counted from 0 in read order) has position e, which is the
+index stored in the compressed message.
+
+Let rl(L) be the cycle of the last read of layer L and d(L) its degree. Edge e of
+layer L is written back in cycle rl(L) + 10 + e. Reads are issued in order, at most
+one a cycle, under two holds:
+
+1. a read of column c waits until the cycle after the write-back of c by an
+   earlier layer of the same iteration, if that write is still to come;
+2. the last read of layer L+1 comes no earlier than rl(L) + d(L).
+
+With these rules one iteration takes 428 cycles from its first read to its last
+write. The RTL asserts this count for every completed iteration. Iterations do not
+overlap. The first read of iteration i+1 comes after the early-exit decision of
+iteration i, at most 24 cycles after the last write of iteration i.
+
+The pipeline from a layer's last read to its first write-back is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the last read
+     - Step
+   * - 1
+     - APP read data registered
+   * - 2, 3
+     - forward shift
+   * - 4
+     - Q, minimum update, Q into the lane FIFO
+   * - 5
+     - min1, min2, index and signs final, message word to the write buffer
+   * - 6
+     - R(new) and APP(new), saturated to 8 bits
+   * - 7, 8
+     - reverse shift
+   * - 9
+     - write register
+   * - 10
+     - APP write
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+For edge e of a layer, lane k (k < Z) receives the APP value a of variable
+cZ + ((k + s) mod Z) through the forward shift, and forms::
+
+    Q = sat8(a - R_old(e))
+    m = min(|Q|, 31)
+
+The lane keeps min1, min2 (both start at 31), the index idx of min1 (starts at 0)
+and the sign of each Q (1 where Q < 0). For each edge in read order:
+if m < min1, then min2 = min1, min1 = m and idx = e; else if m < min2, then
+min2 = m. After the last edge the lane forms, for each edge e::
+
+    S      = XOR of the signs of all edges of the layer
+    mag    = max((min2 if e == idx else min1) - 1, 0)       (offset 1 LSB)
+    R_new  = -mag if (S XOR sign(e)) else mag
+    APP'   = sat8(Q(e) + R_new)
+
+APP' goes back through the reverse shift, so lane k of the written word holds the
+value of lane (k - s) mod Z. Lanes at or beyond Z are clock-gated, and every value
+they put out is zero.
+
+Compressed message
+~~~~~~~~~~~~~~~~~~
+
+The message word of a lane is 24 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4 to 0
+     - min1
+   * - 9 to 5
+     - min2
+   * - 13 to 10
+     - idx
+   * - 23 to 14
+     - sign of Q at edge positions 0 to 9 (bit 14 is position 0), zero beyond the degree
+
+R_old(e) is rebuilt from the stored word with the rule for R_new above, S being
+the XOR of the ten stored signs. In iteration 0, R_old is zero for every edge
+and the message memory is not read. The message of layer L is written once in
+each iteration, in lane order across the three macros (lane k in bits 24k to
+24k+23 of the 768-bit word).
+
+Early exit and CRC
+~~~~~~~~~~~~~~~~~~
+
+During an iteration two flags are kept over the lanes below Z.
+
+- Parity: for every layer, the XOR of the hard decisions of APP' over the layer's
+  edges is 0 in every lane.
+- Stability: for every edge, the hard decision of APP' equals that of the APP value
+  read for that edge.
+
+After the iteration's last write, the hard decisions of columns 0 to 9, as last
+written, form the 10Z-bit block. If both flags held, the CRC-16 of the block is
+computed. The codeword is accepted when both flags held and the CRC of the whole
+block is zero. An accepted codeword, or one that has run the configured largest
+number of iterations (``DEC_CFG.MAX_ITER``, 10 after reset), goes out with its hard
+decisions, and ``dec_pass`` tells which.
+
+Decoded words
+~~~~~~~~~~~~~
+
+The block goes out in ceil(10Z/32) words of 32 bits. Word w holds block bits 32w to
+32w + 31, bit 32w in ``dec_data[0]``, and bits beyond 10Z are zero. ``dec_last``
+marks the last word, and ``dec_pass`` is the same on every word of a codeword. At
+Z = 32 ten words go out.
+
+Resync
+------
+
+TRS input
+~~~~~~~~~
+
+TRS elements arrive two a cycle, 12-bit I and Q each, as consecutive TRS subcarriers
+of one OFDM symbol. Element 0 of a beat is the lower subcarrier. A burst is a run
+of symbols of N elements each, N = ``TRS_LEN`` + 1 (1 to 512), started by the beat
+with ``trs_first`` and ended by the beat with ``trs_last``. A symbol takes ceil(N/2)
+beats, and when N is odd its last beat carries one element (element 1 ignored).
+Symbol s of the burst (s from 0) uses the scrambling initialiser ``CINIT[s mod 4]``.
+
+Each burst uses the configuration in force at its first beat.
+
+Descrambling
+~~~~~~~~~~~~
+
+The sequence c(n) is the Gold sequence of TS 38.211 section 5.2.1 with Nc = 1600,
+x1 started at 1 and x2 at the initialiser. Element m of a symbol carries the QPSK
+value s(m) = ((1 - 2c(2m)) + j(1 - 2c(2m+1))) / sqrt(2). The descrambler multiplies
+the element by conj(s(m)) and by the fixed factor (1 + j)/sqrt(2), which is a
+rotation by a multiple of 90 degrees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - c(2m), c(2m+1)
+     - Factor
+     - Descrambled (I, Q) from (i, q)
+   * - 0, 0
+     - 1
+     - (i, q)
+   * - 0, 1
+     - j
+     - (-q, i)
+   * - 1, 1
+     - -1
+     - (-i, -q)
+   * - 1, 0
+     - -j
+     - (q, -i)
+
+A negated -2048 becomes 2047. The common 45-degree rotation cancels in every
+correlation. The descrambled value y is then rounded to 8 bits per component::
+
+    y8 = sat8((y + 8) >> 4)        (arithmetic shift, saturated to -128 to 127)
+
+Reference memory
+~~~~~~~~~~~~~~~~
+
+The 256x64 macro has two regions of 128 words. Word w of a region holds subcarriers
+4w to 4w+3, subcarrier 4w+i in bits 16i+15 to 16i (I in the low byte, Q in the high
+byte, both as y8). One region holds the reference and the other receives the current
+symbol. The regions swap at each symbol end, so after a burst the region holding its
+last symbol is the reference for the next burst's first symbol (the stored
+estimate).
+
+A reference-valid flag is set when a burst ends cleanly and cleared by a core
+reset and by an abandoned burst. While it is clear, the first symbol of a burst is
+stored but not correlated.
+
+The port alternates one read and one write for every two beats, which sustains the
+input rate. A symbol whose element count is 4k+1 or 4k+2 needs one port cycle more
+than it brings, so ``trs_ready`` is low for one cycle after its last beat.
+
+Correlation
+~~~~~~~~~~~
+
+For element m of a correlated symbol, with reference value r (y8 of subcarrier m
+from the reference region) and current value y (y8)::
+
+    P(m)  = conj(r) * y                       Pi = ri*yi + rq*yq,  Pq = ri*yq - rq*yi
+    P'(m) = (Pi >> 8, Pq >> 8)                arithmetic shift
+    T(m)  = conj(P'(m)) * P'(m+1)             for m = 0 to N-2
+    F     = sum of P(m),  T = sum of T(m)     exact, 32-bit accumulators
+
+F measures the common phase of the symbol against its reference and T the change
+of phase slope across subcarriers.
+
+Phase
+~~~~~
+
+The CORDIC takes a vector (X, Y) of 32-bit signed values to a 16-bit phase in
+units of 2 pi / 65536:
+
+1. A zero vector gives phase 0.
+2. If X < 0, then (X, Y) = (-X, -Y) and z = 2^19, else z = 0.
+3. For i = 0 to 15, with A(i) = round(2^20 atan(2^-i) / (2 pi)): if Y >= 0,
+   then (X, Y) = (X + (Y >> i), Y - (X >> i)) and z = z + A(i), else
+   (X, Y) = (X - (Y >> i), Y + (X >> i)) and z = z - A(i). Shifts are arithmetic
+   and both updates use the old X and Y.
+4. The phase is bits 19 to 4 of z mod 2^20 (truncated), read as a signed 16-bit
+   number.
+
+Loops
+~~~~~
+
+At each symbol end of a burst the loops are updated in this order:
+
+- symbol 0 with the reference valid: the timing loop with e_t = phase(T);
+- symbol 0 without it: nothing;
+- symbol 1 onwards: the timing loop with e_t = phase(T), then the frequency loop
+  with e_f = phase(F).
+
+The first symbol's reference is the stored estimate, taken before sleep and
+retune, so its common phase says nothing about frequency, while its phase slope
+still measures the timing drift.
+
+The frequency loop is second order. Its state is fi (24-bit signed) and the output
+freq_out (16-bit signed)::
+
+    fi       = sat24(fi + ((e_f << 8) >> FREQ_KI))
+    freq_out = sat16((fi >> 8) + (e_f >> FREQ_KP))
+
+The timing loop is first order, with state ti (24-bit signed)::
+
+    ti       = sat24(ti + ((e_t << 8) >> TIME_K))
+    time_out = sat16(ti >> 8)
+
+Shifts are arithmetic, e values are sign-extended first, and satN clamps to the
+N-bit signed range. A context restore sets fi = CTX_FREQ << 8, freq_out = CTX_FREQ,
+ti = CTX_TIME << 8 and time_out = CTX_TIME. A core reset sets all four to zero.
+
+After the last symbol of a burst that ends cleanly, ``corr_freq`` and ``corr_time``
+take freq_out and time_out and ``corr_valid`` is high for one cycle, at most 400
+cycles after the burst's last beat. An abandoned burst gives no correction, and the
+loop updates of its completed symbols stand.
+
+Burst framing
+~~~~~~~~~~~~~
+
+- A beat with ``trs_first`` starts a burst. If a burst is in progress, that burst is
+  abandoned first.
+- A beat with ``trs_last`` that is the last beat of a symbol ends the burst cleanly.
+  On any other beat it abandons the burst.
+- A beat without ``trs_first`` outside a burst is taken and ignored.
+- A beat with both flags is a burst of one symbol of at most two elements when it
+  is a symbol's last beat, and is abandoned otherwise.
+
+Pass-through
+------------
+
+``pt_in_data`` and ``pt_in_valid`` reach ``pt_out_data`` and ``pt_out_valid`` exactly
+two cycles later with the bit order kept. The first stage of 257 flops sits along
+the north edge and the second along the south edge. They have no reset, no enable
+and no clock gate, so a core reset does not interrupt the main decoder's bus.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns, asynchronous to clk
+     - 10 ns
+
+Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV derates. In mode
+func ``scan_en`` is 0 by case analysis. In mode shift both clocks run at 10 ns and
+``scan_en`` is free, so shift and capture paths are both timed.
+
+ASAP7's scan flops have no asynchronous reset, so every register resets
+synchronously. ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and enter
+their domains through three and two synchronizer flops. Each clock gate's enable is
+forced on while its domain's synchronized reset is asserted, so that reset reaches
+the registers behind closed gates.
+
+Every flop is a scan flop, with eight chains on ``clk`` and one on ``ring_clk``,
+stitched by location after placement. Clock gates are ``ICGx1_ASAP7_75t_R`` cells
+behind ``pdec_icg``, with the test enable on ``scan_en``. Gates cover each lane, the
+two shift networks and the message path as a group, the loader, the check unit and
+the resync units, each enabled by its own activity.
