@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements, the plan and the
+specification's limits alone, in three passes: ordinary operation, limits and
+errors and mode changes, and the budgets. Each finding below is fixed in the
+specification. The last column names the test or run that covers it, or says
+that it is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Layer 26 (columns 2, 7, 12, 13, 36) ends its reads at cycle t, and layer 27
+       (columns 0, 6, 37) shares none of them. Its minima overwrite the lanes'
+       only finished-minimum register while layer 26 still forms R(new), and both
+       layers want the single APP write port at t+13 and t+14.
+     - high
+     - A second hold: a layer's last read comes at least d cycles after the
+       previous layer's last read, d being the previous layer's degree.
+     - RTL assertions in ``pdec_sched`` (one layer at a time on the write-back
+       path, every layer loop at most 10 cycles, every iteration exactly the
+       model's 428 cycles), live in every bench run
+   * - DR-2
+     - With write-back in read order, "shared columns last" also writes them last,
+       so the quoted 3,760 cycles for ten iterations was wrong.
+     - medium
+     - The read order of the specification gives 428 cycles an iteration. The
+       6,500-cycle margin is taken from natural order (4,554 cycles).
+     - The model's schedule test, and ``FIGURE decode_cycles`` of the workload run
+   * - DR-3
+     - At power-up the sequencer closes the resync clock gate within four cycles,
+       so the correction registers never see a reset edge and ``corr_valid`` stays
+       unknown.
+     - high
+     - Every clock gate's enable is forced on while its domain's synchronized
+       reset is asserted.
+     - The four-state reset simulation, and the core-reset bench run
+   * - DR-4
+     - A ring reset alone flips the configuration toggle, and the core snapshots the
+       defaults in mid-burst. A core reset during a status capture lets the ring
+       take a mix of old and reset bits.
+     - high
+     - The core requests a snapshot and ignores an answer with no request
+       outstanding. The status word is held through a core reset. Each domain
+       sees the other's reset through a synchronizer.
+     - The ring-reset and core-reset bench runs
+   * - DR-5
+     - The first burst after power-up correlates against memory that holds unknown
+       or random data. A core reset in mid-burst leaves a reference made of two
+       symbols.
+     - high
+     - A reference-valid flag, set when a burst ends cleanly and cleared by a core
+       reset or an abandoned burst. While it is clear the first symbol is stored
+       but not correlated.
+     - Gate simulation from random and all-ones memory contents, and the
+       core-reset run
+   * - DR-6
+     - ``rst_n`` rises at edge n and ``seq_start`` pulses at n+1, while the core leaves
+       reset at n+3. The start is lost.
+     - medium
+     - ``trs_ready``, ``seq_ready``, ``llr_ready`` and ``ring_in_ready`` are low while
+       their domain's synchronized reset is asserted, and high in the first cycle
+       after it.
+     - The reset runs, with an access in the first cycle with ready high
+   * - DR-7
+     - A TRS symbol arriving during a decode had neither a ready nor a clock. A
+       run of 510-element symbols overruns the single-port reference memory.
+     - medium
+     - Resync runs alongside decoding. ``trs_ready`` drops for one cycle after a
+       symbol of 4k+1 or 4k+2 elements, and a one-word buffer holds the last write.
+     - The workload run (bursts during decodes), and the resync run (510 and 509
+       elements back to back)
+   * - DR-8
+     - The first 2Z systematic bits are never sent, so a stream holds 50Z LLRs, and a
+       loader waiting for 52Z shifts every column or hangs.
+     - medium
+     - The stream holds columns 2 to 51, and the loader writes columns 0 and 1 as
+       zero words.
+     - Every bench codeword, made by an independent encoder and sent as 50Z LLRs
+   * - DR-9
+     - At Z = 13 one beat completes two column words, while the APP macros take
+       one write a cycle.
+     - medium
+     - ``llr_ready`` drops while a completed word waits for the write port.
+     - The lifting-size run (Z = 2, 13 and 15 with ``llr_valid`` held high)
+   * - DR-10
+     - The first symbol of a burst is correlated against a reference from before
+       sleep, whose common phase is effectively random, and kicks the frequency
+       loop.
+     - medium
+     - At a burst's first symbol only the timing loop is updated.
+     - The resync run with a random phase step between bursts
+   * - DR-11
+     - Above 32 lanes four message macros (187 um) do not fit in one column of a
+       core about 171 um tall.
+     - medium
+     - Above 32 lanes the message macros stand in two columns of two.
+     - Not exercised: ``LANES`` is 32, so one column of three macros is placed
+       and checked by the floorplan target script and the early sign-off run
+   * - DR-12
+     - M6 and M8 both run horizontally, so without M7 straps the M9 pins feed the
+       core only where straps happen to align.
+     - medium
+     - Vertical M7 straps join M6 to M8.
+     - The sign-off grid and IR checks (open until the first full sign-off run)
+   * - DR-13
+     - The locked cell figure of 100,000 lets the size check pass up to 150,000
+       cells, three times the planned 50,000.
+     - not changed
+     - The figure is a ceiling. The planned size is held by the trial synthesis
+       and by the cell count in every run record.
+     - runs/runs.csv (cells column)
