@@ -1,0 +1,3 @@
+from . import decoder, ldpc
+
+__all__ = ["decoder", "ldpc"]
