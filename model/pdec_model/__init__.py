@@ -1,3 +1,3 @@
-from . import decoder, ldpc
+from . import block, decoder, ldpc, resync, ring
 
-__all__ = ["decoder", "ldpc"]
+__all__ = ["block", "decoder", "ldpc", "resync", "ring"]

@@ -1,0 +1,243 @@
+import cmath
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import decoder, ldpc, ring
+from .resync import Resync, burst_beats, gold
+
+CLEAN_LLR = 31
+LLR_SCALE = 4
+STUBBORN_EBNO_DB = -6.0
+TRS_AMPLITUDE = 1024
+CODE_RATE = ldpc.INFO_COLUMNS / ldpc.SENT_COLUMNS
+
+
+class Block:
+    """Transaction-level model of the whole block after both resets."""
+
+    def __init__(self):
+        self.status = ring.Status()
+        self.ring = ring.Ring(self.status)
+        self.config = self.ring.snapshot()
+        self.lift = ldpc.LANES
+        self.resync = Resync(self.config)
+        self.pending = []
+
+    def ring_write(self, address, data):
+        self.ring.write(address, data)
+
+    def seq_start(self, lift, restore=False):
+        if lift in ldpc.LIFTS:
+            self.lift = lift
+        else:
+            self.status.lift_err = True
+        self.config = self.ring.snapshot()
+        self.resync.config = self.config
+        if restore:
+            self.resync.restore(self.config.ctx_freq, self.config.ctx_time)
+        self._update()
+
+    def llr_beat(self, last, data):
+        """Returns the decoded words (dec_pass, dec_last, dec_data) when a codeword completes."""
+        if not self.pending:
+            self.codeword_lift = self.lift
+            self.codeword_config = self.config
+        self.pending.append((last, data))
+        count = decoder.beats_per_codeword(self.codeword_lift)
+        if last and len(self.pending) != count:
+            self.status.len_err = True
+        if len(self.pending) < count:
+            return None
+        if not last:
+            self.status.len_err = True
+
+        llrs = []
+        for _, word in self.pending:
+            llrs += [ring.signed(word >> (6 * i), 6) for i in range(decoder.LLRS_PER_BEAT)]
+        self.pending = []
+        lift = self.codeword_lift
+        result = decoder.decode(llrs[:ldpc.SENT_COLUMNS * lift], lift, self.codeword_config.max_iter)
+
+        self.status.iterations = result.iterations
+        self.status.passed = result.passed
+        self.status.dec_count += 1
+        words = result.words
+        return [(int(result.passed), int(w == len(words) - 1), word) for w, word in enumerate(words)]
+
+    def trs_beat(self, first, last, data):
+        correction = self.resync.beat(first, last, data)
+        self._update()
+        return correction
+
+    def _update(self):
+        self.status.freq_out = self.resync.freq_out
+        self.status.time_out = self.resync.time_out
+        self.status.ref_valid = self.resync.ref_valid
+        self.status.burst_count = self.resync.burst_count
+        self.status.abandon_count = self.resync.abandon_count
+
+    def status_registers(self):
+        return self.status.registers()
+
+
+def codeword_llrs(kind, lift, seed, ebno_db=None, max_iter=10):
+    """Port LLRs and the info block of one codeword of the given kind."""
+    rng = np.random.default_rng(seed)
+    block = ldpc.attach_crc(rng.integers(0, 2, ldpc.INFO_COLUMNS * lift - 16))
+    if kind == "badcrc":
+        block[-1] ^= 1
+    sent = np.array(ldpc.encode(block, lift)[2 * lift:])
+    symbols = 1 - 2 * sent
+
+    if kind in ("clean", "badcrc"):
+        return [int(v) for v in CLEAN_LLR * symbols], block
+    if kind not in ("noisy", "stubborn"):
+        raise ValueError(f"unknown codeword kind {kind}")
+
+    if ebno_db is None:
+        ebno_db = STUBBORN_EBNO_DB if kind == "stubborn" else 2.0
+    variance = 1 / (2 * CODE_RATE * 10 ** (ebno_db / 10))
+
+    # a stubborn draw that converges is replaced by the next one from the same generator
+    while True:
+        received = symbols + rng.normal(0, math.sqrt(variance), symbols.size)
+        llrs = np.clip(np.round(LLR_SCALE * 2 * received / variance), -32, 31).astype(int)
+        llrs = [int(v) for v in llrs]
+        if kind == "noisy" or not decoder.decode(llrs, lift, max_iter).passed:
+            return llrs, block
+
+
+@dataclass
+class Channel:
+    """Phase state carried from burst to burst, in turns."""
+    phase: float = 0.0
+    slope: float = 0.0
+
+
+def burst_symbols(burst, elements, cinit, channel, rng):
+    """Received TRS symbols of one burst as lists of 12-bit (I, Q).
+
+    The common phase steps by burst["phase"] at symbol 0 and by burst["freq"]
+    at every later symbol. The slope across subcarriers grows by
+    burst["timing"] at every symbol, so each correlation sees that step.
+    """
+    snr_db = burst.get("snr_db")
+    deviation = 0.0 if snr_db is None else TRS_AMPLITUDE / math.sqrt(10 ** (snr_db / 10))
+    symbols = []
+    for s in range(burst.get("symbols", 1)):
+        channel.phase += burst.get("phase", 0.0) if s == 0 else burst.get("freq", 0.0)
+        channel.slope += burst.get("timing", 0.0)
+        sequence = gold(cinit[s % 4], 2 * elements)
+        noise = rng.normal(0, deviation, (elements, 2)) if deviation else np.zeros((elements, 2))
+        symbol = []
+        for m in range(elements):
+            value = complex(1 - 2 * sequence[2 * m], 1 - 2 * sequence[2 * m + 1]) * TRS_AMPLITUDE
+            value *= cmath.exp(2j * math.pi * (channel.phase + channel.slope * m))
+            i = int(np.clip(round(value.real + noise[m][0]), -2048, 2047))
+            q = int(np.clip(round(value.imag + noise[m][1]), -2048, 2047))
+            symbol.append((i, q))
+        symbols.append(symbol)
+    return symbols
+
+
+@dataclass
+class Case:
+    ring: list = field(default_factory=list)
+    codewords: list = field(default_factory=list)
+    llr: list = field(default_factory=list)
+    dec: list = field(default_factory=list)
+    trs: list = field(default_factory=list)
+    bursts: list = field(default_factory=list)
+    corrections: list = field(default_factory=list)
+    status: dict = field(default_factory=dict)
+
+
+def _burst_setup(scenario, writes):
+    """Writes that put the first burst's length and initialisers in force."""
+    bursts = scenario.get("burst", [])
+    if not bursts:
+        return []
+    probe = ring.Ring()
+    for address, data in writes:
+        probe.write(address, data)
+    config = probe.snapshot()
+
+    first = bursts[0]
+    elements = first.get("length", config.elements)
+    cinit = first.get("cinit")
+    written = any(ring.CINIT_BASE <= a < ring.CTX_FREQ for a, _ in writes)
+    if cinit is None and not written:
+        cinit = [int(v) for v in np.random.default_rng(first.get("seed", 0)).integers(0, 1 << 31, 4)]
+
+    setup = []
+    if elements != config.elements:
+        setup += ring.trs_len_writes(elements)
+    if cinit is not None and tuple(cinit) != config.cinit:
+        setup += ring.cinit_writes(cinit)
+    return setup
+
+
+def run(scenario):
+    """Stimulus and expected results of one scenario (a parsed TOML document)."""
+    case = Case()
+    block = Block()
+    settings = scenario.get("config", {})
+    codewords = scenario.get("codeword", [])
+
+    writes = [tuple(w) for w in settings.get("ring", [])]
+    writes += _burst_setup(scenario, writes)
+    for item in codewords:
+        if not 0 <= item.get("max_iter", 0) <= 15:
+            raise ValueError("max_iter must fit DEC_CFG.MAX_ITER")
+    if codewords and "max_iter" in codewords[0]:
+        writes.append((ring.DEC_CFG, codewords[0]["max_iter"]))
+    for address, data in writes:
+        block.ring_write(address, data)
+    case.ring = writes
+    max_iter = block.ring.registers[ring.DEC_CFG]
+
+    lift = codewords[0]["lift"] if codewords else block.lift
+    block.seq_start(lift, settings.get("restore", False))
+
+    # the bench writes DEC_CFG and sends a start whenever lift or max_iter changes
+    for index, item in enumerate(codewords):
+        changed = item.get("max_iter", max_iter) != max_iter
+        if changed:
+            max_iter = item["max_iter"]
+            block.ring_write(ring.DEC_CFG, max_iter)
+        if index > 0 and (changed or item["lift"] != codewords[index - 1]["lift"]):
+            block.seq_start(item["lift"])
+
+        lift = block.lift
+        llrs, _ = codeword_llrs(item.get("kind", "clean"), lift, item.get("seed", 0),
+                                item.get("ebno_db"), block.config.iterations)
+        for last, data in decoder.llr_beats(llrs):
+            case.llr.append((last, data))
+            words = block.llr_beat(last, data)
+        case.dec += words
+        case.codewords.append((item["lift"], max_iter, block.status.iterations))
+
+    channel = Channel()
+    for index, item in enumerate(scenario.get("burst", [])):
+        config = block.resync.config
+        if item.get("length", config.elements) != config.elements:
+            raise ValueError(f"burst {index}: length differs from TRS_LEN in force")
+        if "cinit" in item and tuple(item["cinit"]) != config.cinit:
+            raise ValueError(f"burst {index}: cinit differs from CINIT0..3 in force")
+
+        # draw the default initialisers first so the noise does not depend on them
+        rng = np.random.default_rng(item.get("seed", 0))
+        rng.integers(0, 1 << 31, 4)
+        symbols = burst_symbols(item, config.elements, config.cinit, channel, rng)
+        beats = burst_beats(symbols, config.elements)
+        for first, last, data in beats:
+            case.trs.append((first, last, data))
+            correction = block.trs_beat(first, last, data)
+            if correction is not None:
+                case.corrections.append(correction)
+        case.bursts.append(len(beats))
+
+    case.status = block.status_registers()
+    return case

@@ -1,0 +1,207 @@
+import math
+from functools import lru_cache
+
+NC = 1600
+MAX_ELEMENTS = 512
+ELEMENT_BITS = 24
+CORDIC_STEPS = 16
+PHASE_BITS = 16
+
+ANGLES = tuple(round(2**20 * math.atan(2.0**-i) / (2 * math.pi)) for i in range(CORDIC_STEPS))
+
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+@lru_cache(maxsize=64)
+def gold(cinit, length):
+    """c(0) to c(length - 1) of the TS 38.211 section 5.2.1 sequence."""
+    total = NC + length
+    x1 = [1] + [0] * 30
+    x2 = [(cinit >> i) & 1 for i in range(31)]
+    for n in range(total - 31):
+        x1.append(x1[n + 3] ^ x1[n])
+        x2.append(x2[n + 3] ^ x2[n + 2] ^ x2[n + 1] ^ x2[n])
+    return tuple(x1[n + NC] ^ x2[n + NC] for n in range(length))
+
+
+def negate(value):
+    return min(-value, 2047)
+
+
+def descramble(i, q, c0, c1):
+    if (c0, c1) == (0, 0):
+        return i, q
+    if (c0, c1) == (0, 1):
+        return negate(q), i
+    if (c0, c1) == (1, 1):
+        return negate(i), negate(q)
+    return q, negate(i)
+
+
+def round8(value):
+    return sat((value + 8) >> 4, 8)
+
+
+def correlate(reference, current):
+    """F and T of one symbol, each as an (I, Q) pair."""
+    f_i = f_q = t_i = t_q = 0
+    previous = None
+    for (r_i, r_q), (y_i, y_q) in zip(reference, current):
+        p_i = r_i * y_i + r_q * y_q
+        p_q = r_i * y_q - r_q * y_i
+        f_i += p_i
+        f_q += p_q
+        scaled = (p_i >> 8, p_q >> 8)
+        if previous is not None:
+            t_i += previous[0] * scaled[0] + previous[1] * scaled[1]
+            t_q += previous[0] * scaled[1] - previous[1] * scaled[0]
+        previous = scaled
+    return (f_i, f_q), (t_i, t_q)
+
+
+def phase(x, y):
+    """CORDIC vectoring, result in units of 2 pi / 65536."""
+    if x == 0 and y == 0:
+        return 0
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 1 << 19
+    for i, angle in enumerate(ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + angle
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - angle
+    return signed((z % (1 << 20)) >> 4, PHASE_BITS)
+
+
+def unpack_beat(data):
+    elements = []
+    for e in range(2):
+        word = (data >> (ELEMENT_BITS * e)) & 0xFFFFFF
+        elements.append((signed(word, 12), signed(word >> 12, 12)))
+    return elements
+
+
+def pack_beat(elements):
+    data = 0
+    for e, (i, q) in enumerate(elements):
+        data |= ((i & 0xFFF) | (q & 0xFFF) << 12) << (ELEMENT_BITS * e)
+    return data
+
+
+class Resync:
+    """Resync path at beat level.
+
+    The configuration in force (a ring.Config) is set by the owner through
+    the config attribute, and each burst keeps the one in force at its first
+    beat. beat() returns (corr_freq, corr_time) when a burst ends cleanly.
+    """
+
+    def __init__(self, config):
+        self.config = config
+        self.regions = [[(0, 0)] * MAX_ELEMENTS for _ in range(2)]
+        self.reset()
+
+    def reset(self):
+        self.fi = self.freq_out = 0
+        self.ti = self.time_out = 0
+        self.ref_valid = False
+        self.burst_count = 0
+        self.abandon_count = 0
+        self.active = False
+        self.current = 0
+        self.loop_log = []
+
+    def restore(self, ctx_freq, ctx_time):
+        self.fi, self.freq_out = ctx_freq << 8, ctx_freq
+        self.ti, self.time_out = ctx_time << 8, ctx_time
+
+    def _abandon(self):
+        self.active = False
+        self.ref_valid = False
+        self.abandon_count += 1
+
+    def _start(self):
+        self.active = True
+        self.burst = self.config
+        self.symbol = 0
+        self.element = 0
+
+    def _timing(self, error):
+        self.ti = sat(self.ti + ((error << 8) >> self.burst.time_k), 24)
+        self.time_out = sat(self.ti >> 8, 16)
+
+    def _frequency(self, error):
+        self.fi = sat(self.fi + ((error << 8) >> self.burst.freq_ki), 24)
+        self.freq_out = sat((self.fi >> 8) + (error >> self.burst.freq_kp), 16)
+
+    def _symbol_end(self):
+        count = self.burst.elements
+        if self.symbol > 0 or self.ref_valid:
+            reference = self.regions[self.current ^ 1][:count]
+            f, t = correlate(reference, self.regions[self.current][:count])
+            error_t = phase(*t)
+            self._timing(error_t)
+            error_f = None
+            if self.symbol > 0:
+                error_f = phase(*f)
+                self._frequency(error_f)
+            self.loop_log.append((self.symbol, f, t, error_t, error_f))
+
+        self.current ^= 1
+        self.symbol += 1
+        self.element = 0
+
+    def beat(self, first, last, data):
+        if first:
+            if self.active:
+                self._abandon()
+            self._start()
+        if not self.active:
+            return None
+
+        count = self.burst.elements
+        cinit = self.burst.cinit[self.symbol % 4]
+        sequence = gold(cinit, 2 * count)
+        for i, q in unpack_beat(data):
+            m = self.element
+            y_i, y_q = descramble(i, q, sequence[2 * m], sequence[2 * m + 1])
+            self.regions[self.current][m] = (round8(y_i), round8(y_q))
+            self.element += 1
+            if self.element == count:
+                break
+
+        symbol_end = self.element == count
+        if symbol_end:
+            self._symbol_end()
+
+        if last:
+            if not symbol_end:
+                self._abandon()
+                return None
+            self.active = False
+            self.ref_valid = True
+            self.burst_count += 1
+            return self.freq_out, self.time_out
+        return None
+
+
+def burst_beats(symbols, elements):
+    """(trs_first, trs_last, data) for a burst, one list of (I, Q) a symbol."""
+    beats = []
+    for symbol in symbols:
+        if len(symbol) != elements:
+            raise ValueError(f"symbol of {len(symbol)} elements, expected {elements}")
+        for start in range(0, elements, 2):
+            beats.append([0, 0, pack_beat(symbol[start:start + 2])])
+    beats[0][0] = 1
+    beats[-1][1] = 1
+    return [tuple(b) for b in beats]

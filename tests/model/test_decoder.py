@@ -1,0 +1,115 @@
+import numpy as np
+import pytest
+
+from pdec_model import decoder, ldpc
+
+
+def clean_llrs(block, lift):
+    code = np.array(ldpc.encode(block, lift))
+    return [int(v) for v in np.where(code == 0, 31, -31)[2 * lift:]]
+
+
+def random_block(lift, seed):
+    rng = np.random.default_rng(seed)
+    return ldpc.attach_crc(rng.integers(0, 2, 10 * lift - 16))
+
+
+@pytest.mark.parametrize("lift", ldpc.LIFTS)
+def test_clean_codeword(lift):
+    block = random_block(lift, lift)
+    code = ldpc.encode(block, lift)
+    assert code[:10 * lift] == block
+    assert ldpc.parity_ok(code, lift)
+
+    # columns 0 and 1 start at zero, so their first update flips hard decisions
+    result = decoder.decode(clean_llrs(block, lift), lift, 10)
+    assert result.passed
+    assert result.bits == block
+    assert result.iterations == 2
+
+
+@pytest.mark.parametrize("lift", ldpc.LIFTS)
+def test_zero_codeword_one_iteration(lift):
+    result = decoder.decode([31] * (50 * lift), lift, 10)
+    assert result.passed
+    assert result.iterations == 1
+    assert result.bits == [0] * (10 * lift)
+
+
+def test_crc_of_valid_block():
+    for lift in (2, 13, 32):
+        block = random_block(lift, 100 + lift)
+        assert ldpc.crc16(block) == 0
+        block[5] ^= 1
+        assert ldpc.crc16(block) != 0
+
+
+def test_bad_crc_runs_max_iter():
+    lift = 16
+    block = random_block(lift, 5)
+    block[-1] ^= 1
+    result = decoder.decode(clean_llrs(block, lift), lift, 7)
+    assert not result.passed
+    assert result.iterations == 7
+    assert result.bits == block
+
+
+def test_max_iter_zero_acts_as_one():
+    lift = 8
+    result = decoder.decode(clean_llrs(random_block(lift, 9), lift), lift, 0)
+    assert result.iterations == 1
+    assert not result.passed
+
+
+def test_noisy_codeword_converges():
+    lift, ebno_db = 24, 1.5
+    variance = 1 / (2 * 0.2 * 10 ** (ebno_db / 10))
+    rng = np.random.default_rng(3)
+    block = ldpc.attach_crc(rng.integers(0, 2, 10 * lift - 16))
+    symbols = 1 - 2 * np.array(ldpc.encode(block, lift)[2 * lift:])
+    received = symbols + rng.normal(0, np.sqrt(variance), symbols.size)
+    llrs = np.clip(np.round(8 * received / variance), -32, 31).astype(int)
+    assert np.any((llrs < 0) != (symbols < 0))
+
+    result = decoder.decode(llrs, lift, 10)
+    assert result.passed
+    assert result.bits == block
+    assert 3 <= result.iterations <= 10
+
+
+def test_read_order():
+    orders = decoder.read_order()
+    assert len(orders) == 42
+    assert sum(len(o) for o in orders) == ldpc.edge_count() == 197
+    for row, order in enumerate(orders):
+        assert sorted(order) == list(ldpc.row_columns(row))
+        previous = set(ldpc.row_columns((row - 1) % 42))
+        following = set(ldpc.row_columns((row + 1) % 42))
+        keys = [(c in previous, c not in following, c) for c in order]
+        assert keys == sorted(keys)
+
+
+def test_schedule_cycles():
+    assert decoder.iteration_cycles() == 428
+    assert decoder.schedule_cycles(iterations=10) == 4280
+    assert decoder.schedule_cycles(iterations=10, overlap=True) == 4208
+    assert decoder.schedule_cycles(decoder.natural_order(), 10, overlap=True) == 4554
+
+
+def test_output_words():
+    bits = [1, 0, 1] + [0] * 29 + [1] + [0] * 7
+    assert decoder.output_words(bits) == [0b101, 1]
+    assert len(decoder.decode([31] * 1600, 32).words) == 10
+    assert len(decoder.decode([31] * 650, 13).words) == 5
+
+
+def test_llr_beats():
+    lift = 13
+    llrs = list(range(-32, 32)) * 11
+    llrs = llrs[:50 * lift]
+    beats = decoder.llr_beats(llrs)
+    assert len(beats) == decoder.beats_per_codeword(lift) == 41
+    assert [last for last, _ in beats] == [0] * 40 + [1]
+    assert beats[0][1] & 0x3F == 0x20
+    assert (beats[0][1] >> 6) & 0x3F == 0x21
+    assert beats[-1][1] >> 60 == 0
