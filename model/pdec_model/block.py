@@ -72,11 +72,8 @@ class Block:
         return correction
 
     def _update(self):
-        self.status.freq_out = self.resync.freq_out
-        self.status.time_out = self.resync.time_out
-        self.status.ref_valid = self.resync.ref_valid
-        self.status.burst_count = self.resync.burst_count
-        self.status.abandon_count = self.resync.abandon_count
+        for name, value in self.resync.status().items():
+            setattr(self.status, name, value)
 
     def status_registers(self):
         return self.status.registers()

@@ -20,8 +20,8 @@ def _read_order():
     for row in range(ROWS):
         previous = set(row_columns((row - 1) % ROWS))
         following = set(row_columns((row + 1) % ROWS))
-        key = lambda c: (c in previous, c not in following, c)  # noqa: E731
-        orders.append(tuple(sorted(row_columns(row), key=key)))
+        columns = sorted(row_columns(row), key=lambda c: (c in previous, c not in following, c))
+        orders.append(tuple(columns))
     return tuple(orders)
 
 

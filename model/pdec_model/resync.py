@@ -120,6 +120,10 @@ class Resync:
         self.current = 0
         self.loop_log = []
 
+    def status(self):
+        return {"freq_out": self.freq_out, "time_out": self.time_out, "ref_valid": self.ref_valid,
+                "burst_count": self.burst_count, "abandon_count": self.abandon_count}
+
     def restore(self, ctx_freq, ctx_time):
         self.fi, self.freq_out = ctx_freq << 8, ctx_freq
         self.ti, self.time_out = ctx_time << 8, ctx_time

@@ -1,0 +1,150 @@
+import sys
+import tomllib
+from pathlib import Path
+
+import pytest
+
+from pdec_model import block, decoder, ring
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import gen_cases  # noqa: E402
+
+
+def test_ring_defaults_and_masks():
+    registers = ring.Ring()
+    assert [registers.read(a) for a in range(5)] == [0x0A, 0xFF, 0x00, 0x52, 0x03]
+    registers.write(ring.DEC_CFG, 0xF7)
+    registers.write(0x0B, 0xFF)
+    registers.write(0x30, 0x55)
+    registers.write(ring.STAT_DEC, 0x55)
+    assert registers.read(ring.DEC_CFG) == 0x07
+    assert registers.read(0x0B) == 0x7F
+    assert registers.read(0x30) == 0
+    assert registers.read(ring.STAT_DEC) == 0
+
+    config = registers.snapshot()
+    assert config.max_iter == 7 and config.cinit[0] == 0x7F000000
+    assert (config.trs_len, config.freq_kp, config.freq_ki, config.time_k) == (255, 2, 5, 3)
+
+
+def test_ring_frames_and_shadow():
+    status = ring.Status(freq_out=-2, time_out=0x1234, iterations=3, passed=True, dec_count=300)
+    registers = ring.Ring(status)
+    assert registers.frame(0x51, 0x80, 0x99) == (0x51, 0x80, 0x99)
+    assert registers.read(ring.DEC_CFG) == 0x0A
+    assert registers.frame(0x50, 0x80 | 0x18, 0x00) == (0x50, 0x98, 0x00)
+    assert registers.frame(0x50, 0x80 | 0x19, 0x80) == (0x50, 0x99, 0x80)
+    assert registers.snapshot().ctx_freq == -32768
+    assert registers.frame(0x50, 0x03, 0xEE) == (0x50, 0x03, 0x52)
+
+    # reads above 0x40 return the word copied by the read of 0x40
+    assert registers.frame(0x50, 0x41, 0)[2] == 0
+    assert registers.frame(0x50, 0x40, 0)[2] == 0xFE
+    status.time_out = 0
+    assert registers.frame(0x50, 0x41, 0)[2] == 0xFF
+    assert registers.frame(0x50, 0x42, 0)[2] == 0x34
+    assert registers.frame(0x50, 0x44, 0)[2] == 0x13
+    assert registers.frame(0x50, 0x45, 0)[2] == 300 % 256
+    assert registers.frame(0x50, 0x48, 0)[2] == 0
+
+
+def llr_stream(lift, seed=1):
+    llrs, info = block.codeword_llrs("clean", lift, seed)
+    return decoder.llr_beats(llrs), info
+
+
+def test_block_codeword_and_status():
+    model = block.Block()
+    model.seq_start(20)
+    beats, info = llr_stream(20)
+    outputs = [model.llr_beat(*b) for b in beats]
+    assert outputs[:-1] == [None] * (len(beats) - 1)
+    words = outputs[-1]
+    assert len(words) == 7
+    assert [w[1] for w in words] == [0] * 6 + [1]
+    assert all(w[0] == 1 for w in words)
+    assert words[0][2] == sum(bit << i for i, bit in enumerate(info[:32]))
+    assert model.status_registers()[ring.STAT_DEC] == 0x12
+    assert model.status_registers()[ring.DEC_COUNT] == 1
+
+
+def test_block_length_error():
+    model = block.Block()
+    model.seq_start(8)
+    beats, info = llr_stream(8)
+    early = [(0, d) for _, d in beats]
+    early[-2] = (1, early[-2][1])
+    words = [model.llr_beat(*b) for b in early][-1]
+    assert model.status.len_err
+    assert [w[2] for w in words] == decoder.output_words(info)
+
+    model.seq_start(8)
+    assert model.status.len_err
+
+
+def test_block_lift_error():
+    model = block.Block()
+    model.seq_start(17)
+    assert model.lift == 32 and model.status.lift_err
+    model.seq_start(12)
+    assert model.lift == 12 and model.status.lift_err
+
+
+def test_block_restore():
+    model = block.Block()
+    for address, data in [(0x18, 0x34), (0x19, 0x12), (0x1A, 0xFF), (0x1B, 0xFF)]:
+        model.ring_write(address, data)
+    model.seq_start(32)
+    assert model.status_registers()[ring.STAT_FREQ] == 0
+    model.seq_start(32, restore=True)
+    registers = model.status_registers()
+    assert [registers[a] for a in range(0x40, 0x44)] == [0x34, 0x12, 0xFF, 0xFF]
+    assert model.resync.ti == -256
+
+
+def test_scenario_kinds():
+    scenario = {
+        "codeword": [
+            {"lift": 10, "seed": 1, "kind": "stubborn", "max_iter": 4},
+            {"lift": 10, "seed": 2, "kind": "badcrc"},
+            {"lift": 16, "seed": 3, "kind": "clean", "max_iter": 0},
+        ],
+    }
+    case = block.run(scenario)
+    assert case.ring == [(ring.DEC_CFG, 4)]
+    assert case.codewords == [(10, 4, 4), (10, 4, 4), (16, 0, 1)]
+    assert [w[0] for w in case.dec] == [0] * (4 + 4 + 5)
+    assert case.status[ring.DEC_COUNT] == 3
+
+
+def test_scenario_bursts():
+    scenario = {
+        "config": {"ring": [[0x04, 0x02]]},
+        "burst": [
+            {"symbols": 3, "length": 33, "seed": 5, "freq": 0.003, "timing": 0.0005, "snr_db": 30.0},
+            {"symbols": 1, "seed": 6, "phase": 0.25, "timing": 0.0005, "snr_db": 30.0},
+        ],
+    }
+    case = block.run(scenario)
+    assert case.ring[:3] == [(0x04, 0x02), (0x01, 32), (0x02, 0)]
+    assert len(case.ring) == 3 + 16
+    assert case.bursts == [51, 17]
+    assert len(case.trs) == 68 and len(case.corrections) == 2
+    assert case.trs[0][0] == 1 and case.trs[50][1] == 1 and case.trs[51][0] == 1
+    assert case.status[ring.BURST_COUNT] == 2
+    assert case.status[ring.STAT_DEC] & 0x40
+
+    with pytest.raises(ValueError):
+        block.run({"burst": [{"length": 8}, {"length": 9}]})
+
+
+@pytest.mark.parametrize("path", sorted((ROOT / "tests" / "cases").glob("*.toml")), ids=lambda p: p.stem)
+def test_vectors_current(path):
+    with open(path, "rb") as handle:
+        files = gen_cases.lines(block.run(tomllib.load(handle)))
+    for name, content in files.items():
+        committed = (path.with_suffix("") / f"{name}.hex").read_text().splitlines()
+        assert committed[0].startswith("// generated by scripts/gen_cases.py")
+        assert committed[1:] == content, name
