@@ -133,15 +133,20 @@ class Message:
             values.append(np.where(parity ^ sign, -magnitude, magnitude))
         return np.array(values)
 
-    def words(self):
-        """24-bit lane words as stored in the message macros."""
-        words = []
+    def word(self):
+        """The 768-bit message word, lane k in bits 24k to 24k + 23."""
+        word = 0
         for k in range(self.min1.size):
-            word = int(self.min1[k]) | int(self.min2[k]) << 5 | int(self.index[k]) << 10
+            lane = int(self.min1[k]) | int(self.min2[k]) << 5 | int(self.index[k]) << 10
             for e in range(len(self.signs)):
-                word |= int(self.signs[e][k]) << (14 + e)
-            words.append(word)
-        return words
+                lane |= int(self.signs[e][k]) << (14 + e)
+            word |= lane << (24 * k)
+        return word
+
+
+def app_words(app):
+    """The 256-bit APP words, lane k in bits 8k to 8k + 7."""
+    return [sum((int(v) & 0xFF) << (8 * k) for k, v in enumerate(column)) for column in app]
 
 
 @dataclass

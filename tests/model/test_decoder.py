@@ -113,3 +113,12 @@ def test_llr_beats():
     assert beats[0][1] & 0x3F == 0x20
     assert (beats[0][1] >> 6) & 0x3F == 0x21
     assert beats[-1][1] >> 60 == 0
+
+
+def test_message_word():
+    message = decoder.Message(np.array([3, 31]), np.array([5, 31]), np.array([9, 0]),
+                              np.array([[1, 0], [0, 0], [1, 1]]))
+    lane0 = 3 | 5 << 5 | 9 << 10 | 1 << 14 | 1 << 16
+    lane1 = 31 | 31 << 5 | 1 << 16
+    assert message.word() == lane0 | lane1 << 24
+    assert message.r_values().tolist() == [[-2, -30], [2, -30], [-2, 30]]
