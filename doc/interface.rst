@@ -304,7 +304,8 @@ counts bytes modulo three from the end of a ring reset.
 
 A write to this node is performed and its frame forwarded unchanged. A read to this
 node is forwarded with byte 2 replaced. A write to a read-only or unmapped address
-is ignored, and a read of an unmapped address returns 0.
+is ignored, and a read of an unmapped address returns 0. Register bits that the
+tables below do not name are not stored and read as 0.
 
 Registers
 ~~~~~~~~~

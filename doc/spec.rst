@@ -393,7 +393,10 @@ estimate).
 
 A reference-valid flag is set when a burst ends cleanly and cleared by a core
 reset and by an abandoned burst. While it is clear, the first symbol of a burst is
-stored but not correlated.
+stored but not correlated. A burst with more elements a symbol than the previous
+clean burst reads, for its first symbol, subcarriers beyond the stored estimate,
+which hold whatever an earlier burst left there. Software should change
+``TRS_LEN`` upwards only after a core reset or an abandoned burst.
 
 The port alternates one read and one write for every two beats, which sustains the
 input rate. A symbol whose element count is 4k+1 or 4k+2 needs one port cycle more
