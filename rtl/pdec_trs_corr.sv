@@ -1,0 +1,202 @@
+module pdec_trs_corr (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        beat_valid,
+  input  logic        beat_symbol_first,
+  input  logic        beat_symbol_last,
+  input  logic [7:0]  beat_index,
+  input  logic [1:0]  beat_mask,
+  input  logic [31:0] beat_data,
+  input  logic [63:0] ref_word,
+  output logic        symbol_ready,
+  input  logic [1:0]  estimate_bank,
+  input  logic        estimate_frequency,
+  output logic [25:0] estimate_x,
+  output logic [25:0] estimate_y
+);
+
+  localparam int BANKS = 4;
+  localparam int DELAY = 3;
+  localparam int F_BITS = 26;
+  localparam int T_BITS = 25;
+
+  logic        gated_clk;
+  logic        clock_enable;
+
+  logic [DELAY-1:0] delay_valid;
+  logic        delay_first [DELAY];
+  logic        delay_last [DELAY];
+  logic        delay_half [DELAY];
+  logic [1:0]  delay_mask [DELAY];
+  logic [31:0] delay_data [DELAY];
+
+  logic signed [7:0]  r_i [2];
+  logic signed [7:0]  r_q [2];
+  logic signed [7:0]  y_i [2];
+  logic signed [7:0]  y_q [2];
+
+  logic        p_valid;
+  logic        p_first;
+  logic        p_last;
+  logic signed [16:0] p_i [2];
+  logic signed [16:0] p_q [2];
+
+  logic signed [8:0]  scaled_i [2];
+  logic signed [8:0]  scaled_q [2];
+  logic signed [8:0]  previous_i;
+  logic signed [8:0]  previous_q;
+  logic signed [8:0]  before_i;
+  logic signed [8:0]  before_q;
+
+  logic        t_valid;
+  logic        t_first;
+  logic        t_last;
+  logic signed [17:0] sum_i;
+  logic signed [17:0] sum_q;
+  logic signed [16:0] across_i;
+  logic signed [16:0] across_q;
+  logic signed [16:0] within_i;
+  logic signed [16:0] within_q;
+
+  logic [1:0]  write_bank;
+  logic signed [F_BITS-1:0] f_i [BANKS];
+  logic signed [F_BITS-1:0] f_q [BANKS];
+  logic signed [T_BITS-1:0] t_i [BANKS];
+  logic signed [T_BITS-1:0] t_q [BANKS];
+  logic signed [F_BITS-1:0] f_i_base;
+  logic signed [F_BITS-1:0] f_q_base;
+  logic signed [T_BITS-1:0] t_i_base;
+  logic signed [T_BITS-1:0] t_q_base;
+
+  pdec_icg u_icg (
+    .clk       (clk),
+    .enable    (clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  assign clock_enable = rst | beat_valid | (delay_valid != '0) | p_valid | t_valid | symbol_ready;
+
+  // align the beat with its reference word
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      delay_valid <= '0;
+    else
+      delay_valid <= {delay_valid[DELAY-2:0], beat_valid};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (beat_valid) begin
+      delay_first[0] <= beat_symbol_first;
+      delay_last[0] <= beat_symbol_last;
+      delay_half[0] <= beat_index[0];
+      delay_mask[0] <= beat_mask;
+      delay_data[0] <= beat_data;
+    end
+    for (int d = 1; d < DELAY; d++) begin
+      if (delay_valid[d-1]) begin
+        delay_first[d] <= delay_first[d-1];
+        delay_last[d] <= delay_last[d-1];
+        delay_half[d] <= delay_half[d-1];
+        delay_mask[d] <= delay_mask[d-1];
+        delay_data[d] <= delay_data[d-1];
+      end
+    end
+  end
+
+  // reference correlation P
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic [15:0] reference;
+      reference = delay_half[DELAY-1] ? ref_word[32 + 16 * e +: 16] : ref_word[16 * e +: 16];
+      if (delay_mask[DELAY-1][e])
+        reference = 16'd0;
+      r_i[e] = reference[7:0];
+      r_q[e] = reference[15:8];
+      y_i[e] = delay_data[DELAY-1][16 * e +: 8];
+      y_q[e] = delay_data[DELAY-1][16 * e + 8 +: 8];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      p_valid <= 1'b0;
+    else
+      p_valid <= delay_valid[DELAY-1];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (delay_valid[DELAY-1]) begin
+      p_first <= delay_first[DELAY-1];
+      p_last <= delay_last[DELAY-1];
+      for (int e = 0; e < 2; e++) begin
+        p_i[e] <= 17'(r_i[e] * y_i[e]) + 17'(r_q[e] * y_q[e]);
+        p_q[e] <= 17'(r_i[e] * y_q[e]) - 17'(r_q[e] * y_i[e]);
+      end
+    end
+  end
+
+  // neighbour correlation T, the first pair of a beat reaches back to the beat before
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      scaled_i[e] = p_i[e][16:8];
+      scaled_q[e] = p_q[e][16:8];
+    end
+    before_i = p_first ? 9'sd0 : previous_i;
+    before_q = p_first ? 9'sd0 : previous_q;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      t_valid <= 1'b0;
+    else
+      t_valid <= p_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (p_valid) begin
+      t_first <= p_first;
+      t_last <= p_last;
+      previous_i <= scaled_i[1];
+      previous_q <= scaled_q[1];
+      sum_i <= 18'(p_i[0]) + 18'(p_i[1]);
+      sum_q <= 18'(p_q[0]) + 18'(p_q[1]);
+      across_i <= 17'(before_i * scaled_i[0]) + 17'(before_q * scaled_q[0]);
+      across_q <= 17'(before_i * scaled_q[0]) - 17'(before_q * scaled_i[0]);
+      within_i <= 17'(scaled_i[0] * scaled_i[1]) + 17'(scaled_q[0] * scaled_q[1]);
+      within_q <= 17'(scaled_i[0] * scaled_q[1]) - 17'(scaled_q[0] * scaled_i[1]);
+    end
+  end
+
+  // accumulate into the bank of the symbol, one bank a symbol
+  assign f_i_base = t_first ? '0 : f_i[write_bank];
+  assign f_q_base = t_first ? '0 : f_q[write_bank];
+  assign t_i_base = t_first ? '0 : t_i[write_bank];
+  assign t_q_base = t_first ? '0 : t_q[write_bank];
+
+  always_ff @(posedge gated_clk) begin
+    if (t_valid) begin
+      f_i[write_bank] <= f_i_base + F_BITS'(sum_i);
+      f_q[write_bank] <= f_q_base + F_BITS'(sum_q);
+      t_i[write_bank] <= t_i_base + T_BITS'(across_i) + T_BITS'(within_i);
+      t_q[write_bank] <= t_q_base + T_BITS'(across_q) + T_BITS'(within_q);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      write_bank <= 2'd0;
+      symbol_ready <= 1'b0;
+    end else begin
+      if (t_valid & t_last)
+        write_bank <= write_bank + 2'd1;
+      symbol_ready <= t_valid & t_last;
+    end
+  end
+
+  // estimate for the phase unit
+  assign estimate_x = estimate_frequency ? f_i[estimate_bank] : F_BITS'(t_i[estimate_bank]);
+  assign estimate_y = estimate_frequency ? f_q[estimate_bank] : F_BITS'(t_q[estimate_bank]);
+
+endmodule
