@@ -1,0 +1,61 @@
+PNR_NETLIST ?= $(BUILD)/synth/pdec.v
+PNR_SDC ?= constraints/pdec_func.sdc
+PNR_CONSTRAINTS = $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard constraints/pdec_common.sdc))
+PNR_ENV = BUILD=$(BUILD) NETLIST=$(PNR_NETLIST) SDC="$(PNR_SDC)" PLATFORM_DIR=$(PLATFORM_DIR)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl
+PICTURE ?= doc/layout.png
+
+.PHONY: scan-swap global-place scan-stitch picture check-floorplan-faults FORCE
+
+# A stage reruns only when the content of its inputs changes. The stamp holds
+# their checksums and keeps its date while they stay the same.
+# stage name, script, inputs
+define stage
+$(BUILD)/$(1).sum: $(3) $(2) $(FLOW_COMMON) FORCE
+	@mkdir -p $(BUILD)/logs
+	@{ sha256sum $(3) $(2) $(FLOW_COMMON); echo "$(PNR_ENV)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sum
+	@rm -f $$@ $(BUILD)/$(1).def
+	@echo "$(1): $(2)"
+	@start=$$$$(date +%s); \
+	$(PNR_ENV) $(PNR) -exit $(2) > $(BUILD)/logs/$(1).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(PNR_NETLIST)))
+$(eval $(call stage,pdn,flow/pdn.tcl,$(BUILD)/floorplan.odb))
+$(eval $(call stage,swap,flow/scan_swap.tcl,$(BUILD)/pdn.odb))
+$(eval $(call stage,gplace,flow/place.tcl,$(BUILD)/swap.odb $(PNR_CONSTRAINTS)))
+$(eval $(call stage,stitch,flow/scan_stitch.tcl,$(BUILD)/gplace.odb))
+$(eval $(call stage,place,flow/detail.tcl,$(BUILD)/stitch.odb $(PNR_CONSTRAINTS)))
+
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan-swap: $(BUILD)/swap.odb
+global-place: $(BUILD)/gplace.odb
+scan-stitch: $(BUILD)/stitch.odb
+place: $(BUILD)/place.odb
+
+picture: $(BUILD)/place.odb flow/picture.tcl
+	BUILD=$(BUILD) PICTURE=$(PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+check-floorplan: $(BUILD)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/swap.def
+
+# every fault in tests/faults/floorplan must make the check fail
+check-floorplan-faults: $(BUILD)/place.odb
+	@for fault in tests/faults/floorplan/*.sed; do \
+	  sed -f $$fault $(BUILD)/place.def > $(BUILD)/fault.def; \
+	  if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/fault.def --floorplan-def $(BUILD)/swap.def \
+	    > $(BUILD)/logs/fault.log 2>&1; then \
+	    echo "$$fault: not caught"; exit 1; \
+	  fi; \
+	  echo "$$fault: $$(grep -m1 FAIL $(BUILD)/logs/fault.log)"; \
+	done
+
+early: $(BUILD)/place.odb
+	signoff run signoff/pdec.toml --early $(BUILD)/place.def

@@ -1,0 +1,81 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc open_stage {name} {
+  read_libraries
+  read_db $::build/$name.odb
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+# constraints
+# Queries typed in the constraint files themselves run at level 1. Any of
+# them that comes back empty is a constraint that matches nothing, which
+# the timer would only warn about and drop.
+proc read_constraints {} {
+  set ::unmatched {}
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $query ::sdc_$query
+    proc $query {args} [format {
+      set found [::sdc_%1$s {*}$args]
+      if {[info level] == 1 && [llength $found] == 0} {
+        lappend ::unmatched "%1$s $args"
+      }
+      return $found
+    } $query]
+  }
+  foreach file $::sdc_files {
+    read_sdc $file
+  }
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $query {}
+    rename ::sdc_$query ::$query
+  }
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::dont_use_cells
+}
+
+# macros by master and instance name
+proc macro_index {inst group} {
+  if {[regexp "${group}(\\d*)\[./\]u_mem\$" [$inst getName] -> index]} {
+    return [expr {$index eq "" ? 0 : $index}]
+  }
+  return -1
+}
+
+proc find_macros {master group} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      set index [macro_index $inst $group]
+      if {$index < 0} {
+        fail "macro [$inst getName] of $master does not match ${group}N/u_mem"
+      }
+      lappend found [list $index $inst]
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+
+proc micron {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {micron} {
+  return [expr {round($micron * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

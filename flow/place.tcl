@@ -1,0 +1,110 @@
+source flow/common.tcl
+open_stage swap
+read_constraints
+
+set block [ord::get_db_block]
+set problems {}
+
+# constraints
+foreach query $::unmatched {
+  lappend problems "constraint matches nothing: $query"
+}
+# Scan inputs are stitched after global placement, so an SI pin on no net is
+# not yet an endpoint.
+tee -variable report -quiet {check_setup -unconstrained_endpoints -verbose}
+set unconstrained {}
+foreach line [split $report \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  if {[regexp {^(.*)/SI$} $name -> inst_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+      continue
+    }
+  }
+  lappend unconstrained $name
+}
+if {[llength $unconstrained] > 0} {
+  lappend problems "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 9]"
+}
+
+# macros
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    lappend problems "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend problems "macro $name is not inside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width != 0 || [$box yMin] % [dbu 0.048] != 0} {
+    lappend problems "macro $name is off the site and M4 track grid"
+  }
+  set expected [expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? "R0" : "MY"}]
+  if {[$inst getOrient] ne $expected} {
+    lappend problems "macro $name is [$inst getOrient], not $expected"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend problems "macro $name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+if {[llength $macros] != 8} {
+  lappend problems "[llength $macros] macros, not 8"
+}
+
+# supplies
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      incr loose
+      if {$loose <= 10} {
+        lappend problems "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    lappend problems "supply $net is not connected: $message"
+  }
+}
+
+if {[llength $problems] > 0} {
+  foreach problem $problems {
+    puts "FAIL: $problem"
+  }
+  exit 1
+}
+
+# global placement
+set_thread_count $place_threads
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_placement -timing_driven -density $place_density
+set_thread_count $threads
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage gplace

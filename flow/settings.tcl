@@ -1,0 +1,80 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# design and kit
+set design pdec
+set build [env_or BUILD build/pdec]
+set netlist [env_or NETLIST $build/synth/pdec.v]
+set sdc_files [env_or SDC constraints/pdec_func.sdc]
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set vt_flavours {R L SL}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  set lib_vt [string map {R RVT L LVT SL SLVT} $vt]
+  foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SIMPLE_*_211120.lib.gz SEQ_*_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * ${lib_vt}_SS_nldm] $group]
+  }
+}
+set macro_masters {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+set site asap7sc7p5t
+set threads 4
+set place_threads 8
+
+# floorplan
+set target_utilization 0.46
+set aspect_ratio 1.3
+set core_margin 2.16
+set resync_band 50.0
+set app_band 9.0
+set shift_band 40.0
+set east_strip 15.0
+set macro_halo 1.08
+set macro_pin_halo 3.24
+set macro_pin_density 0.4
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pass_pin_pitch 0.144
+set pass_pin_start 2.0
+set pin_corner_keepout 3.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# grid
+set supply_pin_layer M9
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 6.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# placement
+set signal_layers M1-M7
+set clock_layers M4-M7
+set place_density 0.62
+set scan_chains 8
+set chain_clock clk
+set ring_chain_clock ring_clk
+set async_inputs {rst_n ring_rst_n}
+set scan_balance 4
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* DFFLQx* ICGx*DC* SDFL*}
+set setup_margin 0.0
