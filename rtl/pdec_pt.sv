@@ -1,0 +1,21 @@
+module pdec_pt (
+  input  logic         clk,
+  input  logic [255:0] pt_in_data,
+  input  logic         pt_in_valid,
+  output logic [255:0] pt_out_data,
+  output logic         pt_out_valid
+);
+
+  // no reset, so a core reset never interrupts the bus
+  logic [256:0] north_stage;
+  logic [256:0] south_stage;
+
+  always_ff @(posedge clk) begin
+    north_stage <= {pt_in_valid, pt_in_data};
+    south_stage <= north_stage;
+  end
+
+  assign pt_out_valid = south_stage[256];
+  assign pt_out_data  = south_stage[255:0];
+
+endmodule

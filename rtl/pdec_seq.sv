@@ -1,0 +1,137 @@
+module pdec_seq (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        rst,
+
+  input  logic        seq_start,
+  input  logic [5:0]  seq_lift,
+  input  logic        seq_restore,
+  output logic        seq_ready,
+
+  output logic [5:0]  cur_lift,
+  output logic        loop_restore,
+  output logic        trs_hold,
+
+  output logic        snap_req,
+  input  logic        snap_landed,
+
+  input  logic        cw_done,
+  input  logic [3:0]  cw_iters,
+  input  logic        cw_pass,
+  input  logic        len_err,
+  input  logic        burst_active,
+  input  logic        burst_done,
+  input  logic        burst_abandon,
+  input  logic [15:0] freq_out,
+  input  logic [15:0] time_out,
+  input  logic        ref_valid,
+  output logic [63:0] stat_word
+);
+
+  // core reset synchronizer
+  pdec_sync #(.STAGES(3)) u_rst_sync (
+    .clk (clk),
+    .d   (~rst_n),
+    .q   (rst)
+  );
+
+  // start port
+  logic start_taken;
+  logic start_wait;
+  logic start_again;
+  logic restore_wanted;
+  logic lift_ok;
+
+  assign seq_ready   = !rst && !start_wait && !loop_restore && !burst_active;
+  assign start_taken = seq_start && seq_ready;
+  assign trs_hold    = start_wait || loop_restore;
+
+  // bg2 lifting sizes up to 32
+  always_comb begin
+    if (seq_lift >= 6'd2 && seq_lift <= 6'd16)
+      lift_ok = 1'b1;
+    else if (seq_lift >= 6'd18 && seq_lift <= 6'd32)
+      lift_ok = !seq_lift[0];
+    else
+      lift_ok = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cur_lift <= 6'd32;
+    else if (start_taken && lift_ok)
+      cur_lift <= seq_lift;
+  end
+
+  // snapshot requests
+  // A start taken while an earlier request is still open waits for the
+  // landing after that one, so its snapshot is never older than the start.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_req       <= 1'b1;
+      start_wait     <= 1'b0;
+      start_again    <= 1'b0;
+      restore_wanted <= 1'b0;
+      loop_restore   <= 1'b0;
+    end else begin
+      loop_restore <= 1'b0;
+      if (start_taken) begin
+        snap_req       <= 1'b1;
+        start_wait     <= 1'b1;
+        start_again    <= snap_req && !snap_landed;
+        restore_wanted <= seq_restore;
+      end else if (snap_landed) begin
+        if (start_again) begin
+          start_again <= 1'b0;
+        end else begin
+          snap_req     <= 1'b0;
+          start_wait   <= 1'b0;
+          loop_restore <= start_wait && restore_wanted;
+        end
+      end
+    end
+  end
+
+  // status registers
+  logic [3:0] last_iters;
+  logic       last_pass;
+  logic       len_err_seen;
+  logic       lift_err_seen;
+  logic [7:0] dec_count;
+  logic [7:0] burst_count;
+  logic [7:0] abandon_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_iters    <= 4'd0;
+      last_pass     <= 1'b0;
+      len_err_seen  <= 1'b0;
+      lift_err_seen <= 1'b0;
+      dec_count     <= 8'd0;
+      burst_count   <= 8'd0;
+      abandon_count <= 8'd0;
+    end else begin
+      if (cw_done) begin
+        last_iters <= cw_iters;
+        last_pass  <= cw_pass;
+        dec_count  <= dec_count + 8'd1;
+      end
+      if (len_err)
+        len_err_seen <= 1'b1;
+      if (start_taken && !lift_ok)
+        lift_err_seen <= 1'b1;
+      if (burst_done)
+        burst_count <= burst_count + 8'd1;
+      if (burst_abandon)
+        abandon_count <= abandon_count + 8'd1;
+    end
+  end
+
+  assign stat_word = {abandon_count,
+                      burst_count,
+                      dec_count,
+                      lift_err_seen, ref_valid, len_err_seen, last_pass, last_iters,
+                      time_out,
+                      freq_out};
+
+endmodule
