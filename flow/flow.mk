@@ -46,15 +46,30 @@ picture: $(BUILD)/place.odb flow/picture.tcl
 check-floorplan: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/swap.def
 
-# every fault in tests/faults/floorplan must make the check fail
+# Every fault in tests/faults/floorplan must raise a failure that the layout
+# itself does not have. Faults named floorplan_* break the floorplan DEF, the
+# others the placed DEF.
+FAULT_DIR = $(BUILD)/faults
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
+
 check-floorplan-faults: $(BUILD)/place.odb
+	@mkdir -p $(FAULT_DIR)
+	@$(CHECK_FLOORPLAN) --def $(BUILD)/place.def --floorplan-def $(BUILD)/swap.def \
+	  | grep '^FAIL' > $(FAULT_DIR)/baseline.txt || true
 	@for fault in tests/faults/floorplan/*.sed; do \
-	  sed -f $$fault $(BUILD)/place.def > $(BUILD)/fault.def; \
-	  if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/fault.def --floorplan-def $(BUILD)/swap.def \
-	    > $(BUILD)/logs/fault.log 2>&1; then \
-	    echo "$$fault: not caught"; exit 1; \
+	  name=$$(basename $$fault .sed); \
+	  placed=$(BUILD)/place.def; floorplan=$(BUILD)/swap.def; \
+	  case $$name in \
+	    floorplan_*) floorplan=$(FAULT_DIR)/$$name.def; sed -f $$fault $(BUILD)/swap.def > $$floorplan ;; \
+	    *) placed=$(FAULT_DIR)/$$name.def; sed -f $$fault $(BUILD)/place.def > $$placed ;; \
+	  esac; \
+	  $(CHECK_FLOORPLAN) --def $$placed --floorplan-def $$floorplan > $(FAULT_DIR)/$$name.log; \
+	  status=$$?; \
+	  grep '^FAIL' $(FAULT_DIR)/$$name.log | grep -vxFf $(FAULT_DIR)/baseline.txt > $(FAULT_DIR)/$$name.new; \
+	  if [ $$status -eq 0 ] || [ ! -s $(FAULT_DIR)/$$name.new ]; then \
+	    echo "$$name: not caught"; exit 1; \
 	  fi; \
-	  echo "$$fault: $$(grep -m1 FAIL $(BUILD)/logs/fault.log)"; \
+	  echo "$$name: $$(head -n 1 $(FAULT_DIR)/$$name.new)"; \
 	done
 
 early: $(BUILD)/place.odb

@@ -1,0 +1,2 @@
+# the first scan input in the netlist left unconnected
+0,/ SI )/ s/( [^()]* SI )//
