@@ -8,14 +8,15 @@ module pdec_pt (
 
   // no reset, so a core reset never interrupts the bus
   logic [256:0] north_stage;
-  logic [256:0] south_stage;
+  logic [256:0] south_stage_n;
 
+  // The south stage holds the complement. The kit's flops have only an
+  // inverted output, so each stage then drives the next without an inverter.
   always_ff @(posedge clk) begin
-    north_stage <= {pt_in_valid, pt_in_data};
-    south_stage <= north_stage;
+    north_stage   <= {pt_in_valid, pt_in_data};
+    south_stage_n <= ~north_stage;
   end
 
-  assign pt_out_valid = south_stage[256];
-  assign pt_out_data  = south_stage[255:0];
+  assign {pt_out_valid, pt_out_data} = ~south_stage_n;
 
 endmodule

@@ -17,11 +17,15 @@ module pdec_ring (
   localparam logic [7:0] NODE_ADDRESS = 8'h50;
 
   // ring reset synchronizer
+  logic ring_rst_n_sync;
+
   pdec_sync #(.STAGES(2)) u_ring_rst_sync (
     .clk (ring_clk),
-    .d   (~ring_rst_n),
-    .q   (ring_rst)
+    .d   (ring_rst_n),
+    .q   (ring_rst_n_sync)
   );
+
+  assign ring_rst = !ring_rst_n_sync;
 
   // frame position
   logic       byte_fire;
@@ -163,8 +167,8 @@ module pdec_ring (
   end
 
   // register stage with skid entry
-  // ring_in_ready comes from flops only. A plain stage would pass
-  // ring_out_ready straight to ring_in_ready, which the port budgets forbid.
+  // ring_in_ready comes from flops only, so a ready never runs through
+  // several nodes of the ring in one cycle.
   logic [7:0] pass_byte;
   logic       out_valid;
   logic       out_free;

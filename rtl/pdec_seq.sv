@@ -29,11 +29,15 @@ module pdec_seq (
 );
 
   // core reset synchronizer
+  logic rst_n_sync;
+
   pdec_sync #(.STAGES(3)) u_rst_sync (
     .clk (clk),
-    .d   (~rst_n),
-    .q   (rst)
+    .d   (rst_n),
+    .q   (rst_n_sync)
   );
+
+  assign rst = !rst_n_sync;
 
   // start port
   logic start_taken;
