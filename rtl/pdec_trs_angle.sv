@@ -10,7 +10,7 @@ module pdec_trs_angle (
 );
 
   localparam int WIDTH = 27;
-  localparam int PER_CYCLE = 2;
+  localparam int PER_CYCLE = 1;
   localparam int CYCLES = 16 / PER_CYCLE;
 
   // round(2^20 atan(2^-i) / (2 pi))

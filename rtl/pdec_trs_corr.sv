@@ -6,7 +6,6 @@ module pdec_trs_corr (
   input  logic        beat_symbol_first,
   input  logic        beat_symbol_last,
   input  logic [7:0]  beat_index,
-  input  logic [1:0]  beat_mask,
   input  logic [31:0] beat_data,
   input  logic [63:0] ref_word,
   output logic        symbol_ready,
@@ -28,7 +27,6 @@ module pdec_trs_corr (
   logic        delay_first [DELAY];
   logic        delay_last [DELAY];
   logic        delay_half [DELAY];
-  logic [1:0]  delay_mask [DELAY];
   logic [31:0] delay_data [DELAY];
 
   logic signed [7:0]  r_i [2];
@@ -87,31 +85,23 @@ module pdec_trs_corr (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (beat_valid) begin
-      delay_first[0] <= beat_symbol_first;
-      delay_last[0] <= beat_symbol_last;
-      delay_half[0] <= beat_index[0];
-      delay_mask[0] <= beat_mask;
-      delay_data[0] <= beat_data;
-    end
+    delay_first[0] <= beat_symbol_first;
+    delay_last[0] <= beat_symbol_last;
+    delay_half[0] <= beat_index[0];
+    delay_data[0] <= beat_data;
     for (int d = 1; d < DELAY; d++) begin
-      if (delay_valid[d-1]) begin
-        delay_first[d] <= delay_first[d-1];
-        delay_last[d] <= delay_last[d-1];
-        delay_half[d] <= delay_half[d-1];
-        delay_mask[d] <= delay_mask[d-1];
-        delay_data[d] <= delay_data[d-1];
-      end
+      delay_first[d] <= delay_first[d-1];
+      delay_last[d] <= delay_last[d-1];
+      delay_half[d] <= delay_half[d-1];
+      delay_data[d] <= delay_data[d-1];
     end
   end
 
-  // reference correlation P
+  // reference correlation P, left unmasked for symbols without a reference because the loops never read their bank
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       logic [15:0] reference;
       reference = delay_half[DELAY-1] ? ref_word[32 + 16 * e +: 16] : ref_word[16 * e +: 16];
-      if (delay_mask[DELAY-1][e])
-        reference = 16'd0;
       r_i[e] = reference[7:0];
       r_q[e] = reference[15:8];
       y_i[e] = delay_data[DELAY-1][16 * e +: 8];
@@ -127,13 +117,11 @@ module pdec_trs_corr (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (delay_valid[DELAY-1]) begin
-      p_first <= delay_first[DELAY-1];
-      p_last <= delay_last[DELAY-1];
-      for (int e = 0; e < 2; e++) begin
-        p_i[e] <= 17'(r_i[e] * y_i[e]) + 17'(r_q[e] * y_q[e]);
-        p_q[e] <= 17'(r_i[e] * y_q[e]) - 17'(r_q[e] * y_i[e]);
-      end
+    p_first <= delay_first[DELAY-1];
+    p_last <= delay_last[DELAY-1];
+    for (int e = 0; e < 2; e++) begin
+      p_i[e] <= 17'(r_i[e] * y_i[e]) + 17'(r_q[e] * y_q[e]);
+      p_q[e] <= 17'(r_i[e] * y_q[e]) - 17'(r_q[e] * y_i[e]);
     end
   end
 
@@ -156,17 +144,20 @@ module pdec_trs_corr (
 
   always_ff @(posedge gated_clk) begin
     if (p_valid) begin
-      t_first <= p_first;
-      t_last <= p_last;
       previous_i <= scaled_i[1];
       previous_q <= scaled_q[1];
-      sum_i <= 18'(p_i[0]) + 18'(p_i[1]);
-      sum_q <= 18'(p_q[0]) + 18'(p_q[1]);
-      across_i <= 17'(before_i * scaled_i[0]) + 17'(before_q * scaled_q[0]);
-      across_q <= 17'(before_i * scaled_q[0]) - 17'(before_q * scaled_i[0]);
-      within_i <= 17'(scaled_i[0] * scaled_i[1]) + 17'(scaled_q[0] * scaled_q[1]);
-      within_q <= 17'(scaled_i[0] * scaled_q[1]) - 17'(scaled_q[0] * scaled_i[1]);
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    t_first <= p_first;
+    t_last <= p_last;
+    sum_i <= 18'(p_i[0]) + 18'(p_i[1]);
+    sum_q <= 18'(p_q[0]) + 18'(p_q[1]);
+    across_i <= 17'(before_i * scaled_i[0]) + 17'(before_q * scaled_q[0]);
+    across_q <= 17'(before_i * scaled_q[0]) - 17'(before_q * scaled_i[0]);
+    within_i <= 17'(scaled_i[0] * scaled_i[1]) + 17'(scaled_q[0] * scaled_q[1]);
+    within_q <= 17'(scaled_i[0] * scaled_q[1]) - 17'(scaled_q[0] * scaled_i[1]);
   end
 
   // accumulate into the bank of the symbol, one bank a symbol

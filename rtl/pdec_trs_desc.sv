@@ -22,7 +22,6 @@ module pdec_trs_desc (
   output logic        beat_symbol_last,
   output logic        beat_read,
   output logic [7:0]  beat_index,
-  output logic [1:0]  beat_mask,
   output logic [31:0] beat_data,
   output logic        symbol_done,
   output logic [1:0]  symbol_bank,
@@ -87,10 +86,11 @@ module pdec_trs_desc (
   logic [8:0]  burst_len;
   logic [11:0] burst_gains;
   logic [30:0] burst_cinit [4];
-  logic [8:0]  ref_len;
   logic [1:0]  bank_count;
   logic [2:0]  pending;
   logic        stall;
+  logic        blocked;
+  logic [2:0]  pending_next;
   logic [1:0]  abandon_backlog;
 
   logic        take;
@@ -105,7 +105,7 @@ module pdec_trs_desc (
   logic [7:0]  index_now;
   logic        symbol_zero_now;
   logic        correlate_now;
-  logic [1:0]  mask_now;
+  logic        single_now;
   logic [1:0]  abandon_now;
 
   logic        s1_valid;
@@ -113,7 +113,7 @@ module pdec_trs_desc (
   logic        s1_last;
   logic        s1_read;
   logic [7:0]  s1_index;
-  logic [1:0]  s1_mask;
+  logic        s1_single;
   logic [1:0]  s1_symbol;
   logic [47:0] s1_data;
 
@@ -122,7 +122,7 @@ module pdec_trs_desc (
   logic        s2_last;
   logic        s2_read;
   logic [7:0]  s2_index;
-  logic [1:0]  s2_mask;
+  logic        s2_single;
   logic [47:0] s2_data;
 
   logic [30:0] x1_state;
@@ -141,8 +141,8 @@ module pdec_trs_desc (
 
   assign clock_enable = rst | trs_valid | s1_valid | s2_valid | beat_valid | stall | estimate_pop | burst_abandon;
 
-  // port
-  assign trs_ready = !rst & !trs_hold & !stall & (pending != 3'(BANKS));
+  // port, held off for one cycle after a 4k+1 or 4k+2 symbol and while every bank waits for the loops
+  assign trs_ready = !rst & !trs_hold & !blocked;
   assign take = trs_valid & trs_ready;
 
   // framing of the beat on the port
@@ -157,11 +157,10 @@ module pdec_trs_desc (
   assign symbol_end = accept & symbol_last;
   assign abandon_now = 2'(abandon_old) + 2'(abandon_last);
 
-  // reference use and element masks
+  // reference use, and the one-element beat that ends an odd symbol
   assign symbol_zero_now = trs_first | symbol_zero;
   assign correlate_now = trs_first ? (ref_valid & !in_burst) : (!symbol_zero | use_reference);
-  assign mask_now[0] = !correlate_now | (symbol_zero_now & ({index_now, 1'b0} > ref_len));
-  assign mask_now[1] = !correlate_now | (symbol_zero_now & ({index_now, 1'b1} > ref_len)) | (symbol_last & !len_now[0]);
+  assign single_now = symbol_last & !len_now[0];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -171,7 +170,6 @@ module pdec_trs_desc (
       symbol_zero <= 1'b0;
       use_reference <= 1'b0;
       ref_valid <= 1'b0;
-      ref_len <= 9'd0;
       bank_count <= 2'd0;
       stall <= 1'b0;
     end else begin
@@ -190,12 +188,10 @@ module pdec_trs_desc (
       end else if (take & trs_first) begin
         symbol_count <= 2'd0;
       end
-      if (clean) begin
+      if (clean)
         ref_valid <= 1'b1;
-        ref_len <= len_now;
-      end else if (abandon_now != 2'd0) begin
+      else if (abandon_now != 2'd0)
         ref_valid <= 1'b0;
-      end
     end
   end
 
@@ -212,11 +208,16 @@ module pdec_trs_desc (
   end
 
   // symbols waiting for the loops, one bank each
+  assign pending_next = pending + 3'(symbol_end) - 3'(estimate_pop);
+
   always_ff @(posedge gated_clk) begin
-    if (rst)
+    if (rst) begin
       pending <= 3'd0;
-    else
-      pending <= pending + 3'(symbol_end) - 3'(estimate_pop);
+      blocked <= 1'b0;
+    end else begin
+      pending <= pending_next;
+      blocked <= (symbol_end & !len_now[1]) | (pending_next == 3'(BANKS));
+    end
   end
 
   assign burst_active = in_burst | (pending != 3'd0);
@@ -245,14 +246,17 @@ module pdec_trs_desc (
       s1_last <= symbol_last;
       s1_read <= correlate_now;
       s1_index <= index_now;
-      s1_mask <= mask_now;
+      s1_single <= single_now;
       s1_symbol <= trs_first ? 2'd0 : symbol_count;
-      s1_data <= trs_data;
       symbol_bank <= bank_count;
       symbol_timing <= correlate_now;
       symbol_frequency <= !symbol_zero_now;
       symbol_clean <= clean;
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    s1_data <= trs_data;
   end
 
   assign symbol_done = s1_valid & s1_last;
@@ -287,14 +291,12 @@ module pdec_trs_desc (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (s1_valid) begin
-      s2_first <= s1_first;
-      s2_last <= s1_last;
-      s2_read <= s1_read;
-      s2_index <= s1_index;
-      s2_mask <= s1_mask;
-      s2_data <= s1_data;
-    end
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_read <= s1_read;
+    s2_index <= s1_index;
+    s2_single <= s1_single;
+    s2_data <= s1_data;
   end
 
   // descramble and round
@@ -311,6 +313,8 @@ module pdec_trs_desc (
       rounded[16 * e +: 8] = round_component((c[0] == c[1]) ? i_in : q_in, c[1]);
       rounded[16 * e + 8 +: 8] = round_component((c[0] == c[1]) ? q_in : i_in, c[0]);
     end
+    if (s2_single)
+      rounded[31:16] = 16'd0;
   end
 
   // stage 3, to the reference store and the correlator
@@ -322,14 +326,11 @@ module pdec_trs_desc (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (s2_valid) begin
-      beat_symbol_first <= s2_first;
-      beat_symbol_last <= s2_last;
-      beat_read <= s2_read;
-      beat_index <= s2_index;
-      beat_mask <= s2_mask;
-      beat_data <= rounded;
-    end
+    beat_symbol_first <= s2_first;
+    beat_symbol_last <= s2_last;
+    beat_read <= s2_read;
+    beat_index <= s2_index;
+    beat_data <= rounded;
   end
 
 endmodule

@@ -64,11 +64,14 @@ module pdec_trs_ref (
       mem_address <= {region, beat_index[7:1]};
   end
 
+  // subcarriers past the end of a symbol are written as zero
   always_ff @(posedge gated_clk) begin
     if (beat_valid & !beat_index[0])
       mem_wdata[31:0] <= beat_data;
     if (beat_valid & beat_index[0])
       mem_wdata[63:32] <= beat_data;
+    else if (beat_valid & beat_symbol_last)
+      mem_wdata[63:32] <= 32'd0;
   end
 
   pdec_ram_ref u_ref (
