@@ -37,4 +37,25 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hol
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 report_cell_usage > $reports/place_cells.rpt
 
+# static drop
+# The kit gives M8 and M9 no resistance, which the drop analysis refuses.
+# Macro powers are the specification's, read from its limits.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set limits [read [open signoff/pdec.limits.toml]]
+foreach {match master milliwatts} [regexp -all -inline -line {^macro_mw\.(\w+)\s*=\s*([0-9.]+)} $limits] {
+  dict set macro_power $master [expr {$milliwatts * 1e-3}]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
+set_power_activity -input -activity $input_activity
+report_power > $reports/place_power.rpt
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file $reports/place_ir_$net.csv
+}
+
 save_stage place

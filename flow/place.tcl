@@ -97,6 +97,31 @@ if {[llength $problems] > 0} {
   exit 1
 }
 
+# pass-through stages
+# The first stage of the bus is held along the north edge and the second
+# along the south edge of the resync band, under their pins.
+set core [$block getCoreArea]
+set band_right [expr {[$core xMin] + [dbu $resync_band]}]
+foreach {name pattern bottom top} [list \
+    pass_north $pass_first_stage [expr {[$core yMax] - [dbu $pass_stage_depth]}] [$core yMax] \
+    pass_south $pass_second_stage [$core yMin] [expr {[$core yMin] + [dbu $pass_stage_depth]}]] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] $bottom $band_right $top
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    fail "no instance matches $pattern"
+  }
+  puts "$name: $members flops"
+}
+
 # global placement
 set_thread_count $place_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -66,8 +66,12 @@ set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+set input_activity 0.2
 
 # placement
+set pass_first_stage {*north_stage*}
+set pass_second_stage {*south_stage*}
+set pass_stage_depth 8.1
 set signal_layers M1-M7
 set clock_layers M4-M7
 set place_density 0.62
