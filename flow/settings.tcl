@@ -41,7 +41,7 @@ set app_band 9.0
 set shift_band 40.0
 set east_strip 15.0
 set macro_halo 1.08
-set macro_pin_halo 3.24
+set macro_pin_halo 3.78
 set macro_pin_density 0.4
 
 # pins

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import os
 import re
@@ -278,6 +279,24 @@ def check_keepouts(checker, placed, macros, boxes, settings):
                   f"{len(intruders)} cells within {halo} um of a macro, such as {intruders[:3]}")
 
 
+def check_pass_stages(checker, placed, macros, settings):
+    left, bottom, right, top = placed.core()
+    depth = settings["pass_stage_depth"]
+    band = left + settings["resync_band"]
+    for key, low, high in (("pass_first_stage", top - depth, top), ("pass_second_stage", bottom, bottom + depth)):
+        pattern = str(settings[key])
+        flops = [component for name, component in placed.components.items()
+                 if fnmatch.fnmatchcase(name, pattern) and component["status"]]
+        astray = []
+        for component in flops:
+            box = box_of(component, macros)
+            if box[1] < low - TOLERANCE_UM or box[3] > high + TOLERANCE_UM or box[2] > band + TOLERANCE_UM:
+                astray.append(component)
+        checker.check(flops and not astray,
+                      f"{len(flops)} cells {pattern} within {depth} um of their edge in the resync band",
+                      f"{len(astray)} of {len(flops)} cells {pattern} away from their edge of the resync band")
+
+
 def edge_of(pin, die):
     distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
                  "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
@@ -528,6 +547,7 @@ def main():
     check_floorplan(checker, floorplan, macros, settings)
     boxes = check_macros(checker, placed, macros, settings)
     check_keepouts(checker, placed, macros, boxes, settings)
+    check_pass_stages(checker, placed, macros, settings)
     check_pins(checker, placed, edges, settings, limits)
     check_layers(checker, placed, settings, limits)
     check_chains(checker, placed, macros, settings, asynchronous)
