@@ -36,7 +36,7 @@ module pdec_cdc (
   pdec_sync #(.STAGES(3)) u_echo_sync (.clk(clk), .d(down_echo), .q(down_echo_core));
   pdec_sync #(.STAGES(3)) u_cfg_ack_sync (.clk(clk), .d(cfg_ack), .q(cfg_ack_core));
   pdec_sync #(.STAGES(3)) u_stat_ack_sync (.clk(clk), .d(stat_ack), .q(stat_ack_core));
-  pdec_sync #(.STAGES(3)) u_ring_rst_sync (.clk(clk), .d(ring_rst), .q(ring_down_core));
+  pdec_sync #(.STAGES(3)) u_ring_down_sync (.clk(clk), .d(ring_rst), .q(ring_down_core));
 
   // synchronizers into the ring
   logic core_down;
