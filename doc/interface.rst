@@ -449,7 +449,8 @@ synchronizers, and releases it the same number of cycles after the pin rises.
    * - Ring reset alone
      - The core keeps its configuration copy and finishes the work in hand. A
        snapshot request outstanding at the ring reset is issued again after it
-       ends.
+       ends, so that snapshot holds the defaults and any writes that follow the
+       ring reset closely.
      - Configuration registers return to their defaults and the status copy to
        zero until the next capture. ``ring_in_ready`` and ``ring_out_valid`` are low
        while it is asserted, a byte held in the node is dropped, and the frame count
@@ -462,6 +463,9 @@ Order where requests meet
 
 - A start taken in the same cycle as a codeword's first beat does not apply to that
   codeword.
+- A start taken in the same cycle as a burst's first beat holds the rest of the burst
+  until the start's snapshot has landed. Whether its restore comes before or after
+  the burst's first loop update is free.
 - A snapshot that lands in the same cycle as a burst's or codeword's first beat is
   not used by it. It is used from the next cycle.
 - A ring write and a snapshot copy in the same ring cycle: the snapshot has the old
