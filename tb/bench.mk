@@ -1,0 +1,43 @@
+# testbench in Verilator, every run of design.json
+BENCH_DIR = $(BUILD)/bench
+BENCH_JOBS ?= 4
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_MODELS = $(sort $(wildcard models/*.sv)) tb/icg_cell.sv
+BENCH_PROGRAM = $(BENCH_DIR)/obj/bench
+
+VERILATOR ?= verilator
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY \
+	--x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: bench bench-build cases
+
+cases:
+	$(PYTHON) scripts/gen_cases.py
+
+bench-build: $(BENCH_PROGRAM)
+
+$(BENCH_PROGRAM): $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench \
+		$(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| (grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1)
+
+# each run is named after its plusargs, as sign-off names it
+bench: $(BENCH_PROGRAM)
+	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	| { failed=0; while read -r args; do \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+		log=$(BENCH_DIR)/run.$$name.log; \
+		start=$$(date +%s%N); \
+		$(BENCH_PROGRAM) $$args +period_ns=0.941 > $$log 2>&1 < /dev/null; \
+		seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+		verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | grep -v '^$$' | tail -n 1); \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			printf '%-28s pass %6.1f s\n' "$$name" "$$seconds"; \
+		else \
+			printf '%-28s FAIL %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m 1 'ERROR' $$log)"; failed=1; \
+		fi; \
+	done; exit $$failed; }

@@ -1,0 +1,1500 @@
+`timescale 1ns/1ps
+
+module pdec_tb;
+
+  localparam int LLR_DEPTH = 8192;
+  localparam int DEC_DEPTH = 2048;
+  localparam int TRS_DEPTH = 32768;
+  localparam int LIST_DEPTH = 512;
+  localparam int CORR_LIMIT = 400;
+  localparam int DECODE_LIMIT = 6500;
+  localparam int ITERATION_CYCLES = 428;
+  localparam int QUIET_LIMIT = 20000;
+  localparam logic [7:0] NODE = 8'h50;
+  localparam logic [7:0] STAT_DEC = 8'h44;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [255:0] pt_in_data = '0;
+  logic         pt_in_valid = 1'b0;
+  logic [255:0] pt_out_data;
+  logic         pt_out_valid;
+  logic [95:0]  llr_data = '0;
+  logic         llr_valid = 1'b0;
+  logic         llr_last = 1'b0;
+  logic         llr_ready;
+  logic [47:0]  trs_data = '0;
+  logic         trs_valid = 1'b0;
+  logic         trs_first = 1'b0;
+  logic         trs_last = 1'b0;
+  logic         trs_ready;
+  logic         seq_start = 1'b0;
+  logic [5:0]   seq_lift = 6'd32;
+  logic         seq_restore = 1'b0;
+  logic         seq_ready;
+  logic [31:0]  dec_data;
+  logic         dec_valid;
+  logic         dec_last;
+  logic         dec_pass;
+  logic         dec_ready = 1'b0;
+  logic [15:0]  corr_freq;
+  logic [15:0]  corr_time;
+  logic         corr_valid;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_ready;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+  logic         ring_out_ready = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  pdec dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pt_in_data     (pt_in_data),
+    .pt_in_valid    (pt_in_valid),
+    .pt_out_data    (pt_out_data),
+    .pt_out_valid   (pt_out_valid),
+    .llr_data       (llr_data),
+    .llr_valid      (llr_valid),
+    .llr_last       (llr_last),
+    .llr_ready      (llr_ready),
+    .trs_data       (trs_data),
+    .trs_valid      (trs_valid),
+    .trs_first      (trs_first),
+    .trs_last       (trs_last),
+    .trs_ready      (trs_ready),
+    .seq_start      (seq_start),
+    .seq_lift       (seq_lift),
+    .seq_restore    (seq_restore),
+    .seq_ready      (seq_ready),
+    .dec_data       (dec_data),
+    .dec_valid      (dec_valid),
+    .dec_last       (dec_last),
+    .dec_pass       (dec_pass),
+    .dec_ready      (dec_ready),
+    .corr_freq      (corr_freq),
+    .corr_time      (corr_time),
+    .corr_valid     (corr_valid),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 0.941;
+  bit          settings_ready = 1'b0;
+
+  int llr_gap_pct = 0;
+  int trs_gap_pct = 0;
+  int dec_stall_pct = 0;
+  int dec_pause_permille = 0;
+  int ring_stall_pct = 0;
+  int ring_gap_pct = 0;
+  int pt_valid_pct = 100;
+  int cw_gap_max = 0;
+  int burst_gap_min = 0;
+  int burst_gap_max = 0;
+  bit idle_noise = 1'b1;
+  bit chatter = 1'b0;
+  bit decode_bound = 1'b0;
+  bit stat_each_codeword = 1'b0;
+  bit llr_hold [0:63];
+  int len_error_codeword = -1;
+  int lift_error_codeword = -1;
+
+  function automatic int pick(int low, int high);
+    return int'($urandom_range(high, low));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(99, 0)) < percent;
+  endfunction
+
+  function automatic logic [95:0] random_llr_word();
+    return {$urandom, $urandom, $urandom};
+  endfunction
+
+  // clocks
+  initial begin
+    int period_ps;
+    realtime high;
+    realtime low;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high = (period_ps / 2) / 1000.0;
+    low = (period_ps - period_ps / 2) / 1000.0;
+    #(low);
+    forever begin
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+      #(low);
+    end
+  end
+
+  // the ring clock starts at a phase unrelated to clk
+  initial begin
+    wait (settings_ready);
+    #(1.3 + (seed % 17) * 0.487);
+    forever begin
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam realtime RING_DRIVE_DELAY = 1.0;
+
+  longint  cycle = 0;
+  longint  ring_cycle = 0;
+  realtime last_rise = 0.0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    last_rise = $realtime;
+  end
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // verdict
+  int errors = 0;
+  int decode_cycles = 0;
+  int resync_cycles = 0;
+  int passthrough_cycles = 0;
+
+  task automatic finish_run();
+    if (test_name == "workload") begin
+      $display("FIGURE decode_cycles %0d", decode_cycles);
+      $display("FIGURE resync_cycles %0d", resync_cycles);
+      $display("FIGURE passthrough_cycles %0d", passthrough_cycles);
+    end
+    $display("cycles %0d, ring cycles %0d, errors %0d", cycle, ring_cycle, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish(0);
+  endtask
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+    if (errors >= 25) begin
+      $display("cycles %0d, ring cycles %0d, errors %0d", cycle, ring_cycle, errors);
+      $display("BENCH FAIL: too many errors in test %s", test_name);
+      $finish(0);
+    end
+  endfunction
+
+  // case data
+  string       case_name = "";
+  logic [31:0] count_mem [0:7];
+  logic [15:0] ring_mem [0:LIST_DEPTH-1];
+  logic [31:0] cw_mem [0:LIST_DEPTH-1];
+  logic [96:0] llr_mem [0:LLR_DEPTH-1];
+  logic [33:0] dec_mem [0:DEC_DEPTH-1];
+  logic [49:0] trs_mem [0:TRS_DEPTH-1];
+  logic [31:0] corr_mem [0:LIST_DEPTH-1];
+  logic [15:0] stat_mem [0:15];
+  logic [31:0] burst_mem [0:LIST_DEPTH-1];
+  int n_cw = 0;
+  int n_llr = 0;
+  int n_dec = 0;
+  int n_trs = 0;
+  int n_corr = 0;
+  int n_ring = 0;
+  int n_stat = 0;
+  int n_burst = 0;
+  int cw_lift [0:LIST_DEPTH-1];
+  int cw_max_iter [0:LIST_DEPTH-1];
+  int cw_iterations [0:LIST_DEPTH-1];
+  int cw_beats [0:LIST_DEPTH-1];
+  int cw_words [0:LIST_DEPTH-1];
+  int burst_beats [0:LIST_DEPTH-1];
+
+  function automatic int beats_of(int lift);
+    return (50 * lift + 15) / 16;
+  endfunction
+
+  function automatic int words_of(int lift);
+    return (10 * lift + 31) / 32;
+  endfunction
+
+  function automatic bit lift_valid(int lift);
+    return (lift >= 2 && lift <= 16) || (lift >= 18 && lift <= 32 && lift % 2 == 0);
+  endfunction
+
+  function automatic bit case_file_present(string name);
+    int fd;
+    fd = $fopen({"tests/cases/", case_name, "/", name}, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    int total;
+    case_name = name;
+    folder = {"tests/cases/", name, "/"};
+    if (!case_file_present("count.hex")) begin
+      fail($sformatf("case %s has no count.hex", name));
+      finish_run();
+    end
+    $readmemh({folder, "count.hex"}, count_mem);
+    n_cw = count_mem[0];
+    n_llr = count_mem[1];
+    n_dec = count_mem[2];
+    n_trs = count_mem[3];
+    n_corr = count_mem[4];
+    n_ring = count_mem[5];
+    n_stat = count_mem[6];
+    n_burst = count_mem[7];
+    if (n_cw > LIST_DEPTH || n_llr > LLR_DEPTH || n_dec > DEC_DEPTH || n_trs > TRS_DEPTH || n_corr > LIST_DEPTH
+        || n_ring > LIST_DEPTH || n_stat > 16 || n_burst > LIST_DEPTH) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      finish_run();
+    end
+    if (n_cw > 0) $readmemh({folder, "cw.hex"}, cw_mem);
+    if (n_llr > 0) $readmemh({folder, "llr.hex"}, llr_mem);
+    if (n_dec > 0) $readmemh({folder, "dec.hex"}, dec_mem);
+    if (n_trs > 0) $readmemh({folder, "trs.hex"}, trs_mem);
+    if (n_corr > 0) $readmemh({folder, "corr.hex"}, corr_mem);
+    if (n_ring > 0) $readmemh({folder, "ring.hex"}, ring_mem);
+    if (n_stat > 0) $readmemh({folder, "stat.hex"}, stat_mem);
+    if (n_burst > 0) $readmemh({folder, "bursts.hex"}, burst_mem);
+
+    total = 0;
+    for (int k = 0; k < n_cw; k++) begin
+      cw_lift[k] = int'(cw_mem[k][31:24]);
+      cw_max_iter[k] = int'(cw_mem[k][23:16]);
+      cw_iterations[k] = int'(cw_mem[k][15:8]);
+      cw_beats[k] = beats_of(cw_lift[k]);
+      cw_words[k] = words_of(cw_lift[k]);
+      total += cw_beats[k];
+      if (!lift_valid(cw_lift[k]))
+        fail($sformatf("case %s: codeword %0d has lifting size %0d", name, k, cw_lift[k]));
+    end
+    if (total != n_llr)
+      fail($sformatf("case %s: %0d LLR beats, the lifting sizes give %0d", name, n_llr, total));
+    total = 0;
+    for (int k = 0; k < n_cw; k++)
+      total += cw_words[k];
+    if (total != n_dec)
+      fail($sformatf("case %s: %0d decoded words, the lifting sizes give %0d", name, n_dec, total));
+    total = 0;
+    for (int j = 0; j < n_burst; j++) begin
+      burst_beats[j] = int'(burst_mem[j][31:16]);
+      total += burst_beats[j];
+    end
+    if (total != n_trs)
+      fail($sformatf("case %s: %0d TRS beats, the bursts give %0d", name, n_trs, total));
+    $display("case %s: %0d codewords, %0d bursts, %0d corrections", name, n_cw, n_burst, n_corr);
+  endtask
+
+  // register map
+  function automatic logic [7:0] reg_mask(int address);
+    if (address == 8'h00 || address == 8'h04)
+      return 8'h0F;
+    if (address == 8'h02)
+      return 8'h01;
+    if (address == 8'h01 || address == 8'h03)
+      return 8'hFF;
+    if (address >= 8'h08 && address <= 8'h17)
+      return address % 4 == 3 ? 8'h7F : 8'hFF;
+    if (address >= 8'h18 && address <= 8'h1B)
+      return 8'hFF;
+    return 8'h00;
+  endfunction
+
+  function automatic logic [7:0] reg_default(int address);
+    case (address)
+      8'h00: return 8'h0A;
+      8'h01: return 8'hFF;
+      8'h03: return 8'h52;
+      8'h04: return 8'h03;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  function automatic bit status_address(int address);
+    return address >= 8'h40 && address <= 8'h47;
+  endfunction
+
+  logic [7:0] ring_reg [0:127];
+
+  function automatic void mirror_defaults();
+    for (int a = 0; a < 128; a++)
+      ring_reg[a] = reg_default(a);
+  endfunction
+
+  function automatic int mirror_trs_len();
+    return {ring_reg[2][0], ring_reg[1]};
+  endfunction
+
+  // core monitor state
+  logic [7:0] core_pin_history = '0;
+  bit     core_checks_on = 1'b0;
+  bit     cw_loading = 1'b0;
+  bit     cw_in_block = 1'b0;
+  int     cw_z = 32;
+  int     cw_beat_count = 0;
+  int     cw_word_count = 0;
+  longint cw_first_cycle = 0;
+  int     mon_cw_in = 0;
+  int     mon_cw_out = 0;
+  int     mon_word = 0;
+  int     cur_lift = 32;
+  int     core_trs_len = 255;
+  bit     start_window = 1'b0;
+  longint start_cycle = 0;
+  int     starts_taken = 0;
+  bit     burst_active = 1'b0;
+  int     burst_beat = 0;
+  int     burst_elements = 256;
+  int     burst_symbol_beats = 128;
+  longint burst_end_cycles [$];
+  longint seq_free_after = 0;
+  bit     trs_drop_next = 1'b0;
+  int     mon_corr = 0;
+  int     bursts_clean = 0;
+  int     bursts_abandoned = 0;
+  bit     seen_len_err = 1'b0;
+  bit     seen_lift_err = 1'b0;
+  bit     last_pass = 1'b0;
+  longint last_progress = 0;
+  int     llr_first_after_reset = 0;
+
+  logic [96:0]  llr_before;
+  logic [49:0]  trs_before;
+  logic [7:0]   seq_before;
+  logic [34:0]  dec_before;
+  bit           llr_waiting = 1'b0;
+  bit           trs_waiting = 1'b0;
+  bit           seq_waiting = 1'b0;
+  bit           dec_waiting = 1'b0;
+
+  logic [256:0] pt_history [0:7];
+  int           pt_edges = 0;
+  bit           pt_match [1:6];
+  int           pt_errors = 0;
+
+  initial
+    for (int d = 1; d <= 6; d++)
+      pt_match[d] = 1'b1;
+
+  function automatic void clear_core_state();
+    cw_loading = 1'b0;
+    cw_in_block = 1'b0;
+    cw_beat_count = 0;
+    cw_word_count = 0;
+    cur_lift = 32;
+    core_trs_len = 255;
+    start_window = 1'b0;
+    burst_active = 1'b0;
+    burst_end_cycles.delete();
+    seq_free_after = 0;
+    trs_drop_next = 1'b0;
+    seen_len_err = 1'b0;
+    seen_lift_err = 1'b0;
+    llr_waiting = 1'b0;
+    trs_waiting = 1'b0;
+    seq_waiting = 1'b0;
+    dec_waiting = 1'b0;
+  endfunction
+
+  // pass-through check
+  task automatic check_passthrough();
+    logic [256:0] sampled;
+    logic [256:0] seen;
+    sampled = {pt_in_valid, pt_in_data};
+    seen = {pt_out_valid, pt_out_data};
+    if (pt_edges >= 8) begin
+      for (int d = 1; d <= 6; d++)
+        if (seen !== pt_history[d-1])
+          pt_match[d] = 1'b0;
+      if (seen !== pt_history[1]) begin
+        pt_errors++;
+        if (pt_errors <= 5)
+          fail($sformatf("pass-through out %0b/%h differs from the input two cycles earlier %0b/%h",
+                         seen[256], seen[255:0], pt_history[1][256], pt_history[1][255:0]));
+      end
+    end
+    for (int d = 7; d > 0; d--)
+      pt_history[d] = pt_history[d-1];
+    pt_history[0] = sampled;
+    pt_edges++;
+  endtask
+
+  // outputs and handshakes are sampled at the falling edge, inputs change just after the rising edge
+  always @(negedge clk) begin : core_monitor
+    bit in_reset;
+    bit pin_low;
+    bit drop_now;
+    bit window;
+    bit landed;
+    in_reset = !core_pin_history[2];
+    pin_low = !core_pin_history[0] || !rst_n;
+    core_pin_history <= {core_pin_history[6:0], rst_n};
+    if (cycle == 6)
+      core_checks_on = 1'b1;
+
+    check_passthrough();
+
+    drop_now = trs_drop_next;
+    trs_drop_next = 1'b0;
+
+    if (in_reset) begin
+      if (core_checks_on) begin
+        if (llr_ready !== 1'b0) fail("llr_ready high while the core is in reset");
+        if (trs_ready !== 1'b0) fail("trs_ready high while the core is in reset");
+        if (seq_ready !== 1'b0) fail("seq_ready high while the core is in reset");
+        if (dec_valid !== 1'b0) fail("dec_valid high while the core is in reset");
+        if (corr_valid !== 1'b0) fail("corr_valid high while the core is in reset");
+      end
+      clear_core_state();
+      last_progress = cycle;
+    end else if (core_checks_on) begin
+
+      // readies before this edge's transfers
+      window = start_window;
+      landed = window && seq_ready === 1'b1 && cycle != start_cycle + 1;
+
+      if (cw_in_block) begin
+        if (llr_ready !== 1'b0) fail("llr_ready high while a codeword is in the block");
+      end else if (!(cw_loading && cw_z < 16)) begin
+        if (llr_ready !== 1'b1) fail($sformatf("llr_ready low (codeword loading %0d, lifting size %0d)", cw_loading, cw_z));
+      end
+
+      if (window) begin
+        if (cycle == start_cycle + 1 && seq_ready !== 1'b0) fail("seq_ready high in the cycle after a taken start");
+        if (landed)
+          start_window = 1'b0;
+      end else if (burst_active) begin
+        if (seq_ready !== 1'b0) fail("seq_ready high while a burst is in progress");
+      end else if (cycle > seq_free_after && burst_end_cycles.size() == 0) begin
+        if (seq_ready !== 1'b1) fail("seq_ready low with no start pending and no burst");
+      end
+
+      if (window && burst_active) begin
+      end else if (window && !landed) begin
+        if (trs_ready !== 1'b0) fail("trs_ready high before the snapshot of a taken start landed");
+      end else if (drop_now) begin
+        if (trs_ready !== 1'b0) fail($sformatf("trs_ready high in the cycle after the last beat of a symbol of %0d elements", burst_elements));
+      end else if (trs_ready !== 1'b1) begin
+        fail(landed ? "trs_ready low when seq_ready showed the snapshot landed" : "trs_ready low");
+      end
+
+      if (!cw_in_block && dec_valid === 1'b1) fail("dec_valid high with no codeword in the block");
+
+      // output holds
+      if (dec_waiting && {dec_valid, dec_pass, dec_last, dec_data} !== {1'b1, dec_before[33:0]})
+        fail($sformatf("decoded word changed while dec_ready was low: %h then %h", dec_before[33:0], {dec_pass, dec_last, dec_data}));
+
+      // inputs hold while waiting
+      if (!pin_low) begin
+        if (llr_waiting && {llr_valid, llr_last, llr_data} !== {1'b1, llr_before})
+          fail("bench: LLR beat withdrawn or changed while llr_ready was low");
+        if (trs_waiting && {trs_valid, trs_first, trs_last, trs_data} !== {1'b1, trs_before})
+          fail("bench: TRS beat withdrawn or changed while trs_ready was low");
+        if (seq_waiting && {seq_start, seq_restore, seq_lift} !== {1'b1, seq_before[6:0]})
+          fail("bench: start withdrawn or changed while seq_ready was low");
+      end
+
+      // TRS beat
+      if (trs_valid === 1'b1 && trs_ready === 1'b1) begin
+        bit symbol_end;
+        last_progress = cycle;
+        if (trs_first) begin
+          if (burst_active) begin
+            bursts_abandoned++;
+            seq_free_after = cycle + CORR_LIMIT;
+          end
+          burst_active = 1'b1;
+          burst_beat = 0;
+          burst_elements = core_trs_len + 1;
+          burst_symbol_beats = (burst_elements + 1) / 2;
+        end
+        if (burst_active) begin
+          symbol_end = (burst_beat + 1) % burst_symbol_beats == 0;
+          if (symbol_end && (burst_elements % 4 == 1 || burst_elements % 4 == 2))
+            trs_drop_next = 1'b1;
+          if (trs_last) begin
+            burst_active = 1'b0;
+            if (symbol_end) begin
+              bursts_clean++;
+              burst_end_cycles.push_back(cycle);
+            end else begin
+              bursts_abandoned++;
+              seq_free_after = cycle + CORR_LIMIT;
+            end
+          end
+          burst_beat++;
+        end
+      end
+
+      // LLR beat, ahead of a start in the same cycle, which does not apply to it
+      if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
+        last_progress = cycle;
+        if (!cw_loading) begin
+          cw_loading = 1'b1;
+          cw_z = mon_cw_in < n_cw ? cw_lift[mon_cw_in] : 32;
+          cw_beat_count = 0;
+          cw_first_cycle = cycle;
+          if (mon_cw_in >= n_cw)
+            fail("LLR beat beyond the codewords of the case");
+          else if (cur_lift != cw_z)
+            fail($sformatf("bench: lifting size %0d in force, the case expects %0d", cur_lift, cw_z));
+        end
+        if (llr_last !== (cw_beat_count == beats_of(cw_z) - 1))
+          seen_len_err = 1'b1;
+        cw_beat_count++;
+        if (cw_beat_count == beats_of(cw_z)) begin
+          cw_loading = 1'b0;
+          cw_in_block = 1'b1;
+          cw_word_count = 0;
+          mon_cw_in++;
+        end
+      end
+
+      // start
+      if (seq_start === 1'b1 && seq_ready === 1'b1) begin
+        last_progress = cycle;
+        start_window = 1'b1;
+        start_cycle = cycle;
+        starts_taken++;
+        if (lift_valid(seq_lift))
+          cur_lift = seq_lift;
+        else
+          seen_lift_err = 1'b1;
+        core_trs_len = mirror_trs_len();
+      end
+
+      // decoded word
+      if (dec_valid === 1'b1 && dec_ready === 1'b1 && cw_in_block) begin
+        last_progress = cycle;
+        if (mon_word >= n_dec)
+          fail("decoded word beyond the case's expected words");
+        else if ({dec_pass, dec_last, dec_data} !== dec_mem[mon_word])
+          fail($sformatf("codeword %0d word %0d: got pass %0b last %0b data %h, expected pass %0b last %0b data %h",
+                         mon_cw_out, cw_word_count, dec_pass, dec_last, dec_data,
+                         dec_mem[mon_word][33], dec_mem[mon_word][32], dec_mem[mon_word][31:0]));
+        mon_word++;
+        cw_word_count++;
+        if (dec_last === 1'b1 || cw_word_count == words_of(cw_z)) begin
+          int latency;
+          int iterations;
+          latency = int'(cycle - cw_first_cycle);
+          iterations = mon_cw_out < n_cw ? cw_iterations[mon_cw_out] : 1;
+          if (cw_word_count != words_of(cw_z))
+            fail($sformatf("codeword %0d ended after %0d words, expected %0d", mon_cw_out, cw_word_count, words_of(cw_z)));
+          if (latency < iterations * (ITERATION_CYCLES - 1))
+            fail($sformatf("codeword %0d out %0d cycles after its first beat, too soon for %0d iterations",
+                           mon_cw_out, latency, iterations));
+          if (cw_z == 32 && iterations == 10 && latency > decode_cycles)
+            decode_cycles = latency;
+          if (decode_bound && cw_z == 32 && latency > DECODE_LIMIT)
+            fail($sformatf("codeword %0d took %0d cycles, over %0d", mon_cw_out, latency, DECODE_LIMIT));
+          $display("codeword %0d: lifting size %0d, %0d iterations, pass %0b, %0d cycles", mon_cw_out, cw_z,
+                   iterations, dec_pass, latency);
+          last_pass = dec_pass;
+          cw_in_block = 1'b0;
+          mon_cw_out++;
+        end
+      end
+
+      // correction
+      if (corr_valid === 1'b1) begin
+        last_progress = cycle;
+        if (burst_end_cycles.size() == 0) begin
+          fail($sformatf("correction %h/%h with no cleanly ended burst", corr_time, corr_freq));
+        end else begin
+          int latency;
+          latency = int'(cycle - burst_end_cycles.pop_front());
+          if (latency > resync_cycles)
+            resync_cycles = latency;
+          if (mon_corr >= n_corr)
+            fail("correction beyond the case's expected corrections");
+          else if ({corr_time, corr_freq} !== corr_mem[mon_corr])
+            fail($sformatf("correction %0d: got time %h freq %h, expected time %h freq %h", mon_corr, corr_time, corr_freq,
+                           corr_mem[mon_corr][31:16], corr_mem[mon_corr][15:0]));
+          mon_corr++;
+          if (burst_end_cycles.size() == 0 && seq_free_after < cycle + 1)
+            seq_free_after = cycle + 1;
+        end
+      end
+      if (burst_end_cycles.size() != 0 && cycle - burst_end_cycles[0] > CORR_LIMIT) begin
+        fail($sformatf("no correction within %0d cycles of a burst's last beat", CORR_LIMIT));
+        void'(burst_end_cycles.pop_front());
+        mon_corr++;
+      end
+
+      if (cycle - last_progress > QUIET_LIMIT) begin
+        fail($sformatf("no transfer for %0d cycles", QUIET_LIMIT));
+        finish_run();
+      end
+    end
+
+    llr_waiting = llr_valid === 1'b1 && llr_ready !== 1'b1 && !in_reset;
+    llr_before = {llr_last, llr_data};
+    trs_waiting = trs_valid === 1'b1 && trs_ready !== 1'b1 && !in_reset;
+    trs_before = {trs_first, trs_last, trs_data};
+    seq_waiting = seq_start === 1'b1 && seq_ready !== 1'b1 && !in_reset;
+    seq_before = {1'b0, seq_restore, seq_lift};
+    dec_waiting = dec_valid === 1'b1 && dec_ready !== 1'b1 && !in_reset;
+    dec_before = {1'b1, dec_pass, dec_last, dec_data};
+  end
+
+  // stimulus that runs every cycle
+  int dec_pause_left = 0;
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    pt_in_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    pt_in_valid = chance(pt_valid_pct);
+    if (dec_pause_left > 0) begin
+      dec_pause_left--;
+      dec_ready = 1'b0;
+    end else if (dec_pause_permille > 0 && $urandom_range(999, 0) < dec_pause_permille) begin
+      dec_pause_left = pick(20, 300);
+      dec_ready = 1'b0;
+    end else begin
+      dec_ready = !chance(dec_stall_pct);
+    end
+  end
+
+  // ring monitor
+  typedef struct packed {
+    logic [7:0] value;
+    logic [7:0] mask;
+    logic       read;
+  } ring_byte_t;
+
+  ring_byte_t ring_expect [$];
+  logic [7:0] ring_pin_history = '0;
+  bit         ring_checks_on = 1'b0;
+  int         ring_position = 0;
+  logic [7:0] ring_node = '0;
+  logic [7:0] ring_command = '0;
+  logic [7:0] ring_read_data = '0;
+  longint     ring_in_count = 0;
+  longint     ring_out_count = 0;
+  bit         ring_out_waiting = 1'b0;
+  logic [7:0] ring_out_before = '0;
+  bit         ring_in_waiting = 1'b0;
+  logic [7:0] ring_in_before = '0;
+
+  always @(negedge ring_clk) begin : ring_monitor
+    bit in_reset;
+    bit pin_low;
+    in_reset = !ring_pin_history[1];
+    pin_low = !ring_pin_history[0] || !ring_rst_n;
+    ring_pin_history <= {ring_pin_history[6:0], ring_rst_n};
+    if (ring_cycle == 4)
+      ring_checks_on = 1'b1;
+
+    if (in_reset) begin
+      if (ring_checks_on) begin
+        if (ring_in_ready !== 1'b0) fail("ring_in_ready high while the ring is in reset");
+        if (ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring is in reset");
+      end
+      ring_expect.delete();
+      ring_position = 0;
+      ring_out_count = ring_in_count;
+      ring_out_waiting = 1'b0;
+      ring_in_waiting = 1'b0;
+    end else if (ring_checks_on) begin
+      if (ring_out_waiting && (ring_out_valid !== 1'b1 || ring_out_data !== ring_out_before))
+        fail("ring byte changed or withdrawn while ring_out_ready was low");
+      if (ring_in_waiting && !pin_low && (ring_in_valid !== 1'b1 || ring_in_data !== ring_in_before))
+        fail("bench: ring byte withdrawn or changed while ring_in_ready was low");
+
+      if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
+        if (ring_expect.size() == 0) begin
+          fail($sformatf("ring byte %h out with none in flight", ring_out_data));
+        end else begin
+          ring_byte_t expected;
+          expected = ring_expect.pop_front();
+          if ((ring_out_data & expected.mask) !== (expected.value & expected.mask))
+            fail($sformatf("ring byte %h out, expected %h (mask %h)", ring_out_data, expected.value, expected.mask));
+          if (expected.read)
+            ring_read_data = ring_out_data;
+          ring_out_count++;
+        end
+      end
+
+      if (ring_in_valid === 1'b1 && ring_in_ready === 1'b1) begin
+        ring_byte_t entry;
+        logic [7:0] value;
+        int address;
+        value = ring_in_data;
+        entry = '{value: value, mask: 8'hFF, read: 1'b0};
+        if (ring_position == 0) begin
+          ring_node = value;
+        end else if (ring_position == 1) begin
+          ring_command = value;
+        end else begin
+          address = ring_command[6:0];
+          if (ring_node == NODE && !ring_command[7]) begin
+            if (reg_mask(address) != 0)
+              entry = '{value: ring_reg[address], mask: 8'hFF, read: 1'b1};
+            else if (status_address(address))
+              entry = '{value: 8'h00, mask: 8'h00, read: 1'b1};
+            else
+              entry = '{value: 8'h00, mask: 8'hFF, read: 1'b1};
+          end else if (ring_node == NODE && reg_mask(address) != 0) begin
+            ring_reg[address] = value & reg_mask(address);
+          end
+        end
+        ring_expect.push_back(entry);
+        ring_position = (ring_position + 1) % 3;
+        ring_in_count++;
+      end
+    end
+
+    ring_out_waiting = ring_out_valid === 1'b1 && ring_out_ready !== 1'b1 && !in_reset;
+    ring_out_before = ring_out_data;
+    ring_in_waiting = ring_in_valid === 1'b1 && ring_in_ready !== 1'b1 && !in_reset;
+    ring_in_before = ring_in_data;
+  end
+
+  always @(posedge ring_clk) begin
+    #(RING_DRIVE_DELAY);
+    ring_out_ready = !chance(ring_stall_pct);
+  end
+
+  // ring frames
+  bit ring_lock = 1'b0;
+  bit config_lock = 1'b0;
+
+  task automatic ring_step();
+    @(posedge ring_clk);
+    #(RING_DRIVE_DELAY);
+  endtask
+
+  task automatic ring_send(logic [7:0] value);
+    if (ring_gap_pct > 0 && chance(ring_gap_pct)) begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'($urandom);
+      repeat (pick(1, 3)) ring_step();
+    end
+    ring_in_data = value;
+    ring_in_valid = 1'b1;
+    do @(negedge ring_clk); while (ring_in_ready !== 1'b1);
+    ring_step();
+  endtask
+
+  task automatic ring_frame(logic [7:0] node, logic [7:0] command, logic [7:0] data, output logic [7:0] result);
+    while (ring_lock)
+      @(posedge ring_clk);
+    ring_lock = 1'b1;
+    ring_step();
+    ring_send(node);
+    ring_send(command);
+    ring_send(data);
+    ring_in_valid = 1'b0;
+    while (ring_out_count != ring_in_count)
+      ring_step();
+    result = ring_read_data;
+    ring_lock = 1'b0;
+  endtask
+
+  task automatic ring_write(int address, logic [7:0] value);
+    logic [7:0] unused;
+    ring_frame(NODE, 8'h80 | 8'(address), value, unused);
+  endtask
+
+  task automatic ring_read(int address, output logic [7:0] value);
+    ring_frame(NODE, 8'(address) & 8'h7F, 8'($urandom), value);
+  endtask
+
+  task automatic config_acquire();
+    while (config_lock)
+      @(posedge clk);
+    config_lock = 1'b1;
+  endtask
+
+  task automatic config_release();
+    config_lock = 1'b0;
+  endtask
+
+  // other traffic on the ring
+  bit chatter_stop = 1'b0;
+  bit chatter_idle = 1'b1;
+
+  task automatic chatter_loop();
+    logic [7:0] result;
+    logic [7:0] node;
+    int kind;
+    forever begin
+      repeat (pick(4, 40)) @(posedge ring_clk);
+      if (!chatter || chatter_stop || config_lock) begin
+        chatter_idle = 1'b1;
+        continue;
+      end
+      chatter_idle = 1'b0;
+      kind = pick(0, 9);
+      node = 8'($urandom);
+      if (node == NODE)
+        node = 8'h51;
+      if (kind <= 3)
+        ring_frame(node, 8'($urandom), 8'($urandom), result);
+      else if (kind <= 5)
+        ring_read(pick(0, 27), result);
+      else if (kind == 6)
+        ring_read(pick(28, 63), result);
+      else if (kind == 7)
+        ring_read(pick(72, 127), result);
+      else if (kind == 8)
+        ring_read(pick(64, 71), result);
+      else
+        ring_write(pick(0, 1) ? pick(28, 71) : pick(5, 7), 8'($urandom));
+      chatter_idle = 1'b1;
+    end
+  endtask
+
+  task automatic chatter_pause();
+    chatter_stop = 1'b1;
+    while (!chatter_idle || ring_lock)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic chatter_resume();
+    chatter_stop = 1'b0;
+  endtask
+
+  // status
+  logic [7:0] status_read [0:7];
+  logic [7:0] stat_dec_set = '0;
+  logic [7:0] stat_dec_clear = '0;
+  int         stat_count_add [0:2];
+  bit         stat_skip_loops = 1'b0;
+
+  task automatic read_status();
+    for (int a = 0; a < 8; a++)
+      ring_read(8'h40 + a, status_read[a]);
+  endtask
+
+  task automatic check_status();
+    logic [7:0] expected;
+    int address;
+    repeat (24) @(posedge ring_clk);
+    read_status();
+    if (n_stat != 8)
+      fail($sformatf("case %s has %0d status lines", case_name, n_stat));
+    for (int i = 0; i < n_stat; i++) begin
+      address = stat_mem[i][15:8];
+      expected = stat_mem[i][7:0];
+      if (address == STAT_DEC) begin
+        expected = (expected | stat_dec_set) & ~stat_dec_clear;
+        expected[5] = expected[5] | seen_len_err;
+        expected[7] = expected[7] | seen_lift_err;
+      end
+      if (address >= 8'h45 && address <= 8'h47)
+        expected = expected + 8'(stat_count_add[address - 8'h45]);
+      if (!status_address(address))
+        fail($sformatf("case %s: status line for address %h", case_name, address));
+      else if (stat_skip_loops && address < 8'h44)
+        continue;
+      else if (status_read[address - 8'h40] !== expected)
+        fail($sformatf("case %s: status %h read %h, expected %h", case_name, address, status_read[address - 8'h40], expected));
+    end
+    $display("case %s: status %h %h %h %h %h %h %h %h", case_name, status_read[0], status_read[1], status_read[2],
+             status_read[3], status_read[4], status_read[5], status_read[6], status_read[7]);
+  endtask
+
+  task automatic check_registers();
+    logic [7:0] value;
+    for (int a = 0; a < 32; a++)
+      ring_read(a, value);
+    ring_read(pick(32, 63), value);
+    ring_read(pick(72, 127), value);
+  endtask
+
+  task automatic scramble_registers();
+    logic [7:0] saved [0:31];
+    for (int a = 0; a < 32; a++)
+      saved[a] = ring_reg[a];
+    for (int a = 0; a < 32; a++)
+      ring_write(a, 8'($urandom));
+    check_registers();
+    for (int a = 0; a < 32; a++)
+      if (reg_mask(a) != 0)
+        ring_write(a, saved[a]);
+  endtask
+
+  // core side stimulus
+  bit core_abort = 1'b0;
+
+  task automatic core_step();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic core_align();
+    if ($realtime - last_rise < DRIVE_DELAY - 0.0005 || $realtime - last_rise > DRIVE_DELAY + 0.0005)
+      core_step();
+  endtask
+
+  task automatic seq_request(int lift, bit restore, bit wait_landing);
+    core_align();
+    seq_start = 1'b1;
+    seq_lift = 6'(lift);
+    seq_restore = restore;
+    do @(negedge clk); while (seq_ready !== 1'b1 && !core_abort);
+    core_step();
+    seq_start = 1'b0;
+    if (idle_noise) begin
+      seq_lift = 6'($urandom);
+      seq_restore = 1'($urandom);
+    end
+    if (wait_landing && !core_abort) begin
+      do @(negedge clk); while (seq_ready !== 1'b1 && !core_abort);
+      core_step();
+    end
+  endtask
+
+  task automatic llr_idle(int cycles);
+    core_align();
+    llr_valid = 1'b0;
+    if (idle_noise) begin
+      llr_data = random_llr_word();
+      llr_last = 1'($urandom);
+    end
+    repeat (cycles) core_step();
+  endtask
+
+  task automatic llr_beat(logic [95:0] data, bit last);
+    core_align();
+    llr_data = data;
+    llr_last = last;
+    llr_valid = 1'b1;
+    do @(negedge clk); while (llr_ready !== 1'b1 && !core_abort);
+    core_step();
+  endtask
+
+  task automatic trs_idle(int cycles);
+    core_align();
+    trs_valid = 1'b0;
+    if (idle_noise) begin
+      trs_data = {16'($urandom), $urandom};
+      trs_first = 1'($urandom);
+      trs_last = 1'($urandom);
+    end
+    repeat (cycles) core_step();
+  endtask
+
+  task automatic trs_beat(logic [47:0] data, bit first, bit last);
+    core_align();
+    trs_data = data;
+    trs_first = first;
+    trs_last = last;
+    trs_valid = 1'b1;
+    do @(negedge clk); while (trs_ready !== 1'b1 && !core_abort);
+    core_step();
+  endtask
+
+  task automatic codeword_status(int k);
+    logic [7:0] value;
+    logic [7:0] expected;
+    while (mon_cw_out <= k && !core_abort)
+      @(posedge clk);
+    repeat (24) @(posedge ring_clk);
+    ring_read(8'h40, value);
+    ring_read(8'h44, value);
+    expected = 8'(cw_iterations[k]) & 8'h0F;
+    expected[4] = dec_mem[mon_word - 1][33];
+    expected[5] = seen_len_err;
+    expected[7] = seen_lift_err;
+    if ((value & 8'hBF) !== expected)
+      fail($sformatf("codeword %0d: STAT_DEC %h, expected %h (bit 6 not compared)", k, value, expected));
+    ring_read(8'h45, value);
+    if (value !== 8'(k + 1 + stat_count_add[0]))
+      fail($sformatf("codeword %0d: DEC_COUNT %h, expected %h", k, value, 8'(k + 1 + stat_count_add[0])));
+  endtask
+
+  int bad_lifts [0:6] = '{0, 1, 17, 19, 31, 33, 63};
+
+  task automatic send_codewords();
+    int beat;
+    beat = 0;
+    for (int k = 0; k < n_cw && !core_abort; k++) begin
+      if (k > 0) begin
+        bit new_max;
+        new_max = cw_max_iter[k] != cw_max_iter[k-1];
+        if (new_max || cw_lift[k] != cw_lift[k-1]) begin
+          config_acquire();
+          if (new_max)
+            ring_write(8'h00, 8'(cw_max_iter[k]));
+          seq_request(cw_lift[k], 1'b0, 1'b1);
+          config_release();
+        end
+      end
+      if (k == lift_error_codeword) begin
+        config_acquire();
+        seq_request(bad_lifts[pick(0, 6)], 1'b0, 1'b1);
+        config_release();
+      end
+      if (cw_gap_max > 0 && !llr_hold[cw_lift[k]])
+        llr_idle(pick(0, cw_gap_max));
+      for (int b = 0; b < cw_beats[k] && !core_abort; b++) begin
+        bit last;
+        last = llr_mem[beat][96];
+        if (k == len_error_codeword)
+          last = b == cw_beats[k] - 3;
+        if (!llr_hold[cw_lift[k]] && llr_gap_pct > 0 && chance(llr_gap_pct))
+          llr_idle(pick(1, 4));
+        llr_beat(llr_mem[beat][95:0], last);
+        beat++;
+      end
+      llr_valid = 1'b0;
+      if (stat_each_codeword)
+        codeword_status(k);
+    end
+    llr_valid = 1'b0;
+  endtask
+
+  task automatic send_bursts();
+    int beat;
+    beat = 0;
+    for (int j = 0; j < n_burst && !core_abort; j++) begin
+      if (burst_gap_max > 0)
+        trs_idle(pick(burst_gap_min, burst_gap_max));
+      for (int b = 0; b < burst_beats[j] && !core_abort; b++) begin
+        if (trs_gap_pct > 0 && chance(trs_gap_pct))
+          trs_idle(pick(1, 3));
+        trs_beat(trs_mem[beat][47:0], trs_mem[beat][49], trs_mem[beat][48]);
+        beat++;
+      end
+      trs_valid = 1'b0;
+    end
+    trs_valid = 1'b0;
+  endtask
+
+  // case flow
+  task automatic begin_case(string name);
+    load_case(name);
+    mon_cw_in = 0;
+    mon_cw_out = 0;
+    mon_word = 0;
+    mon_corr = 0;
+    stat_dec_set = '0;
+    stat_dec_clear = '0;
+    stat_skip_loops = 1'b0;
+    for (int i = 0; i < 3; i++)
+      stat_count_add[i] = 0;
+  endtask
+
+  task automatic write_case_config();
+    for (int i = 0; i < n_ring; i++)
+      ring_write(ring_mem[i][15:8], ring_mem[i][7:0]);
+  endtask
+
+  task automatic first_start(bit restore);
+    config_acquire();
+    write_case_config();
+    seq_request(n_cw > 0 ? cw_lift[0] : 32, restore, 1'b1);
+    config_release();
+  endtask
+
+  task automatic wait_case_done();
+    longint begun;
+    begun = cycle;
+    while ((mon_word < n_dec || mon_corr < n_corr || cw_loading || cw_in_block || burst_end_cycles.size() != 0)
+           && cycle - begun < 40000)
+      @(posedge clk);
+    if (mon_word != n_dec || mon_corr != n_corr)
+      fail($sformatf("case %s ended with %0d of %0d words and %0d of %0d corrections", case_name, mon_word, n_dec,
+                     mon_corr, n_corr));
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic run_traffic();
+    fork
+      send_codewords();
+      send_bursts();
+    join
+    wait_case_done();
+  endtask
+
+  task automatic run_case(string name, bit restore);
+    begin_case(name);
+    first_start(restore);
+    run_traffic();
+    check_status();
+  endtask
+
+  // resets
+  task automatic pin_delay();
+    #(period_ns * 0.3);
+  endtask
+
+  task automatic both_resets();
+    chatter_pause();
+    @(posedge clk);
+    pin_delay();
+    rst_n = 1'b0;
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b0;
+    repeat (9) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    @(posedge clk);
+    pin_delay();
+    rst_n = 1'b1;
+    mirror_defaults();
+    repeat (4) @(posedge ring_clk);
+    repeat (8) @(posedge clk);
+    chatter_resume();
+  endtask
+
+  task automatic core_reset_assert();
+    core_abort = 1'b1;
+    @(posedge clk);
+    pin_delay();
+    rst_n = 1'b0;
+    llr_valid = 1'b0;
+    trs_valid = 1'b0;
+    seq_start = 1'b0;
+    core_step();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    pin_delay();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(int cycles);
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    mirror_defaults();
+  endtask
+
+  // tests
+  task automatic test_workload();
+    for (int z = 0; z < 64; z++)
+      llr_hold[z] = 1'b1;
+    idle_noise = 1'b0;
+    decode_bound = 1'b1;
+    burst_gap_min = 300;
+    burst_gap_max = 1500;
+    pt_valid_pct = 80;
+    chatter = 1'b1;
+    run_case("workload", 1'b1);
+    if (decode_cycles == 0)
+      fail("no codeword of lifting size 32 ran ten iterations");
+    passthrough_cycles = 0;
+    for (int d = 6; d >= 1; d--)
+      if (pt_match[d])
+        passthrough_cycles = d;
+    if (passthrough_cycles != 2)
+      fail($sformatf("pass-through latency %0d cycles", passthrough_cycles));
+    if (resync_cycles > CORR_LIMIT)
+      fail("correction later than the specification's limit");
+  endtask
+
+  task automatic test_lifts();
+    llr_hold[2] = 1'b1;
+    llr_hold[13] = 1'b1;
+    llr_hold[15] = 1'b1;
+    llr_gap_pct = 20;
+    dec_stall_pct = 10;
+    cw_gap_max = 20;
+    chatter = 1'b1;
+    run_case("lifts", 1'b0);
+  endtask
+
+  task automatic test_backpressure();
+    llr_gap_pct = 40;
+    trs_gap_pct = 35;
+    dec_stall_pct = 40;
+    dec_pause_permille = 4;
+    ring_stall_pct = 50;
+    ring_gap_pct = 40;
+    cw_gap_max = 200;
+    burst_gap_min = 0;
+    burst_gap_max = 800;
+    chatter = 1'b1;
+    run_case("backpressure", 1'b1);
+    chatter_pause();
+    scramble_registers();
+    chatter_resume();
+  endtask
+
+  task automatic test_iterations();
+    stat_each_codeword = 1'b1;
+    len_error_codeword = 2;
+    lift_error_codeword = 5;
+    llr_gap_pct = 5;
+    chatter = 1'b1;
+    run_case("iterations", 1'b0);
+    chatter_pause();
+    scramble_registers();
+    chatter_resume();
+    check_status();
+  endtask
+
+  task automatic test_resync();
+    string names [0:8];
+    names = '{"resync_n1", "resync_n2", "resync_n3", "resync_n4", "resync_n5", "resync_n256", "resync_n510",
+              "resync_n509", "resync_n512"};
+    chatter = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      trs_gap_pct = i % 2 == 0 ? 0 : 15;
+      burst_gap_min = 0;
+      burst_gap_max = i % 3 == 0 ? 0 : 60;
+      if (i > 0)
+        both_resets();
+      run_case(names[i], names[i] == "resync_n256");
+    end
+  endtask
+
+  // an abandoned burst that completes no symbol leaves the loops as they were
+  task automatic stray_beats();
+    for (int i = 0; i < 3; i++)
+      trs_beat({16'($urandom), $urandom}, 1'b0, pick(0, 1));
+    trs_beat({16'($urandom), $urandom}, 1'b1, 1'b0);
+    for (int i = 0; i < 5; i++)
+      trs_beat({16'($urandom), $urandom}, 1'b0, 1'b0);
+    trs_valid = 1'b0;
+  endtask
+
+  function automatic int stat_expected(int address);
+    for (int i = 0; i < n_stat; i++)
+      if (stat_mem[i][15:8] == address)
+        return int'(stat_mem[i][7:0]);
+    return 0;
+  endfunction
+
+  task automatic test_abandon();
+    int counts [0:2];
+    chatter = 1'b1;
+    trs_gap_pct = 10;
+
+    // trs_first in mid-burst, before the case's first burst
+    begin_case("abandon_a");
+    first_start(1'b0);
+    stray_beats();
+    stat_count_add[2] = 1;
+    run_traffic();
+    check_status();
+
+    // abandon after whole symbols, then trs_first mid-burst and trs_last mid-symbol
+    if (burst_symbol_beats < 5)
+      fail("abandon_a needs symbols of at least five beats");
+    for (int b = 0; b < 2 * burst_symbol_beats + 3; b++)
+      trs_beat({16'($urandom), $urandom}, b == 0, 1'b0);
+    for (int b = 0; b < 4; b++)
+      trs_beat({16'($urandom), $urandom}, b == 0, b == 3);
+    trs_beat({16'($urandom), $urandom}, 1'b1, 1'b1);
+    trs_valid = 1'b0;
+    stat_count_add[2] += 3;
+    repeat (CORR_LIMIT + 20) @(posedge clk);
+    stat_skip_loops = 1'b1;
+    stat_dec_clear = 8'h40;
+    check_status();
+    for (int i = 0; i < 3; i++)
+      counts[i] = stat_expected(8'h45 + i) + stat_count_add[i];
+
+    // the next clean burst, after a restore from context
+    begin_case("abandon_b");
+    for (int i = 0; i < 3; i++)
+      stat_count_add[i] = counts[i];
+    config_acquire();
+    for (int a = 0; a < 32; a++)
+      if (reg_mask(a) != 0)
+        ring_write(a, reg_default(a));
+    config_release();
+    first_start(1'b1);
+    run_traffic();
+    check_status();
+  endtask
+
+  task automatic test_core_reset();
+    chatter = 1'b1;
+    trs_gap_pct = 20;
+    burst_gap_min = 200;
+    burst_gap_max = 200;
+
+    // reset with a decode and a burst in hand
+    begin_case("corereset_a");
+    first_start(1'b0);
+    fork
+      send_codewords();
+      send_bursts();
+      begin
+        while (!cw_in_block && !core_abort)
+          @(posedge clk);
+        while (!(burst_active && burst_beat > 150) && !core_abort)
+          @(posedge clk);
+        repeat (pick(0, 50)) @(posedge clk);
+        if (!cw_in_block || !burst_active)
+          fail("reset did not meet both a decode and a burst");
+        core_reset_assert();
+      end
+    join
+    core_abort = 1'b0;
+
+    // ring traffic while the core is in reset
+    config_acquire();
+    for (int a = 0; a < 32; a++)
+      if (reg_mask(a) != 0)
+        ring_write(a, reg_default(a));
+    check_registers();
+    config_release();
+    begin_case("corereset_b");
+    if (n_ring != 0)
+      fail("corereset_b must run on the default configuration");
+    burst_gap_max = 0;
+    burst_gap_min = 0;
+    trs_gap_pct = 0;
+
+    // llr, trs and seq all wait for the first cycle with ready high
+    fork
+      seq_request(32, 1'b0, 1'b1);
+      send_codewords();
+      send_bursts();
+      begin
+        repeat (pick(2, 6)) @(posedge clk);
+        core_reset_release();
+      end
+    join
+    wait_case_done();
+    check_status();
+  endtask
+
+  task automatic test_ring_reset();
+    logic [7:0] value;
+    burst_gap_min = 100;
+    burst_gap_max = 400;
+    chatter = 1'b1;
+
+    // no snapshot outstanding, so the core keeps its copy
+    begin_case("ringreset_a");
+    if (n_ring % 2 != 1)
+      fail("ringreset_a needs an odd number of configuration writes");
+    first_start(1'b1);
+    fork
+      send_codewords();
+      send_bursts();
+      begin
+        while (!cw_in_block && !core_abort)
+          @(posedge clk);
+        while (!burst_active)
+          @(posedge clk);
+        chatter_pause();
+        config_acquire();
+        ring_reset_pulse(pick(8, 12));
+        check_registers();
+        config_release();
+        chatter_resume();
+      end
+    join
+    wait_case_done();
+    check_status();
+
+    // ring reset while the snapshot of a start is in flight
+    both_resets();
+    begin_case("ringreset_b");
+    if (n_ring % 2 != 0)
+      fail("ringreset_b needs an even number of configuration writes");
+    chatter_pause();
+    config_acquire();
+    write_case_config();
+    fork
+      seq_request(n_cw > 0 ? cw_lift[0] : 32, 1'b0, 1'b1);
+      begin
+        while (!start_window)
+          @(posedge clk);
+        repeat (pick(0, 30)) @(posedge clk);
+        ring_reset_pulse(8);
+        ring_send(NODE);
+        ring_send(8'h00);
+        ring_send(8'h00);
+        ring_in_valid = 1'b0;
+      end
+    join
+    config_release();
+    chatter_resume();
+    run_traffic();
+    check_status();
+  endtask
+
+  // main
+  initial begin
+    for (int z = 0; z < 64; z++)
+      llr_hold[z] = 1'b0;
+    for (int i = 0; i < 3; i++)
+      stat_count_add[i] = 0;
+    mirror_defaults();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    settings_ready = 1'b1;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      chatter_loop();
+    join_none
+
+    repeat (9) @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    pin_delay();
+    rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "lifts": test_lifts();
+      "backpressure": test_backpressure();
+      "iterations": test_iterations();
+      "resync": test_resync();
+      "abandon": test_abandon();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      default: fail({"unknown test ", test_name});
+    endcase
+    repeat (20) @(posedge clk);
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    wait (settings_ready);
+    #400000;
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL: watchdog in test %s", test_name);
+    $finish(0);
+  end
+
+endmodule
