@@ -1,0 +1,25 @@
+# testbench runs in Poppy, four-state
+POPPY_DIR = $(BUILD)/poppy
+POPPY_FILELIST = $(POPPY_DIR)/bench.f
+POPPY_THREADS ?= 2
+
+.PHONY: bench-poppy
+
+$(POPPY_FILELIST): design.json
+	mkdir -p $(POPPY_DIR)
+	printf '%s\n' $(sort $(wildcard models/*.sv)) tb/icg_cell.sv $(RTL_FILES) \
+		$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') > $@
+
+bench-poppy: $(POPPY_FILELIST)
+	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	| { failed=0; while read -r args; do \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+		log=$(POPPY_DIR)/run.$$name.log; \
+		$(SIM) sim -f $(POPPY_FILELIST) --top pdec_tb --seed 1 --threads $(POPPY_THREADS) \
+			--timescale 1ns/1ps $$args +period_ns=0.941 > $$log 2>&1 < /dev/null; \
+		if [ "$$(grep -v '^FIGURE ' $$log | grep -v '^$$' | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "$$name pass"; \
+		else \
+			echo "$$name FAIL  $$(grep -m 1 'ERROR' $$log)"; failed=1; \
+		fi; \
+	done; exit $$failed; }
