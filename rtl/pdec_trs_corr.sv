@@ -16,7 +16,7 @@ module pdec_trs_corr (
 );
 
   localparam int BANKS = 4;
-  localparam int DELAY = 3;
+  localparam int DELAY = 4;
   localparam int F_BITS = 26;
   localparam int T_BITS = 25;
 
@@ -29,6 +29,7 @@ module pdec_trs_corr (
   logic        delay_half [DELAY];
   logic [31:0] delay_data [DELAY];
 
+  logic [31:0] reference_pair;
   logic signed [7:0]  r_i [2];
   logic signed [7:0]  r_q [2];
   logic signed [7:0]  y_i [2];
@@ -42,8 +43,6 @@ module pdec_trs_corr (
 
   logic signed [8:0]  scaled_i [2];
   logic signed [8:0]  scaled_q [2];
-  logic signed [8:0]  previous_i;
-  logic signed [8:0]  previous_q;
   logic signed [8:0]  before_i;
   logic signed [8:0]  before_q;
 
@@ -76,7 +75,7 @@ module pdec_trs_corr (
 
   assign clock_enable = rst | beat_valid | (delay_valid != '0) | p_valid | t_valid | symbol_ready;
 
-  // align the beat with its reference word
+  // align the beat with its reference half word
   always_ff @(posedge gated_clk) begin
     if (rst)
       delay_valid <= '0;
@@ -97,13 +96,16 @@ module pdec_trs_corr (
     end
   end
 
+  // half of the reference word for this beat, a stage of its own to keep the select off the multipliers
+  always_ff @(posedge gated_clk) begin
+    reference_pair <= delay_half[DELAY-2] ? ref_word[63:32] : ref_word[31:0];
+  end
+
   // reference correlation P, left unmasked for symbols without a reference because the loops never read their bank
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      logic [15:0] reference;
-      reference = delay_half[DELAY-1] ? ref_word[32 + 16 * e +: 16] : ref_word[16 * e +: 16];
-      r_i[e] = reference[7:0];
-      r_q[e] = reference[15:8];
+      r_i[e] = reference_pair[16 * e +: 8];
+      r_q[e] = reference_pair[16 * e + 8 +: 8];
       y_i[e] = delay_data[DELAY-1][16 * e +: 8];
       y_q[e] = delay_data[DELAY-1][16 * e + 8 +: 8];
     end
@@ -131,8 +133,6 @@ module pdec_trs_corr (
       scaled_i[e] = p_i[e][16:8];
       scaled_q[e] = p_q[e][16:8];
     end
-    before_i = p_first ? 9'sd0 : previous_i;
-    before_q = p_first ? 9'sd0 : previous_q;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -142,10 +142,14 @@ module pdec_trs_corr (
       t_valid <= p_valid;
   end
 
+  // last P' of the beat before, cleared as a symbol's first beat comes in to keep the gate off the multipliers
   always_ff @(posedge gated_clk) begin
-    if (p_valid) begin
-      previous_i <= scaled_i[1];
-      previous_q <= scaled_q[1];
+    if (delay_valid[DELAY-1] & delay_first[DELAY-1]) begin
+      before_i <= 9'sd0;
+      before_q <= 9'sd0;
+    end else if (p_valid) begin
+      before_i <= scaled_i[1];
+      before_q <= scaled_q[1];
     end
   end
 

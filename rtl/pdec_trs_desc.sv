@@ -211,13 +211,18 @@ module pdec_trs_desc (
   assign pending_next = pending + 3'(symbol_end) - 3'(estimate_pop);
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (rst)
       pending <= 3'd0;
-      blocked <= 1'b0;
-    end else begin
+    else
       pending <= pending_next;
+  end
+
+  // on the free-running clock, so that trs_ready leaves at the mean clock arrival
+  always_ff @(posedge clk) begin
+    if (rst)
+      blocked <= 1'b0;
+    else
       blocked <= (symbol_end & !len_now[1]) | (pending_next == 3'(BANKS));
-    end
   end
 
   assign burst_active = in_burst | (pending != 3'd0);

@@ -67,7 +67,7 @@ module pdec_trs_loop (
     .gated_clk (gated_clk)
   );
 
-  assign clock_enable = rst | loop_restore | symbol_done | symbol_ready | (state != IDLE) | (ready_count != 3'd0) | corr_valid;
+  assign clock_enable = rst | loop_restore | symbol_done | symbol_ready | (state != IDLE) | (ready_count != 3'd0);
 
   // per-symbol entries, written when the symbol's last beat is taken
   always_ff @(posedge gated_clk) begin
@@ -87,7 +87,10 @@ module pdec_trs_loop (
       bank_gains[symbol_bank] <= symbol_gains;
   end
 
-  assign {gain_kp, gain_ki, gain_k} = bank_gains[read_bank];
+  // the head entry's gains settle long before its first estimate is done
+  always_ff @(posedge gated_clk) begin
+    {gain_kp, gain_ki, gain_k} <= bank_gains[read_bank];
+  end
 
   // sequence of one entry: timing estimate, frequency estimate, correction
   always_ff @(posedge gated_clk) begin
@@ -168,15 +171,15 @@ module pdec_trs_loop (
 
   assign time_out = ti[23:8];
 
-  // correction output
-  always_ff @(posedge gated_clk) begin
+  // correction output, on the free-running clock so that it leaves at the mean clock arrival
+  always_ff @(posedge clk) begin
     if (rst)
       corr_valid <= 1'b0;
     else
       corr_valid <= estimate_pop & bank_clean[read_bank];
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (estimate_pop & bank_clean[read_bank]) begin
       corr_freq <= freq_out;
       corr_time <= time_out;
