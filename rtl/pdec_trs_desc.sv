@@ -88,7 +88,6 @@ module pdec_trs_desc (
   logic [30:0] burst_cinit [4];
   logic [1:0]  bank_count;
   logic [2:0]  pending;
-  logic        stall;
   logic        blocked;
   logic [2:0]  pending_next;
   logic [1:0]  abandon_backlog;
@@ -139,7 +138,7 @@ module pdec_trs_desc (
     .gated_clk (gated_clk)
   );
 
-  assign clock_enable = rst | trs_valid | s1_valid | s2_valid | beat_valid | stall | estimate_pop | burst_abandon;
+  assign clock_enable = rst | trs_valid | s1_valid | s2_valid | beat_valid | estimate_pop | burst_abandon;
 
   // port, held off for one cycle after a 4k+1 or 4k+2 symbol and while every bank waits for the loops
   assign trs_ready = !rst & !trs_hold & !blocked;
@@ -171,9 +170,7 @@ module pdec_trs_desc (
       use_reference <= 1'b0;
       ref_valid <= 1'b0;
       bank_count <= 2'd0;
-      stall <= 1'b0;
     end else begin
-      stall <= symbol_end & !len_now[1];
       if (member)
         in_burst <= !trs_last;
       if (take & trs_first)
