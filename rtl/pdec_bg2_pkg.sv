@@ -6,6 +6,7 @@ package pdec_bg2_pkg;
   localparam int EDGES = 197;
   localparam int MAX_DEGREE = 10;
   localparam int ITERATION_CYCLES = 428;
+  localparam int QUEUE_DEPTH = 11;
 
   // shift values are reduced modulo the largest lifting size of their set
   typedef struct packed {
