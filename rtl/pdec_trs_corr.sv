@@ -9,13 +9,14 @@ module pdec_trs_corr (
   input  logic [31:0] beat_data,
   input  logic [63:0] ref_word,
   output logic        symbol_ready,
-  input  logic [1:0]  estimate_bank,
+  input  logic [2:0]  estimate_bank,
   input  logic        estimate_frequency,
   output logic [25:0] estimate_x,
   output logic [25:0] estimate_y
 );
 
-  localparam int BANKS = 4;
+  localparam int BANKS = 5;
+  localparam logic [2:0] LAST_BANK = 3'(BANKS - 1);
   localparam int DELAY = 4;
   localparam int F_BITS = 26;
   localparam int T_BITS = 25;
@@ -56,7 +57,7 @@ module pdec_trs_corr (
   logic signed [16:0] within_i;
   logic signed [16:0] within_q;
 
-  logic [1:0]  write_bank;
+  logic [2:0]  write_bank;
   logic signed [F_BITS-1:0] f_i [BANKS];
   logic signed [F_BITS-1:0] f_q [BANKS];
   logic signed [T_BITS-1:0] t_i [BANKS];
@@ -181,11 +182,11 @@ module pdec_trs_corr (
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      write_bank <= 2'd0;
+      write_bank <= 3'd0;
       symbol_ready <= 1'b0;
     end else begin
       if (t_valid & t_last)
-        write_bank <= write_bank + 2'd1;
+        write_bank <= (write_bank == LAST_BANK) ? 3'd0 : write_bank + 3'd1;
       symbol_ready <= t_valid & t_last;
     end
   end

@@ -24,7 +24,7 @@ module pdec_trs_desc (
   output logic [7:0]  beat_index,
   output logic [31:0] beat_data,
   output logic        symbol_done,
-  output logic [1:0]  symbol_bank,
+  output logic [2:0]  symbol_bank,
   output logic        symbol_timing,
   output logic        symbol_frequency,
   output logic        symbol_clean,
@@ -34,7 +34,8 @@ module pdec_trs_desc (
   output logic        ref_valid
 );
 
-  localparam int BANKS = 4;
+  localparam int BANKS = 5;
+  localparam logic [2:0] LAST_BANK = 3'(BANKS - 1);
 
   // x2 after 1600 steps, each bit as a mask of initialiser bits
   function automatic logic [30:0][30:0] x2_advance_rows();
@@ -86,7 +87,7 @@ module pdec_trs_desc (
   logic [8:0]  burst_len;
   logic [11:0] burst_gains;
   logic [30:0] burst_cinit [4];
-  logic [1:0]  bank_count;
+  logic [2:0]  bank_count;
   logic [2:0]  pending;
   logic        blocked;
   logic [2:0]  pending_next;
@@ -169,7 +170,7 @@ module pdec_trs_desc (
       symbol_zero <= 1'b0;
       use_reference <= 1'b0;
       ref_valid <= 1'b0;
-      bank_count <= 2'd0;
+      bank_count <= 3'd0;
     end else begin
       if (member)
         in_burst <= !trs_last;
@@ -181,7 +182,7 @@ module pdec_trs_desc (
       end
       if (symbol_end) begin
         symbol_count <= (trs_first ? 2'd0 : symbol_count) + 2'd1;
-        bank_count <= bank_count + 2'd1;
+        bank_count <= (bank_count == LAST_BANK) ? 3'd0 : bank_count + 3'd1;
       end else if (take & trs_first) begin
         symbol_count <= 2'd0;
       end

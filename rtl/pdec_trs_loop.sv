@@ -3,13 +3,13 @@ module pdec_trs_loop (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        symbol_done,
-  input  logic [1:0]  symbol_bank,
+  input  logic [2:0]  symbol_bank,
   input  logic        symbol_timing,
   input  logic        symbol_frequency,
   input  logic        symbol_clean,
   input  logic [11:0] symbol_gains,
   input  logic        symbol_ready,
-  output logic [1:0]  estimate_bank,
+  output logic [2:0]  estimate_bank,
   output logic        estimate_frequency,
   output logic        estimate_pop,
   output logic        angle_start,
@@ -26,7 +26,8 @@ module pdec_trs_loop (
   output logic [15:0] time_out
 );
 
-  localparam int BANKS = 4;
+  localparam int BANKS = 5;
+  localparam logic [2:0] LAST_BANK = 3'(BANKS - 1);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -40,7 +41,7 @@ module pdec_trs_loop (
   logic        clock_enable;
   state_t      state;
   logic [2:0]  ready_count;
-  logic [1:0]  read_bank;
+  logic [2:0]  read_bank;
   logic [11:0] bank_gains [BANKS];
   logic [BANKS-1:0] bank_timing;
   logic [BANKS-1:0] bank_frequency;
@@ -97,11 +98,11 @@ module pdec_trs_loop (
     if (rst) begin
       state <= IDLE;
       ready_count <= 3'd0;
-      read_bank <= 2'd0;
+      read_bank <= 3'd0;
     end else begin
       ready_count <= ready_count + 3'(symbol_ready) - 3'(estimate_pop);
       if (estimate_pop)
-        read_bank <= read_bank + 2'd1;
+        read_bank <= (read_bank == LAST_BANK) ? 3'd0 : read_bank + 3'd1;
       case (state)
         IDLE:
           if (ready_count != 3'd0)
