@@ -21,7 +21,7 @@ module pdec_lane
   input  logic        write_last,
   input  logic [3:0]  write_position,
   input  logic [9:0]  write_select,
-  input  logic [3:0]  tap,
+  input  logic [QUEUE_DEPTH-1:0] tap,
   output logic [7:0]  app_out,
   output logic [23:0] message_out,
   output logic        check_fail
@@ -180,12 +180,15 @@ module pdec_lane
   logic [7:0]        app_result;
   logic              fail;
 
-  assign entry = queue[tap];
   assign new_pick = (write_position == final_index) ? final_min2 : final_min1;
   assign new_magnitude = (new_pick == 5'd0) ? 5'd0 : new_pick - 5'd1;
   assign new_negative = final_product ^ (|(final_signs & write_select));
 
   always_comb begin
+    entry = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry = entry | (queue[i] & {9{tap[i]}});
+    end
     if (new_negative) begin
       new_sum = 9'($signed(entry[7:0])) - 9'($signed({1'b0, new_magnitude}));
     end else begin
@@ -205,9 +208,7 @@ module pdec_lane
 
   always_ff @(posedge main_clk) begin
     app_result <= new_app;
-    if (write_valid) begin
-      parity <= parity_next;
-    end
+    parity <= parity_next;
     fail <= write_valid & ((hard != entry[8]) | (write_last & parity_next));
   end
 

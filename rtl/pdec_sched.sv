@@ -47,7 +47,7 @@ module pdec_sched
   output logic [GROUPS-1:0]       write_last,
   output logic [GROUPS-1:0][3:0]  write_position,
   output logic [GROUPS-1:0][9:0]  write_select,
-  output logic [GROUPS-1:0][3:0]  tap
+  output logic [GROUPS-1:0][QUEUE_DEPTH-1:0] tap
 );
 
   localparam int SCAN_COLUMNS = 10;
@@ -411,7 +411,7 @@ module pdec_sched
       write_last[g] <= write_index == write_final;
       write_position[g] <= write_index;
       write_select[g] <= 10'd1 << write_index;
-      tap[g] <= queue_count_next - 4'd1;
+      tap[g] <= QUEUE_DEPTH'(1) << (queue_count_next - 4'd1);
     end
   end
 
