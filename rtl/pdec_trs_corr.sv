@@ -62,6 +62,14 @@ module pdec_trs_corr (
   logic signed [F_BITS-1:0] f_q [BANKS];
   logic signed [T_BITS-1:0] t_i [BANKS];
   logic signed [T_BITS-1:0] t_q [BANKS];
+  logic signed [F_BITS-1:0] f_i_held;
+  logic signed [F_BITS-1:0] f_q_held;
+  logic signed [T_BITS-1:0] t_i_held;
+  logic signed [T_BITS-1:0] t_q_held;
+  logic signed [F_BITS-1:0] f_i_chosen;
+  logic signed [F_BITS-1:0] f_q_chosen;
+  logic signed [T_BITS-1:0] t_i_chosen;
+  logic signed [T_BITS-1:0] t_q_chosen;
   logic signed [F_BITS-1:0] f_i_base;
   logic signed [F_BITS-1:0] f_q_base;
   logic signed [T_BITS-1:0] t_i_base;
@@ -165,11 +173,37 @@ module pdec_trs_corr (
     within_q <= 17'(scaled_i[0] * scaled_q[1]) - 17'(scaled_q[0] * scaled_i[1]);
   end
 
+  // bank reads, written out so that pointer values past the last bank give zero
+  always_comb begin
+    f_i_held = '0;
+    f_q_held = '0;
+    t_i_held = '0;
+    t_q_held = '0;
+    f_i_chosen = '0;
+    f_q_chosen = '0;
+    t_i_chosen = '0;
+    t_q_chosen = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (write_bank == 3'(b)) begin
+        f_i_held = f_i[b];
+        f_q_held = f_q[b];
+        t_i_held = t_i[b];
+        t_q_held = t_q[b];
+      end
+      if (estimate_bank == 3'(b)) begin
+        f_i_chosen = f_i[b];
+        f_q_chosen = f_q[b];
+        t_i_chosen = t_i[b];
+        t_q_chosen = t_q[b];
+      end
+    end
+  end
+
   // accumulate into the bank of the symbol, one bank a symbol
-  assign f_i_base = t_first ? '0 : f_i[write_bank];
-  assign f_q_base = t_first ? '0 : f_q[write_bank];
-  assign t_i_base = t_first ? '0 : t_i[write_bank];
-  assign t_q_base = t_first ? '0 : t_q[write_bank];
+  assign f_i_base = t_first ? '0 : f_i_held;
+  assign f_q_base = t_first ? '0 : f_q_held;
+  assign t_i_base = t_first ? '0 : t_i_held;
+  assign t_q_base = t_first ? '0 : t_q_held;
 
   always_ff @(posedge gated_clk) begin
     if (t_valid) begin
@@ -192,7 +226,7 @@ module pdec_trs_corr (
   end
 
   // estimate for the phase unit
-  assign estimate_x = estimate_frequency ? f_i[estimate_bank] : F_BITS'(t_i[estimate_bank]);
-  assign estimate_y = estimate_frequency ? f_q[estimate_bank] : F_BITS'(t_q[estimate_bank]);
+  assign estimate_x = estimate_frequency ? f_i_chosen : F_BITS'(t_i_chosen);
+  assign estimate_y = estimate_frequency ? f_q_chosen : F_BITS'(t_q_chosen);
 
 endmodule

@@ -46,6 +46,10 @@ module pdec_trs_loop (
   logic [BANKS-1:0] bank_timing;
   logic [BANKS-1:0] bank_frequency;
   logic [BANKS-1:0] bank_clean;
+  logic        head_timing;
+  logic        head_frequency;
+  logic        head_clean;
+  logic [11:0] head_gains;
   logic [3:0]  gain_kp;
   logic [3:0]  gain_ki;
   logic [3:0]  gain_k;
@@ -88,9 +92,25 @@ module pdec_trs_loop (
       bank_gains[symbol_bank] <= symbol_gains;
   end
 
+  // head entry, written out so that pointer values past the last bank give zero
+  always_comb begin
+    head_timing = 1'b0;
+    head_frequency = 1'b0;
+    head_clean = 1'b0;
+    head_gains = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (read_bank == 3'(b)) begin
+        head_timing = bank_timing[b];
+        head_frequency = bank_frequency[b];
+        head_clean = bank_clean[b];
+        head_gains = bank_gains[b];
+      end
+    end
+  end
+
   // the head entry's gains settle long before its first estimate is done
   always_ff @(posedge gated_clk) begin
-    {gain_kp, gain_ki, gain_k} <= bank_gains[read_bank];
+    {gain_kp, gain_ki, gain_k} <= head_gains;
   end
 
   // sequence of one entry: timing estimate, frequency estimate, correction
@@ -106,10 +126,10 @@ module pdec_trs_loop (
       case (state)
         IDLE:
           if (ready_count != 3'd0)
-            state <= bank_timing[read_bank] ? TIMING : FINISH;
+            state <= head_timing ? TIMING : FINISH;
         TIMING:
           if (angle_done)
-            state <= bank_frequency[read_bank] ? FREQUENCY : FINISH;
+            state <= head_frequency ? FREQUENCY : FINISH;
         FREQUENCY:
           if (angle_done)
             state <= PROPORTIONAL;
@@ -121,7 +141,7 @@ module pdec_trs_loop (
     end
   end
 
-  assign angle_start = ((state == IDLE) & (ready_count != 3'd0) & bank_timing[read_bank]) | ((state == TIMING) & angle_done & bank_frequency[read_bank]);
+  assign angle_start = ((state == IDLE) & (ready_count != 3'd0) & head_timing) | ((state == TIMING) & angle_done & head_frequency);
   assign estimate_frequency = (state == TIMING);
   assign estimate_bank = read_bank;
   assign estimate_pop = (state == FINISH);
@@ -177,11 +197,11 @@ module pdec_trs_loop (
     if (rst)
       corr_valid <= 1'b0;
     else
-      corr_valid <= estimate_pop & bank_clean[read_bank];
+      corr_valid <= estimate_pop & head_clean;
   end
 
   always_ff @(posedge clk) begin
-    if (estimate_pop & bank_clean[read_bank]) begin
+    if (estimate_pop & head_clean) begin
       corr_freq <= freq_out;
       corr_time <= time_out;
     end
