@@ -399,8 +399,15 @@ which hold whatever an earlier burst left there. Software should change
 ``TRS_LEN`` upwards only after a core reset or an abandoned burst.
 
 The port alternates one read and one write for every two beats, which sustains the
-input rate. A symbol whose element count is 4k+1 or 4k+2 needs one port cycle more
-than it brings, so ``trs_ready`` is low for one cycle after its last beat.
+input rate. The memory is written in whole words. The last word of a symbol is
+completed with zeros, and the partial word of an abandoned burst is not written.
+A symbol whose element count is 4k+1 or 4k+2 needs one port cycle more than it
+brings, so ``trs_ready`` is low for one cycle after its last beat.
+
+The CORDIC takes about 38 cycles a symbol and finished symbols wait for it in five
+banks. ``trs_ready`` is also low while all five banks wait, which can only happen
+when short symbols (fewer than about 74 elements) arrive back to back beyond a
+burst of four symbols started with the loops idle.
 
 Correlation
 ~~~~~~~~~~~

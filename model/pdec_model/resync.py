@@ -138,6 +138,7 @@ class Resync:
         self.burst = self.config
         self.symbol = 0
         self.element = 0
+        self.values = []
 
     def _timing(self, error):
         self.ti = sat(self.ti + ((error << 8) >> self.burst.time_k), 24)
@@ -151,7 +152,7 @@ class Resync:
         count = self.burst.elements
         if self.symbol > 0 or self.ref_valid:
             reference = self.regions[self.current ^ 1][:count]
-            f, t = correlate(reference, self.regions[self.current][:count])
+            f, t = correlate(reference, self.values)
             error_t = phase(*t)
             self._timing(error_t)
             error_f = None
@@ -163,6 +164,7 @@ class Resync:
         self.current ^= 1
         self.symbol += 1
         self.element = 0
+        self.values = []
 
     def beat(self, first, last, data):
         if first:
@@ -178,10 +180,16 @@ class Resync:
         for i, q in unpack_beat(data):
             m = self.element
             y_i, y_q = descramble(i, q, sequence[2 * m], sequence[2 * m + 1])
-            self.regions[self.current][m] = (round8(y_i), round8(y_q))
+            self.values.append((round8(y_i), round8(y_q)))
             self.element += 1
             if self.element == count:
                 break
+
+        # the memory takes whole words of four subcarriers, the last one of a symbol padded with zeros
+        word = (self.element - 1) // 4
+        if self.element % 4 == 0 or self.element == count:
+            padded = self.values[4 * word:4 * word + 4] + [(0, 0)] * 4
+            self.regions[self.current][4 * word:4 * word + 4] = padded[:4]
 
         symbol_end = self.element == count
         if symbol_end:
