@@ -9,7 +9,7 @@ LANES ?= 32
 
 all: place
 
-include tools/tools.mk
+include tools/tools.mk tools/sim.mk tb/bench.mk
 include flow/flow.mk
 
 rtl/pdec_bg2_pkg.sv: scripts/gen_bg2.py
