@@ -16,12 +16,12 @@ module pdec_lane
   input  logic [3:0]  position,
   input  logic [9:0]  select,
   input  logic        final_load,
-  input  logic        write_valid,
-  input  logic        write_first,
-  input  logic        write_last,
   input  logic [3:0]  write_position,
   input  logic [9:0]  write_select,
   input  logic [QUEUE_DEPTH-1:0] tap,
+  input  logic        check_valid,
+  input  logic        check_first,
+  input  logic        check_last,
   output logic [7:0]  app_out,
   output logic [23:0] message_out,
   output logic        check_fail
@@ -52,13 +52,16 @@ module pdec_lane
     .gated_clk (final_clk)
   );
 
+  // message magnitude with the offset of one
+  function automatic logic signed [5:0] offset_magnitude(input logic [4:0] minimum);
+    return (minimum == 5'd0) ? 6'sd0 : $signed({1'b0, minimum - 5'd1});
+  endfunction
+
   // old message of this edge
   logic [4:0]        old_min1;
   logic [4:0]        old_min2;
   logic [3:0]        old_index;
   logic [9:0]        old_signs;
-  logic [4:0]        old_pick;
-  logic [4:0]        old_magnitude;
   logic              old_negative;
   logic signed [5:0] old_negated;
   logic signed [5:0] old_negated_next;
@@ -67,17 +70,16 @@ module pdec_lane
   assign old_min2 = message[9:5];
   assign old_index = message[13:10];
   assign old_signs = message[23:14];
-  assign old_pick = (old_position == old_index) ? old_min2 : old_min1;
-  assign old_magnitude = (old_pick == 5'd0) ? 5'd0 : old_pick - 5'd1;
   assign old_negative = (^old_signs) ^ (|(old_signs & old_select));
 
+  // both candidates in both signs are formed beside the position compare, which then only selects
   always_comb begin
     if (old_zero) begin
       old_negated_next = '0;
-    end else if (old_negative) begin
-      old_negated_next = $signed({1'b0, old_magnitude});
+    end else if (old_position == old_index) begin
+      old_negated_next = old_negative ? offset_magnitude(old_min2) : -offset_magnitude(old_min2);
     end else begin
-      old_negated_next = -$signed({1'b0, old_magnitude});
+      old_negated_next = old_negative ? offset_magnitude(old_min1) : -offset_magnitude(old_min1);
     end
   end
 
@@ -116,30 +118,43 @@ module pdec_lane
   logic [4:0] min2_prior;
   logic       below_min1;
   logic       below_min2;
+  logic [4:0] min1_next;
+  logic [4:0] min2_next;
+  logic [3:0] index_next;
+  logic [9:0] signs_next;
+  logic       product_next;
 
   assign min1_prior = first ? 5'd31 : min1;
   assign min2_prior = first ? 5'd31 : min2;
   assign below_min1 = q_magnitude < min1_prior;
   assign below_min2 = q_magnitude < min2_prior;
 
-  always_ff @(posedge push_clk) begin
+  always_comb begin
     if (below_min1) begin
-      min1 <= q_magnitude;
-      min2 <= min1_prior;
-      index <= position;
+      min1_next = q_magnitude;
+      min2_next = min1_prior;
+      index_next = position;
     end else begin
-      min1 <= min1_prior;
-      min2 <= below_min2 ? q_magnitude : min2_prior;
-      index <= first ? 4'd0 : index;
+      min1_next = min1_prior;
+      min2_next = below_min2 ? q_magnitude : min2_prior;
+      index_next = first ? 4'd0 : index;
     end
     for (int e = 0; e < MAX_DEGREE; e++) begin
       if (select[e]) begin
-        signs[e] <= q[7];
-      end else if (first) begin
-        signs[e] <= 1'b0;
+        signs_next[e] = q[7];
+      end else begin
+        signs_next[e] = signs[e] & !first;
       end
     end
-    product <= first ? q[7] : product ^ q[7];
+    product_next = first ? q[7] : product ^ q[7];
+  end
+
+  always_ff @(posedge push_clk) begin
+    min1 <= min1_next;
+    min2 <= min2_next;
+    index <= index_next;
+    signs <= signs_next;
+    product <= product_next;
   end
 
   // Q queue, shifted on every push
@@ -152,7 +167,7 @@ module pdec_lane
     end
   end
 
-  // layer result, also the message write buffer
+  // layer result, taken with the last update, also the message write buffer
   logic [4:0] final_min1;
   logic [4:0] final_min2;
   logic [3:0] final_index;
@@ -160,40 +175,42 @@ module pdec_lane
   logic       final_product;
 
   always_ff @(posedge final_clk) begin
-    final_min1 <= min1;
-    final_min2 <= min2;
-    final_index <= index;
-    final_signs <= signs;
-    final_product <= product;
+    final_min1 <= min1_next;
+    final_min2 <= min2_next;
+    final_index <= index_next;
+    final_signs <= signs_next;
+    final_product <= product_next;
   end
 
-  // new message and APP value
-  logic [8:0]        entry;
-  logic [4:0]        new_pick;
-  logic [4:0]        new_magnitude;
+  // new message a cycle ahead of its APP value
   logic              new_negative;
+  logic signed [5:0] new_message;
+  logic [8:0]        entry;
   logic signed [8:0] new_sum;
   logic signed [7:0] new_app;
   logic              hard;
   logic              parity;
   logic              parity_next;
   logic [7:0]        app_result;
+  logic              read_hard;
   logic              fail;
 
-  assign new_pick = (write_position == final_index) ? final_min2 : final_min1;
-  assign new_magnitude = (new_pick == 5'd0) ? 5'd0 : new_pick - 5'd1;
   assign new_negative = final_product ^ (|(final_signs & write_select));
+
+  always_ff @(posedge main_clk) begin
+    if (write_position == final_index) begin
+      new_message <= new_negative ? -offset_magnitude(final_min2) : offset_magnitude(final_min2);
+    end else begin
+      new_message <= new_negative ? -offset_magnitude(final_min1) : offset_magnitude(final_min1);
+    end
+  end
 
   always_comb begin
     entry = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       entry = entry | (queue[i] & {9{tap[i]}});
     end
-    if (new_negative) begin
-      new_sum = 9'($signed(entry[7:0])) - 9'($signed({1'b0, new_magnitude}));
-    end else begin
-      new_sum = 9'($signed(entry[7:0])) + 9'($signed({1'b0, new_magnitude}));
-    end
+    new_sum = 9'($signed(entry[7:0])) + 9'(new_message);
     if (new_sum > 9'sd127) begin
       new_app = 8'sd127;
     end else if (new_sum < -9'sd128) begin
@@ -203,13 +220,18 @@ module pdec_lane
     end
   end
 
-  assign hard = new_app[7];
-  assign parity_next = write_first ? hard : parity ^ hard;
-
   always_ff @(posedge main_clk) begin
     app_result <= new_app;
+    read_hard <= entry[8];
+  end
+
+  // parity and stability one cycle behind the write-back, off its adder path
+  assign hard = app_result[7];
+  assign parity_next = check_first ? hard : parity ^ hard;
+
+  always_ff @(posedge main_clk) begin
     parity <= parity_next;
-    fail <= write_valid & ((hard != entry[8]) | (write_last & parity_next));
+    fail <= check_valid & ((hard != read_hard) | (check_last & parity_next));
   end
 
   // lanes at or beyond the lifting size put out zero

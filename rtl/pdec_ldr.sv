@@ -44,6 +44,8 @@ module pdec_ldr #(
   logic       accepting;
   logic       receiving;
   logic       busy;
+  logic       taken;
+  logic       restart;
   logic [6:0] beats;
   logic [6:0] total;
   logic       last_beat;
@@ -54,7 +56,7 @@ module pdec_ldr #(
 
   assign take = llr_valid & llr_ready;
   assign llr_ready = ready & !rst;
-  assign last_beat = receiving && beats == total - 7'd1;
+  assign last_beat = receiving && beats + 7'(taken) == total - 7'd1;
   assign load_active = busy | (zero_count != 2'd0);
 
   logic load_clk;
@@ -66,11 +68,11 @@ module pdec_ldr #(
     .gated_clk (load_clk)
   );
 
-  // the beat is taken on the free-running clock, so that no port is sampled behind a clock gate
+  // the beat register follows the port while ready, on the free-running clock, so that no port is sampled behind a clock gate
   logic [95:0] beat;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (ready) begin
       beat <= llr_data;
     end
   end
@@ -95,24 +97,16 @@ module pdec_ldr #(
   assign beat_done = offset_next >= 5'(BEAT);
   assign load_rotate = (pointer == 5'd0) ? 5'd0 : 5'(lift - 6'(pointer));
 
-  // codeword framing
-  logic       beat_valid_next;
-  logic [4:0] offset_after;
-  logic [5:0] lift_next;
-  logic       accepting_next;
+  // codeword framing, with the ports late in the cycle only selecting between prepared values
+  logic       staying;
+  logic [4:0] offset_staying;
+  logic       ready_staying;
+  logic       ready_taking;
 
-  always_comb begin
-    beat_valid_next = beat_valid && !beat_done;
-    offset_after = beat_valid ? offset_next : offset;
-    if (beat_done || take) begin
-      offset_after = '0;
-    end
-    if (take) begin
-      beat_valid_next = 1'b1;
-    end
-    lift_next = (take && !receiving) ? cur_lift : lift;
-    accepting_next = cw_done || (accepting && !(take && last_beat));
-  end
+  assign staying = beat_valid && !beat_done;
+  assign offset_staying = staying ? offset_next : 5'd0;
+  assign ready_staying = accepting && (!staying || 6'(offset_staying) + lift >= 6'(BEAT));
+  assign ready_taking = !last_beat && (receiving ? lift : cur_lift) >= 6'(BEAT);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -124,6 +118,8 @@ module pdec_ldr #(
       offset <= '0;
       pointer <= '0;
       column <= 6'd2;
+      taken <= 1'b0;
+      restart <= 1'b0;
       beats <= '0;
       zero_count <= 2'd2;
       len_err <= 1'b0;
@@ -132,20 +128,21 @@ module pdec_ldr #(
       max_iter <= 4'd1;
       total <= 7'd100;
     end else begin
-      ready <= accepting_next && (!beat_valid_next || 6'(offset_after) + lift_next >= 6'(BEAT));
-      accepting <= accepting_next;
-      beat_valid <= beat_valid_next && !cw_done;
-      offset <= offset_after;
+      ready <= cw_done || (take ? ready_taking : ready_staying);
+      accepting <= cw_done || (accepting && !(take && last_beat));
+      beat_valid <= take || staying;
+      offset <= take ? 5'd0 : offset_staying;
       len_err <= take && (llr_last != last_beat);
+      taken <= take;
+      beats <= beats + 7'(taken);
+      total <= 7'((50 * 12'(lift) + 15) >> 4);
       if (take) begin
-        beats <= beats + 7'd1;
         receiving <= 1'b1;
         busy <= 1'b1;
       end
-      if (take && !receiving) begin
+      if (!receiving) begin
         lift <= cur_lift;
         max_iter <= cfg_max_iter;
-        total <= 7'((50 * 12'(cur_lift) + 15) >> 4);
       end
       if (beat_valid) begin
         pointer <= pointer_next;
@@ -159,8 +156,12 @@ module pdec_ldr #(
       if (zero_count != 2'd0 && !load_write) begin
         zero_count <= zero_count - 2'd1;
       end
+      // the next codeword starts from the registered end of this one, off the path from dec_ready
+      restart <= cw_done;
       if (cw_done) begin
         receiving <= 1'b0;
+      end
+      if (restart) begin
         beats <= '0;
         pointer <= '0;
         column <= 6'd2;

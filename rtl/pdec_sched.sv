@@ -42,9 +42,9 @@ module pdec_sched
   output logic [GROUPS-1:0][3:0]  position,
   output logic [GROUPS-1:0][9:0]  select,
   output logic [GROUPS-1:0]       final_load,
-  output logic [GROUPS-1:0]       write_valid,
-  output logic [GROUPS-1:0]       write_first,
-  output logic [GROUPS-1:0]       write_last,
+  output logic [GROUPS-1:0]       check_valid,
+  output logic [GROUPS-1:0]       check_first,
+  output logic [GROUPS-1:0]       check_last,
   output logic [GROUPS-1:0][3:0]  write_position,
   output logic [GROUPS-1:0][9:0]  write_select,
   output logic [GROUPS-1:0][QUEUE_DEPTH-1:0] tap
@@ -267,23 +267,26 @@ module pdec_sched
   logic [2:0] scan_final;
 
   always_ff @(posedge clk) begin
+    stage[0] <= head_read;
+    stage[0].valid <= issue && !rst;
+    stage[1] <= stage[0];
+    stage[2] <= stage[1];
+    if (stage[1].shift != 5'd0) begin
+      stage[2].shift <= 5'(lift - {1'b0, stage[1].shift});
+    end
+    stage[3] <= stage[2];
+    stage[4] <= stage[3];
+    for (int n = 1; n < 5; n++) begin
+      stage[n].valid <= stage[n-1].valid && !rst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      for (int n = 0; n < 5; n++) begin
-        stage[n].valid <= 1'b0;
-      end
       app_read_enable <= 1'b0;
       scan_stage <= '0;
       scan_final <= '0;
     end else begin
-      stage[0] <= head_read;
-      stage[0].valid <= issue;
-      stage[1] <= stage[0];
-      stage[2] <= stage[1];
-      if (stage[1].shift != 5'd0) begin
-        stage[2].shift <= 5'(lift - {1'b0, stage[1].shift});
-      end
-      stage[3] <= stage[2];
-      stage[4] <= stage[3];
       app_read_enable <= issue | scan_read;
       scan_stage <= {scan_stage[1:0], scan_read};
       scan_final <= {scan_final[1:0], scan_read && scan_index == 4'(SCAN_COLUMNS - 1)};
@@ -307,7 +310,7 @@ module pdec_sched
   logic [3:0] write_final;
   logic [5:0] write_layer;
 
-  assign layer_end = stage[4].valid && stage[4].last;
+  assign layer_end = stage[3].valid && stage[3].last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -328,9 +331,9 @@ module pdec_sched
 
   always_ff @(posedge clk) begin
     if (layer_end) begin
-      write_final <= stage[4].position;
-      write_layer <= stage[4].layer;
-      msg_write_layer <= stage[4].layer;
+      write_final <= stage[3].position;
+      write_layer <= stage[3].layer;
+      msg_write_layer <= stage[3].layer;
     end
   end
 
@@ -340,6 +343,9 @@ module pdec_sched
   logic [3:0] queue_count_next;
   logic [3:0] pop_tap;
   logic       pop;
+  logic       pop_ahead;
+  logic       pop_first_ahead;
+  logic       pop_last_ahead;
   logic [5:0] pop_layer;
   logic [10:0] queue [QUEUE_DEPTH];
   logic [10:0] queue_entry;
@@ -365,10 +371,12 @@ module pdec_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= '0;
+      pop_ahead <= 1'b0;
       pop <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      pop <= write_busy;
+      pop_ahead <= write_busy;
+      pop <= pop_ahead;
     end
     pop_tap <= queue_count_next - 4'd1;
     pop_layer <= write_layer;
@@ -380,6 +388,7 @@ module pdec_sched
   logic [2:0][5:0] write_stage_column;
   logic [2:0][5:0] write_stage_layer;
   logic            pop_first;
+  logic            pop_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -390,7 +399,10 @@ module pdec_sched
     write_stage_first <= {write_stage_first[1:0], pop_first};
     write_stage_column <= {write_stage_column[1:0], queue_entry[10:5]};
     write_stage_layer <= {write_stage_layer[1:0], pop_layer};
-    pop_first <= write_index == 4'd0;
+    pop_first_ahead <= write_index == 4'd0;
+    pop_last_ahead <= write_index == write_final;
+    pop_first <= pop_first_ahead;
+    pop_last <= pop_last_ahead;
   end
 
   assign write_enable = write_stage_valid[2];
@@ -407,8 +419,8 @@ module pdec_sched
       position[g] <= stage[3].position;
       select[g] <= 10'd1 << stage[3].position;
       first[g] <= stage[3].position == 4'd0;
-      write_first[g] <= write_index == 4'd0;
-      write_last[g] <= write_index == write_final;
+      check_first[g] <= pop_first;
+      check_last[g] <= pop_last;
       write_position[g] <= write_index;
       write_select[g] <= 10'd1 << write_index;
       tap[g] <= QUEUE_DEPTH'(1) << (queue_count_next - 4'd1);
@@ -422,13 +434,13 @@ module pdec_sched
         old_zero[g] <= 1'b1;
         push[g] <= 1'b0;
         final_load[g] <= 1'b0;
-        write_valid[g] <= 1'b0;
+        check_valid[g] <= 1'b0;
       end else begin
         lane_active[g] <= state != IDLE;
         old_zero[g] <= iteration == 4'd0;
         push[g] <= stage[3].valid;
-        final_load[g] <= layer_end;
-        write_valid[g] <= write_busy;
+        final_load[g] <= stage[3].valid && stage[3].last;
+        check_valid[g] <= pop;
       end
     end
   end
