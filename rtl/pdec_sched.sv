@@ -448,6 +448,7 @@ module pdec_sched
   // schedule checks
   logic [15:0] cycle;
   logic [15:0] iteration_cycles;
+  logic [15:0] gap_cycles;
   logic [15:0] last_read_cycle [LAYERS];
 
   always_ff @(posedge clk) begin
@@ -464,6 +465,11 @@ module pdec_sched
     end else begin
       iteration_cycles <= iteration_cycles + 16'd1;
     end
+    if (state == RUN && drained) begin
+      gap_cycles <= 16'd1;
+    end else begin
+      gap_cycles <= gap_cycles + 16'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -471,6 +477,7 @@ module pdec_sched
       iteration_length: assert (!(state == RUN && drained) || iteration_cycles == 16'(ITERATION_CYCLES));
       layer_loop: assert (!(write_enable && write_stage_first[2]) || cycle + 16'd1 - last_read_cycle[write_stage_layer[2]] <= 16'd10);
       one_layer_written: assert (!(layer_end && write_busy && write_index != write_final));
+      iteration_gap: assert (!(issue && head_read.layer == 6'd0 && head_read.position == 4'd0 && iteration != 4'd0) || gap_cycles + 16'd1 <= 16'd24);
       queue_bound: assert (queue_count <= 4'(QUEUE_DEPTH));
     end
   end
