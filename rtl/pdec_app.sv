@@ -1,17 +1,17 @@
 module pdec_app (
-  input  logic               clk,
-  input  logic               rst,
-  input  logic               path_clk,
-  input  logic               read_enable,
-  input  logic [5:0]         read_address,
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         path_clk,
+  input  logic         read_enable,
+  input  logic [5:0]   read_address,
   output logic [255:0] read_data,
-  input  logic               write_enable_next,
-  input  logic [5:0]         write_address_next,
+  input  logic         write_enable_next,
+  input  logic [5:0]   write_address_next,
   input  logic [255:0] write_data_next
 );
 
-  logic               write_enable;
-  logic [5:0]         write_address;
+  logic         write_enable;
+  logic [5:0]   write_address;
   logic [255:0] write_data;
   logic [255:0] macro_data;
 
