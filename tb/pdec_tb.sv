@@ -115,6 +115,9 @@ module pdec_tb;
   bit stat_each_codeword = 1'b0;
   bit llr_hold [0:63];
   int len_error_codeword = -1;
+  int max_errors = 2000;
+  longint trace_from = 0;
+  longint trace_to = 0;
   int lift_error_codeword = -1;
 
   function automatic int pick(int low, int high);
@@ -187,7 +190,8 @@ module pdec_tb;
       $display("FIGURE resync_cycles %0d", resync_cycles);
       $display("FIGURE passthrough_cycles %0d", passthrough_cycles);
     end
-    $display("cycles %0d, ring cycles %0d, errors %0d", cycle, ring_cycle, errors);
+    $display("cycles %0d, ring cycles %0d, bursts %0d clean and %0d abandoned, errors %0d", cycle, ring_cycle,
+             bursts_clean, bursts_abandoned, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -197,8 +201,11 @@ module pdec_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
-    if (errors >= 25) begin
+    if (errors <= 30)
+      $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+    else if (errors == 31)
+      $display("further errors are counted but not shown");
+    if (errors >= max_errors) begin
       $display("cycles %0d, ring cycles %0d, errors %0d", cycle, ring_cycle, errors);
       $display("BENCH FAIL: too many errors in test %s", test_name);
       $finish(0);
@@ -381,9 +388,7 @@ module pdec_tb;
   int     bursts_abandoned = 0;
   bit     seen_len_err = 1'b0;
   bit     seen_lift_err = 1'b0;
-  bit     last_pass = 1'b0;
   longint last_progress = 0;
-  int     llr_first_after_reset = 0;
 
   logic [96:0]  llr_before;
   logic [49:0]  trs_before;
@@ -460,6 +465,10 @@ module pdec_tb;
       core_checks_on = 1'b1;
 
     check_passthrough();
+    if (cycle >= trace_from && cycle < trace_to)
+      $display("trace %0d: rst %0b llr %0b%0b%0b trs %0b%0b%0b%0b seq %0b%0b dec %0b%0b%0b corr %0b burst %0b/%0d window %0b",
+               cycle, in_reset, llr_valid, llr_ready, llr_last, trs_valid, trs_ready, trs_first, trs_last, seq_start,
+               seq_ready, dec_valid, dec_ready, dec_last, corr_valid, burst_active, burst_beat, start_window);
 
     drop_now = trs_drop_next;
     trs_drop_next = 1'b0;
@@ -477,8 +486,12 @@ module pdec_tb;
     end else if (core_checks_on) begin
 
       // readies before this edge's transfers
+      // a burst that met the start holds seq_ready low, so trs_ready shows the landing
       window = start_window;
-      landed = window && seq_ready === 1'b1 && cycle != start_cycle + 1;
+      if (burst_active)
+        landed = window && trs_ready === 1'b1 && cycle != start_cycle + 1;
+      else
+        landed = window && seq_ready === 1'b1 && cycle != start_cycle + 1;
 
       if (cw_in_block) begin
         if (llr_ready !== 1'b0) fail("llr_ready high while a codeword is in the block");
@@ -487,7 +500,8 @@ module pdec_tb;
       end
 
       if (window) begin
-        if (cycle == start_cycle + 1 && seq_ready !== 1'b0) fail("seq_ready high in the cycle after a taken start");
+        if (seq_ready !== 1'b0 && (cycle == start_cycle + 1 || burst_active))
+          fail("seq_ready high in the cycle after a taken start or during a burst");
         if (landed)
           start_window = 1'b0;
       end else if (burst_active) begin
@@ -496,8 +510,7 @@ module pdec_tb;
         if (seq_ready !== 1'b1) fail("seq_ready low with no start pending and no burst");
       end
 
-      if (window && burst_active) begin
-      end else if (window && !landed) begin
+      if (window && !landed) begin
         if (trs_ready !== 1'b0) fail("trs_ready high before the snapshot of a taken start landed");
       end else if (drop_now) begin
         if (trs_ready !== 1'b0) fail($sformatf("trs_ready high in the cycle after the last beat of a symbol of %0d elements", burst_elements));
@@ -617,7 +630,6 @@ module pdec_tb;
             fail($sformatf("codeword %0d took %0d cycles, over %0d", mon_cw_out, latency, DECODE_LIMIT));
           $display("codeword %0d: lifting size %0d, %0d iterations, pass %0b, %0d cycles", mon_cw_out, cw_z,
                    iterations, dec_pass, latency);
-          last_pass = dec_pass;
           cw_in_block = 1'b0;
           mon_cw_out++;
         end
@@ -1260,12 +1272,9 @@ module pdec_tb;
     check_status();
   endtask
 
-  task automatic test_resync();
-    string names [0:8];
-    names = '{"resync_n1", "resync_n2", "resync_n3", "resync_n4", "resync_n5", "resync_n256", "resync_n510",
-              "resync_n509", "resync_n512"};
+  task automatic resync_cases(string names [$]);
     chatter = 1'b1;
-    for (int i = 0; i < 9; i++) begin
+    foreach (names[i]) begin
       trs_gap_pct = i % 2 == 0 ? 0 : 15;
       burst_gap_min = 0;
       burst_gap_max = i % 3 == 0 ? 0 : 60;
@@ -1406,7 +1415,7 @@ module pdec_tb;
       begin
         while (!cw_in_block && !core_abort)
           @(posedge clk);
-        while (!burst_active)
+        for (int i = 0; i < 3000 && !burst_active; i++)
           @(posedge clk);
         chatter_pause();
         config_acquire();
@@ -1432,7 +1441,8 @@ module pdec_tb;
       begin
         while (!start_window)
           @(posedge clk);
-        repeat (pick(0, 30)) @(posedge clk);
+        repeat (pick(0, 12)) @(posedge clk);
+        $display("ring reset with the snapshot of the start %0s", start_window ? "in flight" : "landed");
         ring_reset_pulse(8);
         ring_send(NODE);
         ring_send(8'h00);
@@ -1457,6 +1467,9 @@ module pdec_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    if ($value$plusargs("trace_from=%d", trace_from))
+      trace_to = trace_from + 200;
     void'($urandom(seed));
     settings_ready = 1'b1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -1478,7 +1491,8 @@ module pdec_tb;
       "lifts": test_lifts();
       "backpressure": test_backpressure();
       "iterations": test_iterations();
-      "resync": test_resync();
+      "resync_short": resync_cases('{"resync_n1", "resync_n2", "resync_n3", "resync_n4", "resync_n5"});
+      "resync_long": resync_cases('{"resync_n256", "resync_n510", "resync_n509", "resync_n512"});
       "abandon": test_abandon();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
