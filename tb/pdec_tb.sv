@@ -116,6 +116,7 @@ module pdec_tb;
   bit llr_hold [0:63];
   int len_error_codeword = -1;
   int max_errors = 2000;
+  int shown_errors = 30;
   longint trace_from = 0;
   longint trace_to = 0;
   int lift_error_codeword = -1;
@@ -201,9 +202,9 @@ module pdec_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 30)
+    if (errors <= shown_errors)
       $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
-    else if (errors == 31)
+    else if (errors == shown_errors + 1)
       $display("further errors are counted but not shown");
     if (errors >= max_errors) begin
       $display("cycles %0d, ring cycles %0d, errors %0d", cycle, ring_cycle, errors);
@@ -1468,6 +1469,7 @@ module pdec_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("shown_errors=%d", shown_errors));
     if ($value$plusargs("trace_from=%d", trace_from))
       trace_to = trace_from + 200;
     void'($urandom(seed));
