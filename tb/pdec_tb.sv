@@ -113,6 +113,7 @@ module pdec_tb;
   bit chatter = 1'b0;
   bit decode_bound = 1'b0;
   bit stat_each_codeword = 1'b0;
+  bit early_starts = 1'b0;
   bit llr_hold [0:63];
   int len_error_codeword = -1;
   int max_errors = 2000;
@@ -191,8 +192,8 @@ module pdec_tb;
       $display("FIGURE resync_cycles %0d", resync_cycles);
       $display("FIGURE passthrough_cycles %0d", passthrough_cycles);
     end
-    $display("cycles %0d, ring cycles %0d, bursts %0d clean and %0d abandoned, errors %0d", cycle, ring_cycle,
-             bursts_clean, bursts_abandoned, errors);
+    $display("cycles %0d, ring cycles %0d, %0d starts (%0d with a first LLR beat), bursts %0d clean and %0d abandoned",
+             cycle, ring_cycle, starts_taken, starts_on_first_beat, bursts_clean, bursts_abandoned);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -377,6 +378,7 @@ module pdec_tb;
   bit     start_window = 1'b0;
   longint start_cycle = 0;
   int     starts_taken = 0;
+  int     starts_on_first_beat = 0;
   bit     burst_active = 1'b0;
   int     burst_beat = 0;
   int     burst_elements = 256;
@@ -571,6 +573,8 @@ module pdec_tb;
       if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
         last_progress = cycle;
         if (!cw_loading) begin
+          if (seq_start === 1'b1 && seq_ready === 1'b1)
+            starts_on_first_beat++;
           cw_loading = 1'b1;
           cw_z = mon_cw_in < n_cw ? cw_lift[mon_cw_in] : 32;
           cw_beat_count = 0;
@@ -1050,9 +1054,14 @@ module pdec_tb;
 
   task automatic send_codewords();
     int beat;
+    bit started;
     beat = 0;
+    started = 1'b0;
     for (int k = 0; k < n_cw && !core_abort; k++) begin
-      if (k > 0) begin
+      bit early;
+      early = early_starts && k + 1 < n_cw && cw_lift[k+1] != cw_lift[k] && cw_max_iter[k+1] == cw_max_iter[k]
+              && !llr_hold[cw_lift[k]] && chance(50);
+      if (k > 0 && !started) begin
         bit new_max;
         new_max = cw_max_iter[k] != cw_max_iter[k-1];
         if (new_max || cw_lift[k] != cw_lift[k-1]) begin
@@ -1077,9 +1086,23 @@ module pdec_tb;
           last = b == cw_beats[k] - 3;
         if (!llr_hold[cw_lift[k]] && llr_gap_pct > 0 && chance(llr_gap_pct))
           llr_idle(pick(1, 4));
-        llr_beat(llr_mem[beat][95:0], last);
+        // the next codeword's start meets this one's first beat and must not apply to it
+        if (b == 0 && early) begin
+          config_acquire();
+          llr_valid = 1'b0;
+          do @(negedge clk); while (llr_ready !== 1'b1);
+          core_step();
+          fork
+            seq_request(cw_lift[k+1], 1'b0, 1'b0);
+            llr_beat(llr_mem[beat][95:0], last);
+          join
+          config_release();
+        end else begin
+          llr_beat(llr_mem[beat][95:0], last);
+        end
         beat++;
       end
+      started = early;
       llr_valid = 1'b0;
       if (stat_each_codeword)
         codeword_status(k);
@@ -1240,6 +1263,7 @@ module pdec_tb;
     dec_stall_pct = 10;
     cw_gap_max = 20;
     chatter = 1'b1;
+    early_starts = 1'b1;
     run_case("lifts", 1'b0);
   endtask
 
@@ -1346,6 +1370,34 @@ module pdec_tb;
     check_status();
   endtask
 
+  // the core is in reset: the ring gets its defaults back, then llr, trs and seq all wait for the first cycle with
+  // ready high
+  task automatic core_reset_into_b();
+    config_acquire();
+    for (int a = 0; a < 32; a++)
+      if (reg_mask(a) != 0)
+        ring_write(a, reg_default(a));
+    check_registers();
+    config_release();
+    begin_case("corereset_b");
+    if (n_ring != 0)
+      fail("corereset_b must run on the default configuration");
+    burst_gap_max = 0;
+    burst_gap_min = 0;
+    trs_gap_pct = 0;
+    fork
+      seq_request(32, 1'b0, 1'b1);
+      send_codewords();
+      send_bursts();
+      begin
+        repeat (pick(2, 6)) @(posedge clk);
+        core_reset_release();
+      end
+    join
+    wait_case_done();
+    check_status();
+  endtask
+
   task automatic test_core_reset();
     chatter = 1'b1;
     trs_gap_pct = 20;
@@ -1370,33 +1422,42 @@ module pdec_tb;
       end
     join
     core_abort = 1'b0;
+    core_reset_into_b();
 
-    // ring traffic while the core is in reset
-    config_acquire();
-    for (int a = 0; a < 32; a++)
-      if (reg_mask(a) != 0)
-        ring_write(a, reg_default(a));
-    check_registers();
-    config_release();
-    begin_case("corereset_b");
-    if (n_ring != 0)
-      fail("corereset_b must run on the default configuration");
-    burst_gap_max = 0;
-    burst_gap_min = 0;
-    trs_gap_pct = 0;
-
-    // llr, trs and seq all wait for the first cycle with ready high
+    // reset while a codeword loads
+    trs_gap_pct = 20;
+    burst_gap_min = 200;
+    burst_gap_max = 200;
+    begin_case("corereset_a");
+    first_start(1'b0);
     fork
-      seq_request(32, 1'b0, 1'b1);
       send_codewords();
       send_bursts();
       begin
-        repeat (pick(2, 6)) @(posedge clk);
-        core_reset_release();
+        while (!(cw_loading && cw_beat_count >= 40) && !core_abort)
+          @(posedge clk);
+        core_reset_assert();
       end
     join
-    wait_case_done();
-    check_status();
+    core_abort = 1'b0;
+    repeat (12) core_step();
+
+    // and again while the snapshot of the first start after it is in flight
+    fork
+      seq_request(32, 1'b0, 1'b1);
+      begin
+        repeat (pick(2, 6)) @(posedge clk);
+        core_reset_release();
+        while (!start_window)
+          @(posedge clk);
+        repeat (pick(1, 12)) @(posedge clk);
+        if (!start_window)
+          fail("the snapshot landed before the reset");
+        core_reset_assert();
+      end
+    join
+    core_abort = 1'b0;
+    core_reset_into_b();
   endtask
 
   task automatic test_ring_reset();
@@ -1428,6 +1489,20 @@ module pdec_tb;
     join
     wait_case_done();
     check_status();
+
+    // ring reset with a byte held in the node and a frame cut short
+    chatter_pause();
+    config_acquire();
+    ring_stall_pct = 100;
+    repeat (3) ring_step();
+    ring_send(NODE);
+    ring_in_valid = 1'b0;
+    repeat (3) ring_step();
+    ring_reset_pulse(8);
+    ring_stall_pct = 0;
+    check_registers();
+    config_release();
+    chatter_resume();
 
     // ring reset while the snapshot of a start is in flight
     both_resets();
