@@ -199,9 +199,11 @@ are ignored. The lifting size of a codeword is the one in force at its first bea
 
 Each column word is written to APP address c with the LLRs sign-extended to 8 bits,
 and lanes at or beyond Z are zero. Columns 0 and 1 are written as zero words.
-Because the APP macros take one write a cycle, ``llr_ready`` drops while a completed
-column word waits for the write port, which happens below Z = 16 where a beat can
-complete two columns. ``llr_last`` is expected on the last beat of the codeword. A
+Because the APP macros take one write a cycle, ``llr_ready`` drops while completed
+column words wait for the write port. Below Z = 16 a beat can complete several
+columns, and the loader takes at most Z LLRs a cycle, so ``llr_ready`` is low for
+ceil(16/Z) - 1 cycles after each beat. At Z = 16 and above it does not drop within
+a codeword. ``llr_last`` is expected on the last beat of the codeword. A
 mismatch sets the length error flag, and the codeword is decoded with the beats
 counted from Z (the loader ignores ``llr_last`` for framing).
 
@@ -245,20 +247,28 @@ The pipeline from a layer's last read to its first write-back is:
      - Step
    * - 1
      - APP read data registered
-   * - 2, 3
-     - forward shift
+   * - 2
+     - forward rotation
+   * - 3
+     - rotated word registered
    * - 4
-     - Q, minimum update, Q into the lane FIFO
+     - Q, last minimum update, layer result (min1, min2, index and signs) kept,
+       message write requested
    * - 5
-     - min1, min2, index and signs final, message word to the write buffer
+     - R(new) of the first edge
    * - 6
-     - R(new) and APP(new), saturated to 8 bits
-   * - 7, 8
-     - reverse shift
+     - APP' of the first edge, saturated to 8 bits
+   * - 7
+     - reverse rotation
+   * - 8
+     - rotated word registered
    * - 9
      - write register
    * - 10
      - APP write
+
+Edge e follows e cycles behind the first edge at every step. The parity and
+stability flags of an edge are taken one cycle after its write-back.
 
 Lane arithmetic
 ~~~~~~~~~~~~~~~
