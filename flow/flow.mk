@@ -5,7 +5,7 @@ PNR_ENV = BUILD=$(BUILD) NETLIST=$(PNR_NETLIST) SDC="$(PNR_SDC)" PLATFORM_DIR=$(
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 PICTURE ?= doc/layout.png
 
-.PHONY: scan-swap global-place scan-stitch picture check-floorplan-faults FORCE
+.PHONY: scan-swap global-place scan-stitch picture grid-picture check-floorplan-faults FORCE
 
 # A stage reruns only when the content of its inputs changes. The stamp holds
 # their checksums and keeps its date while they stay the same.
@@ -13,8 +13,8 @@ PICTURE ?= doc/layout.png
 define stage
 $(BUILD)/$(1).sum: $(3) $(2) $(FLOW_COMMON) FORCE
 	@mkdir -p $(BUILD)/logs
-	@{ sha256sum $(3) $(2) $(FLOW_COMMON); echo "$(PNR_ENV)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(3) $(2) $(FLOW_COMMON); echo "$(PNR_ENV)"; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@rm -f $$@ $(BUILD)/$(1).def
@@ -39,9 +39,15 @@ global-place: $(BUILD)/gplace.odb
 scan-stitch: $(BUILD)/stitch.odb
 place: $(BUILD)/place.odb
 
-picture: $(BUILD)/place.odb flow/picture.tcl
-	BUILD=$(BUILD) PICTURE=$(PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+picture: $(BUILD)/place.odb flow/picture.tcl flow/png_palette.py
+	BUILD=$(BUILD) PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	$(PYTHON) flow/png_palette.py $(BUILD)/layout.png $(PICTURE)
+
+grid-picture: $(BUILD)/pdn.odb flow/picture.tcl
+	BUILD=$(BUILD) PICTURE=$(BUILD)/grid.png PICTURE_DEF=$(BUILD)/pdn.def PICTURE_GRID=1 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/grid_picture.log 2>&1
 
 check-floorplan: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/swap.def

@@ -6,14 +6,19 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def [env_or PICTURE_DEF $build/place.def]
 
-# The dense straps from M1 to M6 would hide the cells. They are dropped in
-# this session only, and the straps from M7 up stay in the picture.
-foreach net [[ord::get_db_block] getNets] {
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] < 7} {
-        odb::dbSBox_destroy $box
+# The supply straps and their pins would hide the cells, so they are
+# dropped in this session unless the grid itself is to be drawn.
+if {![env_or PICTURE_GRID 0]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
       }
     }
   }

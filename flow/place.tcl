@@ -10,7 +10,9 @@ foreach query $::unmatched {
   lappend problems "constraint matches nothing: $query"
 }
 # Scan inputs are stitched after global placement, so an SI pin on no net is
-# not yet an endpoint.
+# not yet an endpoint. The first stages of the reset synchronizers have no
+# clocked path, only the set_max_delay from their asynchronous pin, which
+# check_setup does not count but which bounds them.
 tee -variable report -quiet {check_setup -unconstrained_endpoints -verbose}
 set unconstrained {}
 foreach line [split $report \n] {
@@ -20,6 +22,14 @@ foreach line [split $report \n] {
   if {[regexp {^(.*)/SI$} $name -> inst_name]} {
     set inst [$block findInst $inst_name]
     if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+      continue
+    }
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set ends [find_timing_paths -to $pin -path_delay max]
+    if {[llength $ends] > 0 && [get_property [lindex $ends 0] slack] < 1e20} {
+      puts "bounded by a path exception alone: $name"
       continue
     }
   }
