@@ -369,6 +369,7 @@ module pdec_tb;
   int     cw_z = 32;
   int     cw_beat_count = 0;
   int     cw_word_count = 0;
+  longint llr_low_until = 0;
   longint cw_first_cycle = 0;
   int     mon_cw_in = 0;
   int     mon_cw_out = 0;
@@ -498,8 +499,11 @@ module pdec_tb;
 
       if (cw_in_block) begin
         if (llr_ready !== 1'b0) fail("llr_ready high while a codeword is in the block");
-      end else if (!(cw_loading && cw_z < 16)) begin
-        if (llr_ready !== 1'b1) fail($sformatf("llr_ready low (codeword loading %0d, lifting size %0d)", cw_loading, cw_z));
+      end else if (cw_loading && cycle <= llr_low_until) begin
+        if (llr_ready !== 1'b0) fail($sformatf("llr_ready high within %0d cycles of a beat at lifting size %0d",
+                                               (15 + cw_z) / cw_z - 1, cw_z));
+      end else if (llr_ready !== 1'b1) begin
+        fail($sformatf("llr_ready low (codeword loading %0d, lifting size %0d)", cw_loading, cw_z));
       end
 
       if (window) begin
@@ -587,6 +591,7 @@ module pdec_tb;
         if (llr_last !== (cw_beat_count == beats_of(cw_z) - 1))
           seen_len_err = 1'b1;
         cw_beat_count++;
+        llr_low_until = cycle + (15 + cw_z) / cw_z - 1;
         if (cw_beat_count == beats_of(cw_z)) begin
           cw_loading = 1'b0;
           cw_in_block = 1'b1;
@@ -633,8 +638,8 @@ module pdec_tb;
             decode_cycles = latency;
           if (decode_bound && cw_z == 32 && latency > DECODE_LIMIT)
             fail($sformatf("codeword %0d took %0d cycles, over %0d", mon_cw_out, latency, DECODE_LIMIT));
-          $display("codeword %0d: lifting size %0d, %0d iterations, pass %0b, %0d cycles", mon_cw_out, cw_z,
-                   iterations, dec_pass, latency);
+          $display("codeword %0d: lifting size %0d, %0d iterations, pass %0b, %0d cycles from cycle %0d", mon_cw_out,
+                   cw_z, iterations, dec_pass, latency, cw_first_cycle);
           cw_in_block = 1'b0;
           mon_cw_out++;
         end
