@@ -38,10 +38,14 @@ if {[llength $gates]} {
 if {$::env(SYNTH_SDC) ne ""} {
   read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
   set_clock_latency 0 [all_clocks]
-  synthesize -stages $out/stages
+  set period {}
 } else {
-  synthesize -period 941 -stages $out/stages
+  set period {-period 941}
 }
+
+# a late derate 5% over the layout's leaves room for what placement and routing lose
+set_layout_estimate -figures {derate 0.05}
+synthesize -effort high {*}$period -stages $out/stages
 
 # reports
 report_results > $out/results.txt
