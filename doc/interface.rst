@@ -258,6 +258,21 @@ low. On the block's outputs (``dec_*``, ``ring_out_*``) this holds too.
 ``corr_valid`` and ``pt_out_valid`` have no ready. ``seq_start`` acts as the valid of
 the sequencer port, and ``seq_lift`` and ``seq_restore`` are sampled with it.
 
+Ready rules
+-----------
+
+``llr_ready`` is low while the core is in reset, from the last beat of a codeword
+until its last decoded word has been taken, and below Z = 16 for ceil(16/Z) - 1
+cycles after each beat.
+
+``trs_ready`` is low while the core is in reset, from a taken start until its
+snapshot has landed, and for one cycle after the last beat of a symbol of 4k+1 or
+4k+2 elements. It is also low while five finished symbols wait for the phase
+estimator, which needs about 38 cycles a symbol. That happens only when symbols
+of fewer than about 74 elements follow each other beyond a burst of four symbols
+started with the estimator idle, and each such wait ends once a symbol has been
+estimated.
+
 Sequencer
 ---------
 
