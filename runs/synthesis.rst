@@ -1,0 +1,199 @@
+First synthesis
+===============
+
+The whole RTL was synthesized at commit c183c26 with ``LANES`` = 32, at the slow corner
+(SS, 0.63 V, 100 C) and against the functional-mode constraints. All three threshold flavors
+were offered, and only rising-edge flops with a scan twin were allowed. Every register keeps
+its RTL name, the clock gates stay as instantiated, and the lanes and both shift networks are
+kept as modules of their own. The synthesis log lines behind the figures below are in
+``tools/logs/synthesis.txt``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells
+     - 50,640
+   * - Registers
+     - 12,687
+   * - Area, cells and macros
+     - 13,497 um2
+   * - Area of the eight macros
+     - 6,306 um2
+   * - Setup slack by the synthesis estimate of the layout
+     - +11 ps
+   * - Worst register path with ideal clocks, before any buffering
+     - -80 ps (reset fan-out), -69 ps (lane minimum update)
+   * - Cells by flavor (RVT, LVT, SLVT)
+     - 83.6%, 12.0%, 4.4%
+
+SLVT stays far under the specification's 32%, so synthesis needed no limit on it.
+
+The lanes carry most of the block. With every unit kept as a module, the counts are as
+follows (50,747 cells in all, within 0.3% of the netlist above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``pdec_lane``, 32 instances
+     - 32 x 671 = 21,472
+   * - ``pdec_shift``, forward and reverse
+     - 3,430 and 3,420
+   * - ``pdec_trs_corr``
+     - 5,624
+   * - ``pdec_sched``
+     - 3,117
+   * - ``pdec_ldr``
+     - 2,411
+   * - ``pdec_msg``
+     - 1,586
+   * - ``pdec_cdc``
+     - 1,542
+   * - ``pdec_trs_desc``
+     - 1,515
+   * - ``pdec_ring``
+     - 1,081
+   * - ``pdec_trs_loop``
+     - 1,070
+   * - ``pdec_app``
+     - 1,045
+   * - ``pdec_trs_angle``
+     - 976
+   * - ``pdec_out``
+     - 735
+   * - ``pdec_check``
+     - 578
+   * - ``pdec_pt``
+     - 514
+   * - ``pdec_trs_ref``
+     - 442
+   * - ``pdec_seq``
+     - 177
+
+A lane has 165 flops, and about one inverter for each of them, because the kit's flops have
+only an inverted output.
+
+Synthesis settings
+------------------
+
+The first build at medium effort met the clock by 4 ps at the estimate. A build at high
+effort, with a late derate 5% above the constraints' own for synthesis alone, gave fewer cells
+and more room for the layout, so it was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Cells
+     - Area (um2)
+     - Slack at the estimate
+     - SLVT
+   * - Medium effort
+     - 51,544
+     - 13,535
+     - +4 ps
+     - 6.3%
+   * - High effort, extra 5% late derate
+     - 50,640
+     - 13,497
+     - +11 ps
+     - 4.4%
+
+Placed cells and LANES
+----------------------
+
+The placed count was estimated by a trial placement outside the project's flow, on the
+synthesized netlist without scan insertion. The die was sized at 46% utilization and an
+aspect ratio of 1.3, with taps every 25 um, then placed globally, buffered, given a clock
+tree, and repaired for setup and hold after the port budgets had been read again against
+the tree. The macros were placed by the global placer, not by the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Synthesized cells
+     - Placed cells
+     - Of which taps
+     - Setup slack of the trial
+   * - 24
+     - 42,120
+     - 48,070
+     - 2,916
+     - +18 ps
+   * - 32
+     - 50,640
+     - 56,935
+     - 3,081
+     - +27 ps
+
+Each lane costs about 1,060 synthesized cells with its share of the shift networks, and the
+layout adds 12 to 14% to the synthesized count, of which taps are half. Counting taps as
+placed cells, 32 lanes come out about 14% over the planned 50,000 and 24 lanes about 4%
+under, so 24 is nearest. Without taps, 32 lanes (53,900) are slightly nearer than 24 lanes
+(45,200). Routing repair will add a little to either. LANES is 32 in this run.
+
+At ``LANES`` = 40 the RTL still instantiates four APP and three message macros, so the
+macro count does not follow the lane count above 32.
+
+Paths to watch
+--------------
+
+With ideal clocks and unbuffered nets, before any repair, the latest register paths are the
+following. The trial placement met setup after buffering, so none of them is far over the
+period, but they set the clock at layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Logic
+     - Slack
+   * - ``u_seq.u_rst_sync.stage``
+     - ``u_check.word``, ``u_cdc.stat_held``
+     - the synchronized reset fanned out to the whole core, unbuffered
+     - -80 ps
+   * - ``u_forward.data_out``
+     - ``g_lane[*].u_lane.min2``, ``min1``, ``index``
+     - Q subtraction and saturation, magnitude, compare with min1 and min2, update
+     - -69 ps
+   * - ``u_trs_corr.p_i``
+     - ``u_trs_corr.within_i``
+     - two products of neighbouring scaled values and their sum
+     - -58 ps
+   * - ``u_forward.group_wrap``
+     - ``u_forward.stage``
+     - shift select fanned out to 129 loads
+     - -36 ps
+   * - ``u_check.fill``
+     - ``u_check.held``
+     - packing of the hard decisions, a shift by the fill count
+     - -32 ps
+
+Checks
+------
+
+The netlist was proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs
+removed (``tools/logs/eqcheck.txt``). The reference holds unknown values from reads that can
+pass the end of two arrays in ``pdec_sched`` (``pending`` and ``queue``), so an unknown value of
+the RTL was allowed to take any value in that proof.
+
+The early sign-off run read both modes on this netlist:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 127 s
+   PASS  constrained  19 of 19 items passed, 127 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  sdc          21 of 21 items passed, 129 s
+   figures: timed_endpoints=28722 exceptions=7 excepted_endpoints=1228 max_delays_ns=0.941
+
+Not checked here: the scan ports and the shift mode on a stitched netlist, hold at the fast
+corner, and the placed count in the project's own flow with its floorplan.
