@@ -181,7 +181,7 @@ Checks
 ------
 
 The netlist was proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs
-removed (``tools/logs/eqcheck.txt``). The reference holds unknown values from reads that can
+removed (``tools/logs/equivalence.txt``). The reference holds unknown values from reads that can
 pass the end of two arrays in ``pdec_sched`` (``pending`` and ``queue``), so an unknown value of
 the RTL was allowed to take any value in that proof.
 
