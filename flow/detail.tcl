@@ -29,11 +29,15 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/congest
 # reports
 estimate_parasitics -placement
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_design_area
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 \
+  -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
   -fields {capacitance slew fanout} -digits 1 > $reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+  -format end > $reports/place_hold_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 report_cell_usage > $reports/place_cells.rpt
 
