@@ -1,4 +1,3 @@
-# testbench in Verilator, every run of design.json
 BENCH_DIR = $(BUILD)/bench
 BENCH_JOBS ?= 4
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
