@@ -1,4 +1,3 @@
-# testbench runs in Poppy, four-state
 POPPY_DIR = $(BUILD)/poppy
 POPPY_FILELIST = $(POPPY_DIR)/bench.f
 POPPY_THREADS ?= 2
