@@ -3,14 +3,30 @@ open_stage stitch
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# port buffers
+# Every port that switches gets a buffer of its own. scan_en is held by case
+# analysis in the functional constraints, which would leave it out, so it is
+# released meanwhile.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair would otherwise fold some port buffers into its own inverter pairs
+# far from the edge, so the wires between ports and buffers are frozen.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact [list $chain_clock $ring_chain_clock] [$bterm getName]] < 0} {
+    $net setDoNotTouch 1
+  }
+}
+
 # timing-driven placement with the chains
 set_thread_count $place_threads
 global_placement -incremental -timing_driven -density $place_density
 set_thread_count $threads
 
 # repair at the slow corner
-# The functional constraints hold scan_en by case analysis, which hides its
-# load from repair. It is released for one repair to get a buffer tree.
+# scan_en is released again for one repair, which gives it a buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

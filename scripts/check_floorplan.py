@@ -455,6 +455,21 @@ class Netlist:
         return False
 
 
+def check_port_buffers(checker, placed, macros, settings):
+    netlist = Netlist(placed, macros)
+    clocks = {settings["chain_clock"], settings["ring_chain_clock"]}
+    bare = []
+    for name, pin in placed.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or name in clocks:
+            continue
+        cells = [(instance, terminal) for instance, terminal in placed.nets.get(netlist.port_net.get(name), [])
+                 if instance != "PIN"]
+        if len(cells) != 1 or not placed.components[cells[0][0]]["master"].startswith("BUF"):
+            bare.append(name)
+    checker.check(not bare, "every switching port has a buffer of its own",
+                  f"{len(bare)} ports without a buffer of their own, such as {bare[:5]}")
+
+
 def check_chains(checker, placed, macros, settings, asynchronous):
     netlist = Netlist(placed, macros)
     flops = [name for name in placed.components if netlist.is_flop(name)]
@@ -550,6 +565,7 @@ def main():
     check_pass_stages(checker, placed, macros, settings)
     check_pins(checker, placed, edges, settings, limits)
     check_layers(checker, placed, settings, limits)
+    check_port_buffers(checker, placed, macros, settings)
     check_chains(checker, placed, macros, settings, asynchronous)
     if checker.failures:
         print(f"{len(checker.failures)} floorplan checks failed")
