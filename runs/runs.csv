@@ -1,2 +1,7 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
-synthesis-1,c183c26,synthesis,11,0,,,,13497.3,50640
+place-1,c8ba70b,global-place,,,,,,,
+place-2,c8ba70b,place,44.5,0,,0,,14943,53667
+place-3,a686bee,place,43.4,0,-5.9,0,,14943,53667
+place-4,a686bee,place,53.0,0,-6.0,0,,14881,
+place-5,4375e35,place,52.9,0,-6.0,0,,14881,52474
+place-6,601e57f,place,55.4,0,19.8,0,,14958,53340

@@ -1,0 +1,323 @@
+Eudialyte-PDEC floorplan
+========================
+
+The block is one flat macro on ASAP7 with eight SRAM macros. Its logic is laid
+out in bands from west to east in the order in which the decoder's data flows:
+the resync path and the output unit, the APP memories, the shift networks, the
+check-node lanes, the message memories and a strip for the ring node and the
+scan ports. The pass-through bus runs straight from the north edge to the south
+edge through the resync band and never crosses the shift networks.
+
+The flow that builds it is described in the last section. The numbers given
+here are those of the settings (``flow/settings.tcl``), and
+``scripts/check_floorplan.py`` holds every placed layout to them.
+
+Core size
+---------
+
+The core is 1.3 times as wide as it is tall. Its area is chosen so that the
+cells of the scan netlist, the taps and the macros fill 46% of it at the
+floorplan, before any buffer of placement, repair or the clock tree is added:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{scan} + A_{taps} + A_{macros}}{0.46}
+
+:math:`A_{cells}` is the cell area of the synthesized netlist and
+:math:`A_{scan}` the growth when every ``DFFHQNxN`` becomes the ``SDFHxN`` that
+replaces it (0.27 um2 a flop at x1). The taps are counted for the rows of the
+core itself, so the area is found by iteration. The height is rounded to whole
+rows (0.27 um) and the width to whole sites (0.054 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Macros
+     - 6,306.9 um2 (4 x 8.36 x 28.0, 3 x 33.25 x 46.8, 1 x 16.72 x 42.0)
+   * - Cells of the scan netlist
+     - 8,264.7 um2 (12,687 flops)
+   * - Taps
+     - 131.0 um2 (4,494 cells)
+   * - Core
+     - 203.688 x 156.600 um (31,897.5 um2)
+   * - Die
+     - 208.008 x 160.920 um
+
+The core sits 2.16 um (eight rows) inside the die on every side. The margin
+holds the pin shapes and the first bends of their wires, so the grid straps,
+which end at the core edge, never meet a pin.
+
+Bands
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Width
+     - Contents
+   * - Resync and outputs
+     - 50 um
+     - reference macro ``u_ref`` against the west edge at mid-height, resync
+       logic, sequencer, output unit, both pass-through stages
+   * - APP
+     - 9 um
+     - the four ``u_app`` macros in a column
+   * - Shift
+     - about 40 um
+     - forward and reverse shift networks
+   * - Lanes
+     - the rest, about 55 um
+     - lanes 0 to 31 from north to south, loader at the north end
+   * - Messages
+     - 33.25 um
+     - the three ``u_msg`` macros in a column
+   * - East strip
+     - 15 um
+     - ring node, crossings, scan ports
+
+The east strip is 15 um wide rather than the 10 um that the ring node needs.
+The tap rule of the kit leaves a row piece under 14 um beside a macro without a
+tap, so every macro is either flush with a core edge or at least 14 um from it.
+
+Macros
+------
+
+Every macro is found by its master and the index in its instance name
+(``u_appN/u_mem``, ``u_msgN/u_mem``, ``u_ref/u_mem``), placed with its origin on
+the site grid in x and on the M4 track pitch (0.048 um) in y, and fixed. The
+pins of the three masters all lie on the west edge on M4, so the orientation
+decides which band they face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Orientation
+     - Pins face
+     - Place
+   * - ``u_ref``
+     - ``fakeram_256x64``
+     - MY
+     - east
+     - flush with the west core edge, centred in height
+   * - ``u_app0`` to ``u_app3``
+     - ``fakeregfile_64x64``
+     - MY
+     - east (shift band)
+     - centred in the APP band, macro j centred on lanes 8j to 8j+7
+   * - ``u_msg0`` to ``u_msg2``
+     - ``fakeram7_64x256``
+     - R0
+     - west (lanes)
+     - column 15 um from the east core edge, ``u_msg0`` flush with the north
+       edge, ``u_msg2`` with the south edge, ``u_msg1`` centred
+
+Macro j of the APP group holds lanes 8j to 8j+7 and is centred on the quarter of
+the core height that these lanes occupy. The message macros hold lanes 0 to 10,
+11 to 21 and 21 to 31, so each sits against the third of the lanes it serves.
+
+Keep-outs
+~~~~~~~~~
+
+Rows are cut 1.08 um (20 sites, four rows) around every macro, so no cell lies
+closer. Along the pin edge of every macro a band 3.78 um deep, starting past the
+row-end taps, is a partial placement blockage at 40% density. It keeps room for
+the hold buffers of the clock-tree stage: each macro input needs about five
+``BUFx2`` (0.073 um2) to meet 50 ps of hold, which is 97 um2 for the 265 inputs
+of a message macro, and the free 60% of the band beside its 46.8 um edge gives
+106 um2. The APP and reference macros need 53 and 27 um2 and get 64 and 95 um2.
+
+Pin plan
+--------
+
+Pins lie on M5 on the north and south edges and on M4 on the west and east
+edges, as the interface specification assigns them. Every signal pin is on M7
+or below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span
+   * - ``pt_in_*``
+     - north
+     - from 2 um into the core, one bit every 0.144 um (three M5 tracks), bit 0
+       first and ``pt_in_valid`` last
+   * - ``pt_out_*``
+     - south
+     - each bit at the x of the same bit of ``pt_in_*``
+   * - ``trs_*``
+     - north
+     - from the end of the pass-through pins to the east side of the APP band
+   * - ``llr_*``
+     - north
+     - above the lanes band, from the shift band to the message macros
+   * - ``seq_*``, ``clk``, ``rst_n``
+     - west
+     - north of the reference macro
+   * - ``dec_*``, ``corr_*``
+     - west
+     - south of the reference macro
+   * - ``scan_in[i]``, ``scan_out[i]``, i = 0 to 7
+     - east
+     - at the middle of the i-th eighth of the core height from the north
+   * - ``ring_*``, ``scan_en``, ``scan_in[8]``, ``scan_out[8]``
+     - east
+     - between the pins of chains 3 and 4
+
+Every port but ``clk`` and ``ring_clk`` drives or is driven by a buffer of
+its own, added after the chains are stitched. The wire between a port and its
+buffer is kept out of repair, which would otherwise merge some port buffers
+into inverter pairs far from the edge.
+
+The 257 pass-through bits take 37 um of the 50 um resync band. The first stage
+of the bus is placed within 8.1 um of the north edge of the resync band and the
+second within 8.1 um of its south edge, under their pins.
+
+Power grid
+----------
+
+The supplies are ``VDD`` and ``VSS``. The grid runs from the cell rails to M9,
+whose straps are the block's supply pins. M6 and M8 both run horizontally, so
+M7 straps join them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (rows)
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - over the logic and across the macros' M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 2.7
+     - over the logic and the macros
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - joins M6 to M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - joins M7 to M9
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - supply pins
+
+The vias between M6 and M7 are placed at a cut pitch of 0.078 um and those
+between M8 and M9 at 0.114 um. The default arrays stand closer than the cut
+spacing of those layers allows. The macros' supply stripes on M4 connect to the
+M5 straps that cross them. Every shape of both nets is checked to be connected
+after the grid is built and again before placement.
+
+The pitches are the widest that keep the estimated static drop well under the
+limit. Straps every 5.4 um on M5 and M6 and every 21.6 um above them gave 3.4%,
+most of it in the rails and lower straps under dense clusters of XOR cells.
+
+The static drop of each rail must stay under 2% at the macro powers of the
+specification's limits (1.5 mW for each APP macro, 3.0 mW for each message
+macro, 2.0 mW for the reference macro). The placement stage reports it with the
+supplies fed over the M9 straps. M8 and M9 carry 8.4 and 8.9 mohm/um, since the
+kit gives them no resistance.
+
+Taps
+----
+
+``TAPCELL_ASAP7_75t_R`` serves as tap and as end cap, at a tap distance of
+25 um. Each row piece has a tap at both ends and one every 50 um, and the taps
+of neighbouring rows are offset by 25 um, so no cell is more than 25 um from a
+tap along either of its wells (the kit allows 30 um).
+
+Scan
+----
+
+Every ``DFFHQNxN`` becomes the ``SDFHxN`` of the same drive after the floorplan,
+with ``SE`` on ``scan_en``. Any other register cell stops the flow. After global
+placement the flops are stitched by location into nine chains, each from
+``scan_in[i]`` to ``scan_out[i]``:
+
+- chains 0 to 7 hold the flops on ``clk``, in eight bands of equal count from
+  north to south. Each chain runs west along the upper half of its band and back
+  east along the lower half, so both of its ends lie near its ports;
+- chain 8 holds the flops on ``ring_clk``, in the same order.
+
+``SDFH`` has only ``QN``, so each flop's ``QN`` drives the next ``SI`` and the
+chains invert at every stage. A chain never ends on the first stage of a
+synchronizer (a flop whose ``D`` comes from ``rst_n``, ``ring_rst_n`` or a flop
+of the other clock): such a flop is moved ahead of the last flop. The core
+chains differ in length by one flop at most. ``scan_en`` is released from its
+case analysis for one repair, which gives it a buffer tree.
+
+Flow
+----
+
+The layout is built by ``make place`` in six stages, each one run of the router
+on its own script, reading the previous stage's database and writing its own
+database and DEF under ``build/pdec``. A stage runs again only when the
+checksum of one of its inputs (the previous database, its script, the settings
+and, where read, the netlist and the constraints) has changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+     - Work
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``floorplan``
+     - core size, macros, keep-outs, pins
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``pdn``
+     - taps, grid, connectivity
+   * - ``scan-swap``
+     - ``flow/scan_swap.tcl``
+     - ``swap``
+     - scan flops
+   * - ``global-place``
+     - ``flow/place.tcl``
+     - ``gplace``
+     - checks, pass-through regions, timing-driven global placement
+   * - ``scan-stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``stitch``
+     - nine chains by location
+   * - ``place``
+     - ``flow/detail.tcl``
+     - ``place``
+     - port buffers, timing-driven placement, repair at the slow corner,
+       detailed placement, global route for congestion, reports, static drop
+
+The global placement stage stops before placing when a constraint matches
+nothing, when an endpoint is unconstrained (an unstitched ``SI`` aside), when
+a macro is unfixed, outside the core, off its grid, overlapping another or in
+the wrong orientation, or when a supply pin or shape is not connected.
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF
+and the DEF after the scan swap. ``make check-floorplan-faults`` applies each
+sed script in ``tests/faults/floorplan`` to a copy of those DEFs and requires a
+new failure from each. ``make picture`` draws ``doc/layout.png`` from the placed
+DEF. ``make early`` runs the sign-off checks that need no routing on it.
