@@ -10,6 +10,7 @@ module pdec_tb;
   localparam int DECODE_LIMIT = 6500;
   localparam int ITERATION_CYCLES = 428;
   localparam int QUIET_LIMIT = 20000;
+  localparam int STATUS_AGE = 16;
   localparam logic [7:0] NODE = 8'h50;
   localparam logic [7:0] STAT_DEC = 8'h44;
 
@@ -734,6 +735,9 @@ module pdec_tb;
     ring_pin_history <= {ring_pin_history[6:0], ring_rst_n};
     if (ring_cycle == 4)
       ring_checks_on = 1'b1;
+    if (cycle >= trace_from && cycle < trace_to)
+      $display("ring trace %0d: rst %0b in %0b%0b %h out %0b%0b %h held %0d", ring_cycle, in_reset, ring_in_valid,
+               ring_in_ready, ring_in_data, ring_out_valid, ring_out_ready, ring_out_data, ring_in_count - ring_out_count);
 
     if (in_reset) begin
       if (ring_checks_on) begin
@@ -746,6 +750,9 @@ module pdec_tb;
       ring_out_waiting = 1'b0;
       ring_in_waiting = 1'b0;
     end else if (ring_checks_on) begin
+      // one register stage, so a byte taken shows on ring_out in the next cycle
+      if (ring_out_valid !== (ring_in_count != ring_out_count))
+        fail($sformatf("ring_out_valid %0b with %0d bytes in the node", ring_out_valid, ring_in_count - ring_out_count));
       if (ring_out_waiting && (ring_out_valid !== 1'b1 || ring_out_data !== ring_out_before))
         fail("ring byte changed or withdrawn while ring_out_ready was low");
       if (ring_in_waiting && !pin_low && (ring_in_valid !== 1'b1 || ring_in_data !== ring_in_before))
@@ -920,7 +927,7 @@ module pdec_tb;
   task automatic check_status();
     logic [7:0] expected;
     int address;
-    repeat (24) @(posedge ring_clk);
+    repeat (STATUS_AGE) @(posedge ring_clk);
     read_status();
     if (n_stat != 8)
       fail($sformatf("case %s has %0d status lines", case_name, n_stat));
@@ -1041,7 +1048,7 @@ module pdec_tb;
     logic [7:0] expected;
     while (mon_cw_out <= k && !core_abort)
       @(posedge clk);
-    repeat (24) @(posedge ring_clk);
+    repeat (STATUS_AGE) @(posedge ring_clk);
     ring_read(8'h40, value);
     ring_read(8'h44, value);
     expected = 8'(cw_iterations[k]) & 8'h0F;
