@@ -182,6 +182,10 @@ module pdec_tb;
     ring_cycle <= ring_cycle + 1;
 
   // verdict
+  int starts_taken = 0;
+  int starts_on_first_beat = 0;
+  int bursts_clean = 0;
+  int bursts_abandoned = 0;
   int errors = 0;
   int decode_cycles = 0;
   int resync_cycles = 0;
@@ -379,8 +383,6 @@ module pdec_tb;
   int     core_trs_len = 255;
   bit     start_window = 1'b0;
   longint start_cycle = 0;
-  int     starts_taken = 0;
-  int     starts_on_first_beat = 0;
   bit     burst_active = 1'b0;
   int     burst_beat = 0;
   int     burst_elements = 256;
@@ -389,8 +391,6 @@ module pdec_tb;
   longint seq_free_after = 0;
   bit     trs_drop_next = 1'b0;
   int     mon_corr = 0;
-  int     bursts_clean = 0;
-  int     bursts_abandoned = 0;
   bit     seen_len_err = 1'b0;
   bit     seen_lift_err = 1'b0;
   longint last_progress = 0;
