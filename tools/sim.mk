@@ -16,7 +16,7 @@ bench-poppy: $(POPPY_FILELIST)
 		log=$(POPPY_DIR)/run.$$name.log; \
 		$(SIM) sim -f $(POPPY_FILELIST) --top pdec_tb --seed 1 --threads $(POPPY_THREADS) \
 			--timescale 1ns/1ps $$args +period_ns=0.941 > $$log 2>&1 < /dev/null; \
-		if [ "$$(grep -v '^FIGURE ' $$log | grep -v '^$$' | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+		if [ "$$(grep -v '^FIGURE ' $$log | grep -v '^poppy: ' | grep -v '^$$' | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "$$name pass"; \
 		else \
 			echo "$$name FAIL  $$(grep -m 1 'ERROR' $$log)"; failed=1; \
