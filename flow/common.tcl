@@ -10,11 +10,15 @@ proc read_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
   }
+  set_dont_use $::dont_use_cells
 }
 
 proc open_stage {name} {
   read_libraries
   read_db $::build/$name.odb
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 proc save_stage {name} {
@@ -45,9 +49,6 @@ proc read_constraints {} {
     rename $query {}
     rename ::sdc_$query ::$query
   }
-  source $::platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
-  set_dont_use $::dont_use_cells
 }
 
 # macros by master and instance name

@@ -134,7 +134,6 @@ foreach {name pattern bottom top} [list \
 
 # global placement
 set_thread_count $place_threads
-set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 set_thread_count $threads
 
