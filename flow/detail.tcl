@@ -1,7 +1,6 @@
 source flow/common.tcl
 open_stage stitch
 read_constraints
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # port buffers
 # Every port that switches gets a buffer of its own. scan_en is held by case
