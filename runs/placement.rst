@@ -60,9 +60,17 @@ Results
      - +19.8
      - 1.72% / 1.79%
      - 0
+   * - place-7
+     - signal routing from M2 instead of M1
+     - +44.5
+     - +10.0
+     - 2.77% / 2.70%
+     - 0
 
 TNS is 0 in every run that placed. The target of no worse than -47 ps is met
-with 55 ps to spare.
+with 44 ps to spare in place-7, the run of the committed flow. The runs differ
+by about 10 ps in slack from placement alone, and the static drop by over one
+point, as the next sections explain.
 
 Unconstrained endpoints
 -----------------------
@@ -113,7 +121,20 @@ on the first netlist gave:
      - 11.9%
 
 The second netlist put the peak back at 1.9%, again at an XOR cluster, so M6
-went to 2.7 um as well. Every shape of both nets is connected, and global
+went to 2.7 um as well.
+
+The peak is an artifact of the estimate. The input activity is propagated
+through the logic, and the densities of the inputs of an XOR add up, so the
+CRC network of ``pdec_check`` (32 bits folded in a cycle) gets several
+transitions a cycle on its inner nets. In place-7 the 131 cells in a 6 um
+square of that network draw 1.85 mW, 51 uW/um2 against about 1.5 uW/um2 over
+the core, and drop 17.5 mV there, while no other 20 um tile drops more than
+4.3 mV (0.7%). With one flat activity of 0.2 on every net instead, that peak
+goes and a new one of 20 to 22 mV (3.2% to 3.5%) appears at the clock gate
+``u_sched.u_path_icg``, which drives its whole gated clock net alone until the
+clock tree is built. Away from these two points both rails stay under 0.7% in
+either estimate. Padding the XOR cells by one site on each side lowered the
+peak from 2.77% to 2.52% only and was not kept. Every shape of both nets is connected, and global
 routing ends with no overflow on M1 to M7 (12.0% of the tracks used, the
 tightest gcell at 119% of what detailed routing fills with ease).
 
@@ -131,65 +152,71 @@ north stage) to +19.8 ps.
 Worst paths
 -----------
 
-The worst endpoints of place-6 are short paths of deep logic, none of which
-crosses a macro or a band::
+The worst endpoints are short paths of deep logic, none of which crosses a
+macro or a band. The order among them changes from run to run. In place-7::
 
-    u_check.check_pass$_SDFF_PP0_/D (SDFHx2_ASAP7_75t_R)  873.04  817.64   55.40 (MET)
-    u_trs_angle.x[10]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  883.76  821.54   62.22 (MET)
-    u_trs_angle.x[11]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  883.82  819.08   64.74 (MET)
-    u_sched.head_read[13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  881.21  813.11   68.10 (MET)
+    u_trs_corr.across_i[16]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  873.43  828.95   44.48 (MET)
+    u_trs_angle.x[26]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  871.30  826.01   45.29 (MET)
+    g_lane[6].u_lane.index[2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  880.16  832.80   47.36 (MET)
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Path
-     - Slack (ps)
+     - Slack (ps), place-6 / place-7
      - Span
-   * - ``pdec_check``
-     - ``crc`` through six XOR levels and an OR tree to ``check_pass``
-     - 55
-     - 5 um, east of the APP column between the third and fourth macros
+   * - ``pdec_trs_corr``
+     - product of ``before`` into the ``across`` and ``within`` accumulators
+     - about 100 / 44
+     - 12 um, resync band
    * - ``pdec_trs_angle``
      - one CORDIC step, ``y`` into ``x`` and ``x`` into ``y``
-     - 62
+     - 62 / 45
      - 10 um, resync band
+   * - ``pdec_lane``
+     - forward shift output, Q = a - R_old, comparison with min1 into ``index``
+     - 102 / 47
+     - 5 um, the shift register sits beside its lane
+   * - ``pdec_check``
+     - ``crc`` through six XOR levels and an OR tree to ``check_pass``
+     - 55 / over 60
+     - 5 um, east of the APP column between the third and fourth macros
    * - ``pdec_sched``
      - ``head_read`` update
-     - 68
+     - 68 / over 60
      - shift band
-   * - ``pdec_trs_corr``
-     - product into the ``across`` and ``within`` accumulators
-     - about 100
-     - 15 um, resync band
-   * - ``pdec_lane``
-     - minimum update
-     - 102
-     - within one lane
 
-Paths out of the macros keep 580 ps, paths into them 320 ps, and the port
-paths over 100 ps (``trs_first`` into the descrambler's beat count). No path
-needs an RTL change for placement. If the clock tree takes more than about
-50 ps from these paths, two units are the first to change, and both changes
-are cheap now:
+In place-6, paths out of the macros kept 580 ps, paths into them 320 ps, and
+the port paths over 100 ps (``trs_first`` into the descrambler's beat count).
+No path needs an RTL change for placement. If the clock tree takes more than
+about 40 ps from the worst of them, these changes are cheap now:
 
-- ``pdec_check`` tests ``crc_next == 0`` in the cycle that folds 32 bits into
-  the CRC. Testing the registered ``crc`` a cycle later removes the OR tree
-  from the path and delays ``check_pass`` by one cycle.
+- ``pdec_trs_corr`` forms ``across`` and ``within`` from two 9 x 9 products and
+  their sum in one cycle. Registering the four products and adding them in the
+  next cycle delays T by one cycle, far inside the 400 cycles that the
+  specification allows for a correction.
 - ``pdec_trs_angle`` makes one micro-rotation a cycle, a shift of ``y`` by the
   step count followed by a 32-bit add into ``x`` (and the same for ``y``).
   Registering the shifted operands and adding in the next cycle takes 16
-  cycles more for a phase, far inside the 400 cycles that the specification
-  allows for a correction.
+  cycles more for a phase, within the same 400 cycles.
+- ``pdec_check`` tests ``crc_next == 0`` in the cycle that folds 32 bits into
+  the CRC. Testing the registered ``crc`` a cycle later removes the OR tree
+  from the path and delays ``check_pass`` by one cycle.
+- ``pdec_lane`` forms Q, saturates it and compares it with min1 in cycle 4 of
+  the layer pipeline, in 32 copies. Those cycles are fixed by the
+  specification, so a split there changes the specification too.
 
 Open
 ----
 
 - Hold is not repaired here. The macros' inputs will need hold buffers after
   the clock tree, for which the pin-side bands are kept at 40% density.
-- The drop is estimated at the SS corner with a uniform input activity of 0.2,
-  not with the workload's activity, and without the supply bumps that
-  sign-off may be given.
+- The drop is estimated at the SS corner with an input activity of 0.2, not
+  with the workload's activity, before the clock tree and without the supply
+  bumps that sign-off may be given. Its peak (2.7% in place-7) lies at the CRC
+  network for the reason above and is not a finding about the grid. It has to
+  be judged again after the clock tree with the workload's activity.
 - In mode func the constraints give ``scan_in`` and ``scan_out`` port delays
   that no port entry of the limits covers. Sign-off's early run fails ``sdc``
   on them once the chains are stitched; before stitching they drive nothing
