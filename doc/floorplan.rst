@@ -319,5 +319,9 @@ the wrong orientation, or when a supply pin or shape is not connected.
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF
 and the DEF after the scan swap. ``make check-floorplan-faults`` applies each
 sed script in ``tests/faults/floorplan`` to a copy of those DEFs and requires a
-new failure from each. ``make picture`` draws ``doc/layout.png`` from the placed
+new failure from each. ``make check-place-faults`` gives the global placement
+stage a database or constraints with one fault each from
+``tests/faults/placement`` (a macro outside the core, a loose supply pin, a
+constraint on a missing port, an output without a delay) and requires it to
+stop with a finding. ``make picture`` draws ``doc/layout.png`` from the placed
 DEF. ``make early`` runs the sign-off checks that need no routing on it.

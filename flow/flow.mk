@@ -5,7 +5,7 @@ PNR_ENV = BUILD=$(BUILD) NETLIST=$(PNR_NETLIST) SDC="$(PNR_SDC)" PLATFORM_DIR=$(
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 PICTURE ?= doc/layout.png
 
-.PHONY: scan-swap global-place scan-stitch picture grid-picture check-floorplan-faults FORCE
+.PHONY: scan-swap global-place scan-stitch picture grid-picture check-floorplan-faults check-place-faults FORCE
 
 # A stage reruns only when the content of its inputs changes. The stamp holds
 # their checksums and keeps its date while they stay the same.
@@ -76,6 +76,26 @@ check-floorplan-faults: $(BUILD)/place.odb
 	    echo "$$name: not caught"; exit 1; \
 	  fi; \
 	  echo "$$name: $$(head -n 1 $(FAULT_DIR)/$$name.new)"; \
+	done
+
+# Every fault in tests/faults/placement must stop the global placement stage
+# with a finding. A Tcl fault breaks a copy of the database after the scan
+# swap, an SDC fault is read after the constraints.
+check-place-faults: $(BUILD)/swap.odb
+	@for fault in tests/faults/placement/*; do \
+	  name=$$(basename $${fault%.*}); dir=$(FAULT_DIR)/$$name; sdc="$(PNR_SDC)"; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  case $$fault in \
+	    *.tcl) $(PNR_ENV) FAULT_BUILD=$$dir $(PNR) -exit $$fault > $$dir/break.log 2>&1 || \
+	             { echo "$$name: could not be set up"; exit 1; } ;; \
+	    *.sdc) cp $(BUILD)/swap.odb $$dir/swap.odb; sdc="$(PNR_SDC) $$fault" ;; \
+	  esac; \
+	  if BUILD=$$dir NETLIST=$(PNR_NETLIST) SDC="$$sdc" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR) -exit flow/place.tcl > $$dir/place.log 2>&1; then \
+	    echo "$$name: not caught"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL' $$dir/place.log || { echo "$$name: stopped without a finding"; exit 1; }; \
+	  echo "$$name: $$(grep -m1 '^FAIL' $$dir/place.log)"; \
 	done
 
 early: $(BUILD)/place.odb
