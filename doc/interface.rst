@@ -270,8 +270,8 @@ snapshot has landed, and for one cycle after the last beat of a symbol of 4k+1 o
 4k+2 elements. It is also low while five finished symbols wait for the phase
 estimator, which needs about 38 cycles a symbol. That happens only when symbols
 of fewer than about 74 elements follow each other beyond a burst of four symbols
-started with the estimator idle, and each such wait ends once a symbol has been
-estimated.
+started with the estimator idle. Each such wait lasts at most 64 cycles, the time
+of one estimate.
 
 Sequencer
 ---------

@@ -11,6 +11,8 @@ module pdec_tb;
   localparam int ITERATION_CYCLES = 428;
   localparam int QUIET_LIMIT = 20000;
   localparam int STATUS_AGE = 16;
+  localparam int ESTIMATE_WAIT = 64;
+  localparam int ESTIMATE_BANKS = 5;
   localparam logic [7:0] NODE = 8'h50;
   localparam logic [7:0] STAT_DEC = 8'h44;
 
@@ -390,6 +392,9 @@ module pdec_tb;
   longint burst_end_cycles [$];
   longint seq_free_after = 0;
   bit     trs_drop_next = 1'b0;
+  longint estimate_free = 0;
+  longint estimate_done [$];
+  int     estimate_hold = 0;
   int     mon_corr = 0;
   bit     seen_len_err = 1'b0;
   bit     seen_lift_err = 1'b0;
@@ -425,6 +430,9 @@ module pdec_tb;
     burst_end_cycles.delete();
     seq_free_after = 0;
     trs_drop_next = 1'b0;
+    estimate_free = 0;
+    estimate_done.delete();
+    estimate_hold = 0;
     seen_len_err = 1'b0;
     seen_lift_err = 1'b0;
     llr_waiting = 1'b0;
@@ -523,8 +531,16 @@ module pdec_tb;
       end else if (drop_now) begin
         if (trs_ready !== 1'b0) fail($sformatf("trs_ready high in the cycle after the last beat of a symbol of %0d elements", burst_elements));
       end else if (trs_ready !== 1'b1) begin
-        fail(landed ? "trs_ready low when seq_ready showed the snapshot landed" : "trs_ready low");
+        // an estimator backlog of short symbols may hold the port, for at most one estimate at a time
+        if (!landed && estimate_done.size() >= ESTIMATE_BANKS - 1 && estimate_hold < ESTIMATE_WAIT)
+          estimate_hold++;
+        else
+          fail(landed ? "trs_ready low when seq_ready showed the snapshot landed" : "trs_ready low");
+      end else begin
+        estimate_hold = 0;
       end
+      while (estimate_done.size() > 0 && estimate_done[0] <= cycle)
+        void'(estimate_done.pop_front());
 
       if (!cw_in_block && dec_valid === 1'b1) fail("dec_valid high with no codeword in the block");
 
@@ -560,6 +576,10 @@ module pdec_tb;
           symbol_end = (burst_beat + 1) % burst_symbol_beats == 0;
           if (symbol_end && (burst_elements % 4 == 1 || burst_elements % 4 == 2))
             trs_drop_next = 1'b1;
+          if (symbol_end) begin
+            estimate_free = (estimate_free > cycle ? estimate_free : cycle) + ESTIMATE_WAIT;
+            estimate_done.push_back(estimate_free);
+          end
           if (trs_last) begin
             burst_active = 1'b0;
             if (symbol_end) begin
