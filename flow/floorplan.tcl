@@ -34,7 +34,6 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set cell_area [env_or CELL_AREA $cell_area]
 
 set tap_master [$db findMaster $tap_cell]
 set tap_area [master_area $tap_master]
@@ -143,8 +142,9 @@ foreach inst [concat $ref_macros $app_macros $msg_macros] {
   } else {
     set left [expr {[micron [$box xMin]] - $band_start - $macro_pin_halo}]
   }
-  create_blockage -region [list $left $bottom [expr {$left + $macro_pin_halo}] $top] \
-    -max_density [expr {round(100 * $macro_pin_density)}]
+  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $bottom] \
+    [dbu [expr {$left + $macro_pin_halo}]] [dbu $top]]
+  $blockage setMaxDensity [expr {100.0 * $macro_pin_density}]
 }
 
 # pass-through pins
