@@ -72,6 +72,18 @@ with 44 ps to spare in place-7, the run of the committed flow. The runs differ
 by about 10 ps in slack from placement alone, and the static drop by over one
 point, as the next sections explain.
 
+Placement
+---------
+
+The lanes are not fenced. Global placement still stacks them from north to
+south beside their memories, in the lanes band between x = 120 and 141 um:
+the centres of lanes 0 to 7 lie between y = 120 and 142 um, lanes 8 to 15
+between 84 and 110, lanes 16 to 20 between 62 and 73 and lanes 21 to 31
+between 20 and 53. The shift networks fill the band between the APP column
+and the lanes, and the resync logic the west band around the reference macro
+(see ``doc/layout.png``). The two pass-through stages sit in their regions
+along the north and south edges.
+
 Unconstrained endpoints
 -----------------------
 
@@ -221,4 +233,15 @@ Open
   that no port entry of the limits covers. Sign-off's early run fails ``sdc``
   on them once the chains are stitched; before stitching they drive nothing
   and are not judged.
-- Scan shift mode was not timed at placement.
+- Shift mode was timed by hand on place-7 (not by the flow). Its clock groups
+  meet by 4.8 ns in setup and 10 ps in hold at ideal clocks, but the
+  ``set_max_delay 941`` from ``ring_clk`` to ``clk`` also catches ``scan_en``,
+  whose input delay is given on both clocks, and fails by 4,249 ps at every
+  ``SE`` pin on ``clk``::
+
+      Startpoint: scan_en (input port clocked by ring_clk)
+      Endpoint: u_trs_corr.sum_q[16]$_DFF_P_
+      -4249.4   slack (VIOLATED)
+
+  The exception belongs to the register crossings only and needs narrowing in
+  the constraints.
