@@ -49,14 +49,11 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_valid ring_o
 set_output_delay {*}$ring -max 4000 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
-# scan chains, at 40% of each chain's clock as in shift mode
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max 376 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 376 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[8]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[8]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
+# scan chains
+# The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out
+# carries no function, so both are bounded to one core period instead of timed to a budget.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# hold of the chains matters only while they shift, and shift mode times it.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
