@@ -27,9 +27,9 @@ proc save_stage {name} {
 }
 
 # constraints
-# Queries typed in the constraint files themselves run at level 1. Any of
-# them that comes back empty is a constraint that matches nothing, which
-# the timer would only warn about and drop.
+# A query typed in a constraint file itself (level 1) that comes back empty
+# is recorded as a constraint that matches nothing, because the timer would
+# only warn and drop it.
 proc read_constraints {} {
   set ::unmatched {}
   foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {

@@ -3,18 +3,18 @@ open_stage stitch
 read_constraints
 
 # port buffers
-# Every port that switches gets a buffer of its own. scan_en is held by case
-# analysis in the functional constraints, which would leave it out, so it is
-# released meanwhile.
+# Every port that switches gets a buffer of its own. scan_en is released from
+# its case analysis meanwhile, which would otherwise leave it out.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
 
-# Repair would otherwise fold some port buffers into its own inverter pairs
-# far from the edge, so the wires between ports and buffers are frozen.
+# The wires between ports and their buffers are frozen, because repair would
+# otherwise fold some port buffers into inverter pairs far from the edge.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact [list $chain_clock $ring_chain_clock] [$bterm getName]] < 0} {
+  set clock [expr {[lsearch -exact [list $chain_clock $ring_chain_clock] [$bterm getName]] >= 0}]
+  if {$net ne "NULL" && ![$net isSpecial] && !$clock} {
     $net setDoNotTouch 1
   }
 }

@@ -16,8 +16,8 @@ proc master_area {master} {
 }
 
 # areas by query
-# The core is sized for the scan netlist, so each flop is counted at the
-# area of the scan flop that replaces it after the floorplan.
+# Each flop is counted at the area of the scan flop that replaces it after
+# the floorplan, because the core is sized for the scan netlist.
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
@@ -41,7 +41,8 @@ set site_width [micron [[$tap_master getSite] getWidth]]
 set row_height [micron [[$tap_master getSite] getHeight]]
 
 # core size
-# Taps depend on the core they fill, so the size is found by iteration.
+# The size is found by iteration, because the taps depend on the core they
+# fill.
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 for {set pass 0} {$pass < 4} {incr pass} {
   set core_height [expr {sqrt($core_area / $aspect_ratio)}]

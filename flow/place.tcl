@@ -9,10 +9,10 @@ set problems {}
 foreach query $::unmatched {
   lappend problems "constraint matches nothing: $query"
 }
-# Scan inputs are stitched after global placement, so an SI pin on no net is
-# not yet an endpoint. The first stages of the reset synchronizers have no
-# clocked path, only the set_max_delay from their asynchronous pin, which
-# check_setup does not count but which bounds them.
+# An SI pin on no net is passed over, since the chains are stitched after
+# global placement. So is an endpoint that only a path exception bounds (the
+# first stages of the reset synchronizers), which check_setup counts as
+# unconstrained.
 tee -variable report -quiet {check_setup -unconstrained_endpoints -verbose}
 set unconstrained {}
 foreach line [split $report \n] {
@@ -110,7 +110,6 @@ if {[llength $problems] > 0} {
 # pass-through stages
 # The first stage of the bus is held along the north edge and the second
 # along the south edge of the resync band, under their pins.
-set core [$block getCoreArea]
 set band_right [expr {[$core xMin] + [dbu $resync_band]}]
 foreach {name pattern bottom top} [list \
     pass_north $pass_first_stage [expr {[$core yMax] - [dbu $pass_stage_depth]}] [$core yMax] \

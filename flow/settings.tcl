@@ -81,4 +81,4 @@ set ring_chain_clock ring_clk
 set async_inputs {rst_n ring_rst_n}
 set scan_balance 4
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* DFFLQx* ICGx*DC* SDFL*}
-set setup_margin 0.0
+set setup_margin 30.0
