@@ -9,8 +9,10 @@ No clock tree is built and no hold repair is made at this stage, and nothing is
 routed, so the ``drc`` column of ``runs.csv`` stays empty.
 
 Two netlists were used. Runs place-1 to place-3 had the first one (51,544
-cells, 12,687 registers), and place-4 to place-6 the second (50,640 cells, the
-same registers), which the decoder's timing changes produced.
+cells, 12,687 registers), and place-4 to place-9 the second (50,640 cells, the
+same registers), which the decoder's timing changes produced. place-8 and
+place-9 read the functional constraints of commit d9f1805, which bound the
+scan ports instead of giving them a budget.
 
 Results
 -------
@@ -66,11 +68,25 @@ Results
      - +10.0
      - 2.77% / 2.70%
      - 0
+   * - place-8
+     - constraints that bound the scan ports in mode func
+     - +38.1
+     - +13.3
+     - 2.83% / 2.67%
+     - 0
+   * - place-9
+     - setup repair aimed 30 ps past the period
+     - +62.2
+     - +21.5
+     - 1.72% / 1.66%
+     - 0
 
 TNS is 0 in every run that placed. The target of no worse than -47 ps is met
-with 44 ps to spare in place-7, the run of the committed flow. The runs differ
-by about 10 ps in slack from placement alone, and the static drop by over one
-point, as the next sections explain.
+in every one. place-9 is the run of the committed flow: its repair aims 30 ps
+past the period, which leaves +62 ps for the clock tree at a cost of 36 um2
+of cells and 0.09 mW of leakage (repair changed the flavor of 9,028 cells,
+which left 954 more in LVT and SLVT than place-8). The runs differ by about 10 ps in slack from placement alone,
+and the static drop by over one point, as the next sections explain.
 
 Placement
 ---------
@@ -165,44 +181,45 @@ Worst paths
 -----------
 
 The worst endpoints are short paths of deep logic, none of which crosses a
-macro or a band. The order among them changes from run to run. In place-7::
+macro or a band. The order among them changes from run to run. In place-9::
 
-    u_trs_corr.across_i[16]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  873.43  828.95   44.48 (MET)
-    u_trs_angle.x[26]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  871.30  826.01   45.29 (MET)
-    g_lane[6].u_lane.index[2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  880.16  832.80   47.36 (MET)
+    u_trs_corr.within_q[14]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  872.95  810.71   62.24 (MET)
+    u_trs_corr.p_q[0][16]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)  894.98  824.30   70.68 (MET)
+    u_trs_corr.across_i[15]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  871.86  801.04   70.82 (MET)
+    u_trs_angle.x[23]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  880.97  805.54   75.43 (MET)
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Path
-     - Slack (ps), place-6 / place-7
+     - Slack (ps), place-7 / place-9
      - Span
    * - ``pdec_trs_corr``
-     - product of ``before`` into the ``across`` and ``within`` accumulators
-     - about 100 / 44
+     - products P and T into the ``p``, ``across`` and ``within`` registers
+     - 44 / 62
      - 12 um, resync band
    * - ``pdec_trs_angle``
      - one CORDIC step, ``y`` into ``x`` and ``x`` into ``y``
-     - 62 / 45
+     - 45 / 75
      - 10 um, resync band
-   * - ``pdec_lane``
-     - forward shift output, Q = a - R_old, comparison with min1 into ``index``
-     - 102 / 47
-     - 5 um, the shift register sits beside its lane
    * - ``pdec_check``
      - ``crc`` through six XOR levels and an OR tree to ``check_pass``
-     - 55 / over 60
+     - over 60 / 81
      - 5 um, east of the APP column between the third and fourth macros
+   * - ``pdec_lane``
+     - forward shift output, Q = a - R_old, comparison with min1 into ``index``
+     - 47 / over 88
+     - 5 um, the shift register sits beside its lane
    * - ``pdec_sched``
      - ``head_read`` update
-     - 68 / over 60
+     - over 60 / 116
      - shift band
 
-In place-6, paths out of the macros kept 580 ps, paths into them 320 ps, and
-the port paths over 100 ps (``trs_first`` into the descrambler's beat count).
-No path needs an RTL change for placement. If the clock tree takes more than
-about 40 ps from the worst of them, these changes are cheap now:
+In place-9, paths out of the macros keep 590 ps, paths into them 320 ps, and
+the port paths 90 ps (``trs_first`` into the descrambler's backlog). No path
+needs an RTL change for placement. If the clock tree takes more than about
+60 ps from the worst of them, these changes are cheap now:
 
 - ``pdec_trs_corr`` forms ``across`` and ``within`` from two 9 x 9 products and
   their sum in one cycle. Registering the four products and adding them in the

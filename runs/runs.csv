@@ -6,3 +6,5 @@ place-4,a686bee,place,53.0,0,-6.0,0,,14881,
 place-5,4375e35,place,52.9,0,-6.0,0,,14881,52474
 place-6,601e57f,place,55.4,0,19.8,0,,14958,53340
 place-7,f34faa3,place,44.5,0,10.0,0,,14918,53177
+place-8,281059b,place,38.1,0,13.3,0,,14915,
+place-9,b1f25b8,place,62.2,0,21.5,0,,14951,53167
