@@ -26,14 +26,17 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
-# every crossing ends in a synchronizer or in a held word that a synchronized handshake
-# qualifies, so the data path is bounded to one core period, which keeps a held word settled
-# long before its qualifier can take it.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# the two clocks have no phase relation, so a hold check between them means nothing.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Every register path between the two clocks ends in a synchronizer or in a held word that a
+# synchronized handshake qualifies, so it is bounded to one core period, which keeps a held
+# word settled long before its qualifier can take it. The bounds start at registers only,
+# because scan_en is timed against both clocks in shift mode and must keep its own budget.
+set core_registers [all_registers -clock clk -clock_pins]
+set ring_registers [all_registers -clock ring_clk -clock_pins]
+set_max_delay 941 -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
+set_max_delay 941 -ignore_clock_latency -from $ring_registers -to [get_clocks clk]
+# the two clocks have no phase relation, so a hold check between their registers means nothing.
+set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks clk]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
