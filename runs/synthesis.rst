@@ -183,9 +183,12 @@ Checks
 The netlist was proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs
 removed (``tools/logs/equivalence.txt``). The reference holds unknown values from reads that can
 pass the end of two arrays in ``pdec_sched`` (``pending`` and ``queue``), so an unknown value of
-the RTL was allowed to take any value in that proof.
+the RTL was allowed to take any value in that proof. The placed netlist of the project's
+flow, with its flops swapped for scan flops and the chains stitched, was proved equal in the
+same way, with its 4,494 taps left out.
 
-The early sign-off run read both modes on this netlist:
+The early sign-off run read both modes on the synthesized netlist and passed, with the
+constraints of commit c183c26:
 
 .. code-block:: text
 
@@ -195,5 +198,25 @@ The early sign-off run read both modes on this netlist:
    PASS  sdc          21 of 21 items passed, 129 s
    figures: timed_endpoints=28722 exceptions=7 excepted_endpoints=1228 max_delays_ns=0.941
 
-Not checked here: the scan ports and the shift mode on a stitched netlist, hold at the fast
-corner, and the placed count in the project's own flow with its floorplan.
+On the placed and stitched block the same constraints failed. Functional mode gave the scan
+ports a delay, for which the specification's limits have no budget, and without a delay the
+ports were unconstrained. Functional mode now bounds the scan ports by ``set_max_delay`` as
+it does the resets. Timing shift mode by hand on the placed block also showed that the
+clock-to-clock crossing bounds caught ``scan_en``, which is timed against both clocks there,
+and failed it by 4,219 ps at every scan enable pin on ``clk``. The crossing bounds now start
+at the registers of each domain. After both changes the early run on the placed block
+passes, and shift mode meets setup with 579 ps to spare at the placement estimate.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 242 s
+   PASS  constrained  19 of 19 items passed, 242 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  sdc          21 of 21 items passed, 242 s
+   figures: timed_endpoints=66801 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+
+On the synthesized netlist, whose scan ports are still unconnected, the four scan bounds
+match no path, and the early run fails on them alone.
+
+Not checked here: hold at the fast corner, and the placed count in the project's own flow
+with its floorplan.
