@@ -133,11 +133,16 @@ the tree. The macros were placed by the global placer, not by the floorplan.
      - 3,081
      - +27 ps
 
+The project's own placement flow, from the floorplan through scan swap, global placement,
+stitching and detailed placement, placed the 32-lane netlist as 56,976 cells before the clock
+tree, of which 4,494 are taps. Its floorplan puts taps closer together than the trial, so
+its count is the one to go by, and the clock tree and hold repair will add about 2,000 more.
+
 Each lane costs about 1,060 synthesized cells with its share of the shift networks, and the
-layout adds 12 to 14% to the synthesized count, of which taps are half. Counting taps as
-placed cells, 32 lanes come out about 14% over the planned 50,000 and 24 lanes about 4%
-under, so 24 is nearest. Without taps, 32 lanes (53,900) are slightly nearer than 24 lanes
-(45,200). Routing repair will add a little to either. LANES is 32 in this run.
+layout adds 12 to 17% to the synthesized count, of which taps are half or more. Counting
+taps as placed cells, 32 lanes come out 14 to 18% over the planned 50,000 and 24 lanes within
+about 4% of it, so 24 is nearest. Without taps, 32 lanes (about 54,000) are slightly nearer
+than 24 lanes (about 45,500). LANES is 32 in this run.
 
 At ``LANES`` = 40 the RTL still instantiates four APP and three message macros, so the
 macro count does not follow the lane count above 32.
@@ -218,5 +223,4 @@ passes, and shift mode meets setup with 579 ps to spare at the placement estimat
 On the synthesized netlist, whose scan ports are still unconnected, the four scan bounds
 match no path, and the early run fails on them alone.
 
-Not checked here: hold at the fast corner, and the placed count in the project's own flow
-with its floorplan.
+Not checked here: hold at the fast corner, and the project's own flow at 24 lanes.
