@@ -274,7 +274,9 @@ Flow
 
 The layout is built by ``make place`` in six stages, each one run of the router
 on its own script, reading the previous stage's database and writing its own
-database and DEF under ``build/pdec``. A stage runs again only when the
+database and DEF under ``build/pdec``. It starts from the synthesized netlist
+in ``build/pdec/synth``, which make rebuilds first when the RTL has changed.
+The router and its invocation are described in ``tools/README.rst``. A stage runs again only when the
 checksum of one of its inputs (the previous database, its script, the settings
 and, where read, the netlist and the constraints) has changed.
 
@@ -310,6 +312,10 @@ and, where read, the netlist and the constraints) has changed.
      - ``place``
      - port buffers, timing-driven placement, repair at the slow corner,
        detailed placement, global route for congestion, reports, static drop
+
+Timing is repaired at the SS corner of all three flavors with the functional
+constraints and ideal clocks. Setup repair aims 30 ps past the period, which
+is left for the skew of the clock tree. Hold is left to the clock-tree stage.
 
 The global placement stage stops before placing when a constraint matches
 nothing, when an endpoint is unconstrained (an unstitched ``SI`` aside), when
