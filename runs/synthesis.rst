@@ -147,6 +147,17 @@ than 24 lanes (about 45,500). LANES is 32 in this run.
 At ``LANES`` = 40 the RTL still instantiates four APP and three message macros, so the
 macro count does not follow the lane count above 32.
 
+Choice
+~~~~~~
+
+``LANES`` stays at 32. Sign-off counts placed cells without taps, fill or decap, and by that
+count the project's flow places 52,482 cells at 32 lanes before the clock tree, against about
+45,200 at 24 lanes, so 32 is nearest the planned 50,000 at placement. Once the tree and hold
+repair add their 2,000 or so, the two stand about 4,500 and 3,200 cells from the plan, which
+is too close to decide by size alone. 32 lanes keep every BG2 lifting size up to 32, the
+plan's eight macros and its floorplan, so they are kept. The placed count is followed in every
+run record, and the size check of sign-off allows 150,000 synthesized cells.
+
 Paths to watch
 --------------
 
