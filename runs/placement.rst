@@ -236,6 +236,25 @@ needs an RTL change for placement. If the clock tree takes more than about
   the layer pipeline, in 32 copies. Those cycles are fixed by the
   specification, so a split there changes the specification too.
 
+Sign-off before routing
+-----------------------
+
+``signoff run signoff/pdec.toml --early build/pdec/place.def`` on place-9 with
+the constraints of commit f56dc7c::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 17 s
+    PASS  exceptions   3 of 3 items passed, 232 s
+    PASS  constrained  19 of 19 items passed, 232 s
+    PASS  sdc          21 of 21 items passed, 232 s
+    SIGNOFF PARTIAL pdec (not signed off): 5 passed
+
+On place-6 the same run had failed ``sdc``, because the functional
+constraints then gave the stitched scan ports a budget that no port entry of
+the limits covers. The constraints now bound them with ``set_max_delay``.
+``make check-floorplan`` passes on place-9, and every fault input of
+``make check-floorplan-faults`` and ``make check-place-faults`` is caught.
+
 Open
 ----
 
@@ -243,22 +262,14 @@ Open
   the clock tree, for which the pin-side bands are kept at 40% density.
 - The drop is estimated at the SS corner with an input activity of 0.2, not
   with the workload's activity, before the clock tree and without the supply
-  bumps that sign-off may be given. Its peak (2.7% in place-7) lies at the CRC
-  network for the reason above and is not a finding about the grid. It has to
-  be judged again after the clock tree with the workload's activity.
-- In mode func the constraints give ``scan_in`` and ``scan_out`` port delays
-  that no port entry of the limits covers. Sign-off's early run fails ``sdc``
-  on them once the chains are stitched; before stitching they drive nothing
-  and are not judged.
-- Shift mode was timed by hand on place-7 (not by the flow). Its clock groups
-  meet by 4.8 ns in setup and 10 ps in hold at ideal clocks, but the
-  ``set_max_delay 941`` from ``ring_clk`` to ``clk`` also catches ``scan_en``,
-  whose input delay is given on both clocks, and fails by 4,249 ps at every
-  ``SE`` pin on ``clk``::
-
-      Startpoint: scan_en (input port clocked by ring_clk)
-      Endpoint: u_trs_corr.sum_q[16]$_DFF_P_
-      -4249.4   slack (VIOLATED)
-
-  The exception belongs to the register crossings only and needs narrowing in
-  the constraints.
+  bumps that sign-off may be given. Its peak (1.72% in place-9, 2.83% in
+  place-8) lies at the CRC network for the reason above and is not a finding
+  about the grid. It has to be judged again after the clock tree with the
+  workload's activity.
+- Shift mode is not timed by the flow. Timed by hand on place-9 with the
+  shift constraints of commit f56dc7c, it meets by 562 ps in setup and 21.5 ps
+  in hold at ideal clocks. On place-7 the ``set_max_delay 941`` from
+  ``ring_clk`` to ``clk`` had also caught ``scan_en``, whose input delay is
+  given on both clocks, and failed by 4,249 ps at every ``SE`` pin on ``clk``
+  (``Startpoint: scan_en (input port clocked by ring_clk)``). The crossing
+  bounds now start at registers.
