@@ -107,29 +107,42 @@ if {[llength $problems] > 0} {
   exit 1
 }
 
-# pass-through stages
-# The first stage of the bus is held along the north edge and the second
-# along the south edge of the resync band, under their pins.
-set band_right [expr {[$core xMin] + [dbu $resync_band]}]
-foreach {name pattern bottom top} [list \
-    pass_north $pass_first_stage [expr {[$core yMax] - [dbu $pass_stage_depth]}] [$core yMax] \
-    pass_south $pass_second_stage [$core yMin] [expr {[$core yMin] + [dbu $pass_stage_depth]}]] {
+# regions
+proc hold_in_region {name patterns box} {
+  set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$core xMin] $bottom $band_right $top
+  odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
     }
   }
   if {$members == 0} {
-    fail "no instance matches $pattern"
+    fail "no instance matches $patterns"
   }
-  puts "$name: $members flops"
+  puts "$name: $members cells"
 }
+
+# The first stage of the pass-through bus is held along the north edge and
+# the second along the south edge of the resync band, under their pins.
+set band_right [expr {[$core xMin] + [dbu $resync_band]}]
+hold_in_region pass_north $pass_first_stage \
+  [list [$core xMin] [expr {[$core yMax] - [dbu $pass_stage_depth]}] $band_right [$core yMax]]
+hold_in_region pass_south $pass_second_stage \
+  [list [$core xMin] [$core yMin] $band_right [expr {[$core yMin] + [dbu $pass_stage_depth]}]]
+
+# The ring node and the crossings are held in the east strip beside their
+# pins, where the placer would otherwise pull them west to the units they
+# configure.
+set strip_left [expr {[[[lindex [find_macros fakeram7_64x256 u_msg] 0] getBBox] xMax] + [dbu $macro_halo]}]
+hold_in_region east_strip $east_strip_cells [list $strip_left [$core yMin] [$core xMax] [$core yMax]]
 
 # global placement
 set_thread_count $place_threads

@@ -297,6 +297,17 @@ def check_pass_stages(checker, placed, macros, settings):
                       f"{len(astray)} of {len(flops)} cells {pattern} away from their edge of the resync band")
 
 
+def check_east_strip(checker, placed, macros, boxes, settings):
+    right = placed.core()[2]
+    strip_left = max(box[2] for box in boxes) + settings["macro_halo"] if boxes else right
+    patterns = str(settings["east_strip_cells"]).split()
+    cells = [component for name, component in placed.components.items()
+             if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns) and component["status"]]
+    astray = [component for component in cells if box_of(component, macros)[0] < strip_left - TOLERANCE_UM]
+    checker.check(cells and not astray, f"{len(cells)} cells {' '.join(patterns)} in the east strip",
+                  f"{len(astray)} of {len(cells)} cells {' '.join(patterns)} west of the east strip")
+
+
 def edge_of(pin, die):
     distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
                  "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
@@ -563,6 +574,7 @@ def main():
     boxes = check_macros(checker, placed, macros, settings)
     check_keepouts(checker, placed, macros, boxes, settings)
     check_pass_stages(checker, placed, macros, settings)
+    check_east_strip(checker, placed, macros, boxes, settings)
     check_pins(checker, placed, edges, settings, limits)
     check_layers(checker, placed, settings, limits)
     check_port_buffers(checker, placed, macros, settings)
