@@ -177,7 +177,9 @@ into inverter pairs far from the edge.
 
 The 257 pass-through bits take 37 um of the 50 um resync band. The first stage
 of the bus is placed within 8.1 um of the north edge of the resync band and the
-second within 8.1 um of its south edge, under their pins.
+second within 8.1 um of its south edge, under their pins. The ring node and the
+crossings (``u_ring``, ``u_cdc``) are held in the east strip beside the ring and
+scan pins.
 
 Power grid
 ----------
@@ -302,7 +304,8 @@ and, where read, the netlist and the constraints) has changed.
    * - ``global-place``
      - ``flow/place.tcl``
      - ``gplace``
-     - checks, pass-through regions, timing-driven global placement
+     - checks, regions for the pass-through stages and the east strip,
+       timing-driven global placement
    * - ``scan-stitch``
      - ``flow/scan_stitch.tcl``
      - ``stitch``

@@ -80,16 +80,32 @@ Results
      - +21.5
      - 1.72% / 1.66%
      - 0
+   * - place-10
+     - ring node and crossings held in the east strip
+     - +52.5
+     - +23.3
+     - 1.71% / 1.70%
+     - 0
 
 TNS is 0 in every run that placed. The target of no worse than -47 ps is met
-in every one. place-9 is the run of the committed flow: its repair aims 30 ps
-past the period, which leaves +62 ps for the clock tree at a cost of 36 um2
-of cells and 0.09 mW of leakage (repair changed the flavor of 9,028 cells,
-which left 954 more in LVT and SLVT than place-8). The runs differ by about 10 ps in slack from placement alone,
+in every one. place-10 is the run of the committed flow. From place-9 on the
+repair aims 30 ps past the period, which left +62 ps for the clock tree at a
+cost of 36 um2 of cells and 0.09 mW of leakage (repair changed the flavor of
+9,028 cells, which left 954 more in LVT and SLVT than place-8). The runs differ by about 10 ps in slack from placement alone,
 and the static drop by over one point, as the next sections explain.
 
 Placement
 ---------
+
+Up to place-9 the ring node and the crossings were placed around x = 40 um,
+next to the units that their configuration word feeds and 170 um from the
+ring and scan pins on the east edge. place-10 holds their 782 cells in the
+east strip, as the floorplan plans. Their configuration word then crosses the
+message macros on M5 to M7: routing use rises from 12.2% to 14.0% with no
+overflow, 2.0% of the die (against 0.2%) asks for more than detailed routing
+fills with ease, the tightest gcell (120%) lying beside the middle message
+macro, and the worst slack moves to a shift-network register (+52 ps), with
+the crossings keeping over 400 ps.
 
 The lanes are not fenced. Global placement still stacks them from north to
 south beside their memories, in the lanes band between x = 120 and 141 um:
@@ -181,46 +197,56 @@ Worst paths
 -----------
 
 The worst endpoints are short paths of deep logic, none of which crosses a
-macro or a band. The order among them changes from run to run. In place-9::
+macro or a band. The order among them changes from run to run. In place-10::
 
-    u_trs_corr.within_q[14]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  872.95  810.71   62.24 (MET)
-    u_trs_corr.p_q[0][16]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)  894.98  824.30   70.68 (MET)
-    u_trs_corr.across_i[15]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  871.86  801.04   70.82 (MET)
-    u_trs_angle.x[23]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  880.97  805.54   75.43 (MET)
+    u_forward.stage[11]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  867.50  815.02   52.48 (MET)
+    u_trs_angle.z[13]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  884.14  821.75   62.40 (MET)
+    g_lane[30].u_lane.index[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  879.86  816.02   63.84 (MET)
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Path
-     - Slack (ps), place-7 / place-9
+     - Slack (ps), place-7 / place-10
      - Span
+   * - ``pdec_shift`` (forward)
+     - ``group_shift`` select through the rotation into ``stage``
+     - over 60 / 52
+     - shift band
+   * - ``pdec_trs_angle``
+     - one CORDIC step, ``x`` and ``y`` updates, and ``step`` into ``z``
+     - 45 / 62
+     - 10 um, resync band
+   * - ``pdec_lane``
+     - Q = a - R_old and its comparison with min1 into ``index``
+     - 47 / 64
+     - 5 um, within one lane
+   * - ``pdec_trs_loop``
+     - frequency integrator ``fi``
+     - over 60 / 66
+     - resync band
    * - ``pdec_trs_corr``
      - products P and T into the ``p``, ``across`` and ``within`` registers
-     - 44 / 62
+     - 44 / 66
      - 12 um, resync band
-   * - ``pdec_trs_angle``
-     - one CORDIC step, ``y`` into ``x`` and ``x`` into ``y``
-     - 45 / 75
-     - 10 um, resync band
    * - ``pdec_check``
      - ``crc`` through six XOR levels and an OR tree to ``check_pass``
-     - over 60 / 81
-     - 5 um, east of the APP column between the third and fourth macros
-   * - ``pdec_lane``
-     - forward shift output, Q = a - R_old, comparison with min1 into ``index``
-     - 47 / over 88
-     - 5 um, the shift register sits beside its lane
-   * - ``pdec_sched``
-     - ``head_read`` update
-     - over 60 / 116
-     - shift band
+     - over 60 / over 180
+     - 5 um, east of the APP column
 
-In place-9, paths out of the macros keep 590 ps, paths into them 320 ps, and
-the port paths 90 ps (``trs_first`` into the descrambler's backlog). No path
-needs an RTL change for placement. If the clock tree takes more than about
-60 ps from the worst of them, these changes are cheap now:
+In place-10, paths out of the macros keep 590 ps, paths into them 350 ps, the
+register crossings 410 ps, and the port paths 66 ps (``dec_ready`` into the
+sequencer's word count). No path needs an RTL change for placement. If the
+clock tree takes more than about 50 ps from the worst of them, these changes
+are cheap now:
 
+- ``pdec_shift`` has two cycles for a rotation but does all of it in the
+  first: five levels of 2:1 selection in both directions, the comparison
+  ``k < group_wrap`` and the lane enable, while the second cycle only
+  registers ``stage`` into ``data_out``. Moving two of the five levels behind
+  ``stage`` balances the two cycles and keeps the latency of the
+  specification.
 - ``pdec_trs_corr`` forms ``across`` and ``within`` from two 9 x 9 products and
   their sum in one cycle. Registering the four products and adding them in the
   next cycle delays T by one cycle, far inside the 400 cycles that the
