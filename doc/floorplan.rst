@@ -271,6 +271,45 @@ of the other clock): such a flop is moved ahead of the last flop. The core
 chains differ in length by one flop at most. ``scan_en`` is released from its
 case analysis for one repair, which gives it a buffer tree.
 
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the DEF after the scan
+swap, the settings, the port table of the interface specification and the
+specification's limits, and fails with a line for each target missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Rule
+   * - Utilization
+     - cells, taps and macros after the scan swap fill 46% of the core, within
+       one point, and the core is 1.3 times as wide as tall, within 0.02
+   * - Macros
+     - eight, each fixed inside the core in its orientation, numbered from
+       north to south, the reference macro against the west edge at mid-height,
+       the APP macros in their band and the message macros 15 um (at least
+       14 um) from the east edge
+   * - Keep-outs
+     - no cell within 1.08 um of a macro
+   * - Regions
+     - both pass-through stages within 8.1 um of their edge in the resync band,
+       the ring node and crossings in the east strip, each group of eight lanes
+       centred beside its APP macro
+   * - Pins
+     - every signal pin placed on the edge that the interface gives, on M7 or
+       below, with a buffer of its own (clocks aside), each pass-through bit at
+       one x on both edges inside the resync band, supply pins on M9 only
+   * - Layers
+     - signal routing set no higher than the limits' top layer, and no supply
+       wire above the top supply layer
+   * - Scan
+     - every register a scan flop, nine chains from ``scan_in[i]`` to
+       ``scan_out[i]`` that hold every flop once, chains 0 to 7 on ``clk`` and
+       chain 8 on ``ring_clk``, core chains within four flops of each other, and
+       no chain ending on the first stage of a synchronizer
+
 Flow
 ----
 

@@ -73,6 +73,7 @@ set pass_first_stage {*north_stage*}
 set pass_second_stage {*south_stage*}
 set pass_stage_depth 8.1
 set east_strip_cells {u_ring[./]* u_cdc[./]*}
+set lane_cells g_lane
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62

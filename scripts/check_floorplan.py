@@ -297,6 +297,29 @@ def check_pass_stages(checker, placed, macros, settings):
                       f"{len(astray)} of {len(flops)} cells {pattern} away from their edge of the resync band")
 
 
+def check_lane_order(checker, placed, macros, settings):
+    groups = defaultdict(list)
+    prefix = re.escape(str(settings["lane_cells"]))
+    for name, component in placed.components.items():
+        match = re.match(prefix + r"\[(\d+)\]", name.replace("\\", ""))
+        if match and component["status"]:
+            box = box_of(component, macros)
+            groups[int(match.group(1)) // 8].append((box[1] + box[3]) / 2)
+    apps = {}
+    for name, component in placed.components.items():
+        group, index = macro_group(name)
+        if group == "u_app" and component["master"] in macros:
+            apps[index] = box_of(component, macros)
+    astray = []
+    for group, heights in sorted(groups.items()):
+        middle = sum(heights) / len(heights)
+        box = apps.get(group)
+        if box is None or not box[1] <= middle <= box[3]:
+            astray.append(f"lanes {8 * group} to {8 * group + 7} centred at y {middle:.1f} um")
+    checker.check(groups and not astray, f"{len(groups)} groups of eight lanes, each centred beside its APP macro",
+                  f"lanes away from their APP macro: {astray}")
+
+
 def check_east_strip(checker, placed, macros, boxes, settings):
     right = placed.core()[2]
     strip_left = max(box[2] for box in boxes) + settings["macro_halo"] if boxes else right
@@ -575,6 +598,7 @@ def main():
     check_keepouts(checker, placed, macros, boxes, settings)
     check_pass_stages(checker, placed, macros, settings)
     check_east_strip(checker, placed, macros, boxes, settings)
+    check_lane_order(checker, placed, macros, settings)
     check_pins(checker, placed, edges, settings, limits)
     check_layers(checker, placed, settings, limits)
     check_port_buffers(checker, placed, macros, settings)
