@@ -186,6 +186,7 @@ module pdec_tb;
   // verdict
   int starts_taken = 0;
   int starts_on_first_beat = 0;
+  int starts_on_burst = 0;
   int bursts_clean = 0;
   int bursts_abandoned = 0;
   int errors = 0;
@@ -199,8 +200,8 @@ module pdec_tb;
       $display("FIGURE resync_cycles %0d", resync_cycles);
       $display("FIGURE passthrough_cycles %0d", passthrough_cycles);
     end
-    $display("cycles %0d, ring cycles %0d, %0d starts (%0d with a first LLR beat), bursts %0d clean and %0d abandoned",
-             cycle, ring_cycle, starts_taken, starts_on_first_beat, bursts_clean, bursts_abandoned);
+    $display("cycles %0d, ring cycles %0d, %0d starts (%0d with a first LLR beat, %0d with a first TRS beat), bursts %0d clean and %0d abandoned",
+             cycle, ring_cycle, starts_taken, starts_on_first_beat, starts_on_burst, bursts_clean, bursts_abandoned);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -563,6 +564,8 @@ module pdec_tb;
         bit symbol_end;
         last_progress = cycle;
         if (trs_first) begin
+          if (seq_start === 1'b1 && seq_ready === 1'b1)
+            starts_on_burst++;
           if (burst_active) begin
             bursts_abandoned++;
             seq_free_after = cycle + CORR_LIMIT;
@@ -1399,6 +1402,39 @@ module pdec_tb;
     config_release();
     first_start(1'b1);
     run_traffic();
+    check_status();
+
+    // a start meets the first beat of a burst, and a beat with both flags cuts the burst off right after its last
+    // symbol ends, while that symbol still waits for the loops
+    both_resets();
+    begin_case("abandon_c");
+    if (n_burst != 1 || n_corr != 1 || n_cw != 0)
+      fail("abandon_c needs exactly one burst with its correction and no codeword");
+    first_start(1'b0);
+    config_acquire();
+    ring_write(8'h03, 8'h9C);
+    ring_write(8'h04, 8'h07);
+    trs_valid = 1'b0;
+    do @(negedge clk); while (seq_ready !== 1'b1 || trs_ready !== 1'b1);
+    core_step();
+    fork
+      seq_request(32, 1'b0, 1'b0);
+      trs_beat(trs_mem[0][47:0], 1'b1, trs_mem[0][48]);
+    join
+    config_release();
+    if (starts_on_burst != 1)
+      fail("the start and the first beat of the burst were not taken together");
+    for (int b = 1; b < burst_beats[0]; b++)
+      trs_beat(trs_mem[b][47:0], trs_mem[b][49], b == burst_beats[0] - 1 ? 1'b0 : trs_mem[b][48]);
+    trs_beat({16'($urandom), $urandom}, 1'b1, 1'b1);
+    trs_valid = 1'b0;
+
+    // both symbols update the loops with the gains in force at the first beat, as in the clean burst of the case,
+    // but no correction comes out
+    repeat (CORR_LIMIT + 20) @(posedge clk);
+    stat_dec_clear = 8'h40;
+    stat_count_add[1] = -1;
+    stat_count_add[2] = 2;
     check_status();
   endtask
 
