@@ -265,21 +265,32 @@ are cheap now:
 Sign-off before routing
 -----------------------
 
-``signoff run signoff/pdec.toml --early build/pdec/place.def`` on place-9 with
-the constraints of commit f56dc7c::
+``signoff run signoff/pdec.toml --early build/pdec/place.def`` on place-10
+with the constraints of commit f56dc7c::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 17 s
-    PASS  exceptions   3 of 3 items passed, 232 s
-    PASS  constrained  19 of 19 items passed, 232 s
-    PASS  sdc          21 of 21 items passed, 232 s
+    PASS  placement    2 of 2 items passed, 18 s
+    PASS  exceptions   3 of 3 items passed, 275 s
+    PASS  constrained  19 of 19 items passed, 276 s
+    PASS  sdc          21 of 21 items passed, 277 s
     SIGNOFF PARTIAL pdec (not signed off): 5 passed
 
 On place-6 the same run had failed ``sdc``, because the functional
 constraints then gave the stitched scan ports a budget that no port entry of
 the limits covers. The constraints now bound them with ``set_max_delay``.
-``make check-floorplan`` passes on place-9, and every fault input of
-``make check-floorplan-faults`` and ``make check-place-faults`` is caught.
+``make check-floorplan`` passes on place-10, and every fault input of
+``make check-floorplan-faults`` and ``make check-place-faults`` is caught::
+
+    macro_off_core: FAIL: macro u_msg.u_msg0.u_mem is not inside the core
+    supply_loose: FAIL: supply pin g_lane\[0\].u_lane.app_result\[0\]$_DFF_P_/VDD is not on VDD
+    unconstrained_output: FAIL: 1 unconstrained endpoints, such as llr_ready
+    unmatched_constraint: FAIL: constraint matches nothing: get_ports llr_parity
+    chain_break: FAIL: chain 8 forks or stops after 521 flops (0 SI loads)
+    floorplan_utilization: FAIL: utilization at the floorplan 31.6%, not 46% within 1 point
+    macro_orientation: FAIL: u_msg.u_msg0.u_mem is FIXED FS, not FIXED N
+    pass_through_offset: FAIL: 1 pass-through bits change x, such as ['pt_in_data[0]']
+    signal_pin_layer: FAIL: signal pins above M7: ['clk']
+    supply_pin_layer: FAIL: VDD pins on ['M8'], not M9
 
 Open
 ----
@@ -288,7 +299,7 @@ Open
   the clock tree, for which the pin-side bands are kept at 40% density.
 - The drop is estimated at the SS corner with an input activity of 0.2, not
   with the workload's activity, before the clock tree and without the supply
-  bumps that sign-off may be given. Its peak (1.72% in place-9, 2.83% in
+  bumps that sign-off may be given. Its peak (1.71% in place-10, 2.83% in
   place-8) lies at the CRC network for the reason above and is not a finding
   about the grid. It has to be judged again after the clock tree with the
   workload's activity.
