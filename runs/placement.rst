@@ -303,9 +303,9 @@ Open
   place-8) lies at the CRC network for the reason above and is not a finding
   about the grid. It has to be judged again after the clock tree with the
   workload's activity.
-- Shift mode is not timed by the flow. Timed by hand on place-9 with the
-  shift constraints of commit f56dc7c, it meets by 562 ps in setup and 21.5 ps
-  in hold at ideal clocks. On place-7 the ``set_max_delay 941`` from
+- Shift mode is not timed by the flow. Timed by hand on place-10 with the
+  shift constraints of commit f56dc7c, it meets by 412 ps in setup (a
+  crossing bound) and 23 ps in hold at ideal clocks. On place-7 the ``set_max_delay 941`` from
   ``ring_clk`` to ``clk`` had also caught ``scan_en``, whose input delay is
   given on both clocks, and failed by 4,249 ps at every ``SE`` pin on ``clk``
   (``Startpoint: scan_en (input port clocked by ring_clk)``). The crossing
