@@ -1598,6 +1598,32 @@ module pdec_tb;
     chatter_resume();
     run_traffic();
     check_status();
+
+    // a start taken while the ring is in reset gets its snapshot after the reset, which holds the defaults and not
+    // the values written before it
+    both_resets();
+    begin_case("corereset_b");
+    if (n_ring != 0)
+      fail("corereset_b must run on the default configuration");
+    chatter_pause();
+    config_acquire();
+    ring_write(8'h00, 8'h01);
+    ring_write(8'h03, 8'h00);
+    ring_write(8'h04, 8'h0F);
+    ring_write(8'h08, 8'h5A);
+    fork
+      ring_reset_pulse(pick(8, 12));
+      begin
+        wait (ring_rst_n === 1'b0);
+        repeat (3) @(posedge ring_clk);
+        seq_request(32, 1'b0, 1'b1);
+      end
+    join
+    check_registers();
+    config_release();
+    chatter_resume();
+    run_traffic();
+    check_status();
   endtask
 
   // main
