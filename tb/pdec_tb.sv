@@ -1600,7 +1600,7 @@ module pdec_tb;
     check_status();
 
     // a start taken while the ring is in reset gets its snapshot after the reset, which holds the defaults and not
-    // the values written before it
+    // the values that the core and the held word had before it
     both_resets();
     begin_case("corereset_b");
     if (n_ring != 0)
@@ -1611,6 +1611,7 @@ module pdec_tb;
     ring_write(8'h03, 8'h00);
     ring_write(8'h04, 8'h0F);
     ring_write(8'h08, 8'h5A);
+    seq_request(32, 1'b0, 1'b1);
     fork
       ring_reset_pulse(pick(8, 12));
       begin
