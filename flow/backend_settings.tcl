@@ -1,0 +1,68 @@
+source flow/common.tcl
+
+# corners
+# Every backend stage times the slow corner for setup and the fast one for
+# hold. The macros have typical views only, which both corners share.
+set corners {slow fast}
+set corner_tags {slow SS fast FF typical TT}
+proc corner_libs {corner} {
+  set tag [dict get $::corner_tags $corner]
+  return [lmap lib $::slow_libs {string map [list _SS_ _${tag}_] $lib}]
+}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 55.0
+set clock_max_skew 30.0
+set clock_cluster_size 20
+set clock_cluster_diameter 20.0
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_offset 2.0
+
+# limits that scripts/check_clock.py holds the tree to
+set clock_limit_skew 60.0
+set clock_limit_port_spread 40.0
+set clock_limit_insertion 350.0
+set clock_limit_slew 60.0
+
+# repair after the tree
+set post_cts_setup_margin 15.0
+set hold_margin 15.0
+
+# routing
+set route_setup_margin 5.0
+set route_threads 8
+set route_end_iteration 64
+
+# eco
+set eco_setup_margin 5.0
+set eco_hold_margin 5.0
+
+# fill
+set decap_cells {}
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+proc open_corners {name {corners {}}} {
+  if {$corners eq ""} {
+    set corners $::corners
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::build/$name.odb
+  set_dont_use $::dont_use_cells
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}

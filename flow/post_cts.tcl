@@ -1,0 +1,50 @@
+source flow/backend_settings.tcl
+open_corners cts
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# budgets after the tree
+# The port budgets count from the mean clock arrival at the registers, so
+# the constraints are read again once the tree is there.
+set clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $post_cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Shift mode is covered by hold repair with scan_en free, which times the
+# chain paths into SI against the same tree. Setup of those paths is far
+# inside the shift period.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement
+
+# reports
+set reports $build/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 \
+  -format end > $reports/cts_setup_ends.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
+  -fields {capacitance slew fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 30 -endpoint_path_count 1 \
+  -format end > $reports/cts_hold_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+report_clock_skew > $reports/cts_skew.rpt
+
+save_stage post_cts
