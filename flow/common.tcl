@@ -10,12 +10,12 @@ proc read_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
   }
-  set_dont_use $::dont_use_cells
 }
 
 proc open_stage {name} {
   read_libraries
   read_db $::build/$name.odb
+  set_dont_use $::dont_use_cells
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -21,6 +21,9 @@ foreach line [split $report \n] {
   }
   if {[regexp {^(.*)/SI$} $name -> inst_name]} {
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
       continue
     }
