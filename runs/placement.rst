@@ -292,6 +292,19 @@ the limits covers. The constraints now bound them with ``set_max_delay``.
     signal_pin_layer: FAIL: signal pins above M7: ['clk']
     supply_pin_layer: FAIL: VDD pins on ['M8'], not M9
 
+Plain OpenROAD
+--------------
+
+place-11 ran the committed scripts under OpenROAD 26Q2 in place of the router
+(``make place PNR=openroad``). The floorplan (19 s), the grid (158 s), the scan
+swap (22 s) and the checks before placement pass and agree with the router's.
+Global placement then diverges in the pass-through regions::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+Placing the two stages directly under their pins, instead of in regions,
+would likely avoid it; this was not tried.
+
 Open
 ----
 

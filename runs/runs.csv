@@ -9,3 +9,4 @@ place-7,f34faa3,place,44.5,0,10.0,0,,14918,53177
 place-8,281059b,place,38.1,0,13.3,0,,14915,
 place-9,b1f25b8,place,62.2,0,21.5,0,,14951,53167
 place-10,b2401ad,place,52.5,0,23.3,0,,14941,53169
+place-11,030e94c,global-place,,,,,,,
