@@ -2,13 +2,13 @@ VIEW_STAGE ?= final
 VIEW_DIR = $(BUILD)/views
 VIEW_WORK = $(BUILD)/views.work
 VIEW_DB = $(BUILD)/$(VIEW_STAGE).odb
-VIEW_CLOCK_TREE = $(if $(filter final,$(VIEW_STAGE)),1,0)
+VIEW_CLOCK_TREE ?= $(if $(filter place,$(VIEW_STAGE)),0,1)
 VIEW_ENV = BUILD=$(BUILD) VIEWS=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW_STAGE=$(VIEW_STAGE) \
 	VIEW_CLOCK_TREE=$(VIEW_CLOCK_TREE) PLATFORM_DIR=$(PLATFORM_DIR)
 VIEW_CORNERS = ss ff
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pdec_$(corner).lib $(VIEW_DIR)/pdec_shift_$(corner).lib)
 VIEW_FILES = $(VIEW_DIR)/pdec.lef $(VIEW_DIR)/pdec.v $(VIEW_DIR)/pdec.spef $(VIEW_LIBS) \
-	$(VIEW_DIR)/pdec_func.sdc $(VIEW_DIR)/pdec_shift.sdc $(if $(filter final,$(VIEW_STAGE)),$(VIEW_DIR)/pdec.gds)
+	$(VIEW_DIR)/pdec_func.sdc $(VIEW_DIR)/pdec_shift.sdc $(if $(filter place,$(VIEW_STAGE)),,$(VIEW_DIR)/pdec.gds)
 SDC_SOURCES = constraints/pdec_common.sdc flow/views_sdc.py
 
 .PHONY: views scan-flush scan-flush-faults check-cells check-cells-faults
@@ -47,7 +47,7 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,,$(corner),func)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,shift_,$(corner),shift)))
 
-$(VIEW_DIR)/pdec.gds: $(BUILD)/final.gds
+$(VIEW_DIR)/pdec.gds: $(BUILD)/$(VIEW_STAGE).gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
