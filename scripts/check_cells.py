@@ -203,8 +203,7 @@ def check_utilization(checker, floorplan, layout, masters, target, tolerance):
 
 def check_routing(checker, layout, top_layer):
     routed = {net: layers for net, layers in layout.net_layers.items() if layers}
-    checker.check(bool(routed), f"{len(routed)} of {len(layout.net_layers)} signal nets routed",
-                  "no signal net is routed")
+    checker.check(bool(routed), f"{len(routed)} signal nets carry wires", "no signal net is routed")
     high = {}
     for net, layers in routed.items():
         for layer in layers:

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
 import argparse
-import glob
 import gzip
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
