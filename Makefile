@@ -5,12 +5,13 @@ BUILD ?= build/pdec
 THREADS ?= 8
 LANES ?= 32
 
-.PHONY: all rtl cases bench sim synth floorplan pdn place early eqcheck check-floorplan ci signoff views clean
+.PHONY: all rtl cases bench synth floorplan pdn place early eqcheck check-floorplan ci signoff views clean
 
 all: place
 
 include tools/tools.mk tools/sim.mk tb/bench.mk
 include flow/flow.mk
+-include flow/backend.mk flow/views.mk
 
 rtl/pdec_bg2_pkg.sv: scripts/gen_bg2.py
 	$(PYTHON) scripts/gen_bg2.py > $@
@@ -19,3 +20,36 @@ rtl: rtl/pdec_bg2_pkg.sv
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: every step runs, and the summary line counts them
+CI_STEPS = rtl-check model-test signoff-function place check-floorplan eqcheck-place early reset-x
+
+rtl-check:
+	$(PYTHON) scripts/gen_bg2.py | diff -q - rtl/pdec_bg2_pkg.sv
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+signoff-function:
+	signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+$(BUILD)/place.v: $(BUILD)/place.odb ;
+
+eqcheck-place: $(BUILD)/place.odb
+	$(MAKE) eqcheck NETLIST=$(BUILD)/place.v
+
+reset-x:
+	$(PYTHON) scripts/reset_x_check --build $(BUILD)/xcheck
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: rtl-check model-test signoff-function eqcheck-place reset-x

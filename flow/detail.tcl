@@ -77,4 +77,5 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -source_type STRAPS -voltage_file $reports/place_ir_$net.csv
 }
 
+write_verilog -remove_cells $tap_cell $build/place.v
 save_stage place
