@@ -1,4 +1,4 @@
-BACKEND_INPUTS = flow/backend_settings.tcl $(PNR_CONSTRAINTS)
+BACKEND_INPUTS = flow/backend_settings.tcl $(PNR_CONSTRAINTS) constraints/pdec_shift.sdc
 CLOCK_CHECK = $(BUILD)/reports/clock_check.txt
 export ECO_PARASITICS ?= build/signoff/pdec/parasitics
 ECO_SPEF = $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)

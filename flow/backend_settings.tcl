@@ -1,9 +1,11 @@
 source flow/common.tcl
 
-# corners
-# Every backend stage times the slow corner for setup and the fast one for
-# hold. The macros have typical views only, which both corners share.
+# corners and modes
+# Every stage after the tree times both modes at the slow and the fast
+# corner, so shift mode gets its hold repair too. The macros have typical
+# views only, which every corner shares.
 set corners {slow fast}
+set modes [dict create func $sdc_files shift constraints/pdec_shift.sdc]
 set corner_tags {slow SS fast FF typical TT}
 proc corner_libs {corner} {
   set tag [dict get $::corner_tags $corner]
@@ -50,10 +52,7 @@ foreach vt $vt_flavours {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-proc open_corners {name {corners {}}} {
-  if {$corners eq ""} {
-    set corners $::corners
-  }
+proc open_corners {name corners} {
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [corner_libs $corner] {
@@ -65,4 +64,36 @@ proc open_corners {name {corners {}}} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The port budgets follow the tree, so the constraints are read with
+# clock_tree_built set.
+proc open_scenes {name} {
+  foreach corner $::corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty $lib
+    }
+  }
+  read_db $::build/$name.odb
+  set_dont_use $::dont_use_cells
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  dict for {mode files} $::modes {
+    set_mode $mode
+  }
+  dict for {mode files} $::modes {
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
+    }
+  }
+  set ::clock_tree_built 1
+  dict for {mode files} $::modes {
+    foreach file $files {
+      read_sdc -mode $mode $file
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex [dict keys $::modes] 0]
 }

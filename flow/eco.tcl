@@ -1,8 +1,5 @@
 source flow/backend_settings.tcl
-open_corners final
-set clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+open_scenes final
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -22,7 +19,9 @@ dict for {corner path} $signoff_spef {
 if {$from_signoff} {
   puts "eco: parasitics of sign-off from $parasitics"
   dict for {corner path} $signoff_spef {
-    read_spef -corner $corner $path
+    foreach mode [dict keys $modes] {
+      read_spef -corner ${mode}_$corner $path
+    }
   }
 } else {
   puts "eco: no sign-off parasitics of this layout in $parasitics, extracting"
@@ -124,13 +123,20 @@ save_stage eco
 write_verilog -remove_cells [concat $fill_cells $decap_cells $tap_cell] $build/eco.v
 
 # timing after the round
+file delete $reports/eco_scenes.rpt
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
-report_worst_slack -max
-report_worst_slack -min
 report_tns
 report_design_area
+foreach mode [dict keys $modes] {
+  foreach corner $corners {
+    foreach side {max min} {
+      report_checks -path_delay $side -scenes ${mode}_$corner -group_path_count 1 -format end \
+        >> $reports/eco_scenes.rpt
+    }
+  }
+}
 report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 \
   -format end > $reports/eco_setup_ends.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 30 -endpoint_path_count 1 \

@@ -1,8 +1,5 @@
 source flow/backend_settings.tcl
-open_corners route
-set clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+open_scenes route
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -37,6 +34,7 @@ save_stage final
 write_verilog -remove_cells [concat $fill_cells $decap_cells $tap_cell] $build/final.v
 
 # timing on extracted wires
+file delete $reports/final_scenes.rpt
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
@@ -45,6 +43,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+foreach mode [dict keys $modes] {
+  foreach corner $corners {
+    foreach side {max min} {
+      report_checks -path_delay $side -scenes ${mode}_$corner -group_path_count 1 -format end \
+        >> $reports/final_scenes.rpt
+    }
+  }
+}
 report_clock_skew
 report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 \
   -format end > $reports/final_setup_ends.rpt

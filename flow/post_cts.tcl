@@ -1,15 +1,5 @@
 source flow/backend_settings.tcl
-open_corners cts
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# budgets after the tree
-# The port budgets count from the mean clock arrival at the registers, so
-# the constraints are read again once the tree is there.
-set clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+open_scenes cts
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -19,13 +9,6 @@ report_tns
 repair_design
 repair_timing -setup -setup_margin $post_cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-
-# Shift mode is covered by hold repair with scan_en free, which times the
-# chain paths into SI against the same tree. Setup of those paths is far
-# inside the shift period.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement

@@ -1,8 +1,5 @@
 source flow/backend_settings.tcl
-open_corners post_cts
-set clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+open_scenes post_cts
 
 set reports $build/reports
 file mkdir $reports
