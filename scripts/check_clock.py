@@ -33,8 +33,9 @@ def read_report(path):
     with open(path) as report:
         rows = csv.DictReader(report, delimiter="\t")
         needed = {"clock", "corner", "pin", "kind", "arrival_ps", "slew_ps", "port"}
-        if rows.fieldnames is None or not needed <= set(rows.fieldnames):
-            raise ValueError(f"{path} lacks the columns {', '.join(sorted(needed))}")
+        missing = needed - set(rows.fieldnames or [])
+        if missing:
+            raise ValueError(f"{path} lacks the columns {', '.join(sorted(missing))}")
         for row in rows:
             key = (row["clock"], row["corner"])
             pins.setdefault(key, []).append(
