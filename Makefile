@@ -39,7 +39,7 @@ eqcheck-place: $(BUILD)/place.odb
 	$(MAKE) eqcheck NETLIST=$(BUILD)/place.v
 
 reset-x:
-	$(PYTHON) scripts/reset_x_check --build $(BUILD)/xcheck
+	$(PYTHON) scripts/reset_x_check --build $(abspath $(BUILD)/xcheck)
 
 ci:
 	@passed=0; failed=0; failures=""; \
