@@ -1,4 +1,5 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+synthesis-1,c183c26,synthesis,11,0,,,,13497.3,50640
 place-1,c8ba70b,global-place,,,,,,,
 place-2,c8ba70b,place,44.5,0,,0,,14943,53667
 place-3,a686bee,place,43.4,0,-5.9,0,,14943,53667
