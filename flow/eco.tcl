@@ -127,6 +127,8 @@ file delete $reports/eco_scenes.rpt
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_design_area
 foreach mode [dict keys $modes] {

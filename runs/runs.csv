@@ -11,3 +11,9 @@ place-8,281059b,place,38.1,0,13.3,0,,14915,
 place-9,b1f25b8,place,62.2,0,21.5,0,,14951,53167
 place-10,b2401ad,place,52.5,0,23.3,0,,14941,53169
 place-11,030e94c,global-place,,,,,,,
+be-t1,,cts,,,,,,,
+be-t2,,route,22.1,0,-8.0,396,0,,
+be-t3,,final,26.9,0,11.4,0,0,15472,
+be-1,7759a08,final,40.0,0,-31.5,0,0,15472,58928
+be-2,c7bd60d,final,43.3,0,7.6,0,0,15504,59178
+be-3,c7bd60d,eco,42.9,0,7.6,0,0,15524,59423

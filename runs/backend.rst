@@ -1,0 +1,289 @@
+Backend runs
+============
+
+These runs take the placed block (``build/pdec/place.odb``) through the clock
+tree, repair after the tree, routing, fill and the GDS merge, and then through
+the ECO stage. Every stage after the tree times the functional and the shift
+constraints at the slow (SS) and the fast (FF) corner of all three flavors,
+with the macros' typical views in both. Sign-off was run with
+``--only timing,layout`` on ``build/pdec/final.def``.
+
+Flow
+----
+
+``make layout`` runs the chain below after ``make place``. Each stage is one
+run of the router on its own script, with the checksum rule of the placement
+stages. The times are those of be-2 on 4 threads (8 for the clock tree builder
+and the router).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+     - Work
+     - Time
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``cts``
+     - tree, macro clock pins, clock report and ``scripts/check_clock.py``
+     - 93 s
+   * - ``post-cts``
+     - ``flow/post_cts.tcl``
+     - ``post_cts``
+     - constraints read again with the tree built, repair of limits, setup
+       and hold, detailed placement
+     - 150 s
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``route``
+     - global route, repair on global routes, detailed route, antenna check
+     - 164 s
+   * - ``finish``
+     - ``flow/finish.tcl``, ``flow/gds.py``
+     - ``final`` (odb, def, v, gds)
+     - decaps and fillers, router check of the filled rows, final outputs,
+       timing on extracted wires, GDS
+     - 56 s and 15 s
+   * - ``eco``
+     - ``flow/eco.tcl``, ``flow/gds.py``
+     - ``eco`` (odb, def, v, gds)
+     - repair on sign-off's parasitics, new wires for changed nets, fill,
+       outputs
+     - 85 s and 15 s
+
+The ECO stage reads ``build/signoff/pdec/parasitics/SS.spef`` and ``FF.spef``
+(``ECO_PARASITICS`` names another folder) when they are newer than
+``final.def``, and extracts for itself otherwise. It always starts from
+``final.odb``, so it can be run again at will. Its outputs are
+``build/pdec/eco.*``, which sign-off reads only once ``[files]`` names them.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup (ps)
+     - Hold (ps)
+     - Overflow
+     - Router violations
+   * - be-1
+     - first chain, hold repaired in mode func alone
+     - +40.0
+     - -31.5 (shift)
+     - 0
+     - 0
+   * - be-2
+     - both modes in every stage after the tree
+     - +43.3
+     - +7.6
+     - 0
+     - 0
+   * - be-3
+     - ECO on sign-off's parasitics of be-2
+     - +42.9
+     - +7.6
+     - 0
+     - 0
+
+Setup and hold of be-1 and be-2 are sign-off's. be-3 gives the ECO's own
+timing on sign-off's parasitics before its round, and was not run through
+sign-off. The trials be-t1 to be-t3 ran on scripts not yet committed, in a
+scratch build from the same placement, and are described below with the
+stage's own figures. The figures of be-2 at every corner and mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +43.3
+     - +34.2
+   * - func
+     - TT
+     - +159.4
+     - +22.6
+   * - func
+     - FF
+     - +208.9
+     - +7.6
+   * - shift
+     - SS
+     - +426.6
+     - +34.2
+   * - shift
+     - TT
+     - +607.2
+     - +22.6
+   * - shift
+     - FF
+     - +708.6
+     - +7.6
+
+The worst hold in both modes is the read address of ``u_app.u_app0.u_mem``
+(``raddr_in[4]``), whose Liberty asks about 50 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of be-2
+     - Value
+   * - Cells (no fill, decaps or taps)
+     - 59,178
+   * - Clock buffers, hold buffers
+     - 930, 5,113
+   * - Cell area, utilization
+     - 9,066.5 um2, 48.6%
+   * - Fill (decaps and fillers)
+     - 87,131 cells
+   * - Wire, vias
+     - 461,566 um, 586,480
+   * - Clock latency and skew of clk (SS)
+     - 237 ps, 31 ps
+   * - Port registers from the mean
+     - 19 ps
+   * - Clock-pin slew (TT)
+     - 42.4 ps
+   * - Power
+     - 69.7 mW, 49.8 mW of it in the macros
+   * - Static drop
+     - 0.85% (5.9 mV)
+
+Sign-off's verdict on be-2::
+
+    PASS  slack        36 of 36 items passed, 378 s
+    PASS  routing      6 of 6 items passed, 914 s
+    PASS  ir           2 of 2 items passed, 968 s
+    PASS  clocks       16 of 16 items passed, 1695 s
+    SIGNOFF PARTIAL pdec (not signed off): 14 passed; not applicable: antenna; ...
+
+Clock tree
+----------
+
+The tree is built of LVT buffers (BUFx4 to BUFx16f, BUFx24 at the root) with
+clock wires estimated on M5, a skew limit of 30 ps, a slew aim of 55 ps at the
+slow corner and leaf clusters of at most 20 sinks within 20 um. The 106 clock
+gates are balanced with the free branches by the tree builder. The clock
+report of the stage (``build/pdec/reports/clock_tree.tsv``) holds every clock
+pin at SS, FF and TT with the midpoint of its early and late arrival, as
+sign-off takes it. ``scripts/check_clock.py`` holds the registers to the
+limits of ``flow/backend_settings.tcl`` (skew 60 ps, port registers 40 ps from
+the mean, insertion 350 ps, slew 60 ps at TT) and stops the chain when one is
+passed. On be-2::
+
+    clock      corner    sinks    mean     min     max   skew   port   slew
+    clk        slow      12165   250.1   233.0   263.3   30.4   13.7   56.2
+    clk        typical   12165   188.8   174.4   198.5   24.1   11.2   48.8
+    ring_clk   slow        522   127.3   120.3   139.4   19.1   12.1   65.4
+    ring_clk   typical     522    92.7    86.5   102.4   16.0    9.7   52.0
+    PASS: every clock within its limits
+
+A first tree with no bound on the span of a leaf cluster (be-t1) met skew
+but reached 65.4 ps of slew at TT on the ``u_cdc.stat_held`` registers, whose
+BUFx16f leaf drove 20 pins spread along the east strip. The 20 um bound took
+the worst TT slew to 48.8 ps for 181 more buffers (884 in place of 703).
+
+The macros' clock pins are taken off their nets before the tree is built. Hung
+straight on the nearest leaf net afterwards (scratch), their pins were up to
+55 um from the leaf buffer and saw 179 ps of slew at SS (131 ps at TT). Each
+pin now gets a BUFx8 of its own 2 um outside the macro, fed from the net above
+the nearest leaf of its old net, and sees 36 to 40 ps of slew at SS. The reference
+macro stays below its clock gate. At SS the macros' clocks arrive between 243
+and 263 ps, within the registers' 233 to 263 ps.
+``make check-clock-faults`` moves one register 80 ps late and cuts a column
+from the report, and the check fails on both.
+
+Shift mode
+----------
+
+be-1 repaired hold in mode func alone, where ``scan_in`` and ``scan_out`` are
+false paths for hold and ``scan_en`` is held at 0. Sign-off failed shift mode
+at every corner::
+
+    fail hold/shift/FF: -0.028636 ns (at least 0), scan_in[2] to u_cdc.core_cfg[76]$_SDFFE_PP0P_/SI; 96 of 39441 endpoints miss, by 2.036 ns in all
+
+The worst path starts at ``scan_in[2]``, whose input delay counts from the
+register nearest the mean arrival. That register lies on the gated branch of
+``u_sched.u_path_icg``, 28 ps ahead of the first flop of chain 2, and the port
+buffer gives only 14 ps. The next ones start at ``scan_en``, which carries a
+second input delay on ``ring_clk``. The mean arrival of ``ring_clk`` is 74 ps
+(FF) to 113 ps (SS) before that of ``clk``, so the paths of ``scan_en`` into
+the ``SE`` pins of ``clk`` registers in the east strip (``u_cdc.cfg_req``) are
+timed against a much later capture. Every stage after the tree now defines the
+scenes ``func_slow``, ``func_fast``, ``shift_slow`` and ``shift_fast`` and
+repairs them together. be-2 passes shift mode with the same worst hold as
+mode func.
+
+Routing
+-------
+
+Signals route on M2 to M7, and nothing lies above M7 but the supply grid.
+Global routing with 25% of the capacity taken off M2 to M7 (be-t2) ended
+with 396 tracks over capacity after 50 rounds, all in the east strip between
+x = 188 and 191 um, where the ring node, the crossings, their clock tree and
+their hold buffers share 15 um. Without the cut it ends with none (14.6% of
+the tracks, the tightest gcell at 120% of what detailed routing fills with
+ease, 1.8% of the die over 100%). The route stage stops when either global
+route, before or after its repair, writes a congestion report. Repair on the
+global routes took hold from -10.7 ps to +15.0 ps with 874 hold buffers, and
+left setup at +28.6 ps. Detailed routing ends with no violation
+after the sixth round.
+
+The kit's technology LEF has no antenna rules, so ``check_antennas`` finds
+nothing and sign-off gives antenna as not applicable.
+
+Fill
+----
+
+Filled with the two filler cells alone (be-t3), the rows took 501,852
+cells and the DEF grew to 113 MB. The finish stage now places the decaps
+(DECAPx1 to DECAPx10) ahead of the fillers, which leaves 87,131 cells. Both
+kinds must come in one call, because no mix of decaps fills a gap under four
+sites. Every fill cell keeps to the flavor of its row piece, so all three
+flavors of each are listed. Signal routing starts on M2, so the decaps'
+first-metal shapes meet no wire, and the router's check over the filled rows
+finds nothing. The taps stay.
+
+GDS
+---
+
+``flow/gds.py`` reads the final DEF in KLayout with the platform's layer map
+(``asap7.lyt``), the technology and cell LEF by full path and the cells' GDS of
+all three flavors, and writes ``build/pdec/final.gds`` with the top cell
+``pdec``. The pins of the design come in on datatype 251 alone and are copied
+to datatype 0 as metal of the top. The kit ships no layout of the fake
+memories, so the three macro cells stay empty (``fake.*``) and any other cell
+without a layout stops the merge, as does a stream without vias. Neither drc
+nor lvs was run on it here.
+
+ECO
+---
+
+be-3 ran the ECO stage on sign-off's parasitics of be-2. Nothing missed, so
+setup repair did nothing and hold repair only padded 426 endpoints that met
+narrowly, with 245 buffers on 647 nets. Detailed routing of those nets ended
+clean in four rounds, and the stage's own extraction gives the same worst
+paths as that of the finish stage (+35.2 ps setup, +6.8 ps hold). A round
+takes 85 s.
+
+Open
+----
+
+- Sign-off ran ``timing`` and ``layout`` only. drc and lvs were not run on
+  ``final.gds``, and the GDS is unchecked beyond the merge's own checks.
+- A ``--only timing,layout`` run took 28 to 31 minutes, most of it in
+  exceptions, constrained, clocks and sdc. During be-1 the chain was rebuilt
+  after the slack check had run, so its later checks read the layout of be-2.
+- The ECO outputs are not what sign-off reads. Its fix only reaches sign-off
+  once ``[files]`` names ``build/pdec/eco.def`` and ``eco.gds``.
+- Hold repair adds 5,113 buffers (1.9% of the cell area), most of them on
+  the scan links into ``SI``, at a margin of 15 ps. A smaller margin was not
+  tried.
