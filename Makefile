@@ -53,3 +53,23 @@ ci:
 	[ $$failed -eq 0 ]
 
 .PHONY: rtl-check model-test signoff-function eqcheck-place reset-x
+
+# whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
+SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush reset-x
+
+signoff-run: layout
+	signoff run signoff/pdec.toml -j $(THREADS)
+
+signoff:
+	@$(MAKE) --no-print-directory layout views
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff-run
