@@ -26,12 +26,10 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins off the tree"
 
 # tree
-set_thread_count $place_threads
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr none
-set_thread_count $threads
 set_propagated_clock [all_clocks]
 
 # macro clock pins onto the leaves
@@ -141,8 +139,7 @@ set report [open $reports/clock_tree.tsv w]
 puts $report "clock\tcorner\tpin\tkind\tarrival_ps\tslew_ps\tport"
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name [get_property $pin instance]]
-  set master [[[$block findInst $name] getMaster] getName]
-  set kind [expr {[regexp {^ICG} $master] ? "gate" : [regexp {^fake} $master] ? "macro" : "register"}]
+  set kind [expr {[[[$block findInst $name] getMaster] isBlock] ? "macro" : "register"}]
   set port [dict exists $port_registers $name]
   foreach corner {slow fast typical} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
