@@ -36,3 +36,25 @@ reason = "scan flops are swapped in and stitched by location after placement"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, each through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_ack", "u_cdc.cfg_req", "u_cdc.core_down", "u_cdc.down_echo", "u_cdc.stat_ack", "u_cdc.stat_req"]
+reason = "handshake levels of the configuration snapshot, the status word and each domain's view of the other's reset, each through a pdec_sync chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_ring_rst_sync.stage[1]"]
+reason = "the ring's synchronized reset, which the core sees through its own three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cfg_held"]
+to = ["u_cdc.core_cfg"]
+reason = "configuration word held in the ring domain while the core takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.stat_held"]
+to = ["u_cdc.ring_status"]
+reason = "status word held in the core domain while the ring takes it on the synchronized request"
