@@ -282,6 +282,13 @@ clean in four rounds, and the stage's own extraction gives the same worst
 paths as that of the finish stage (+35.2 ps setup, +6.8 ps hold). A round
 takes 85 s.
 
+be-t4 ran the committed ECO stage on the scratch layout of be-t3, which like
+be-1 had its hold repaired in mode func alone, with the stage's own
+extraction. It found 95 endpoints of shift mode under the margin, the worst
+the same ``scan_in[2]`` path at -32.8 ps, and mended them with 86 hold
+buffers. The 199 nets that changed routed clean in seven rounds, and hold
+came to +11.9 ps with setup unchanged at +26.9 ps.
+
 Open
 ----
 
