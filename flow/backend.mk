@@ -60,3 +60,11 @@ $(BUILD)/$(1).gds: $(BUILD)/$(1).odb flow/gds.py
 endef
 $(eval $(call gds,final))
 $(eval $(call gds,eco))
+
+# picture of the routed block, with the supply straps left out
+routed-picture: $(BUILD)/final.odb flow/picture.tcl flow/png_palette.py
+	BUILD=$(BUILD) PICTURE=$(BUILD)/routed.png PICTURE_DEF=$(BUILD)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
+	$(PYTHON) flow/png_palette.py $(BUILD)/routed.png doc/layout_routed.png
+
+.PHONY: routed-picture
