@@ -1,0 +1,39 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 03719ac. No file under ``rtl/`` or ``models/`` has changed
+since, and every later run in this folder was made from that RTL. A later RTL change
+needs a reason from a sign-off report, a review finding or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``LANES``
+     - 32 (lifting sizes up to 32, eight macros), chosen in the synthesis record
+   * - Die
+     - 208.008 x 160.920 um, 33,472.6 um2
+   * - Core
+     - 203.688 x 156.600 um, 31,897.5 um2, 2.16 um inside the die on every side
+   * - Aspect ratio
+     - 1.30
+   * - Starting utilization
+     - 46.1% of the core (scan cells, taps and macros at the floorplan)
+
+The die area joins the sign-off configuration as a goal (``die_area_um2`` at most
+33,472.65 um2), so a later layout that grows the outline fails the goals check.
+
+The figures behind the freeze:
+
+- the bench passes every run on this RTL, with 100% of lines and 99.8% of branches
+  covered and 27 of 30 and 16 of 20 mutants caught (verification reference);
+- the placed design met the clock by +52.5 ps at the slow corner (placement record,
+  place-10);
+- the routed design passed sign-off's timing and layout groups in both modes at every
+  corner, with +43.3 ps of setup and +7.6 ps of hold (backend record, be-2), and its
+  GDS passed drc and lvs.
+
+The cheap RTL changes that placement named (a balanced split of the shift network's
+two cycles, registered products in the correlator, a two-step CORDIC rotation) were
+not made, because the routed design meets the clock without them.
