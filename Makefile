@@ -21,7 +21,18 @@ rtl: rtl/pdec_bg2_pkg.sv
 clean:
 	rm -rf $(BUILD)
 
-# continuous integration: every step runs, and the summary line counts them
+# every step runs, and the summary line counts them
+run_steps = passed=0; failed=0; failures=""; \
+	for step in $(1); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# continuous integration
 CI_STEPS = rtl-check model-test signoff-function place check-floorplan eqcheck-place early reset-x
 
 rtl-check:
@@ -42,15 +53,7 @@ reset-x:
 	$(PYTHON) scripts/reset_x_check --build $(abspath $(BUILD)/xcheck)
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(call run_steps,$(CI_STEPS))
 
 .PHONY: rtl-check model-test signoff-function eqcheck-place reset-x
 
@@ -62,14 +65,6 @@ signoff-run: layout
 
 signoff:
 	@$(MAKE) --no-print-directory layout views
-	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(call run_steps,$(SIGNOFF_STEPS))
 
 .PHONY: signoff-run
