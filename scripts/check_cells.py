@@ -5,6 +5,8 @@ import re
 import sys
 import tomllib
 
+from layout_common import Checker, core_box, layer_number
+
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
@@ -126,27 +128,7 @@ class Def:
         self.vias[words[1]] = layers
 
     def core(self):
-        heights = sorted({row[1] for row in self.rows})
-        row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
-        return (min(row[0] for row in self.rows), heights[0],
-                max(row[2] for row in self.rows), heights[-1] + row_height)
-
-
-def layer_number(name):
-    match = re.match(r"M(\d+)$", name)
-    return int(match.group(1)) if match else None
-
-
-class Checker:
-    def __init__(self):
-        self.failures = []
-
-    def check(self, condition, good, bad):
-        if condition:
-            print(f"ok: {good}")
-        else:
-            print(f"FAIL: {bad}")
-            self.failures.append(bad)
+        return core_box(self.rows)
 
 
 def flavor(master):

@@ -8,6 +8,8 @@ import sys
 import tomllib
 from collections import defaultdict
 
+from layout_common import Checker, core_box, layer_number
+
 TOLERANCE_UM = 0.005
 
 
@@ -150,27 +152,7 @@ class Def:
                 self.special_layers.add(words[index + 1])
 
     def core(self):
-        heights = sorted({row[1] for row in self.rows})
-        row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
-        return (min(row[0] for row in self.rows), heights[0],
-                max(row[2] for row in self.rows), heights[-1] + row_height)
-
-
-def layer_number(name):
-    match = re.match(r"M(\d+)$", name)
-    return int(match.group(1)) if match else None
-
-
-class Checker:
-    def __init__(self):
-        self.failures = []
-
-    def check(self, condition, good, bad):
-        if condition:
-            print(f"ok: {good}")
-        else:
-            print(f"FAIL: {bad}")
-            self.failures.append(bad)
+        return core_box(self.rows)
 
 
 def box_of(component, macros):
