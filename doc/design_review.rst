@@ -41,7 +41,8 @@ that it is still open.
      - high
      - Every clock gate's enable is forced on while its domain's synchronized
        reset is asserted.
-     - The four-state reset simulation, and the core-reset bench run
+     - ``scripts/reset_x_check`` (four-state, no control output unknown after
+       reset), and the bench runs ``core_reset`` (seeds 8 and 11)
    * - DR-4
      - A ring reset alone flips the configuration toggle, and the core snapshots the
        defaults in mid-burst. A core reset during a status capture lets the ring
@@ -50,7 +51,9 @@ that it is still open.
      - The core requests a snapshot and ignores an answer with no request
        outstanding. The status word is held through a core reset. Each domain
        sees the other's reset through a synchronizer.
-     - The ring-reset and core-reset bench runs
+     - The bench runs ``ring_reset`` (odd and even numbers of earlier writes, a
+       reset during a start's snapshot) and ``core_reset``, and sign-off's crossings
+       check
    * - DR-5
      - The first burst after power-up correlates against memory that holds unknown
        or random data. A core reset in mid-burst leaves a reference made of two
@@ -59,8 +62,8 @@ that it is still open.
      - A reference-valid flag, set when a burst ends cleanly and cleared by a core
        reset or an abandoned burst. While it is clear the first symbol is stored
        but not correlated.
-     - Gate simulation from random and all-ones memory contents, and the
-       core-reset run
+     - Sign-off's gate-level runs from random and all-ones starts, memories
+       included, and the ``core_reset`` run (reset in mid-burst, then a clean burst)
    * - DR-6
      - ``rst_n`` rises at edge n and ``seq_start`` pulses at n+1, while the core leaves
        reset at n+3. The start is lost.
@@ -68,15 +71,16 @@ that it is still open.
      - ``trs_ready``, ``seq_ready``, ``llr_ready`` and ``ring_in_ready`` are low while
        their domain's synchronized reset is asserted, and high in the first cycle
        after it.
-     - The reset runs, with an access in the first cycle with ready high
+     - The ``core_reset`` and ``ring_reset`` runs, with an access on every port in
+       the first cycle with ready high
    * - DR-7
      - A TRS symbol arriving during a decode had neither a ready nor a clock. A
        run of 510-element symbols overruns the single-port reference memory.
      - medium
      - Resync runs alongside decoding. ``trs_ready`` drops for one cycle after a
        symbol of 4k+1 or 4k+2 elements, and a one-word buffer holds the last write.
-     - The workload run (bursts during decodes), and the resync run (510 and 509
-       elements back to back)
+     - The ``workload`` run (bursts during decodes) and the ``resync_long`` run
+       (510 and 509 elements back to back)
    * - DR-8
      - The first 2Z systematic bits are never sent, so a stream holds 50Z LLRs, and a
        loader waiting for 52Z shifts every column or hangs.
@@ -89,14 +93,16 @@ that it is still open.
        one write a cycle.
      - medium
      - ``llr_ready`` drops while a completed word waits for the write port.
-     - The lifting-size run (Z = 2, 13 and 15 with ``llr_valid`` held high)
+     - The ``lifts`` run (Z = 2, 13 and 15 with ``llr_valid`` held high), where the
+       testbench checks the exact ready pattern
    * - DR-10
      - The first symbol of a burst is correlated against a reference from before
        sleep, whose common phase is effectively random, and kicks the frequency
        loop.
      - medium
      - At a burst's first symbol only the timing loop is updated.
-     - The resync run with a random phase step between bursts
+     - The ``resync_long`` run (phase steps between bursts at a fixed frequency
+       offset)
    * - DR-11
      - Above 32 lanes four message macros (187 um) do not fit in one column of a
        core about 171 um tall.
@@ -109,7 +115,8 @@ that it is still open.
        core only where straps happen to align.
      - medium
      - Vertical M7 straps join M6 to M8.
-     - The sign-off grid and IR checks (open until the first full sign-off run)
+     - Sign-off's grid and IR checks, which pass on the routed block (0.85% static
+       drop, run be-2)
    * - DR-13
      - The locked cell figure of 100,000 lets the size check pass up to 150,000
        cells, three times the planned 50,000.
