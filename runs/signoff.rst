@@ -1,0 +1,68 @@
+Sign-off runs
+=============
+
+so-1
+----
+
+The first whole run of ``signoff run signoff/pdec.toml -j 12 --record`` read the
+layout of the back-end run be-2 (final DEF and GDS of ``make layout``, netlist of
+``make synth``) with the sources of commit 44091e1. It gave SIGNOFF PASS. Its figures
+are in ``runs/signoff.csv``, which the record check compares with later runs.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 65 s
+   PASS  size         2 of 2 items passed, 71 s
+   PASS  structure    6 of 6 items passed, 83 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  grid         7 of 7 items passed, 94 s
+   PASS  crossings    9 of 9 items passed, 232 s
+   PASS  equiv        6 of 6 items passed, 305 s
+   PASS  bench        15 of 15 items passed, 308 s
+   PASS  macros       15 of 15 items passed, 321 s
+   PASS  parasitics   3 of 3 items passed, 330 s
+   PASS  electrical   13 of 13 items passed, 330 s
+   PASS  coverage     3 of 3 items passed, 339 s
+   PASS  slack        36 of 36 items passed, 343 s
+           note: paths that touch fakeram7_64x256, fakeram_256x64, fakeregfile_64x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 351 s
+   PASS  lvs          7 of 7 items passed, 494 s
+   PASS  power        4 of 4 items passed, 862 s
+   PASS  routing      6 of 6 items passed, 1157 s
+   PASS  gatesim      22 of 22 items passed, 1167 s
+   PASS  rtl          7 of 7 items passed, 1179 s
+   PASS  ir           2 of 2 items passed, 1265 s
+   PASS  drc          3 of 3 items passed, 1322 s
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1387 s
+   PASS  exceptions   3 of 3 items passed, 1432 s
+   PASS  clocks       16 of 16 items passed, 1432 s
+   PASS  constrained  19 of 19 items passed, 1433 s
+   PASS  sdc          21 of 21 items passed, 1433 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50632 die_area_um2=33473 core_area_um2=31898 cell_area_um2=9066.5 wire_length_um=4.6157e+05 power_mw=69.719 period_ns=0.941 setup_slack_ns=0.043317 hold_slack_ns=0.007579 timed_endpoints=66801 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run's own notes say what it left out or estimated.
+
+- Paths through the three macros rest on their typical-only views with a 10% derate,
+  and the macros' power is the specification's figure, so timing through them, power
+  and IR drop are estimates.
+- One set of RC rules serves the slow and the fast corner.
+- The kit has no antenna rules and no LVS deck. LVS traced metal and vias to the
+  cells' pins without extracting devices, and the macros are black boxes taken as
+  their LEF pins.
+- DRC ran on 72 of the die's 357 windows. 74,019 markers lie in 16 rules that stock
+  blocks break too and are not judged.
+- The rtl check rests on 20,000 random cycles for 152 of 39,846 compare points (the
+  loader's ``chunk_stage`` registers), and on proof for the rest.
+- Static IR drop was computed with ideal supplies over the 19 M9 pin shapes of each
+  rail. Glitch power is left out.
+- Seven mutants survive, each explained in the verification reference.
