@@ -2,14 +2,14 @@ POPPY_DIR = $(BUILD)/poppy
 POPPY_FILELIST = $(POPPY_DIR)/bench.f
 POPPY_THREADS ?= 2
 
-.PHONY: bench-poppy
+.PHONY: bench-four-state
 
 $(POPPY_FILELIST): design.json
 	mkdir -p $(POPPY_DIR)
 	printf '%s\n' $(sort $(wildcard models/*.sv)) tb/icg_cell.sv $(RTL_FILES) \
 		$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') > $@
 
-bench-poppy: $(POPPY_FILELIST)
+bench-four-state: $(POPPY_FILELIST)
 	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
 	| { failed=0; while read -r args; do \
 		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \

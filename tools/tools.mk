@@ -48,7 +48,7 @@ synth-unit: $(RTL_FILES)
 NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR = $(BUILD)/eqcheck
 
-eqcheck: $(NETLIST) $(SYNTH_NETLIST)
+equiv: $(NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -G ,$(TOP_PARAMS)) \
