@@ -5,7 +5,7 @@ BUILD ?= build/pdec
 THREADS ?= 8
 LANES ?= 32
 
-.PHONY: all rtl cases bench synth floorplan pdn place early eqcheck check-floorplan ci signoff views clean
+.PHONY: all rtl cases bench synth floorplan pdn place early equiv check-floorplan ci signoff views clean
 
 all: place
 
@@ -33,7 +33,7 @@ run_steps = passed=0; failed=0; failures=""; \
 	[ $$failed -eq 0 ]
 
 # continuous integration
-CI_STEPS = rtl-check model-test signoff-function place check-floorplan eqcheck-place early reset-x
+CI_STEPS = rtl-check model-test signoff-function place check-floorplan equiv-place early reset-x
 
 rtl-check:
 	$(PYTHON) scripts/gen_bg2.py | diff -q - rtl/pdec_bg2_pkg.sv
@@ -46,8 +46,8 @@ signoff-function:
 
 $(BUILD)/place.v: $(BUILD)/place.odb ;
 
-eqcheck-place: $(BUILD)/place.odb
-	$(MAKE) eqcheck NETLIST=$(BUILD)/place.v
+equiv-place: $(BUILD)/place.odb
+	$(MAKE) equiv NETLIST=$(BUILD)/place.v
 
 reset-x:
 	$(PYTHON) scripts/reset_x_check --build $(abspath $(BUILD)/xcheck)
@@ -55,7 +55,7 @@ reset-x:
 ci:
 	@$(call run_steps,$(CI_STEPS))
 
-.PHONY: rtl-check model-test signoff-function eqcheck-place reset-x
+.PHONY: rtl-check model-test signoff-function equiv-place reset-x
 
 # whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
 SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush reset-x

@@ -58,13 +58,13 @@ packages first. It takes about 16 minutes on 8 threads.
 | Target | What it does |
 |---|---|
 | `make bench` | the testbench, every run, in Verilator |
-| `make bench-poppy` | the same runs in the four-state simulator |
+| `make bench-four-state` | the same runs in the four-state simulator |
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, grid, scan swap, global placement, stitching, detailed placement |
 | `make layout` | clock tree, repair at both corners, routing, fill, GDS, ECO stage |
 | `make views` | hand-off views in build/pdec/views: GDS, LEF, Liberty at SS and FF, scan netlist, SPEF, SDC |
 | `make signoff` | the layout and views, the whole sign-off run and every own check |
-| `make eqcheck` | equivalence of a netlist with the RTL |
+| `make equiv` | equivalence of a netlist with the RTL |
 | `make early` | early sign-off on the placed layout |
 | `make check-floorplan`, `check-clock`, `check-cells`, `scan-flush` | the project's own layout, clock, cell and scan checks |
 | `make cases` | regenerates the bench vectors from tests/cases/*.toml with the model |
