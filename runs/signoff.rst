@@ -66,3 +66,65 @@ The run's own notes say what it left out or estimated.
 - Static IR drop was computed with ideal supplies over the 19 M9 pin shapes of each
   rail. Glitch power is left out.
 - Seven mutants survive, each explained in the verification reference.
+
+so-2
+----
+
+``make signoff THREADS=6`` ran in a fresh clone of commit b4f5e00, with an empty build
+folder. It synthesized the RTL, took the netlist through every layout stage to the
+GDS and the ECO stage, wrote the hand-off views, ran the whole sign-off (with the
+record check against so-1) and then every own check. It took 48 minutes. The figures
+equal those of so-1, and every own check passed, so the block is signed off at this
+commit.
+
+.. code-block:: text
+
+   PASS: every clock within its limits
+   == signoff-run
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 50 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    6 of 6 items passed, 66 s
+   PASS  grid         7 of 7 items passed, 83 s
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 238 s
+   PASS  crossings    9 of 9 items passed, 300 s
+   PASS  lvs          7 of 7 items passed, 324 s
+   PASS  parasitics   3 of 3 items passed, 566 s
+   PASS  electrical   13 of 13 items passed, 567 s
+   PASS  slack        36 of 36 items passed, 569 s
+   PASS  corners      11 of 11 items passed, 569 s
+   PASS  power        4 of 4 items passed, 979 s
+   PASS  bench        15 of 15 items passed, 1173 s
+   PASS  macros       15 of 15 items passed, 1272 s
+   PASS  routing      6 of 6 items passed, 1535 s
+   PASS  rtl          7 of 7 items passed, 1544 s
+   PASS  ir           2 of 2 items passed, 1637 s
+   PASS  coverage     3 of 3 items passed, 1637 s
+   PASS  exceptions   3 of 3 items passed, 1784 s
+   PASS  constrained  19 of 19 items passed, 1785 s
+   PASS  clocks       16 of 16 items passed, 1785 s
+   PASS  sdc          21 of 21 items passed, 1786 s
+   PASS  gatesim      22 of 22 items passed, 1818 s
+   PASS  drc          3 of 3 items passed, 2084 s
+   PASS  mutants      2 of 2 items passed, 2200 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50632 die_area_um2=33473 core_area_um2=31898 cell_area_um2=9066.5 wire_length_um=4.6157e+05 power_mw=69.719 period_ns=0.941 setup_slack_ns=0.043317 hold_slack_ns=0.007579 timed_endpoints=66801 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == check-floorplan
+   floorplan checks passed
+   == check-clock
+   == check-cells
+   cell checks passed
+   == scan-flush
+   scan flush PASS: 9 chains
+   == reset-x
+   reset_x_check: PASS: 72 samples of the readies, valids, dec_last and dec_pass, none unknown
+   1 passed, 0 failed
+   6 passed, 0 failed
