@@ -18,5 +18,5 @@ be-1,7759a08,final,40.0,0,-31.5,0,0,15472,58928
 be-2,c7bd60d,final,43.3,0,7.6,0,0,15504,59178
 be-3,c7bd60d,eco,42.9,0,7.6,0,0,15524,59423
 be-t4,23472ec,eco,26.9,0,11.9,0,0,,
-so-1,3238b77,signoff,43.3,0,7.6,0,0,15504,59178
+so-1,9123342,signoff,43.3,0,7.6,0,0,15504,59178
 so-2,b4f5e00,signoff,43.3,0,7.6,0,0,15504,59178

@@ -6,7 +6,7 @@ so-1
 
 The first whole run of ``signoff run signoff/pdec.toml -j 12 --record`` read the
 layout of the back-end run be-2 (final DEF and GDS of ``make layout``, netlist of
-``make synth``) with the sources of commit 44091e1. It gave SIGNOFF PASS. Its figures
+``make synth``) with the sources of commit 9123342. It gave SIGNOFF PASS. Its figures
 are in ``runs/signoff.csv``, which the record check compares with later runs.
 
 .. code-block:: text
