@@ -397,16 +397,17 @@ Reference memory
 The 256x64 macro has two regions of 128 words. Word w of a region holds subcarriers
 4w to 4w+3, subcarrier 4w+i in bits 16i+15 to 16i (I in the low byte, Q in the high
 byte, both as y8). One region holds the reference and the other receives the current
-symbol. The regions swap at each symbol end, so after a burst the region holding its
-last symbol is the reference for the next burst's first symbol (the stored
-estimate).
+symbol. The regions swap at each symbol end, so the reference of symbol s >= 1 is
+symbol s-1 of the same burst. After a burst the region holding its last symbol
+keeps it as the stored estimate.
 
-A reference-valid flag is set when a burst ends cleanly and cleared by a core
-reset and by an abandoned burst. While it is clear, the first symbol of a burst is
-stored but not correlated. A burst with more elements a symbol than the previous
-clean burst reads, for its first symbol, subcarriers beyond the stored estimate,
-which hold whatever an earlier burst left there. Software should change
-``TRS_LEN`` upwards only after a core reset or an abandoned burst.
+The first symbol of a burst is stored but never correlated against the stored
+estimate. Its reference was received before sleep, retune and the last
+corrections, so its common phase says nothing about frequency, and a timing
+difference against it would measure only the change since then. Every symbol that
+is read as a reference was therefore written in full by the same burst, with the
+same length, so data left by power-up or by an earlier burst never enters an
+estimate.
 
 The port alternates one read and one write for every two beats, which sustains the
 input rate. The memory is written in whole words. The last word of a symbol is
@@ -422,16 +423,18 @@ burst of four symbols started with the loops idle.
 Correlation
 ~~~~~~~~~~~
 
-For element m of a correlated symbol, with reference value r (y8 of subcarrier m
-from the reference region) and current value y (y8)::
+For element m of a symbol, with current value y(m) (y8) and, from symbol 1 on,
+reference value r(m) (y8 of subcarrier m from the reference region)::
 
-    P(m)  = conj(r) * y                       Pi = ri*yi + rq*yq,  Pq = ri*yq - rq*yi
-    P'(m) = (Pi >> 8, Pq >> 8)                arithmetic shift
-    T(m)  = conj(P'(m)) * P'(m+1)             for m = 0 to N-2
-    F     = sum of P(m),  T = sum of T(m)     exact, 32-bit accumulators
+    P(m)  = conj(r(m)) * y(m)                 Pi = ri*yi + rq*yq,  Pq = ri*yq - rq*yi
+    T(m)  = conj(y(m)) * y(m+1)               for m = 0 to N-2
+    F     = sum of P(m),  T = sum of T(m)     exact
 
-F measures the common phase of the symbol against its reference and T the change
-of phase slope across subcarriers.
+F measures the common phase of the symbol against the symbol before it, which is
+the residual frequency offset. T measures the phase slope across the subcarriers
+of the symbol itself, which is the residual timing offset in force when the symbol
+was received. |T| stays below 2^24 and |F| below 2^25, so neither needs more than
+26 bits.
 
 Phase
 ~~~~~
@@ -453,14 +456,8 @@ Loops
 
 At each symbol end of a burst the loops are updated in this order:
 
-- symbol 0 with the reference valid: the timing loop with e_t = phase(T);
-- symbol 0 without it: nothing;
-- symbol 1 onwards: the timing loop with e_t = phase(T), then the frequency loop
-  with e_f = phase(F).
-
-The first symbol's reference is the stored estimate, taken before sleep and
-retune, so its common phase says nothing about frequency, while its phase slope
-still measures the timing drift.
+- every symbol: the timing loop;
+- symbol 1 onwards: then the frequency loop with e_f = phase(F).
 
 The frequency loop is second order. Its state is fi (24-bit signed) and the output
 freq_out (16-bit signed)::
@@ -468,19 +465,31 @@ freq_out (16-bit signed)::
     fi       = sat24(fi + ((e_f << 8) >> FREQ_KI))
     freq_out = sat16((fi >> 8) + (e_f >> FREQ_KP))
 
-The timing loop is first order, with state ti (24-bit signed)::
+The timing loop is first order, with state ti (24-bit signed) and time_sent (16-bit
+signed), the timing correction last sent to the front end::
 
-    ti       = sat24(ti + ((e_t << 8) >> TIME_K))
-    time_out = sat16(ti >> 8)
+    e_t       = wrap16(phase(T) - (time_out - time_sent))
+    ti        = sat24(ti + ((e_t << 8) >> TIME_K))
+    time_out  = sat16(ti >> 8)
 
-Shifts are arithmetic, e values are sign-extended first, and satN clamps to the
-N-bit signed range. A context restore sets fi = CTX_FREQ << 8, freq_out = CTX_FREQ,
-ti = CTX_TIME << 8 and time_out = CTX_TIME. A core reset sets all four to zero.
+The front end applies a correction only from the next burst on, so every symbol of
+a burst is received with time_sent in force. phase(T) measures the offset against
+time_sent, and the part of time_out that has not been sent yet is taken off. The
+loop then sees the offset that remains with its own output applied, and a steady
+offset is removed whole for any 0 <= ``TIME_K`` and any number of symbols a burst.
+At ``TIME_K`` = 0 it is removed by the first symbol.
+
+Shifts are arithmetic, e values are sign-extended first, satN clamps to the N-bit
+signed range and wrap16 keeps the low 16 bits as a signed number. A context restore
+sets fi = CTX_FREQ << 8, freq_out = CTX_FREQ, ti = CTX_TIME << 8 and time_out =
+time_sent = CTX_TIME, because the front end is expected to restore the same
+context. A core reset sets all five to zero.
 
 After the last symbol of a burst that ends cleanly, ``corr_freq`` and ``corr_time``
-take freq_out and time_out and ``corr_valid`` is high for one cycle, at most 400
-cycles after the burst's last beat. An abandoned burst gives no correction, and the
-loop updates of its completed symbols stand.
+take freq_out and time_out, time_sent takes time_out, and ``corr_valid`` is high for
+one cycle, at most 400 cycles after the burst's last beat. An abandoned burst gives
+no correction and leaves time_sent unchanged, and the loop updates of its completed
+symbols stand.
 
 Burst framing
 ~~~~~~~~~~~~~

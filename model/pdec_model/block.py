@@ -113,25 +113,29 @@ class Channel:
     slope: float = 0.0
 
 
-def burst_symbols(burst, elements, cinit, channel, rng):
+def burst_symbols(burst, elements, cinit, channel, rng, sent=(0, 0)):
     """Received TRS symbols of one burst as lists of 12-bit (I, Q).
 
     The common phase steps by burst["phase"] at symbol 0 and by burst["freq"]
-    at every later symbol. The slope across subcarriers grows by
-    burst["timing"] at every symbol, so each correlation sees that step.
+    at every later symbol. The phase slope across subcarriers is
+    burst["offset"] plus a drift that grows by burst["timing"] at every
+    symbol. With burst["follow"] the front end applies the last corrections
+    sent, given as (corr_freq, corr_time), so both fall by those amounts.
     """
     snr_db = burst.get("snr_db")
     deviation = 0.0 if snr_db is None else TRS_AMPLITUDE / math.sqrt(10 ** (snr_db / 10))
+    freq_sent, time_sent = (v / 65536 for v in sent) if burst.get("follow") else (0.0, 0.0)
     symbols = []
     for s in range(burst.get("symbols", 1)):
-        channel.phase += burst.get("phase", 0.0) if s == 0 else burst.get("freq", 0.0)
+        channel.phase += burst.get("phase", 0.0) if s == 0 else burst.get("freq", 0.0) - freq_sent
         channel.slope += burst.get("timing", 0.0)
+        slope = channel.slope + burst.get("offset", 0.0) - time_sent
         sequence = gold(cinit[s % 4], 2 * elements)
         noise = rng.normal(0, deviation, (elements, 2)) if deviation else np.zeros((elements, 2))
         symbol = []
         for m in range(elements):
             value = complex(1 - 2 * sequence[2 * m], 1 - 2 * sequence[2 * m + 1]) * TRS_AMPLITUDE
-            value *= cmath.exp(2j * math.pi * (channel.phase + channel.slope * m))
+            value *= cmath.exp(2j * math.pi * (channel.phase + slope * m))
             i = int(np.clip(round(value.real + noise[m][0]), -2048, 2047))
             q = int(np.clip(round(value.imag + noise[m][1]), -2048, 2047))
             symbol.append((i, q))
@@ -217,6 +221,7 @@ def run(scenario):
         case.codewords.append((item["lift"], max_iter, block.status.iterations))
 
     channel = Channel()
+    sent = (0, 0)
     for index, item in enumerate(scenario.get("burst", [])):
         config = block.resync.config
         if item.get("length", config.elements) != config.elements:
@@ -227,13 +232,14 @@ def run(scenario):
         # draw the default initialisers first so the noise does not depend on them
         rng = np.random.default_rng(item.get("seed", 0))
         rng.integers(0, 1 << 31, 4)
-        symbols = burst_symbols(item, config.elements, config.cinit, channel, rng)
+        symbols = burst_symbols(item, config.elements, config.cinit, channel, rng, sent)
         beats = burst_beats(symbols, config.elements)
         for first, last, data in beats:
             case.trs.append((first, last, data))
             correction = block.trs_beat(first, last, data)
             if correction is not None:
                 case.corrections.append(correction)
+                sent = correction
         case.bursts.append(len(beats))
 
     case.status = block.status_registers()

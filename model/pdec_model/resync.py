@@ -51,19 +51,14 @@ def round8(value):
 
 
 def correlate(reference, current):
-    """F and T of one symbol, each as an (I, Q) pair."""
+    """F against the reference and T within the current symbol, each as an (I, Q) pair."""
     f_i = f_q = t_i = t_q = 0
-    previous = None
     for (r_i, r_q), (y_i, y_q) in zip(reference, current):
-        p_i = r_i * y_i + r_q * y_q
-        p_q = r_i * y_q - r_q * y_i
-        f_i += p_i
-        f_q += p_q
-        scaled = (p_i >> 8, p_q >> 8)
-        if previous is not None:
-            t_i += previous[0] * scaled[0] + previous[1] * scaled[1]
-            t_q += previous[0] * scaled[1] - previous[1] * scaled[0]
-        previous = scaled
+        f_i += r_i * y_i + r_q * y_q
+        f_q += r_i * y_q - r_q * y_i
+    for (a_i, a_q), (b_i, b_q) in zip(current, current[1:]):
+        t_i += a_i * b_i + a_q * b_q
+        t_q += a_i * b_q - a_q * b_i
     return (f_i, f_q), (t_i, t_q)
 
 
@@ -112,8 +107,7 @@ class Resync:
 
     def reset(self):
         self.fi = self.freq_out = 0
-        self.ti = self.time_out = 0
-        self.ref_valid = False
+        self.ti = self.time_out = self.time_sent = 0
         self.burst_count = 0
         self.abandon_count = 0
         self.active = False
@@ -121,16 +115,16 @@ class Resync:
         self.loop_log = []
 
     def status(self):
-        return {"freq_out": self.freq_out, "time_out": self.time_out, "ref_valid": self.ref_valid,
+        return {"freq_out": self.freq_out, "time_out": self.time_out,
                 "burst_count": self.burst_count, "abandon_count": self.abandon_count}
 
     def restore(self, ctx_freq, ctx_time):
         self.fi, self.freq_out = ctx_freq << 8, ctx_freq
         self.ti, self.time_out = ctx_time << 8, ctx_time
+        self.time_sent = ctx_time
 
     def _abandon(self):
         self.active = False
-        self.ref_valid = False
         self.abandon_count += 1
 
     def _start(self):
@@ -140,26 +134,26 @@ class Resync:
         self.element = 0
         self.values = []
 
-    def _timing(self, error):
+    def _timing(self, measured):
+        # the front end applies time_out only from the next burst, so the part not yet sent is taken off
+        error = signed(measured - (self.time_out - self.time_sent), PHASE_BITS)
         self.ti = sat(self.ti + ((error << 8) >> self.burst.time_k), 24)
         self.time_out = sat(self.ti >> 8, 16)
+        return error
 
     def _frequency(self, error):
         self.fi = sat(self.fi + ((error << 8) >> self.burst.freq_ki), 24)
         self.freq_out = sat((self.fi >> 8) + (error >> self.burst.freq_kp), 16)
 
     def _symbol_end(self):
-        count = self.burst.elements
-        if self.symbol > 0 or self.ref_valid:
-            reference = self.regions[self.current ^ 1][:count]
-            f, t = correlate(reference, self.values)
-            error_t = phase(*t)
-            self._timing(error_t)
-            error_f = None
-            if self.symbol > 0:
-                error_f = phase(*f)
-                self._frequency(error_f)
-            self.loop_log.append((self.symbol, f, t, error_t, error_f))
+        reference = self.regions[self.current ^ 1][:self.burst.elements]
+        f, t = correlate(reference, self.values)
+        error_t = self._timing(phase(*t))
+        error_f = None
+        if self.symbol > 0:
+            error_f = phase(*f)
+            self._frequency(error_f)
+        self.loop_log.append((self.symbol, f, t, error_t, error_f))
 
         self.current ^= 1
         self.symbol += 1
@@ -200,8 +194,8 @@ class Resync:
                 self._abandon()
                 return None
             self.active = False
-            self.ref_valid = True
             self.burst_count += 1
+            self.time_sent = self.time_out
             return self.freq_out, self.time_out
         return None
 

@@ -61,7 +61,6 @@ class Status:
     iterations: int = 0
     passed: bool = False
     len_err: bool = False
-    ref_valid: bool = False
     lift_err: bool = False
     dec_count: int = 0
     burst_count: int = 0
@@ -69,7 +68,7 @@ class Status:
 
     def registers(self):
         stat_dec = (self.iterations & 0x0F) | self.passed << 4 | self.len_err << 5
-        stat_dec |= self.ref_valid << 6 | self.lift_err << 7
+        stat_dec |= self.lift_err << 7
         return {
             STAT_FREQ: self.freq_out & 0xFF,
             STAT_FREQ + 1: (self.freq_out >> 8) & 0xFF,

@@ -72,10 +72,13 @@ def test_correlate():
     current = [(0, 20), (-20, 0), (0, -20)]
     f, t = resync.correlate(reference, current)
     assert f == (0, 600)
-    assert t == (0, 0)
+    assert t == (0, 800)
     f, t = resync.correlate([(100, 0)] * 3, [(100, 0), (0, 100), (-100, 0)])
     assert f == (0, 10000)
-    assert t == (0, 39 * 39 + 39 * 40)
+    assert t == (0, 20000)
+
+    # T never reads the reference
+    assert resync.correlate([(0, 0)] * 3, [(100, 0), (0, 100), (-100, 0)])[1] == (0, 20000)
 
 
 def symbol_beats(elements, values, first=False, last=False):
@@ -110,34 +113,78 @@ def run_beats(model, beats):
 
 def test_clean_burst_and_loops():
     model = configured(16)
-    beats = symbol_beats(16, rotated(16, 0, 0.0), first=True)
-    beats += symbol_beats(16, rotated(16, 0, 0.01), last=True)
+    beats = symbol_beats(16, rotated(16, 0, 0.0, 0.002), first=True)
+    beats += symbol_beats(16, rotated(16, 0, 0.01, 0.002), last=True)
     corrections = run_beats(model, beats)
     assert len(corrections) == 1
-    assert model.ref_valid and model.burst_count == 1 and model.abandon_count == 0
+    assert model.burst_count == 1 and model.abandon_count == 0
 
-    # symbol 0 had no reference, symbol 1 moved both loops
-    assert len(model.loop_log) == 1
-    _, f, t, error_t, error_f = model.loop_log[0]
+    # symbol 0 moved the timing loop only, symbol 1 both
+    assert [entry[0] for entry in model.loop_log] == [0, 1]
+    _, _, t0, error_t0, error_f0 = model.loop_log[0]
+    _, f, t1, error_t1, error_f = model.loop_log[1]
+    assert error_f0 is None
+    assert error_t0 == resync.phase(*t0) and abs(error_t0 - 131) < 10
+    assert error_t1 == resync.phase(*t1) - (error_t0 >> 3)
     assert error_f == resync.phase(*f) and abs(error_f - 655) < 40
     assert model.fi == (error_f << 8) >> 5
     assert model.freq_out == (model.fi >> 8) + (error_f >> 2)
-    assert model.ti == (error_t << 8) >> 3
+    assert model.ti == ((error_t0 << 8) >> 3) + ((error_t1 << 8) >> 3)
     assert corrections[0] == (model.freq_out, model.time_out)
+    assert model.time_sent == model.time_out
 
 
-def test_reference_kept_between_bursts():
+def test_first_symbol_moves_timing_only():
     model = configured(8)
-    run_beats(model, symbol_beats(8, rotated(8, 0, 0.0), first=True, last=True))
-    assert model.ref_valid and not model.loop_log
-
-    # symbol 0 against the stored estimate updates the timing loop only
+    run_beats(model, symbol_beats(8, rotated(8, 0, 0.0, 0.002), first=True, last=True))
     run_beats(model, symbol_beats(8, rotated(8, 0, 0.3, 0.002), first=True, last=True))
-    assert len(model.loop_log) == 1
-    symbol, _, _, error_t, error_f = model.loop_log[0]
-    assert symbol == 0 and error_f is None
-    assert abs(error_t - 131) < 30
+    assert [entry[0] for entry in model.loop_log] == [0, 0]
+    assert all(entry[4] is None for entry in model.loop_log)
+    assert all(abs(entry[3] - 131) < 30 for entry in model.loop_log)
     assert model.fi == 0 and model.freq_out == 0
+
+
+def closed_loop(time_k, offset, bursts, symbols=4, elements=64):
+    """Corrections of bursts received with the last corr_time applied by the front end."""
+    model = configured(elements, x04=time_k)
+    sent = []
+    for b in range(bursts):
+        applied = sent[-1][1] / 65536 if sent else 0.0
+        beats = []
+        for s in range(symbols):
+            beats += symbol_beats(elements, rotated(elements, 0, 0.1 * b + 0.01 * s, offset - applied),
+                                  first=s == 0, last=s == symbols - 1)
+        sent += run_beats(model, beats)
+    return [time for _, time in sent]
+
+
+@pytest.mark.parametrize("time_k", [0, 1, 2])
+@pytest.mark.parametrize("symbols", [1, 2, 4])
+def test_timing_loop_removes_steady_error(time_k, symbols):
+    # a steady offset with each correction applied from the next burst must be taken out whole
+    target = round(0.003 * 65536)
+    sent = closed_loop(time_k, 0.003, 24, symbols)
+    assert all(abs(t - target) <= 3 for t in sent[-3:])
+    errors = [abs(t - target) for t in sent]
+    assert all(later <= earlier + 3 for earlier, later in zip(errors, errors[1:]))
+
+
+def test_timing_loop_gain_one_settles_in_one_burst():
+    target = round(0.003 * 65536)
+    sent = closed_loop(0, 0.003, 4, 4)
+    assert all(abs(t - target) <= 3 for t in sent)
+
+
+def test_timing_loop_within_burst():
+    # at gain 1/2 each symbol halves what the loop has not yet taken up
+    model = configured(64, x04=1)
+    beats = []
+    for s in range(4):
+        beats += symbol_beats(64, rotated(64, 0, 0.0, 0.002), first=s == 0, last=s == 3)
+    run_beats(model, beats)
+    measured = [resync.phase(*entry[2]) for entry in model.loop_log]
+    assert all(abs(m - 131) <= 2 for m in measured)
+    assert abs(model.time_out - 131 * 15 / 16) <= 3
 
 
 def test_abandon_on_last_mid_symbol():
@@ -148,14 +195,15 @@ def test_abandon_on_last_mid_symbol():
     beats[-1][1] = 1
     assert run_beats(model, beats) == []
     assert model.abandon_count == 1 and model.burst_count == 0
-    assert not model.ref_valid and not model.active
+    assert not model.active
 
-    # completed symbols keep their loop updates
+    # completed symbols keep their loop updates, and nothing was sent
     assert model.freq_out != 0
+    assert len(model.loop_log) == 2 and model.time_sent == 0
 
-    # the next burst starts without a reference
+    # the next burst starts again at symbol 0
     run_beats(model, symbol_beats(8, rotated(8, 0, 0.0), first=True, last=True))
-    assert len(model.loop_log) == 1 and model.burst_count == 1
+    assert len(model.loop_log) == 3 and model.loop_log[-1][0] == 0 and model.burst_count == 1
 
 
 def test_abandon_on_new_first():
@@ -163,7 +211,7 @@ def test_abandon_on_new_first():
     run_beats(model, symbol_beats(8, rotated(8, 0, 0.0), first=True))
     corrections = run_beats(model, symbol_beats(8, rotated(8, 0, 0.0), first=True, last=True))
     assert len(corrections) == 1
-    assert model.abandon_count == 1 and model.burst_count == 1 and model.ref_valid
+    assert model.abandon_count == 1 and model.burst_count == 1
 
 
 def test_beats_outside_burst_ignored():
@@ -174,8 +222,9 @@ def test_beats_outside_burst_ignored():
 
 def test_single_beat_burst():
     model = configured(2)
-    assert run_beats(model, [(1, 1, resync.pack_beat(rotated(2, 0, 0.0)))]) == [(0, 0)]
-    assert model.burst_count == 1
+    corrections = run_beats(model, [(1, 1, resync.pack_beat(rotated(2, 0, 0.0)))])
+    assert len(corrections) == 1 and corrections[0][0] == 0
+    assert model.burst_count == 1 and len(model.loop_log) == 1
 
     model = configured(3)
     assert run_beats(model, [(1, 1, resync.pack_beat(rotated(2, 0, 0.0)))]) == []
@@ -209,8 +258,8 @@ def test_cinit_per_symbol():
     for s in range(5):
         beats += symbol_beats(32, rotated(32, (s % 4) + 1, 0.01 * s), first=s == 0, last=s == 4)
     run_beats(model, beats)
-    assert len(model.loop_log) == 4
-    assert all(abs(entry[4] - 655) < 120 for entry in model.loop_log)
+    assert len(model.loop_log) == 5 and model.loop_log[0][4] is None
+    assert all(abs(entry[4] - 655) < 120 for entry in model.loop_log[1:])
 
 
 def test_loop_saturation_and_restore():
