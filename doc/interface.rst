@@ -261,13 +261,17 @@ the sequencer port, and ``seq_lift`` and ``seq_restore`` are sampled with it.
 Ready rules
 -----------
 
-``llr_ready`` is low while the core is in reset, from the last beat of a codeword
-until its last decoded word has been taken, and below Z = 16 for ceil(16/Z) - 1
-cycles after each beat.
+``llr_ready``, ``trs_ready`` and ``seq_ready`` are low while the core is in reset and
+until the snapshot that the core requests after its reset has landed, so that no
+codeword, burst or start is taken before the core holds the ring's configuration.
+This takes 20 to 40 core cycles with the ring running, and lasts to the end of a
+ring reset.
 
-``trs_ready`` is low while the core is in reset, from a taken start until its
-snapshot has landed, and for one cycle after the last beat of a symbol of 4k+1 or
-4k+2 elements. It is also low while five finished symbols wait for the phase
+``llr_ready`` is also low from the last beat of a codeword until its last decoded
+word has been taken, and below Z = 16 for ceil(16/Z) - 1 cycles after each beat.
+
+``trs_ready`` is also low from a taken start until its snapshot has landed, and for
+one cycle after the last beat of a symbol of 4k+1 or 4k+2 elements. It is also low while five finished symbols wait for the phase
 estimator, which needs about 38 cycles a symbol. That happens only when symbols
 of fewer than about 74 elements follow each other beyond a burst of four symbols
 started with the estimator idle. Each such wait lasts at most 64 cycles, the time
@@ -285,8 +289,8 @@ A taken start does the following.
 3. When the snapshot has landed and ``seq_restore`` was 1, the loops are restored
    from its ``CTX_FREQ`` and ``CTX_TIME``.
 
-``seq_ready`` is low while the core is in reset, from a taken start until its
-snapshot has landed, and while a burst is in progress. ``trs_ready`` is low from a
+``seq_ready`` is low from a taken start until its snapshot has landed and while a
+burst is in progress, besides the time after a core reset given above. ``trs_ready`` is low from a
 taken start until its snapshot has landed. The lifting size after a core reset
 is 32.
 
@@ -411,7 +415,7 @@ so a multi-byte value read from 0x40 upwards is consistent.
    * - 0x44
      - ``STAT_DEC``
      - 3 to 0 iterations of the last codeword, 4 its pass, 5 ``LEN_ERR`` (sticky),
-       6 reference valid, 7 ``LIFT_ERR`` (sticky)
+       7 ``LIFT_ERR`` (sticky); bit 6 reads 0
    * - 0x45
      - ``DEC_COUNT``
      - codewords sent out, modulo 256
@@ -432,7 +436,16 @@ requests a snapshot in the first cycle after its own reset and at each taken sta
 A snapshot that lands while no request is outstanding is ignored. The snapshot
 holds the registers as they were in the ring cycle in which the copy was made, and a
 write taken in that same cycle is not in it. Each burst uses the snapshot in force at
-its first beat and each codeword the one in force at its first LLR beat.
+its first beat and each codeword the one in force at its first LLR beat, together
+with the lifting size in force then. Both hold them to their end, so a start or a
+snapshot that lands during a codeword or a burst changes neither.
+
+Request and acknowledge are levels (a four-phase handshake), so neither side
+needs to see the other's reset to stay in step. A core reset can still be shorter
+than one ring cycle. It is therefore held in a register towards the ring until the
+ring echoes it back through its synchronizer, the ring drops any acknowledge while
+it sees it, and the core issues its first request only once the echo has dropped
+again.
 
 Status crosses from core to ring as a held word with a synchronized handshake.
 The core captures a new word as soon as the previous one has been taken, so the
@@ -454,11 +467,11 @@ synchronizers, and releases it the same number of cycles after the pin rises.
      - Ring domain
    * - Core reset alone
      - The codeword and burst in hand are dropped, with no further words or
-       corrections. Loops, counters, sticky flags, the reference-valid flag and the
-       lifting size return to their reset values, and the configuration copy to the
-       defaults. ``llr_ready``, ``trs_ready``, ``seq_ready``, ``dec_valid`` and
-       ``corr_valid`` are low while it is asserted, and the readies are high in the
-       first cycle after it ends. A snapshot is then requested.
+       corrections. Loops, counters, sticky flags and the lifting size return to
+       their reset values, and the configuration copy to the defaults.
+       ``dec_valid`` and ``corr_valid`` are low while it is asserted. A snapshot is
+       requested in the first cycle after it ends, and ``llr_ready``, ``trs_ready``
+       and ``seq_ready`` stay low until that snapshot has landed.
      - Registers keep their values. The status copy keeps the last word until the
        core's first capture after its reset, which carries the reset values.
    * - Ring reset alone
