@@ -57,6 +57,7 @@ module pdec #(
   logic [5:0]   cur_lift;
   logic         loop_restore;
   logic         trs_hold;
+  logic         llr_hold;
   logic         snap_req;
   logic         snap_landed;
   logic [63:0]  stat_word;
@@ -82,7 +83,6 @@ module pdec #(
   logic         burst_abandon;
   logic [15:0]  freq_out;
   logic [15:0]  time_out;
-  logic         ref_valid;
 
   pdec_seq u_seq (
     .clk           (clk),
@@ -95,6 +95,7 @@ module pdec #(
     .cur_lift      (cur_lift),
     .loop_restore  (loop_restore),
     .trs_hold      (trs_hold),
+    .llr_hold      (llr_hold),
     .snap_req      (snap_req),
     .snap_landed   (snap_landed),
     .cw_done       (cw_done),
@@ -106,7 +107,6 @@ module pdec #(
     .burst_abandon (burst_abandon),
     .freq_out      (freq_out),
     .time_out      (time_out),
-    .ref_valid     (ref_valid),
     .stat_word     (stat_word)
   );
 
@@ -166,7 +166,6 @@ module pdec #(
   logic [63:0] resync_ref_word;
   logic        resync_symbol_done;
   logic [2:0]  resync_symbol_bank;
-  logic        resync_symbol_timing;
   logic        resync_symbol_frequency;
   logic        resync_symbol_clean;
   logic [11:0] resync_symbol_gains;
@@ -207,13 +206,11 @@ module pdec #(
     .beat_data         (resync_beat_data),
     .symbol_done       (resync_symbol_done),
     .symbol_bank       (resync_symbol_bank),
-    .symbol_timing     (resync_symbol_timing),
     .symbol_frequency  (resync_symbol_frequency),
     .symbol_clean      (resync_symbol_clean),
     .symbol_gains      (resync_symbol_gains),
     .burst_active      (burst_active),
-    .burst_abandon     (burst_abandon),
-    .ref_valid         (ref_valid)
+    .burst_abandon     (burst_abandon)
   );
 
   pdec_trs_ref u_trs_ref (
@@ -262,7 +259,6 @@ module pdec #(
     .scan_en            (scan_en),
     .symbol_done        (resync_symbol_done),
     .symbol_bank        (resync_symbol_bank),
-    .symbol_timing      (resync_symbol_timing),
     .symbol_frequency   (resync_symbol_frequency),
     .symbol_clean       (resync_symbol_clean),
     .symbol_gains       (resync_symbol_gains),
@@ -350,6 +346,7 @@ module pdec #(
     .llr_valid     (llr_valid),
     .llr_last      (llr_last),
     .llr_ready     (llr_ready),
+    .llr_hold      (llr_hold),
     .cur_lift      (cur_lift),
     .cfg_max_iter  (cfg_max_iter),
     .cw_done       (cw_done),

@@ -8,6 +8,7 @@ module pdec_ldr #(
   input  logic               llr_valid,
   input  logic               llr_last,
   output logic               llr_ready,
+  input  logic               llr_hold,
   input  logic [5:0]         cur_lift,
   input  logic [3:0]         cfg_max_iter,
   input  logic               cw_done,
@@ -55,7 +56,7 @@ module pdec_ldr #(
   chunk_t     chunk_stage [3];
 
   assign take = llr_valid & llr_ready;
-  assign llr_ready = ready & !rst;
+  assign llr_ready = ready & !rst & !llr_hold;
   assign last_beat = receiving && beats + 7'(taken) == total - 7'd1;
   assign load_active = busy | (zero_count != 2'd0);
 

@@ -11,6 +11,7 @@ module pdec_seq (
   output logic [5:0]  cur_lift,
   output logic        loop_restore,
   output logic        trs_hold,
+  output logic        llr_hold,
 
   output logic        snap_req,
   input  logic        snap_landed,
@@ -24,7 +25,6 @@ module pdec_seq (
   input  logic        burst_abandon,
   input  logic [15:0] freq_out,
   input  logic [15:0] time_out,
-  input  logic        ref_valid,
   output logic [63:0] stat_word
 );
 
@@ -45,10 +45,12 @@ module pdec_seq (
   logic start_again;
   logic restore_wanted;
   logic lift_ok;
+  logic settled;
 
   assign seq_ready   = !rst && !start_wait && !loop_restore && !burst_active;
   assign start_taken = seq_start && seq_ready;
   assign trs_hold    = start_wait || loop_restore;
+  assign llr_hold    = !settled;
 
   // bg2 lifting sizes up to 32
   always_comb begin
@@ -70,10 +72,14 @@ module pdec_seq (
   // snapshot requests
   // A start taken while an earlier request is still open waits for the
   // landing after that one, so its snapshot is never older than the start.
+  // The reset acts as a start without restore, and the loader also waits for
+  // its landing, so that nothing runs on the defaults in place of the ring's
+  // configuration.
   always_ff @(posedge clk) begin
     if (rst) begin
+      settled        <= 1'b0;
       snap_req       <= 1'b1;
-      start_wait     <= 1'b0;
+      start_wait     <= 1'b1;
       start_again    <= 1'b0;
       restore_wanted <= 1'b0;
       loop_restore   <= 1'b0;
@@ -88,6 +94,7 @@ module pdec_seq (
         if (start_again) begin
           start_again <= 1'b0;
         end else begin
+          settled      <= 1'b1;
           snap_req     <= 1'b0;
           start_wait   <= 1'b0;
           loop_restore <= start_wait && restore_wanted;
@@ -134,7 +141,7 @@ module pdec_seq (
   assign stat_word = {abandon_count,
                       burst_count,
                       dec_count,
-                      lift_err_seen, ref_valid, len_err_seen, last_pass, last_iters,
+                      lift_err_seen, 1'b0, len_err_seen, last_pass, last_iters,
                       time_out,
                       freq_out};
 

@@ -42,10 +42,10 @@ module pdec_trs_corr (
   logic signed [16:0] p_i [2];
   logic signed [16:0] p_q [2];
 
-  logic signed [8:0]  scaled_i [2];
-  logic signed [8:0]  scaled_q [2];
-  logic signed [8:0]  before_i;
-  logic signed [8:0]  before_q;
+  logic signed [7:0]  current_i [2];
+  logic signed [7:0]  current_q [2];
+  logic signed [7:0]  before_i;
+  logic signed [7:0]  before_q;
 
   logic        t_valid;
   logic        t_first;
@@ -133,16 +133,12 @@ module pdec_trs_corr (
     for (int e = 0; e < 2; e++) begin
       p_i[e] <= 17'(r_i[e] * y_i[e]) + 17'(r_q[e] * y_q[e]);
       p_q[e] <= 17'(r_i[e] * y_q[e]) - 17'(r_q[e] * y_i[e]);
+      current_i[e] <= y_i[e];
+      current_q[e] <= y_q[e];
     end
   end
 
-  // neighbour correlation T, the first pair of a beat reaches back to the beat before
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      scaled_i[e] = p_i[e][16:8];
-      scaled_q[e] = p_q[e][16:8];
-    end
-  end
+  // neighbour correlation T within the symbol, the first pair of a beat reaches back to the beat before
 
   always_ff @(posedge gated_clk) begin
     if (rst)
@@ -151,14 +147,14 @@ module pdec_trs_corr (
       t_valid <= p_valid;
   end
 
-  // last P' of the beat before, cleared as a symbol's first beat comes in to keep the gate off the multipliers
+  // last element of the beat before, cleared as a symbol's first beat comes in to keep the gate off the multipliers
   always_ff @(posedge gated_clk) begin
     if (delay_valid[DELAY-1] & delay_first[DELAY-1]) begin
-      before_i <= 9'sd0;
-      before_q <= 9'sd0;
+      before_i <= 8'sd0;
+      before_q <= 8'sd0;
     end else if (p_valid) begin
-      before_i <= scaled_i[1];
-      before_q <= scaled_q[1];
+      before_i <= current_i[1];
+      before_q <= current_q[1];
     end
   end
 
@@ -167,10 +163,10 @@ module pdec_trs_corr (
     t_last <= p_last;
     sum_i <= 18'(p_i[0]) + 18'(p_i[1]);
     sum_q <= 18'(p_q[0]) + 18'(p_q[1]);
-    across_i <= 17'(before_i * scaled_i[0]) + 17'(before_q * scaled_q[0]);
-    across_q <= 17'(before_i * scaled_q[0]) - 17'(before_q * scaled_i[0]);
-    within_i <= 17'(scaled_i[0] * scaled_i[1]) + 17'(scaled_q[0] * scaled_q[1]);
-    within_q <= 17'(scaled_i[0] * scaled_q[1]) - 17'(scaled_q[0] * scaled_i[1]);
+    across_i <= 17'(before_i * current_i[0]) + 17'(before_q * current_q[0]);
+    across_q <= 17'(before_i * current_q[0]) - 17'(before_q * current_i[0]);
+    within_i <= 17'(current_i[0] * current_i[1]) + 17'(current_q[0] * current_q[1]);
+    within_q <= 17'(current_i[0] * current_q[1]) - 17'(current_q[0] * current_i[1]);
   end
 
   // bank reads, written out so that pointer values past the last bank give zero

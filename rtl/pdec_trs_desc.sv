@@ -25,13 +25,11 @@ module pdec_trs_desc (
   output logic [31:0] beat_data,
   output logic        symbol_done,
   output logic [2:0]  symbol_bank,
-  output logic        symbol_timing,
   output logic        symbol_frequency,
   output logic        symbol_clean,
   output logic [11:0] symbol_gains,
   output logic        burst_active,
-  output logic        burst_abandon,
-  output logic        ref_valid
+  output logic        burst_abandon
 );
 
   localparam int BANKS = 5;
@@ -83,7 +81,6 @@ module pdec_trs_desc (
   logic [7:0]  beat_count;
   logic [1:0]  symbol_count;
   logic        symbol_zero;
-  logic        use_reference;
   logic [8:0]  burst_len;
   logic [11:0] burst_gains;
   logic [30:0] burst_cinit [4];
@@ -104,7 +101,6 @@ module pdec_trs_desc (
   logic [8:0]  len_now;
   logic [7:0]  index_now;
   logic        symbol_zero_now;
-  logic        correlate_now;
   logic        single_now;
   logic [1:0]  abandon_now;
 
@@ -157,9 +153,8 @@ module pdec_trs_desc (
   assign symbol_end = accept & symbol_last;
   assign abandon_now = 2'(abandon_old) + 2'(abandon_last);
 
-  // reference use, and the one-element beat that ends an odd symbol
+  // the first symbol reads no reference, and the one-element beat that ends an odd symbol
   assign symbol_zero_now = trs_first | symbol_zero;
-  assign correlate_now = trs_first ? (ref_valid & !in_burst) : (!symbol_zero | use_reference);
   assign single_now = symbol_last & !len_now[0];
 
   always_ff @(posedge gated_clk) begin
@@ -168,14 +163,10 @@ module pdec_trs_desc (
       beat_count <= 8'd0;
       symbol_count <= 2'd0;
       symbol_zero <= 1'b0;
-      use_reference <= 1'b0;
-      ref_valid <= 1'b0;
       bank_count <= 3'd0;
     end else begin
       if (member)
         in_burst <= !trs_last;
-      if (take & trs_first)
-        use_reference <= ref_valid & !in_burst;
       if (accept) begin
         beat_count <= symbol_last ? 8'd0 : index_now + 8'd1;
         symbol_zero <= symbol_zero_now & !symbol_last;
@@ -186,10 +177,6 @@ module pdec_trs_desc (
       end else if (take & trs_first) begin
         symbol_count <= 2'd0;
       end
-      if (clean)
-        ref_valid <= 1'b1;
-      else if (abandon_now != 2'd0)
-        ref_valid <= 1'b0;
     end
   end
 
@@ -247,12 +234,11 @@ module pdec_trs_desc (
     if (accept) begin
       s1_first <= (index_now == 8'd0);
       s1_last <= symbol_last;
-      s1_read <= correlate_now;
+      s1_read <= !symbol_zero_now;
       s1_index <= index_now;
       s1_single <= single_now;
       s1_symbol <= trs_first ? 2'd0 : symbol_count;
       symbol_bank <= bank_count;
-      symbol_timing <= correlate_now;
       symbol_frequency <= !symbol_zero_now;
       symbol_clean <= clean;
     end

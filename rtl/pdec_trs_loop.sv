@@ -4,7 +4,6 @@ module pdec_trs_loop (
   input  logic        scan_en,
   input  logic        symbol_done,
   input  logic [2:0]  symbol_bank,
-  input  logic        symbol_timing,
   input  logic        symbol_frequency,
   input  logic        symbol_clean,
   input  logic [11:0] symbol_gains,
@@ -43,10 +42,8 @@ module pdec_trs_loop (
   logic [2:0]  ready_count;
   logic [2:0]  read_bank;
   logic [11:0] bank_gains [BANKS];
-  logic [BANKS-1:0] bank_timing;
   logic [BANKS-1:0] bank_frequency;
   logic [BANKS-1:0] bank_clean;
-  logic        head_timing;
   logic        head_frequency;
   logic        head_clean;
   logic [11:0] head_gains;
@@ -56,6 +53,8 @@ module pdec_trs_loop (
 
   logic signed [23:0] fi;
   logic signed [23:0] ti;
+  logic signed [15:0] time_sent;
+  logic signed [15:0] time_error;
   logic signed [15:0] proportional;
   logic        update;
   logic        update_frequency;
@@ -77,11 +76,9 @@ module pdec_trs_loop (
   // per-symbol entries, written when the symbol's last beat is taken
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      bank_timing <= '0;
       bank_frequency <= '0;
       bank_clean <= '0;
     end else if (symbol_done) begin
-      bank_timing[symbol_bank] <= symbol_timing;
       bank_frequency[symbol_bank] <= symbol_frequency;
       bank_clean[symbol_bank] <= symbol_clean;
     end
@@ -94,13 +91,11 @@ module pdec_trs_loop (
 
   // head entry, written out so that pointer values past the last bank give zero
   always_comb begin
-    head_timing = 1'b0;
     head_frequency = 1'b0;
     head_clean = 1'b0;
     head_gains = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (read_bank == 3'(b)) begin
-        head_timing = bank_timing[b];
         head_frequency = bank_frequency[b];
         head_clean = bank_clean[b];
         head_gains = bank_gains[b];
@@ -126,7 +121,7 @@ module pdec_trs_loop (
       case (state)
         IDLE:
           if (ready_count != 3'd0)
-            state <= head_timing ? TIMING : FINISH;
+            state <= TIMING;
         TIMING:
           if (angle_done)
             state <= head_frequency ? FREQUENCY : FINISH;
@@ -141,16 +136,19 @@ module pdec_trs_loop (
     end
   end
 
-  assign angle_start = ((state == IDLE) & (ready_count != 3'd0) & head_timing) | ((state == TIMING) & angle_done & head_frequency);
+  assign angle_start = ((state == IDLE) & (ready_count != 3'd0)) | ((state == TIMING) & angle_done & head_frequency);
   assign estimate_frequency = (state == TIMING);
   assign estimate_bank = read_bank;
   assign estimate_pop = (state == FINISH);
+
+  // the part of time_out not yet sent is still in the timing measurement, so it is taken off
+  assign time_error = $signed(angle_phase) - (time_out - time_sent);
 
   // integral paths share one shifter and adder
   assign update = angle_done & ((state == TIMING) | (state == FREQUENCY));
   assign update_frequency = (state == FREQUENCY);
   assign update_base = update_frequency ? fi : ti;
-  assign update_step = $signed({angle_phase, 8'd0}) >>> (update_frequency ? gain_ki : gain_k);
+  assign update_step = $signed({update_frequency ? angle_phase : time_error, 8'd0}) >>> (update_frequency ? gain_ki : gain_k);
   assign update_sum = 25'(update_base) + 25'(update_step);
 
   always_comb begin
@@ -191,6 +189,15 @@ module pdec_trs_loop (
   end
 
   assign time_out = ti[23:8];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      time_sent <= '0;
+    else if (loop_restore)
+      time_sent <= ctx_time;
+    else if (estimate_pop & head_clean)
+      time_sent <= time_out;
+  end
 
   // correction output, on the free-running clock so that it leaves at the mean clock arrival
   always_ff @(posedge clk) begin
