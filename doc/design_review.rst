@@ -5,7 +5,8 @@ The plan was reviewed before design work, from the requirements, the plan and th
 specification's limits alone, in three passes: ordinary operation, limits and
 errors and mode changes, and the budgets. Each finding below is fixed in the
 specification. The last column names the test or run that covers it, or says
-that it is still open.
+that it is still open. A second pass over the plan, working the resync loops and
+the reset and snapshot rules through concrete cases, gave DR-14 to DR-16.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +60,8 @@ that it is still open.
        or random data. A core reset in mid-burst leaves a reference made of two
        symbols.
      - high
-     - A reference-valid flag, set when a burst ends cleanly and cleared by a core
-       reset or an abandoned burst. While it is clear the first symbol is stored
-       but not correlated.
+     - The first symbol of a burst is stored but never correlated (DR-14), and
+       every later symbol's reference was written by the same burst.
      - Sign-off's gate-level runs from random and all-ones starts, memories
        included, and the ``core_reset`` run (reset in mid-burst, then a clean burst)
    * - DR-6
@@ -69,8 +69,9 @@ that it is still open.
        reset at n+3. The start is lost.
      - medium
      - ``trs_ready``, ``seq_ready``, ``llr_ready`` and ``ring_in_ready`` are low while
-       their domain's synchronized reset is asserted, and high in the first cycle
-       after it.
+       their domain's synchronized reset is asserted. ``ring_in_ready`` rises in the
+       first cycle after it, the core's readies once the first snapshot has landed
+       (DR-16).
      - The ``core_reset`` and ``ring_reset`` runs, with an access on every port in
        the first cycle with ready high
    * - DR-7
@@ -124,3 +125,44 @@ that it is still open.
      - The figure is a ceiling. The planned size is held by the trial synthesis
        and by the cell count in every run record.
      - runs/runs.csv (cells column)
+   * - DR-14
+     - Timing gain 1/2, a steady offset of 8 after sleep and a stored estimate
+       with offset 0. Burst 1 measures 8 against the stored estimate and 0 between
+       its own symbols, so 4 is sent. Burst 2 is received with offset 4 but
+       measured against burst 1's last symbol, received with offset 8, and the
+       loop moves back to 6. It settles near 5.3, and at gain 1 it alternates
+       between 8 and 0. The loop integrates changes of the offset, never the
+       offset.
+     - high
+     - T is formed from neighbouring elements within each symbol, which measures
+       the offset in force. Because a correction takes effect only from the next
+       burst, the loop takes the part of time_out not yet sent off each
+       measurement. A steady offset is then removed whole at any gain and burst
+       length.
+     - Model tests with the loop closed over bursts at gains 1, 1/2 and 1/4 and
+       bursts of 1, 2 and 4 symbols (they fail on the earlier model), and the
+       bench run ``timing_loop`` (scenarios ``timing_loop_a`` and ``timing_loop_b``,
+       bit-exact)
+   * - DR-15
+     - A core reset of eight clk cycles (7.5 ns) falls between two ring edges.
+       With a toggling request, the ring sees neither the reset nor the new
+       request that follows it, never answers, and the core waits on its
+       defaults.
+     - high
+     - Already met by the plan as built: request and acknowledge are levels, the
+       core reset is held towards the ring until the ring echoes it, and the core
+       issues its first request only after the echo has dropped.
+     - The bench run ``reset_phase`` (eight-cycle resets at every ring clock phase,
+       with and without a request in flight)
+   * - DR-16
+     - A core reset alone ends with llr_ready high while the snapshot is still
+       crossing, so a codeword or burst starts on the reset defaults. A start
+       during a decode or a burst could change its settings part way.
+     - high
+     - ``llr_ready``, ``trs_ready`` and ``seq_ready`` stay low after a core reset
+       until the first snapshot has landed. Each codeword keeps the lifting size
+       and ``MAX_ITER`` taken at its first beat, and each burst the settings taken
+       at its first beat, to their end (already so in the plan as built).
+     - The bench run ``config_hold`` (beats offered from the first cycle after a
+       reset on non-default settings, and starts and writes during a decode and
+       a burst)
