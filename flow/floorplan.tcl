@@ -53,6 +53,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: the cells ask for a core of %.3f x %.3f um" $core_width $core_height]
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2 (%d flops as scan flops), macros %.1f um2, taps about %d" \

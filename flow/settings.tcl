@@ -35,6 +35,9 @@ set place_threads 8
 # floorplan
 set target_utilization 0.46
 set aspect_ratio 1.3
+
+# outline frozen with the RTL, which later RTL changes keep
+set frozen_core {203.688 156.600}
 set core_margin 2.16
 set resync_band 50.0
 set app_band 9.0
