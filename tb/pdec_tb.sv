@@ -13,6 +13,9 @@ module pdec_tb;
   localparam int STATUS_AGE = 16;
   localparam int ESTIMATE_WAIT = 64;
   localparam int ESTIMATE_BANKS = 5;
+  // three cycles of reset synchronizer and the shortest snapshot of 20 cycles
+  localparam int READY_MIN = 23;
+  localparam realtime RING_PERIOD = 10.0;
   localparam logic [7:0] NODE = 8'h50;
   localparam logic [7:0] STAT_DEC = 8'h44;
 
@@ -193,6 +196,9 @@ module pdec_tb;
   int decode_cycles = 0;
   int resync_cycles = 0;
   int passthrough_cycles = 0;
+  int core_resets = 0;
+  int hold_shortest = 0;
+  int hold_longest = 0;
 
   task automatic finish_run();
     if (test_name == "workload") begin
@@ -202,6 +208,7 @@ module pdec_tb;
     end
     $display("cycles %0d, ring cycles %0d, %0d starts (%0d with a first LLR beat, %0d with a first TRS beat), bursts %0d clean and %0d abandoned",
              cycle, ring_cycle, starts_taken, starts_on_first_beat, starts_on_burst, bursts_clean, bursts_abandoned);
+    $display("%0d core resets, readies up %0d to %0d cycles after rst_n rose", core_resets, hold_shortest, hold_longest);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -401,6 +408,12 @@ module pdec_tb;
   bit     seen_lift_err = 1'b0;
   longint last_progress = 0;
 
+  // readies after a core reset
+  bit     ready_hold = 1'b1;
+  longint hold_from = 0;
+  longint pin_rise_cycle = 0;
+  int     ready_hang = 0;
+
   logic [96:0]  llr_before;
   logic [49:0]  trs_before;
   logic [7:0]   seq_before;
@@ -477,6 +490,12 @@ module pdec_tb;
     core_pin_history <= {core_pin_history[6:0], rst_n};
     if (cycle == 6)
       core_checks_on = 1'b1;
+    if (rst_n === 1'b1 && !core_pin_history[0]) begin
+      pin_rise_cycle = cycle;
+      hold_from = cycle;
+    end
+    if (ring_rst_n !== 1'b1 && ready_hold)
+      hold_from = cycle;
 
     check_passthrough();
     if (cycle >= trace_from && cycle < trace_to)
@@ -487,6 +506,32 @@ module pdec_tb;
     drop_now = trs_drop_next;
     trs_drop_next = 1'b0;
 
+    // the first snapshot after a core reset raises all three readies at once
+    if (!in_reset && core_checks_on && ready_hold) begin
+      if (dec_valid !== 1'b0 || corr_valid !== 1'b0)
+        fail("dec_valid or corr_valid high before the first snapshot after a core reset");
+      if (llr_ready === 1'b1 || trs_ready === 1'b1 || seq_ready === 1'b1) begin
+        int waited;
+        waited = int'(cycle - pin_rise_cycle);
+        ready_hold = 1'b0;
+        core_trs_len = mirror_trs_len();
+        if ({llr_ready, trs_ready, seq_ready} !== 3'b111)
+          fail($sformatf("readies rose apart after a core reset: llr_ready %b, trs_ready %b, seq_ready %b",
+                         llr_ready, trs_ready, seq_ready));
+        if (waited < READY_MIN)
+          fail($sformatf("readies high %0d cycles after rst_n rose, sooner than a snapshot can land", waited));
+        if (core_resets == 0 || waited < hold_shortest)
+          hold_shortest = waited;
+        if (waited > hold_longest)
+          hold_longest = waited;
+        core_resets++;
+      end else if (cycle - hold_from > ready_hang) begin
+        fail($sformatf("hang: llr_ready, trs_ready and seq_ready still low %0d cycles after the resets ended",
+                       cycle - hold_from));
+        finish_run();
+      end
+    end
+
     if (in_reset) begin
       if (core_checks_on) begin
         if (llr_ready !== 1'b0) fail("llr_ready high while the core is in reset");
@@ -496,8 +541,9 @@ module pdec_tb;
         if (corr_valid !== 1'b0) fail("corr_valid high while the core is in reset");
       end
       clear_core_state();
+      ready_hold = 1'b1;
       last_progress = cycle;
-    end else if (core_checks_on) begin
+    end else if (core_checks_on && !ready_hold) begin
 
       // readies before this edge's transfers
       // a burst that met the start holds seq_ready low, so trs_ready shows the landing
@@ -1643,6 +1689,11 @@ module pdec_tb;
     if ($value$plusargs("trace_from=%d", trace_from))
       trace_to = trace_from + 200;
     void'($urandom(seed));
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    // the ring sees the reset two ring cycles late, then the echo rises, the echo falls and the first snapshot
+    // comes back, each within three ring cycles and four core cycles
+    ready_hang = $rtoi($ceil(11 * RING_PERIOD / period_ns)) + 15;
     settings_ready = 1'b1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
