@@ -1719,6 +1719,7 @@ module pdec_tb;
       "abandon": test_abandon();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "timing_loop": resync_cases('{"timing_loop_a", "timing_loop_b"});
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
