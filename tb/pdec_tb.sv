@@ -183,8 +183,12 @@ module pdec_tb;
     last_rise = $realtime;
   end
 
-  always @(posedge ring_clk)
+  realtime last_ring_rise = 0.0;
+
+  always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
+    last_ring_rise = $realtime;
+  end
 
   // verdict
   int starts_taken = 0;
@@ -1673,6 +1677,196 @@ module pdec_tb;
     check_status();
   endtask
 
+  // core resets at every ring phase
+  localparam int PHASE_STEPS = 20;
+  localparam realtime PHASE_TOLERANCE = 0.1;
+
+  function automatic realtime ring_phase(realtime at);
+    realtime offset;
+    offset = at - last_ring_rise;
+    return offset - RING_PERIOD * $floor(offset / RING_PERIOD);
+  endfunction
+
+  // returns on the clk edge that lies lead cycles before a pin change at the given ring phase
+  task automatic wait_ring_phase(realtime phase, int lead);
+    realtime distance;
+    for (int tries = 0; tries < 4000; tries++) begin
+      @(posedge clk);
+      distance = ring_phase($realtime + (lead + 0.3) * period_ns) - phase;
+      if (distance > RING_PERIOD / 2)
+        distance -= RING_PERIOD;
+      else if (distance < -RING_PERIOD / 2)
+        distance += RING_PERIOD;
+      if (distance <= PHASE_TOLERANCE && distance >= -PHASE_TOLERANCE)
+        return;
+    end
+    fail($sformatf("bench: no clk edge within %0.2f ns of ring phase %0.2f ns", PHASE_TOLERANCE, phase));
+  endtask
+
+  // eight cycles of core reset from just after this clk edge, with the chosen accesses offered from the release
+  task automatic core_reset_pulse(bit llr, bit trs, bit start);
+    pin_delay();
+    rst_n = 1'b0;
+    llr_valid = 1'b0;
+    trs_valid = 1'b0;
+    seq_start = 1'b0;
+    repeat (8) @(posedge clk);
+    pin_delay();
+    rst_n = 1'b1;
+    if (llr) begin
+      llr_data = llr_mem[0][95:0];
+      llr_last = llr_mem[0][96];
+      llr_valid = 1'b1;
+    end
+    if (trs) begin
+      trs_data = trs_mem[0][47:0];
+      trs_first = trs_mem[0][49];
+      trs_last = trs_mem[0][48];
+      trs_valid = 1'b1;
+    end
+    if (start) begin
+      seq_lift = 6'd32;
+      seq_restore = 1'b0;
+      seq_start = 1'b1;
+    end
+  endtask
+
+  // the case's changed settings and the context go to the ring before the reset, but the TIME_GAIN write lands
+  // just after rst_n falls, so a snapshot taken before the reset misses it
+  bit late_write_waiting = 1'b0;
+
+  task automatic write_reset_settings(logic [15:0] freq, logic [15:0] timing);
+    logic [7:0] late;
+    config_acquire();
+    late = ring_reg[8'h04];
+    for (int i = 0; i < n_ring; i++)
+      if (ring_mem[i][15:8] == 8'h04)
+        late = ring_mem[i][7:0];
+      else if (ring_reg[ring_mem[i][15:8]] != (ring_mem[i][7:0] & reg_mask(ring_mem[i][15:8])))
+        ring_write(ring_mem[i][15:8], ring_mem[i][7:0]);
+    if (late == ring_reg[8'h04])
+      fail("bench: reset_phase_a and reset_phase_b must differ in TIME_GAIN");
+    ring_write(8'h18, freq[7:0]);
+    ring_write(8'h19, freq[15:8]);
+    ring_write(8'h1A, timing[7:0]);
+    ring_write(8'h1B, timing[15:8]);
+
+    while (ring_lock)
+      @(posedge ring_clk);
+    ring_lock = 1'b1;
+    ring_step();
+    ring_send(NODE);
+    ring_send(8'h84);
+    ring_in_valid = 1'b0;
+    late_write_waiting = 1'b1;
+    wait (rst_n === 1'b0);
+    ring_step();
+    ring_send(late);
+    ring_in_valid = 1'b0;
+    late_write_waiting = 1'b0;
+    while (ring_out_count != ring_in_count)
+      ring_step();
+    ring_lock = 1'b0;
+    config_release();
+  endtask
+
+  // the loops hold the restored context, the rest of the status is the case's
+  task automatic check_context(logic [15:0] freq, logic [15:0] timing);
+    logic [7:0] expected [0:7];
+    repeat (STATUS_AGE) @(posedge ring_clk);
+    config_acquire();
+    read_status();
+    config_release();
+    expected[0] = freq[7:0];
+    expected[1] = freq[15:8];
+    expected[2] = timing[7:0];
+    expected[3] = timing[15:8];
+    for (int a = 4; a < 8; a++)
+      expected[a] = 8'(stat_expected(8'h40 + a));
+    for (int a = 0; a < 8; a++)
+      if (status_read[a] !== expected[a])
+        fail($sformatf("status %h read %h, expected %h (context time %h freq %h restored after the reset)",
+                       8'h40 + a, status_read[a], expected[a], timing, freq));
+  endtask
+
+  // the two cases differ only in MAX_ITER and TIME_GAIN, and each reset changes from one to the other
+  task automatic test_reset_phase();
+    string names [2];
+    logic [15:0] freq;
+    logic [15:0] timing;
+    realtime phase;
+    int lead;
+    int resets;
+    names = '{"reset_phase_a", "reset_phase_b"};
+    chatter = 1'b1;
+    for (int i = 1; i >= 0; i--) begin
+      begin_case(names[i]);
+      if (n_cw != 1 || n_burst != 1 || n_corr != 1 || cw_lift[0] != 32)
+        fail($sformatf("%s needs one codeword of lifting size 32 and one burst with its correction", names[i]));
+      first_start(1'b0);
+      run_traffic();
+      check_status();
+      if (i == 1)
+        both_resets();
+    end
+    freq = '0;
+    timing = '0;
+    resets = 0;
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      phase = step * RING_PERIOD / PHASE_STEPS;
+      for (int state = 0; state < 3; state++) begin
+
+        // two starts since the last reset, or a third for an odd count
+        if (state == 1 || (state == 2 && step % 2 == 1))
+          seq_request(32, 1'b0, 1'b1);
+
+        // a context that differs in every byte from the last one
+        freq = freq + 16'h0101 * 16'(pick(1, 254));
+        timing = timing + 16'h0101 * 16'(pick(1, 254));
+        resets++;
+        begin_case(names[resets % 2]);
+        fork
+          write_reset_settings(freq, timing);
+          begin
+            while (!late_write_waiting)
+              @(posedge clk);
+
+            // state 2 takes a start whose snapshot is still on its way at the reset
+            if (state == 2) begin
+              lead = 2 + step % 10;
+              wait_ring_phase(phase, lead);
+              #(DRIVE_DELAY);
+              seq_lift = 6'd32;
+              seq_restore = 1'b0;
+              seq_start = 1'b1;
+              @(posedge clk);
+              #(DRIVE_DELAY);
+              seq_start = 1'b0;
+              repeat (lead - 1) @(posedge clk);
+              if (!start_window)
+                fail("bench: the snapshot of the start landed before the reset");
+            end else begin
+              wait_ring_phase(phase, 0);
+            end
+
+            // a codeword, a burst and a start wait from the release
+            core_reset_pulse(1'b1, 1'b1, 1'b1);
+            fork
+              send_codewords();
+              send_bursts();
+              seq_request(32, 1'b0, 1'b0);
+            join
+          end
+        join
+        wait_case_done();
+
+        seq_request(32, 1'b1, 1'b1);
+        check_context(freq, timing);
+      end
+    end
+    $display("%0d core resets over %0d ring phases", resets, PHASE_STEPS);
+  endtask
+
   // main
   initial begin
     for (int z = 0; z < 64; z++)
@@ -1720,6 +1914,7 @@ module pdec_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "timing_loop": resync_cases('{"timing_loop_a", "timing_loop_b"});
+      "reset_phase": test_reset_phase();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
