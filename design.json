@@ -42,8 +42,8 @@
     "plusargs": ["+test=workload +seed=1", "+test=lifts +seed=2", "+test=backpressure +seed=3",
                  "+test=iterations +seed=4", "+test=resync_short +seed=5",
                  "+test=resync_long +seed=6", "+test=abandon +seed=7", "+test=core_reset +seed=8",
-                 "+test=ring_reset +seed=9", "+test=backpressure +seed=10", "+test=timing_loop +seed=12",
-                 "+test=reset_phase +seed=13"]
+                 "+test=ring_reset +seed=9", "+test=timing_loop +seed=12", "+test=reset_phase +seed=13",
+                 "+test=config_hold +seed=14"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pdec_model",

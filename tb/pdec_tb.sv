@@ -1867,6 +1867,189 @@ module pdec_tb;
     $display("%0d core resets over %0d ring phases", resets, PHASE_STEPS);
   endtask
 
+  // settings held over a core reset, a decode and a burst
+  logic [15:0] settings_new [0:LIST_DEPTH-1];
+  logic [15:0] settings_old [0:LIST_DEPTH-1];
+  int          n_settings_new = 0;
+  int          n_settings_old = 0;
+  bit          settings_written = 1'b0;
+
+  task automatic write_settings(bit newer);
+    if (newer)
+      for (int i = 0; i < n_settings_new; i++)
+        ring_write(settings_new[i][15:8], settings_new[i][7:0]);
+    else
+      for (int i = 0; i < n_settings_old; i++)
+        ring_write(settings_old[i][15:8], settings_old[i][7:0]);
+  endtask
+
+  task automatic send_codeword(int k, int first_beat, int gaps_from);
+    for (int b = 0; b < cw_beats[k]; b++) begin
+      if (gaps_from >= 0 && b >= gaps_from && chance(50))
+        llr_idle(pick(2, 4));
+      llr_beat(llr_mem[first_beat + b][95:0], llr_mem[first_beat + b][96]);
+    end
+    llr_valid = 1'b0;
+  endtask
+
+  task automatic send_burst(int j, int first_beat);
+    for (int b = 0; b < burst_beats[j]; b++)
+      trs_beat(trs_mem[first_beat + b][47:0], trs_mem[first_beat + b][49], trs_mem[first_beat + b][48]);
+    trs_valid = 1'b0;
+  endtask
+
+  // the first codeword and burst wait at the ports from the release and must run on the ring's settings
+  task automatic hold_over_reset();
+    begin_case("config_hold_a");
+    if (n_cw != 1 || n_burst != 1 || n_corr != 1 || cw_lift[0] != 32)
+      fail("config_hold_a needs one codeword of lifting size 32 and one burst with its correction");
+    first_start(1'b0);
+    if (ring_reg[8'h00] == reg_default(8'h00) || mirror_trs_len() == 255 || ring_reg[8'h04] == reg_default(8'h04)
+        || ring_reg[8'h08] == reg_default(8'h08))
+      fail("config_hold_a must set MAX_ITER, TRS_LEN, TIME_GAIN and CINIT0 away from their defaults");
+    repeat (pick(20, 60)) @(posedge clk);
+    core_reset_pulse(1'b1, 1'b1, 1'b0);
+    run_traffic();
+    check_status();
+  endtask
+
+  // new settings and a new lifting size arrive while codeword 0 loads and while codeword 1 decodes
+  task automatic hold_over_decode();
+    begin_case("config_hold_b");
+    if (n_cw != 3 || n_burst != 0)
+      fail("config_hold_b needs three codewords and no burst");
+    for (int k = 1; k < n_cw; k++)
+      if (cw_lift[k] == cw_lift[k-1] || cw_max_iter[k] == cw_max_iter[k-1])
+        fail("config_hold_b needs a new lifting size and MAX_ITER at each codeword");
+    first_start(1'b0);
+
+    fork
+      send_codeword(0, 0, 20);
+      begin
+        while (!(cw_loading && cw_beat_count >= 10))
+          @(posedge clk);
+        config_acquire();
+        ring_write(8'h00, 8'(cw_max_iter[1]));
+        seq_request(cw_lift[1], 1'b0, 1'b1);
+        config_release();
+        if (!cw_loading)
+          fail("bench: the snapshot landed after codeword 0 had loaded");
+      end
+    join
+    codeword_status(0);
+
+    send_codeword(1, cw_beats[0], -1);
+    repeat (pick(100, 400)) @(posedge clk);
+    config_acquire();
+    ring_write(8'h00, 8'(cw_max_iter[2]));
+    seq_request(cw_lift[2], 1'b0, 1'b1);
+    config_release();
+    if (!cw_in_block)
+      fail("bench: the snapshot landed after codeword 1 had been decoded");
+    codeword_status(1);
+
+    send_codeword(2, cw_beats[0] + cw_beats[1], -1);
+    codeword_status(2);
+    wait_case_done();
+    check_status();
+  endtask
+
+  // new settings during a burst: a start raised in mid-burst waits for its end, and one taken with a first beat
+  // lands in mid-burst, and neither changes the burst in flight
+  task automatic hold_over_burst();
+    int on_burst;
+    begin_case("config_hold_c2");
+    if (n_burst != 2 || n_corr != 2 || n_cw != 0)
+      fail("config_hold_c2 needs two bursts with their corrections and no codeword");
+    n_settings_new = n_ring;
+    for (int i = 0; i < n_ring; i++)
+      settings_new[i] = ring_mem[i];
+    begin_case("config_hold_c");
+    if (n_burst != 1 || n_corr != 1 || n_cw != 0)
+      fail("config_hold_c needs one burst with its correction and no codeword");
+    n_settings_old = n_ring;
+    for (int i = 0; i < n_ring; i++)
+      settings_old[i] = ring_mem[i];
+    if (n_settings_new != n_settings_old)
+      fail("config_hold_c and config_hold_c2 must write the same registers");
+    for (int i = 0; i < n_settings_old && i < n_settings_new; i++)
+      if (settings_old[i][15:8] != settings_new[i][15:8])
+        fail("config_hold_c and config_hold_c2 must write the same registers");
+    for (int a = 8'h18; a <= 8'h1B; a++)
+      if (ring_reg[a] != 8'h00)
+        fail("bench: the restores below need a zero context");
+    first_start(1'b0);
+
+    settings_written = 1'b0;
+    fork
+      begin
+        for (int b = 0; b < burst_beats[0]; b++) begin
+          if (b == burst_beats[0] / 3) begin
+            trs_valid = 1'b0;
+            while (!settings_written || seq_start !== 1'b1)
+              core_step();
+          end
+          trs_beat(trs_mem[b][47:0], trs_mem[b][49], trs_mem[b][48]);
+        end
+        trs_valid = 1'b0;
+      end
+      begin
+        while (!(burst_active && burst_beat >= 4))
+          @(posedge clk);
+        config_acquire();
+        write_settings(1'b1);
+        settings_written = 1'b1;
+        seq_request(32, 1'b0, 1'b1);
+        config_release();
+      end
+    join
+    wait_case_done();
+
+    // a restore from the zero context starts the loops as a reset does
+    seq_request(32, 1'b1, 1'b1);
+    begin_case("config_hold_c2");
+    stat_count_add[1] = 1;
+    send_burst(0, 0);
+    while (mon_corr < 1)
+      @(posedge clk);
+
+    config_acquire();
+    write_settings(1'b0);
+    trs_valid = 1'b0;
+    do @(negedge clk); while (seq_ready !== 1'b1 || trs_ready !== 1'b1);
+    core_step();
+    on_burst = starts_on_burst;
+    fork
+      seq_request(32, 1'b0, 1'b0);
+      trs_beat(trs_mem[burst_beats[0]][47:0], trs_mem[burst_beats[0]][49], trs_mem[burst_beats[0]][48]);
+    join
+    config_release();
+    if (starts_on_burst != on_burst + 1)
+      fail("bench: the start and the first beat of burst 1 were not taken together");
+    for (int b = 1; b < burst_beats[1]; b++)
+      trs_beat(trs_mem[burst_beats[0] + b][47:0], trs_mem[burst_beats[0] + b][49], trs_mem[burst_beats[0] + b][48]);
+    trs_valid = 1'b0;
+    wait_case_done();
+    check_status();
+
+    // the old settings serve a burst again after a restore
+    seq_request(32, 1'b1, 1'b1);
+    begin_case("config_hold_c");
+    stat_count_add[1] = 3;
+    send_burst(0, 0);
+    wait_case_done();
+    check_status();
+  endtask
+
+  task automatic test_config_hold();
+    chatter = 1'b1;
+    hold_over_reset();
+    both_resets();
+    hold_over_decode();
+    both_resets();
+    hold_over_burst();
+  endtask
+
   // main
   initial begin
     for (int z = 0; z < 64; z++)
@@ -1915,6 +2098,7 @@ module pdec_tb;
       "ring_reset": test_ring_reset();
       "timing_loop": resync_cases('{"timing_loop_a", "timing_loop_b"});
       "reset_phase": test_reset_phase();
+      "config_hold": test_config_hold();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
