@@ -42,7 +42,6 @@ module pdec_seq (
   // start port
   logic start_taken;
   logic start_wait;
-  logic start_again;
   logic restore_wanted;
   logic lift_ok;
   logic settled;
@@ -70,35 +69,26 @@ module pdec_seq (
   end
 
   // snapshot requests
-  // A start taken while an earlier request is still open waits for the
-  // landing after that one, so its snapshot is never older than the start.
   // The reset acts as a start without restore, and the loader also waits for
   // its landing, so that nothing runs on the defaults in place of the ring's
-  // configuration.
+  // configuration. No start is taken while a request is open.
+  assign snap_req = start_wait;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       settled        <= 1'b0;
-      snap_req       <= 1'b1;
       start_wait     <= 1'b1;
-      start_again    <= 1'b0;
       restore_wanted <= 1'b0;
       loop_restore   <= 1'b0;
     end else begin
       loop_restore <= 1'b0;
       if (start_taken) begin
-        snap_req       <= 1'b1;
         start_wait     <= 1'b1;
-        start_again    <= snap_req && !snap_landed;
         restore_wanted <= seq_restore;
       end else if (snap_landed) begin
-        if (start_again) begin
-          start_again <= 1'b0;
-        end else begin
-          settled      <= 1'b1;
-          snap_req     <= 1'b0;
-          start_wait   <= 1'b0;
-          loop_restore <= start_wait && restore_wanted;
-        end
+        settled      <= 1'b1;
+        start_wait   <= 1'b0;
+        loop_restore <= start_wait && restore_wanted;
       end
     end
   end
