@@ -60,8 +60,9 @@ ci:
 # whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
 SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush reset-x
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run: layout
-	signoff run signoff/pdec.toml -j $(THREADS)
+	signoff run signoff/pdec.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff:
 	@$(MAKE) --no-print-directory layout views
