@@ -264,8 +264,10 @@ Ready rules
 ``llr_ready``, ``trs_ready`` and ``seq_ready`` are low while the core is in reset and
 until the snapshot that the core requests after its reset has landed, so that no
 codeword, burst or start is taken before the core holds the ring's configuration.
-This takes 20 to 40 core cycles with the ring running, and lasts to the end of a
-ring reset.
+They rise in the cycle after the landing, in which the snapshot is already in
+force. The reset is first echoed through the ring and the snapshot then makes its
+own round trip, so with the ring running this takes 85 to 100 core cycles from the
+rise of ``rst_n``. It lasts to the end of a ring reset.
 
 ``llr_ready`` is also low from the last beat of a codeword until its last decoded
 word has been taken, and below Z = 16 for ceil(16/Z) - 1 cycles after each beat.
@@ -431,8 +433,9 @@ Crossings
 
 The configuration crosses from ring to core as a snapshot: the core raises a
 request, the ring copies every configuration register into a held word and
-answers through a synchronizer, and the core takes the held word. The core
-requests a snapshot in the first cycle after its own reset and at each taken start.
+answers through a synchronizer, and the core takes the held word. The core raises
+a request in the first cycle after its own reset, which reaches the ring once the
+reset's echo has dropped (below), and at each taken start.
 A snapshot that lands while no request is outstanding is ignored. The snapshot
 holds the registers as they were in the ring cycle in which the copy was made, and a
 write taken in that same cycle is not in it. Each burst uses the snapshot in force at
@@ -470,8 +473,8 @@ synchronizers, and releases it the same number of cycles after the pin rises.
        corrections. Loops, counters, sticky flags and the lifting size return to
        their reset values, and the configuration copy to the defaults.
        ``dec_valid`` and ``corr_valid`` are low while it is asserted. A snapshot is
-       requested in the first cycle after it ends, and ``llr_ready``, ``trs_ready``
-       and ``seq_ready`` stay low until that snapshot has landed.
+       requested when it ends, and ``llr_ready``, ``trs_ready`` and ``seq_ready``
+       stay low until that snapshot has landed.
      - Registers keep their values. The status copy keeps the last word until the
        core's first capture after its reset, which carries the reset values.
    * - Ring reset alone

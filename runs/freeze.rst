@@ -37,3 +37,16 @@ The figures behind the freeze:
 The cheap RTL changes that placement named (a balanced split of the shift network's
 two cycles, registered products in the correlator, a two-step CORDIC rotation) were
 not made, because the routed design meets the clock without them.
+
+Reopened for review findings
+----------------------------
+
+Review findings DR-14 and DR-16 (design review) changed the RTL after the freeze,
+in ``pdec_trs_corr``, ``pdec_trs_desc``, ``pdec_trs_loop``, ``pdec_seq``,
+``pdec_ldr`` and ``pdec``. The timing loop now measures the offset within each
+symbol and takes off the correction not yet sent, and the core's readies wait for
+the first snapshot after a core reset. Synthesis grew from 50,632 to 51,072 cells.
+The floorplan sized from those cells asked for a core two sites wider, which
+broke the outline goal (die 33,490 um2 in a timing and layout run of sign-off), so
+the floorplan now takes the frozen core size from the flow settings. The outline
+and the goal are unchanged.
