@@ -292,9 +292,11 @@ A taken start does the following.
    from its ``CTX_FREQ`` and ``CTX_TIME``.
 
 ``seq_ready`` is low from a taken start until its snapshot has landed and while a
-burst is in progress, besides the time after a core reset given above. ``trs_ready`` is low from a
-taken start until its snapshot has landed. The lifting size after a core reset
-is 32.
+burst is in progress, besides the time after a core reset given above. A burst is
+in progress from its first beat until the cycle in which ``corr_valid`` is high,
+or for an abandoned burst until its last completed symbol has updated the loops.
+``trs_ready`` is low from a taken start until its snapshot has landed. The lifting
+size after a core reset is 32.
 
 Register ring
 -------------
