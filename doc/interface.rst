@@ -293,8 +293,9 @@ A taken start does the following.
 
 ``seq_ready`` is low from a taken start until its snapshot has landed and while a
 burst is in progress, besides the time after a core reset given above. A burst is
-in progress from its first beat until the cycle in which ``corr_valid`` is high,
-or for an abandoned burst until its last completed symbol has updated the loops.
+in progress from its first beat until its last symbol has updated the loops, so
+after a clean burst ``seq_ready`` can rise in the cycle in which ``corr_valid`` is
+high.
 ``trs_ready`` is low from a taken start until its snapshot has landed. The lifting
 size after a core reset is 32.
 
