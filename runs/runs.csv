@@ -20,3 +20,8 @@ be-3,c7bd60d,eco,42.9,0,7.6,0,0,15524,59423
 be-t4,23472ec,eco,26.9,0,11.9,0,0,,
 so-1,9123342,signoff,43.3,0,7.6,0,0,15504,59178
 so-2,b4f5e00,signoff,43.3,0,7.6,0,0,15504,59178
+synthesis-2,5f743b8,synthesis,13,0,,,,13500.9,51072
+be-4,5f743b8,final,28.6,0,4.3,0,0,15623,
+be-5,48bf950,final,43.7,0,12.5,0,0,,
+synthesis-3,5546103,synthesis,15,0,,,,13498.2,50619
+so-3,5546103,signoff,74.6,0,9.6,0,0,15605,59881

@@ -2,16 +2,16 @@ name,figure,value
 pdec,bench_decode_cycles,4557
 pdec,bench_passthrough_cycles,2
 pdec,bench_resync_cycles,48
-pdec,cell_area_um2,9066.54
+pdec,cell_area_um2,9166.99
 pdec,core_area_um2,31897.5
 pdec,die_area_um2,33472.6
 pdec,excepted_endpoints,1052
 pdec,exceptions,11
-pdec,hold_slack_ns,0.007579
+pdec,hold_slack_ns,0.009573
 pdec,max_delays_ns,0.941
 pdec,period_ns,0.941
-pdec,power_mw,69.7193
-pdec,setup_slack_ns,0.043317
-pdec,synth_cells,50632
-pdec,timed_endpoints,66801
-pdec,wire_length_um,461566
+pdec,power_mw,70.0884
+pdec,setup_slack_ns,0.074555
+pdec,synth_cells,50611
+pdec,timed_endpoints,66986
+pdec,wire_length_um,473081

@@ -128,3 +128,85 @@ commit.
    reset_x_check: PASS: 72 samples of the readies, valids, dec_last and dec_pass, none unknown
    1 passed, 0 failed
    6 passed, 0 failed
+
+so-3
+----
+
+Review findings DR-14 and DR-16 changed the resync loops and the readies after a
+core reset (RTL freeze record). be-4 took commit 5f743b8 through the flow. Sign-off's
+timing and layout groups passed on it (+28.6 ps setup, +4.3 ps hold), but its die
+had grown to 33,490 um2, because the floorplan sized the core from the new cell
+area, and that would have failed the outline goal. From commit 48bf950 the
+floorplan keeps the frozen core (be-5, +43.7 ps and +12.5 ps in the flow's own
+extraction). A branch of ``pdec_seq`` that the held readies left unreachable was
+then removed.
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+5546103 with an empty build folder and an empty home folder. It rebuilt the layout
+from the RTL, wrote the views, gave SIGNOFF PASS and renewed ``runs/signoff.csv``,
+and every own check passed. It took 39 minutes. The bench now has twelve runs
+(sign-off takes at most twelve), among them ``timing_loop``, ``reset_phase`` and
+``config_hold`` for DR-14 to DR-16.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 193 s
+   PASS  crossings    9 of 9 items passed, 245 s
+   PASS  slack        36 of 36 items passed, 303 s
+   PASS  coverage     3 of 3 items passed, 382 s
+   PASS  lvs          7 of 7 items passed, 443 s
+   PASS  bench        16 of 16 items passed, 880 s
+   PASS  power        4 of 4 items passed, 1017 s
+   PASS  routing      6 of 6 items passed, 1340 s
+   PASS  gatesim      24 of 24 items passed, 1346 s
+   PASS  ir           2 of 2 items passed, 1379 s
+   PASS  drc          3 of 3 items passed, 1490 s
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1592 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50611 die_area_um2=33473 core_area_um2=31898 cell_area_um2=9167 wire_length_um=4.7308e+05 power_mw=70.088 period_ns=0.941 setup_slack_ns=0.074555 hold_slack_ns=0.009573 timed_endpoints=66986 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   == check-cells
+   ok: SLVT 6.1% of 59881 cells, at most 32% (RVT 84.1%, LVT 9.8%, SLVT 6.1%)
+   == scan-flush
+   scan flush PASS: 9 chains
+   == reset-x
+   reset_x_check: PASS: 72 samples of the readies, valids, dec_last and dec_pass, none unknown
+   6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - so-2
+     - so-3
+   * - Setup, func, SS
+     - +43.3 ps
+     - +74.6 ps
+   * - Hold, FF
+     - +7.6 ps
+     - +9.6 ps
+   * - Setup, shift, SS
+     - +426.6 ps
+     - +433.1 ps
+   * - Static IR drop, VDD
+     - 0.85%
+     - 0.85%
+   * - Power, workload
+     - 69.7 mW
+     - 70.1 mW
+   * - Placed cells
+     - 59,178
+     - 59,881
+   * - Cells after synthesis
+     - 50,632
+     - 50,611
+
+The worst setup path now starts at ``dec_ready``, and the worst hold path ends at an
+APP macro's read address at FF. The notes of so-1 still hold: timing through the
+macros, power and IR drop rest on typical-only macro views, one set of RC rules
+serves both corners, DRC read 72 of 357 windows, and the rtl check leaves 147 of
+39,957 compare points to 20,000 random cycles. The same seven mutants survive, at
+new line numbers. The record check was not compared in this run, because the run
+wrote the figures it would compare with.
