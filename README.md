@@ -12,35 +12,35 @@ ASAP7 at 1.0625 GHz (941 ps) with eight SRAM macros and a register ring on its o
 
 ## Status
 
-The block is **signed off**. `make signoff` in a clean checkout of commit b4f5e00
-rebuilt everything from the RTL to the GDS and gave **SIGNOFF PASS** (29 checks passed,
-frozen, antenna, rebuilt, levels and faults not applicable), and every own check
-passed (run so-2, runs/signoff.rst). Timing through the three SRAM macros, power and
+The block is **signed off**. `make signoff` in a clean checkout of commit 5546103
+rebuilt everything from the RTL to the GDS and gave **SIGNOFF PASS** (28 checks passed,
+frozen, antenna, rebuilt, levels, faults and record not applicable, the run having
+renewed the record), and every own check passed (run so-3, runs/signoff.rst). Timing through the three SRAM macros, power and
 IR drop rest on the macros' typical-only views and are estimates, and DRC ran on a
 sample of 72 of the die's 357 windows, as the run's notes say.
 
-The RTL is frozen at commit 03719ac with `LANES` = 32 and a die of 208.008 x 160.920 um
-(runs/freeze.rst). The figures below come from the sign-off runs so-1 and so-2, which
-gave the same figures, and from the back-end run be-2 for those that sign-off does not
-report.
+The RTL was frozen at commit 03719ac with `LANES` = 32 and a die of 208.008 x 160.920
+um, and reopened for review findings DR-14 to DR-16 (a timing loop that removes a
+steady offset, and readies that wait for the configuration after a core reset) with
+the outline kept (runs/freeze.rst). The figures below come from sign-off run so-3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +43.3 ps | so-2 |
-| Hold, every mode and corner | positive | +7.6 ps (FF) | so-2 |
-| Setup, shift mode, SS | 10 ns | +426.6 ps | so-2 |
-| Clock skew / port registers from the mean | sign-off's bars | 31 ps / 19 ps | so-2 |
-| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | so-2, bench workload |
-| Correction after a burst's last element | at most 400 cycles | 48 cycles | so-2, bench workload |
-| Pass-through latency | exactly 2 cycles | 2 cycles on every beat | so-2, bench workload |
-| Outline | 1.3:1, 46% starting utilization | 203.688 x 156.600 um core, 46.1% | place-10, check-cells in so-2 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | so-2 |
-| Static IR drop | at most 2% per rail | 0.85% (estimate) | so-2 |
-| SLVT share | at most 32% of cells | 3.2% | check-cells in so-2 |
-| Router violations | none | 0 | so-2 |
-| DRC, LVS | kit deck, no new class | pass (DRC on 72 of 357 windows) | so-2 |
-| Placed cells | about 50,000 | 59,178 with clock and hold buffers, taps and fill excluded | so-2 |
-| Power, workload | | 69.7 mW (estimate) | so-2 |
+| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +74.6 ps | so-3 |
+| Hold, every mode and corner | positive | +9.6 ps (FF) | so-3 |
+| Setup, shift mode, SS | 10 ns | +433.1 ps | so-3 |
+| Clock skew / port registers from the mean | sign-off's bars | 25 ps / 15 ps | so-3 |
+| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | so-3, bench workload |
+| Correction after a burst's last element | at most 400 cycles | 48 cycles | so-3, bench workload |
+| Pass-through latency | exactly 2 cycles | 2 cycles on every beat | so-3, bench workload |
+| Outline | 1.3:1, 46% starting utilization | 203.688 x 156.600 um core, 46.1% | check-floorplan in so-3 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | so-3 |
+| Static IR drop | at most 2% per rail | 0.85% (estimate) | so-3 |
+| SLVT share | at most 32% of cells | 6.1% | check-cells in so-3 |
+| Router violations | none | 0 | so-3 |
+| DRC, LVS | kit deck, no new class | pass (DRC on 72 of 357 windows) | so-3 |
+| Placed cells | about 50,000 | 59,881 with clock and hold buffers, taps and fill excluded | so-3 |
+| Power, workload | | 70.1 mW (estimate) | so-3 |
 
 Runs are recorded in runs/ (runs/runs.csv is the table). The design is one flat level,
 so there is no hierarchy to time flat.
