@@ -475,9 +475,11 @@ signed), the timing correction last sent to the front end::
 The front end applies a correction only from the next burst on, so every symbol of
 a burst is received with time_sent in force. phase(T) measures the offset against
 time_sent, and the part of time_out that has not been sent yet is taken off. The
-loop then sees the offset that remains with its own output applied, and a steady
-offset is removed whole for any 0 <= ``TIME_K`` and any number of symbols a burst.
-At ``TIME_K`` = 0 it is removed by the first symbol.
+loop then sees the offset that remains with its own output applied, so the error
+left by a steady offset falls by the factor 1 - 2^-``TIME_K`` at every symbol,
+whatever the number of symbols a burst, down to the resolution of the shift. At
+``TIME_K`` = 0 the offset is removed by the first symbol, and above ``TIME_K`` = 8 an
+error below 2^(``TIME_K`` - 8) LSB no longer moves ti.
 
 Shifts are arithmetic, e values are sign-extended first, satN clamps to the N-bit
 signed range and wrap16 keeps the low 16 bits as a signed number. A context restore
