@@ -137,8 +137,8 @@ the reset and snapshot rules through concrete cases, gave DR-14 to DR-16.
      - T is formed from neighbouring elements within each symbol, which measures
        the offset in force. Because a correction takes effect only from the next
        burst, the loop takes the part of time_out not yet sent off each
-       measurement. A steady offset is then removed whole at any gain and burst
-       length.
+       measurement. A steady offset is then removed at any gain and burst
+       length, down to the loop's resolution.
      - Model tests with the loop closed over bursts at gains 1, 1/2 and 1/4 and
        bursts of 1, 2 and 4 symbols (they fail on the earlier model), and the
        bench run ``timing_loop`` (scenarios ``timing_loop_a`` and ``timing_loop_b``,
