@@ -21,8 +21,10 @@ needs a reason from a sign-off report, a review finding or a failing test.
    * - Starting utilization
      - 46.1% of the core (scan cells, taps and macros at the floorplan)
 
-The die area joins the sign-off configuration as a goal (``die_area_um2`` at most
-33,472.65 um2), so a later layout that grows the outline fails the goals check.
+The die area is a goal of the locked limits (``die_area_um2`` at most 33,473 um2),
+so a later layout that grows the outline fails the goals check. Until the limits held
+it, the project's own configuration carried the same goal (at most 33,472.65 um2);
+that copy was dropped once the lock took it over.
 
 The figures behind the freeze:
 

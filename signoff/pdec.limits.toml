@@ -91,3 +91,8 @@ max = 400
 figure = "bench_passthrough_cycles"
 min = 2
 max = 2
+
+# outline fixed at RTL freeze: 208.008 x 160.920 um die (203.688 x 156.600 um core)
+[[goal]]
+figure = "die_area_um2"
+max = 33473

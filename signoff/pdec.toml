@@ -58,8 +58,3 @@ scheme = "qualified"
 from = ["u_cdc.stat_held"]
 to = ["u_cdc.ring_status"]
 reason = "status word held in the core domain while the ring takes it on the synchronized request"
-
-# outline at RTL freeze: 208.008 x 160.920 um die, 203.688 x 156.600 um core
-[[goal]]
-figure = "die_area_um2"
-max = 33472.65
