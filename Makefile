@@ -13,10 +13,10 @@ include tools/tools.mk tools/sim.mk tb/bench.mk
 include flow/flow.mk
 -include flow/backend.mk flow/views.mk
 
-rtl/pdec_bg2_pkg.sv: scripts/gen_bg2.py
-	$(PYTHON) scripts/gen_bg2.py > $@
-
-rtl: rtl/pdec_bg2_pkg.sv
+# The generated table is committed; rtl writes it anew and rtl-check holds
+# the committed copy to its generator, so no build depends on file dates.
+rtl:
+	$(PYTHON) scripts/gen_bg2.py > rtl/pdec_bg2_pkg.sv
 
 clean:
 	rm -rf $(BUILD)
