@@ -508,5 +508,5 @@ Order where requests meet
   old or the new byte, and a read of 0x40 copies one whole word into the shadow.
 - A burst and a codeword share no resource and run in any order or overlap.
 - The decoder and the resync path never contend for a memory. Inside the decoder
-  the message macros take one read and one write a layer. A read has priority and
-  a colliding write waits in a one-word buffer, which is invisible at the ports.
+  the message macros take one read and one write a layer, and the layer schedule
+  never puts the two in one cycle (an RTL assertion holds this in every run).

@@ -10,37 +10,25 @@ module pdec_msg (
   output logic [767:0] read_data
 );
 
-  // a read takes the port, a colliding write waits with its word in the lanes
+  // The layer schedule never asks for a message read and a message write in one
+  // cycle (asserted below), so the port takes whichever comes.
   logic         chip_enable;
   logic         write_enable;
   logic [5:0]   address;
-  logic         waiting;
-  logic [5:0]   waiting_layer;
   logic [767:0] macro_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       chip_enable <= 1'b0;
       write_enable <= 1'b0;
-      waiting <= 1'b0;
     end else begin
-      chip_enable <= read_request | write_request | waiting;
-      write_enable <= !read_request & (write_request | waiting);
-      waiting <= read_request & (write_request | waiting);
+      chip_enable <= read_request | write_request;
+      write_enable <= write_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_request) begin
-      address <= read_layer;
-    end else if (write_request) begin
-      address <= write_layer;
-    end else begin
-      address <= waiting_layer;
-    end
-    if (write_request) begin
-      waiting_layer <= write_layer;
-    end
+    address <= read_request ? read_layer : write_layer;
   end
 
   always_ff @(posedge path_clk) begin
@@ -74,10 +62,10 @@ module pdec_msg (
     .read_data    (macro_data[767:512])
   );
 
-  // the word waits at most until the lanes load the next layer
+  // one request a cycle on the three macros
   always_ff @(posedge clk) begin
     if (!rst) begin
-      message_write_in_time: assert (!(write_request && waiting));
+      message_read_write_apart: assert (!(read_request && write_request));
     end
   end
 

@@ -52,3 +52,18 @@ The floorplan sized from those cells asked for a core two sites wider, which
 broke the outline goal (die 33,490 um2 in a timing and layout run of sign-off), so
 the floorplan now takes the frozen core size from the flow settings. The outline
 and the goal are unchanged.
+
+The message write buffer of ``pdec_msg`` was removed after so-3. The plan gave the
+message macros a one-word buffer in which a write that meets a read waits, but the
+BG2 layer schedule never makes a message read and a message write meet: a layer's
+message read comes at position 0 of its first stage and its write at the end of the
+layer loop, and the layer hold keeps one layer at a time in the write-back path.
+The buffer's register, its layer register and the address and write-enable muxing
+behind it were therefore logic that served no function, which the requirements do
+not allow. The port now takes whichever request comes, and the assertion
+``message_read_write_apart`` holds in every bench run that a read and a write never
+meet on the three message macros in one cycle. All twelve sign-off runs and the two
+second seeds passed on the changed RTL; a scratch copy whose schedule asks for a
+read with every write failed ten of the twelve runs on that assertion (the two
+resync runs do not decode). The outline is kept (frozen core size).
+
