@@ -2,110 +2,158 @@ Eudialyte-PDEC integration
 ==========================
 
 The block is placed in the modem top as one hard macro, ``pdec``, of 208.008 x
-160.920 um on ASAP7. Its signal pins lie on M4 and M5 at the die edge, its
-supply pins are M9 straps across its full height, and nothing of the top may
-be routed over it. It runs on two clocks, ``clk`` at 941 ps and ``ring_clk`` at
-10 ns, and carries nine scan chains. The function and the ports are described
-in the specification and the interface specification.
+160.920 um on ASAP7. Its signal pins lie on M4 and M5 at the die edge and its
+supply pins are M9 straps across its full height. The top may neither place a
+cell inside the outline nor route over it. The block runs on two clocks,
+``clk`` at 941 ps and ``ring_clk`` at 10 ns, and carries nine scan chains. The
+function and the ports are described in the specification and the interface
+specification.
 
 Views
 -----
 
-The views are written from the final layout into ``build/pdec/views`` by
-``make views``. The abstract, the netlist and the parasitics come from one run
-of the router, and every timing model from a run of its own in which only that
-corner's Liberty is loaded.
+``make views`` writes the views from the finished layout (``make layout``) into
+``build/pdec/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+   * - ``pdec.gds``
+     - layout
    * - ``pdec.lef``
-     - abstract: outline, pins, and every layer from M1 to M9 blocked over the
-       die outside the pins
+     - abstract with the outline, the pins and every layer from M1 to M9
+       blocked outside the pins
    * - ``pdec.v``
      - netlist with the scan chains, without taps, fill and decaps
    * - ``pdec.spef``
-     - parasitics extracted with the kit's rules. The kit has one rule set, so
-       the file serves both corners.
+     - parasitics. The kit has one set of RC rules, so the file serves both
+       corners.
    * - ``pdec_ss.lib``, ``pdec_ff.lib``
      - timing models of mode func at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - ``pdec_shift_ss.lib``, ``pdec_shift_ff.lib``
      - timing models of mode shift at the same corners
-   * - ``pdec_func.sdc``, ``pdec_shift.sdc``
-     - the block's constraints, with the shared part inlined. Like the block's
-       own, they source the sign-off helper for the mean clock arrival
-       (``/opt/signoff/sdc.tcl``).
-   * - ``pdec.gds``
-     - the final GDS
+   * - ``pdec_func_ss.sdc``, ``pdec_func_ff.sdc``, ``pdec_shift_ss.sdc``,
+       ``pdec_shift_ff.sdc``
+     - the block's constraints for each mode and corner. Each file stands
+       alone, with the mean clock arrival of its corner written in as numbers.
 
-The timing models are written from the block's constraints without their
-``set_driving_cell`` line, because the model would otherwise count the driver
-into every arc and the top would read hold too optimistically. The top sets
-its own drivers. The model has no arc for a path exception that ends at a
-port or clock or passes through a pin, so the bounds on ``scan_out`` and
-between the two clock domains are not in it, and the model is tighter there
-than the block. In mode func ``scan_en`` is held at 0 and has no arc, so the top's mode
-shift must use the shift models.
-
-``make views VIEW_STAGE=place`` writes the same views, less the GDS, from the
-placed layout. Its parasitics are estimated from placement and its clocks are
-ideal, so these views serve only for early floorplanning of the top.
+In mode func ``scan_en`` is held at 0, so the top must time its mode shift with
+the shift models. ``make views-check`` reads the views in fresh sessions as the
+top would, and its results are kept in the run record of the views.
 
 Pins
 ----
 
 Coordinates are in um from the lower left corner of the die, at the centre of
 each pin. Every signal pin is 0.024 um wide and reaches 0.084 um into the die.
+Budgets are the maximum input and output delays of mode func, counted from the
+mean arrival of the clock at the block's registers, each with a minimum of 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Interface
+     - Ports
+     - Clock, budget
      - Edge
      - Layer
      - Span
-   * - ``pt_in_data[0]`` to ``[255]``, ``pt_in_valid``
+   * - Pass-through
+     - ``pt_in_data[255:0]``, ``pt_in_valid``
+     - ``clk``, 425 ps
      - north
      - M5
-     - x = 4.140 to 41.004, 0.144 apart
-   * - ``trs_*``
-     - north
-     - M5
-     - x = 42.204 to 47.100
-   * - ``llr_*``
-     - north
-     - M5
-     - x = 100.860 to 111.612
-   * - ``pt_out_data[0]`` to ``[255]``, ``pt_out_valid``
+     - x = 4.140 to 41.004, bit 0 first, 0.144 apart, ``pt_in_valid`` last
+   * - Pass-through
+     - ``pt_out_data[255:0]``, ``pt_out_valid``
+     - ``clk``, 425 ps
      - south
      - M5
      - each at the x of the same bit of ``pt_in_*``
-   * - ``dec_*``, ``corr_*``
+   * - Paging LLRs
+     - ``llr_data``, ``llr_valid``, ``llr_last``, ``llr_ready``
+     - ``clk``, 375 ps
+     - north
+     - M5
+     - x = 100.860 to 112.284
+   * - TRS
+     - ``trs_data``, ``trs_valid``, ``trs_first``, ``trs_last``,
+       ``trs_ready``
+     - ``clk``, 470 ps
+     - north
+     - M5
+     - x = 42.204 to 47.100
+   * - Sequencer
+     - ``seq_start``, ``seq_lift``, ``seq_restore``, ``seq_ready``
+     - ``clk``, 470 ps
      - west
      - M4
-     - y = 38.556 to 57.468
-   * - ``seq_*``, ``clk``
+     - y = 103.548 to 104.316
+   * - Decoded words
+     - ``dec_data``, ``dec_valid``, ``dec_last``, ``dec_pass``,
+       ``dec_ready``
+     - ``clk``, 510 ps
      - west
      - M4
-     - y = 103.548 to 104.412
-   * - ``rst_n``
+     - y = 45.948 to 57.468
+   * - Corrections
+     - ``corr_freq``, ``corr_time``, ``corr_valid``
+     - ``clk``, 510 ps
      - west
      - M4
-     - y = 127.452
-   * - ``ring_*``
+     - y = 51.708 to 57.084, among the ``dec_*`` pins
+   * - Register ring
+     - ``ring_in_data``, ``ring_in_valid``, ``ring_in_ready``,
+       ``ring_out_data``, ``ring_out_valid``, ``ring_out_ready``
+     - ``ring_clk``, 4.0 ns
      - east
      - M4
-     - y = 72.732 to 74.748
-   * - ``scan_in[8]``, ``scan_out[8]``, ``scan_en``
+     - y = 72.732 to 74.556
+   * - Clocks and resets
+     - ``clk``, ``rst_n``
+     -
+     - west
+     - M4
+     - y = 104.412 and 136.188
+   * - Clocks and resets
+     - ``ring_clk``, ``ring_rst_n``
+     -
      - east
      - M4
-     - y = 87.900, 88.188 and 82.044
-   * - ``scan_in[i]``, ``scan_out[i]``, i = 0 to 7
+     - y = 74.652 and 74.748
+   * - Scan
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``, 4.0 ns in mode shift
      - east
      - M4
-     - see the scan chains
+     - y = 12.060 to 149.052, given for each chain under Scan chains
+   * - Scan
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``, 4.0 ns in mode shift
+     - east
+     - M4
+     - y = 87.900 and 88.092
+   * - Scan
+     - ``scan_en``
+     - both clocks, 4.0 ns in mode shift
+     - east
+     - M4
+     - y = 81.468
+   * - Supplies
+     - ``VDD``, ``VSS``
+     -
+     -
+     - M9
+     - 19 straps each across the full height, given under Supplies
+
+In mode shift every port is timed at 40% of the 10 ns period. The pass-through
+and scan pins are placed at computed positions that never move. Every other
+group is held by the floorplan to a fixed stretch of its edge (floorplan
+reference, section Pin plan), and the pin placer orders the pins inside that
+stretch, so they can shift by a few micrometres when the netlist changes. The
+coordinates above are those of the so-3 layout.
 
 Clocks
 ------
@@ -116,84 +164,90 @@ Clocks
    * - Clock
      - Mode func
      - Mode shift
-     - Pin
+     - Mean arrival, SS
+     - Mean arrival, FF
    * - ``clk``
      - 941 ps
      - 10 ns
-     - west, y = 104.412
+     - 240 ps
+     - 148 ps
    * - ``ring_clk``
-     - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - east, y = 72.924
+     - 10 ns
+     - 123 ps
+     - 72 ps
+
+The mean arrival is the insertion delay from the clock pin to the block's
+registers, the midpoint of early and late arrival averaged over every register.
+The figures were measured with the block's constraints on a rebuild of the so-3
+layout from the same sources, with the flow's own extraction, and are renewed
+with the next sign-off run. In so-3 the clock skew was 25 ps and the port
+registers lay within 15 ps of the mean. Because every budget counts from the
+mean arrival, the top must clock its own registers on a port path near that
+arrival.
 
 The block's constraints take 28 ps of setup and 8 ps of hold uncertainty on
-both clocks and derates of 5% (10% on the macros). The timing models give the
-insertion delay of each clock tree as its clock tree path. On the final layout,
-for a rising edge with no transition at the pin, it is as follows.
+both clocks, with derates of 5% (10% on the SRAM macros). The top must keep
+jitter and skew at the block's clock pins within that uncertainty.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - SS, early to late
-     - FF, early to late
-   * - ``clk``
-     - 200 to 244 ps
-     - 123 to 153 ps
-   * - ``ring_clk``
-     - 94 to 114 ps
-     - 56 to 70 ps
-
-Port budgets count from the mean arrival of the clock at the block's
-registers, so the top must clock its own registers on a port path near that
-arrival. The interface budgets of mode func are as follows, each with a
-minimum of 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input and output delay
-   * - ``pt_in_*``, ``pt_out_*``
-     - ``clk``
-     - 425 ps
-   * - ``llr_*``
-     - ``clk``
-     - 375 ps
-   * - ``trs_*``, ``seq_*``
-     - ``clk``
-     - 470 ps
-   * - ``dec_*``, ``corr_*``
-     - ``clk``
-     - 510 ps
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``ring_clk``
-     - 4.0 ns
-
-In mode shift every port is timed at 40% of the 10 ns period, ``scan_en``
-against both clocks.
+``ring_clk`` is asynchronous to ``clk``, and the top need not hold any phase
+relation between them. Every path between the two domains ends in a synchronizer or in a held
+word that a synchronized handshake qualifies, and is bounded inside the block to
+941 ps, so the top times no path between them. In mode shift both clocks run at
+10 ns and the same holds.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are low active and asynchronous at the pins. Each
 must be held low for at least eight cycles of its own clock with that clock
-running, because every register resets synchronously behind a synchronizer
-of three (core) or two (ring) flops. The path from each pin to its
-synchronizer is bounded to 941 ps and has no hold check. Either reset may be
-asserted alone. The pass-through stages have no reset.
+running, because every register resets synchronously behind the synchronizer
+of its domain. The path from each pin to its synchronizer is bounded to 941 ps
+and has no hold check. Either reset may be asserted alone, and the pass-through
+stages have neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Shortest pulse
+     - Alone, at the ports
+   * - ``rst_n``
+     - three ``clk`` flops
+     - 8 cycles of ``clk``
+     - The codeword and burst in hand are dropped. ``dec_valid`` and
+       ``corr_valid`` are low while it is asserted. ``llr_ready``,
+       ``trs_ready`` and ``seq_ready`` are low until the first configuration
+       snapshot after it has landed. The ring ports keep running.
+   * - ``ring_rst_n``
+     - two ``ring_clk`` flops
+     - 8 cycles of ``ring_clk``
+     - ``ring_in_ready`` and ``ring_out_valid`` are low while it is asserted, a
+       byte held in the node is dropped and the frame count restarts. The
+       configuration registers return to their defaults. The core ports carry
+       on with the configuration the core already holds, but a start taken
+       meanwhile gets its snapshot, and ``trs_ready`` and ``seq_ready`` rise
+       again, only after the ring reset has ended.
+
+After a core reset the core first echoes the reset through the ring and then
+requests a snapshot of the configuration. With both clocks at their functional
+rates and the ring out of reset, ``llr_ready``, ``trs_ready`` and ``seq_ready``
+rise 85 to 100 ``clk`` cycles after ``rst_n`` rises, with the snapshot already
+in force. A ring reset in progress delays them to its end. The lifting size
+after a core reset is 32.
 
 Scan chains
 -----------
 
 Every register is an ``SDFH`` scan flop with ``SE`` on ``scan_en``, and every
 clock gate passes the clock while ``scan_en`` is high. Chains 0 to 7 hold the
-flops on ``clk`` in eight bands of equal count from north to south. Each runs
-west along the upper half of its band and back east along the lower half.
-Chain 8 holds the flops on ``ring_clk``, in the same order. ``SDFH`` has only
-an inverted output, so a chain with an odd number of flops shows its input
-inverted at ``scan_out``.
+flops on ``clk`` in eight bands of equal count from north to south, and chain 8
+holds the flops on ``ring_clk``. ``SDFH`` has only an inverted output, so a
+chain with an odd number of flops shows its input inverted at ``scan_out``. The
+chains are stitched by location after placement, so their order and lengths can
+change when the layout is rebuilt. The lengths below are those of the so-3
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -206,114 +260,129 @@ inverted at ``scan_out``.
      - ``scan_out``
    * - 0
      - ``clk``
-     - 1,520
+     - 1,525
      - 149.052
      - 148.860
-     - true
+     - inverted
    * - 1
      - ``clk``
-     - 1,521
+     - 1,525
      - 129.516
      - 129.324
      - inverted
    * - 2
      - ``clk``
-     - 1,520
+     - 1,525
      - 109.932
      - 109.740
-     - true
+     - inverted
    * - 3
      - ``clk``
-     - 1,521
+     - 1,526
      - 90.348
      - 90.156
-     - inverted
+     - true
    * - 4
      - ``clk``
-     - 1,521
+     - 1,525
      - 70.764
      - 70.572
      - inverted
    * - 5
      - ``clk``
-     - 1,520
+     - 1,525
      - 51.180
      - 50.988
-     - true
+     - inverted
    * - 6
      - ``clk``
-     - 1,521
+     - 1,525
      - 31.596
      - 31.404
      - inverted
    * - 7
      - ``clk``
-     - 1,521
+     - 1,526
      - 12.060
      - 11.868
-     - inverted
+     - true
    * - 8
      - ``ring_clk``
      - 522
      - 87.900
-     - 88.188
+     - 88.092
      - true
 
-The chains are stitched after placement. Their order follows the placement
-and their lengths the number of flops, so both can change when the layout is
-rebuilt. ``build/pdec/scan_chains.txt`` holds the lengths and end flops of the
-current layout. Every chain holds the flops of one clock only, so the block
-needs no lockup latch, but the top must insert one wherever it joins chains of
-the two clocks.
+The stitch writes ``scan_chains.txt`` beside the layout, one line a chain with
+its index, its clock, its number of flops and its first and last flop. The core
+chains differ in length by one flop at most. ``scan_en`` is timed against
+both clocks in mode shift and must be low in mode func.
+
+Every chain holds the flops of one clock, so the block needs no lockup latch.
+Where the top joins a chain of ``clk`` to one of ``ring_clk``, or the reverse,
+it must insert a latch that is transparent while the clock of the earlier chain
+is low (``DLLx1_ASAP7_75t_R`` on that clock) between the earlier ``scan_out``
+and the later ``scan_in``.
+
+Supplies
+--------
+
+The supplies are ``VDD`` and ``VSS`` at 0.63 V (SS) to 0.77 V (FF). Their pins
+are 19 vertical M9 straps each, 1.6 um wide, from y = 2.151 to 158.769. The
+left edges of the ``VDD`` straps lie at x = 10.56 + 10.8 k and those of the
+``VSS`` straps at x = 7.36 + 10.8 k, for k = 0 to 18. The block's grid runs
+from the cell rails through M5 and M6 straps at 2.7 um and M7 and M8 straps at
+10.8 um up to these pins (floorplan reference, section Power grid).
+
+The static drop of each rail is limited to 2% of the supply. Sign-off's
+analysis, which feeds every M9 strap along its length, gave 0.85% inside the
+block on ``VDD`` in run so-3, which is 43% of the limit. The drop of the top's
+grid up to the straps adds to it, so 1.15% of the supply is left to the top.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS`` at 0.63 V (SS) to 0.77 V (FF). Their
-pins are 19 vertical M9 straps each, 1.6 um wide, from y = 2.151 to 158.769.
-The left edges of the ``VDD`` straps lie at x = 10.56 + 10.8 k and those of the
-``VSS`` straps at x = 7.36 + 10.8 k, for k = 0 to 18. The block's grid runs
-from the cell rails through M5 and M6 straps at 2.7 um and M7 and M8 straps at
-10.8 um up to these pins. Its layers are given in the floorplan reference,
-section Power grid.
-
-The static drop of each rail inside the block must stay under 2% of the
-supply. The block's analysis feeds every M9 strap along its whole length and
-takes the macro powers of the specification's limits:
-
 .. list-table::
    :header-rows: 1
 
-   * - Macros
-     - Power each
-   * - ``u_app0`` to ``u_app3`` (``fakeregfile_64x64``)
-     - 1.5 mW
-   * - ``u_msg0`` to ``u_msg2`` (``fakeram7_64x256``)
-     - 3.0 mW
-   * - ``u_ref`` (``fakeram_256x64``)
-     - 2.0 mW
+   * - Figure
+     - Power
+     - Run
+   * - Whole block at the bench workload, sign-off
+     - 70.1 mW
+     - so-3
+   * - Eight SRAM macros from their typical views, sign-off
+     - 49.8 mW (of 69.7 mW)
+     - be-2
+   * - Eight SRAM macros, specification's limits
+     - 17 mW (1.5 mW for each APP macro, 3.0 mW for each message macro,
+       2.0 mW for the reference macro)
+     -
 
-With an input activity of 0.2 the placed block dropped 1.71% on ``VDD`` and
-1.70% on ``VSS`` (run place-10). The drop in the top's grid up to the M9 straps
-comes on top of this.
+The top should plan its supply and its grid with 70.1 mW. That figure counts
+the macros at what their typical views give on the workload, about three times
+the 17 mW of the specification's limits. The limits' 17 mW is a budget, with
+which the block's grid was sized and with which the placement stage analyses
+its drop, and it understates the current that the macros draw. The workload
+runs back-to-back codewords at Z = 32, 24, 13 and 2, three of them for all ten
+iterations, with TRS bursts during the decodes. Glitch power is left out. Both sign-off figures rest on typical-only macro views and are estimates.
 
 What the top provides
 ---------------------
 
 - ``clk`` at 941 ps and ``ring_clk`` at 10 ns in mode func, both at 10 ns in
-  mode shift, with jitter and skew at the block's pins within the 28 ps
-  (setup) and 8 ps (hold) of uncertainty that the block's constraints take.
-- Drivers no weaker than ``BUFx4_ASAP7_75t_R`` on every input and at most 5 fF
-  on every output, which the budgets assume.
+  mode shift, with jitter and skew at the block's pins within 28 ps (setup)
+  and 8 ps (hold).
+- Drivers no weaker than ``BUFx4_ASAP7_75t_R`` on every input and at most
+  5 fF on every output, which the budgets assume.
+- Resets held for eight cycles of their clock with the clock running.
 - ``scan_en`` low in mode func, and a lockup latch wherever it joins chains of
   ``clk`` and ``ring_clk``.
-- Resets held for eight cycles of their clock with the clock running.
 - A ``VDD`` and a ``VSS`` connection to every M9 strap of the block, by M9
-  straps that overlap them or by vias from the pad layer above, with enough
-  metal that the block's drop stays within its budget.
-- No routing over the block and no cell within its outline. Signal wires
-  reach the pins from outside the die edge on M4 (west and east) and M5
-  (north and south).
+  straps that overlap them or by vias from the layer above, with a drop of at
+  most 1.15% of the supply up to the straps at 70.1 mW.
+- Signal wires that reach the pins from outside the die edge on M4 (west and
+  east) and M5 (north and south).
 
 Checks
 ------
@@ -323,6 +392,8 @@ Checks
 
    * - Target
      - What it does
+   * - ``make views-check``
+     - reads the views in fresh sessions as the top would
    * - ``make scan-flush``
      - traces every chain of ``pdec.v`` from ``scan_in[i]`` to ``scan_out[i]``,
        then shifts a pattern of zeros and ones through all of them in the
