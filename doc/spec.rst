@@ -20,9 +20,10 @@ and the reference model (``model/pdec_model``) implements it.
 Sizing
 ------
 
-The sizing parameter is ``LANES``, the number of check-node lanes, set to 32. The
-largest lifting size equals ``LANES``, an APP word is 8 x ``LANES`` bits and a
-compressed message word is 24 x ``LANES`` bits.
+The decoder has 32 check-node lanes, one for each row of the largest lifted block.
+The largest lifting size is therefore 32, an APP word holds 8 bits a lane and a
+compressed message word 24 bits a lane. The lane count is the parameter ``LANES``
+of ``pdec``, which the build passes to synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +55,70 @@ compressed message word is 24 x ``LANES`` bits.
    * - Codeword latency at Z = 32
      - about 4,600 cycles, against 6,500
      - loading, ten iterations and ten output words
+
+Other lane counts
+~~~~~~~~~~~~~~~~~
+
+The RTL as it stands supports ``LANES`` = 32 only. The lanes, the shift networks,
+the loader, the schedule and the check unit take the parameter, but the units in
+the table below are written for 32 lanes and lifting sizes up to 32. The memory
+wrappers have fixed 256-bit and 768-bit words, so any other value meets them with
+a width mismatch, and the lifting limit stays 32. Below 32 the sequencer still
+takes lifting sizes the lanes cannot hold and starts at 32, and above 32 the added
+lanes are never enabled. A derivative must also keep ``LANES`` a multiple of 8,
+because the control signals are shared by groups of eight lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Built for 32 lanes
+     - A derivative at another value
+   * - ``pdec_app``
+     - four 64-bit macros on a 256-bit word
+     - one macro for every eight lanes, macro j on lanes 8j to 8j+7
+   * - ``pdec_msg``
+     - three 256-bit macros on a 768-bit word
+     - ceil(24 x ``LANES`` / 256) macros with the word sliced across them
+   * - ``pdec_seq``
+     - lifting sizes 2 to 32 taken, 32 after reset
+     - the BG2 lifting sizes up to ``LANES``, ``LANES`` after reset. ``seq_lift``
+       has 6 bits, which allows ``LANES`` up to 63.
+   * - ``pdec_ldr``
+     - 32 after reset, chunk pointer, offset and load rotation of 5 bits, beat
+       count of 7 bits
+     - ``LANES`` after reset, pointer and rotation wide enough for ``LANES`` - 1,
+       beat count for ceil(50 x ``LANES`` / 16)
+   * - ``pdec_sched`` and the BG2 table
+     - shift values of 5 bits, reduced modulo the largest lifting size of their set
+       up to 32
+     - the table generated for ``LANES``, with the shift values and their
+       reduction wide enough for it
+   * - ``pdec_shift``
+     - five shift stages and a 5-bit shift
+     - ceil(log2 ``LANES``) stages
+   * - ``pdec_check``
+     - hard decisions packed into words through a 64-bit window with a 5-bit fill
+     - a window of 32 + ``LANES`` bits
+   * - ``pdec_out``
+     - a store of ten words, the block at Z = 32
+     - ceil(10 x ``LANES`` / 32) words
+   * - Reference model
+     - 32 lanes, every lifting size to 16 and the even ones to 32
+     - ``LANES`` and the BG2 lifting sizes up to it
+   * - Floorplan
+     - stops unless it finds one reference, four APP and three message macros,
+       and places the message macros in one column
+     - the new macro counts, and the message macros in two columns once their
+       column exceeds the core height
+   * - Outline
+     - core held at 203.688 x 156.600 um, die-area goal of 33,473 um2
+     - a new core size and goal
+
+At 40 lanes, for example, the lifting sizes 36 and 40 are added, an APP word has
+320 bits in five macros and a message word 960 bits in four, so the block holds
+ten macros. The four message macros stand 187 um tall, more than the 156.6 um of
+the present core, and the decoded block takes thirteen words.
 
 Units
 -----
