@@ -20,7 +20,7 @@ and the reference model (``model/pdec_model``) implements it.
 Sizing
 ------
 
-The decoder has 32 check-node lanes, one for each row of the largest lifted block.
+The decoder has 32 check-node lanes, one for each check node of a layer at Z = 32.
 The largest lifting size is therefore 32, an APP word holds 8 bits a lane and a
 compressed message word 24 bits a lane. The lane count is the parameter ``LANES``
 of ``pdec``, which the build passes to synthesis.
@@ -498,7 +498,7 @@ reference value r(m) (y8 of subcarrier m from the reference region)::
 F measures the common phase of the symbol against the symbol before it, which is
 the residual frequency offset. T measures the phase slope across the subcarriers
 of the symbol itself, which is the residual timing offset in force when the symbol
-was received. |T| stays below 2^24 and |F| below 2^25, so neither needs more than
+was received. ``|T|`` stays below 2^24 and ``|F|`` below 2^25, so neither needs more than
 26 bits.
 
 Phase
