@@ -149,11 +149,11 @@ mean arrival of the clock at the block's registers, each with a minimum of 0.
      - 19 straps each across the full height, given under Supplies
 
 In mode shift every port is timed at 40% of the 10 ns period. The pass-through
-and scan pins are placed at computed positions that never move. Every other
-group is held by the floorplan to a fixed stretch of its edge (floorplan
-reference, section Pin plan), and the pin placer orders the pins inside that
-stretch, so they can shift by a few micrometres when the netlist changes. The
-coordinates above are those of the so-3 layout.
+pins and the pins of chains 0 to 7 are placed at computed positions that never
+move. Every other group is held by the floorplan to a fixed stretch of its edge
+(floorplan reference, section Pin plan), and the pin placer orders the pins
+inside that stretch, so they can shift by a few micrometres when the netlist
+changes. The coordinates above are those of the so-3 layout.
 
 Clocks
 ------
