@@ -361,11 +361,12 @@ Power
 
 The top should plan its supply and its grid with 70.1 mW. That figure counts
 the macros at what their typical views give on the workload, about three times
-the 17 mW of the specification's limits. The limits' 17 mW is a budget, with
-which the block's grid was sized and with which the placement stage analyses
-its drop, and it understates the current that the macros draw. The workload
-runs back-to-back codewords at Z = 32, 24, 13 and 2, three of them for all ten
-iterations, with TRS bursts during the decodes. Glitch power is left out. Both sign-off figures rest on typical-only macro views and are estimates.
+the 17 mW of the specification's limits. The block's grid was sized, and the
+placement stage checks its drop, with the limits' 17 mW, which understates the
+current that the macros draw. The workload runs back-to-back codewords at
+Z = 32, 24, 13 and 2, three of them for all ten iterations, with TRS bursts
+during the decodes. Glitch power is left out. Both sign-off figures rest on
+typical-only macro views and are estimates.
 
 What the top provides
 ---------------------
