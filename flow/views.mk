@@ -1,4 +1,4 @@
-VIEW_STAGE ?= final
+VIEW_STAGE ?= eco
 VIEW_DIR = $(BUILD)/views
 VIEW_WORK = $(BUILD)/views.work
 VIEW_DB = $(BUILD)/$(VIEW_STAGE).odb
@@ -6,24 +6,46 @@ VIEW_CLOCK_TREE ?= $(if $(filter place,$(VIEW_STAGE)),0,1)
 VIEW_ENV = BUILD=$(BUILD) VIEWS=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW_STAGE=$(VIEW_STAGE) \
 	VIEW_CLOCK_TREE=$(VIEW_CLOCK_TREE) PLATFORM_DIR=$(PLATFORM_DIR)
 VIEW_CORNERS = ss ff
+VIEW_MODES = func shift
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pdec_$(corner).lib $(VIEW_DIR)/pdec_shift_$(corner).lib)
-VIEW_FILES = $(VIEW_DIR)/pdec.lef $(VIEW_DIR)/pdec.v $(VIEW_DIR)/pdec.spef $(VIEW_LIBS) \
-	$(VIEW_DIR)/pdec_func.sdc $(VIEW_DIR)/pdec_shift.sdc $(if $(filter place,$(VIEW_STAGE)),,$(VIEW_DIR)/pdec.gds)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pdec_$(mode)_$(corner).sdc))
+VIEW_FILES = $(VIEW_DIR)/pdec.lef $(VIEW_DIR)/pdec.v $(VIEW_DIR)/pdec.spef $(VIEW_LIBS) $(VIEW_SDCS) \
+	$(if $(filter place,$(VIEW_STAGE)),,$(VIEW_DIR)/pdec.gds)
 SDC_SOURCES = constraints/pdec_common.sdc flow/views_sdc.py
+SIGNOFF_SDC = /opt/signoff/sdc.tcl
 
-.PHONY: views scan-flush scan-flush-faults check-cells check-cells-faults
+.PHONY: views views-check views-check-faults scan-flush scan-flush-faults check-cells check-cells-faults
 
+# Files of earlier views that these no longer write are removed, so that the
+# top finds only what is current.
 views: $(VIEW_FILES)
+	@rm -f $(filter-out $(VIEW_FILES),$(wildcard $(VIEW_DIR)/*))
 	@ls -l $(VIEW_FILES)
 
-# constraints for the top, each with the shared file inlined
-$(VIEW_DIR)/pdec_%.sdc: constraints/pdec_%.sdc $(SDC_SOURCES)
-	@mkdir -p $(VIEW_DIR)
-	$(PYTHON) flow/views_sdc.py $< -o $@
-
+# constraints for the timing models, with the shared file inlined
 $(VIEW_WORK)/%.sdc: constraints/pdec_%.sdc $(SDC_SOURCES)
 	@mkdir -p $(VIEW_WORK)
 	$(PYTHON) flow/views_sdc.py --no-driver $< -o $@
+
+# constraints for the top, one for each mode and corner
+# The mean clock arrivals come from a session of their own with only that
+# corner's Liberty and the block's own constraints, and are written in as
+# numbers, so that the top needs no sign-off helper.
+define handoff_sdc
+$(VIEW_WORK)/arrival_$(1)_$(2).txt: $(VIEW_DB) $(VIEW_DIR)/pdec.spef constraints/pdec_$(1).sdc \
+		constraints/pdec_common.sdc $(SIGNOFF_SDC) flow/views_timing.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_WORK) $(BUILD)/logs
+	@$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_SDC=constraints/pdec_$(1).sdc VIEW_ARRIVALS=$$@.new \
+	  $(PNR) -exit flow/views_timing.tcl > $(BUILD)/logs/views_arrival_$(1)_$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/logs/views_arrival_$(1)_$(2).log; exit 1; }
+	@mv $$@.new $$@
+	@grep '^views: mean arrival' $(BUILD)/logs/views_arrival_$(1)_$(2).log
+
+$(VIEW_DIR)/pdec_$(1)_$(2).sdc: constraints/pdec_$(1).sdc $(VIEW_WORK)/arrival_$(1)_$(2).txt $(SDC_SOURCES)
+	@mkdir -p $(VIEW_DIR)
+	$(PYTHON) flow/views_sdc.py --arrivals $(VIEW_WORK)/arrival_$(1)_$(2).txt $$< -o $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # abstract, netlist and parasitics in one session
 $(VIEW_DIR)/pdec.lef $(VIEW_DIR)/pdec.v $(VIEW_DIR)/pdec.spef &: $(VIEW_DB) flow/views_abstract.tcl $(FLOW_COMMON)
@@ -50,6 +72,71 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,shift_,$(corner),shif
 $(VIEW_DIR)/pdec.gds: $(BUILD)/$(VIEW_STAGE).gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
+
+# the views as the top reads them
+# Every session reads only the views folder and the kit. VIEW_CHECK_DIR
+# points the check at another folder, which is then taken as it is.
+VIEW_CHECK_DIR ?= $(VIEW_DIR)
+VIEW_CHECK_WORK ?= $(VIEW_CHECK_DIR).check
+VIEW_CHECK_GROUPS = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+VIEW_CHECK_MACROS = fakeregfile_64x64 fakeram7_64x256 fakeram_256x64
+view_check_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,$(VIEW_CHECK_GROUPS), \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
+	$(foreach macro,$(VIEW_CHECK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+VIEW_CHECK_SESSION = VIEWS=$(VIEW_CHECK_DIR) VIEW_CHECK_WORK=$(VIEW_CHECK_WORK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -exit flow/views_check.tcl
+VIEW_CHECK_PARTS = views place $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),model_$(mode)_$(corner) netlist_$(mode)_$(corner)))
+
+views-check: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),views) scripts/check_views.py flow/views_check.tcl
+	@rm -rf $(VIEW_CHECK_WORK)
+	@mkdir -p $(VIEW_CHECK_WORK)
+	@-$(PYTHON) scripts/check_views.py --views $(VIEW_CHECK_DIR) --files "$(notdir $(VIEW_FILES))" \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --document doc/integration.rst \
+	  --constraints constraints --wrapper $(VIEW_CHECK_WORK)/pdec_top.v > $(VIEW_CHECK_WORK)/views.log 2>&1
+	@-VIEW_CHECK_PART=place $(VIEW_CHECK_SESSION) > $(VIEW_CHECK_WORK)/place.log 2>&1
+	@-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach part,model netlist, \
+	  VIEW_CHECK_PART=$(part) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) \
+	  VIEW_CHECK_LIBS="$(strip $(call view_check_libs,$(subst ss,SS,$(subst ff,FF,$(corner)))))" \
+	  $(VIEW_CHECK_SESSION) > $(VIEW_CHECK_WORK)/$(part)_$(mode)_$(corner).log 2>&1;)))
+	@for part in $(VIEW_CHECK_PARTS); do \
+	  log=$(VIEW_CHECK_WORK)/$$part.log; \
+	  grep -h '^\(PASS\|FAIL\|INFO\) ' $$log; \
+	  if ! grep -Eq '^([a-z]+ ?)*:? ?[0-9]+ passed, [0-9]+ failed$$' $$log; then \
+	    echo "FAIL $$part: the session ended without its count"; tail -n 5 $$log | sed 's/^/  /'; \
+	  fi; \
+	done > $(VIEW_CHECK_WORK)/summary.txt; \
+	cat $(VIEW_CHECK_WORK)/summary.txt; \
+	passed=$$(grep -c '^PASS' $(VIEW_CHECK_WORK)/summary.txt); failed=$$(grep -c '^FAIL' $(VIEW_CHECK_WORK)/summary.txt); \
+	echo "views-check: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every fault must make the check fail with a finding that names it. A fault
+# breaks one file of a copy of the views, whose other files are links.
+VIEW_FAULT_WORK = $(VIEW_WORK)/faults
+VIEW_FAULTS = liberty_pin_renamed budget_loosened helper_sourced net_unannotated
+
+views-check-faults: views
+	@for name in $(VIEW_FAULTS); do \
+	  case $$name in \
+	    liberty_pin_renamed) file=pdec_ss.lib; finding=dec_valid; \
+	      fault() { sed 's/pin("dec_valid")/pin("dec_valid_q")/'; } ;; \
+	    budget_loosened) file=pdec_func_ss.sdc; finding=budget; \
+	      fault() { awk '/^set_input_delay .* -max .*llr_data/ { for (i = 1; i < NF; i++) if ($$i == "-max") $$(i + 1) = sprintf("%.3f", $$(i + 1) - 25) } 1'; } ;; \
+	    helper_sourced) file=pdec_shift_ff.sdc; finding=outside; \
+	      fault() { sed '1a source /opt/signoff/sdc.tcl'; } ;; \
+	    net_unannotated) file=pdec.spef; finding=parasitics; \
+	      fault() { awk '/^\*D_NET/ { count++; if (count == 100) skip = 1 } skip { if (/^\*END/) skip = 0; next } 1'; } ;; \
+	  esac; \
+	  dir=$(VIEW_FAULT_WORK)/$$name; rm -rf $$dir $$dir.check; mkdir -p $$dir; \
+	  for view in $(VIEW_FILES); do ln -s $$(realpath $$view) $$dir/; done; \
+	  rm $$dir/$$file; fault < $(VIEW_DIR)/$$file > $$dir/$$file; \
+	  if cmp -s $$dir/$$file $(VIEW_DIR)/$$file; then echo "$$name: the fault changed nothing"; exit 1; fi; \
+	  if $(MAKE) --no-print-directory views-check VIEW_CHECK_DIR=$$dir > $$dir.log 2>&1; then \
+	    echo "$$name: not caught"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$dir.log | grep -q -- "$$finding" || { echo "$$name: failed without a finding on $$finding"; tail -n 5 $$dir.log; exit 1; }; \
+	  echo "$$name: $$(grep '^FAIL' $$dir.log | grep -m1 -- "$$finding")"; \
+	done
 
 # scan shift through every chain
 SCAN_NETLIST ?= $(VIEW_DIR)/pdec.v

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-set stage [env_or VIEW_STAGE final]
+set stage [env_or VIEW_STAGE eco]
 set views [env_or VIEWS $build/views]
 file mkdir $views
 

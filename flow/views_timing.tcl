@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-set stage [env_or VIEW_STAGE final]
+set stage [env_or VIEW_STAGE eco]
 set views [env_or VIEWS $build/views]
 set corner [env_or VIEW_CORNER ss]
 set mode [env_or VIEW_MODE func]
@@ -19,11 +19,30 @@ foreach lib $slow_libs {
 }
 read_db $build/$stage.odb
 read_spef $views/pdec.spef
+set ::clock_tree_built [env_or VIEW_CLOCK_TREE 1]
+
+# mean clock arrivals for the hand-off constraints
+# They are measured under the block's own constraints, driving cell included,
+# so that they match what the layout's sessions count the budgets from.
+if {[info exists ::env(VIEW_ARRIVALS)]} {
+  read_sdc $::env(VIEW_SDC)
+  set out [open $::env(VIEW_ARRIVALS) w]
+  puts $out "build [file normalize $build]"
+  puts $out "stage $stage"
+  puts $out "corner $corner"
+  puts $out "mode $mode"
+  foreach clock {clk ring_clk} {
+    set arrival [mean_clock_arrival $clock]
+    puts "views: mean arrival of $clock at $corner in mode $mode is [format %.3f $arrival] ps"
+    puts $out "$clock [format %.3f $arrival]"
+  }
+  close $out
+  exit
+}
 
 # The port budgets follow the clock tree once it is built. These constraints
 # have no driving cell, because the model would otherwise count it into every
 # arc.
-set ::clock_tree_built [env_or VIEW_CLOCK_TREE 1]
 read_sdc [env_or VIEW_WORK $build/views.work]/$mode.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]

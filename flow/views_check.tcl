@@ -1,0 +1,245 @@
+set views $::env(VIEWS)
+set work $::env(VIEW_CHECK_WORK)
+set platform_dir $::env(PLATFORM_DIR)
+set part $::env(VIEW_CHECK_PART)
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
+set label [string trim "$part $mode $corner"]
+set_thread_count 4
+
+set passed 0
+set failed 0
+proc verdict {ok message} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $::label: $message"
+  } else {
+    incr ::failed
+    puts "FAIL $::label: $message"
+  }
+}
+
+proc finish {} {
+  puts "$::label: $::passed passed, $::failed failed"
+  exit [expr {$::failed > 0 || $::passed == 0}]
+}
+
+proc need {path} {
+  if {![file exists $path]} {
+    verdict 0 "no file $path"
+    finish
+  }
+  return $path
+}
+
+proc read_kit_liberty {} {
+  foreach lib $::env(VIEW_CHECK_LIBS) {
+    read_liberty [need $lib]
+  }
+}
+
+# constraints
+# Every query typed in the file must find something, so that a name that
+# is in neither the views nor the kit fails instead of being dropped with a
+# warning. Ports held by case analysis are noted, because they are not timed.
+proc read_constraints {file} {
+  set ::unmatched {}
+  set ::held {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query ::check_$query
+    proc $query {args} [format {
+      set found [::check_%1$s {*}$args]
+      if {[info level] == 1 && [llength $found] == 0} {
+        lappend ::unmatched "%1$s $args"
+      }
+      return $found
+    } $query]
+  }
+  rename set_case_analysis ::check_set_case_analysis
+  proc set_case_analysis {value objects} {
+    foreach object $objects {
+      lappend ::held [get_full_name $object]
+    }
+    ::check_set_case_analysis $value $objects
+  }
+  set status [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename $query {}
+    rename ::check_$query ::$query
+  }
+  rename set_case_analysis {}
+  rename ::check_set_case_analysis ::set_case_analysis
+  verdict [expr {!$status}] "[file tail $file] reads without error[expr {$status ? ": $message" : ""}]"
+  verdict [expr {![llength $::unmatched]}] "every query of [file tail $file] finds something[expr {[llength $::unmatched] ? ": [join $::unmatched {, }]" : ""}]"
+  if {$status} {
+    finish
+  }
+}
+
+# worst slack of the port paths
+# A port with no late check, other than a clock or a port held by case
+# analysis, is unconstrained. Hold has no check on the asynchronous resets and,
+# in mode func, on the scan ports, so only its worst slack is judged.
+proc time_ports {} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  set setup {}
+  set hold {}
+  set open {}
+  set count 0
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clocks || $name in $::held} {
+      continue
+    }
+    incr count
+    set late [get_property $port slack_max]
+    set early [get_property $port slack_min]
+    if {$late eq "INF"} {
+      lappend open $name
+    } else {
+      lappend setup [list $late $name]
+    }
+    if {$early ne "INF"} {
+      lappend hold [list $early $name]
+    }
+  }
+  verdict [expr {![llength $open]}] "[expr {$count - [llength $open]}] of $count ports constrained[expr {[llength $open] ? ", unconstrained: [lrange $open 0 9]" : ""}]"
+  foreach {side slacks} [list setup $setup hold $hold] {
+    if {![llength $slacks]} {
+      verdict 0 "no port path has a $side check"
+      continue
+    }
+    lassign [lindex [lsort -real -index 0 $slacks] 0] worst port
+    verdict [expr {$worst >= 0}] "worst $side slack of the port paths [format %.2f $worst] ps at $port"
+  }
+  report_checks -path_delay min_max -from [all_inputs] -format end
+  report_checks -path_delay min_max -to [all_outputs] -format end
+}
+
+switch $part {
+  place {
+    # a top of one instance, placed in a die with a margin around it
+    read_lef [need $platform_dir/lef/asap7_tech_1x_201209.lef]
+    read_lef [need $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+    read_lef [need $views/pdec.lef]
+    read_verilog [need $work/pdec_top.v]
+    link_design pdec_top
+
+    set block [[ord::get_db_block] findInst u_pdec]
+    set master [$block getMaster]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {double([$master getWidth]) / $micron}]
+    set height [expr {double([$master getHeight]) / $micron}]
+    set margin 21.6
+    set die [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
+    set core [list 1.08 1.08 [expr {$width + 2 * $margin - 1.08}] [expr {$height + 2 * $margin - 1.08}]]
+    initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+    set status [catch {place_inst -name u_pdec -location [list $margin $margin] -orientation R0 -status FIRM} message]
+    verdict [expr {!$status}] "pdec placed at ($margin, $margin) in a die of [format %.3f [lindex $die 2]] x [format %.3f [lindex $die 3]] um[expr {$status ? ": $message" : ""}]"
+
+    set box [$block getBBox]
+    set inside [expr {[$box xMin] >= 0 && [$box yMin] >= 0 &&
+                      [$box xMax] <= round([lindex $die 2] * $micron) && [$box yMax] <= round([lindex $die 3] * $micron)}]
+    verdict [expr {[$block isPlaced] && $inside}] "pdec is [$block getPlacementStatus] within the die, [format %.3f $width] x [format %.3f $height] um"
+
+    # every signal pin of the abstract reaches a port of the top
+    set loose {}
+    set signals 0
+    foreach term [$block getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr signals
+      if {[$term getNet] eq "NULL"} {
+        lappend loose [[$term getMTerm] getName]
+      }
+    }
+    verdict [expr {$signals > 0 && ![llength $loose]}] "[expr {$signals - [llength $loose]}] of $signals signal pins connected[expr {[llength $loose] ? ", open: [lrange $loose 0 9]" : ""}]"
+    set ports [llength [[ord::get_db_block] getBTerms]]
+    verdict [expr {$ports == $signals}] "the top has $ports ports for $signals pins"
+
+    set status [catch {check_placement -verbose} message]
+    verdict [expr {!$status}] "check_placement finds no fault[expr {$status ? ": $message" : ""}]"
+  }
+  model {
+    read_kit_liberty
+    set model [expr {$mode eq "func" ? "pdec_$corner.lib" : "pdec_${mode}_$corner.lib"}]
+    read_liberty [need $views/$model]
+    read_verilog [need $work/pdec_top.v]
+    link_design pdec_top
+
+    set pins [lsort [lmap pin [get_pins u_pdec/*] {string range [get_full_name $pin] 7 end}]]
+    set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]]
+    set open [lmap port $ports {expr {$port in $pins ? [continue] : $port}}]
+    verdict [expr {$pins eq $ports}] "$model gives u_pdec [llength $pins] pins for the [llength $ports] ports of the top[expr {[llength $open] ? ", none for [lrange $open 0 9]" : ""}]"
+
+    read_constraints [need $views/pdec_${mode}_$corner.sdc]
+    # as the top will have it after its own clock tree
+    set_propagated_clock [all_clocks]
+    time_ports
+  }
+  netlist {
+    read_kit_liberty
+    read_verilog [need $views/pdec.v]
+    link_design pdec
+    read_spef [need $views/pdec.spef]
+
+    # A driver without parasitics is a fault unless its net has no load.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> count] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+      verdict 0 "report_parasitic_annotation not understood: [string range $annotation 0 200]"
+      finish
+    }
+    set listed 0
+    set loaded {}
+    foreach line [split $annotation "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Found *" $name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq ""} {
+        verdict 0 "report_parasitic_annotation lists $name, which is no pin"
+        continue
+      }
+      incr listed
+      set net [get_nets -quiet -of_objects $pin]
+      set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                                         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+      if {$loads} {
+        lappend loaded $name
+      }
+    }
+    verdict [expr {$listed == $count + $partial}] "report_parasitic_annotation lists $listed drivers of the $count + $partial it counts"
+    set driven [expr {[llength $loaded] ? "[llength $loaded] of them with a load: [lrange $loaded 0 9]" : "none of them drives a load"}]
+    verdict [expr {![llength $loaded] && !$partial}] "$count drivers lack parasitics from pdec.spef and $partial have them in part, $driven"
+
+    read_constraints [need $views/pdec_${mode}_$corner.sdc]
+    set_propagated_clock [all_clocks]
+    time_ports
+
+    foreach side {max min} name {setup hold} {
+      with_output_to_variable text {report_worst_slack -$side -digits 2}
+      if {![regexp "worst slack $side (\\S+)" $text -> worst] || ($worst ne "INF" && ![string is double $worst])} {
+        verdict 0 "report_worst_slack -$side not understood: [string trim $text]"
+        continue
+      }
+      verdict [expr {$worst ne "INF" && $worst >= 0}] "worst $name slack of the whole block $worst ps"
+    }
+  }
+  default {
+    verdict 0 "no part named $part"
+  }
+}
+
+finish
