@@ -166,6 +166,32 @@ switch $part {
 
     set status [catch {check_placement -verbose} message]
     verdict [expr {!$status}] "check_placement finds no fault[expr {$status ? ": $message" : ""}]"
+
+    # wires from the die edge to every pin
+    # The abstract's obstructions cover its pins too, so this shows that the
+    # router still reaches each of them from outside the outline.
+    source [need $platform_dir/openRoad/make_tracks.tcl]
+    place_pins -hor_layers M4 -ver_layers M5
+    set_routing_layers -signal M2-M7
+    set status [catch {
+      global_route
+      detailed_route -output_drc $work/route_drc.rpt
+    } message]
+    verdict [expr {!$status}] "the top's nets route without error[expr {$status ? ": $message" : ""}]"
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+      }
+    }
+    set violations -1
+    if {[file exists $work/route_drc.rpt]} {
+      set handle [open $work/route_drc.rpt]
+      set report [read $handle]
+      close $handle
+      set violations [expr {[string trim $report] eq "" ? 0 : max(1, [regexp -all -nocase -line {^\s*violation type} $report])}]
+    }
+    verdict [expr {![llength $unrouted] && $violations == 0}] "[expr {$signals - [llength $unrouted]}] of $signals nets routed to the pins with $violations violations[expr {[llength $unrouted] ? ", unrouted: [lrange $unrouted 0 9]" : ""}]"
   }
   model {
     read_kit_liberty

@@ -88,7 +88,7 @@ def read_layer_types(path):
     layer = None
     for line in open(path):
         words = line.split()
-        if len(words) >= 2 and words[0] == "LAYER" and words[1] not in ("LEF58_TYPE",) and not line.startswith(" "):
+        if len(words) >= 2 and words[0] == "LAYER" and not line.startswith(" "):
             layer = words[1]
         elif len(words) >= 2 and words[0] == "TYPE" and layer:
             types.setdefault(layer, words[1])
@@ -474,10 +474,13 @@ def check_sdc(path, reference, tree, name):
 
     # the arrival must lie within the timing model's own clock tree delays
     for clock, base in sorted(stated.items()):
-        low = min(tree.get((clock, "min_clock_tree_path"), [float("inf")]))
-        high = max(tree.get((clock, "max_clock_tree_path"), [float("-inf")]))
-        report(low <= base <= high, f"{name}: the mean arrival of {clock}, {base:.3f} ps, lies within the model's "
-                                    f"clock tree delays of {low:.2f} to {high:.2f} ps")
+        early = tree.get((clock, "min_clock_tree_path"))
+        late = tree.get((clock, "max_clock_tree_path"))
+        if not early or not late:
+            report(base == 0, f"{name}: the model has no clock tree for {clock}, and the stated arrival is {base:.3f} ps")
+            continue
+        report(min(early) <= base <= max(late), f"{name}: the mean arrival of {clock}, {base:.3f} ps, lies within the "
+                                                f"model's clock tree delays of {min(early):.2f} to {max(late):.2f} ps")
 
 
 def main():
