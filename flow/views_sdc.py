@@ -61,8 +61,8 @@ def fix_arrivals(sdc, lines, arrivals):
                 fixed.append("# Input delays add the mean arrival to their budget and output delays take it off,\n"
                              "# so that both count from the clock edge at the port.\n")
             clocks[name] = clock
-            fixed.append(f"# {clock} reaches its registers {arrivals[clock]} ps after the edge at its port "
-                         f"(mean at {arrivals['corner']}, {arrivals['build']}, {arrivals['stage']})\n")
+            fixed.append(f"# {clock} reaches its registers {arrivals[clock]} ps after the edge at its port, the mean at "
+                         f"{arrivals['corner'].upper()} of the {arrivals['stage']} layout in {arrivals['build']}\n")
             continue
         if REGISTER_PINS.search(line) and not line.lstrip().startswith("#"):
             if not any(REGISTER_PINS.search(previous) for previous in fixed if not previous.lstrip().startswith("#")):
