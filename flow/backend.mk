@@ -1,7 +1,7 @@
 BACKEND_INPUTS = flow/backend_settings.tcl $(PNR_CONSTRAINTS) constraints/pdec_shift.sdc
 CLOCK_CHECK = $(BUILD)/reports/clock_check.txt
 export ECO_PARASITICS ?= build/signoff/pdec/parasitics
-ECO_SPEF = $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
+ECO_SPEF = $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_PARASITICS)/layout.sha256)
 
 .PHONY: cts post-cts route finish eco layout check-clock check-clock-faults
 
@@ -16,7 +16,9 @@ post-cts: $(BUILD)/post_cts.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.gds
 eco: $(BUILD)/eco.gds
-layout: finish eco
+# The layout ends with the ECO stage, which passes a layout without a miss
+# through unchanged; sign-off and the views read its outputs.
+layout: eco
 
 # The tree goes no further than the clock check.
 $(CLOCK_CHECK): $(BUILD)/cts.odb scripts/check_clock.py flow/backend_settings.tcl
@@ -62,8 +64,8 @@ $(eval $(call gds,final))
 $(eval $(call gds,eco))
 
 # picture of the routed block, with the supply straps left out
-routed-picture: $(BUILD)/final.odb flow/picture.tcl flow/png_palette.py
-	BUILD=$(BUILD) PICTURE=$(BUILD)/routed.png PICTURE_DEF=$(BUILD)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+routed-picture: $(BUILD)/eco.odb flow/picture.tcl flow/png_palette.py
+	BUILD=$(BUILD) PICTURE=$(BUILD)/routed.png PICTURE_DEF=$(BUILD)/eco.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
 	$(PYTHON) flow/png_palette.py $(BUILD)/routed.png doc/layout_routed.png
 

@@ -6,18 +6,26 @@ set reports $build/reports
 file mkdir $reports
 
 # parasitics
-# Sign-off's extraction is read once a whole sign-off run has made one from
-# this layout. An older one, or none, leaves the stage to extract for itself.
+# Sign-off's extraction is read when it was made from this very layout: the
+# sign-off target writes the checksum of the DEF that it judged beside the
+# parasitics, and the stage compares it with the checksum of its own input.
+# Otherwise the stage extracts for itself.
 set parasitics [env_or ECO_PARASITICS build/signoff/pdec/parasitics]
 set signoff_spef [dict create slow $parasitics/SS.spef fast $parasitics/FF.spef]
-set from_signoff 1
+set layout_sum [lindex [exec sha256sum $build/final.def] 0]
+set stamp $parasitics/layout.sha256
+set from_signoff [expr {[file exists $stamp] &&
+  [lindex [split [string trim [read [set handle [open $stamp]]]]] 0] eq $layout_sum}]
+if {[info exists handle]} {
+  close $handle
+}
 dict for {corner path} $signoff_spef {
-  if {![file exists $path] || [file mtime $path] < [file mtime $build/final.def]} {
+  if {![file exists $path]} {
     set from_signoff 0
   }
 }
 if {$from_signoff} {
-  puts "eco: parasitics of sign-off from $parasitics"
+  puts "eco: parasitics of sign-off from $parasitics, made from this layout"
   dict for {corner path} $signoff_spef {
     foreach mode [dict keys $modes] {
       read_spef -corner ${mode}_$corner $path
@@ -37,6 +45,24 @@ report_checks -path_delay min -sort_by_slack -group_path_count 30 -endpoint_path
   -format end > $reports/eco_before_hold_ends.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 \
   -format end > $reports/eco_before_setup_ends.rpt
+
+# The stage acts only on a miss: negative setup or hold slack in any scene,
+# or a slew, capacitance or fanout over its limit. A layout without one
+# passes through unchanged.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+  [sta::max_fanout_violation_count]}]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0} {
+  puts [format "eco: nothing misses (setup %+.1f ps, hold %+.1f ps, no limit over), the layout passes through unchanged" \
+    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+  save_stage eco
+  write_verilog -remove_cells [concat $fill_cells $decap_cells $tap_cell] $build/eco.v
+  file copy -force $build/final.spef $build/eco.spef
+  exit 0
+}
+puts [format "eco: setup %+.1f ps, hold %+.1f ps, %d limits over: repairing" \
+  [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $limit_misses]
 
 # pins of every net, with the master and place of their cells
 proc net_pins {} {

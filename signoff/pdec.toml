@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/pdec/synth/pdec.v"
-def = "build/pdec/final.def"
-gds = "build/pdec/final.gds"
+def = "build/pdec/eco.def"
+gds = "build/pdec/eco.gds"
 
 [[mode]]
 name = "func"
