@@ -18,7 +18,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_slew 55.0
 set clock_max_skew 30.0
-set clock_cluster_size 20
+set clock_cluster_size 16
 set clock_cluster_diameter 20.0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_offset 2.0
@@ -31,7 +31,7 @@ set clock_limit_slew 60.0
 
 # repair after the tree
 set post_cts_setup_margin 15.0
-set hold_margin 15.0
+set hold_margin 5.0
 
 # routing
 set route_setup_margin 5.0

@@ -97,6 +97,132 @@ foreach entry $macro_clocks {
   puts [format "cts: %s beside its pin, fed from %s" $pin_name [$parent getName]]
 }
 
+# scan chains in leaf order
+# Each chain is stitched again so that the flops of one leaf follow each
+# other. Neighbours on one leaf see almost no skew, so only the links
+# between leaves can need hold buffers. Ends and lengths stay as stitched.
+
+# Repair may have put buffers or inverter pairs into a link.
+proc chain_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      return [expr {$inversions % 2 == 0 ? $inst : "NULL"}]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc chain_flops {last} {
+  set chain [list $last]
+  set inst $last
+  while {[set previous [chain_source [[$inst findITerm SI] getNet]]] ne "NULL"} {
+    set chain [linsert $chain 0 $previous]
+    set inst $previous
+  }
+  return $chain
+}
+
+# buffers and inverters left without a load after the new stitch
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+set chain_window 48
+set chain_list [open $build/scan_chains.txt]
+set restitched 0
+set released {}
+while {[gets $chain_list line] >= 0} {
+  lassign [split $line " "] index clock length first_name last_name
+  set last [$block findInst $last_name]
+  if {$last eq "NULL"} {
+    fail "scan chain $index: no flop $last_name"
+  }
+  set chain [chain_flops $last]
+  if {[llength $chain] != $length || [[lindex $chain 0] getName] ne $first_name} {
+    fail "scan chain $index: traced [llength $chain] flops from [[lindex $chain 0] getName], the stitch gave $length"
+  }
+
+  # Each next flop is the first of the coming chain_window flops that shares
+  # the leaf of the one before, else the first of them. The window keeps
+  # every link as short as the stitch by location made it.
+  set leaf {}
+  foreach inst $chain {
+    dict set leaf $inst [[[$inst findITerm CLK] getNet] getName]
+  }
+  set waiting [lrange $chain 1 end-1]
+  set order [list [lindex $chain 0]]
+  while {[llength $waiting] > 0} {
+    set current_leaf [dict get $leaf [lindex $order end]]
+    set pick 0
+    set window [expr {min($chain_window, [llength $waiting])}]
+    for {set candidate 0} {$candidate < $window} {incr candidate} {
+      if {[dict get $leaf [lindex $waiting $candidate]] eq $current_leaf} {
+        set pick $candidate
+        break
+      }
+    }
+    lappend order [lindex $waiting $pick]
+    set waiting [lreplace $waiting $pick $pick]
+  }
+  lappend order [lindex $chain end]
+  set leaves [llength [lsort -unique [dict values $leaf]]]
+
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set inst [lindex $order $position]
+    set net [[[lindex $order [expr {$position - 1}]] findITerm QN] getNet]
+    set scan_pin [$inst findITerm SI]
+    set old_net [$scan_pin getNet]
+    if {$old_net ne $net} {
+      $scan_pin disconnect
+      $scan_pin connect $net
+      lappend released $old_net
+      incr restitched
+    }
+  }
+  puts "cts: scan chain $index in leaf order, $length flops on $leaves leaves"
+}
+close $chain_list
+foreach net [lsort -unique $released] {
+  remove_unloaded $net
+}
+puts "cts: $restitched scan inputs moved"
+
 detailed_placement
 check_placement
 
