@@ -4,6 +4,10 @@ PYTHON ?= python3
 BUILD ?= build/pdec
 THREADS ?= 8
 LANES ?= 32
+# the memory wrappers hold exactly 32 lanes (specification, Other lane counts)
+ifneq ($(LANES),32)
+$(error LANES=$(LANES): the RTL as it stands supports 32 lanes only)
+endif
 
 .PHONY: all rtl cases bench synth floorplan pdn place early equiv check-floorplan ci signoff views clean
 
@@ -58,11 +62,16 @@ ci:
 .PHONY: rtl-check model-test signoff-function equiv-place reset-x
 
 # whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
-SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush reset-x
+SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush views-check reset-x
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+# The checksum of the judged DEF, beside sign-off's parasitics, tells the ECO
+# stage whether they belong to its input.
 signoff-run: layout
-	signoff run signoff/pdec.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/pdec.toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
+	if [ -d build/signoff/pdec/parasitics ]; then \
+	  sha256sum $(BUILD)/eco.def > build/signoff/pdec/parasitics/layout.sha256; fi; \
+	exit $$status
 
 signoff:
 	@$(MAKE) --no-print-directory layout views
