@@ -24,7 +24,7 @@ Views
      - layout
    * - ``pdec.lef``
      - abstract with the outline, the pins and every layer from M1 to M9
-       blocked outside the pins
+       blocked outside the pins (on M9 the supply straps are left open)
    * - ``pdec.v``
      - netlist with the scan chains, without taps, fill and decaps
    * - ``pdec.spef``
@@ -380,8 +380,9 @@ What the top provides
 - ``scan_en`` low in mode func, and a lockup latch wherever it joins chains of
   ``clk`` and ``ring_clk``.
 - A ``VDD`` and a ``VSS`` connection to every M9 strap of the block, by M9
-  straps that overlap them or by vias from the layer above, with a drop of at
-  most 1.15% of the supply up to the straps at 70.1 mW.
+  straps of the top that overlap them, with a drop of at most 1.15% of the
+  supply up to the straps at 70.1 mW. M9 is the kit's top routing layer, so
+  the abstract leaves the straps open on it.
 - Signal wires that reach the pins from outside the die edge on M4 (west and
   east) and M5 (north and south).
 
