@@ -271,6 +271,13 @@ of the other clock): such a flop is moved ahead of the last flop. The core
 chains differ in length by one flop at most. ``scan_en`` is released from its
 case analysis for one repair, which gives it a buffer tree.
 
+Once the clock tree is built, each chain is stitched again in leaf order, with
+its ends and its length kept. Each next flop is the first of the coming 48 flops
+of the chain that shares the clock leaf of the one before, else the first of
+them. Neighbours on one leaf see almost no skew, so only the links between
+leaves can need hold buffers, and the window keeps every link as short as the
+stitch by location made it.
+
 Checks
 ------
 
@@ -363,6 +370,20 @@ The global placement stage stops before placing when a constraint matches
 nothing, when an endpoint is unconstrained (an unstitched ``SI`` aside), when
 a macro is unfixed, outside the core, off its grid, overlapping another or in
 the wrong orientation, or when a supply pin or shape is not connected.
+
+``make layout`` continues from the placed database with the clock tree
+(``flow/cts.tcl``, with the restitch above), repair after the tree
+(``flow/post_cts.tcl``), routing with repair on the global routes
+(``flow/route.tcl``), fill and the final outputs (``flow/finish.tcl``) and the
+ECO stage (``flow/eco.tcl``), and merges the GDS. Every stage after the tree
+times both modes at SS and FF, and repairs hold with a margin of 5 ps. The ECO
+stage is the last one. It times the filled layout on extracted parasitics and
+acts only on a miss (negative slack in any scene, or a slew, capacitance or
+fanout over its limit), so a layout without one passes through unchanged.
+Sign-off, the hand-off views and the routed picture all read its outputs,
+``build/pdec/eco.def`` and ``eco.gds``, so the layout that is signed off is the
+one that ``make layout`` ends with and the one that is handed off. The backend
+run record gives the stages' times and results.
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF
 and the DEF after the scan swap. ``make check-floorplan-faults`` applies each

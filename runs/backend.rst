@@ -3,10 +3,13 @@ Backend runs
 
 These runs take the placed block (``build/pdec/place.odb``) through the clock
 tree, repair after the tree, routing, fill and the GDS merge, and then through
-the ECO stage. Every stage after the tree times the functional and the shift
-constraints at the slow (SS) and the fast (FF) corner of all three flavors,
-with the macros' typical views in both. Sign-off was run with
-``--only timing,layout`` on ``build/pdec/final.def``.
+the ECO stage, which is the last stage of ``make layout``. Every stage after the
+tree times the functional and the shift constraints at the slow (SS) and the
+fast (FF) corner of all three flavors, with the macros' typical views in both.
+Sign-off, the hand-off views and the routed picture read the ECO stage's
+outputs (``build/pdec/eco.def`` and ``eco.gds``). Until be-5 they read
+``final.*``, and sign-off was run with ``--only timing,layout`` on
+``build/pdec/final.def``.
 
 Flow
 ----
@@ -49,15 +52,22 @@ and the router).
    * - ``eco``
      - ``flow/eco.tcl``, ``flow/gds.py``
      - ``eco`` (odb, def, v, gds)
-     - repair on sign-off's parasitics, new wires for changed nets, fill,
-       outputs
-     - 85 s and 15 s
+     - timing on sign-off's or its own parasitics; on a miss, repair, new
+       wires for changed nets, fill; outputs
+     - 45 s (no miss) and 15 s
 
-The ECO stage reads ``build/signoff/pdec/parasitics/SS.spef`` and ``FF.spef``
-(``ECO_PARASITICS`` names another folder) when they are newer than
-``final.def``, and extracts for itself otherwise. It always starts from
-``final.odb``, so it can be run again at will. Its outputs are
-``build/pdec/eco.*``, which sign-off reads only once ``[files]`` names them.
+The ECO stage acts only on a miss: negative setup or hold slack in any of the
+four scenes, or a slew, capacitance or fanout over its limit. A layout without
+one passes through unchanged. In be-6, be-7 and be-9 it found none and wrote
+``eco.def`` byte for byte equal to ``final.def``. On a miss it repairs with
+margins of 5 ps, so it can also pad endpoints within 5 ps of their limit.
+
+It reads sign-off's parasitics (``build/signoff/pdec/parasitics/SS.spef`` and
+``FF.spef``, or the folder that ``ECO_PARASITICS`` names) only when they were
+extracted from its own input. ``make signoff-run`` writes the checksum of the
+DEF that sign-off judged beside them (``layout.sha256``), and the stage
+compares it with the checksum of ``final.def``. Otherwise it extracts for
+itself. It always starts from ``final.odb``, so it can be run again at will.
 
 Results
 -------
@@ -170,7 +180,7 @@ Clock tree
 
 The tree is built of LVT buffers (BUFx4 to BUFx16f, BUFx24 at the root) with
 clock wires estimated on M5, a skew limit of 30 ps, a slew aim of 55 ps at the
-slow corner and leaf clusters of at most 20 sinks within 20 um. The 106 clock
+slow corner and leaf clusters of at most 16 sinks within 20 um. The 106 clock
 gates are balanced with the free branches by the tree builder. The clock
 report of the stage (``build/pdec/reports/clock_tree.tsv``) holds every clock
 pin at SS, FF and TT with the midpoint of its early and late arrival, as
@@ -185,6 +195,12 @@ passed. On be-2::
     ring_clk   slow        522   127.3   120.3   139.4   19.1   12.1   65.4
     ring_clk   typical     522    92.7    86.5   102.4   16.0    9.7   52.0
     PASS: every clock within its limits
+
+From be-6 on, a leaf drives at most 16 sinks. With 20, the RTL of ffc7d2a
+left one ``ring_clk`` leaf in the crowded east strip at 61.2 ps of slew at TT
+(limit 60), because the tree builder found no room there for a larger buffer.
+With 16 the worst was 56.7 ps, and the skew of ``clk`` fell from 30 to 20 ps for
+125 more clock buffers.
 
 A first tree with no bound on the span of a leaf cluster (be-t1) met skew
 but reached 65.4 ps of slew at TT on the ``u_cdc.stat_held`` registers, whose
@@ -272,6 +288,86 @@ Sign-off's decks alone (``--only drc,lvs``) passed on the GDS of be-2::
 
 The macros are black boxes there, taken as their LEF pins.
 
+Hold buffers
+------------
+
+Hold repair of be-2 to so-3 added about 5,100 buffers at a margin of 15 ps. The
+worst hold paths of mode shift at FF were read on the tree of a rebuild of
+so-3's layout (commit 63c58a1, the flow of so-3) before its repair, with
+placement parasitics. Of the 3,314 endpoints under 15 ps, 2,017 were
+scan links into ``SI``, 401 register inputs behind the data ports and the rest
+macro data inputs and ``SE`` pins. Only 31 scan links joined two flops of one
+leaf. Yet the skew across the links was small (2 ps on average, -11 to +14 ps),
+and the links met by 8.6 ps on average. A link is a flop's ``QN`` straight into
+its neighbour's ``SI``, about 25 ps at FF against 8 ps of hold uncertainty and
+8 ps of library hold, so it passes with no buffer and no skew but falls under
+a 15 ps margin. The margin, not the chain order, was the main cause, and the
+skew between leaves made the rest (137 links below zero). Mode func sees the
+same links, since ``scan_en`` at 0 does not remove the ``SI`` hold check.
+
+The flow's own extraction after fill has followed sign-off's within 0.2 ps of
+hold (+9.4 ps on that rebuild against +9.6 ps in so-3), so two changes went into the flow. The hold
+margin of the repair after the tree and on global routes fell from 15 to 5 ps,
+and the ECO stage, now last, mends whatever still misses on the extracted
+layout. After the tree the chains are stitched again in leaf order: each next
+flop is the first of the coming 48 flops of the chain that shares the leaf of
+the one before, else the first of them. Ends and lengths stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold buffers
+     - Placed cells
+     - Setup SS / FF (ps)
+     - Hold SS / FF (ps)
+   * - be-6
+     - leaves of 16, hold margin 15 ps
+     - 6,384
+     - 60,779
+     - +74.8 / +235.3
+     - +28.2 / +11.4
+   * - be-7
+     - be-6 with a hold margin of 5 ps
+     - 4,880
+     - 59,272
+     - +74.4 / +235.5
+     - +19.9 / +7.7
+   * - be-8
+     - be-7 with chains in leaf order, leaves ranked by their mean place
+     - 3,927
+     - 58,481
+     - +34.7
+     - +8.5
+   * - be-9
+     - be-7 with chains in leaf order, 48-flop window
+     - 4,088
+     - 58,471
+     - +74.3 / +235.4
+     - +19.9 / +8.0
+
+All four ran on the RTL of ffc7d2a from one placement. The figures are the
+flow's own, on its extraction after fill, in mode func; in mode shift be-6
+gives +454.7 / +721.2 ps of setup and +24.7 / +11.4 ps of hold, be-7 +427.7 /
++713.9 and +19.9 / +7.7, and be-9 +438.7 / +717.2 and +19.9 / +8.0. Placed cells
+count everything but taps, fill and decaps. The margin took 1,504 buffers off, and
+the leaf order 792 more: the hold buffers on scan links fell from about 2,590
+in be-6 to 1,640 in be-7 and 400 in be-9. be-8 ranked each leaf by the mean place of its
+flops in the chain, so a leaf that held flops at both ends of the band's return
+was put in the middle, and its links crossed the band. Setup after the tree
+fell from +59.1 to -58.8 ps before repair and ended at +34.7 ps, so that
+ordering was dropped for the window of be-9, which keeps every link as short
+as the stitch by location made it. be-9 is the flow of f7863db. A vectorless
+power estimate at SS (default activity) gave 136.0, 135.5, 134.9 mW for be-6,
+be-7 and be-9; the workload power of sign-off is in the sign-off record.
+
+About 3,700 hold buffers remain. They sit on register inputs behind the data
+ports, whose registers are clocked up to 30 ps after the mean arrival that the
+budgets count from (1,236 buffers), and on the paths into the macros' write
+data and enables, whose Liberty asks about 50 ps of hold. Neither depends on the
+chain order or the margin.
+
 ECO
 ---
 
@@ -292,12 +388,10 @@ came to +11.9 ps with setup unchanged at +26.9 ps.
 Open
 ----
 
-- drc read 72 of the 357 windows of the die. The others are unchecked.
+- drc read 72 of the 357 windows of the die in each run. The windows read by
+  all runs together are counted in the sign-off record.
 - A ``--only timing,layout`` run took 28 to 31 minutes, most of it in
   exceptions, constrained, clocks and sdc. During be-1 the chain was rebuilt
   after the slack check had run, so its later checks read the layout of be-2.
-- The ECO outputs are not what sign-off reads. Its fix only reaches sign-off
-  once ``[files]`` names ``build/pdec/eco.def`` and ``eco.gds``.
-- Hold repair adds 5,113 buffers (1.9% of the cell area), most of them on
-  the scan links into ``SI``, at a margin of 15 ps. A smaller margin was not
-  tried.
+- The ECO stage's repair on a miss has not run since be-t4, because no
+  layout since then has missed.
