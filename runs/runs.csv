@@ -25,3 +25,7 @@ be-4,5f743b8,final,28.6,0,4.3,0,0,15623,
 be-5,48bf950,final,43.7,0,12.5,0,0,,
 synthesis-3,5546103,synthesis,15,0,,,,13498.2,50619
 so-3,5546103,signoff,74.6,0,9.6,0,0,15605,59881
+be-6,ffc7d2a,final,74.8,0,11.4,0,,15656,60779
+be-7,ffc7d2a,final,74.4,0,7.7,0,,15531,59272
+be-8,ffc7d2a,final,34.7,0,8.5,0,,15481,58481
+be-9,f7863db,final,74.3,0,8.0,0,,15469,58471
