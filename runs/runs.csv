@@ -29,3 +29,4 @@ be-6,ffc7d2a,final,74.8,0,11.4,0,,15656,60779
 be-7,ffc7d2a,final,74.4,0,7.7,0,,15531,59272
 be-8,ffc7d2a,final,34.7,0,8.5,0,,15481,58481
 be-9,f7863db,final,74.3,0,8.0,0,,15469,58471
+so-4,ba91c92,signoff,79.8,0,7.9,0,0,,58463

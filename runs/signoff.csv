@@ -2,16 +2,16 @@ name,figure,value
 pdec,bench_decode_cycles,4557
 pdec,bench_passthrough_cycles,2
 pdec,bench_resync_cycles,48
-pdec,cell_area_um2,9166.99
+pdec,cell_area_um2,9031.32
 pdec,core_area_um2,31897.5
 pdec,die_area_um2,33472.6
 pdec,excepted_endpoints,1052
 pdec,exceptions,11
-pdec,hold_slack_ns,0.009573
+pdec,hold_slack_ns,0.00786
 pdec,max_delays_ns,0.941
 pdec,period_ns,0.941
-pdec,power_mw,70.0884
-pdec,setup_slack_ns,0.074555
-pdec,synth_cells,50611
-pdec,timed_endpoints,66986
-pdec,wire_length_um,473081
+pdec,power_mw,70.0782
+pdec,setup_slack_ns,0.079774
+pdec,synth_cells,50800
+pdec,timed_endpoints,66951
+pdec,wire_length_um,484891

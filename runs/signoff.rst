@@ -210,3 +210,99 @@ serves both corners, DRC read 72 of 357 windows, and the rtl check leaves 147 of
 39,957 compare points to 20,000 random cycles. The same seven mutants survive, at
 new line numbers. The record check was not compared in this run, because the run
 wrote the figures it would compare with.
+
+so-4
+----
+
+The closure changes since so-3: the locked limits carry the outline goal (the
+project's own copy of it was dropped), the message write buffer of ``pdec_msg``
+was removed as logic without a function (RTL freeze record), the layout ends with
+the ECO stage and sign-off and the views read its outputs, the clock tree has
+leaves of at most 16 registers, the scan chains are stitched again in leaf order
+after the tree and hold is repaired with a margin of 5 ps (backend record, be-6 to
+be-9), the abstract leaves the M9 supply straps open, the hand-off constraints
+stand alone, and ``make signoff`` runs ``views-check`` as well.
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+ba91c92 with an empty build folder and an empty home folder. It rebuilt the layout
+from the RTL, wrote the views, gave SIGNOFF PASS and renewed ``runs/signoff.csv``,
+and all seven own checks passed. It took 49 minutes. The ECO stage found no miss
+(+74.3 ps setup, +8.0 ps hold in its own extraction) and wrote ``eco.def`` equal to
+``final.def``, and the layout is byte for byte that of be-9.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  crossings    9 of 9 items passed, 289 s
+   PASS  equiv        6 of 6 items passed, 305 s
+   PASS  coverage     3 of 3 items passed, 328 s
+   PASS  bench        16 of 16 items passed, 366 s
+   PASS  slack        36 of 36 items passed, 404 s
+   PASS  lvs          7 of 7 items passed, 651 s
+   PASS  rtl          7 of 7 items passed, 1088 s
+   PASS  power        4 of 4 items passed, 1374 s
+   PASS  routing      6 of 6 items passed, 1497 s
+   PASS  gatesim      24 of 24 items passed, 1553 s
+   PASS  ir           2 of 2 items passed, 1723 s
+   PASS  clocks       16 of 16 items passed, 1802 s
+   PASS  drc          3 of 3 items passed, 1845 s
+           note: the deck ran on 72 of the die's 357 windows; --seed draws others
+           note: 73886 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1944 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50800 die_area_um2=33473 core_area_um2=31898 cell_area_um2=9031.3 wire_length_um=4.8489e+05 power_mw=70.078 period_ns=0.941 setup_slack_ns=0.079774 hold_slack_ns=0.00786 timed_endpoints=66951 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   == scan-flush
+   scan flush PASS: 9 chains
+   == views-check
+   views-check: 113 passed, 0 failed
+   == reset-x
+   reset_x_check: PASS: 72 samples of the readies, valids, dec_last and dec_pass, none unknown
+   7 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - so-3
+     - so-4
+   * - Setup, func, SS
+     - +74.6 ps
+     - +79.8 ps
+   * - Hold, FF
+     - +9.6 ps
+     - +7.9 ps
+   * - Setup, shift, SS
+     - +433.1 ps
+     - +456.1 ps
+   * - Clock skew, port registers from the mean
+     - 25 ps, 15 ps
+     - 22 ps, 13 ps
+   * - Static IR drop, VDD
+     - 0.85%
+     - 0.85%
+   * - Power, workload
+     - 70.1 mW
+     - 70.1 mW
+   * - Placed cells
+     - 59,881
+     - 58,463
+   * - Cells after synthesis
+     - 50,611
+     - 50,800
+   * - Mutants caught, all and control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 17 of 20
+
+The worst hold path ends at an APP macro's read address at FF, as before. The
+power of 70.1 mW holds 49.8 mW in the eight macros: 32.8 mW of internal power
+from their typical views on the workload and the specification's 17 mW
+(``macro_mw`` of the limits), which sign-off adds to each instance. The static
+drop is computed at that power. The notes of so-1 still hold: timing through the
+macros, power and IR drop rest on typical-only macro views, one set of RC rules
+serves both corners, DRC read 72 of 357 windows (the further seeds are below),
+and the rtl check leaves 150 of 39,936 compare points to 20,000 random cycles.
+Six mutants survive, the same as in so-3 less the one in the message write buffer,
+which went with the buffer (verification reference).
+
