@@ -77,7 +77,7 @@ mean arrival of the clock at the block's registers, each with a minimum of 0.
      - ``clk``, 375 ps
      - north
      - M5
-     - x = 100.860 to 112.284
+     - x = 100.860 to 111.804
    * - TRS
      - ``trs_data``, ``trs_valid``, ``trs_first``, ``trs_last``,
        ``trs_ready``
@@ -97,13 +97,13 @@ mean arrival of the clock at the block's registers, each with a minimum of 0.
      - ``clk``, 510 ps
      - west
      - M4
-     - y = 45.948 to 57.468
+     - y = 40.956 to 57.372
    * - Corrections
      - ``corr_freq``, ``corr_time``, ``corr_valid``
      - ``clk``, 510 ps
      - west
      - M4
-     - y = 51.708 to 57.084, among the ``dec_*`` pins
+     - y = 50.748 to 57.468, among the ``dec_*`` pins
    * - Register ring
      - ``ring_in_data``, ``ring_in_valid``, ``ring_in_ready``,
        ``ring_out_data``, ``ring_out_valid``, ``ring_out_ready``
@@ -116,13 +116,13 @@ mean arrival of the clock at the block's registers, each with a minimum of 0.
      -
      - west
      - M4
-     - y = 104.412 and 136.188
+     - y = 104.412 and 136.572
    * - Clocks and resets
      - ``ring_clk``, ``ring_rst_n``
      -
      - east
      - M4
-     - y = 74.652 and 74.748
+     - y = 78.492 and 74.652
    * - Scan
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``, 4.0 ns in mode shift
@@ -134,7 +134,7 @@ mean arrival of the clock at the block's registers, each with a minimum of 0.
      - ``ring_clk``, 4.0 ns in mode shift
      - east
      - M4
-     - y = 87.900 and 88.092
+     - y = 87.900 and 80.604
    * - Scan
      - ``scan_en``
      - both clocks, 4.0 ns in mode shift
@@ -153,7 +153,7 @@ pins and the pins of chains 0 to 7 are placed at computed positions that never
 move. Every other group is held by the floorplan to a fixed stretch of its edge
 (floorplan reference, section Pin plan), and the pin placer orders the pins
 inside that stretch, so they can shift by a few micrometres when the netlist
-changes. The coordinates above are those of the so-3 layout.
+changes. The coordinates above are those of the so-4 layout.
 
 Clocks
 ------
@@ -169,20 +169,21 @@ Clocks
    * - ``clk``
      - 941 ps
      - 10 ns
-     - 240 ps
-     - 148 ps
+     - 251 ps
+     - 155 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 123 ps
-     - 72 ps
+     - 114 ps
+     - 67 ps
 
 The mean arrival is the insertion delay from the clock pin to the block's
 registers, the midpoint of early and late arrival averaged over every register.
-The figures were measured with the block's constraints on a rebuild of the so-3
-layout from the same sources, with the flow's own extraction, and are renewed
-with the next sign-off run. In so-3 the clock skew was 25 ps and the port
-registers lay within 15 ps of the mean. Because every budget counts from the
+The figures are those of run so-4, measured in one session for each corner on
+the routed layout with its extracted parasitics when the views were written.
+Sign-off's clock check gave the same means within 1.2 ps (250 and 155 ps for
+``clk``, 113 and 67 ps for ``ring_clk``), a clock skew of 22 ps and port
+registers within 13 ps of the mean. Because every budget counts from the
 mean arrival, the top must clock its own registers on a port path near that
 arrival.
 
@@ -245,9 +246,10 @@ clock gate passes the clock while ``scan_en`` is high. Chains 0 to 7 hold the
 flops on ``clk`` in eight bands of equal count from north to south, and chain 8
 holds the flops on ``ring_clk``. ``SDFH`` has only an inverted output, so a
 chain with an odd number of flops shows its input inverted at ``scan_out``. The
-chains are stitched by location after placement, so their order and lengths can
-change when the layout is rebuilt. The lengths below are those of the so-3
-layout.
+chains are stitched by location after placement and again in clock-leaf order
+after the clock tree, with their ends and lengths kept, so their order and
+lengths can change when the layout is rebuilt. The lengths below are those of
+the so-4 layout.
 
 .. list-table::
    :header-rows: 1
@@ -260,16 +262,16 @@ layout.
      - ``scan_out``
    * - 0
      - ``clk``
-     - 1,525
+     - 1,524
      - 149.052
      - 148.860
-     - inverted
+     - true
    * - 1
      - ``clk``
-     - 1,525
+     - 1,524
      - 129.516
      - 129.324
-     - inverted
+     - true
    * - 2
      - ``clk``
      - 1,525
@@ -278,16 +280,16 @@ layout.
      - inverted
    * - 3
      - ``clk``
-     - 1,526
+     - 1,524
      - 90.348
      - 90.156
      - true
    * - 4
      - ``clk``
-     - 1,525
+     - 1,524
      - 70.764
      - 70.572
-     - inverted
+     - true
    * - 5
      - ``clk``
      - 1,525
@@ -296,21 +298,21 @@ layout.
      - inverted
    * - 6
      - ``clk``
-     - 1,525
+     - 1,524
      - 31.596
      - 31.404
-     - inverted
+     - true
    * - 7
      - ``clk``
-     - 1,526
+     - 1,525
      - 12.060
      - 11.868
-     - true
+     - inverted
    * - 8
      - ``ring_clk``
      - 522
      - 87.900
-     - 88.092
+     - 80.604
      - true
 
 The stitch writes ``scan_chains.txt`` beside the layout, one line a chain with
@@ -336,7 +338,7 @@ from the cell rails through M5 and M6 straps at 2.7 um and M7 and M8 straps at
 
 The static drop of each rail is limited to 2% of the supply. Sign-off's
 analysis, which feeds every M9 strap along its length, gave 0.85% inside the
-block on ``VDD`` in run so-3, which is 43% of the limit. The drop of the top's
+block on ``VDD`` in run so-4 (0.78% on ``VSS``), which is 43% of the limit. The drop of the top's
 grid up to the straps adds to it, so 1.15% of the supply is left to the top.
 
 Power
@@ -350,23 +352,30 @@ Power
      - Run
    * - Whole block at the bench workload, sign-off
      - 70.1 mW
-     - so-3
-   * - Eight SRAM macros from their typical views, sign-off
-     - 49.8 mW (of 69.7 mW)
-     - be-2
-   * - Eight SRAM macros, specification's limits
+     - so-4
+   * - Logic, clock tree and registers
+     - 20.3 mW
+     - so-4
+   * - Eight SRAM macros, internal power of their typical views
+     - 32.8 mW
+     - so-4
+   * - Eight SRAM macros, specification's figures
      - 17 mW (1.5 mW for each APP macro, 3.0 mW for each message macro,
        2.0 mW for the reference macro)
-     -
+     - limits
 
-The top should plan its supply and its grid with 70.1 mW. That figure counts
-the macros at what their typical views give on the workload, about three times
-the 17 mW of the specification's limits. The block's grid was sized, and the
-placement stage checks its drop, with the limits' 17 mW, which understates the
-current that the macros draw. The workload runs back-to-back codewords at
-Z = 32, 24, 13 and 2, three of them for all ten iterations, with TRS bursts
-during the decodes. Glitch power is left out. Both sign-off figures rest on
-typical-only macro views and are estimates.
+Sign-off adds the specification's figure of each macro to the internal power
+that its typical view gives on the workload, so its 70.1 mW counts the macros
+at 49.8 mW, both figures together. The static drop of 0.85% was computed at
+that power. The top should plan its supply and its grid with 70.1 mW, because
+it is the figure at which the block's own drop was checked and it covers either
+reading of the macros. Taking the macros at the specification's 17 mW alone
+gives 37.3 mW, and the fake macros' views are no better a guide to their real
+power than the specification. The placement stage checks the grid with the
+17 mW alone. The workload runs back-to-back codewords at Z = 32, 24, 13 and 2,
+three of them for all ten iterations, with TRS bursts during the decodes.
+Glitch power is left out. All these figures rest on typical-only macro views
+and are estimates.
 
 What the top provides
 ---------------------
