@@ -1,13 +1,12 @@
 Hand-off views
 ==============
 
-The views were written by ``make views`` and read back by ``make views-check``
-on a layout of the current flow at commit 63c58a1. The layout's stage inputs
-(flow scripts, settings and constraints) are those of the flow up to this
-record, while its RTL still has the message write buffer that ffc7d2a removed.
-The view scripts and the check are those of commit d22418d. The run folder was
-``/var/cache/pdec/h1build``, a copy of the shared layout build, and the views
-were written from its ECO stage (``eco.odb``).
+The views of the signed-off layout were written by ``make views`` and read back by
+``make views-check`` in sign-off run so-4 (commit ba91c92, sign-off record), from
+the ECO stage's database (``eco.odb``). The check passed with 113 PASS lines and no
+FAIL. The scripts were developed on an earlier layout of the same flow (commit
+63c58a1, with the message write buffer that ffc7d2a removed, in a scratch build);
+where a figure below comes from that layout, it says so.
 
 Constraints for the top
 -----------------------
@@ -30,11 +29,14 @@ in both modes.
      - SS
      - FF
    * - ``clk``
-     - 240.451 ps
-     - 147.978 ps
+     - 250.575 ps
+     - 155.291 ps
    * - ``ring_clk``
-     - 123.210 ps
-     - 71.542 ps
+     - 113.663 ps
+     - 67.347 ps
+
+These are the arrivals of so-4. Sign-off's clock check of the same layout gave
+249.6, 155.0, 112.6 and 67.0 ps.
 
 The first model check failed on the ring ports: ``ring_in_ready`` had a setup
 slack of -3,498.35 ps. The crossing bounds of the block start at
@@ -57,14 +59,16 @@ arrivals alone.
 
 A number is less pessimistic than the reference pin of the block's own
 constraints, which takes the late arrival of one register for setup and its
-early arrival for hold, each with the 5% derate. On the netlist at SS the
-hand-off file gives 19.4 ps more slack at the inputs, in setup and hold alike,
-and 7.5 ps more at the outputs.
+early arrival for hold, each with the 5% derate. On the netlist of the earlier
+layout at SS the hand-off file gave 19.4 ps more slack at the inputs, in setup
+and hold alike, and 7.5 ps more at the outputs. This is open: the hand-off
+files could carry the late arrival in their maximum delays and the early one in
+their minimum delays.
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst port slack, mode func
+   * - Worst port slack, mode func, earlier layout
      - Block's constraints
      - Hand-off file
    * - SS, inputs, setup / hold
@@ -83,7 +87,7 @@ and 7.5 ps more at the outputs.
 Check results
 -------------
 
-``make views-check`` passed with 113 PASS lines and no FAIL in 22 s. It reads
+``make views-check`` passed with 113 PASS lines and no FAIL in so-4. It reads
 nothing but the views folder, the kit and the block's constraints (for the
 budgets) and the integration reference (for the abstract). The pins of
 ``pdec.lef``, the four Liberty models and ``pdec.v`` are the same 38 ports (786
@@ -102,39 +106,41 @@ port paths within 1 ps, except for the reset bounds noted below.
      - Netlist ports, setup / hold
      - Netlist whole block, setup / hold
    * - func, SS
-     - 92.69 / 66.47 ps
-     - 93.18 / 66.20 ps
-     - 68.65 / 33.13 ps
+     - 103.85 / 64.49 ps
+     - 103.69 / 64.89 ps
+     - 74.28 / 19.93 ps
    * - func, FF
-     - 224.49 / 31.48 ps
-     - 225.26 / 31.32 ps
-     - 225.26 / 9.40 ps
+     - 247.20 / 23.49 ps
+     - 247.12 / 23.81 ps
+     - 247.12 / 8.04 ps
    * - shift, SS
-     - 938.17 / 66.47 ps
-     - 835.79 / 66.20 ps
-     - 417.83 / 33.13 ps
+     - 944.88 / 34.62 ps
+     - 848.24 / 34.49 ps
+     - 438.72 / 19.93 ps
    * - shift, FF
-     - 952.16 / 25.17 ps
-     - 889.50 / 25.26 ps
-     - 700.07 / 9.40 ps
+     - 953.26 / 16.21 ps
+     - 895.66 / 16.32 ps
+     - 717.25 / 8.04 ps
 
 In mode shift the worst setup port is ``ring_rst_n``, bounded to 941 ps without
 clock latency. The model turns that bound into a setup check against
 ``ring_clk`` from which the ring clock tree has been taken, so its slack is
-about 100 ps larger than the netlist's. The parasitics leave 180 drivers
+about 100 ps larger than the netlist's. The parasitics leave 185 drivers
 unannotated, all adder outputs (``CON``) that drive no load.
 
 The abstract matches the integration reference in its outline, its supply
-straps and its signal pins, and blocks M1 to M9 over the whole die. Its
-obstructions also cover every pin shape (786 signal pins and the 38 supply
-straps), and the six threshold-voltage implant layers are blocked as well. The
-reference says the layers are blocked outside the pins.
+straps and its signal pins, and blocks M1 to M9 over the whole die outside the
+pins. On the earlier layout its M9 obstruction also covered the supply straps,
+so a top could not have joined them with its own M9, M9 being the kit's top
+routing layer. The abstract now leaves the straps open on M9, and so-4's check
+found the 786 signal pins under an obstruction of their own layer and the 38
+straps free. The six threshold-voltage implant layers are blocked as well.
 
 Bad inputs
 ----------
 
 ``make views-check-faults`` breaks one file of a linked copy of the views and
-requires a FAIL that names the fault. All four were caught:
+requires a FAIL that names the fault. On the earlier layout all four were caught:
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +164,7 @@ Not tried
 ---------
 
 The top's supply grid was not built, so the M9 connection to the straps is
-untried. The abstract blocks M9 over the straps, where the reference lets the
-top overlap them with its own M9. The GDS was only copied, not merged or
+untried. The GDS was only copied, not merged or
 checked at a top. The hand-off files were read by the router's timer only,
 whose ``clocks`` filter other timers may not have. Views of the placed layout
 (``VIEW_STAGE=place``) were not written. Whether the top's derates count again
