@@ -65,5 +65,8 @@ not allow. The port now takes whichever request comes, and the assertion
 meet on the three message macros in one cycle. All twelve sign-off runs and the two
 second seeds passed on the changed RTL; a scratch copy whose schedule asks for a
 read with every write failed ten of the twelve runs on that assertion (the two
-resync runs do not decode). The outline is kept (frozen core size).
+resync runs do not decode). The outline is kept (frozen core size). Synthesis of
+the changed RTL gave 50,800 cells in sign-off run so-4, against 50,611 in so-3;
+synthesis answers a small change of the RTL with a shift of a few hundred cells
+either way, as between synthesis-2 and synthesis-3.
 
