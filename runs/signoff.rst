@@ -306,3 +306,52 @@ and the rtl check leaves 150 of 39,936 compare points to 20,000 random cycles.
 Six mutants survive, the same as in so-3 less the one in the message write buffer,
 which went with the buffer (verification reference).
 
+DRC windows of so-4
+-------------------
+
+Sign-off's DRC reads a draw of 72 of the die's 357 windows (21 x 17, each about
+9.9 x 9.5 um) a run, and ``--seed`` draws others. On the GDS of so-4 the check was
+run alone four more times, each with its own output folder, in the clean clone of
+ba91c92 (``signoff run signoff/pdec.toml --only drc --seed N -j 4 --out ...``), for
+seeds 1, 2, 3 and 5. Seeds 2 to 5 were started together, and the run of seed 4,
+which drew the fewest windows not yet read, was stopped early to free its cores;
+the windows it had read are not counted. Every
+run passed, with no marker of a class that stock blocks do not have:
+
+.. code-block:: text
+
+   seed 1:  PASS  drc  3 of 3 items passed, 1786 s   75285 stock markers in 16 rules
+   seed 2:  PASS  drc  3 of 3 items passed, 1602 s   76822 stock markers in 15 rules
+   seed 3:  PASS  drc  3 of 3 items passed, 1608 s   74378 stock markers in 16 rules
+   seed 5:  PASS  drc  3 of 3 items passed, 1606 s   75389 stock markers in 15 rules
+
+``scripts/drc_windows.py`` locates each window that a run read by the vias of its
+window file and counts them over the runs (it stops on a folder without window
+files). The five runs together read 196 of the 357 windows; 161 were never read.
+Each further seed added fewer windows (72, 50, 34, 22 and 18), because the draw
+does not take the windows evenly: 58 of the windows never read lie mostly over a
+macro, and 53 on the ring of windows along the die edge. In the map below (north
+up, west left) ``#`` is a window read and ``.`` one never read::
+
+   ###......####..#.....
+   ##.##....#######..###
+   .#..#...########..#..
+   ...#..#..#######.....
+   ...##.##########..#.#
+   ..###..#####.#######.
+   ..###.######..#....#.
+   #.###.###.######...##
+   ..##..##########.....
+   ..####.#.#########...
+   ..###..##.######...#.
+   .#...#.#.##.##.#####.
+   .#######.#######..##.
+   ......####.####....#.
+   ...#..##.#######.....
+   #..#...##.#####......
+   .#.......#.#.#.....#.
+
+The 161 windows never read are unchecked by the kit's deck. The router's own
+check of the whole die (sign-off's routing check) found no violation, and the
+cells are the kit's, but neither stands in for the deck.
+

@@ -12,35 +12,50 @@ ASAP7 at 1.0625 GHz (941 ps) with eight SRAM macros and a register ring on its o
 
 ## Status
 
-The block is **signed off**. `make signoff` in a clean checkout of commit 5546103
-rebuilt everything from the RTL to the GDS and gave **SIGNOFF PASS** (28 checks passed,
+Release 1.0 of the block is **signed off**. `make signoff` in a clean checkout of commit
+ba91c92, with an empty build folder and an empty home folder, rebuilt everything from
+the RTL to the GDS and the hand-off views and gave **SIGNOFF PASS** (28 checks passed;
 frozen, antenna, rebuilt, levels, faults and record not applicable, the run having
-renewed the record), and every own check passed (run so-3, runs/signoff.rst). Timing through the three SRAM macros, power and
-IR drop rest on the macros' typical-only views and are estimates, and DRC ran on a
-sample of 72 of the die's 357 windows, as the run's notes say.
-
-The RTL was frozen at commit 03719ac with `LANES` = 32 and a die of 208.008 x 160.920
-um, and reopened for review findings DR-14 to DR-16 (a timing loop that removes a
-steady offset, and readies that wait for the configuration after a core reset) with
-the outline kept (runs/freeze.rst). The figures below come from sign-off run so-3.
+renewed the record), and all seven own checks passed (run so-4, runs/signoff.rst). The
+release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +74.6 ps | so-3 |
-| Hold, every mode and corner | positive | +9.6 ps (FF) | so-3 |
-| Setup, shift mode, SS | 10 ns | +433.1 ps | so-3 |
-| Clock skew / port registers from the mean | sign-off's bars | 25 ps / 15 ps | so-3 |
-| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | so-3, bench workload |
-| Correction after a burst's last element | at most 400 cycles | 48 cycles | so-3, bench workload |
-| Pass-through latency | exactly 2 cycles | 2 cycles on every beat | so-3, bench workload |
-| Outline | 1.3:1, 46% starting utilization | 203.688 x 156.600 um core, 46.1% | check-floorplan in so-3 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | so-3 |
-| Static IR drop | at most 2% per rail | 0.85% (estimate) | so-3 |
-| SLVT share | at most 32% of cells | 6.1% | check-cells in so-3 |
-| Router violations | none | 0 | so-3 |
-| DRC, LVS | kit deck, no new class | pass (DRC on 72 of 357 windows) | so-3 |
-| Placed cells | about 50,000 | 59,881 with clock and hold buffers, taps and fill excluded | so-3 |
-| Power, workload | | 70.1 mW (estimate) | so-3 |
+| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +79.8 ps | so-4 |
+| Hold, every mode and corner | positive | +7.9 ps (FF) | so-4 |
+| Setup, shift mode, SS | 10 ns | +456.1 ps | so-4 |
+| Clock skew / port registers from the mean | sign-off's bars | 22 ps / 13 ps | so-4 |
+| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | so-4, bench workload |
+| Correction after a burst's last element | at most 400 cycles | 48 cycles | so-4, bench workload |
+| Pass-through latency | exactly 2 cycles | 2 cycles on every beat | so-4, bench workload |
+| Outline | 1.3:1, 46% starting utilization, die at most 33,473 um2 | 208.008 x 160.920 um die (33,472.6 um2), 203.688 x 156.600 um core, 46.1% | so-4 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | so-4 |
+| Static IR drop | at most 2% per rail | 0.85% VDD, 0.78% VSS (estimate) | so-4 |
+| SLVT share | at most 32% of cells | 4.3% | check-cells in so-4 |
+| Router violations | none | 0 | so-4 |
+| DRC, LVS | kit deck, no new class | pass | so-4 and the DRC seed runs |
+| Placed cells | about 50,000 | 58,463 with clock and hold buffers, taps and fill excluded | so-4 |
+| Power, workload | | 70.1 mW (estimate) | so-4 |
+| Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 27 of 30 and 17 of 20 mutants | so-4 |
+
+Closed since the last release candidate: the outline is a goal of the locked limits;
+the layout that sign-off reads is the one that `make layout` ends with (the ECO stage,
+which passes a clean layout through unchanged) and the one the views are written
+from; the message write buffer, which served no function, is gone; hold buffers fell
+from about 6,400 to 4,100 with the scan chains stitched in clock-leaf order and a hold
+margin of 5 ps (runs/backend.rst); the views stand alone and are read back as the top
+would read them (runs/views.rst).
+
+Open, each written down where it is measured:
+- Timing through the three SRAM macro types, power and IR drop rest on their
+  typical-only views, and one set of RC rules serves both corners.
+- Sign-off's DRC reads 72 of the die's 357 windows a run; the windows read by the
+  runs together, and those never read, are counted in runs/signoff.rst.
+- Six mutants survive, each explained in doc/verification.rst, and one branch (the
+  positive saturation of the frequency correction) is never taken.
+- The hand-off constraints count from the mean clock arrival, which leaves the top
+  slightly less margin at the ports than the block's own constraints (runs/views.rst).
+- Placed cells are about 58,500 against a plan of about 50,000, with `LANES` = 32.
 
 Runs are recorded in runs/ (runs/runs.csv is the table). The design is one flat level,
 so there is no hierarchy to time flat.
@@ -64,8 +79,9 @@ packages first. It takes about 16 minutes on 8 threads.
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, grid, scan swap, global placement, stitching, detailed placement |
-| `make layout` | clock tree, repair at both corners, routing, fill, GDS, ECO stage |
-| `make views` | hand-off views in build/pdec/views: GDS, LEF, Liberty at SS and FF, scan netlist, SPEF, SDC |
+| `make layout` | clock tree, scan chains in leaf order, repair at both corners, routing, fill, ECO stage, GDS |
+| `make views` | hand-off views in build/pdec/views: GDS, LEF, Liberty of both modes at SS and FF, scan netlist, SPEF, one SDC for each mode and corner |
+| `make views-check` | reads the views alone, as the modem top would (runs/views.rst) |
 | `make signoff` | the layout and views, the whole sign-off run and every own check |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make early` | early sign-off on the placed layout |
@@ -93,5 +109,6 @@ platform is read from `$FLOW_HOME`.
 | doc/integration.rst | what the modem top needs: views, pins, clocks, resets, scan, supply |
 | doc/verification.rst | model, bench runs, assertions, coverage, mutants and own checks |
 | doc/design_review.rst | the plan review's findings and what covers each |
+| doc/release.rst | the release note of 1.0 |
 | runs/ | synthesis, placement and back-end runs, the freeze, and the run table |
 | model/README.rst | the reference model |
