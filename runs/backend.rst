@@ -271,10 +271,10 @@ finds nothing. The taps stay.
 GDS
 ---
 
-``flow/gds.py`` reads the final DEF in KLayout with the platform's layer map
-(``asap7.lyt``), the technology and cell LEF by full path and the cells' GDS of
-all three flavors, and writes ``build/pdec/final.gds`` with the top cell
-``pdec``. The pins of the design come in on datatype 251 alone and are copied
+``flow/gds.py`` reads the DEF of the ECO stage in KLayout with the platform's
+layer map (``asap7.lyt``), the technology and cell LEF by full path and the
+cells' GDS of all three flavors, and writes ``build/pdec/eco.gds`` with the top
+cell ``pdec`` (``make finish`` writes ``final.gds`` the same way). The pins of the design come in on datatype 251 alone and are copied
 to datatype 0 as metal of the top. The kit ships no layout of the fake
 memories, so the three macro cells stay empty (``fake.*``) and any other cell
 without a layout stops the merge, as does a stream without vias.
