@@ -9,18 +9,21 @@ the interface specification and the integration reference.
 Sign-off
 --------
 
-``make signoff`` in a clean clone of commit ba91c92, with an empty build folder
-and an empty home folder, rebuilt the block from the RTL to the GDS and the
-views, gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels,
-faults and record not applicable) and passed all seven own checks (run so-4,
-sign-off record). The commits after ba91c92 change documents only, so every
-built file of the release is that of so-4.
+The release commit is 0cf547a. ``make signoff SIGNOFF_ARGS=--release`` in a clean
+clone of it, with an empty build folder and an empty home folder, rebuilt the
+block from the RTL to the GDS and the views and gave SIGNOFF PASS under the
+release bars, with nothing open: 29 checks passed (frozen, antenna, rebuilt,
+levels and faults not applicable), and all seven own checks passed (run so-5,
+sign-off record). Its layout, netlist, abstract, parasitics and timing models are
+byte for byte those of run so-4 at commit ba91c92, the closure run, and its
+figures equal so-4's. The commits after 0cf547a add the
+records of so-5 and of the last DRC seeds and change no built file.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - so-4
+     - so-5
    * - Setup, func, SS / FF
      - +79.8 / +236.9 ps
    * - Setup, shift, SS / FF
@@ -48,7 +51,8 @@ views-check`` read them in fresh sessions with nothing else but the kit: the
 abstract was placed and its 786 signal pins reached by routing, the models and
 the netlist with its parasitics were timed with the views' constraints in both
 modes at both corners, and the pins of the abstract, the models and the netlist
-were found to be one set. It passed with 113 checks in so-4 (views run record).
+were found to be one set. It passed with 113 checks in so-4 and so-5 (views run
+record).
 
 Known limitations
 -----------------
@@ -57,10 +61,11 @@ Known limitations
   typical-only views with a 10% derate, and one set of RC rules serves both
   corners, so these figures are estimates.
 - Sign-off counts each macro at its typical view's internal power plus the
-  specification's figure for it. The top plans with the 70.1 mW of so-4
+  specification's figure for it. The top plans with the 70.1 mW of so-5
   (integration reference, Power).
-- Sign-off's DRC reads 72 of the die's 357 windows a run. The windows read by
-  all runs together, and those that none read, are in the sign-off record.
+- Sign-off's DRC reads 72 of the die's 357 windows a run. Seven draws on the
+  released GDS read 224 windows, all clean; 133 were never read, mostly over the
+  macros and along the die edge (sign-off record).
 - Six mutants survive and one branch is never taken, each explained in the
   verification reference.
 - The hand-off constraints count from the mean clock arrival and leave the top

@@ -311,12 +311,13 @@ DRC windows of so-4
 
 Sign-off's DRC reads a draw of 72 of the die's 357 windows (21 x 17, each about
 9.9 x 9.5 um) a run, and ``--seed`` draws others. On the GDS of so-4 the check was
-run alone four more times, each with its own output folder, in the clean clone of
-ba91c92 (``signoff run signoff/pdec.toml --only drc --seed N -j 4 --out ...``), for
-seeds 1, 2, 3 and 5. Seeds 2 to 5 were started together, and the run of seed 4,
-which drew the fewest windows not yet read, was stopped early to free its cores;
-the windows it had read are not counted. Every
-run passed, with no marker of a class that stock blocks do not have:
+run alone six more times, each with its own output folder, in the clean clone of
+ba91c92 (``signoff run signoff/pdec.toml --only drc --seed N -j 4 --out ...``, -j 3
+for the last two), for seeds 1, 2, 3, 5, 6 and 9. Runs of seeds 4, 7, 8, 10 and 11
+were started beside them and stopped once their window files showed that they
+drew fewest windows not yet read, to free their cores; the windows they had read
+are not counted. so-5 drew the same windows as so-4. Every run passed, with no
+marker of a class that stock blocks do not have:
 
 .. code-block:: text
 
@@ -324,34 +325,76 @@ run passed, with no marker of a class that stock blocks do not have:
    seed 2:  PASS  drc  3 of 3 items passed, 1602 s   76822 stock markers in 15 rules
    seed 3:  PASS  drc  3 of 3 items passed, 1608 s   74378 stock markers in 16 rules
    seed 5:  PASS  drc  3 of 3 items passed, 1606 s   75389 stock markers in 15 rules
+   seed 6:  PASS  drc  3 of 3 items passed, 2128 s   75759 stock markers in 16 rules
+   seed 9:  PASS  drc  3 of 3 items passed, 1988 s   73900 stock markers in 16 rules
 
 ``scripts/drc_windows.py`` locates each window that a run read by the vias of its
 window file and counts them over the runs (it stops on a folder without window
-files). The five runs together read 196 of the 357 windows; 161 were never read.
-Each further seed added fewer windows (72, 50, 34, 22 and 18), because the draw
-does not take the windows evenly: 58 of the windows never read lie mostly over a
-macro, and 53 on the ring of windows along the die edge. In the map below (north
-up, west left) ``#`` is a window read and ``.`` one never read::
+files). The seven draws together read 224 of the 357 windows; 133 were never
+read. Each further seed added fewer windows (72, 50, 34, 22, 18, 14 and 14),
+because the draw does not take the windows evenly: 55 of the windows never read
+lie mostly over a macro, and 50 on the ring of windows along the die edge. In
+the map below (north up, west left) ``#`` is a window read and ``.`` one never
+read::
 
-   ###......####..#.....
+   ####.....####..#.....
    ##.##....#######..###
-   .#..#...########..#..
-   ...#..#..#######.....
+   .#..#.#.########..##.
+   ..##..#.########.....
    ...##.##########..#.#
-   ..###..#####.#######.
-   ..###.######..#....#.
-   #.###.###.######...##
-   ..##..##########.....
-   ..####.#.#########...
-   ..###..##.######...#.
-   .#...#.#.##.##.#####.
-   .#######.#######..##.
-   ......####.####....#.
-   ...#..##.#######.....
-   #..#...##.#####......
-   .#.......#.#.#.....#.
+   .####..#####.#######.
+   ..###.#######.##...#.
+   #.###.##########..###
+   ..###.##########...#.
+   .#######.#########...
+   ..###.###.######.#.#.
+   ##.#.######.########.
+   .###############..##.
+   ....#.##########...#.
+   ...#..##########.....
+   #..#...########......
+   .#.......###.#.....#.
 
-The 161 windows never read are unchecked by the kit's deck. The router's own
+The 133 windows never read are unchecked by the kit's deck. The router's own
 check of the whole die (sign-off's routing check) found no violation, and the
 cells are the kit's, but neither stands in for the deck.
+
+so-5, release 1.0
+-----------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--release`` ran in a fresh clone of commit
+0cf547a, the release commit, with an empty build folder and an empty home folder.
+The commits between ba91c92 and 0cf547a change documents and add the script that
+counts DRC windows, none of which the build reads. With the release bars, under which nothing may be open, sign-off gave SIGNOFF
+PASS, and all seven own checks passed. It took 45 minutes. The layout, the netlist,
+the abstract, the parasitics and the timing models are byte for byte those of so-4,
+and every figure equals so-4's, so the record check passed against the figures that
+so-4 wrote.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 397 s
+   PASS  lvs          7 of 7 items passed, 588 s
+   PASS  rtl          7 of 7 items passed, 1127 s
+   PASS  power        4 of 4 items passed, 1212 s
+   PASS  ir           2 of 2 items passed, 1549 s
+   PASS  clocks       16 of 16 items passed, 1652 s
+   PASS  drc          3 of 3 items passed, 1724 s
+   PASS  mutants      2 of 2 items passed, 1800 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50800 die_area_um2=33473 core_area_um2=31898 cell_area_um2=9031.3 wire_length_um=4.8489e+05 power_mw=70.078 period_ns=0.941 setup_slack_ns=0.079774 hold_slack_ns=0.00786 timed_endpoints=66951 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ok: SLVT 4.3% of 58463 cells, at most 32% (RVT 83.8%, LVT 11.9%, SLVT 4.3%)
+   scan flush PASS: 9 chains
+   views-check: 113 passed, 0 failed
+   reset_x_check: PASS: 72 samples of the readies, valids, dec_last and dec_pass, none unknown
+   7 passed, 0 failed
+
+In so-4 and so-5 alike, once sign-off had written the checksum of the judged DEF
+beside its parasitics, the own check ``check-cells`` made the ECO stage run again,
+now on sign-off's parasitics. It found setup at +79.8 ps and hold at +7.9 ps,
+sign-off's own figures, passed the layout through unchanged, and the views were
+written again, equal to the first.
 

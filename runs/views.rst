@@ -167,5 +167,7 @@ The top's supply grid was not built, so the M9 connection to the straps is
 untried. The GDS was only copied, not merged or
 checked at a top. The hand-off files were read by the router's timer only,
 whose ``clocks`` filter other timers may not have. Views of the placed layout
-(``VIEW_STAGE=place``) were not written. Whether the top's derates count again
+(``VIEW_STAGE=place``) were not written. The comment above the arrivals in each
+hand-off constraint file names the build folder that they were measured in, which
+means nothing at the top and differs between two builds of the same layout. Whether the top's derates count again
 on top of those in the models was not examined.

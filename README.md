@@ -12,31 +12,32 @@ ASAP7 at 1.0625 GHz (941 ps) with eight SRAM macros and a register ring on its o
 
 ## Status
 
-Release 1.0 of the block is **signed off**. `make signoff` in a clean checkout of commit
-ba91c92, with an empty build folder and an empty home folder, rebuilt everything from
-the RTL to the GDS and the hand-off views and gave **SIGNOFF PASS** (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record not applicable, the run having
-renewed the record), and all seven own checks passed (run so-4, runs/signoff.rst). The
-release note is doc/release.rst.
+Release 1.0 of the block is **signed off**. `make signoff SIGNOFF_ARGS=--release` in a
+clean checkout of the release commit 0cf547a, with an empty build folder and an empty
+home folder, rebuilt everything from the RTL to the GDS and the hand-off views and gave
+**SIGNOFF PASS** under the release bars (29 checks passed; frozen, antenna, rebuilt,
+levels and faults not applicable), and all seven own checks passed (run so-5,
+runs/signoff.rst). Its layout, netlist, abstract, parasitics and timing models are byte
+for byte those of run so-4 at commit ba91c92, whose figures it repeats. The release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +79.8 ps | so-4 |
-| Hold, every mode and corner | positive | +7.9 ps (FF) | so-4 |
-| Setup, shift mode, SS | 10 ns | +456.1 ps | so-4 |
-| Clock skew / port registers from the mean | sign-off's bars | 22 ps / 13 ps | so-4 |
-| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | so-4, bench workload |
-| Correction after a burst's last element | at most 400 cycles | 48 cycles | so-4, bench workload |
-| Pass-through latency | exactly 2 cycles | 2 cycles on every beat | so-4, bench workload |
-| Outline | 1.3:1, 46% starting utilization, die at most 33,473 um2 | 208.008 x 160.920 um die (33,472.6 um2), 203.688 x 156.600 um core, 46.1% | so-4 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | so-4 |
-| Static IR drop | at most 2% per rail | 0.85% VDD, 0.78% VSS (estimate) | so-4 |
-| SLVT share | at most 32% of cells | 4.3% | check-cells in so-4 |
-| Router violations | none | 0 | so-4 |
-| DRC, LVS | kit deck, no new class | pass | so-4 and the DRC seed runs |
-| Placed cells | about 50,000 | 58,463 with clock and hold buffers, taps and fill excluded | so-4 |
-| Power, workload | | 70.1 mW (estimate) | so-4 |
-| Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 27 of 30 and 17 of 20 mutants | so-4 |
+| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +79.8 ps | so-5 |
+| Hold, every mode and corner | positive | +7.9 ps (FF) | so-5 |
+| Setup, shift mode, SS | 10 ns | +456.1 ps | so-5 |
+| Clock skew / port registers from the mean | sign-off's bars | 22 ps / 13 ps | so-5 |
+| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | so-5, bench workload |
+| Correction after a burst's last element | at most 400 cycles | 48 cycles | so-5, bench workload |
+| Pass-through latency | exactly 2 cycles | 2 cycles on every beat | so-5, bench workload |
+| Outline | 1.3:1, 46% starting utilization, die at most 33,473 um2 | 208.008 x 160.920 um die (33,472.6 um2), 203.688 x 156.600 um core, 46.1% | so-5 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | so-5 |
+| Static IR drop | at most 2% per rail | 0.85% VDD, 0.78% VSS (estimate) | so-5 |
+| SLVT share | at most 32% of cells | 4.3% | check-cells in so-5 |
+| Router violations | none | 0 | so-5 |
+| DRC, LVS | kit deck, no new class | pass | so-5 and the DRC seed runs |
+| Placed cells | about 50,000 | 58,463 with clock and hold buffers, taps and fill excluded | so-5 |
+| Power, workload | | 70.1 mW (estimate) | so-5 |
+| Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 27 of 30 and 17 of 20 mutants | so-5 |
 
 Closed since the last release candidate: the outline is a goal of the locked limits;
 the layout that sign-off reads is the one that `make layout` ends with (the ECO stage,
