@@ -63,8 +63,8 @@ Known limitations
 - Sign-off counts each macro at its typical view's internal power plus the
   specification's figure for it. The top plans with the 70.1 mW of so-5
   (integration reference, Power).
-- Sign-off's DRC reads 72 of the die's 357 windows a run. Seven draws on the
-  released GDS read 224 windows, all clean; 133 were never read, mostly over the
+- Sign-off's DRC reads 72 of the die's 357 windows a run. Ten draws on the
+  released GDS read 248 windows, all clean; 109 were never read, mostly over the
   macros and along the die edge (sign-off record).
 - Six mutants survive and one branch is never taken, each explained in the
   verification reference.

@@ -310,14 +310,15 @@ DRC windows of so-4
 -------------------
 
 Sign-off's DRC reads a draw of 72 of the die's 357 windows (21 x 17, each about
-9.9 x 9.5 um) a run, and ``--seed`` draws others. On the GDS of so-4 the check was
-run alone six more times, each with its own output folder, in the clean clone of
-ba91c92 (``signoff run signoff/pdec.toml --only drc --seed N -j 4 --out ...``, -j 3
-for the last two), for seeds 1, 2, 3, 5, 6 and 9. Runs of seeds 4, 7, 8, 10 and 11
-were started beside them and stopped once their window files showed that they
-drew fewest windows not yet read, to free their cores; the windows they had read
-are not counted. so-5 drew the same windows as so-4. Every run passed, with no
-marker of a class that stock blocks do not have:
+9.9 x 9.5 um) a run, and ``--seed`` draws others. On the GDS of so-4, which is
+also that of the release, the check was run alone nine more times, each with its
+own output folder, in the clean clone of ba91c92 (``signoff run signoff/pdec.toml
+--only drc --seed N -j 4 --out ...``, -j 3 from seed 6 on), for seeds 1, 2, 3, 5,
+6, 9, 14, 15 and 17. Runs of seeds 4, 7, 8, 10, 11, 12, 13 and 16 were started
+beside them and stopped once their window files showed that they drew the fewest
+windows not yet read, to free their cores; the windows they had read are not
+counted. so-5 drew the same windows as so-4. Every run passed, with no marker of
+a class that stock blocks do not have:
 
 .. code-block:: text
 
@@ -327,35 +328,38 @@ marker of a class that stock blocks do not have:
    seed 5:  PASS  drc  3 of 3 items passed, 1606 s   75389 stock markers in 15 rules
    seed 6:  PASS  drc  3 of 3 items passed, 2128 s   75759 stock markers in 16 rules
    seed 9:  PASS  drc  3 of 3 items passed, 1988 s   73900 stock markers in 16 rules
+   seed 14: PASS  drc  3 of 3 items passed, 2031 s   74715 stock markers in 16 rules
+   seed 15: PASS  drc  3 of 3 items passed, 1960 s   73762 stock markers in 16 rules
+   seed 17: PASS  drc  3 of 3 items passed, 2000 s   74406 stock markers in 16 rules
 
 ``scripts/drc_windows.py`` locates each window that a run read by the vias of its
 window file and counts them over the runs (it stops on a folder without window
-files). The seven draws together read 224 of the 357 windows; 133 were never
-read. Each further seed added fewer windows (72, 50, 34, 22, 18, 14 and 14),
-because the draw does not take the windows evenly: 55 of the windows never read
-lie mostly over a macro, and 50 on the ring of windows along the die edge. In
-the map below (north up, west left) ``#`` is a window read and ``.`` one never
-read::
+files). The ten draws together read 248 of the 357 windows; 109 were never read.
+Each further seed added fewer windows (72, 50, 34, 22, 18, 14, 14, 10, 6 and 8),
+and the last round of previews found no seed that would add more than 10, because
+the draw does not take the windows evenly: 48 of the windows never read lie
+mostly over a macro, and 45 on the ring of windows along the die edge. In the map
+below (north up, west left) ``#`` is a window read and ``.`` one never read::
 
    ####.....####..#.....
    ##.##....#######..###
-   .#..#.#.########..##.
-   ..##..#.########.....
-   ...##.##########..#.#
-   .####..#####.#######.
-   ..###.#######.##...#.
-   #.###.##########..###
+   .#.##.#.########..##.
+   ..###.#.########..##.
+   .####.##########..#.#
+   .####.##############.
    ..###.##########...#.
-   .#######.#########...
-   ..###.###.######.#.#.
+   #.###.##########..###
+   ..##############...#.
+   ##################...
+   ..##################.
    ##.#.######.########.
    .###############..##.
    ....#.##########...#.
-   ...#..##########.....
-   #..#...########......
-   .#.......###.#.....#.
+   ...#..###########..#.
+   #..#...#########...#.
+   .##..#...###.##..#.#.
 
-The 133 windows never read are unchecked by the kit's deck. The router's own
+The 109 windows never read are unchecked by the kit's deck. The router's own
 check of the whole die (sign-off's routing check) found no violation, and the
 cells are the kit's, but neither stands in for the deck.
 
