@@ -3,6 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build/pdec
 THREADS ?= 8
+VIEW_JOBS ?= 4
 LANES ?= 32
 # the memory wrappers hold exactly 32 lanes (specification, Other lane counts)
 ifneq ($(LANES),32)
@@ -74,7 +75,8 @@ signoff-run: layout
 	exit $$status
 
 signoff:
-	@$(MAKE) --no-print-directory layout views
+	@$(MAKE) --no-print-directory layout
+	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) views
 	@$(call run_steps,$(SIGNOFF_STEPS))
 
 .PHONY: signoff-run

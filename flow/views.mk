@@ -12,9 +12,10 @@ VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW
 VIEW_FILES = $(VIEW_DIR)/pdec.lef $(VIEW_DIR)/pdec.v $(VIEW_DIR)/pdec.spef $(VIEW_LIBS) $(VIEW_SDCS) \
 	$(if $(filter place,$(VIEW_STAGE)),,$(VIEW_DIR)/pdec.gds)
 SDC_SOURCES = constraints/pdec_common.sdc flow/views_sdc.py
+VIEW_COMMON = $(FLOW_COMMON) flow/views_stamp.tcl
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
 
-.PHONY: views views-check views-check-faults scan-flush scan-flush-faults check-cells check-cells-faults
+.PHONY: views views-update views-check views-check-faults scan-flush scan-flush-faults check-cells check-cells-faults
 
 # Files of earlier views that these no longer write are removed, so that the
 # top finds only what is current.
@@ -28,27 +29,43 @@ $(VIEW_WORK)/%.sdc: constraints/pdec_%.sdc $(SDC_SOURCES)
 	$(PYTHON) flow/views_sdc.py --no-driver $< -o $@
 
 # constraints for the top, one for each mode and corner
-# The mean clock arrivals come from a session of their own with only that
-# corner's Liberty and the block's own constraints, and are written in as
-# numbers, so that the top needs no sign-off helper.
+# Every port gets the clock arrival that the block's own constraints give it,
+# written in as a number so that the top needs no sign-off helper. A session
+# of one corner with the block's own constraints gives the mean arrivals and
+# the port slacks; a second one times the file written from the means, and
+# the gap between the two moves each port onto the block's own slack.
 define handoff_sdc
-$(VIEW_WORK)/arrival_$(1)_$(2).txt: $(VIEW_DB) $(VIEW_DIR)/pdec.spef constraints/pdec_$(1).sdc \
-		constraints/pdec_common.sdc $(SIGNOFF_SDC) flow/views_timing.tcl $(FLOW_COMMON)
+$(VIEW_WORK)/arrival_$(1)_$(2).txt $(VIEW_WORK)/own_$(1)_$(2).slacks &: $(VIEW_DB) $(VIEW_DIR)/pdec.spef \
+		constraints/pdec_$(1).sdc constraints/pdec_common.sdc $(SIGNOFF_SDC) flow/views_timing.tcl $(VIEW_COMMON)
 	@mkdir -p $(VIEW_WORK) $(BUILD)/logs
-	@$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_SDC=constraints/pdec_$(1).sdc VIEW_ARRIVALS=$$@.new \
+	@$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_SDC=constraints/pdec_$(1).sdc \
+	  VIEW_ARRIVALS=$(VIEW_WORK)/arrival_$(1)_$(2).txt.new VIEW_SLACKS=$(VIEW_WORK)/own_$(1)_$(2).slacks.new \
 	  $(PNR) -exit flow/views_timing.tcl > $(BUILD)/logs/views_arrival_$(1)_$(2).log 2>&1 || \
 	  { tail -n 30 $(BUILD)/logs/views_arrival_$(1)_$(2).log; exit 1; }
-	@mv $$@.new $$@
+	@mv $(VIEW_WORK)/arrival_$(1)_$(2).txt.new $(VIEW_WORK)/arrival_$(1)_$(2).txt
+	@mv $(VIEW_WORK)/own_$(1)_$(2).slacks.new $(VIEW_WORK)/own_$(1)_$(2).slacks
 	@grep '^views: mean arrival' $(BUILD)/logs/views_arrival_$(1)_$(2).log
 
-$(VIEW_DIR)/pdec_$(1)_$(2).sdc: constraints/pdec_$(1).sdc $(VIEW_WORK)/arrival_$(1)_$(2).txt $(SDC_SOURCES)
-	@mkdir -p $(VIEW_DIR)
+$(VIEW_WORK)/mean_$(1)_$(2).sdc: constraints/pdec_$(1).sdc $(VIEW_WORK)/arrival_$(1)_$(2).txt $(SDC_SOURCES)
 	$(PYTHON) flow/views_sdc.py --arrivals $(VIEW_WORK)/arrival_$(1)_$(2).txt $$< -o $$@
+
+$(VIEW_WORK)/mean_$(1)_$(2).slacks: $(VIEW_WORK)/mean_$(1)_$(2).sdc $(VIEW_DB) $(VIEW_DIR)/pdec.spef \
+		flow/views_timing.tcl $(VIEW_COMMON)
+	@$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_SDC=$$< VIEW_SLACKS=$$@.new \
+	  $(PNR) -exit flow/views_timing.tcl > $(BUILD)/logs/views_mean_$(1)_$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/logs/views_mean_$(1)_$(2).log; exit 1; }
+	@mv $$@.new $$@
+
+$(VIEW_DIR)/pdec_$(1)_$(2).sdc: constraints/pdec_$(1).sdc $(VIEW_WORK)/arrival_$(1)_$(2).txt \
+		$(VIEW_WORK)/own_$(1)_$(2).slacks $(VIEW_WORK)/mean_$(1)_$(2).slacks $(SDC_SOURCES)
+	@mkdir -p $(VIEW_DIR)
+	$(PYTHON) flow/views_sdc.py --arrivals $(VIEW_WORK)/arrival_$(1)_$(2).txt \
+	  --slacks $(VIEW_WORK)/own_$(1)_$(2).slacks $(VIEW_WORK)/mean_$(1)_$(2).slacks $$< -o $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # abstract, netlist and parasitics in one session
-$(VIEW_DIR)/pdec.lef $(VIEW_DIR)/pdec.v $(VIEW_DIR)/pdec.spef &: $(VIEW_DB) flow/views_abstract.tcl $(FLOW_COMMON)
+$(VIEW_DIR)/pdec.lef $(VIEW_DIR)/pdec.v $(VIEW_DIR)/pdec.spef &: $(VIEW_DB) flow/views_abstract.tcl $(VIEW_COMMON)
 	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
 	@echo "views: abstract, netlist and parasitics of $(VIEW_STAGE)"
 	@start=$$(date +%s); \
@@ -58,7 +75,7 @@ $(VIEW_DIR)/pdec.lef $(VIEW_DIR)/pdec.v $(VIEW_DIR)/pdec.spef &: $(VIEW_DB) flow
 
 # timing models, one session for each corner and mode
 define timing_view
-$(VIEW_DIR)/pdec_$(1)$(2).lib: $(VIEW_DB) $(VIEW_DIR)/pdec.spef $(VIEW_WORK)/$(3).sdc flow/views_timing.tcl $(FLOW_COMMON)
+$(VIEW_DIR)/pdec_$(1)$(2).lib: $(VIEW_DB) $(VIEW_DIR)/pdec.spef $(VIEW_WORK)/$(3).sdc flow/views_timing.tcl $(VIEW_COMMON)
 	@echo "views: $(3) timing model at $(2)"
 	@start=$$$$(date +%s); \
 	$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_LIB=$$@ \
@@ -68,6 +85,15 @@ $(VIEW_DIR)/pdec_$(1)$(2).lib: $(VIEW_DB) $(VIEW_DIR)/pdec.spef $(VIEW_WORK)/$(3
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,,$(corner),func)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,shift_,$(corner),shift)))
+
+# The views that the top reads as text are committed in views/, and the
+# whole sign-off run holds them to the ones just built.
+VIEW_TEXT = $(VIEW_DIR)/pdec.lef $(VIEW_LIBS) $(VIEW_SDCS)
+
+views-update: $(VIEW_TEXT)
+	@mkdir -p views
+	@rm -f views/*
+	cp $(VIEW_TEXT) views/
 
 $(VIEW_DIR)/pdec.gds: $(BUILD)/$(VIEW_STAGE).gds
 	@mkdir -p $(VIEW_DIR)
@@ -84,8 +110,10 @@ view_check_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,$(VIEW_CHECK_GROUPS)
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
 	$(foreach macro,$(VIEW_CHECK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 VIEW_CHECK_SESSION = VIEWS=$(VIEW_CHECK_DIR) VIEW_CHECK_WORK=$(VIEW_CHECK_WORK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_CHECK_CONSTRAINTS=$(abspath constraints) \
 	$(PNR) -exit flow/views_check.tcl
-VIEW_CHECK_PARTS = views place $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),model_$(mode)_$(corner) netlist_$(mode)_$(corner)))
+VIEW_CHECK_PARTS = views place $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	model_$(mode)_$(corner) netlist_$(mode)_$(corner) own_$(mode)_$(corner)))
 
 views-check: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),views) scripts/check_views.py flow/views_check.tcl
 	@rm -rf $(VIEW_CHECK_WORK)
@@ -94,7 +122,7 @@ views-check: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),views) scripts/check_v
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --document doc/integration.rst \
 	  --constraints constraints --wrapper $(VIEW_CHECK_WORK)/pdec_top.v > $(VIEW_CHECK_WORK)/views.log 2>&1
 	@-VIEW_CHECK_PART=place $(VIEW_CHECK_SESSION) > $(VIEW_CHECK_WORK)/place.log 2>&1
-	@-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach part,model netlist, \
+	@-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach part,model netlist own, \
 	  VIEW_CHECK_PART=$(part) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) \
 	  VIEW_CHECK_LIBS="$(strip $(call view_check_libs,$(subst ss,SS,$(subst ff,FF,$(corner)))))" \
 	  $(VIEW_CHECK_SESSION) > $(VIEW_CHECK_WORK)/$(part)_$(mode)_$(corner).log 2>&1;)))
@@ -113,19 +141,21 @@ views-check: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),views) scripts/check_v
 # Every fault must make the check fail with a finding that names it. A fault
 # breaks one file of a copy of the views, whose other files are links.
 VIEW_FAULT_WORK = $(VIEW_WORK)/faults
-VIEW_FAULTS = liberty_pin_renamed budget_loosened helper_sourced net_unannotated
+VIEW_FAULTS = liberty_pin_renamed budget_loosened helper_sourced net_unannotated handoff_from_mean
 
 views-check-faults: views
 	@for name in $(VIEW_FAULTS); do \
 	  case $$name in \
 	    liberty_pin_renamed) file=pdec_ss.lib; finding=dec_valid; \
 	      fault() { sed 's/pin("dec_valid")/pin("dec_valid_q")/'; } ;; \
-	    budget_loosened) file=pdec_func_ss.sdc; finding=budget; \
+	    budget_loosened) file=pdec_func_ss.sdc; finding="own constraints"; \
 	      fault() { awk '/^set_input_delay .* -max .*llr_data/ { for (i = 1; i < NF; i++) if ($$i == "-max") $$(i + 1) = sprintf("%.3f", $$(i + 1) - 25) } 1'; } ;; \
 	    helper_sourced) file=pdec_shift_ff.sdc; finding=outside; \
 	      fault() { sed '1a source /opt/signoff/sdc.tcl'; } ;; \
 	    net_unannotated) file=pdec.spef; finding=parasitics; \
 	      fault() { awk '/^\*D_NET/ { count++; if (count == 100) skip = 1 } skip { if (/^\*END/) skip = 0; next } 1'; } ;; \
+	    handoff_from_mean) file=pdec_func_ss.sdc; finding="own constraints"; \
+	      fault() { cat $(VIEW_WORK)/mean_func_ss.sdc; } ;; \
 	  esac; \
 	  dir=$(VIEW_FAULT_WORK)/$$name; rm -rf $$dir $$dir.check; mkdir -p $$dir; \
 	  for view in $(VIEW_FILES); do ln -s $$(realpath $$view) $$dir/; done; \

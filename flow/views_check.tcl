@@ -122,6 +122,71 @@ proc time_ports {} {
   report_checks -path_delay min_max -to [all_outputs] -format end
 }
 
+# {port {setup hold}} of every port, INF where a side has no check
+proc port_slacks {} {
+  set slacks {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  return $slacks
+}
+
+proc write_slacks {slacks file} {
+  set handle [open $file w]
+  dict for {port pair} $slacks {
+    puts $handle "$port [join $pair]"
+  }
+  close $handle
+}
+
+proc read_slacks {file} {
+  set slacks {}
+  set handle [open [need $file]]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[llength $line] != 3} {
+      verdict 0 "[file tail $file] has a line that is no port and two slacks: $line"
+      finish
+    }
+    dict set slacks [lindex $line 0] [lrange $line 1 2]
+  }
+  close $handle
+  return $slacks
+}
+
+# largest gap between two sets of port slacks, side by side
+proc compare_slacks {reference other what limit} {
+  foreach side {setup hold} index {0 1} {
+    set worst 0.0
+    set where ""
+    set lopsided {}
+    set compared 0
+    dict for {port pair} $reference {
+      if {![dict exists $other $port]} {
+        lappend lopsided $port
+        continue
+      }
+      set first [lindex $pair $index]
+      set second [lindex [dict get $other $port] $index]
+      if {$first eq "INF" && $second eq "INF"} {
+        continue
+      }
+      if {$first eq "INF" || $second eq "INF"} {
+        lappend lopsided $port
+        continue
+      }
+      incr compared
+      set gap [expr {abs($second - $first)}]
+      if {$gap > $worst} {
+        set worst $gap
+        set where $port
+      }
+    }
+    set found [expr {$where eq "" ? "" : " at $where"}]
+    verdict [expr {$compared > 0 && ![llength $lopsided] && $worst <= $limit}] \
+      "$side slack of $compared ports from $what within $limit ps of the block's own constraints, largest gap [format %.2f $worst] ps$found[expr {[llength $lopsided] ? ", a check on one side only at [lrange $lopsided 0 9]" : ""}]"
+  }
+}
+
 switch $part {
   place {
     # a top of one instance, placed in a die with a margin around it
@@ -209,6 +274,52 @@ switch $part {
     # as the top will have it after its own clock tree
     set_propagated_clock [all_clocks]
     time_ports
+
+    # The file's own derate also applies to the model's arcs, as a top's would.
+    # Taken off them, the change shows what the arcs leave to the top.
+    set clocks {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clocks [get_full_name $source]
+      }
+    }
+    set derated [port_slacks]
+    set cell [get_lib_cells */pdec]
+    set_timing_derate -early 1.0 -cell_delay $cell
+    set_timing_derate -late 1.0 -cell_delay $cell
+    set bare [port_slacks]
+    foreach direction {input output} {
+      foreach side {setup hold} index {0 1} {
+        set worst {INF INF}
+        set largest 0.0
+        set where ""
+        foreach port [all_${direction}s] {
+          set name [get_full_name $port]
+          set first [lindex [dict get $derated $name] $index]
+          set second [lindex [dict get $bare $name] $index]
+          if {$name in $clocks || $name in $::held || $first eq "INF" || $second eq "INF"} {
+            continue
+          }
+          if {[lindex $worst 0] eq "INF" || $first < [lindex $worst 0]} {
+            lset worst 0 $first
+          }
+          if {[lindex $worst 1] eq "INF" || $second < [lindex $worst 1]} {
+            lset worst 1 $second
+          }
+          if {abs($second - $first) > abs($largest)} {
+            set largest [expr {$second - $first}]
+            set where $name
+          }
+        }
+        if {[lindex $worst 0] eq "INF"} {
+          verdict 0 "no $direction has a $side check to time with and without the derate on the model's arcs"
+          continue
+        }
+        puts "INFO $label: worst $direction $side slack [format %.2f [lindex $worst 0]] ps with the derate on the model's arcs,\
+          [format %.2f [lindex $worst 1]] ps without,\
+          [expr {$where eq "" ? "no port moves" : "the largest move [format %+.2f $largest] ps at $where"}]"
+      }
+    }
   }
   netlist {
     read_kit_liberty
@@ -253,6 +364,7 @@ switch $part {
     read_constraints [need $views/pdec_${mode}_$corner.sdc]
     set_propagated_clock [all_clocks]
     time_ports
+    write_slacks [port_slacks] $work/handoff_${mode}_$corner.slacks
 
     foreach side {max min} name {setup hold} {
       with_output_to_variable text {report_worst_slack -$side -digits 2}
@@ -262,6 +374,31 @@ switch $part {
       }
       verdict [expr {$worst ne "INF" && $worst >= 0}] "worst $name slack of the whole block $worst ps"
     }
+  }
+  own {
+    # the netlist and parasitics under the block's own constraints, whose
+    # port slacks the hand-off file must give
+    read_lef [need $platform_dir/lef/asap7_tech_1x_201209.lef]
+    foreach flavor {R L SL} {
+      read_lef [need $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+    }
+    foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram_256x64} {
+      read_lef [need $platform_dir/lef/$macro.lef]
+    }
+    read_kit_liberty
+    read_verilog [need $views/pdec.v]
+    link_design pdec
+    read_spef [need $views/pdec.spef]
+    set ::clock_tree_built 1
+    set status [catch {read_sdc [need $::env(VIEW_CHECK_CONSTRAINTS)/pdec_$mode.sdc]} message]
+    verdict [expr {!$status}] "the block's own pdec_$mode.sdc reads without error[expr {$status ? ": $message" : ""}]"
+    if {$status} {
+      finish
+    }
+    set_propagated_clock [all_clocks]
+    set own [port_slacks]
+    write_slacks $own $work/own_${mode}_$corner.slacks
+    compare_slacks $own [read_slacks $work/handoff_${mode}_$corner.slacks] pdec_${mode}_$corner.sdc 1.0
   }
   default {
     verdict 0 "no part named $part"

@@ -396,7 +396,39 @@ def split_delay(text, clocks):
     return command, clock, side, float(value), rest
 
 
-def check_sdc(path, reference, tree, name):
+PORT_SPEC = re.compile(r"\[get_ports\s+(\{[^}]*\}|[^\s\]]+)\]|\$(\w+)")
+PORT_VARIABLE = re.compile(r"set\s+(\w+)\s+\[get_ports\s+(\{[^}]*\}|[^\s\]]+)\]$")
+
+
+def expand_ports(patterns, ports):
+    """The port bits that get_ports patterns name, where only * and ? are wild."""
+    found = set()
+    for pattern in patterns.strip("{}").split():
+        wild = re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern))
+        named = {port for port in ports if wild.fullmatch(port)}
+        if not named:
+            return None
+        found |= named
+    return found
+
+
+def port_delay(text, clocks, variables, ports):
+    """(command, clock, side, value, the rest without its ports, the ports) of a port delay, or None."""
+    delay = split_delay(text, clocks)
+    if not delay:
+        return None
+    command, clock, side, value, rest = delay
+    spec = PORT_SPEC.search(rest)
+    if not spec:
+        return None
+    patterns = spec.group(1) if spec.group(1) else variables.get(spec.group(2))
+    named = expand_ports(patterns, ports) if patterns else None
+    if named is None:
+        return None
+    return command, clock, side, value, (rest[:spec.start()] + "PORTS" + rest[spec.end():]).strip(), named
+
+
+def check_sdc(path, reference, tree, name, ports):
     lines = open(path).read().splitlines()
     outside = [line for line in lines if not line.lstrip().startswith("#")
                and re.search(r"\bsource\b|at_mean_arrival|mean_clock_arrival|/opt/signoff|\$::env|\{\*\}", line)]
@@ -410,6 +442,7 @@ def check_sdc(path, reference, tree, name):
             stated[match.group(1)] = float(match.group(2))
 
     clocks = {}
+    variables = {}
     expected_delays = []
     expected_other = []
     for text in statements(flatten(reference)):
@@ -419,7 +452,10 @@ def check_sdc(path, reference, tree, name):
             continue
         if re.match(r"source\s+/opt/signoff/sdc\.tcl$", text):
             continue
-        delay = split_delay(text, clocks)
+        listed = PORT_VARIABLE.match(text)
+        if listed:
+            variables[listed.group(1)] = listed.group(2)
+        delay = port_delay(text, clocks, variables, ports)
         if delay:
             expected_delays.append(delay)
         elif DELAY.match(text):
@@ -429,11 +465,15 @@ def check_sdc(path, reference, tree, name):
 
     delays = []
     other = []
+    variables = {}
     for text in statements(lines):
         # the register lists of the hand-off keep the pins of their own clock only
         text = re.sub(r'\[get_pins -filter "clocks == (\w+)" \[all_registers -clock \1 -clock_pins\]\]',
                       r"[all_registers -clock \1 -clock_pins]", text)
-        delay = split_delay(text, {})
+        listed = PORT_VARIABLE.match(text)
+        if listed:
+            variables[listed.group(1)] = listed.group(2)
+        delay = port_delay(text, {}, variables, ports)
         if delay:
             delays.append(delay)
         elif DELAY.match(text):
@@ -447,40 +487,47 @@ def check_sdc(path, reference, tree, name):
     report(not differing, f"{name}: clocks, margins, derates, loads and exceptions are those of {reference}"
                           + (f": '{differing[0][0]}' where the reference has '{differing[0][1]}'" if differing else ""))
 
-    # every budget must come back exactly once the clock's one arrival is taken off
-    implied = {}
+    # Each reference delay comes back as one line or as several that split its
+    # ports, each with the budget moved by a clock arrival.
+    arrivals = {}
     problems = []
-    if len(delays) != len(expected_delays):
-        problems.append(f"{len(delays)} port delays where the reference has {len(expected_delays)}")
-    for got, want in zip(delays, expected_delays):
-        command, clock, side, value, rest = got
-        if (command, clock, side, rest) != (want[0], want[1], want[2], want[4]):
-            problems.append(f"'{command} -clock {clock} {side} ... {rest}' where the reference has "
-                            f"'{want[0]} -clock {want[1]} {want[2]} ... {want[4]}'")
-            continue
-        arrival = value - want[3] if command == "set_input_delay" else want[3] - value
-        implied.setdefault(clock, []).append((arrival, f"{command} {rest}"))
-    for clock, values in implied.items():
-        base = stated.get(clock)
-        if base is None:
-            problems.append(f"no comment states the mean arrival of {clock}")
-            base = values[0][0]
-        for arrival, where in values:
-            if abs(arrival - base) > 0.0015:
-                problems.append(f"{where} is {arrival - base:+.3f} ps off the budget at the stated arrival of {clock}")
+    position = 0
+    for command, clock, side, budget, rest, named in expected_delays:
+        covered = set()
+        while covered != named and position < len(delays):
+            got = delays[position]
+            if got[:3] != (command, clock, side) or got[4] != rest or not got[5] <= named - covered:
                 break
-    report(not problems, f"{name}: every port budget is that of {reference} at one mean arrival a clock"
+            covered |= got[5]
+            arrival = got[3] - budget if command == "set_input_delay" else budget - got[3]
+            arrivals.setdefault(clock, []).append((arrival, f"{command} {side} {sorted(got[5])[0]}"))
+            position += 1
+        if covered != named:
+            problems.append(f"'{command} -clock {clock} {side} {rest}' of the reference is not given for "
+                            f"{len(named - covered)} of its {len(named)} ports")
+            break
+    if not problems and position != len(delays):
+        problems.append(f"{len(delays) - position} port delays beyond those of the reference")
+    report(not problems, f"{name}: every port keeps its budget of {reference}, moved by a clock arrival"
                          + (": " + "; ".join(problems[:3]) if problems else ""))
 
-    # the arrival must lie within the timing model's own clock tree delays
-    for clock, base in sorted(stated.items()):
+    # the arrivals must lie within the timing model's own clock tree delays
+    for clock in sorted(set(stated) | set(arrivals)):
         early = tree.get((clock, "min_clock_tree_path"))
         late = tree.get((clock, "max_clock_tree_path"))
+        values = [value for value, _ in arrivals.get(clock, [])]
+        if clock in stated:
+            values.append(stated[clock])
+        else:
+            fail(f"{name}: no comment states the mean arrival of {clock}")
         if not early or not late:
-            report(base == 0, f"{name}: the model has no clock tree for {clock}, and the stated arrival is {base:.3f} ps")
+            report(all(value == 0 for value in values),
+                   f"{name}: the model has no clock tree for {clock}, and the arrivals are {min(values):.3f} to {max(values):.3f} ps")
             continue
-        report(min(early) <= base <= max(late), f"{name}: the mean arrival of {clock}, {base:.3f} ps, lies within the "
-                                                f"model's clock tree delays of {min(early):.2f} to {max(late):.2f} ps")
+        report(min(early) <= min(values) and max(values) <= max(late),
+               f"{name}: the arrivals of {clock}, {min(values):.3f} to {max(values):.3f} ps with the mean at "
+               f"{stated.get(clock, float('nan')):.3f} ps, lie within the model's clock tree delays of "
+               f"{min(early):.2f} to {max(late):.2f} ps")
 
 
 def main():
@@ -586,7 +633,7 @@ def main():
         mode, corner = match.groups()
         model = f"pdec_{'' if mode == 'func' else 'shift_'}{corner}.lib"
         check_sdc(os.path.join(views, name), os.path.join(arguments.constraints, f"pdec_{mode}.sdc"),
-                  trees.get(model, {}), name)
+                  trees.get(model, {}), name, set(bits) if "pdec.v" in sets else set())
 
     print(f"{results['PASS']} passed, {results['FAIL']} failed")
     return 1 if results["FAIL"] else 0

@@ -58,3 +58,16 @@ scheme = "qualified"
 from = ["u_cdc.stat_held"]
 to = ["u_cdc.ring_status"]
 reason = "status word held in the core domain while the ring takes it on the synchronized request"
+
+# hand-off views that the top reads as text, committed in views/ by make views-update
+[[rebuilt]]
+committed = "views/pdec.lef"
+built = "build/pdec/views/pdec.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/pdec/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/pdec/views/*.sdc"
