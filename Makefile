@@ -37,8 +37,18 @@ run_steps = passed=0; failed=0; failures=""; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# One interpreter serves every step. The model, its tests and the bench
+# vectors need py3gpp and pytest, the GDS merge and the DRC window count need
+# the klayout module.
+PYTHON_MODULES = py3gpp pytest numpy klayout.db
+
+python-check:
+	@for name in $(PYTHON_MODULES); do \
+	  $(PYTHON) -c "import $$name" 2>/dev/null || { echo "$(PYTHON) cannot import $$name"; missing=1; }; \
+	done; [ -z "$$missing" ] && echo "$(PYTHON) imports $(PYTHON_MODULES)"
+
 # continuous integration
-CI_STEPS = rtl-check model-test signoff-function place check-floorplan equiv-place early reset-x
+CI_STEPS = python-check rtl-check model-test signoff-function place check-floorplan equiv-place early reset-x
 
 rtl-check:
 	$(PYTHON) scripts/gen_bg2.py | diff -q - rtl/pdec_bg2_pkg.sv
@@ -60,7 +70,7 @@ reset-x:
 ci:
 	@$(call run_steps,$(CI_STEPS))
 
-.PHONY: rtl-check model-test signoff-function equiv-place reset-x
+.PHONY: python-check rtl-check model-test signoff-function equiv-place reset-x
 
 # whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
 SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush views-check reset-x
@@ -75,6 +85,7 @@ signoff-run: layout
 	exit $$status
 
 signoff:
+	@$(MAKE) --no-print-directory python-check
 	@$(MAKE) --no-print-directory layout
 	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) views
 	@$(call run_steps,$(SIGNOFF_STEPS))
