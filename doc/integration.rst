@@ -13,7 +13,12 @@ Views
 -----
 
 ``make views`` writes the views from the finished layout (``make layout``) into
-``build/pdec/views``.
+``build/pdec/views``. The abstract, the four timing models and the four
+constraint files are also committed in ``views/`` (``make views-update`` copies
+them there), and the whole sign-off run holds the committed files to the ones
+it has just built. The views hold nothing that depends on the folder they were
+built in or on the writer's version, so two builds of one layout give the same
+files byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +42,7 @@ Views
    * - ``pdec_func_ss.sdc``, ``pdec_func_ff.sdc``, ``pdec_shift_ss.sdc``,
        ``pdec_shift_ff.sdc``
      - the block's constraints for each mode and corner. Each file stands
-       alone, with the mean clock arrival of its corner written in as numbers.
+       alone, with the clock arrivals of its corner written in as numbers.
 
 In mode func ``scan_en`` is held at 0, so the top must time its mode shift with
 the shift models. ``make views-check`` reads the views in fresh sessions as the
@@ -49,7 +54,7 @@ Pins
 Coordinates are in um from the lower left corner of the die, at the centre of
 each pin. Every signal pin is 0.024 um wide and reaches 0.084 um into the die.
 Budgets are the maximum input and output delays of mode func, counted from the
-mean arrival of the clock at the block's registers, each with a minimum of 0.
+arrival of the clock at the block's registers, each with a minimum of 0.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +188,69 @@ The figures are those of run so-4, measured in one session for each corner on
 the routed layout with its extracted parasitics when the views were written.
 Sign-off's clock check gave the same means within 1.2 ps (250 and 155 ps for
 ``clk``, 113 and 67 ps for ``ring_clk``), a clock skew of 22 ps and port
-registers within 13 ps of the mean. Because every budget counts from the
-mean arrival, the top must clock its own registers on a port path near that
-arrival.
+registers within 13 ps of the mean.
+
+The block's own constraints count each budget from one reference register, the
+one nearest the mean: a maximum delay from its late arrival and a minimum delay
+from its early arrival, with the part of the clock path that an output's
+register shares with it credited back. The hand-off constraint files write in,
+for every port, the arrival that gives that port the slack of the block's own
+constraints, so a top that times the block with them gets the same port slack as
+sign-off's constraints, within 1 ps (``make views-check`` compares the two on the
+netlist with its parasitics). At SS the input delays of ``clk`` count from
+270.4 ps (setup) and 230.8 ps (hold), and its output delays from 243.3 to
+254.5 ps (setup) and 246.7 to 257.9 ps (hold). The top must clock its own
+registers on a port path near these arrivals.
 
 The block's constraints take 28 ps of setup and 8 ps of hold uncertainty on
 both clocks, with derates of 5% (10% on the SRAM macros). The top must keep
 jitter and skew at the block's clock pins within that uncertainty.
+
+Margins in the timing models
+----------------------------
+
+The models were written under the block's own constraints without the driving
+cell. What each kind of arc carries was found by writing the func model at SS
+again with the derates, the SRAM derates or the uncertainty left out of those
+constraints and comparing the files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Block's 5% OCV
+     - SRAMs' 10%
+     - Clock uncertainty
+     - The top
+   * - setup and hold of the inputs
+     - included
+     - no port path reaches an SRAM, and no arc changes without it
+     - not included
+     - applies its own uncertainty, and no derate on the checks
+   * - clock to output
+     - not included
+     - as above
+     - not included
+     - applies its cell-delay derate of 5% to them, and its uncertainty
+   * - clock tree (insertion)
+     - not included
+     - as above
+     - not included
+     - applies its cell-delay derate
+   * - minimum period
+     - included
+     - as above
+     - included (28 ps)
+     - nothing more
+
+A top must therefore derate the models' delay arcs as it derates its own cells
+(the hand-off constraint files do so with the block's ``set_timing_derate``
+lines, which apply to every cell of the top, the models included) and must not
+put a check derate on their setup and hold arcs. Left out, the 5% is missing at
+the outputs: in mode func at SS the worst output slack of the model is
+124.13 ps for setup and 99.70 ps for hold with the derate on its arcs, against
+148.85 and 118.01 ps without, while the input slacks do not move
+(runs/views.rst).
 
 ``ring_clk`` is asynchronous to ``clk``, and the top need not hold any phase
 relation between them. Every path between the two domains ends in a synchronizer or in a held
