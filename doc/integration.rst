@@ -237,6 +237,11 @@ constraints and comparing the files.
      - as above
      - not included
      - applies its cell-delay derate
+   * - minimum pulse width
+     - included
+     - as above
+     - not included
+     - nothing more
    * - minimum period
      - included
      - as above

@@ -82,7 +82,9 @@ packages first. It takes about 16 minutes on 8 threads.
 | `make place` | floorplan, grid, scan swap, global placement, stitching, detailed placement |
 | `make layout` | clock tree, scan chains in leaf order, repair at both corners, routing, fill, ECO stage, GDS |
 | `make views` | hand-off views in build/pdec/views: GDS, LEF, Liberty of both modes at SS and FF, scan netlist, SPEF, one SDC for each mode and corner |
+| `make views-update` | copies the views that the top reads as text (LEF, Liberty, SDC) into views/, where they are committed |
 | `make views-check` | reads the views alone, as the modem top would (runs/views.rst) |
+| `make python-check` | stops if `$(PYTHON)` lacks a module that a step needs |
 | `make signoff` | the layout and views, the whole sign-off run and every own check |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make early` | early sign-off on the placed layout |
@@ -90,15 +92,34 @@ packages first. It takes about 16 minutes on 8 threads.
 | `make cases` | regenerates the bench vectors from tests/cases/*.toml with the model |
 
 `build/` holds every output and is never committed. Make it a link to a folder
-outside the checkout if the disk is small.
+outside the checkout if the disk is small. views/ holds the committed copy of the
+text views of the current release, which sign-off compares with the ones it
+builds.
+
+### Python
+
+Every step runs with the one interpreter passed as `PYTHON` (default `python3`).
+It must import `py3gpp` 0.6.0 and `pytest` (the model, its tests and the bench
+vectors), `numpy` (the model and the layout pictures) and `klayout.db` (the GDS
+merge and the DRC window count); the other scripts need only the standard
+library of Python 3.11 or later. `.ci/run` makes such an interpreter from a
+`python3` that has the klayout module:
+
+    python3 -m venv --system-site-packages build/venv
+    build/venv/bin/pip install py3gpp==0.6.0 pytest==8.3.4
+    make signoff PYTHON=$PWD/build/venv/bin/python
+
+An environment made without `--system-site-packages` lacks the klayout module and
+stops at the GDS merge; `make python-check`, the first step of `make ci` and
+`make signoff`, names the missing module before anything is built.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and the
 tools named in tools/README.rst for synthesis, layout, simulation and equivalence,
 with their versions and the step each one runs. Verilator, OpenROAD (for pictures),
-KLayout (for the GDS merge) and Python 3 with `py3gpp` 0.6.0 are needed too. The ASAP7
-platform is read from `$FLOW_HOME`.
+KLayout (for the GDS merge) and Python 3 as described under Python above are needed
+too. The ASAP7 platform is read from `$FLOW_HOME`.
 
 ## Documents
 
