@@ -479,6 +479,8 @@ module pdec_sched
       one_layer_written: assert (!(layer_end && write_busy && write_index != write_final));
       iteration_gap: assert (!(issue && head_read.layer == 6'd0 && head_read.position == 4'd0 && iteration != 4'd0) || gap_cycles + 16'd1 <= 16'd24);
       queue_bound: assert (queue_count <= 4'(QUEUE_DEPTH));
+      column_in_table: assert (!head_read.valid || head_read.column < 6'(COLUMNS));
+      pop_in_queue: assert (!pop || pop_tap < 4'(QUEUE_DEPTH));
     end
   end
 
