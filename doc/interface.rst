@@ -272,7 +272,8 @@ rise of ``rst_n``. It lasts to the end of a ring reset.
 ``llr_ready`` is also low from the last beat of a codeword until its last decoded
 word has been taken, and below Z = 16 for ceil(16/Z) - 1 cycles after each beat.
 
-``trs_ready`` is also low from a taken start until its snapshot has landed, and for
+``trs_ready`` is also low from a taken start until the cycle after its snapshot has
+landed, or the second cycle after it with ``seq_restore`` at 1 (Sequencer), and for
 one cycle after the last beat of a symbol of 4k+1 or 4k+2 elements. It is also low while five finished symbols wait for the phase
 estimator, which needs about 38 cycles a symbol. That happens only when symbols
 of fewer than about 74 elements follow each other beyond a burst of four symbols
@@ -288,16 +289,42 @@ A taken start does the following.
    later. A value that is not a BG2 lifting size of 2 to 32 is not taken, the
    previous size stays, and ``STAT_DEC.LIFT_ERR`` is set.
 2. The core requests a configuration snapshot from the ring.
-3. When the snapshot has landed and ``seq_restore`` was 1, the loops are restored
-   from its ``CTX_FREQ`` and ``CTX_TIME``.
+3. If ``seq_restore`` was 1, the loops are restored from the snapshot's
+   ``CTX_FREQ`` and ``CTX_TIME`` in the cycle after the landing.
 
-``seq_ready`` is low from a taken start until its snapshot has landed and while a
-burst is in progress, besides the time after a core reset given above. A burst is
-in progress from its first beat until its last symbol has updated the loops, so
-after a clean burst ``seq_ready`` can rise in the cycle in which ``corr_valid`` is
-high.
-``trs_ready`` is low from a taken start until its snapshot has landed. The lifting
-size after a core reset is 32.
+``seq_ready`` and ``trs_ready`` are low from a taken start until the cycle after its
+snapshot has landed. With ``seq_restore`` at 1 they also stay low in the cycle of
+the restore and rise in the second cycle after the landing, with the loops
+restored. ``seq_ready`` is also low while a burst is in progress, besides the time
+after a core reset given above. A burst is in progress from its first beat until
+its last symbol has updated the loops, so after a clean burst ``seq_ready`` can
+rise in the cycle in which ``corr_valid`` is high. The lifting size after a core
+reset is 32.
+
+The snapshot makes one round trip through the synchronizers (Crossings). The core
+raises its request at the second ``clk`` edge after the start. The ring copies the
+registers at its third ``ring_clk`` edge after the request (two synchronizer stages
+and the copy), and the acknowledge reaches the core at its third ``clk`` edge after
+the copy. The cycle that follows this edge is the landing. With the start taken in
+cycle 0, both readies are high again in cycle :math:`n`, unless a rule above holds
+them longer.
+
+.. math::
+
+   n = 5 + r + \left\lceil \Delta / T_{clk} \right\rceil
+
+where :math:`r` is ``seq_restore`` (0 or 1) and :math:`\Delta`, more than two and at
+most three ``ring_clk`` periods, is the time from the ``clk`` edge that raises the
+request to the third ``ring_clk`` edge after it. At 941 ps and 10 ns the rounded
+term is 22 to 32, so :math:`n` is 27 to 37 without restore and 28 to 38 with
+restore, depending on the phase of ``ring_clk`` at the request.
+
+The request also waits until the core no longer sees the acknowledge of the
+previous snapshot. The ring drops that acknowledge at its third ``ring_clk`` edge
+after the end of the previous landing cycle, and the request rises at the fourth
+``clk`` edge after the drop if that is later than the second edge after the start.
+A start taken in the first cycle that the readies allow always waits for it, and
+its readies are back after 61 to 64 cycles at the clocks above.
 
 Register ring
 -------------
@@ -498,8 +525,9 @@ Order where requests meet
 - A start taken in the same cycle as a codeword's first beat does not apply to that
   codeword.
 - A start taken in the same cycle as a burst's first beat holds the rest of the burst
-  until the start's snapshot has landed. Whether its restore comes before or after
-  the burst's first loop update is free.
+  until ``trs_ready`` rises again after the start (Sequencer), so with
+  ``seq_restore`` at 1 until after the restore. Whether the restore comes before or
+  after the burst's first loop update is free.
 - A snapshot that lands in the same cycle as a burst's or codeword's first beat is
   not used by it. It is used from the next cycle.
 - A ring write and a snapshot copy in the same ring cycle: the snapshot has the old
