@@ -213,6 +213,10 @@ module pdec_tb;
     $display("cycles %0d, ring cycles %0d, %0d starts (%0d with a first LLR beat, %0d with a first TRS beat), bursts %0d clean and %0d abandoned",
              cycle, ring_cycle, starts_taken, starts_on_first_beat, starts_on_burst, bursts_clean, bursts_abandoned);
     $display("%0d core resets, readies up %0d to %0d cycles after rst_n rose", core_resets, hold_shortest, hold_longest);
+    $display("%0d of %0d starts timed by the snapshot handshake, readies back after %0d to %0d cycles without restore, %0d to %0d with restore",
+             starts_timed, starts_taken, start_wait_min[0], start_wait_max[0], start_wait_min[1], start_wait_max[1]);
+    if (starts_taken > 0 && starts_timed == 0)
+      fail("no start was timed by the snapshot handshake");
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -418,6 +422,59 @@ module pdec_tb;
   longint pin_rise_cycle = 0;
   int     ready_hang = 0;
 
+  // snapshot handshake on the two clocks
+  bit       snap_known = 1'b0;
+  bit       snap_start = 1'b0;
+  bit       snap_wait = 1'b0;
+  bit       snap_request = 1'b0;
+  bit [1:0] snap_request_ring = '0;
+  bit       snap_ack = 1'b0;
+  bit [2:0] snap_ack_core = '0;
+  realtime  snap_clk_edge = -1.0;
+  realtime  snap_ring_edge = -2.0;
+  longint   snap_quiet_from = 0;
+  int       snap_settle = 0;
+  bit       start_timed = 1'b0;
+  bit       start_restore = 1'b0;
+  longint   start_due = 0;
+  int       starts_timed = 0;
+  int       start_wait_min [0:1] = '{0, 0};
+  int       start_wait_max [0:1] = '{0, 0};
+
+  function automatic bit snap_idle();
+    return !snap_start && !snap_wait && !snap_request && snap_request_ring == '0 && !snap_ack && snap_ack_core == '0;
+  endfunction
+
+  // a clk edge and a ring_clk edge at the same instant leave the order open, so the start is not timed
+  always @(posedge clk) begin : snapshot_core
+    bit taken;
+    snap_clk_edge = $realtime;
+    if (snap_ring_edge == snap_clk_edge && !snap_idle())
+      snap_known = 1'b0;
+    taken = snap_request && snap_ack_core[2];
+    if (taken)
+      snap_request = 1'b0;
+    else if (snap_wait && !snap_ack_core[2])
+      snap_request = 1'b1;
+    if (snap_start)
+      snap_wait = 1'b1;
+    else if (taken)
+      snap_wait = 1'b0;
+    snap_start = 1'b0;
+    snap_ack_core = {snap_ack_core[1:0], snap_ack};
+  end
+
+  always @(posedge ring_clk) begin : snapshot_ring
+    snap_ring_edge = $realtime;
+    if (snap_clk_edge == snap_ring_edge && !snap_idle())
+      snap_known = 1'b0;
+    if (snap_request_ring[1] && !snap_ack)
+      snap_ack = 1'b1;
+    else if (!snap_request_ring[1])
+      snap_ack = 1'b0;
+    snap_request_ring = {snap_request_ring[0], snap_request};
+  end
+
   logic [96:0]  llr_before;
   logic [49:0]  trs_before;
   logic [7:0]   seq_before;
@@ -510,6 +567,23 @@ module pdec_tb;
     drop_now = trs_drop_next;
     trs_drop_next = 1'b0;
 
+    // the handshake is followed again once resets and snapshots have been quiet for a while
+    if (rst_n !== 1'b1 || ring_rst_n !== 1'b1)
+      snap_known = 1'b0;
+    if (!snap_known) begin
+      start_timed = 1'b0;
+      if (rst_n !== 1'b1 || ring_rst_n !== 1'b1 || in_reset || ready_hold || start_window) begin
+        snap_quiet_from = cycle;
+      end else if (cycle - snap_quiet_from >= snap_settle) begin
+        snap_known = 1'b1;
+        snap_wait = 1'b0;
+        snap_request = 1'b0;
+        snap_request_ring = '0;
+        snap_ack = 1'b0;
+        snap_ack_core = '0;
+      end
+    end
+
     // the first snapshot after a core reset raises all three readies at once
     if (!in_reset && core_checks_on && ready_hold) begin
       if (dec_valid !== 1'b0 || corr_valid !== 1'b0)
@@ -564,6 +638,32 @@ module pdec_tb;
                                                (15 + cw_z) / cw_z - 1, cw_z));
       end else if (llr_ready !== 1'b1) begin
         fail($sformatf("llr_ready low (codeword loading %0d, lifting size %0d)", cw_loading, cw_z));
+      end
+
+      // readies back in the cycle after the landing, one later after a restore
+      if (window && start_timed) begin
+        if (start_due == 0 && snap_request && snap_ack_core[2])
+          start_due = cycle + 1 + start_restore;
+        if (landed && cycle == start_due) begin
+          int waited;
+          waited = int'(cycle - start_cycle);
+          if (start_wait_min[start_restore] == 0 || waited < start_wait_min[start_restore])
+            start_wait_min[start_restore] = waited;
+          if (waited > start_wait_max[start_restore])
+            start_wait_max[start_restore] = waited;
+          starts_timed++;
+          start_timed = 1'b0;
+        end else if (landed) begin
+          fail($sformatf("readies back %0d cycles after a start with seq_restore %0b, before the cycle after the snapshot's landing%s",
+                         cycle - start_cycle, start_restore, start_restore ? " and the restore" : ""));
+          start_timed = 1'b0;
+        end else if (start_due != 0 && cycle >= start_due) begin
+          // the estimator's backlog may hold trs_ready, which then shows a later landing
+          if (!(burst_active && estimate_done.size() >= ESTIMATE_BANKS - 1))
+            fail($sformatf("readies still low %0d cycles after a start with seq_restore %0b, the snapshot's landing gives %0d",
+                           cycle - start_cycle, start_restore, start_due - start_cycle));
+          start_timed = 1'b0;
+        end
       end
 
       if (window) begin
@@ -680,6 +780,10 @@ module pdec_tb;
         start_window = 1'b1;
         start_cycle = cycle;
         starts_taken++;
+        start_timed = snap_known;
+        start_restore = seq_restore === 1'b1;
+        start_due = 0;
+        snap_start = snap_known;
         if (lift_valid(seq_lift))
           cur_lift = seq_lift;
         else
@@ -2071,6 +2175,8 @@ module pdec_tb;
     // the ring sees the reset two ring cycles late, then the echo rises, the echo falls and the first snapshot
     // comes back, each within three ring cycles and four core cycles
     ready_hang = $rtoi($ceil(11 * RING_PERIOD / period_ns)) + 15;
+    // the last acknowledge is seen to fall within three ring cycles and four core cycles of the readies' rise
+    snap_settle = $rtoi($ceil(4 * RING_PERIOD / period_ns)) + 4;
     settings_ready = 1'b1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
