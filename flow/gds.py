@@ -93,7 +93,12 @@ def main():
         print("FAIL: the streamed design has no via")
         return 1
 
-    layout.write(args.out)
+    # Dates are left out of the library and cell headers, so that two merges
+    # of one layout give the same file.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: wrote {args.out} with {sum(1 for _ in top.each_inst())} instances")
     return 0
 
