@@ -197,7 +197,7 @@ register shares with it credited back. The hand-off constraint files write in,
 for every port, the arrival that gives that port the slack of the block's own
 constraints, so a top that times the block with them gets the same port slack as
 sign-off's constraints, within 1 ps (``make views-check`` compares the two on the
-netlist with its parasitics). At SS the input delays of ``clk`` count from
+netlist with its parasitics). In run so-7, at SS, the input delays of ``clk`` count from
 270.4 ps (setup) and 230.8 ps (hold), and its output delays from 243.3 to
 254.5 ps (setup) and 246.7 to 257.9 ps (hold). The top must clock its own
 registers on a port path near these arrivals.
@@ -252,7 +252,7 @@ A top must therefore derate the models' delay arcs as it derates its own cells
 (the hand-off constraint files do so with the block's ``set_timing_derate``
 lines, which apply to every cell of the top, the models included) and must not
 put a check derate on their setup and hold arcs. Left out, the 5% is missing at
-the outputs: in mode func at SS the worst output slack of the model is
+the outputs: in run so-7, in mode func at SS, the worst output slack of the model is
 124.13 ps for setup and 99.70 ps for hold with the derate on its arcs, against
 148.85 and 118.01 ps without, while the input slacks do not move
 (runs/views.rst).

@@ -1,5 +1,83 @@
-Eudialyte-PDEC release 1.0
-==========================
+Eudialyte-PDEC releases
+=======================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 hands over the same hard macro as 1.0, with the same RTL logic and
+layout, and corrects its hand-off: the constraint files now time the ports as the
+block's own constraints do, the views repeat from build to build and are
+committed, and the documents say what the timing models carry and how the readies
+behave after a restore.
+
+Sign-off
+~~~~~~~~
+
+The release commit is 239bc20. ``make signoff SIGNOFF_ARGS=--release`` in a clean
+clone of it, with an empty build folder and an empty home folder, rebuilt the block
+from the RTL to the GDS and the views and gave SIGNOFF PASS under the release bars:
+30 checks passed, ``rebuilt`` among them, and frozen, antenna, levels and faults were
+not applicable. All seven own checks passed, views-check with 125 checks (run so-7,
+sign-off record). Every figure equals 1.0's, and the record check passed against
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 in so-5 (1.0) and so-7 (1.0.1)
+   * - layout DEF (``eco.def``)
+     - ``14cd01d2...6a25df39``, the same
+   * - scan netlist (``pdec.v``)
+     - ``08f8d468...67833c05``, the same
+   * - parasitics (``pdec.spef``)
+     - ``fb5f4236...ed5daf74``, the same
+   * - synthesized netlist
+     - ``01376add...69305db4``, the same
+   * - GDS (``eco.gds``, ``pdec.gds``)
+     - ``f335185c...eb0eb010`` and ``1ecebe85...da566719``
+
+The GDS of 1.0 carries the time it was written in its library header and in each of
+its 265 cell headers. 1.0.1 writes zeros there, and the two files differ in those
+266 date fields alone, out of 9,654,283 records. Two merges of one layout now give
+the same file.
+
+Changes
+~~~~~~~
+
+- Each hand-off constraint file writes in, for every port, the clock arrival that
+  gives that port the slack of the block's own constraints: the reference register's
+  late arrival for setup and early arrival for hold, with the shared clock path
+  credited on outputs. 1.0 wrote in the mean arrival, which gave the top up to
+  19.8 ps more port slack at SS. ``make views-check`` now times the netlist with its
+  parasitics under both sets of constraints and fails on a gap over 1 ps; the largest
+  gap is 0.01 ps.
+- No view holds a build folder, a date or the writer's version. The abstract, the
+  four timing models and the four constraint files are committed in ``views/``
+  (``make views-update``), and sign-off's ``rebuilt`` check holds them to the build.
+- The integration reference states which margins the timing models carry (the 5%
+  OCV on their setup and hold arcs, none on their delay arcs, no clock uncertainty
+  but in the minimum period) and what the top applies. ``make views-check`` times
+  each model with and without a 5% derate on its arcs.
+- One Python interpreter, an environment over the system's site packages, builds
+  everything, and ``make python-check`` stops early on one that lacks a module
+  (README, Python).
+- Two assertions hold the schedule unit's reads past an array's end; the
+  synthesized netlist is byte for byte the same (verification reference).
+- The interface specification gives the readies after a start with the exact count
+  from the start, one cycle longer with a restore, as the RTL has always done, and
+  the testbench checks that count from the ports.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.0 below stand, except the hand-off constraints, which no longer give
+the top more margin than the block's own, and the top's derates on the models,
+which are now stated. The schedule unit's reads past an array's end are left to the
+next RTL revision.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the paging fast-resync and short-LDPC decoder to the modem top
 as one hard macro, ``pdec``, of 208.008 x 160.920 um on ASAP7 at 941 ps. The
@@ -7,7 +85,7 @@ function, the ports and the integration rules are those of the specification,
 the interface specification and the integration reference.
 
 Sign-off
---------
+~~~~~~~~
 
 The release commit is 0cf547a. ``make signoff SIGNOFF_ARGS=--release`` in a clean
 clone of it, with an empty build folder and an empty home folder, rebuilt the
@@ -42,7 +120,7 @@ records of so-5 and of the last DRC seeds and change no built file.
      - 4,557, 48 and 2 cycles
 
 Views
------
+~~~~~
 
 ``make views`` writes the GDS, the abstract, the scan netlist, the parasitics,
 Liberty models of both modes at SS and FF, and one constraint file for each mode
@@ -55,7 +133,7 @@ were found to be one set. It passed with 113 checks in so-4 and so-5 (views run
 record).
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - Timing through the three SRAM macro types, power and IR drop rest on their
   typical-only views with a 10% derate, and one set of RC rules serves both

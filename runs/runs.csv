@@ -31,3 +31,7 @@ be-8,ffc7d2a,final,34.7,0,8.5,0,,15481,58481
 be-9,f7863db,final,74.3,0,8.0,0,,15469,58471
 so-4,ba91c92,signoff,79.8,0,7.9,0,0,,58463
 so-5,0cf547a,signoff,79.8,0,7.9,0,0,,58463
+vw-1,c08c2dd,views,,,,,,,
+vw-2,c08c2dd,views,,,,,,,
+so-6,775578a,signoff,79.8,0,7.9,0,0,,58463
+so-7,239bc20,signoff,79.8,0,7.9,0,0,,58463

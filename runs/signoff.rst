@@ -402,3 +402,79 @@ now on sign-off's parasitics. It found setup at +79.8 ps and hold at +7.9 ps,
 sign-off's own figures, passed the layout through unchanged, and the views were
 written again, equal to the first.
 
+
+so-6, release candidate 1.0.1
+-----------------------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--release`` ran in a fresh clone of commit
+775578a, with an empty build folder and an empty home folder and the Python
+environment that ``.ci/run`` makes. It gave SIGNOFF PASS with 30 checks passed,
+``rebuilt`` now among them (9 of 9 items, the committed views against those just
+built), and all seven own checks passed, views-check with 125. It took 40 minutes.
+The figures equal so-5's, and the record check passed.
+
+The layout DEF, the synthesized and scan netlists and the parasitics were byte for
+byte those of so-5. The GDS was not: a record-by-record comparison found the two
+files equal but for the dates in the library header and in the 265 cell headers,
+which the GDS merge set to the time of writing. The merge now writes zeros there
+(commit 239bc20), two merges of the so-6 layout then gave the same file, and the
+release run was repeated as so-7.
+
+so-7, release 1.0.1
+-------------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--release`` ran in a fresh clone of commit
+239bc20, the release commit, with an empty build folder, an empty home folder and
+the Python environment that ``.ci/run`` makes. Under the release bars it gave
+SIGNOFF PASS with 30 checks passed, and all seven own checks passed. It took 44
+minutes. The committed views in ``views/`` equal those it built (``rebuilt``), and
+every figure equals so-5's.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 7 s
+   PASS  slack        36 of 36 items passed, 300 s
+   PASS  lvs          7 of 7 items passed, 420 s
+   PASS  drc          3 of 3 items passed, 1401 s
+   PASS  mutants      2 of 2 items passed, 1520 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50800 die_area_um2=33473 core_area_um2=31898 cell_area_um2=9031.3 wire_length_um=4.8489e+05 power_mw=70.078 period_ns=0.941 setup_slack_ns=0.079774 hold_slack_ns=0.00786 timed_endpoints=66951 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
+   ok: SLVT 4.3% of 58463 cells, at most 32% (RVT 83.8%, LVT 11.9%, SLVT 4.3%)
+   scan flush PASS: 9 chains
+   views-check: 125 passed, 0 failed
+   reset_x_check: PASS: 72 samples of the readies, valids, dec_last and dec_pass, none unknown
+   7 passed, 0 failed
+
+Coverage was 100% of lines (1,110 of 1,110) and 99.8% of branches (484 of 485), and
+27 of 30 mutants and 17 of 20 in control logic were caught, with the six survivors
+of 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - so-5 (1.0)
+     - so-7 (1.0.1)
+   * - ``eco.def``
+     - ``14cd01d2...6a25df39``
+     - the same
+   * - synthesized netlist
+     - ``01376add...69305db4``
+     - the same
+   * - ``pdec.v`` (scan netlist)
+     - ``08f8d468...67833c05``
+     - the same
+   * - ``pdec.spef``
+     - ``fb5f4236...ed5daf74``
+     - the same
+   * - ``eco.gds``, ``pdec.gds``
+     - ``f335185c...eb0eb010``
+     - ``1ecebe85...da566719``
+
+The checksums are SHA-256. The two GDS files differ in the 266 date fields alone
+(library header and 265 cell headers), which 1.0 set to the time of writing and
+1.0.1 writes as zeros. so-7's GDS is byte for byte the one that a separate merge of
+the so-6 layout gave before the run.

@@ -5,8 +5,10 @@ The views of release 1.0.1 were written by ``make views`` from the ECO stage's
 database (``eco.odb``) of the signed-off layout, which is byte for byte that of
 runs so-4 and so-5, and read back by ``make views-check``. The figures below come
 from two scratch builds of that layout made while the scripts were changed
-(views runs vw-1 and vw-2, commit c08c2dd) and were repeated by the release run
-so-6 (sign-off record). The 1.0 figures quoted for comparison are those of so-4.
+(views runs vw-1 and vw-2, commit c08c2dd), and the release runs so-6 and so-7
+(sign-off record) repeated every one of them: their views-check passed with the
+same 125 checks, and their text views equal vw-1's byte for byte. The 1.0 figures
+quoted for comparison are those of so-4.
 
 Constraints for the top
 -----------------------
@@ -194,13 +196,16 @@ Two builds
 ``make views`` of the same layout in two build folders (vw-1 and vw-2) gave all
 twelve views byte for byte the same: the GDS, the abstract, the netlist, the
 parasitics, the four models and the four constraint files. No view names the
-build folder or the writer's version. The abstract and the models begin with a
+build folder or the writer's version. Both copied one GDS, though, and the release
+candidate so-6, which merged its own, showed that the merge wrote the time into the
+GDS's library and cell headers. The merge now writes zeros there, and two merges of
+one layout give the same file (so-7 and a scratch merge before it). The abstract and the models begin with a
 line that names ``make views`` and the layout, in place of the writer's own
 line, and the constraint files with a line that names the generator and the
 constraint file that it read. The netlist and the parasitics keep the writer's
 line, because they must stay byte for byte those of 1.0. The text views are
 committed in ``views/``, and sign-off's ``rebuilt`` check held them to those of
-vw-1 (9 of 9 items passed).
+vw-1 (9 of 9 items passed), and in so-6 and so-7 to those that each run built.
 
 Bad inputs
 ----------

@@ -12,40 +12,50 @@ ASAP7 at 1.0625 GHz (941 ps) with eight SRAM macros and a register ring on its o
 
 ## Status
 
-Release 1.0 of the block is **signed off**. `make signoff SIGNOFF_ARGS=--release` in a
-clean checkout of the release commit 0cf547a, with an empty build folder and an empty
+Release 1.0.1 of the block is **signed off**. `make signoff SIGNOFF_ARGS=--release` in a
+clean checkout of the release commit 239bc20, with an empty build folder and an empty
 home folder, rebuilt everything from the RTL to the GDS and the hand-off views and gave
-**SIGNOFF PASS** under the release bars (29 checks passed; frozen, antenna, rebuilt,
-levels and faults not applicable), and all seven own checks passed (run so-5,
-runs/signoff.rst). Its layout, netlist, abstract, parasitics and timing models are byte
-for byte those of run so-4 at commit ba91c92, whose figures it repeats. The release note is doc/release.rst.
+**SIGNOFF PASS** under the release bars (30 checks passed, `rebuilt` among them;
+frozen, antenna, levels and faults not applicable), and all seven own checks passed
+(run so-7, runs/signoff.rst). Its layout DEF, scan netlist and parasitics are byte for
+byte those of release 1.0 (run so-5, commit 0cf547a), and its GDS differs from 1.0's
+only in the dates of the library and cell headers, which the merge now leaves at zero.
+The release notes are in doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +79.8 ps | so-5 |
-| Hold, every mode and corner | positive | +7.9 ps (FF) | so-5 |
-| Setup, shift mode, SS | 10 ns | +456.1 ps | so-5 |
-| Clock skew / port registers from the mean | sign-off's bars | 22 ps / 13 ps | so-5 |
-| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | so-5, bench workload |
-| Correction after a burst's last element | at most 400 cycles | 48 cycles | so-5, bench workload |
-| Pass-through latency | exactly 2 cycles | 2 cycles on every beat | so-5, bench workload |
-| Outline | 1.3:1, 46% starting utilization, die at most 33,473 um2 | 208.008 x 160.920 um die (33,472.6 um2), 203.688 x 156.600 um core, 46.1% | so-5 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | so-5 |
-| Static IR drop | at most 2% per rail | 0.85% VDD, 0.78% VSS (estimate) | so-5 |
-| SLVT share | at most 32% of cells | 4.3% | check-cells in so-5 |
-| Router violations | none | 0 | so-5 |
-| DRC, LVS | kit deck, no new class | pass | so-5 and the DRC seed runs |
-| Placed cells | about 50,000 | 58,463 with clock and hold buffers, taps and fill excluded | so-5 |
-| Power, workload | | 70.1 mW (estimate) | so-5 |
-| Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 27 of 30 and 17 of 20 mutants | so-5 |
+| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +79.8 ps | so-7 |
+| Hold, every mode and corner | positive | +7.9 ps (FF) | so-7 |
+| Setup, shift mode, SS | 10 ns | +456.1 ps | so-7 |
+| Clock skew / port registers from the mean | sign-off's bars | 22 ps / 13 ps | so-7 |
+| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | so-7, bench workload |
+| Correction after a burst's last element | at most 400 cycles | 48 cycles | so-7, bench workload |
+| Pass-through latency | exactly 2 cycles | 2 cycles on every beat | so-7, bench workload |
+| Outline | 1.3:1, 46% starting utilization, die at most 33,473 um2 | 208.008 x 160.920 um die (33,472.6 um2), 203.688 x 156.600 um core, 46.1% | so-7 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | so-7 |
+| Static IR drop | at most 2% per rail | 0.85% VDD, 0.78% VSS (estimate) | so-7 |
+| SLVT share | at most 32% of cells | 4.3% | check-cells in so-7 |
+| Router violations | none | 0 | so-7 |
+| DRC, LVS | kit deck, no new class | pass | so-7, and the DRC seed runs on the 1.0 GDS |
+| Placed cells | about 50,000 | 58,463 with clock and hold buffers, taps and fill excluded | so-7 |
+| Power, workload | | 70.1 mW (estimate) | so-7 |
+| Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 27 of 30 and 17 of 20 mutants | so-7 |
 
-Closed since the last release candidate: the outline is a goal of the locked limits;
-the layout that sign-off reads is the one that `make layout` ends with (the ECO stage,
-which passes a clean layout through unchanged) and the one the views are written
-from; the message write buffer, which served no function, is gone; hold buffers fell
-from about 6,400 to 4,100 with the scan chains stitched in clock-leaf order and a hold
-margin of 5 ps (runs/backend.rst); the views stand alone and are read back as the top
-would read them (runs/views.rst).
+Changed from 1.0, none of it in the RTL's logic or the layout:
+- The hand-off constraint files give every port the clock arrival that the block's
+  own constraints give it, so a top that times the block with them sees the port
+  slack the block was signed off with, within 1 ps; 1.0's files counted from the
+  mean arrival and gave up to 19.8 ps more. `make views-check` compares the two.
+- The views hold no build folder, date or writer version, so two builds of one
+  layout give the same files. The abstract, the timing models and the constraint
+  files are committed in views/ and held to the build by sign-off's `rebuilt` check.
+- The integration reference states which margins the timing models already carry
+  and which the top adds (doc/integration.rst, Margins in the timing models).
+- One Python interpreter builds everything (Python, below).
+- Two assertions hold the schedule unit's reads that synthesis flags past an
+  array's end; the netlist is unchanged (doc/verification.rst).
+- The interface specification gives the readies after a start as the RTL does,
+  one cycle later with a restore, with the exact count, and the testbench checks it.
 
 Open, each written down where it is measured:
 - Timing through the three SRAM macro types, power and IR drop rest on their
@@ -54,9 +64,11 @@ Open, each written down where it is measured:
   runs together, and those never read, are counted in runs/signoff.rst.
 - Six mutants survive, each explained in doc/verification.rst, and one branch (the
   positive saturation of the frequency correction) is never taken.
-- The hand-off constraints count from the mean clock arrival, which leaves the top
-  slightly less margin at the ports than the block's own constraints (runs/views.rst).
+- The schedule unit's two reads past an array's end stay in the RTL, held by
+  assertions; a clamp or a power-of-two size is left to the next RTL revision.
 - Placed cells are about 58,500 against a plan of about 50,000, with `LANES` = 32.
+- The top's supply grid, the GDS in a top and timers other than the router's on the
+  hand-off files were not tried (runs/views.rst).
 
 Runs are recorded in runs/ (runs/runs.csv is the table). The design is one flat level,
 so there is no hierarchy to time flat.
@@ -131,6 +143,6 @@ too. The ASAP7 platform is read from `$FLOW_HOME`.
 | doc/integration.rst | what the modem top needs: views, pins, clocks, resets, scan, supply |
 | doc/verification.rst | model, bench runs, assertions, coverage, mutants and own checks |
 | doc/design_review.rst | the plan review's findings and what covers each |
-| doc/release.rst | the release note of 1.0 |
+| doc/release.rst | the release notes of 1.0.1 and 1.0 |
 | runs/ | synthesis, placement and back-end runs, the freeze, and the run table |
 | model/README.rst | the reference model |
