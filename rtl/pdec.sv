@@ -418,7 +418,7 @@ module pdec #(
   pdec_app u_app (
     .clk                (clk),
     .rst                (rst),
-    .path_clk           (path_clk),
+    .scan_en            (scan_en),
     .read_enable        (app_read_enable),
     .read_address       (app_read_address),
     .read_data          (app_read_data),
@@ -450,7 +450,7 @@ module pdec #(
   pdec_msg u_msg (
     .clk           (clk),
     .rst           (rst),
-    .path_clk      (path_clk),
+    .scan_en       (scan_en),
     .read_request  (msg_read_request),
     .read_layer    (msg_read_layer),
     .write_request (msg_write_request),

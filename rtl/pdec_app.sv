@@ -1,7 +1,7 @@
 module pdec_app (
   input  logic         clk,
   input  logic         rst,
-  input  logic         path_clk,
+  input  logic         scan_en,
   input  logic         read_enable,
   input  logic [5:0]   read_address,
   output logic [255:0] read_data,
@@ -14,6 +14,9 @@ module pdec_app (
   logic [5:0]   write_address;
   logic [255:0] write_data;
   logic [255:0] macro_data;
+  logic         read_taken;
+  logic         write_clk;
+  logic         read_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -21,16 +24,36 @@ module pdec_app (
     end else begin
       write_enable <= write_enable_next;
     end
+    read_taken <= read_enable;
   end
 
-  always_ff @(posedge path_clk) begin
+  // write word staged only for a write, read word taken only after a read
+  pdec_icg u_write_icg (
+    .clk       (clk),
+    .enable    (write_enable_next),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  pdec_icg u_read_icg (
+    .clk       (clk),
+    .enable    (read_taken),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_address <= write_address_next;
     write_data <= write_data_next;
+  end
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_data;
   end
 
   pdec_ram_app u_app0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (macro_data[63:0]),
@@ -41,6 +64,7 @@ module pdec_app (
 
   pdec_ram_app u_app1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (macro_data[127:64]),
@@ -51,6 +75,7 @@ module pdec_app (
 
   pdec_ram_app u_app2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (macro_data[191:128]),
@@ -61,6 +86,7 @@ module pdec_app (
 
   pdec_ram_app u_app3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (macro_data[255:192]),

@@ -1,7 +1,7 @@
 module pdec_msg (
   input  logic         clk,
   input  logic         rst,
-  input  logic         path_clk,
+  input  logic         scan_en,
   input  logic         read_request,
   input  logic [5:0]   read_layer,
   input  logic         write_request,
@@ -16,6 +16,8 @@ module pdec_msg (
   logic         write_enable;
   logic [5:0]   address;
   logic [767:0] macro_data;
+  logic         read_taken;
+  logic         read_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -31,12 +33,25 @@ module pdec_msg (
     address <= read_request ? read_layer : write_layer;
   end
 
-  always_ff @(posedge path_clk) begin
+  // read word taken only in the cycle after a read
+  always_ff @(posedge clk) begin
+    read_taken <= chip_enable && !write_enable;
+  end
+
+  pdec_icg u_read_icg (
+    .clk       (clk),
+    .enable    (read_taken),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_data;
   end
 
   pdec_ram_msg u_msg0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (chip_enable),
     .write_enable (write_enable),
     .address      (address),
@@ -46,6 +61,7 @@ module pdec_msg (
 
   pdec_ram_msg u_msg1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (chip_enable),
     .write_enable (write_enable),
     .address      (address),
@@ -55,6 +71,7 @@ module pdec_msg (
 
   pdec_ram_msg u_msg2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (chip_enable),
     .write_enable (write_enable),
     .address      (address),

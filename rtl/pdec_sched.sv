@@ -159,8 +159,19 @@ module pdec_sched
   logic [COLUMNS-1:0] pending;
   logic [3:0]         hold_count;
   logic               issued_all;
+  logic               column_pending;
 
-  assign issue = (state == RUN) && head_read.valid && !pending[head_read.column] && (!head_read.last || hold_count == 4'd0);
+  // A column past the table's end reads as not pending.
+  always_comb begin
+    column_pending = 1'b0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (head_read.column == 6'(c)) begin
+        column_pending = pending[c];
+      end
+    end
+  end
+
+  assign issue = (state == RUN) && head_read.valid && !column_pending && (!head_read.last || hold_count == 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -365,7 +376,15 @@ module pdec_sched
   end
 
   assign queue_count_next = queue_count + 4'(stage[4].valid) - 4'(pop);
-  assign queue_entry = queue[pop_tap];
+  // A tap past the queue's end, only with the queue empty, reads as zero.
+  always_comb begin
+    queue_entry = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (pop_tap == 4'(i)) begin
+        queue_entry = queue[i];
+      end
+    end
+  end
   assign reverse_shift = load_active ? load_rotate : queue_entry[4:0];
 
   always_ff @(posedge clk) begin
