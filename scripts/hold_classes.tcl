@@ -91,6 +91,25 @@ dict for {mode files} $modes {
 set_mode [lindex [dict keys $modes] 0]
 report_worst_slack -min
 
+# clock arrivals at the registers and the macros
+# The port budgets count from the mean of the registers, midway between early
+# and late as the sign-off helper takes it.
+set arrivals {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set times {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    set kind [expr {$master in $macro_masters ? "macro" : "register"}]
+    dict lappend times "$kind early" [get_property $pin arrival_min_rise]
+    dict lappend times "$kind late" [get_property $pin arrival_max_rise]
+  }
+  dict set arrivals $name [list [mean_clock_arrival $name [lindex $scenes 0]] $times]
+}
+
 # chains
 # A chain is a run of hold buffers that drive each other. It is named by
 # its first buffer.
@@ -299,6 +318,22 @@ puts $out "parasitics    $spef"
 puts $out "scenes        [join $scenes {, }]"
 puts $out [format "hold buffers  %d found, %d inserted by the logs (%s)" [llength $buffers] $logged_total \
   [join [lmap {stage count} $logged {set count "$stage $count"}] {, }]]
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+dict for {clock entry} $arrivals {
+  lassign $entry mean_arrival times
+  puts $out [format "clock         %s at the registers, mean %.2f ps" $clock $mean_arrival]
+  foreach kind {register macro} {
+    if {![dict exists $times "$kind early"]} {
+      continue
+    }
+    set early [dict get $times "$kind early"]
+    set late [dict get $times "$kind late"]
+    puts $out [format "              %d %s pins, early %s (mean %.2f), late %s (mean %.2f)" \
+      [llength $early] $kind [span $early] [mean $early] [span $late] [mean $late]]
+  }
+}
 dict for {scene clocks} $references {
   dict for {clock reference} $clocks {
     puts $out [format "input delays  %s in %s count from %s, early at %.2f ps" $clock $scene {*}$reference]
