@@ -26,7 +26,9 @@ $(CLOCK_CHECK): $(BUILD)/cts.odb scripts/check_clock.py flow/backend_settings.tc
 	@mv $@.new $@
 	@cat $@
 
+# the stored verdict is printed again when the tree is up to date
 check-clock: $(CLOCK_CHECK)
+	@cat $(CLOCK_CHECK)
 
 # A clock report with a register pin moved 80 ps late, and one with a
 # column missing, must both fail the check.

@@ -21,7 +21,11 @@ set clock_max_skew 30.0
 set clock_cluster_size 16
 set clock_cluster_diameter 20.0
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_gate ICGx5_ASAP7_75t_L
 set macro_clock_offset 2.0
+set macro_clock_branch_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_feed_depth 2
+set macro_clock_column_width 20.0
 
 # limits that scripts/check_clock.py holds the tree to
 set clock_limit_skew 60.0
@@ -30,7 +34,7 @@ set clock_limit_insertion 350.0
 set clock_limit_slew 60.0
 
 # repair after the tree
-set post_cts_setup_margin 15.0
+set post_cts_setup_margin 60.0
 set hold_margin 5.0
 
 # routing

@@ -5,11 +5,28 @@ read_constraints
 set block [ord::get_db_block]
 
 # macro clock pins
-# The macros' clock pins are taken off their nets while the tree is built
-# and hung on the leaves of the register tree afterwards. Left on, the tree
-# builder gives them a tree of their own that reaches them well before the
-# registers.
+# Left on, the tree builder gives the macros a tree of their own, which it
+# does not balance against the registers. A macro's own clock gate, one that
+# drives nothing but that macro's pin, is taken off the tree instead and
+# placed beside the pin afterwards on a branch of its own. Any other macro
+# pin comes off its net and gets a buffer of its own.
+proc macro_gate {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+      return NULL
+    }
+  }
+  if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  return $driver
+}
+
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -19,11 +36,18 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![$iterm isInputSignal] || ![regexp {clk$} [[$iterm getMTerm] getName]]} {
       continue
     }
-    lappend macro_clocks [list $iterm $net]
-    $iterm disconnect
+    set gate [macro_gate $net]
+    if {$gate ne "NULL"} {
+      set clock_pin [$gate findITerm CLK]
+      lappend macro_gates [list $gate $iterm [$clock_pin getNet]]
+      $clock_pin disconnect
+    } else {
+      lappend macro_clocks [list $iterm $net]
+      $iterm disconnect
+    }
   }
 }
-puts "cts: [llength $macro_clocks] macro clock pins off the tree"
+puts "cts: [llength $macro_gates] macro clock gates and [llength $macro_clocks] macro clock pins off the tree"
 
 # tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -32,11 +56,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# macro clock pins onto the leaves
-# Each pin gets a buffer of its own beside it, fed from the net above the
-# nearest leaf below the net it was on, so it is clocked at the level of the
-# leaf buffers. Clock gates bound the search, so a gated macro stays on its
-# own gate's branch.
+# macro clocks
+# A macro pin without a gate of its own gets a buffer beside it, fed from
+# the net it was on, which is the root of a gated branch for the reference
+# RAM. It is then clocked ahead of the branch's registers, as the macros on
+# branches of their own are below.
 proc leaf_drivers {root} {
   set leaves {}
   set pending [list $root]
@@ -68,10 +92,7 @@ proc leaf_drivers {root} {
   return $leaves
 }
 
-foreach entry $macro_clocks {
-  lassign $entry iterm root
-  set inst [$iterm getInst]
-  set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+proc nearest_leaf {root iterm} {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -86,15 +107,93 @@ foreach entry $macro_clocks {
     }
   }
   if {$best eq "NULL"} {
-    fail "no leaf of [$root getName] for $pin_name"
+    fail "no leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  set parent [[$best findITerm A] getNet]
+  return $best
+}
+
+proc beside_pin {iterm} {
+  set box [$iterm getBBox]
+  set inst [$iterm getInst]
+  set outward [expr {[$inst getOrient] eq "MY" ? $::macro_clock_offset : -$::macro_clock_offset}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2 + [dbu $outward]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach entry $macro_clocks {
+  lassign $entry iterm root
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set parent $root
   $iterm connect $parent
-  set outward [expr {[$inst getOrient] eq "MY" ? $macro_clock_offset : -$macro_clock_offset}]
-  set location [list [micron [expr {$x + [dbu $outward]}]] [micron $y]]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] -location $location \
-    -buffer_name macro_clock -net_name macro_clock
+  lassign [beside_pin $iterm] x y
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $pin_name] \
+    -location [list [micron $x] [micron $y]] -buffer_name macro_clock -net_name macro_clock
   puts [format "cts: %s beside its pin, fed from %s" $pin_name [$parent getName]]
+}
+
+# macro clock branches
+# Each column of macros gets one branch buffer, fed from the net
+# macro_clock_feed_depth buffers below the clock port on the way to the
+# nearest leaf, that drives the gates beside the pins. The macros are then
+# clocked well ahead of the registers that drive their inputs, which meets
+# their 50 ps of hold without buffers. Their inputs have setup to spare, and
+# their outputs have over 200 ps of access time.
+proc feed_net {leaf depth} {
+  set chain {}
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set chain [linsert $chain 0 $net]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [lindex $chain [expr {min($depth, [llength $chain] - 1)}]]
+}
+
+set columns {}
+foreach entry $macro_gates {
+  lassign $entry gate iterm root
+  lassign [beside_pin $iterm] x y
+  $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set column [expr {round([micron $x] / $macro_clock_column_width)}]
+  dict lappend columns $column [list $gate $iterm $root $y]
+}
+
+set branch 0
+dict for {column members} $columns {
+  lassign [lindex $members 0] gate iterm root
+  set feed [feed_net [nearest_leaf $root $iterm] $macro_clock_feed_depth]
+  set pins {}
+  set x_sum 0
+  set y_sum 0
+  foreach member $members {
+    lassign $member gate iterm root y
+    [$gate findITerm CLK] connect $feed
+    lappend pins [get_pins [$gate getName]/CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    incr x_sum $gate_x
+    incr y_sum $y
+  }
+  set count [llength $members]
+  set location [list [micron [expr {$x_sum / $count}]] [micron [expr {$y_sum / $count}]]]
+  insert_buffer -buffer_cell $macro_clock_branch_buffer -load_pins $pins -location $location \
+    -buffer_name macro_branch_$branch -net_name macro_branch_$branch
+  puts [format "cts: macro branch %d at (%.1f %.1f) drives %d gates, fed from %s" $branch {*}$location \
+    $count [$feed getName]]
+  foreach member $members {
+    lassign $member gate iterm
+    puts [format "cts:   %s for %s/%s" [$gate getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  incr branch
 }
 
 # scan chains in leaf order
