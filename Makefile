@@ -16,7 +16,7 @@ all: place
 
 include tools/tools.mk tools/sim.mk tb/bench.mk
 include flow/flow.mk
--include flow/backend.mk flow/views.mk flow/hold.mk
+-include flow/backend.mk flow/views.mk flow/hold.mk flow/macro_clocks.mk
 
 # The generated table is committed; rtl writes it anew and rtl-check holds
 # the committed copy to its generator, so no build depends on file dates.
@@ -48,7 +48,7 @@ python-check:
 	done; [ -z "$$missing" ] && echo "$(PYTHON) imports $(PYTHON_MODULES)"
 
 # continuous integration
-CI_STEPS = python-check rtl-check model-test signoff-function place check-floorplan equiv-place early reset-x
+CI_STEPS = python-check rtl-check model-test signoff-function macro-clocks place check-floorplan equiv-place early reset-x
 
 rtl-check:
 	$(PYTHON) scripts/gen_bg2.py | diff -q - rtl/pdec_bg2_pkg.sv
@@ -73,7 +73,7 @@ ci:
 .PHONY: python-check rtl-check model-test signoff-function equiv-place reset-x
 
 # whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
-SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush views-check reset-x
+SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush views-check reset-x macro-clocks
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 # The checksum of the judged DEF, beside sign-off's parasitics, tells the ECO

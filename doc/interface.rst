@@ -538,3 +538,6 @@ Order where requests meet
 - The decoder and the resync path never contend for a memory. Inside the decoder
   the message macros take one read and one write a layer, and the layer schedule
   never puts the two in one cycle (an RTL assertion holds this in every run).
+- The APP and message macros are clocked only in the cycles of their accesses. This
+  changes the block's power and nothing at the ports: every port, cycle count,
+  register and status bit is that of release 1.0.1.

@@ -216,6 +216,15 @@ returns the old word when one address is read and written in the same cycle, and
 the design never relies on that case. The kit's views of these macros are
 typical-only, so timing through them carries a 10% derate.
 
+Every clock pin of the APP and message macros has a clock gate of its own, which
+passes an edge only in the cycle of an access: the APP read clock on the read
+enable, the APP write clock on the write enable and the message clock on the chip
+enable. The macro views charge a clock pin on every edge whatever the enables, so
+the gates change power alone. A stopped macro keeps its contents and its read
+register, exactly as with its enable low, and the words read, the cycle counts and
+the ports are those of a macro clocked in every cycle. The reference macro shares
+the gate of its resync unit.
+
 Decoder
 -------
 
@@ -607,4 +616,8 @@ Every flop is a scan flop, with eight chains on ``clk`` and one on ``ring_clk``,
 stitched by location after placement. Clock gates are ``ICGx1_ASAP7_75t_R`` cells
 behind ``pdec_icg``, with the test enable on ``scan_en``. Gates cover each lane, the
 two shift networks and the message path as a group, the loader, the check unit and
-the resync units, each enabled by its own activity.
+the resync units, each enabled by its own activity. Eleven more gates clock the APP
+and message macros at their accesses (Memories), and three clock the APP write
+word and the APP and message read words only in the cycles that load them. The
+registers behind these fourteen have no reset, so their enables carry no reset
+term.

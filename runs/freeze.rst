@@ -70,3 +70,22 @@ the changed RTL gave 50,800 cells in sign-off run so-4, against 50,611 in so-3;
 synthesis answers a small change of the RTL with a shift of a few hundred cells
 either way, as between synthesis-2 and synthesis-3.
 
+
+Reopened for power (release 1.1)
+--------------------------------
+
+Release 1.1 changes the RTL after the freeze for power. Sign-off's power report of
+release 1.0.1 (so-7, 70.1 mW at the bench workload) put 31.5 mW, 45% of the block,
+into the eleven clock pins of the APP and message macros, whose views charge every
+edge whatever the enables; the power record gives the split. ``pdec_ram_app`` and
+``pdec_ram_msg`` now put a clock gate in front of each macro clock pin, enabled by
+that pin's access, and ``pdec_app`` and ``pdec_msg`` clock the APP write word and
+the APP and message read words only in the cycles that load them. The twelve bench
+runs pass unchanged, with decode 4,557, resync 48 and pass-through 2 cycles.
+
+The same revision guards the schedule unit's two array reads, which the
+verification reference named for the next RTL revision: an index past the end of
+``pending`` or ``queue`` now reads 0, and the assertions ``column_in_table`` and
+``pop_in_queue`` stay. Synthesis no longer warns of a read past an array's end. It
+gives 50,961 cells and 12,719 registers, against 50,808 and 12,717 in so-7. The
+outline is kept.
