@@ -52,48 +52,50 @@ set_false_path -hold -from $ring_registers -to [get_clocks clk]
 # clock arrival that the block's own constraints give that port at FF on the
 # eco layout, which is the reference register's late arrival for setup and its
 # early arrival for hold, less the clock path that it shares with the port's register.
-# clk reaches its registers 155.291 ps after the edge at its port, the mean at FF of the eco layout
-# ring_clk reaches its registers 67.347 ps after the edge at its port, the mean at FF of the eco layout
+# clk reaches its registers 157.252 ps after the edge at its port, the mean at FF of the eco layout
+# ring_clk reaches its registers 70.625 ps after the edge at its port, the mean at FF of the eco layout
 
 # pass-through bus
-set_input_delay -clock clk -max 591.930 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay -clock clk -min 143.650 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay -clock clk -max 270.960 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay -clock clk -min -156.540 [get_ports {pt_out_data[*] pt_out_valid}]
+set_input_delay -clock clk -max 594.080 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay -clock clk -min 145.420 [get_ports {pt_in_data[*] pt_in_valid}]
+set_output_delay -clock clk -max 271.450 [get_ports {pt_out_data[*] pt_out_valid}]
+set_output_delay -clock clk -min -160.950 [get_ports {pt_out_data[*] pt_out_valid}]
 
 # paging llrs
-set_input_delay -clock clk -max 541.930 [get_ports {llr_data[*] llr_valid llr_last}]
-set_input_delay -clock clk -min 143.650 [get_ports {llr_data[*] llr_valid llr_last}]
-set_output_delay -clock clk -max 223.820 [get_ports llr_ready]
-set_output_delay -clock clk -min -159.400 [get_ports llr_ready]
+set_input_delay -clock clk -max 544.080 [get_ports {llr_data[*] llr_valid llr_last}]
+set_input_delay -clock clk -min 145.420 [get_ports {llr_data[*] llr_valid llr_last}]
+set_output_delay -clock clk -max 221.450 [get_ports llr_ready]
+set_output_delay -clock clk -min -160.950 [get_ports llr_ready]
 
 # trs elements
-set_input_delay -clock clk -max 636.930 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_input_delay -clock clk -min 143.650 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_output_delay -clock clk -max 318.820 [get_ports trs_ready]
-set_output_delay -clock clk -min -156.540 [get_ports trs_ready]
+set_input_delay -clock clk -max 639.080 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_input_delay -clock clk -min 145.420 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_output_delay -clock clk -max 316.450 [get_ports trs_ready]
+set_output_delay -clock clk -min -160.950 [get_ports trs_ready]
 
 # sequencer
-set_input_delay -clock clk -max 636.930 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_input_delay -clock clk -min 143.650 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_output_delay -clock clk -max 318.820 [get_ports seq_ready]
-set_output_delay -clock clk -min -159.400 [get_ports seq_ready]
+set_input_delay -clock clk -max 639.080 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_input_delay -clock clk -min 145.420 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_output_delay -clock clk -max 316.450 [get_ports seq_ready]
+set_output_delay -clock clk -min -160.950 [get_ports seq_ready]
 
 # decoded words
-set_input_delay -clock clk -max 676.930 [get_ports dec_ready]
-set_input_delay -clock clk -min 143.650 [get_ports dec_ready]
-set_output_delay -clock clk -max 358.820 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
-set_output_delay -clock clk -min -159.400 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
+set_input_delay -clock clk -max 679.080 [get_ports dec_ready]
+set_input_delay -clock clk -min 145.420 [get_ports dec_ready]
+set_output_delay -clock clk -max 356.450 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
+set_output_delay -clock clk -max 352.640 [get_ports {dec_last dec_pass dec_valid}]
+set_output_delay -clock clk -min -157.140 [get_ports {dec_last dec_pass dec_valid}]
+set_output_delay -clock clk -min -160.950 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
 
 # corrections
-set_output_delay -clock clk -max 355.960 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
-set_output_delay -clock clk -min -156.540 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -max 356.450 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -min -160.950 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -max 4072.390 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_input_delay -clock ring_clk -min 62.290 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_output_delay -clock ring_clk -max 3934.050 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -68.730 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4076.020 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_input_delay -clock ring_clk -min 65.200 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_output_delay -clock ring_clk -max 3931.050 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -72.270 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out

@@ -52,50 +52,49 @@ set_false_path -hold -from $ring_registers -to [get_clocks clk]
 # clock arrival that the block's own constraints give that port at SS on the
 # eco layout, which is the reference register's late arrival for setup and its
 # early arrival for hold, less the clock path that it shares with the port's register.
-# clk reaches its registers 250.575 ps after the edge at its port, the mean at SS of the eco layout
-# ring_clk reaches its registers 113.663 ps after the edge at its port, the mean at SS of the eco layout
+# clk reaches its registers 252.293 ps after the edge at its port, the mean at SS of the eco layout
+# ring_clk reaches its registers 121.881 ps after the edge at its port, the mean at SS of the eco layout
 
 # pass-through bus
-set_input_delay -clock clk -max 695.400 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay -clock clk -min 230.750 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay -clock clk -max 170.500 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay -clock clk -min -246.650 [get_ports {pt_out_data[*] pt_out_valid}]
+set_input_delay -clock clk -max 697.910 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay -clock clk -min 231.670 [get_ports {pt_in_data[*] pt_in_valid}]
+set_output_delay -clock clk -max 179.720 [get_ports {pt_out_data[*] pt_out_valid}]
+set_output_delay -clock clk -min -259.310 [get_ports {pt_out_data[*] pt_out_valid}]
 
 # paging llrs
-set_input_delay -clock clk -max 645.400 [get_ports {llr_data[*] llr_valid llr_last}]
-set_input_delay -clock clk -min 230.750 [get_ports {llr_data[*] llr_valid llr_last}]
-set_output_delay -clock clk -max 131.740 [get_ports llr_ready]
-set_output_delay -clock clk -min -257.890 [get_ports llr_ready]
+set_input_delay -clock clk -max 647.910 [get_ports {llr_data[*] llr_valid llr_last}]
+set_input_delay -clock clk -min 231.670 [get_ports {llr_data[*] llr_valid llr_last}]
+set_output_delay -clock clk -max 122.530 [get_ports llr_ready]
+set_output_delay -clock clk -min -252.110 [get_ports llr_ready]
 
 # trs elements
-set_input_delay -clock clk -max 740.400 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_input_delay -clock clk -min 230.750 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_output_delay -clock clk -max 221.350 [get_ports trs_ready]
-set_output_delay -clock clk -min -252.500 [get_ports trs_ready]
+set_input_delay -clock clk -max 742.910 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_input_delay -clock clk -min 231.670 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_output_delay -clock clk -max 217.530 [get_ports trs_ready]
+set_output_delay -clock clk -min -252.110 [get_ports trs_ready]
 
 # sequencer
-set_input_delay -clock clk -max 740.400 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_input_delay -clock clk -min 230.750 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_output_delay -clock clk -max 221.350 [get_ports seq_ready]
-set_output_delay -clock clk -min -257.890 [get_ports seq_ready]
+set_input_delay -clock clk -max 742.910 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_input_delay -clock clk -min 231.670 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_output_delay -clock clk -max 224.720 [get_ports seq_ready]
+set_output_delay -clock clk -min -252.110 [get_ports seq_ready]
 
 # decoded words
-set_input_delay -clock clk -max 780.400 [get_ports dec_ready]
-set_input_delay -clock clk -min 230.750 [get_ports dec_ready]
-set_output_delay -clock clk -max 266.740 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
-set_output_delay -clock clk -min -257.890 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
+set_input_delay -clock clk -max 782.910 [get_ports dec_ready]
+set_input_delay -clock clk -min 231.670 [get_ports dec_ready]
+set_output_delay -clock clk -max 264.720 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
+set_output_delay -clock clk -min -259.310 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
 
 # corrections
-set_output_delay -clock clk -max 261.350 [get_ports {corr_freq[1] corr_freq[3] corr_freq[4] corr_freq[5] corr_freq[7] corr_freq[10] corr_freq[12] corr_freq[13] corr_freq[14] corr_freq[15] corr_time[0] corr_time[2] corr_time[4] corr_time[10] corr_time[12] corr_time[13] corr_time[14] corr_valid}]
-set_output_delay -clock clk -max 255.500 [get_ports {corr_freq[0] corr_freq[2] corr_freq[6] corr_freq[8] corr_freq[9] corr_freq[11] corr_time[1] corr_time[3] corr_time[5] corr_time[6] corr_time[7] corr_time[8] corr_time[9] corr_time[11] corr_time[15]}]
-set_output_delay -clock clk -min -246.650 [get_ports {corr_freq[0] corr_freq[2] corr_freq[6] corr_freq[8] corr_freq[9] corr_freq[11] corr_time[1] corr_time[3] corr_time[5] corr_time[6] corr_time[7] corr_time[8] corr_time[9] corr_time[11] corr_time[15]}]
-set_output_delay -clock clk -min -252.500 [get_ports {corr_freq[1] corr_freq[3] corr_freq[4] corr_freq[5] corr_freq[7] corr_freq[10] corr_freq[12] corr_freq[13] corr_freq[14] corr_freq[15] corr_time[0] corr_time[2] corr_time[4] corr_time[10] corr_time[12] corr_time[13] corr_time[14] corr_valid}]
+set_output_delay -clock clk -max 264.720 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -min -259.310 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -max 4122.570 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_input_delay -clock ring_clk -min 104.790 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_output_delay -clock ring_clk -max 3888.120 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -115.480 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4131.570 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_input_delay -clock ring_clk -min 112.180 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_output_delay -clock ring_clk -max 3880.620 [get_ports {ring_out_data[0] ring_out_data[1] ring_out_data[2] ring_out_data[3] ring_out_data[4] ring_out_data[5] ring_out_data[6] ring_out_data[7]}]
+set_output_delay -clock ring_clk -max 3876.760 [get_ports {ring_in_ready ring_out_valid}]
+set_output_delay -clock ring_clk -min -124.370 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out
