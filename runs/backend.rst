@@ -385,6 +385,83 @@ the same ``scan_in[2]`` path at -32.8 ps, and mended them with 86 hold
 buffers. The 199 nets that changed routed clean in seven rounds, and hold
 came to +11.9 ps with setup unchanged at +26.9 ps.
 
+Gated macro clocks (release 1.1)
+--------------------------------
+
+Release 1.1 puts a clock gate in front of every APP and message macro clock
+pin. be-10 to be-14 took that RTL (b0fdb3e) from the placed database through
+the ECO stage, each run in about five minutes on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Macro clocks
+     - Setup, flow (ps)
+     - Hold buffers
+     - Outcome
+   * - be-10
+     - gates as synthesized (ICGx1), fed like the old buffers
+     - 
+     - 
+     - stopped at the clock check, 185.7 ps of slew at TT on ``rclk``
+   * - be-11
+     - gates sized to ICGx5, fed from the net above the nearest leaf
+     - +32.1
+     - 4,219
+     - macros 5 to 12 ps after the register mean at FF, as in 1.0.1
+   * - be-12
+     - fed three levels above the nearest leaf
+     - 
+     - 
+     - stopped after the tree: skew 41.2 ps at SS
+   * - be-13
+     - one branch buffer per macro column, two buffers below the port
+     - +24.3
+     - 1,898
+     - macros 22 to 37 ps ahead of the register mean at FF
+   * - be-14 (5370dfa)
+     - as be-13, post-tree setup margin 60 ps
+     - +67.2
+     - 1,948
+     - sign-off groups of so-p1 passed
+
+The ICGx1 that synthesis keeps behind ``pdec_icg`` drives the 25 fF of a macro
+clock pin at 185 ps of slew, so the tree stage sizes each macro's own gate to
+ICGx5 once it is placed (45 ps at TT). Fed from the net above the nearest leaf,
+as the 1.0.1 buffers were, the gates give the macros the clock of 1.0.1 and its
+hold buffers. Feeding them three levels higher (be-12) put six gates with long
+wires on one leaf net and made the queue registers below it 23 ps later than
+in be-11.
+
+The committed tree (``flow/cts.tcl``) takes each macro's own gate off the tree
+before it is built and afterwards places it 2 um outside its pin. The gates of
+one macro column share a BUFx12f branch buffer at their centroid, fed from the
+net two buffers below the clock port (``clknet_leaf_0_clk``, 72 ps at FF), so
+the branch loads the trunk with one pin a column. On be-14 the gates' clock
+pins arrive at 146 to 157 ps (early) and 169 to 183 ps (late) at SS, and the
+macro pins at 213 to 231 ps at SS and 131 to 146 ps at FF, against register
+means of 268 and 168 ps. The registers' skew is 26.0 ps at SS and 22.7 ps at
+FF. The reference macro keeps its buffer on the resync unit's
+gated branch.
+
+The macros are clocked ahead of the registers on purpose. Their inputs need
+50 ps of hold, which in 1.0.1 took 2,284 hold buffers, and every macro input
+path has setup to spare. With the macros ahead, the worst macro input holds by
+17.4 ps at FF (an APP write data bit) with 17 buffers on the APP inputs, and
+the worst macro input setup at SS is +283.6 ps (message write data). The
+macros' outputs have their 218 ps access time before the read registers. The
+gates' enables come straight from registers and meet setup at SS by 409 ps or
+more. Hold buffers by cause before and after are in the hold buffer record.
+
+The new netlist placed the correlator's multiply paths worse: with the
+post-tree setup margin of 15 ps, be-13 ended at +24.3 ps by the flow's
+estimate, against +74.3 ps in 1.0.1, limited by ``u_trs_corr.p_q`` paths from
+``reference_pair`` registers, each an SDFHx2 driving 15 loads. A margin
+of 60 ps lets the repair after the tree size those drivers, and be-14 ends at
++67.2 ps. Sign-off gave be-14 +77.6 ps of setup at SS and +7.3 ps of hold at FF
+(so-p1, a run of the timing and layout groups).
+
 Open
 ----
 

@@ -35,3 +35,9 @@ vw-1,c08c2dd,views,,,,,,,
 vw-2,c08c2dd,views,,,,,,,
 so-6,775578a,signoff,79.8,0,7.9,0,0,,58463
 so-7,239bc20,signoff,79.8,0,7.9,0,0,,58463
+be-10,b0fdb3e,cts,,,,,,,
+be-11,b0fdb3e,final,32.1,0,5.7,,,,
+be-12,b0fdb3e,cts,,,,,,,
+be-13,b0fdb3e,final,24.3,0,7.1,,,,
+be-14,5370dfa,final,67.2,0,7.7,,,,56868
+so-p1,5370dfa,signoff-partial,77.6,0,7.3,,,,
