@@ -129,7 +129,9 @@ row-end taps, is a partial placement blockage at 40% density. It keeps room for
 the hold buffers of the clock-tree stage: each macro input needs about five
 ``BUFx2`` (0.073 um2) to meet 50 ps of hold, which is 97 um2 for the 265 inputs
 of a message macro, and the free 60% of the band beside its 46.8 um edge gives
-106 um2. The APP and reference macros need 53 and 27 um2 and get 64 and 95 um2.
+106 um2. The APP and reference macros need 53 and 27 um2 and get 64 and 95 um2. The band was sized for
+macros clocked with the registers. Since release 1.1 the APP and message macros
+are clocked ahead of them (Clock tree), so the band holds few hold buffers.
 
 Pin plan
 --------
@@ -277,6 +279,48 @@ of the chain that shares the clock leaf of the one before, else the first of
 them. Neighbours on one leaf see almost no skew, so only the links between
 leaves can need hold buffers, and the window keeps every link as short as the
 stitch by location made it.
+
+Clock tree
+----------
+
+The tree is built of LVT buffers (BUFx4 to BUFx16f, BUFx24 at the root) with a
+skew aim of 30 ps and leaves of at most 16 sinks within 20 um. The register
+gates sit among the registers as sinks of the tree, each with a branch of its
+own below it.
+
+Each APP and message macro clock pin has a gate of its own, placed 2 um outside
+the pin on the macro's pin edge (the east edge of the APP column, the west edge
+of the message column). The gates of one column hang on one branch buffer at
+their centroid, fed from the net two buffers below the clock port, so the
+macros are clocked ahead of the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - SS
+     - FF
+   * - register clock pins, mean (min to max)
+     - 267.7 ps (252.0 to 278.0)
+     - 167.8 ps (156.7 to 179.4)
+   * - macro gate clock pins, early to late
+     - 146 to 183 ps
+     - 96 to 122 ps
+   * - APP and message macro clock pins
+     - 213 to 231 ps
+     - 131 to 146 ps
+   * - reference macro clock pin
+     - 275 ps
+     - 173 ps
+
+A macro input needs 50 ps of hold. With the macro clocked 22 to 37 ps ahead of
+the registers that drive it, the clock-to-output of those registers covers most
+of it, where a macro clocked with the registers took about five hold buffers an
+input. The price is setup into the macro, which keeps more than 280 ps at SS.
+The gates' enables (the APP read enable, the APP write enable and the message
+chip enable) come straight from registers and meet setup at the gates by more
+than 400 ps at SS. The figures are those of the layout of release 1.1 with
+the router's estimated parasitics (backend record, be-14).
 
 Checks
 ------
