@@ -2,12 +2,14 @@ module macro_clock_monitor #(
   parameter string PIN = "clk"
 ) (
   input logic pin_clock,
-  input logic enable
+  input logic enable,
+  input logic write
 );
 
   // counts of the run
   longint edges = 0;
   longint accesses = 0;
+  longint reads = 0;
   longint cycles = 0;
   longint missed = 0;
   longint extra = 0;
@@ -18,6 +20,8 @@ module macro_clock_monitor #(
     edges++;
     if (enable === 1'b1)
       accesses++;
+    if (enable === 1'b1 && write === 1'b0)
+      reads++;
   end
 
   // The models see only their own pins, so the cycles are taken from the
@@ -37,8 +41,8 @@ module macro_clock_monitor #(
   end
 
   final
-    $display("MACRO_CLOCK %m pin %s edges %0d accesses %0d cycles %0d missed %0d extra %0d",
-             PIN, edges, accesses, cycles, missed, extra);
+    $display("MACRO_CLOCK %m pin %s edges %0d accesses %0d reads %0d cycles %0d missed %0d extra %0d",
+             PIN, edges, accesses, reads, cycles, missed, extra);
 
 endmodule
 
@@ -59,8 +63,27 @@ module clock_gate_monitor (
 
 endmodule
 
-bind fakeregfile_64x64 macro_clock_monitor #(.PIN("rclk")) read_clock_monitor (.pin_clock(rclk), .enable(ren_in));
-bind fakeregfile_64x64 macro_clock_monitor #(.PIN("wclk")) write_clock_monitor (.pin_clock(wclk), .enable(wen_in));
-bind fakeram7_64x256 macro_clock_monitor #(.PIN("clk")) clock_monitor (.pin_clock(clk), .enable(ce_in));
-bind fakeram_256x64 macro_clock_monitor #(.PIN("clk")) clock_monitor (.pin_clock(clk), .enable(ce_in));
+// The APP write word may also be staged in a reset cycle, which writes nothing.
+module reset_stage_monitor (
+  input logic clk,
+  input logic rst,
+  input logic stage
+);
+
+  longint staged = 0;
+
+  always @(posedge clk)
+    if (rst === 1'b1 && stage === 1'b1)
+      staged++;
+
+  final
+    $display("RESET_STAGE %m staged %0d", staged);
+
+endmodule
+
+bind fakeregfile_64x64 macro_clock_monitor #(.PIN("rclk")) read_clock_monitor (.pin_clock(rclk), .enable(ren_in), .write(1'b0));
+bind fakeregfile_64x64 macro_clock_monitor #(.PIN("wclk")) write_clock_monitor (.pin_clock(wclk), .enable(wen_in), .write(1'b1));
+bind fakeram7_64x256 macro_clock_monitor #(.PIN("clk")) clock_monitor (.pin_clock(clk), .enable(ce_in), .write(we_in));
+bind fakeram_256x64 macro_clock_monitor #(.PIN("clk")) clock_monitor (.pin_clock(clk), .enable(ce_in), .write(we_in));
 bind pdec_icg clock_gate_monitor gate_monitor (.clk(clk), .enable(enable), .scan_en(scan_en));
+bind pdec_app reset_stage_monitor reset_monitor (.clk(clk), .rst(rst), .stage(write_enable_next));

@@ -1,6 +1,6 @@
 MACRO_CLOCKS_DIR = $(BUILD)/macro_clocks
 MACRO_CLOCKS_REPORT = $(BUILD)/reports/macro_clocks.txt
-MACRO_CLOCKS_FAULTS = app_read_gate_open message_gate_open
+MACRO_CLOCKS_FAULTS = app_read_gate_open message_gate_open message_word_gate_open
 
 .PHONY: macro-clocks macro-clocks-faults
 
@@ -18,9 +18,11 @@ macro-clocks-fault-app_read_gate_open: FAULT_FILE = pdec_ram_app.sv
 macro-clocks-fault-app_read_gate_open: FAULT_EDIT = /u_read_icg/,/);/ s/(read_enable)/(1'b1)/
 macro-clocks-fault-message_gate_open: FAULT_FILE = pdec_ram_msg.sv
 macro-clocks-fault-message_gate_open: FAULT_EDIT = /u_icg/,/);/ s/(chip_enable)/(1'b1)/
+macro-clocks-fault-message_word_gate_open: FAULT_FILE = pdec_msg.sv
+macro-clocks-fault-message_word_gate_open: FAULT_EDIT = /u_read_icg/,/);/ s/(read_taken)/(1'b1)/
 
-# Both faults leave the function as it was, so the workload run passes and
-# only the idle edges on the macro clocks can fail the check.
+# Every fault leaves the function as it was, so the workload run passes and
+# only the edges without an access can fail the check.
 macro-clocks-fault-%:
 	@rm -rf $(MACRO_CLOCKS_DIR)/faults/$* && mkdir -p $(MACRO_CLOCKS_DIR)/faults/$*/rtl
 	@cp rtl/*.sv $(MACRO_CLOCKS_DIR)/faults/$*/rtl/

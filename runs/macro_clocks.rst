@@ -46,7 +46,7 @@ models for every clock pin and one into every ``pdec_icg``, so neither the
 testbench nor the RTL is changed. The check runs the ``workload`` run
 (``+test=workload +seed=1 +period_ns=0.941``) and writes its table to
 ``reports/macro_clocks.txt`` in the build folder. ``make macro-clocks-faults``
-builds the two faulty copies of the RTL described below and fails unless the check
+builds the three faulty copies of the RTL described below and fails unless the check
 fails on each while the ``workload`` run still passes.
 
 For every pin the monitor counts the rising edges, the accesses (edges with the
@@ -65,6 +65,30 @@ the cycles in which it is open (enable or ``scan_en`` high at the rising edge of
   error or after the time-out of 600 s.
 
 The reference RAM's edges without an access are listed as a note.
+
+Word gates
+----------
+
+Three more gates of release 1.1 clock registers, not macros: ``u_app.u_write_icg``
+stages the APP write word for a write, ``u_app.u_read_icg`` takes the APP read word
+in the cycle after a read, and ``u_msg.u_read_icg`` takes the message read word in
+the cycle after a message read. Held open, each leaves the function as it was. The
+check also compares the cycles in which each is open with the accesses that it
+serves, counted on the macro pins, and fails on a difference of more than one
+cycle (the cycle that the end of the run may cut off). The APP write word may also
+be staged in a reset cycle, which writes nothing, so a monitor bound into
+``pdec_app`` counts those cycles and they are added to the writes. In mc-6::
+
+   note: u_app.u_write_icg: open in 12528 cycles for 12435 accesses of u_app.u_app0.u_mem wclk and 93 cycles in reset
+   note: u_app.u_read_icg: open in 12627 cycles for 12627 accesses of u_app.u_app0.u_mem rclk
+   note: u_msg.u_read_icg: open in 2226 cycles for 2226 reads of u_msg.u_msg0.u_mem clk
+   check_macro_clocks: PASS: 11 gated macro clock pins have exactly one edge for every access, 3 word gates open only for their accesses
+
+A first version compared the APP write gate with the writes alone and failed on
+the 93 reset cycles, which is how they were found. With the message read word's
+gate held open (``message_word_gate_open``, mc-7) the check failed::
+
+   message_word_gate_open: FAIL: u_msg.u_read_icg: open in 29810 cycles for 2226 reads of u_msg.u_msg0.u_mem clk
 
 Results
 -------
@@ -90,6 +114,12 @@ Results
    * - mc-5
      - 1.1, message gate enabled by writes only, by hand
      - FAIL, 3 pins and the ``workload`` run
+   * - mc-6
+     - 1.1 with the word gates in the check
+     - PASS
+   * - mc-7
+     - 1.1, message read word gate enable tied to 1 (``message_word_gate_open``)
+     - FAIL, the word gate
 
 The ``workload`` run takes 29,809 cycles of ``clk`` and passes in mc-1 to mc-4.
 It ends just after a rising edge, so an ungated pin counts one edge more than the
@@ -168,6 +198,7 @@ Not checked
   and back-pressure, are not.
 - The testbench holds ``scan_en`` at 0, so the gates' test enable is never
   asserted in the count.
+- No fault holds the APP write gate or the APP write and read word gates open.
 - The RTL is simulated with zero delays in a two-state simulator. Glitches on a
   gated clock in the netlist or the layout are not seen, and an unknown enable
   would count as no access.
