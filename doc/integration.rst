@@ -82,7 +82,7 @@ arrival of the clock at the block's registers, each with a minimum of 0.
      - ``clk``, 375 ps
      - north
      - M5
-     - x = 100.860 to 111.804
+     - x = 100.860 to 112.092
    * - TRS
      - ``trs_data``, ``trs_valid``, ``trs_first``, ``trs_last``,
        ``trs_ready``
@@ -102,32 +102,32 @@ arrival of the clock at the block's registers, each with a minimum of 0.
      - ``clk``, 510 ps
      - west
      - M4
-     - y = 40.956 to 57.372
+     - y = 44.412 to 57.468
    * - Corrections
      - ``corr_freq``, ``corr_time``, ``corr_valid``
      - ``clk``, 510 ps
      - west
      - M4
-     - y = 50.748 to 57.468, among the ``dec_*`` pins
+     - y = 49.116 to 57.084, among the ``dec_*`` pins
    * - Register ring
      - ``ring_in_data``, ``ring_in_valid``, ``ring_in_ready``,
        ``ring_out_data``, ``ring_out_valid``, ``ring_out_ready``
      - ``ring_clk``, 4.0 ns
      - east
      - M4
-     - y = 72.732 to 74.556
+     - y = 72.732 to 74.652
    * - Clocks and resets
      - ``clk``, ``rst_n``
      -
      - west
      - M4
-     - y = 104.412 and 136.572
+     - y = 104.412 and 136.188
    * - Clocks and resets
      - ``ring_clk``, ``ring_rst_n``
      -
      - east
      - M4
-     - y = 78.492 and 74.652
+     - y = 75.420 and 74.556
    * - Scan
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``, 4.0 ns in mode shift
@@ -139,7 +139,7 @@ arrival of the clock at the block's registers, each with a minimum of 0.
      - ``ring_clk``, 4.0 ns in mode shift
      - east
      - M4
-     - y = 87.900 and 80.604
+     - y = 87.900 and 88.092
    * - Scan
      - ``scan_en``
      - both clocks, 4.0 ns in mode shift
@@ -158,7 +158,7 @@ pins and the pins of chains 0 to 7 are placed at computed positions that never
 move. Every other group is held by the floorplan to a fixed stretch of its edge
 (floorplan reference, section Pin plan), and the pin placer orders the pins
 inside that stretch, so they can shift by a few micrometres when the netlist
-changes. The coordinates above are those of the so-4 layout.
+changes. The coordinates above are those of the so-8 layout (release 1.1).
 
 Clocks
 ------
@@ -174,21 +174,23 @@ Clocks
    * - ``clk``
      - 941 ps
      - 10 ns
-     - 251 ps
-     - 155 ps
+     - 252 ps
+     - 157 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 114 ps
-     - 67 ps
+     - 122 ps
+     - 71 ps
 
 The mean arrival is the insertion delay from the clock pin to the block's
 registers, the midpoint of early and late arrival averaged over every register.
-The figures are those of run so-4, measured in one session for each corner on
-the routed layout with its extracted parasitics when the views were written.
-Sign-off's clock check gave the same means within 1.2 ps (250 and 155 ps for
-``clk``, 113 and 67 ps for ``ring_clk``), a clock skew of 22 ps and port
-registers within 13 ps of the mean.
+The figures are those of run so-8 (release 1.1), measured in one session for
+each corner on the routed layout with its extracted parasitics when the views
+were written. Sign-off's clock check gave the same means within 0.7 ps (252 and
+158 ps for ``clk``, 121 and 70 ps for ``ring_clk``), a clock skew of 25 ps and
+port registers within 15 ps of the mean. The APP and message macros are clocked
+ahead of the registers (floorplan reference, Clock tree), which no port path
+sees.
 
 The block's own constraints count each budget from one reference register, the
 one nearest the mean: a maximum delay from its late arrival and a minimum delay
@@ -197,9 +199,9 @@ register shares with it credited back. The hand-off constraint files write in,
 for every port, the arrival that gives that port the slack of the block's own
 constraints, so a top that times the block with them gets the same port slack as
 sign-off's constraints, within 1 ps (``make views-check`` compares the two on the
-netlist with its parasitics). In run so-7, at SS, the input delays of ``clk`` count from
-270.4 ps (setup) and 230.8 ps (hold), and its output delays from 243.3 to
-254.5 ps (setup) and 246.7 to 257.9 ps (hold). The top must clock its own
+netlist with its parasitics). In run so-8, at SS, the input delays of ``clk`` count from
+272.9 ps (setup) and 231.7 ps (hold), and its output delays from 245.3 to
+252.5 ps (setup) and 252.1 to 259.3 ps (hold). The top must clock its own
 registers on a port path near these arrivals.
 
 The block's constraints take 28 ps of setup and 8 ps of hold uncertainty on
@@ -252,9 +254,9 @@ A top must therefore derate the models' delay arcs as it derates its own cells
 (the hand-off constraint files do so with the block's ``set_timing_derate``
 lines, which apply to every cell of the top, the models included) and must not
 put a check derate on their setup and hold arcs. Left out, the 5% is missing at
-the outputs: in run so-7, in mode func at SS, the worst output slack of the model is
-124.13 ps for setup and 99.70 ps for hold with the derate on its arcs, against
-148.85 and 118.01 ps without, while the input slacks do not move
+the outputs: in run so-8, in mode func at SS, the worst output slack of the model is
+141.33 ps for setup and 92.45 ps for hold with the derate on its arcs, against
+165.15 and 111.12 ps without, while the input slacks do not move
 (runs/views.rst).
 
 ``ring_clk`` is asynchronous to ``clk``, and the top need not hold any phase
@@ -315,7 +317,7 @@ chain with an odd number of flops shows its input inverted at ``scan_out``. The
 chains are stitched by location after placement and again in clock-leaf order
 after the clock tree, with their ends and lengths kept, so their order and
 lengths can change when the layout is rebuilt. The lengths below are those of
-the so-4 layout.
+the so-8 layout (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -334,40 +336,40 @@ the so-4 layout.
      - true
    * - 1
      - ``clk``
-     - 1,524
+     - 1,525
      - 129.516
      - 129.324
-     - true
+     - inverted
    * - 2
      - ``clk``
-     - 1,525
+     - 1,524
      - 109.932
      - 109.740
-     - inverted
+     - true
    * - 3
      - ``clk``
-     - 1,524
+     - 1,525
      - 90.348
      - 90.156
-     - true
+     - inverted
    * - 4
      - ``clk``
-     - 1,524
+     - 1,525
      - 70.764
      - 70.572
-     - true
+     - inverted
    * - 5
      - ``clk``
-     - 1,525
+     - 1,524
      - 51.180
      - 50.988
-     - inverted
+     - true
    * - 6
      - ``clk``
-     - 1,524
+     - 1,525
      - 31.596
      - 31.404
-     - true
+     - inverted
    * - 7
      - ``clk``
      - 1,525
@@ -378,7 +380,7 @@ the so-4 layout.
      - ``ring_clk``
      - 522
      - 87.900
-     - 80.604
+     - 88.092
      - true
 
 The stitch writes ``scan_chains.txt`` beside the layout, one line a chain with
@@ -403,9 +405,10 @@ from the cell rails through M5 and M6 straps at 2.7 um and M7 and M8 straps at
 10.8 um up to these pins (floorplan reference, section Power grid).
 
 The static drop of each rail is limited to 2% of the supply. Sign-off's
-analysis, which feeds every M9 strap along its length, gave 0.85% inside the
-block on ``VDD`` in run so-4 (0.78% on ``VSS``), which is 43% of the limit. The drop of the top's
-grid up to the straps adds to it, so 1.15% of the supply is left to the top.
+analysis, which feeds every M9 strap along its length, gave 0.47% inside the
+block on ``VDD`` at the workload's power in run so-8 (0.85% in 1.0.1). The drop
+of the top's grid up to the straps adds to it, so 1.53% of the supply is left to
+the top.
 
 Power
 -----
@@ -417,31 +420,44 @@ Power
      - Power
      - Run
    * - Whole block at the bench workload, sign-off
-     - 70.1 mW
-     - so-4
+     - 47.7 mW
+     - so-8
    * - Logic, clock tree and registers
-     - 20.3 mW
-     - so-4
-   * - Eight SRAM macros, internal power of their typical views
-     - 32.8 mW
-     - so-4
+     - 18.4 mW
+     - so-8
+   * - Eight SRAM macros, internal power of their typical views (clock pins 11.2 mW)
+     - 12.3 mW
+     - so-8
    * - Eight SRAM macros, specification's figures
      - 17 mW (1.5 mW for each APP macro, 3.0 mW for each message macro,
        2.0 mW for the reference macro)
      - limits
+   * - Whole block idle, both clocks running, no traffic
+     - 22.1 mW (5.1 mW without the specification's macro figures)
+     - ``make power-idle`` on so-8's layout
+   * - Energy of the bench workload (28,051 ns)
+     - 1,337 nJ
+     - so-8
+
+The APP and message macros are clocked only in the cycles of their accesses.
+Their views charge each clock edge, so the block's power follows its traffic: at
+the workload the APP macros are read in 42% and written in 42% of the cycles and
+the message macros accessed in 16%, and an idle block clocks none of them. The
+power record gives the split by unit, kind and clock group.
 
 Sign-off adds the specification's figure of each macro to the internal power
-that its typical view gives on the workload, so its 70.1 mW counts the macros
-at 49.8 mW, both figures together. The static drop of 0.85% was computed at
-that power. The top should plan its supply and its grid with 70.1 mW, because
-it is the figure at which the block's own drop was checked and it covers either
-reading of the macros. Taking the macros at the specification's 17 mW alone
-gives 37.3 mW, and the fake macros' views are no better a guide to their real
-power than the specification. The placement stage checks the grid with the
-17 mW alone. The workload runs back-to-back codewords at Z = 32, 24, 13 and 2,
-three of them for all ten iterations, with TRS bursts during the decodes.
-Glitch power is left out. All these figures rest on typical-only macro views
-and are estimates.
+that its typical view gives on the workload, so its 47.7 mW counts the macros at
+29.3 mW, both figures together. The static drop of 0.47% was computed at that
+power. The top should plan its supply and its grid with 47.7 mW for a block that
+decodes and resyncs back to back, as the workload does, and with 22.1 mW for a
+block that idles with its clocks running between paging occasions. Both cover
+either reading of the macros. Taking the macros at the specification's 17 mW
+alone gives 35.4 mW at the workload, and the fake macros' views are no better a
+guide to their real power than the specification. The placement stage checks
+the grid with the 17 mW alone. The workload runs back-to-back codewords at
+Z = 32, 24, 13 and 2, three of them for all ten iterations, with TRS bursts
+during the decodes. Glitch power is left out. All these figures rest on
+typical-only macro views and are estimates.
 
 What the top provides
 ---------------------
@@ -455,8 +471,8 @@ What the top provides
 - ``scan_en`` low in mode func, and a lockup latch wherever it joins chains of
   ``clk`` and ``ring_clk``.
 - A ``VDD`` and a ``VSS`` connection to every M9 strap of the block, by M9
-  straps of the top that overlap them, with a drop of at most 1.15% of the
-  supply up to the straps at 70.1 mW. M9 is the kit's top routing layer, so
+  straps of the top that overlap them, with a drop of at most 1.53% of the
+  supply up to the straps at 47.7 mW. M9 is the kit's top routing layer, so
   the abstract leaves the straps open on it.
 - Signal wires that reach the pins from outside the die edge on M4 (west and
   east) and M5 (north and south).

@@ -1,6 +1,151 @@
 Eudialyte-PDEC releases
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 recovers power. The block sits in a handset modem whose battery life is
+set by its idle and paging power, and in 1.0.1 the eleven clock pins of the APP and
+message macros drew 31.5 mW, 45% of the block, on every edge whether the macros
+were accessed or not, idle included. 1.1 clocks each of those pins only in the
+cycle of an access. The function, the ports, the cycle counts, the timing at the
+ports and the outline are those of 1.0.1, and the testbench is the released one,
+unchanged.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 54a8e9e gave SIGNOFF
+PASS with 29 checks passed and all eight own checks passed, and renewed the record
+(run so-8). The release commit is 5b69a51, and the release run is so-9 (sign-off
+record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (so-7)
+     - 1.1 (so-8)
+   * - Power at the bench workload
+     - 70.1 mW
+     - 47.7 mW
+   * - Energy of the workload (28,051 ns)
+     - 1,966 nJ
+     - 1,337 nJ
+   * - Power, idle with both clocks running
+     - 53.7 mW
+     - 22.1 mW
+   * - Setup, func, SS / FF
+     - +79.8 / +236.9 ps
+     - +77.6 / +235.6 ps
+   * - Setup, shift, SS
+     - +456.1 ps
+     - +509.8 ps
+   * - Hold, FF, both modes
+     - +7.9 ps
+     - +7.3 ps
+   * - Clock skew, port registers from the mean
+     - 22 ps, 13 ps
+     - 25 ps, 15 ps
+   * - Static drop
+     - 0.85%
+     - 0.47%
+   * - Placed cells, hold buffers
+     - 58,463, 4,088
+     - 56,868, 1,948
+   * - Cells after synthesis, registers
+     - 50,800, 12,717
+     - 50,953, 12,719
+   * - SLVT share
+     - 4.3%
+     - 5.4%
+   * - Decode at Z = 32, resync, pass-through
+     - 4,557, 48 and 2 cycles
+     - the same
+   * - Outline
+     - 208.008 x 160.920 um
+     - the same
+
+Power figures include the specification's 17 mW of macro figures, which sign-off
+adds to each macro. The idle figures come from ``make power-idle`` on each layout
+(power record).
+
+Changes
+~~~~~~~
+
+- RTL: ``pdec_ram_app`` and ``pdec_ram_msg`` put a clock gate in front of each macro
+  clock pin, enabled by that pin's access (the APP read enable, the APP write
+  enable, the message chip enable), with the test enable on ``scan_en``. A stopped
+  macro keeps its contents and its read register, as with its enable low.
+- RTL: ``pdec_app`` and ``pdec_msg`` clock the APP write word and the APP and
+  message read words only in the cycles that load them.
+- RTL: the schedule unit's two array reads are guarded and read 0 past the end, so
+  synthesis no longer warns of them. The assertions stay.
+- Clock tree: each macro's own gate is placed beside its pin, sized to ICGx5, and
+  the gates of one macro column share a branch buffer fed two buffers below the
+  clock port. The macros are clocked 22 to 37 ps ahead of the registers at FF,
+  which meets their 50 ps of input hold without buffers. Setup repair after the
+  tree aims 60 ps past the period (15 in 1.0.1).
+- Own checks: ``make macro-clocks`` (every gated macro clock pin has one edge for
+  each access and none otherwise, the word gates open only for their accesses),
+  in CI and in ``make signoff``. ``make power-idle``, ``make power-check`` and ``make
+  hold-classes`` give the records' figures. ``make check-clock`` prints its verdict
+  on every run.
+- Views: built anew and committed in ``views/``. The hand-off constraints and the
+  timing models change with the layout, and the integration reference's power
+  figures are renewed.
+
+What each item of the release rests on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Test or run
+   * - Testbench and vectors as released, twelve runs
+     - ``signoff lock`` and bench in so-8 and so-9 (decode 4,557, resync 48,
+       pass-through 2 cycles)
+   * - Power record before the change, predicted savings, idle power
+     - power record: pw-1 to pw-3 on so-7's layout
+   * - Macro clocks gated at their accesses
+     - macro clock check mc-1 to mc-7, sign-off's power in so-8 (macro clock pins
+       11.2 mW against 31.6 mW)
+   * - Clock tree with the gates, arrivals and enable setup
+     - backend record be-10 to be-14, floorplan reference (Clock tree), so-8's
+       slack and clocks checks
+   * - Register gating and the clock tree's power
+     - power record, so-8 (clock power 4.09 mW against 4.75 mW)
+   * - Hold buffers by cause, before and after
+     - hold buffer record, ho-1 (1.0.1) and ho-3 (1.1)
+   * - Guarded array reads
+     - synthesis log of so-8, assertions in every bench run
+   * - Power, timing, outline, cells targets
+     - so-8, and the release run so-9
+   * - Views and record
+     - ``rebuilt`` and record checks of so-9, ``make views-check`` (125 checks)
+   * - Verdict of ``check-clock`` printed each time
+     - the log of so-8 and so-9
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.0.1 stand, except the schedule unit's reads past an array's end, which
+are now guarded. 1,948 hold buffers remain: most stand behind input ports, where
+the input delay counts from one register's early clock and the capture uses
+another register's late clock, and on the reference macro, which still shares its
+resync unit's gate (hold buffer record). A clock gate held open changes no port,
+so sign-off's mutant check cannot see one. The macro clock check holds the
+fourteen new gates to their accesses in the workload run only.
+
+Building release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1 is commit 239bc20 and stays buildable: check it out in a clean
+clone, with an empty build folder, and run ``make signoff SIGNOFF_ARGS=--release``
+as for 1.1. The locked testbench, vectors and limits are those it was released
+with, and ``signoff lock`` passes on that commit.
+
+
 Release 1.0.1
 -------------
 

@@ -12,50 +12,59 @@ ASAP7 at 1.0625 GHz (941 ps) with eight SRAM macros and a register ring on its o
 
 ## Status
 
-Release 1.0.1 of the block is **signed off**. `make signoff SIGNOFF_ARGS=--release` in a
-clean checkout of the release commit 239bc20, with an empty build folder and an empty
-home folder, rebuilt everything from the RTL to the GDS and the hand-off views and gave
-**SIGNOFF PASS** under the release bars (30 checks passed, `rebuilt` among them;
-frozen, antenna, levels and faults not applicable), and all seven own checks passed
-(run so-7, runs/signoff.rst). Its layout DEF, scan netlist and parasitics are byte for
-byte those of release 1.0 (run so-5, commit 0cf547a), and its GDS differs from 1.0's
-only in the dates of the library and cell headers, which the merge now leaves at zero.
-The release notes are in doc/release.rst.
+Release 1.1 of the block recovers power by clocking the memories only when they are
+accessed, at unchanged function, ports, timing and outline. Every clock pin of the
+APP and message macros now has a clock gate of its own that passes an edge only in
+the cycle of an access, and three more gates clock the APP write word and the APP
+and message read words only in the cycles that load them. Sign-off's power at the
+bench workload fell from 70.1 mW to 47.7 mW, and the idle block's from 53.7 mW to
+22.1 mW (both with the specification's 17 mW of macro figures).
 
-| Target | Specification | Measured | Run |
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of 54a8e9e gave **SIGNOFF PASS**
+(run so-8, runs/signoff.rst), and all eight own checks passed. The release run,
+`make signoff SIGNOFF_ARGS=--release` in a clean clone of the release commit 5b69a51
+with an empty build folder and an empty home folder, is so-9 (runs/signoff.rst). The
+release notes are in doc/release.rst.
+
+| Target | Specification | 1.0.1 (so-7) | 1.1 (so-8) |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +79.8 ps | so-7 |
-| Hold, every mode and corner | positive | +7.9 ps (FF) | so-7 |
-| Setup, shift mode, SS | 10 ns | +456.1 ps | so-7 |
-| Clock skew / port registers from the mean | sign-off's bars | 22 ps / 13 ps | so-7 |
-| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | so-7, bench workload |
-| Correction after a burst's last element | at most 400 cycles | 48 cycles | so-7, bench workload |
-| Pass-through latency | exactly 2 cycles | 2 cycles on every beat | so-7, bench workload |
-| Outline | 1.3:1, 46% starting utilization, die at most 33,473 um2 | 208.008 x 160.920 um die (33,472.6 um2), 203.688 x 156.600 um core, 46.1% | so-7 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | so-7 |
-| Static IR drop | at most 2% per rail | 0.85% VDD, 0.78% VSS (estimate) | so-7 |
-| SLVT share | at most 32% of cells | 4.3% | check-cells in so-7 |
-| Router violations | none | 0 | so-7 |
-| DRC, LVS | kit deck, no new class | pass | so-7, and the DRC seed runs on the 1.0 GDS |
-| Placed cells | about 50,000 | 58,463 with clock and hold buffers, taps and fill excluded | so-7 |
-| Power, workload | | 70.1 mW (estimate) | so-7 |
-| Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 27 of 30 and 17 of 20 mutants | so-7 |
+| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +79.8 ps | +77.6 ps |
+| Hold, every mode and corner | positive | +7.9 ps (FF) | +7.3 ps (FF) |
+| Setup, shift mode, SS | 10 ns | +456.1 ps | +509.8 ps |
+| Clock skew / port registers from the mean | sign-off's bars | 22 ps / 13 ps | 25 ps / 15 ps |
+| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | 4,557 cycles |
+| Correction after a burst's last element | at most 400 cycles | 48 cycles | 48 cycles |
+| Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles |
+| Outline | 1.3:1, 46% starting utilization, die at most 33,473 um2 | 208.008 x 160.920 um, 46.1% | the same |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | the same |
+| Static IR drop | at most 2% per rail | 0.85% (estimate) | 0.47% (estimate) |
+| SLVT share | at most 32% of cells | 4.3% | 5.4% |
+| Router violations, DRC, LVS | none, kit deck | 0, pass | 0, pass |
+| Placed cells | about 50,000 | 58,463 | 56,868 |
+| Hold buffers | | 4,088 | 1,948 |
+| Power, workload | at most 50.0 mW (release 1.1) | 70.1 mW | 47.7 mW (estimate) |
+| Energy of the workload | | 1,966 nJ | 1,337 nJ |
+| Power, idle | | 53.7 mW | 22.1 mW (estimate) |
+| Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 27 of 30, 17 of 20 | the same |
 
-Changed from 1.0, none of it in the RTL's logic or the layout:
-- The hand-off constraint files give every port the clock arrival that the block's
-  own constraints give it, so a top that times the block with them sees the port
-  slack the block was signed off with, within 1 ps; 1.0's files counted from the
-  mean arrival and gave up to 19.8 ps more. `make views-check` compares the two.
-- The views hold no build folder, date or writer version, so two builds of one
-  layout give the same files. The abstract, the timing models and the constraint
-  files are committed in views/ and held to the build by sign-off's `rebuilt` check.
-- The integration reference states which margins the timing models already carry
-  and which the top adds (doc/integration.rst, Margins in the timing models).
-- One Python interpreter builds everything (Python, below).
-- Two assertions hold the schedule unit's reads that synthesis flags past an
-  array's end; the netlist is unchanged (doc/verification.rst).
-- The interface specification gives the readies after a start as the RTL does,
-  one cycle later with a restore, with the exact count, and the testbench checks it.
+Changed from 1.0.1:
+- Each APP and message macro clock pin is behind its own clock gate (RTL), and the
+  clock tree places these gates beside their pins on one branch buffer per macro
+  column, so the macros are clocked 22 to 37 ps ahead of the registers at FF. Their
+  inputs then meet the macros' 50 ps of hold without buffers, which took 2,284 hold
+  buffers in 1.0.1 (runs/backend.rst, runs/hold.rst).
+- The APP write word and the APP and message read words are clocked only in the
+  cycles that load them.
+- The schedule unit's two array reads are guarded, so synthesis no longer warns of
+  a read past an array's end.
+- `make macro-clocks` holds every gated macro clock pin to exactly one edge for each
+  access, and the word gates to their accesses, in the workload run
+  (runs/macro_clocks.rst). `make power-idle` gives the idle power, `make hold-classes`
+  sorts the hold buffers by cause, and `make check-clock` prints its verdict on every
+  run.
+- The power record (runs/power.rst) splits sign-off's power by unit, kind, clock
+  group and macro access, with the savings predicted before the change and measured
+  after it.
 
 Open, each written down where it is measured:
 - Timing through the three SRAM macro types, power and IR drop rest on their
@@ -63,10 +72,13 @@ Open, each written down where it is measured:
 - Sign-off's DRC reads 72 of the die's 357 windows a run; the windows read by the
   runs together, and those never read, are counted in runs/signoff.rst.
 - Six mutants survive, each explained in doc/verification.rst, and one branch (the
-  positive saturation of the frequency correction) is never taken.
-- The schedule unit's two reads past an array's end stay in the RTL, held by
-  assertions; a clamp or a power-of-two size is left to the next RTL revision.
-- Placed cells are about 58,500 against a plan of about 50,000, with `LANES` = 32.
+  positive saturation of the frequency correction) is never taken. A clock gate held
+  open changes no port, so only the own macro clock check sees one.
+- 1,948 hold buffers remain: 1,245 behind input ports, where the input delay counts
+  from one register's early clock and the capture uses another's late clock
+  (runs/hold.rst), 149 on the reference macro, which shares its resync unit's gate,
+  and the scan links.
+- Placed cells are 56,868 against a plan of about 50,000, with `LANES` = 32.
 - The top's supply grid, the GDS in a top and timers other than the router's on the
   hand-off files were not tried (runs/views.rst).
 
@@ -80,10 +92,10 @@ The test command, which CI runs, is
     make ci
 
 It checks the generated schedule table, runs the model's tests, runs sign-off's lock,
-design, bench, coverage and mutant checks, takes the design through synthesis,
-floorplan, grid, scan insertion and placement, proves the placed netlist equal to the
-RTL, runs the early sign-off check on the placed layout, holds it to the floorplan and
-scan targets and runs the four-state reset check. `.ci/run` installs the Python
+design, bench, coverage and mutant checks and the macro clock check, takes the design
+through synthesis, floorplan, grid, scan insertion and placement, proves the placed
+netlist equal to the RTL, runs the early sign-off check on the placed layout, holds it
+to the floorplan and scan targets and runs the four-state reset check. `.ci/run` installs the Python
 packages first. It takes about 16 minutes on 8 threads.
 
 | Target | What it does |
@@ -101,6 +113,9 @@ packages first. It takes about 16 minutes on 8 threads.
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make early` | early sign-off on the placed layout |
 | `make check-floorplan`, `check-clock`, `check-cells`, `scan-flush` | the project's own layout, clock, cell and scan checks |
+| `make macro-clocks` | edges on every macro clock pin against its accesses in the workload run |
+| `make power-idle`, `power-check` | the idle block's power, and the same analysis with sign-off's workload activity (runs/power.rst) |
+| `make hold-classes` | the hold buffers of a layout by cause (runs/hold.rst) |
 | `make cases` | regenerates the bench vectors from tests/cases/*.toml with the model |
 
 `build/` holds every output and is never committed. Make it a link to a folder
@@ -143,6 +158,6 @@ too. The ASAP7 platform is read from `$FLOW_HOME`.
 | doc/integration.rst | what the modem top needs: views, pins, clocks, resets, scan, supply |
 | doc/verification.rst | model, bench runs, assertions, coverage, mutants and own checks |
 | doc/design_review.rst | the plan review's findings and what covers each |
-| doc/release.rst | the release notes of 1.0.1 and 1.0 |
+| doc/release.rst | the release notes of 1.1, 1.0.1 and 1.0 |
 | runs/ | synthesis, placement and back-end runs, the freeze, and the run table |
 | model/README.rst | the reference model |
