@@ -233,6 +233,79 @@ nine chains from its ``scan_in`` (25 buffers) and two ``SE`` pins from ``scan_en
 (12 buffers). The 17 ``leaf_skew`` buffers all sit on endpoints that meet by
 7.2 ps or more without them.
 
+Release 1.1
+-----------
+
+Run ho-3 classified the ECO database of release 1.1 (be-14, byte for byte the
+layout of so-8) with so-8's FF parasitics, at commit 5b69a51. Release 1.1 clocks
+the APP and message macros from gates beside their pins on a branch of their own,
+22 to 37 ps ahead of the registers at FF (backend record, floorplan reference
+Clock tree). Hold repair inserted 1,380 buffers after the clock tree and 568 on the
+global routes, and the ECO stage none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0.1 (ho-1)
+     - 1.1 (ho-3)
+     - Worst slack without buffers, 1.1
+   * - ``app_macro``
+     - 892
+     - 12
+     - +7.9 ps
+   * - ``msg_ref_macro``
+     - 1,392
+     - 149, all on the reference macro
+     - -14.8 ps
+   * - ``input_port``
+     - 1,378
+     - 1,245
+     - -28.4 ps
+   * - ``scan_link``
+     - 372
+     - 461
+     - -14.3 ps
+   * - ``scan_port``
+     - 37
+     - 35
+     - -47.1 ps
+   * - ``leaf_skew``
+     - 17
+     - 46
+     - +8.3 ps
+   * - total
+     - 4,088
+     - 1,948
+     -
+
+The APP and message macros now take 12 buffers where they took 2,284. The macro
+pins arrive at 114 to 151 ps early and 130 to 175 ps late at FF, the latest being
+the reference macro's, against late arrivals of 157 to 180 ps at the registers, so
+the clock-to-output of the registers that drive the APP and message macros covers
+most of their 50 ps of hold. The 12 left are APP addresses, data and enables. They
+were inserted on the router's estimates, and on sign-off's parasitics every one of
+their paths meets without them (+7.9 ps at worst).
+
+The reference macro keeps the gate of its resync unit, which also clocks 141
+registers, so its branch is balanced with the registers and its pin arrives at
+174.8 ps at FF, after the register mean of 169.3 ps. Its 130 data, 15 address and
+4 enable buffers are the class's 149, as in 1.0.1.
+
+The ports are the largest class left. Their cause is the one found in ho-1: an
+input's minimum delay counts from the early arrival of the reference register
+(146.1 ps at FF), while the capturing register is timed at its late arrival
+(163.7 to 179.8 ps), a gap of 18 to 34 ps, of which the 5% derate on each side of
+about 160 ps of clock insertion makes about 16 ps, and which the timer credits
+nowhere. The pass-through bus takes 861 of the 1,245. Clocking the port registers
+earlier would take this slack back, but sign-off's clocks check holds registers on
+port paths near the mean arrival (15 ps from it in so-8), and the project's clock
+check allows them 40 ps, so it was not tried.
+
+The scan links and register-to-register paths grew by 118 buffers. The layout was
+placed anew from the 1.1 netlist, so the leaves and the chains' order in them
+changed. The cause of the growth was not studied further.
+
 Extraction and checks
 ---------------------
 
@@ -259,3 +332,5 @@ Open
   The port slacks that they repaired to are not those of ho-1.
 - Whether the buffers of the 330 scan links and the 17 ``leaf_skew`` endpoints that
   meet without them on sign-off's parasitics can be left out was not tried.
+- The reference macro's 149 buffers stay. A gate of its own on a macro branch, as
+  the APP and message macros have, was not made in release 1.1.

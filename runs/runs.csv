@@ -41,3 +41,6 @@ be-12,b0fdb3e,cts,,,,,,,
 be-13,b0fdb3e,final,24.3,0,7.1,,,,
 be-14,5370dfa,final,67.2,0,7.7,,,,56868
 so-p1,5370dfa,signoff-partial,77.6,0,7.3,,,,
+so-8,54a8e9e,signoff,77.6,0,7.3,0,0,,56868
+ho-1,af2e1a2,hold-classes,,,,,,,58463
+ho-3,5b69a51,hold-classes,,,,,,,56868
