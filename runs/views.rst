@@ -229,6 +229,58 @@ requires a FAIL that names the fault. In vw-1 all five were caught:
    * - ``pdec_func_ss.sdc`` written from the mean arrival, as in 1.0
      - setup slack of 785 ports ... largest gap 19.83 ps at ``pt_in_data[149]``
 
+Release 1.1
+-----------
+
+The views of release 1.1 were written by so-8 from its ECO database, which is
+byte for byte the layout of be-14, and committed in ``views/`` at 54a8e9e. The
+method and the scripts are those of 1.0.1. ``make views-check`` passed all 125
+checks, in a scratch build of be-14 and in so-8, and the largest gap between a
+hand-off file and the block's own constraints is 0.00 ps in every mode and
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival written in, ``clk``
+     - SS
+     - FF
+   * - mean
+     - 252.293 ps
+     - 157.252 ps
+   * - inputs, setup / hold
+     - 272.91 / 231.67 ps
+     - 169.08 / 145.42 ps
+   * - outputs, setup
+     - 245.28 to 252.47 ps
+     - 153.55 to 157.36 ps
+   * - outputs, hold
+     - 252.11 to 259.31 ps
+     - 157.14 to 160.95 ps
+
+``ring_clk`` has a mean of 121.881 ps at SS and 70.625 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst port slack, model, so-8
+     - With 5% on its arcs
+     - Without
+   * - func, SS, outputs, setup / hold
+     - 141.33 / 92.45 ps
+     - 165.15 / 111.12 ps
+   * - func, FF, outputs, setup / hold
+     - 272.94 / 38.66 ps
+     - 286.28 / 49.44 ps
+   * - func, SS and FF, inputs
+     - 73.07 / 47.10 and 233.80 / 21.31 ps
+     - the same
+
+The macros' clocks, now ahead of the registers, reach no port path, so the port
+timing moved only with the new placement. The worst input setup slack of the SS
+model fell from 84.02 to 73.07 ps, and the worst output setup slack rose from
+124.13 to 141.33 ps.
+
 Not tried
 ---------
 
