@@ -478,3 +478,85 @@ The checksums are SHA-256. The two GDS files differ in the 266 date fields alone
 (library header and 265 cell headers), which 1.0 set to the time of writing and
 1.0.1 writes as zeros. so-7's GDS is byte for byte the one that a separate merge of
 the so-6 layout gave before the run.
+
+so-8, release 1.1 record
+------------------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+54a8e9e, the layout and views of release 1.1, with an empty build folder, an empty
+home folder and the Python environment that ``.ci/run`` makes. It gave SIGNOFF
+PASS with 29 checks passed and wrote the record (``runs/signoff.csv``), and all
+eight own checks passed, the macro clock check among them. It took 41 minutes. Its
+layout DEF is byte for byte that of be-14.
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 5 s
+   PASS  lock         3 of 3 items passed, 6 s
+   PASS  slack        36 of 36 items passed, 306 s
+   PASS  power        4 of 4 items passed, 1186 s
+   PASS  clocks       16 of 16 items passed, 1431 s
+   PASS  drc          3 of 3 items passed, 1500 s
+   PASS  mutants      2 of 2 items passed, 1589 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50953 die_area_um2=33473 core_area_um2=31898 cell_area_um2=8847.7 wire_length_um=4.7112e+05 power_mw=47.66 period_ns=0.941 setup_slack_ns=0.077643 hold_slack_ns=0.007254 timed_endpoints=67003 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ok: SLVT 5.4% of 56868 cells, at most 32% (RVT 80.8%, LVT 13.8%, SLVT 5.4%)
+   scan flush PASS: 9 chains
+   views-check: 125 passed, 0 failed
+   reset_x_check: PASS: 72 samples of the readies, valids, dec_last and dec_pass, none unknown
+   check_macro_clocks: PASS: 11 gated macro clock pins have exactly one edge for every access
+   8 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - so-7 (1.0.1)
+     - so-8 (1.1)
+   * - Power, workload
+     - 70.08 mW
+     - 47.66 mW
+   * - Clock, sequential, combinational power
+     - 4.75, 10.47, 5.11 mW
+     - 4.09, 9.32, 4.94 mW
+   * - Macro power, with the specification's figures
+     - 49.75 mW
+     - 29.31 mW
+   * - Workload energy
+     - 1,965.7 nJ
+     - 1,336.9 nJ
+   * - Setup, func SS / FF
+     - +79.8 / +236.9 ps
+     - +77.6 / +235.6 ps
+   * - Setup, shift SS
+     - +456.1 ps
+     - +509.8 ps
+   * - Hold, FF
+     - +7.9 ps
+     - +7.3 ps
+   * - Clock skew, port registers from the mean, clock slew
+     - 22 ps, 13 ps
+     - 25.5 ps, 15.2 ps, 40.0 ps
+   * - Static drop
+     - 0.85%
+     - 0.47%
+   * - Placed cells, cell area
+     - 58,463, 9,031 um2
+     - 56,868, 8,848 um2
+   * - Cells after synthesis, registers
+     - 50,800, 12,717
+     - 50,953, 12,719
+   * - Coverage, lines / branches
+     - 1,110 of 1,110, 484 of 485
+     - 1,124 of 1,124, 488 of 489
+   * - Mutants
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20, the same six survivors
+
+Setup at SS lost 2.2 ps against 1.0.1. The new netlist placed the correlator's
+multiply paths worse, and the repair after the tree now aims at 60 ps, which
+brought them back (backend record). Hold at FF lost 0.6 ps. The drop fell with
+the power. Coverage counts 14 more lines and 4 more branches, those of the
+guarded array reads.
