@@ -537,7 +537,7 @@ layout DEF is byte for byte that of be-14.
      - +7.9 ps
      - +7.3 ps
    * - Clock skew, port registers from the mean, clock slew
-     - 22 ps, 13 ps
+     - 22.5 ps, 12.6 ps, 37.7 ps
      - 25.5 ps, 15.2 ps, 40.0 ps
    * - Static drop
      - 0.85%
