@@ -15,10 +15,15 @@ unchanged.
 Sign-off
 ~~~~~~~~
 
-``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 54a8e9e gave SIGNOFF
-PASS with 29 checks passed and all eight own checks passed, and renewed the record
-(run so-8). The release commit is 5b69a51, and the release run is so-9 (sign-off
-record).
+The release commit is 5b69a51. ``make signoff SIGNOFF_ARGS=--release`` in a clean
+clone of it, with an empty build folder and an empty home folder, rebuilt the block
+from the RTL to the GDS and the views and gave SIGNOFF PASS under the release bars:
+30 checks passed, ``lock``, ``rebuilt`` and ``record`` among them, and frozen,
+antenna, levels and faults were not applicable. All eight own checks passed (run
+so-9, sign-off record). The record had been renewed by ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of 54a8e9e (run so-8), whose layout,
+netlists, parasitics and GDS so-9 rebuilt byte for byte. The commits after 5b69a51
+change documents and the records' scripts only.
 
 .. list-table::
    :header-rows: 1

@@ -560,3 +560,41 @@ multiply paths worse, and the repair after the tree now aims at 60 ps, which
 brought them back (backend record). Hold at FF lost 0.6 ps. The drop fell with
 the power. Coverage counts 14 more lines and 4 more branches, those of the
 guarded array reads.
+
+so-9, release 1.1
+-----------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--release`` ran in a fresh clone of commit
+5b69a51, the release commit, with an empty build folder, an empty home folder and
+the Python environment that ``.ci/run`` makes. Under the release bars it gave
+SIGNOFF PASS with 30 checks passed, the record check against so-8 among them, and
+all eight own checks passed. It took 43 minutes. Its layout, netlists, parasitics
+and GDS are byte for byte those of so-8, and ``make check-clock`` printed its
+stored verdict in the log.
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 6 s
+   PASS  lock         3 of 3 items passed, 6 s
+   PASS  drc          3 of 3 items passed, 1531 s
+   PASS  mutants      2 of 2 items passed, 1636 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50953 die_area_um2=33473 core_area_um2=31898 cell_area_um2=8847.7 wire_length_um=4.7112e+05 power_mw=47.66 period_ns=0.941 setup_slack_ns=0.077643 hold_slack_ns=0.007254 timed_endpoints=67003 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
+   8 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 in so-8 and so-9
+   * - layout DEF (``eco.def``)
+     - ``fd2afd4f...2db477ce``
+   * - synthesized netlist
+     - ``655da600...f9397006``
+   * - scan netlist (``pdec.v``)
+     - ``5c07b494...757a1274``
+   * - parasitics (``pdec.spef``)
+     - ``12c31e38...71195cce``
+   * - GDS (``eco.gds``, ``pdec.gds``)
+     - ``33ce08cc...853587b0``

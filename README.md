@@ -20,11 +20,13 @@ and message read words only in the cycles that load them. Sign-off's power at th
 bench workload fell from 70.1 mW to 47.7 mW, and the idle block's from 53.7 mW to
 22.1 mW (both with the specification's 17 mW of macro figures).
 
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of 54a8e9e gave **SIGNOFF PASS**
-(run so-8, runs/signoff.rst), and all eight own checks passed. The release run,
-`make signoff SIGNOFF_ARGS=--release` in a clean clone of the release commit 5b69a51
-with an empty build folder and an empty home folder, is so-9 (runs/signoff.rst). The
-release notes are in doc/release.rst.
+Release 1.1 is **signed off**. `make signoff SIGNOFF_ARGS=--release` in a clean clone
+of the release commit 5b69a51, with an empty build folder and an empty home folder,
+rebuilt everything from the RTL to the GDS and the hand-off views and gave **SIGNOFF
+PASS** under the release bars (30 checks passed, `lock`, `rebuilt` and `record` among
+them; frozen, antenna, levels and faults not applicable), and all eight own checks
+passed (run so-9, runs/signoff.rst). Its figures and built files equal those of the
+record run so-8 at 54a8e9e. The release notes are in doc/release.rst.
 
 | Target | Specification | 1.0.1 (so-7) | 1.1 (so-8) |
 |---|---|---|---|
