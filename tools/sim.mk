@@ -22,3 +22,12 @@ bench-four-state: $(POPPY_FILELIST)
 			echo "$$name FAIL  $$(grep -m 1 'ERROR' $$log)"; failed=1; \
 		fi; \
 	done; exit $$failed; }
+
+# gate-level run of a netlist: $(call sim_netlist,TOP,FILES,LOG,PLUSARGS)
+# The kit's flops are tables and start at random values. Every other variable,
+# the macro models' read words among them, starts at 0, because a start from X
+# leaves X on idle nets and the dump then gives no activity for them.
+SIM_NETLIST_START ?= -initreg random:1 --x-initial 0
+
+sim_netlist = $(SIM) sim $(2) --top $(1) --seed 1 --timescale 1ns/1ps -nospecify \
+	$(SIM_NETLIST_START) --threads $(THREADS) $(4) > $(3) 2>&1 < /dev/null
