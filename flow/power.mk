@@ -5,7 +5,6 @@ POWER_SETTLE ?= 400
 POWER_WINDOW ?= 2000
 POWER_MIN_COVERAGE ?= 0.95
 POWER_MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
-VERILATOR ?= verilator
 
 .PHONY: power-idle power-check
 
@@ -29,30 +28,22 @@ POWER_ENV = POWER_LIBS="$(POWER_LIBS)" POWER_LEFS="$(POWER_LEFS)" POWER_SPEF=$(P
 
 # gate-level simulation of the final netlist
 # The kit models only the RVT cells, so the LVT and SLVT ones are the same
-# models renamed. Timing checks are left out, the netlist runs at zero delay.
+# models renamed.
 POWER_SIM = $(POWER_DIR)/sim
 POWER_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*_RVT_*.v))
 POWER_MACRO_MODELS = $(sort $(wildcard models/*.sv))
-POWER_SIM_FLAGS = --binary --timing --timescale 1ns/1ps -j $(THREADS) \
-	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY \
-	-Wno-MODDUP -Wno-SPECIFYIGN --x-initial unique --x-assign unique --trace --trace-underscore \
-	--top-module pdec_idle_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 $(POWER_SIM)/cells.v: $(POWER_CELL_MODELS)
 	@test -n "$(POWER_CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	@mkdir -p $(POWER_SIM)
 	@{ cat $^; for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done; } > $@
 
-$(POWER_SIM)/obj/idle: $(POWER_SIM)/cells.v $(POWER_MACRO_MODELS) $(BUILD)/eco.v power/idle_tb.sv
-	$(VERILATOR) $(POWER_SIM_FLAGS) --Mdir $(POWER_SIM)/obj -o idle \
-		$(POWER_SIM)/cells.v $(POWER_MACRO_MODELS) $(BUILD)/eco.v power/idle_tb.sv \
-		> $(POWER_SIM)/build.log 2>&1 || { grep -m 5 '%Error' $(POWER_SIM)/build.log; exit 1; }
+POWER_SIM_FILES = $(POWER_SIM)/cells.v $(POWER_MACRO_MODELS) $(BUILD)/eco.v power/idle_tb.sv
 
-$(POWER_SIM)/idle.vcd $(POWER_SIM)/run.log &: $(POWER_SIM)/obj/idle
+$(POWER_SIM)/idle.vcd $(POWER_SIM)/run.log &: $(POWER_SIM_FILES)
 	rm -f $(POWER_SIM)/idle.vcd
-	$(POWER_SIM)/obj/idle +verilator+seed+1 +verilator+rand+reset+2 +settle=$(POWER_SETTLE) \
-		+window=$(POWER_WINDOW) +vcd=$(POWER_SIM)/idle.vcd > $(POWER_SIM)/run.log 2>&1 < /dev/null \
-		|| { tail -n 5 $(POWER_SIM)/run.log; exit 1; }
+	$(call sim_netlist,pdec_idle_tb,$(POWER_SIM_FILES),$(POWER_SIM)/run.log,+settle=$(POWER_SETTLE) \
+		+window=$(POWER_WINDOW) +vcd=$(POWER_SIM)/idle.vcd) || { tail -n 5 $(POWER_SIM)/run.log; exit 1; }
 	@grep -q '^IDLE PASS' $(POWER_SIM)/run.log || { tail -n 5 $(POWER_SIM)/run.log; exit 1; }
 
 $(POWER_DIR)/idle/activity/activity.tsv: $(POWER_SIM)/idle.vcd $(POWER_SIM)/run.log power/activity.py scripts/power_record.py

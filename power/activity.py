@@ -39,6 +39,31 @@ class Signal:
         self.high = 0.0
 
 
+def var_bits(path, width, words):
+    """Bit names of one $var, most significant first, as the netlist names its nets."""
+    if not words or len(words) > 2:
+        raise RecordError(f"{path}: $var {' '.join(words)} not understood")
+    name = words[0]
+
+    # an escaped name may keep its backslash, which the netlist reader drops
+    if name.startswith("\\"):
+        name = name[1:]
+    if len(words) == 1:
+        if width != 1:
+            raise RecordError(f"{path}: vector {name} has no range")
+        return [name]
+    match = re.match(r"\[(\d+)(?::(\d+))?\]$", words[1])
+    if not match:
+        raise RecordError(f"{path}: range {words[1]} of {name}")
+    high = int(match.group(1))
+    low = high if match.group(2) is None else int(match.group(2))
+    step = -1 if high >= low else 1
+    indices = range(high, low + step, step)
+    if len(indices) != width:
+        raise RecordError(f"{path}: range {words[1]} of {name} does not hold {width} bits")
+    return [f"{name}[{bit}]" for bit in indices]
+
+
 def read_vcd(path, scope, start, end):
     """Toggle rate and duty of every net of one scope, over the window."""
     signals = {}
@@ -69,19 +94,12 @@ def read_vcd(path, scope, start, end):
                 path_now.pop()
             elif word == "$var":
                 closing = words.index("$end", index)
-                width, code, name = int(words[index + 2]), words[index + 3], words[index + 4]
+                width, code = int(words[index + 2]), words[index + 3]
                 if path_now == wanted:
-                    bits = [name] if width == 1 else []
-                    if width > 1:
-                        if closing - index != 6:
-                            raise RecordError(f"{path}: vector {name} has no range")
-                        match = re.match(r"\[(\d+):(\d+)\]$", words[index + 5])
-                        if not match or int(match.group(2)) != 0 or int(match.group(1)) != width - 1:
-                            raise RecordError(f"{path}: range {words[index + 5]} of {name}")
-                        bits = [f"{name}[{bit}]" for bit in range(width - 1, -1, -1)]
+                    bits = var_bits(path, width, words[index + 4:closing])
                     slots = signals.setdefault(code, [Signal() for _ in bits])
                     if len(slots) != len(bits):
-                        raise RecordError(f"{path}: {name} shares a code with a signal of another width")
+                        raise RecordError(f"{path}: {bits[0]} shares a code with a signal of another width")
                     for slot, bit in zip(slots, bits):
                         slot.names.append(bit)
                 index = closing
@@ -149,6 +167,8 @@ def read_vcd(path, scope, start, end):
                 raise RecordError(f"{path}: {slot.names[0]} never takes a value")
             high = slot.high + ((end - slot.since) if slot.value == "1" else 0.0)
             for name in slot.names:
+                if name in nets:
+                    raise RecordError(f"{path}: {name} is dumped twice")
                 nets[name] = (slot.toggles / length, high / length)
     return nets
 

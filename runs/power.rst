@@ -29,16 +29,26 @@ the SPEF, gives the ports the drivers and loads of the func constraints
 power of every instance. It stops when the activity covers less than 95% of the
 connected pins.
 
-The idle activity comes from a gate-level simulation of the final netlist in
-Verilator, with the kit's cell models (the LVT and SLVT cells are the RVT models
-renamed) and the macro models of the project. The testbench ``power/idle_tb.sv``
-runs ``clk`` at 0.941 ns and ``ring_clk`` at 10 ns, holds every input quiet with
-the sinks ready, releases ``ring_rst_n`` and then ``rst_n``, and waits 400 cycles,
-by which time the configuration snapshot has landed. It fails unless ``seq_ready``
-and ``llr_ready`` are high then. It records the VCD of the block's nets over the
-next 2,000 ``clk`` cycles (1,882 ns), and ``power/activity.py`` turns every net's
-toggles and time high into the toggle rate and duty of the pins on it. Registers
-without a reset start at random values (``+verilator+rand+reset+2``, seed 1).
+The idle activity comes from a gate-level simulation of the final netlist in the
+simulator (see Tools, section Steps), with the kit's cell models
+(the LVT and SLVT cells are the RVT models renamed) and the macro models of the
+project, at zero delay. The testbench ``power/idle_tb.sv`` runs ``clk`` at
+0.941 ns and ``ring_clk`` at 10 ns, holds every input quiet with the sinks ready,
+releases ``ring_rst_n`` and then ``rst_n``, and waits 400 cycles, by which time the
+configuration snapshot has landed. It fails unless ``seq_ready`` and ``llr_ready``
+are high then. It records the VCD of the block's nets over the next 2,000 ``clk``
+cycles (1,882 ns), and ``power/activity.py`` turns every net's toggles and time
+high into the toggle rate and duty of the pins on it. The flops start at random
+values (seed 1) and every other variable at 0, the macro models' read words among
+them, so that no net is at X in the window.
+
+``power/activity.py`` takes the nets of the block's own scope from the VCD. An
+escaped name is matched to the netlist with or without its leading backslash, and
+a vector is split into bits by its range, in either order. The script stops on a
+declaration or a value it cannot read (an X among them), a range that does not
+hold the declared width and a net that is dumped twice. Pins whose nets are not in
+the VCD are left without activity, and the power analysis then stops on the
+coverage.
 
 ``make power-check`` runs the same analysis with sign-off's own activity of the
 workload (``POWER_RUN``, by default ``build/signoff/pdec``) and fails unless the
@@ -302,6 +312,45 @@ the data nets into the gated registers, which keep toggling. The measured column
 stays empty until 1.1 is signed off, and is then filled from ``make power-check``
 and ``make power-idle`` on its layout.
 
+Idle simulation of release 1.1
+------------------------------
+
+Run pw-3 simulated the idle block in Verilator, whose build of the netlist takes
+16 minutes at four threads. The simulator runs the same
+testbench in 6 s, and ``make power-idle`` now uses it. Runs pw-4 and pw-5 compare
+the two on so-8's layout (release 1.1) with sign-off's TT parasitics of that run.
+Run pw-4 is ``make power-idle`` as it stood at commit fda8b8e, in Verilator. Run pw-5 is
+``make power-idle`` in the simulator, 9 minutes 42 s in all against 26 minutes,
+most of it the two power analyses. Runs pw-6 and pw-7 repeat pw-5 with other
+start states: the flops drawn with seed 2, and every variable of the block drawn
+at random in a mode that the simulator still reports as a trial. Both simulators give the same window, 474.935 to 2,356.935 ns.
+
+====  ==============================  ===========  ============  ==========  ========  ==============
+Run   Simulation and start state      Internal mW  Switching mW  Leakage mW  Total mW  With figures mW
+====  ==============================  ===========  ============  ==========  ========  ==============
+pw-4  Verilator, all random, seed 1   2.9141       1.0406        1.0970      5.0517    22.0517
+pw-5  flops random seed 1, rest 0     2.9143       1.0406        1.0976      5.0525    22.0525
+pw-6  flops random seed 2, rest 0     2.9142       1.0406        1.0975      5.0523    22.0523
+pw-7  all random, seed 1              2.9142       1.0406        1.0971      5.0520    22.0520
+====  ==============================  ===========  ============  ==========  ========  ==============
+
+The simulator's figure is 0.7 uW (0.015%) above Verilator's, so the idle power of
+release 1.1 stays 22.052 mW (5.052 mW without the specification's macro figures).
+The toggle rate of every one of the 234,112 pins and ports is the same in pw-4 and
+pw-5, and 3,086 of them toggle at all. Neither simulation has delays, so neither
+holds glitches. The runs differ only in the duty of 43,470 pins, every one of
+them constant through the window at a value that follows the start state, which
+the two simulators draw differently. Duty moves the leakage and the
+state-dependent internal power of the cells, by less than 1 uW between any two of
+pw-4 to pw-7.
+
+Before ``power/activity.py`` read the simulator's escaped names, it found activity
+for 144,291 of the 234,112 pins, and the power analysis of that activity stopped
+with ``activity on 143505 of 233336 pins (61.50%)`` and
+``FAIL: activity covers 61.50% of the pins, under 95%``. Read by the new script,
+Verilator's VCD of pw-4 gives the same activity table as the old script, byte for
+byte.
+
 Failures and what is not covered
 --------------------------------
 
@@ -313,14 +362,21 @@ Each check was seen to fail on a bad input.
   ``FAIL: .../activity.tcl:1000: '0,' is not a number``.
 - ``make power-idle`` with ``POWER_SPEF`` naming a missing file stops at once
   (``No rule to make target '/nonexistent/TT.spef'``).
-- ``make power-idle POWER_SETTLE=5`` stops in the simulation with
+- ``make power-idle POWER_SETTLE=5`` stops in the simulation, in Verilator and
+  again in the simulator, with
   ``IDLE FAIL: readies low 5 cycles after reset, the snapshot has not landed``.
+- ``power/activity.py`` on a copy of pw-5's VCD with the range of ``pt_out_data``
+  written as ``[254:0]`` stops with ``range [254:0] of pt_out_data does not hold
+  256 bits``, and on one whose second net of lane 0 is renamed to the first with
+  ``g_lane[0].u_lane._0001_ is dumped twice``. A simulation that starts the
+  variables outside the flops at X leaves 25,329 nets at X through the window,
+  and the script stops with ``idle.vcd:60778: value x on _01784_``.
 - ``make power-check`` against a run folder whose activity holds only the first
   100,000 lines of sign-off's stops with ``activity on 99214 of 236226 pins
   (42.00%)`` and ``FAIL: activity covers 42.00% of the pins, under 95%``.
 
 The simulation has no delays, so the idle figure holds no glitch power, as
 sign-off's does not. It is one seed of the unreset registers' start values, which
-moves only leakage. All the macro figures rest on the fake macros' typical views.
-The gating plan's figures are first-order estimates until 1.1 is laid out and
+moves the figure by less than 1 uW (pw-5 to pw-7). All the macro figures rest on
+the fake macros' typical views. The gating plan's figures are first-order estimates until 1.1 is laid out and
 measured.
