@@ -16,6 +16,10 @@ macro sits behind a gate (``u_trs_ref.u_icg``), which opens in 7.2% of the cycle
 The same pins draw the same 31.44 mW when the block is idle, so the idle block
 still takes 36.68 mW of the 53.08 mW.
 
+Release 1.1 clocks each of these pins only in the cycles of its accesses. Sign-off
+run so-8 gives 47.66 mW at the workload, and the idle block draws 22.05 mW, both
+with the specification's figures (section Release 1.1).
+
 Method
 ------
 
@@ -248,69 +252,139 @@ share is taken relative to its 93.8%.
      - Share, workload
      - Saving, workload
      - Saving, idle
-     - Measured (not yet measured)
+     - Measured, workload (so-8)
    * - APP read clocks (rclk)
      - 11.435 mW
      - 0.4236
      - 6.591 mW
      - 11.435 mW
-     -
+     - 6.592 mW
    * - APP write clocks (wclk)
      - 11.435 mW
      - 0.4171
      - 6.665 mW
      - 11.435 mW
-     -
+     - 6.667 mW
    * - Message clocks (clk)
      - 8.576 mW
      - 0.1606
      - 7.199 mW
      - 8.576 mW
-     -
+     - 7.199 mW
    * - APP write data and address
      - 0.403 mW
      - 0.4171
      - 0.224 mW
      - 0.000 mW
-     -
+     - 0.113 mW
    * - APP read data
      - 0.383 mW
      - 0.4236
      - 0.210 mW
      - 0.000 mW
-     -
+     - 0.072 mW
    * - Message read data
      - 0.905 mW
      - 0.0747
      - 0.832 mW
      - 0.000 mW
-     -
+     - 0.776 mW
    * - Crossing unit, core-side configuration
      - 0.232 mW
      - 0.0003
      - 0.232 mW
      - 0.233 mW
-     -
+     - not made
    * - Crossing unit, core-side status
      - 0.110 mW
      - 0.0156
      - 0.109 mW
      - 0.111 mW
-     -
+     - not made
    * - Total
      -
      -
      - 22.060 mW
      - 31.789 mW
-     -
+     - 21.419 mW
 
-At the workload the block would draw 31.02 mW (48.02 mW with the
-specification's figures) and 4.89 mW idle (21.89 mW). The
-predictions leave out the new gates' own power (the gates of 1.0.1 draw at most
-12 uW each), the clock tree behind them, which will run only with its gate, and
-the data nets into the gated registers, which keep toggling. The measured column
-stays empty until 1.1 is signed off, and is then filled from ``make power-check``
-and ``make power-idle`` on its layout.
+The crossing unit's two gates were not made. Its core-side configuration word is
+the destination of a qualified crossing (``u_cdc.cfg_held`` to ``u_cdc.core_cfg``),
+and a gate in front of it would change the structure that sign-off's crossings
+check reads, for 0.34 mW.
+
+At the workload the changes made were predicted to save 21.72 mW, and sign-off's
+power of so-8 is 22.42 mW below so-7's (70.08 to 47.66 mW). The measured column
+takes each change from the power record of so-8 (``scripts/power_record.py`` on its
+run folder). A macro clock pin's saving is its power in so-7 less its power in
+so-8. A register group's is its registers' power in so-7 less, in so-8, its
+registers' power and that of its new gate with the tree behind it (0.063, 0.074 and
+0.034 mW), which the predictions left out. The listed changes measure 21.42 mW.
+The other 1.00 mW comes with the new layout: the clock tree's buffers draw 3.68 mW
+against 4.44 mW, the hold buffers 0.50 mW against 0.76 mW, while the 120 clock
+gates draw 0.41 mW against 0.31 mW for 106.
+
+Idle, the block draws 22.05 mW (5.05 mW without the specification's figures) in
+pw-5 on so-8's layout, against 53.68 mW (36.68 mW) in pw-3 on so-7's, a saving of
+31.63 mW where 31.45 mW was predicted for the changes made. The macro clock pins
+draw nothing idle, the clock tree 1.71 mW (1.89 mW in 1.0.1), the clock gates
+0.08 mW and the registers 2.19 mW (2.21 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (so-7, pw-3)
+     - 1.1 (so-8, pw-5)
+   * - Power, workload
+     - 70.08 mW
+     - 47.66 mW
+   * - Macro clock pins, workload
+     - 31.65 mW
+     - 11.20 mW
+   * - Clock tree buffers, clock gates, workload
+     - 4.44 mW, 0.31 mW
+     - 3.68 mW, 0.41 mW
+   * - Sign-off's clock power, workload
+     - 4.75 mW
+     - 4.09 mW
+   * - Registers, workload
+     - 10.47 mW
+     - 9.32 mW
+   * - Hold buffers, workload
+     - 0.76 mW (4,088)
+     - 0.50 mW (1,948)
+   * - Registers behind a gate
+     - 10,577 of 12,717 (83.2%)
+     - 10,577 of 12,719 (83.2%)
+   * - Power, idle
+     - 53.68 mW
+     - 22.05 mW
+
+Register gating and the clock tree
+----------------------------------
+
+The share of registers behind a gate is unchanged at 83.2%. The APP write word and
+the APP and message read words (1,286 registers) moved from the path gate, open
+93.8% of the workload, to gates of their own, open 42.0%, 42.4% and 7.5% of it.
+The registers left without a gate on ``clk`` are 1,620: the pass-through's 514,
+which the specification keeps ungated, the schedule unit's 594, the crossing
+unit's 260, the loader's 147 and small groups of the sequencer, the output unit
+and the timing loop. The schedule unit and the loader must run while the block
+idles to take the next codeword's first beat, and the crossing unit's core side
+is the destination of the configuration snapshot, so none of these was gated.
+With the 522 registers on ``ring_clk`` they draw 2.9 mW at the workload.
+
+Each gate sits among the registers as a sink of the tree, with its own branch
+below it, so a branch stops whenever its gate is closed. Of the 3.68 mW of the
+clock tree at the workload, 1.67 mW is the ungated trunk on ``clk`` that feeds
+every gate and the ungated registers. Moving gates up the tree would stop part of
+that trunk, but the lane gates, the largest group (96 gates), cannot sit below the
+path gate: a lane's main gate takes ``lane_active``, which is set one cycle after
+the decoder starts and cleared one cycle after it stops, so it opens in a cycle in
+which the path gate is closed. No gate was moved. The macro gates of 1.1 hang on
+one branch buffer per macro column, placed beside the macros and fed two buffers
+below the clock port (backend record), which adds two buffers to the tree.
 
 Idle simulation of release 1.1
 ------------------------------

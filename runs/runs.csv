@@ -45,3 +45,6 @@ so-8,54a8e9e,signoff,77.6,0,7.3,0,0,,56868
 ho-1,af2e1a2,hold-classes,,,,,,,58463
 ho-3,5b69a51,hold-classes,,,,,,,56868
 so-9,5b69a51,signoff,77.6,0,7.3,0,0,,56868
+pw-1,ec30ae9,power-check,,,,,,,
+pw-3,ec30ae9,power-idle,,,,,,,
+pw-5,6eaff75,power-idle,,,,,,,
