@@ -434,7 +434,7 @@ Power
      - limits
    * - Whole block idle, both clocks running, no traffic
      - 22.1 mW (5.1 mW without the specification's macro figures)
-     - ``make power-idle`` on so-8's layout
+     - pw-5, ``make power-idle`` on so-8's layout
    * - Energy of the bench workload (28,051 ns)
      - 1,337 nJ
      - so-8

@@ -73,7 +73,7 @@ change documents and the records' scripts only.
 
 Power figures include the specification's 17 mW of macro figures, which sign-off
 adds to each macro. The idle figures come from ``make power-idle`` on each layout
-(power record).
+(pw-3 and pw-5, power record).
 
 Changes
 ~~~~~~~

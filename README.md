@@ -46,7 +46,7 @@ record run so-8 at 54a8e9e. The release notes are in doc/release.rst.
 | Hold buffers | | 4,088 | 1,948 |
 | Power, workload | at most 50.0 mW (release 1.1) | 70.1 mW | 47.7 mW (estimate) |
 | Energy of the workload | | 1,966 nJ | 1,337 nJ |
-| Power, idle | | 53.7 mW | 22.1 mW (estimate) |
+| Power, idle | | 53.7 mW (pw-3) | 22.1 mW (pw-5, estimate) |
 | Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 27 of 30, 17 of 20 | the same |
 
 Changed from 1.0.1:
