@@ -141,6 +141,21 @@ proc leaf_of {pin} {
   return ""
 }
 
+# clock gates on a clock path, from the clock port down
+proc path_gates {pins} {
+  set gates {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [get_property $pin instance]
+    if {[string match ICG* [get_property $inst ref_name]] && [get_full_name $inst] ni $gates} {
+      set gates [linsert $gates 0 [get_full_name $inst]]
+    }
+  }
+  return $gates
+}
+
 # Input delays count from a reference register that the constraints pick.
 # The timer gives its arrival only in the path report, so it is read there
 # once for every scene and clock.
@@ -226,16 +241,20 @@ foreach buffer $buffers {
   set start_macro [expr {!$start_port && [get_property [get_property $start_pin instance] ref_name] in $macro_masters}]
   set launch_leaf ""
   set capture_leaf ""
+  set launch_gates {}
+  set capture_gates {}
   if {$start_port} {
     set launch [port_launch $buffer $scene [get_name [$end startpoint_clock]]]
   } else {
     set clock_pin [lindex [[$end path] pins] [llength $points]]
     set launch [get_property $clock_pin arrival_min_rise]
     set launch_leaf [leaf_of $clock_pin]
+    set launch_gates [path_gates [lrange [[$end path] pins] [llength $points] end]]
   }
   set end_macro [expr {$end_cell ne "" && [get_property $end_cell ref_name] in $macro_masters}]
   if {$end_cell ne "" && !$end_macro} {
     set capture_leaf [leaf_of [get_pins -of_objects $end_cell -filter "is_register_clock"]]
+    set capture_gates [path_gates [[$end target_clk_path] pins]]
   }
 
   # class
@@ -269,10 +288,25 @@ foreach buffer $buffers {
     fail "$buffer: no class for its worst path from $start to $endpoint in $scene"
   }
 
+  # where the two clock paths part
+  if {$launch_leaf eq $capture_leaf} {
+    set branch "one leaf"
+  } elseif {$launch_gates eq $capture_gates} {
+    set branch [expr {[llength $launch_gates] > 0 ? "one gate" : "tree"}]
+  } elseif {[llength $launch_gates] > 0 && [llength $capture_gates] > 0} {
+    set branch "two gates"
+  } else {
+    set branch "gate and tree"
+  }
+  set gates [join [lmap side [list $launch_gates $capture_gates] {
+    expr {[llength $side] > 0 ? [join $side ,] : "tree"}
+  }] " > "]
+
   set required [ps [$end data_required_time]]
   set arrival [ps [$end data_arrival_time]]
   lappend records [dict create buffer $buffer chain [chain_head $buffer] class $class detail $detail \
     scene $scene mode $mode start $start endpoint $endpoint slack [ps $slack] chain_delay [ps $chain_delay] \
+    branch $branch gates $gates credit [expr {-[ps [$end check_crpr]]}] \
     launch $launch capture $capture hold [expr {$required - $capture}] \
     data [expr {$arrival - $launch - [ps $chain_delay]}]]
 }
@@ -407,6 +441,53 @@ foreach class $class_order {
   puts $paths "$class, worst path through [dict get $worst buffer]"
   puts $paths $text
 }
+
+# scan links and register paths by clock branch and slack without buffers
+# A buffer above the hold margin was not needed on these parasitics. The
+# repair put it in on its own estimates, or padded an end that met its margin.
+set branch_order {"two gates" "gate and tree" "one gate" "tree" "one leaf"}
+puts $out ""
+puts $out "scan_link and leaf_skew by where the two clock paths part, and by the slack without buffers:"
+puts $out [format "short under 0, inside under the hold margin of %.1f ps, above it. Gap is the mean capture less" \
+  $hold_margin]
+puts $out "launch arrival, credit the mean common path credit and data as above, in ps."
+set format "%-11s %-14s %7s %6s %7s %6s %7s %7s %7s"
+puts $out [format $format class branch buffers short inside above gap credit data]
+foreach class {scan_link leaf_skew} {
+  set group [expr {[dict exists $members $class] ? [dict get $members $class] : {}}]
+  foreach branch [concat $branch_order total] {
+    set rows [lmap record $group {
+      if {$branch ne "total" && [dict get $record branch] ne $branch} continue
+      set record
+    }]
+    set withouts [field $rows without]
+    set short [llength [lmap value $withouts {if {$value >= 0} continue; set value}]]
+    set above [llength [lmap value $withouts {if {$value < $hold_margin} continue; set value}]]
+    set means {- - -}
+    if {[llength $rows] > 0} {
+      set gaps [lmap record $rows {expr {[dict get $record capture] - [dict get $record launch]}}]
+      set means [lmap values [list $gaps [field $rows credit] [field $rows data]] {format %.1f [mean $values]}]
+    }
+    puts $out [format $format $class $branch [llength $rows] $short [expr {[llength $rows] - $short - $above}] \
+      $above {*}$means]
+  }
+}
+puts $out ""
+puts $out "gates of launch and capture, most buffers first"
+foreach class {scan_link leaf_skew} {
+  if {![dict exists $members $class]} {
+    continue
+  }
+  set pairs {}
+  foreach record [dict get $members $class] {
+    dict incr pairs [dict get $record gates]
+  }
+  # the five largest
+  foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $pairs] 0 9] {
+    puts $out [format "  %-10s %5d  %s" $class $count $pair]
+  }
+}
+
 close $paths
 close $out
 
