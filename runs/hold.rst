@@ -304,7 +304,232 @@ check allows them 40 ps, so it was not tried.
 
 The scan links and register-to-register paths grew by 118 buffers. The layout was
 placed anew from the 1.1 netlist, so the leaves and the chains' order in them
-changed. The cause of the growth was not studied further.
+changed. Their causes are given in Scan links and register paths below.
+
+Scan links and register paths
+-----------------------------
+
+Runs ho-4 and ho-5 repeated ho-3 and ho-1 on the layouts of so-9 (byte for byte
+that of so-8) and so-7 with sign-off's FF parasitics, at commit 9de9b4c, and gave
+the same classes and counts. Every buffer of the two classes sits on a path between
+flops on two leaves. Of the 12,671 scan links of release 1.1 (a ``QN`` into the next
+flop's ``SI``, with or without hold buffers between), 11,010 join flops on one leaf
+and hold no buffer, while the 982 that join flops behind two clock gates, or a gated
+and an ungated flop, hold 453 of the 461 (ho-6). In 1.0.1 these were 12,708 links,
+11,043 on one leaf and 957 across gates with 366 of the 372 buffers.
+
+The clock paths of 378 of these 461 pairs part below the root buffer and the buffer
+under it, which the clock leaves at 56 ps early and 64 ps late at FF. Only those 8
+ps of derate are credited back, and the remaining 90 to 110 ps of each path is timed
+at its own early and late derate. The capture clock's late arrival thus lies 26.0 ps
+after the launch clock's early one on average (24.8 ps in 1.0.1). About 3 ps of this
+is skew of the tree between the two mean arrivals, 14 ps is derate and 9 ps is
+credited. With 8 ps of uncertainty and 8.4 ps of library hold at ``SI`` a link needs
+about 33 ps of data delay. Nearly every link (459 of 461) is a ``QN`` wired straight
+to ``SI``, which gives 24.6 to 61.2 ps and 40.5 ps on average, so a link across
+gates meets by about 7 ps without buffers. The capturing flop's hold, the mode and
+the corner play no part in the rise: library hold is the same in both releases,
+every worst path has the same slack in modes func and shift (one register path in
+func alone), and at SS with sign-off's SS parasitics only 4 of the buffered links
+would miss without their buffers. No flop is clocked from a macro branch or a macro
+gate, so these are on none of the paths. The buffers spread over the units and their
+gates, and the largest pair (ungated launch, capture behind ``u_sched.u_path_icg``)
+holds 33 of the 461, and 219 of the capturing flops lie in the 32 lanes. The link
+with the least slack in 1.1 (ho-8), which would miss by 3.6 ps without
+``hold8638``::
+
+       0.47  143.98 ^ u_sched.tap[20]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+      28.81  172.80 v u_sched.tap[20]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+      16.01  189.55 v hold8638/Y (BUFx2_ASAP7_75t_R)
+      11.62  130.64 ^ g_lane[10].u_lane.u_push_icg.u_cell/GCLK (ICGx2_ASAP7_75t_SL)
+       0.37  175.52 ^ g_lane[10].u_lane.queue[5][3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+       8.00  183.52   clock uncertainty
+     -15.50  168.02   clock reconvergence pessimism
+       9.20  177.22   library hold time
+              12.37   slack (MET)
+
+This pair parts lower, below ``clkbuf_leaf_12_clk``, and is credited 15.5 ps, but
+after that point the capture clock passes the lane's push gate and two buffers
+against two buffers for the launch clock, and arrives 31.5 ps after it.
+
+``make hold-classes`` now counts the buffers of both classes by where the two clock
+paths part and by their slack without buffers (runs ho-8 and ho-9 at commit 09b41b1,
+on the layouts of ho-4 and ho-5). Short buffers are on paths that miss without them,
+inside ones on paths that meet by less than the repair's hold margin of 5 ps, and
+above ones on paths that meet by 5 ps or more. The counts are of buffers, so the 36
+and 50 short ones stand on 29 and 33 endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Clock paths part
+     - Slack without buffers
+     - 1.0.1 (ho-9)
+     - 1.1 (ho-8)
+   * - ``scan_link``
+     - at two gates
+     - short
+     - 23
+     - 23
+   * - ``scan_link``
+     - at two gates
+     - inside the margin
+     - 64
+     - 65
+   * - ``scan_link``
+     - at two gates
+     - above the margin
+     - 174
+     - 239
+   * - ``scan_link``
+     - at a gate and the ungated tree
+     - short
+     - 13
+     - 25
+   * - ``scan_link``
+     - at a gate and the ungated tree
+     - inside the margin
+     - 25
+     - 39
+   * - ``scan_link``
+     - at a gate and the ungated tree
+     - above the margin
+     - 67
+     - 62
+   * - ``scan_link``
+     - within one gate or the ungated tree
+     - any
+     - 6
+     - 8
+   * - ``leaf_skew``
+     - at two gates
+     - above the margin
+     - 16
+     - 37
+   * - ``leaf_skew``
+     - at a gate and the ungated tree
+     - above the margin
+     - 1
+     - 9
+   * - Total
+     -
+     -
+     - 389
+     - 507
+
+Most buffers of both classes meet by the margin or more without them. They come from
+the repair, which pads ends that meet its margin narrowly on its own estimates. Run
+ho-7 repeated the post-tree and global-route repairs of both layouts in a scratch
+build, from the flow's own clock tree and post-tree databases and with its settings
+at commit 9de9b4c, except for the post-tree setup margin of 15 ps with which 1.0.1
+was built. This gave exactly the flow's 3,083 and 1,005 buffers for 1.0.1 and 1,380
+and 568 for 1.1. Each repair was then run again with the padding of ends that meet
+the margin turned off, which left 2,652 and 16 buffers for 1.0.1 and 1,265 and 4 for
+1.1. The global-route run started from the flow's own post-tree database in both
+cases. The difference between the two runs is counted as padding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Repair
+     - 1.0.1
+     - 1.1
+   * - ``scan_link``
+     - post-tree, ends under the margin
+     - 45
+     - 50
+   * - ``scan_link``
+     - post-tree, padding
+     - 67
+     - 98
+   * - ``scan_link``
+     - global routes, ends under the margin
+     - 4
+     - 1
+   * - ``scan_link``
+     - global routes, padding
+     - 256
+     - 312
+   * - ``leaf_skew``
+     - post-tree, padding
+     - 0
+     - 1
+   * - ``leaf_skew``
+     - global routes, padding
+     - 17
+     - 45
+
+No register path was under the margin on either estimate in either release. The
+padding went furthest on links whose clock paths part right below the buffer under
+the root, and there the rise shows. Of those that met by 16 to 20 ps on the global
+route estimates, the repair padded 9 of 132 in 1.0.1 and 72 of 114 in 1.1, and of
+those that met by 12 to 16 ps, 90 of 124 and 107 of 109 (ho-6).
+
+The scan links gained 89 buffers, 2 of them under the margin and 87 padding. 31 of
+them (44 to 75) are on links of the 1,286 flops that release 1.1 moved from
+``u_sched.u_path_icg`` to its three new register gates (``u_app.u_write_icg``,
+``u_app.u_read_icg`` and ``u_msg.u_read_icg``), where links within one gate now
+join two. The other 58 are on links elsewhere. The links across gates are about as
+many as before (957 and 982) and meet as they did on sign-off's parasitics (16.8
+and 17.3 ps without buffers on average, 112 and 110 under 5 ps), so these buffers
+come from the wider padding. The higher post-tree setup margin of 1.1 resized 765
+flops that launch a link, which took 1.7 ps from each link on average. The
+post-tree repair of 1.1 run with a setup margin of 15 ps still gave 149 scan link
+buffers against 148 (ho-7), so this is not a cause.
+
+The register paths gained 29 buffers. 37 of the 46 capture in ``u_app.write_data``
+and ``u_app.write_address`` behind the new APP write gate, and launch from
+``u_reverse.data_out`` behind ``u_sched.u_path_icg`` or from ``u_ldr``. In 1.0.1
+the write registers shared ``u_sched.u_path_icg`` with ``u_reverse``, so the two
+clock paths parted below the gate and 18.55 ps were credited back. In 1.1 the
+capture clock reaches the new gate through two more buffers, parts from the launch
+clock right below the buffer under the root, is credited 8.17 ps and arrives 9 ps
+later. On the global-route estimates the write registers' worst paths from
+``u_reverse.data_out`` met by 36.8 to 62.6 ps in 1.0.1 and by 18.9 to 46.8 ps in
+1.1, where the repair padded 24 of the 199. The same path in both releases, at FF
+on sign-off's parasitics::
+
+    1.0.1
+       0.46  143.63 ^ u_reverse.data_out[103]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      16.20  207.99 v _37340_/Y (AO21x1_ASAP7_75t_R)
+      18.30   70.59 ^ u_sched.u_path_icg.u_cell/GCLK (ICGx5_ASAP7_75t_L)
+       0.64  166.27 ^ u_app.write_data[103]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     -18.55  155.73   clock reconvergence pessimism
+              45.53   slack (MET)
+
+    1.1
+       0.50  143.41 ^ u_reverse.data_out[103]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      14.52  206.20 v _37044_/Y (AO21x1_ASAP7_75t_R)
+      11.97  218.17 v hold9038/Y (BUFx2_ASAP7_75t_R)
+      11.09  128.41 ^ u_app.u_write_icg.u_cell/GCLK (ICGx3_ASAP7_75t_SL)
+       0.99  175.46 ^ u_app.write_data[103]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      -8.17  175.29   clock reconvergence pessimism
+              34.94   slack (MET)
+
+All 46 register paths of 1.1 meet by 8.3 ps or more without their buffers, and the
+17 of 1.0.1 by 7.2 ps or more. The 12 of 1.0.1 from ``u_check.word`` into
+``u_out.store`` are not in 1.1.
+
+The new output keeps the table, groups and paths of the earlier script unchanged
+(ho-8 against ho-4). It adds no way to fail, and ``make hold-classes-faults``
+(ho-10, on so-9's layout) still stopped the script on each of its four faults with
+its finding. Runs ho-4, ho-5, ho-8, ho-9 and ho-10 took under 30 s each, each
+timing of all links in ho-6 under 35 s, and each repair of ho-7 1.5 to 2.5 minutes.
+
+What stays open:
+
+- Why the padding reached further in 1.1 was not found. The repair's rule for it
+  is known only from what ho-6 and ho-7 measured. On the global-route estimates the
+  clock of 1.1 arrives about 5 ps later at the flops than in 1.0.1, which was not
+  shown to matter.
+- Whether the layout passes sign-off's hold without the padding (about 2,670
+  buffers against 4,088 in 1.0.1, 1,270 against 1,948 in 1.1) was not taken through
+  routing and sign-off.
+- ho-6 and ho-7 ran scratch scripts in ``/var/cache/pdec/holdcause``, which the
+  project does not hold, so no make target repeats them.
+- The counts of ho-7 are differences between two runs, not a mark on each buffer.
 
 Extraction and checks
 ---------------------
