@@ -80,3 +80,30 @@ proc micron {dbu} {
 proc dbu {micron} {
   return [expr {round($micron * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# spare cells
+# Spares and their tie nets carry the dont-touch mark, which keeps them out
+# of every repair and resizing. The flops lose it only while a step must
+# reach their pins: the scan stitch, the scan enable's buffers, the clock
+# tree and hold buffers on their scan inputs.
+proc spares_touchable {touchable} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match spare* [$inst getName]]} {
+      $inst setDoNotTouch [expr {!$touchable}]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare*_low [$net getName]]} {
+      $net setDoNotTouch [expr {!$touchable}]
+    }
+  }
+}
+
+proc spare_flops_free {free} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch [expr {!$free}]
+    }
+  }
+}

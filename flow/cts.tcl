@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_gates] macro clock gates and [llength $macro_clocks] macro clock pins off the tree"
 
 # tree
+spare_flops_free 1
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -379,4 +380,5 @@ foreach pin [all_registers -clock_pins] {
 }
 close $report
 
+spare_flops_free 0
 save_stage cts

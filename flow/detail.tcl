@@ -6,7 +6,9 @@ read_constraints
 # Every port that switches gets a buffer of its own. scan_en is released from
 # its case analysis meanwhile, which would otherwise leave it out.
 unset_case_analysis [get_ports scan_en]
+spare_flops_free 1
 buffer_ports -inputs -outputs
+spare_flops_free 0
 set_case_analysis 0 [get_ports scan_en]
 
 # The wires between ports and their buffers are frozen, because repair would
@@ -28,7 +30,9 @@ set_thread_count $threads
 # scan_en is released again for one repair, which gives it a buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+spare_flops_free 1
 repair_design
+spare_flops_free 0
 set_case_analysis 0 [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin

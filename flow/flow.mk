@@ -5,7 +5,7 @@ PNR_ENV = BUILD=$(BUILD) NETLIST=$(PNR_NETLIST) SDC="$(PNR_SDC)" PLATFORM_DIR=$(
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 PICTURE ?= doc/layout.png
 
-.PHONY: scan-swap global-place scan-stitch picture grid-picture check-floorplan-faults check-place-faults FORCE
+.PHONY: spares scan-swap global-place scan-stitch picture grid-picture check-floorplan-faults check-place-faults FORCE
 
 # A stage reruns only when the content of its inputs changes. The stamp holds
 # their checksums and keeps its date while they stay the same.
@@ -27,13 +27,15 @@ endef
 
 $(eval $(call stage,floorplan,flow/floorplan.tcl,$(PNR_NETLIST)))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(BUILD)/floorplan.odb))
-$(eval $(call stage,swap,flow/scan_swap.tcl,$(BUILD)/pdn.odb))
+$(eval $(call stage,spares,flow/spares.tcl,$(BUILD)/pdn.odb))
+$(eval $(call stage,swap,flow/scan_swap.tcl,$(BUILD)/spares.odb))
 $(eval $(call stage,gplace,flow/place.tcl,$(BUILD)/swap.odb $(PNR_CONSTRAINTS)))
 $(eval $(call stage,stitch,flow/scan_stitch.tcl,$(BUILD)/gplace.odb))
 $(eval $(call stage,place,flow/detail.tcl,$(BUILD)/stitch.odb $(PNR_CONSTRAINTS)))
 
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
+spares: $(BUILD)/spares.odb
 scan-swap: $(BUILD)/swap.odb
 global-place: $(BUILD)/gplace.odb
 scan-stitch: $(BUILD)/stitch.odb
@@ -50,13 +52,13 @@ grid-picture: $(BUILD)/pdn.odb flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/grid_picture.log 2>&1
 
 check-floorplan: $(BUILD)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/swap.def
+	$(CHECK_FLOORPLAN) --def $(BUILD)/place.def --floorplan-def $(BUILD)/swap.def
 
 # Every fault in tests/faults/floorplan must raise a failure that the layout
 # itself does not have. Faults named floorplan_* break the floorplan DEF, the
 # others the placed DEF.
 FAULT_DIR = $(BUILD)/faults
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --spares $(BUILD)/spares.tsv
 
 check-floorplan-faults: $(BUILD)/place.odb
 	@mkdir -p $(FAULT_DIR)

@@ -8,7 +8,9 @@ report_tns
 # repair
 repair_design
 repair_timing -setup -setup_margin $post_cts_setup_margin
+spare_flops_free 1
 repair_timing -hold -hold_margin $hold_margin
+spare_flops_free 0
 
 detailed_placement
 check_placement

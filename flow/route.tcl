@@ -22,7 +22,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+spare_flops_free 1
 repair_timing -hold -hold_margin $hold_margin
+spare_flops_free 0
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt

@@ -1,5 +1,6 @@
 source flow/common.tcl
 open_stage gplace
+spare_flops_free 1
 
 set block [ord::get_db_block]
 
@@ -218,4 +219,5 @@ foreach chain $ordered {
 }
 close $report
 
+spare_flops_free 0
 save_stage stitch

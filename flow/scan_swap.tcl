@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage pdn
+open_stage spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -71,6 +71,39 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set input_activity 0.2
 
+# spare cells
+# Every group holds the mix below in one row, with its inputs on a tie cell
+# of its own. Groups in the east strip carry a second flop on the ring clock.
+set spare_mix {
+  tie TIELOx1_ASAP7_75t_R 1
+  inv INVx1_ASAP7_75t_R 2
+  inv_strong INVx4_ASAP7_75t_R 1
+  buf BUFx2_ASAP7_75t_R 1
+  buf_strong BUFx4_ASAP7_75t_R 1
+  nand NAND2x1_ASAP7_75t_R 2
+  nor NOR2x1_ASAP7_75t_R 2
+  aoi AOI21x1_ASAP7_75t_R 1
+  oai OAI21x1_ASAP7_75t_R 1
+  mux AO22x1_ASAP7_75t_R 1
+  xor XOR2x2_ASAP7_75t_R 1
+  xnor XNOR2x2_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 1
+}
+set spare_ring_flop SDFHx1_ASAP7_75t_R
+set spare_columns {25.0 40.0 70.0 95.0 120.0 145.0 197.0}
+set spare_rows {12.0 42.0 80.0 118.0 148.0}
+set spare_extra {
+  schedule 100.0 108.0
+  schedule 128.0 96.0
+  sequencer 115.0 60.0
+  sequencer 150.0 54.0
+  status 97.0 104.0
+  ring 197.0 27.0
+  ring 197.0 61.0
+  ring 197.0 99.0
+  ring 197.0 133.0
+}
+
 # placement
 set pass_first_stage {*north_stage*}
 set pass_second_stage {*south_stage*}

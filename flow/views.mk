@@ -193,7 +193,7 @@ scan-flush-faults: $(SCAN_NETLIST)
 	done
 
 # cell flavors, utilization and layers
-CHECK_CELLS = $(PYTHON) scripts/check_cells.py
+CHECK_CELLS = $(PYTHON) scripts/check_cells.py --spares $(BUILD)/spares.tsv
 
 check-cells: $(BUILD)/$(VIEW_STAGE).odb $(VIEW_DIR)/pdec.lef
 	$(CHECK_CELLS) --def $(BUILD)/$(VIEW_STAGE).def --floorplan-def $(BUILD)/swap.def --lef $(VIEW_DIR)/pdec.lef

@@ -6,6 +6,7 @@ import sys
 import tomllib
 
 from layout_common import Checker, core_box, layer_number
+from spare_cells import check_spares
 
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
@@ -239,6 +240,8 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="DEF after the scan swap")
     parser.add_argument("--lef", help="the block's abstract, whose pins are checked too")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--spares", help="the spare cells as placed, by default spares.tsv beside the DEF")
+    parser.add_argument("--changes", help="a metal-only change, whose spares are taken into use")
     parser.add_argument("--limits", default="signoff/pdec.limits.toml")
     parser.add_argument("--slvt-share", type=float, default=0.32)
     parser.add_argument("--utilization-tolerance", type=float, default=0.01)
@@ -265,6 +268,18 @@ def main():
                       arguments.utilization_tolerance)
     check_routing(checker, layout, top_layer)
     check_pins(checker, layout.pins, top_layer, supply_layer, "layout")
+    used = set()
+    if arguments.changes:
+        for line in open(arguments.changes):
+            words = line.split("#")[0].split()
+            if words and words[0] in ("connect", "disconnect"):
+                used.add(words[1])
+    plan = check_spares(checker, arguments.layout,
+                        arguments.spares or os.path.join(os.path.dirname(arguments.layout), "spares.tsv"),
+                        arguments.settings, lefs[1:], used=used)
+    area = sum(masters[entry["master"]]["size"][0] * masters[entry["master"]]["size"][1] for entry in plan.values())
+    print(f"spare cells: {len(plan)} in {len({entry['group'] for entry in plan.values()})} groups, "
+          f"{area:.1f} um2, {len(used)} taken into use")
     if arguments.lef:
         check_pins(checker, read_abstract(arguments.lef), top_layer, supply_layer, "abstract")
     if checker.failures:

@@ -9,6 +9,7 @@ import tomllib
 from collections import defaultdict
 
 from layout_common import Checker, core_box, layer_number
+from spare_cells import check_spares
 
 TOLERANCE_UM = 0.005
 
@@ -557,6 +558,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="DEF after the scan swap, for utilization")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--spares", help="the spare cells as placed, by default spares.tsv beside the DEF")
     parser.add_argument("--limits", default="signoff/pdec.limits.toml")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
@@ -585,6 +587,9 @@ def main():
     check_layers(checker, placed, settings, limits)
     check_port_buffers(checker, placed, macros, settings)
     check_chains(checker, placed, macros, settings, asynchronous)
+    check_spares(checker, arguments.placed,
+                 arguments.spares or os.path.join(os.path.dirname(arguments.placed), "spares.tsv"),
+                 arguments.settings, lefs)
     if checker.failures:
         print(f"{len(checker.failures)} floorplan checks failed")
         return 1

@@ -1,0 +1,2 @@
+# a spare NAND taken out
+/^ *- spare05_nand0 /d
