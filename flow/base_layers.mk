@@ -1,5 +1,5 @@
 BASE_LAYOUT ?= $(BUILD)/eco
-ECO_LAYOUT ?= $(BUILD)/trial/metal
+ECO_LAYOUT ?= $(dir $(BUILD))trial/metal
 BASE_LAYERS_REPORT = $(BUILD)/reports/base_layers.txt
 BASE_LAYERS_FAULT_DIR = $(BUILD)/faults/base_layers
 BASE_LAYERS_FAULTS = move_both move_def move_gds resize_both resize_def resize_gds \
