@@ -1,0 +1,66 @@
+include = "signoff/pdec.limits.toml"
+name = "pdec-trial"
+design = "build/trial/design.json"
+
+[files]
+synth = "build/trial/synth/pdec.v"
+def = "build/trial/metal.def"
+gds = "build/trial/metal.gds"
+
+[frozen]
+start = "build/pdec/eco.def"
+keep = ["base_layers", "ports", "pins", "outline"]
+reason = "the trial change is made in metal alone on the layout of release 1.1, so cells, places, ports, pin shapes and outline stay as they are"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdec_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_ack", "u_cdc.cfg_req", "u_cdc.core_down", "u_cdc.down_echo", "u_cdc.stat_ack", "u_cdc.stat_req"]
+reason = "handshake levels of the configuration snapshot, the status word and each domain's view of the other's reset, each through a pdec_sync chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_ring_rst_sync.stage[1]"]
+reason = "the ring's synchronized reset, which the core sees through its own three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cfg_held"]
+to = ["u_cdc.core_cfg"]
+reason = "configuration word held in the ring domain while the core takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.stat_held"]
+to = ["u_cdc.ring_status"]
+reason = "status word held in the core domain while the ring takes it on the synchronized request"
