@@ -322,6 +322,92 @@ chip enable) come straight from registers and meet setup at the gates by more
 than 400 ps at SS. The figures are those of the layout of release 1.1 with
 the router's estimated parasitics (backend record, be-14).
 
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a late change of function can be
+made in the metal and via layers alone. They are placed and fixed by their own
+stage after the supply grid, before any functional cell is placed, and the
+placer, the legalizer and the fill leave fixed cells where they are.
+
+The spares come in groups, each a row of 16 cells that takes 1.84 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - the group's tie
+   * - ``INVx1_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 2, 1
+     - inverters of two drive strengths
+   * - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 1, 1
+     - buffers of two drive strengths
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2, 2
+     - two-input gates
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1, 1
+     - and-or and or-and gates
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a two-way mux, with one of the inverters for the select (the kit has no
+       mux cell)
+   * - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 1, 1
+     - parity and compare
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register on ``clk``
+
+Every cell is one the flow already uses, in RVT. A group in the east strip
+holds a second ``SDFHx1_ASAP7_75t_R`` on ``ring_clk``.
+
+There are 44 groups. Thirty-five lie on a grid of seven columns (x = 25, 40,
+70, 95, 120, 145 and 197 um) and five rows (y = 12, 42, 80, 118 and 148 um),
+which leaves no part of the standard-cell region more than about 25 um from a
+group. Nine more lie beside the units most likely to change, where release
+1.1 placed them: two in the schedule unit (100, 108 and 128, 96), two beside
+the sequencer's counters and flags (115, 60 and 150, 54), one beside the
+status flags (97, 104) and four in the east strip with the ring node and the
+crossings (y = 27, 61, 99 and 133 at x = 197). The east strip thus holds nine
+groups, with nine spare registers on ``ring_clk`` and nine on ``clk`` beside the
+ring node, the status copy and the configuration crossing. A change of a few
+dozen gates with two or three new registers in either domain finds them within
+one or two groups of the logic it touches.
+
+In all there are 713 spare cells with an area of 82.2 um2 (53 registers),
+0.93% of the 8,848 um2 of standard cells of release 1.1. About 1% is the
+usual share: it makes a change of the size above in any unit, while the 713
+cells stay well inside the count of release 1.0.1 (58,463 placed cells) and
+take 0.6% of the core's free area, which placement does not miss.
+
+Each group's gate inputs and the ``D`` of its registers are tied to its own
+``TIELOx1`` (net ``spareNN_low``), and the gate outputs are left open. A spare
+register is clocked and scanned like every other one: its ``CLK`` hangs on its
+domain's clock tree as an ordinary sink, its ``SE`` is on ``scan_en``, and the
+scan stitch takes it into a chain by location, so its ``QN`` drives the next
+``SI``. A change that takes one into use moves only its ``D`` and adds loads to
+its ``QN``, and the register stays clocked by its domain and scanned with no
+new clock or chain wiring. In the sign-off checks the spare registers read as
+registers of a constant that only the scan path sees: structure (no loop,
+constant output or unread input, since open outputs make no net), clocks (they
+are sinks of the tree near the mean arrival), crossings (a tie is no foreign
+signal) and equiv and rtl (their outputs reach no port in functional mode)
+all pass on release 1.2's layout. The cost is 53 sinks on the trees.
+
+Spares and their tie nets carry the dont-touch mark, which keeps them out of
+every repair and resizing. The registers lose the mark only while a step must
+reach their pins: the scan stitch, the buffers of ``scan_en``, the clock tree
+(which also stitches the chains again in leaf order) and hold repair, which may
+buffer a scan link into an ``SI``. The stage writes the groups and cells it
+placed into ``spares.tsv`` in the build folder, which the checks hold every
+later layout to.
+
 Checks
 ------
 
@@ -360,11 +446,16 @@ specification's limits, and fails with a line for each target missed:
        ``scan_out[i]`` that hold every flop once, chains 0 to 7 on ``clk`` and
        chain 8 on ``ring_clk``, core chains within four flops of each other, and
        no chain ending on the first stage of a synchronizer
+   * - Spare cells
+     - the groups and the mix of each that the settings give, every spare of
+       the plan in the layout with its master, place and orientation, fixed,
+       none outside the plan, and every input of an unused spare (clock and
+       scan pins aside) on its group's tie with its output open
 
 Flow
 ----
 
-The layout is built by ``make place`` in six stages, each one run of the router
+The layout is built by ``make place`` in seven stages, each one run of the router
 on its own script, reading the previous stage's database and writing its own
 database and DEF under ``build/pdec``. It starts from the synthesized netlist
 in ``build/pdec/synth``, which make rebuilds first when the RTL has changed.
@@ -387,6 +478,10 @@ and, where read, the netlist and the constraints) has changed.
      - ``flow/pdn.tcl``
      - ``pdn``
      - taps, grid, connectivity
+   * - ``spares``
+     - ``flow/spares.tcl``
+     - ``spares``
+     - spare cells, their ties and ``spares.tsv``
    * - ``scan-swap``
      - ``flow/scan_swap.tcl``
      - ``swap``
