@@ -10,7 +10,7 @@ gds = "build/trial/metal.gds"
 [frozen]
 start = "build/pdec/eco.def"
 keep = ["base_layers", "ports", "pins", "outline"]
-reason = "the trial change is made in metal alone on the layout of release 1.1, so cells, places, ports, pin shapes and outline stay as they are"
+reason = "the trial change is made in metal alone on the layout of release 1.2, so cells, places, ports, pin shapes and outline stay as they are"
 
 [[mode]]
 name = "func"

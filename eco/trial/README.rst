@@ -79,7 +79,8 @@ The checks were seen to fail on released inputs. ``trial-equiv`` fails on the 1.
 bit 6 is still 0, and ``trial-bench`` with ``TRIAL_BENCH_RTL=released`` ends in ``BENCH FAIL``.
 
 Once the trial layout has been written to ``metal.def``, ``metal.gds`` and ``metal.v``, it is
-judged by ``signoff run signoff/pdec_trial.toml --only
+made by ``make metal-eco`` from the edits in ``changes.txt`` (the metal-only ECO record gives the
+method and results) and judged by ``signoff run signoff/pdec_trial.toml --only
 equiv,slack,corners,routing,drc,lvs,electrical,bench,frozen --out build/signoff/trial``. Its
 ``[frozen]`` table holds the base layers, ports, pin shapes and outline to the layout of release
-1.1.
+1.2.

@@ -38,7 +38,8 @@ $(TRIAL_BUILD)/cases.stamp: $(wildcard model/pdec_model/*.py) scripts/gen_cases.
 # The copy reads its cases from the trial build, since every run starts in the project root.
 $(TRIAL_TB): tb/pdec_tb.sv eco/trial/pdec_tb.patch
 	mkdir -p $(TRIAL_BUILD)/tb
-	patch -F0 --no-backup-if-mismatch -o $@.new tb/pdec_tb.sv eco/trial/pdec_tb.patch
+	cp tb/pdec_tb.sv $@.new
+	cd $$(realpath $(TRIAL_BUILD)/tb) && patch -F0 --no-backup-if-mismatch pdec_tb.sv.new $(abspath eco/trial/pdec_tb.patch)
 	sed -i 's|"tests/cases/"|"$(TRIAL_BUILD)/tests/cases/"|g' $@.new
 	grep -q '"$(TRIAL_BUILD)/tests/cases/"' $@.new
 	mv $@.new $@
