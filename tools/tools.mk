@@ -47,6 +47,9 @@ synth-unit: $(RTL_FILES)
 # the build folder with its inputs one level down.
 NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR = $(BUILD)/eqcheck
+# a file of pairs: a spare register taken into use by a metal-only change is
+# named in the checker's copy after the register whose part it plays
+EQ_PAIRS ?=
 
 equiv: $(NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
@@ -56,7 +59,7 @@ equiv: $(NETLIST) $(SYNTH_NETLIST)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(PYTHON) tools/eqcheck/prepare.py --netlist $(NETLIST) --top $(DESIGN_TOP) \
 	  --template tools/eqcheck/pdec.yaml.in --findings $(EQ_DIR)/in/ref.findings \
-	  --threads $(THREADS) --folder $(EQ_DIR) $(SYNTH_LIBS)
+	  --threads $(THREADS) --folder $(EQ_DIR) $(if $(EQ_PAIRS),--pairs $(EQ_PAIRS)) $(SYNTH_LIBS)
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
 
 .PHONY: synth-unit

@@ -24,6 +24,17 @@ def strip_scan_outputs(text, top):
     return text[:start.end()] + header + body
 
 
+def rename_instances(text, pairs):
+    """Gives registers of the candidate the names of those whose part they play."""
+    for pair in pairs:
+        old, new = pair.split("=", 1)
+        text, count = re.subn(r"(\n\s*\w+\s+)" + re.escape(old) + r"(\s*\()",
+                              lambda match: f"{match.group(1)}\\{new} {match.group(2)}", text)
+        if count != 1:
+            sys.exit(f"{count} instances named {old} in the netlist, not one")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -32,11 +43,19 @@ def main():
     parser.add_argument("--findings", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--folder", required=True)
+    parser.add_argument("--pairs", help="lines 'INSTANCE REGISTER': an instance of the netlist named as the register "
+                                        "whose part it plays")
     parser.add_argument("libs", nargs="+")
     args = parser.parse_args()
 
     folder = pathlib.Path(args.folder)
     netlist = pathlib.Path(args.netlist).read_text()
+    if args.pairs:
+        pairs = [line.split("#")[0].split() for line in pathlib.Path(args.pairs).read_text().splitlines()]
+        pairs = [words for words in pairs if words]
+        if not pairs or any(len(words) != 2 for words in pairs):
+            sys.exit(f"{args.pairs}: each line must hold an instance and a register")
+        netlist = rename_instances(netlist, [f"{old}={new}" for old, new in pairs])
     (folder / "in" / "net.v").write_text(strip_scan_outputs(netlist, args.top))
 
     kinds = {line.split()[0] for line in pathlib.Path(args.findings).read_text().splitlines() if line.strip()}
