@@ -52,9 +52,9 @@ $(TRIAL_BUILD)/design.json: design.json eco/trial/design.py $(TRIAL_BUILD)/rtl.s
 trial-synth: $(TRIAL_BUILD)/rtl.stamp
 	$(MAKE) --no-print-directory synth BUILD=$(TRIAL_BUILD) RTL_FILES="$(TRIAL_RTL_FILES)" THREADS=$(TRIAL_THREADS)
 
-trial-equiv: $(TRIAL_BUILD)/rtl.stamp
+trial-equiv: $(TRIAL_BUILD)/rtl.stamp eco/trial/pairs.txt
 	$(MAKE) --no-print-directory equiv BUILD=$(TRIAL_BUILD) RTL_FILES="$(TRIAL_RTL_FILES)" \
-		NETLIST=$(TRIAL_NETLIST) THREADS=$(TRIAL_THREADS)
+		NETLIST=$(TRIAL_NETLIST) EQ_PAIRS=eco/trial/pairs.txt THREADS=$(TRIAL_THREADS)
 
 # bench run
 # TRIAL_BENCH_RTL=released builds the same bench on rtl/, where the run must fail.
