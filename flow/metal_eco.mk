@@ -31,3 +31,10 @@ $(ECO_BUILD)/metal.gds: $(ECO_BUILD)/metal.odb flow/gds.py
 
 metal-eco: $(ECO_BUILD)/metal.gds
 	@cat $(ECO_BUILD)/metal_eco.txt
+
+# the ECO's layout against the plan of spares, with those it took into use
+# exempt from the tie rule
+metal-eco-cells: $(ECO_BUILD)/metal.odb
+	$(CHECK_CELLS) --def $(ECO_BUILD)/metal.def --floorplan-def $(BUILD)/swap.def --changes $(ECO_CHANGES)
+
+.PHONY: metal-eco-cells

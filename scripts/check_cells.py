@@ -279,7 +279,7 @@ def main():
                         arguments.settings, lefs[1:], used=used)
     area = sum(masters[entry["master"]]["size"][0] * masters[entry["master"]]["size"][1] for entry in plan.values())
     print(f"spare cells: {len(plan)} in {len({entry['group'] for entry in plan.values()})} groups, "
-          f"{area:.1f} um2, {len(used)} taken into use")
+          f"{area:.1f} um2, {len(used & plan.keys())} taken into use")
     if arguments.lef:
         check_pins(checker, read_abstract(arguments.lef), top_layer, supply_layer, "abstract")
     if checker.failures:
