@@ -2,16 +2,16 @@ name,figure,value
 pdec,bench_decode_cycles,4557
 pdec,bench_passthrough_cycles,2
 pdec,bench_resync_cycles,48
-pdec,cell_area_um2,8847.71
+pdec,cell_area_um2,8931.23
 pdec,core_area_um2,31897.5
 pdec,die_area_um2,33472.6
 pdec,excepted_endpoints,1052
 pdec,exceptions,11
-pdec,hold_slack_ns,0.007254
+pdec,hold_slack_ns,0.002528
 pdec,max_delays_ns,0.941
 pdec,period_ns,0.941
-pdec,power_mw,47.6602
-pdec,setup_slack_ns,0.077643
+pdec,power_mw,47.617
+pdec,setup_slack_ns,0.074881
 pdec,synth_cells,50953
-pdec,timed_endpoints,67003
-pdec,wire_length_um,471119
+pdec,timed_endpoints,67162
+pdec,wire_length_um,481611
