@@ -531,6 +531,113 @@ What stays open:
   project does not hold, so no make target repeats them.
 - The counts of ho-7 are differences between two runs, not a mark on each buffer.
 
+Release 1.2
+-----------
+
+Run ho-11 classified the ECO database of release 1.2 (so-10, whose DEF is byte for
+byte that of the build of commit 7bda195) with so-10's FF parasitics, at commit
+61f1cd3. The layout adds 713 spare cells, whose 53 registers sit in the scan chains
+and on the clock trees. Hold repair inserted 1,310 buffers after the clock tree and
+710 on the global routes, and the ECO stage none. Six of the 2,020 were taken out
+again by later repair, so 2,014 are classified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.1 (ho-3)
+     - 1.2 (ho-11)
+     - Worst slack without buffers, 1.2
+   * - ``app_macro``
+     - 12
+     - 115
+     - +3.5 ps
+   * - ``msg_ref_macro``
+     - 149
+     - 183
+     - +0.6 ps
+   * - ``input_port``
+     - 1,245
+     - 1,006
+     - -22.6 ps
+   * - ``scan_link``
+     - 461
+     - 601
+     - -20.9 ps
+   * - ``scan_port``
+     - 35
+     - 44
+     - -78.3 ps
+   * - ``leaf_skew``
+     - 46
+     - 65
+     - +8.5 ps
+   * - total
+     - 1,948
+     - 2,014
+     -
+
+The macro classes grew on the router's estimates: on sign-off's parasitics every
+APP and message path meets without its buffers, by 3.5 and 0.6 ps at worst. The
+ports fell by 239 with the new placement, and keep the cause found in ho-1.
+
+The scan links and register paths keep the causes of the section above, and
+``make hold-classes`` splits them the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Clock paths part
+     - Buffers
+     - Short
+     - Inside the margin
+     - Above the margin
+   * - ``scan_link``
+     - at two gates
+     - 439
+     - 107
+     - 103
+     - 229
+   * - ``scan_link``
+     - at a gate and the ungated tree
+     - 155
+     - 54
+     - 28
+     - 73
+   * - ``scan_link``
+     - within one gate or the ungated tree
+     - 7
+     - 0
+     - 2
+     - 5
+   * - ``leaf_skew``
+     - at two gates
+     - 64
+     - 0
+     - 0
+     - 64
+   * - ``leaf_skew``
+     - within the ungated tree
+     - 1
+     - 0
+     - 0
+     - 1
+
+Every buffer of both classes again joins flops on two leaves, nearly all across two
+clock gates or a gate and the ungated tree. The capture clock arrives 28.6 ps after
+the launch clock on average for a scan link (26.0 ps in 1.1), the credit is 8.7 ps
+and the data 40.1 ps. Of the 140 more scan link buffers, 49 lie on links from or
+into a spare register (26 and 23). A spare register is a sink of its own at a fixed
+place, so both of its links cross leaves. The rest follow the new placement, and
+half of the class (307) is padding of links that meet the margin without buffers,
+as ho-7 found for 1.1. The register paths are all padding: 36 of the 65 lie between
+the push and final gates of two lanes (``g_lane[12]`` 19, ``g_lane[6]`` 17), where the
+APP write registers held 37 of the 46 in 1.1. The scan ports grew by 9, on
+``scan_in`` and ``scan_en`` into spare registers. The spare registers of the east
+strip lie nearest the scan ports, so the stitch puts one at the head of seven of the
+nine chains (``scan_chains.txt`` of so-10). These paths are timed in mode shift alone.
+
 Extraction and checks
 ---------------------
 
