@@ -44,7 +44,7 @@ place: $(BUILD)/place.odb
 picture: $(BUILD)/place.odb flow/picture.tcl flow/png_palette.py
 	BUILD=$(BUILD) PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	$(PYTHON) flow/png_palette.py $(BUILD)/layout.png $(PICTURE)
+	$(PYTHON) flow/png_palette.py $(BUILD)/layout.png $(PICTURE) --spares $(BUILD)/spares.tsv --def $(BUILD)/place.def
 
 grid-picture: $(BUILD)/pdn.odb flow/picture.tcl
 	BUILD=$(BUILD) PICTURE=$(BUILD)/grid.png PICTURE_DEF=$(BUILD)/pdn.def PICTURE_GRID=1 \

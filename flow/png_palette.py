@@ -80,13 +80,64 @@ def write_palette_png(path, image, levels):
                      chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+def die_size(path):
+    units = None
+    for line in open(path):
+        words = line.split()
+        if words[:2] == ["UNITS", "DISTANCE"]:
+            units = float(words[3])
+        elif words and words[0] == "DIEAREA" and units:
+            numbers = [float(word) for word in words if word.lstrip("-").isdigit()]
+            return (numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units
+    raise SystemExit(f"{path}: no UNITS and DIEAREA")
+
+
+def mark_spares(image, plan, die, resolution):
+    # each spare group gets a yellow frame; the picture has the die in its
+    # middle with an even margin
+    height, width = image.shape[:2]
+    scale = 1.0 / resolution
+    margin_x = (width - die[0] * scale) / 2
+    margin_y = (height - die[1] * scale) / 2
+    groups = {}
+    with open(plan) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        for line in handle:
+            entry = dict(zip(header, line.rstrip("\n").split("\t")))
+            x, y = float(entry["x_um"]), float(entry["y_um"])
+            left, bottom, right, top = groups.get(entry["group"], (x, y, x, y))
+            groups[entry["group"]] = (min(left, x), min(bottom, y), max(right, x + 1.35), max(top, y + 0.27))
+    if not groups:
+        raise SystemExit(f"{plan}: no spare cells")
+    marked = image.copy()
+    for left, bottom, right, top in groups.values():
+        x0 = int(margin_x + left * scale) - 2
+        x1 = int(margin_x + right * scale) + 2
+        y0 = int(margin_y + (die[1] - top) * scale) - 2
+        y1 = int(margin_y + (die[1] - bottom) * scale) + 2
+        for thickness in range(2):
+            marked[y0 + thickness, x0:x1 + 1] = (255, 255, 0)
+            marked[y1 - thickness, x0:x1 + 1] = (255, 255, 0)
+            marked[y0:y1 + 1, x0 + thickness] = (255, 255, 0)
+            marked[y0:y1 + 1, x1 - thickness] = (255, 255, 0)
+    return marked
+
+
 def main():
     parser = argparse.ArgumentParser(description="Rewrite a picture of the layout as a small palette PNG.")
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--levels", type=int, default=4, help="levels kept of each colour channel")
+    parser.add_argument("--spares", help="spares.tsv of the layout, whose groups are framed")
+    parser.add_argument("--def", dest="layout", help="the DEF drawn, for its die")
+    parser.add_argument("--resolution", type=float, default=0.25, help="um a pixel of the source")
     arguments = parser.parse_args()
-    write_palette_png(arguments.target, read_png(arguments.source), arguments.levels)
+    image = read_png(arguments.source)
+    if arguments.spares:
+        if not arguments.layout:
+            raise SystemExit("--spares needs --def")
+        image = mark_spares(image, arguments.spares, die_size(arguments.layout), arguments.resolution)
+    write_palette_png(arguments.target, image, arguments.levels)
 
 
 if __name__ == "__main__":
