@@ -18,7 +18,9 @@ still takes 36.68 mW of the 53.08 mW.
 
 Release 1.1 clocks each of these pins only in the cycles of its accesses. Sign-off
 run so-8 gives 47.66 mW at the workload, and the idle block draws 22.05 mW, both
-with the specification's figures (section Release 1.1).
+with the specification's figures (section Release 1.1). Release 1.2 adds 713 spare
+cells and draws 47.62 mW at the workload in so-10 and 22.05 mW idle (section Idle
+power of release 1.2).
 
 Method
 ------
@@ -425,6 +427,76 @@ with ``activity on 143505 of 233336 pins (61.50%)`` and
 Verilator's VCD of pw-4 gives the same activity table as the old script, byte for
 byte.
 
+Idle power of release 1.2
+-------------------------
+
+Release 1.2 places 713 spare cells in 44 groups, 53 of them registers on the clock
+trees (floorplan reference, section Spare cells). Run pw-8 is ``make power-idle``
+on so-10's layout, run as pw-5 was on so-8's. The ECO stage's ``eco.v`` and
+``eco.def`` of so-10 were copied into a build folder of its own, ``POWER_SPEF``
+and ``POWER_RUN`` named so-10's sign-off folder (its TT parasitics and the
+workload's activity), and the run took four threads. The simulation passed on the same window as pw-5, 474.935
+to 2,356.935 ns, and the idle block draws 22.053 mW, 5.053 mW without the
+specification's macro figures, 1 uW more than in 1.1.
+
+The spare registers are clocked by the ungated tree and draw 0.058 mW idle
+(0.057 mW on ``clk``, 0.001 mW on ``ring_clk``). The other spare cells have their
+inputs tied and draw only leakage. The clock tree draws 0.05 mW less than in 1.1,
+which nearly cancels the spare registers. The analysis found activity on 234,538
+of 235,164 pins (99.73%). The 626 pins left without it are the open outputs of
+the 616 spare gates, which lie on no net and so are not in the VCD, and ten
+``CON`` pins, as in pw-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (so-8, pw-5)
+     - 1.2 (so-10, pw-8)
+   * - Power, idle
+     - 22.052 mW
+     - 22.053 mW
+   * - Without the specification's macro figures
+     - 5.052 mW
+     - 5.053 mW
+   * - Internal, switching, leakage
+     - 2.914, 1.041, 1.098 mW
+     - 2.891, 1.071, 1.092 mW
+   * - Clock tree buffers and inverters
+     - 1.706 mW (1,045)
+     - 1.657 mW (1,127)
+   * - Clock gates
+     - 0.079 mW (120)
+     - 0.087 mW (120)
+   * - Registers
+     - 2.190 mW (12,719)
+     - 2.235 mW (12,772)
+   * - Other combinational cells
+     - 0.046 mW
+     - 0.042 mW
+   * - Macros, leakage and the rest
+     - 1.031 mW
+     - 1.031 mW
+   * - Pins that toggle
+     - 3,086 of 234,112
+     - 3,123 of 235,324
+   * - Check run against sign-off, without the macro figures
+     - 30.604 against 30.660 mW (-0.18%)
+     - 30.561 against 30.617 mW (-0.18%)
+
+``make power-idle`` did not finish in pw-8. Both power analyses ran, and the target
+then stopped at the record step after 9 minutes 16 s with
+``FAIL: instance spare12_flop0 belongs to no unit and has no known top-level name``.
+``scripts/power_record.py`` gives every instance a unit by its name, and the spare
+cells (``spare00_*`` to ``spare43_*``) match neither a unit nor the top-level names,
+so the target wrote neither ``idle.txt`` nor the comparison of the check run with
+sign-off. The totals above are those of the analysis itself (its ``report.json`` and
+log). The split by kind and the comparison with sign-off were taken with a copy of
+the script that adds the spare names to the top-level names and leaves every other
+instance where it was. On so-10's sign-off folder the same copy gives 11.20 mW for
+the macro clock pins at the workload, as in 1.1. The committed script needs the same
+before ``make power-idle`` and ``make power-check`` can pass on a layout of 1.2.
+
 Failures and what is not covered
 --------------------------------
 
@@ -448,6 +520,8 @@ Each check was seen to fail on a bad input.
 - ``make power-check`` against a run folder whose activity holds only the first
   100,000 lines of sign-off's stops with ``activity on 99214 of 236226 pins
   (42.00%)`` and ``FAIL: activity covers 42.00% of the pins, under 95%``.
+- ``make power-idle`` on so-10's layout (pw-8) stops at the record step on the
+  first spare cell, as described in section Idle power of release 1.2.
 
 The simulation has no delays, so the idle figure holds no glitch power, as
 sign-off's does not. It is one seed of the unreset registers' start values, which
