@@ -158,7 +158,8 @@ pins and the pins of chains 0 to 7 are placed at computed positions that never
 move. Every other group is held by the floorplan to a fixed stretch of its edge
 (floorplan reference, section Pin plan), and the pin placer orders the pins
 inside that stretch, so they can shift by a few micrometres when the netlist
-changes. The coordinates above are those of the so-8 layout (release 1.1).
+changes. The coordinates above are those of the so-10 layout (release 1.2), whose
+pins are those of 1.1.
 
 Clocks
 ------
@@ -174,21 +175,21 @@ Clocks
    * - ``clk``
      - 941 ps
      - 10 ns
-     - 252 ps
-     - 157 ps
+     - 242 ps
+     - 152 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 122 ps
-     - 71 ps
+     - 120 ps
+     - 70 ps
 
 The mean arrival is the insertion delay from the clock pin to the block's
 registers, the midpoint of early and late arrival averaged over every register.
-The figures are those of run so-8 (release 1.1), measured in one session for
+The figures are those of run so-10 (release 1.2), measured in one session for
 each corner on the routed layout with its extracted parasitics when the views
-were written. Sign-off's clock check gave the same means within 0.7 ps (252 and
-158 ps for ``clk``, 121 and 70 ps for ``ring_clk``), a clock skew of 25 ps and
-port registers within 15 ps of the mean. The APP and message macros are clocked
+were written. Sign-off's clock check gave the same means within 1.2 ps (242 and
+152 ps for ``clk``, 119 and 70 ps for ``ring_clk``), a clock skew of 41 ps and
+port registers within 21 ps of the mean. The APP and message macros are clocked
 ahead of the registers (floorplan reference, Clock tree), which no port path
 sees.
 
@@ -199,9 +200,9 @@ register shares with it credited back. The hand-off constraint files write in,
 for every port, the arrival that gives that port the slack of the block's own
 constraints, so a top that times the block with them gets the same port slack as
 sign-off's constraints, within 1 ps (``make views-check`` compares the two on the
-netlist with its parasitics). In run so-8, at SS, the input delays of ``clk`` count from
-272.9 ps (setup) and 231.7 ps (hold), and its output delays from 245.3 to
-252.5 ps (setup) and 252.1 to 259.3 ps (hold). The top must clock its own
+netlist with its parasitics). In run so-10, at SS, the input delays of ``clk`` count from
+261.4 ps (setup) and 222.6 ps (hold), and its output delays from 235.3 to
+244.0 ps (setup) and 240.0 to 248.7 ps (hold). The top must clock its own
 registers on a port path near these arrivals.
 
 The block's constraints take 28 ps of setup and 8 ps of hold uncertainty on
@@ -254,10 +255,10 @@ A top must therefore derate the models' delay arcs as it derates its own cells
 (the hand-off constraint files do so with the block's ``set_timing_derate``
 lines, which apply to every cell of the top, the models included) and must not
 put a check derate on their setup and hold arcs. Left out, the 5% is missing at
-the outputs: in run so-8, in mode func at SS, the worst output slack of the model is
-141.33 ps for setup and 92.45 ps for hold with the derate on its arcs, against
-165.15 and 111.12 ps without, while the input slacks do not move
-(runs/views.rst).
+the outputs: in run so-10, in mode func at SS, the worst output slack of the model is
+135.26 ps for setup and 84.13 ps for hold with the derate on its arcs, against
+160.85 and 101.86 ps without, while the input slacks do not move
+(``make views-check``).
 
 ``ring_clk`` is asynchronous to ``clk``, and the top need not hold any phase
 relation between them. Every path between the two domains ends in a synchronizer or in a held
@@ -317,7 +318,10 @@ chain with an odd number of flops shows its input inverted at ``scan_out``. The
 chains are stitched by location after placement and again in clock-leaf order
 after the clock tree, with their ends and lengths kept, so their order and
 lengths can change when the layout is rebuilt. The lengths below are those of
-the so-8 layout (release 1.1).
+the so-10 layout (release 1.2). Its 44 spare registers on ``clk`` and nine on
+``ring_clk`` lengthen the chains against 1.1 by five or six flops on each core
+chain and by nine on chain 8, so chains 1, 3, 4 and 6 now show their input true
+at ``scan_out`` and chain 8 shows it inverted.
 
 .. list-table::
    :header-rows: 1
@@ -330,58 +334,58 @@ the so-8 layout (release 1.1).
      - ``scan_out``
    * - 0
      - ``clk``
-     - 1,524
+     - 1,530
      - 149.052
      - 148.860
      - true
    * - 1
      - ``clk``
-     - 1,525
+     - 1,530
      - 129.516
      - 129.324
-     - inverted
+     - true
    * - 2
      - ``clk``
-     - 1,524
+     - 1,530
      - 109.932
      - 109.740
      - true
    * - 3
      - ``clk``
-     - 1,525
+     - 1,530
      - 90.348
      - 90.156
-     - inverted
+     - true
    * - 4
      - ``clk``
-     - 1,525
+     - 1,530
      - 70.764
      - 70.572
-     - inverted
+     - true
    * - 5
      - ``clk``
-     - 1,524
+     - 1,530
      - 51.180
      - 50.988
      - true
    * - 6
      - ``clk``
-     - 1,525
+     - 1,530
      - 31.596
      - 31.404
-     - inverted
+     - true
    * - 7
      - ``clk``
-     - 1,525
+     - 1,531
      - 12.060
      - 11.868
      - inverted
    * - 8
      - ``ring_clk``
-     - 522
+     - 531
      - 87.900
      - 88.092
-     - true
+     - inverted
 
 The stitch writes ``scan_chains.txt`` beside the layout, one line a chain with
 its index, its clock, its number of flops and its first and last flop. The core
@@ -406,9 +410,9 @@ from the cell rails through M5 and M6 straps at 2.7 um and M7 and M8 straps at
 
 The static drop of each rail is limited to 2% of the supply. Sign-off's
 analysis, which feeds every M9 strap along its length, gave 0.47% inside the
-block on ``VDD`` at the workload's power in run so-8 (0.85% in 1.0.1). The drop
-of the top's grid up to the straps adds to it, so 1.53% of the supply is left to
-the top.
+block on ``VDD`` at the workload's power in run so-10 (0.47% in 1.1 and 0.85% in
+1.0.1). The drop of the top's grid up to the straps adds to it, so 1.53% of the
+supply is left to the top.
 
 Power
 -----
@@ -420,24 +424,24 @@ Power
      - Power
      - Run
    * - Whole block at the bench workload, sign-off
-     - 47.7 mW
-     - so-8
+     - 47.6 mW
+     - so-10
    * - Logic, clock tree and registers
-     - 18.4 mW
-     - so-8
+     - 18.3 mW
+     - so-10
    * - Eight SRAM macros, internal power of their typical views (clock pins 11.2 mW)
      - 12.3 mW
-     - so-8
+     - so-10
    * - Eight SRAM macros, specification's figures
      - 17 mW (1.5 mW for each APP macro, 3.0 mW for each message macro,
        2.0 mW for the reference macro)
      - limits
    * - Whole block idle, both clocks running, no traffic
      - 22.1 mW (5.1 mW without the specification's macro figures)
-     - pw-5, ``make power-idle`` on so-8's layout
+     - pw-8, ``make power-idle`` on so-10's layout
    * - Energy of the bench workload (28,051 ns)
-     - 1,337 nJ
-     - so-8
+     - 1,336 nJ
+     - so-10
 
 The APP and message macros are clocked only in the cycles of their accesses.
 Their views charge each clock edge, so the block's power follows its traffic: at
@@ -446,18 +450,58 @@ the message macros accessed in 16%, and an idle block clocks none of them. The
 power record gives the split by unit, kind and clock group.
 
 Sign-off adds the specification's figure of each macro to the internal power
-that its typical view gives on the workload, so its 47.7 mW counts the macros at
+that its typical view gives on the workload, so its 47.6 mW counts the macros at
 29.3 mW, both figures together. The static drop of 0.47% was computed at that
-power. The top should plan its supply and its grid with 47.7 mW for a block that
+power. The top should plan its supply and its grid with 47.6 mW for a block that
 decodes and resyncs back to back, as the workload does, and with 22.1 mW for a
 block that idles with its clocks running between paging occasions. Both cover
 either reading of the macros. Taking the macros at the specification's 17 mW
-alone gives 35.4 mW at the workload, and the fake macros' views are no better a
+alone gives 35.3 mW at the workload, and the fake macros' views are no better a
 guide to their real power than the specification. The placement stage checks
 the grid with the 17 mW alone. The workload runs back-to-back codewords at
 Z = 32, 24, 13 and 2, three of them for all ten iterations, with TRS bursts
 during the decodes. Glitch power is left out. All these figures rest on
 typical-only macro views and are estimates.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Since release 1.2 the block carries 713 spare cells in 44 groups (82.2 um2):
+inverters and buffers of two strengths, NAND2, NOR2, AOI21, OAI21, AO22, XOR2,
+XNOR2 and 53 spare registers, 44 on ``clk`` and 9 on ``ring_clk`` (floorplan
+reference, Spare cells). They are ordinary placed cells of the layout: the
+netlist ``pdec.v`` holds them with their inputs on tie cells and their outputs
+open, and the spare registers sit in the scan chains and on the clock trees,
+so they count in the chain lengths below and in the block's power. The top
+needs to do nothing about them.
+
+A change of the block's function that fits in the spares is made in the metal
+and via layers alone (metal-only ECO record). Its base layers, cells, places,
+pins and outline stay those of the release, so the top's own base layers, its
+floorplan and its placement around the block are unchanged. The views change
+as follows, measured on the trial change of that record against the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - After a metal-only change
+   * - ``pdec.lef``
+     - unchanged: outline, pins and blockages are the same (only the header
+       line, which names the layout, differs)
+   * - ``pdec.gds``
+     - new metal and via shapes inside the block. Every shape on a base layer
+       is unchanged.
+   * - ``pdec.v``, ``pdec.spef``
+     - new, with the changed connections and their parasitics
+   * - timing models and constraint files
+     - rebuilt. They move only where the change touches a path to or from a
+       port or the clock trees' loads. In the trial the clock arrivals moved by
+       0.011 ps and the tables by hundredths of a picosecond.
+
+The top takes the new GDS, netlist, parasitics, timing models and constraints,
+and reruns its own timing, LVS and DRC. A change that needs more than the
+spares near the logic it touches, or new ports, needs new base layers.
 
 What the top provides
 ---------------------
@@ -472,7 +516,7 @@ What the top provides
   ``clk`` and ``ring_clk``.
 - A ``VDD`` and a ``VSS`` connection to every M9 strap of the block, by M9
   straps of the top that overlap them, with a drop of at most 1.53% of the
-  supply up to the straps at 47.7 mW. M9 is the kit's top routing layer, so
+  supply up to the straps at 47.6 mW. M9 is the kit's top routing layer, so
   the abstract leaves the straps open on it.
 - Signal wires that reach the pins from outside the die edge on M4 (west and
   east) and M5 (north and south).
