@@ -21,7 +21,7 @@ CLOCKS = ["clk", "ring_clk"]
 # top-level names that belong to no unit, from synthesis and from the layout
 TOP_LEVEL_NAMES = re.compile(
     r"(_\d+_|hold\d+|rebuffer\d+|remap\d+|input\d+|output\d+|load_slew\d+|macro_clock\d+|macro_branch_\d+|"
-    r"clkbuf_\w+|clkload\d+|split\d+|wire\d+|max_length\d+|FILLER_\w+|TAP_\w+|PHY_\w+|ANTENNA_\w+)$")
+    r"clkbuf_\w+|clkload\d+|split\d+|wire\d+|max_length\d+|spare\d+_\w+|FILLER_\w+|TAP_\w+|PHY_\w+|ANTENNA_\w+)$")
 
 KINDS = [
     ("macro_clock", "Macro clock pins"),
