@@ -1,6 +1,274 @@
 Metal-only ECO
 ==============
 
+Release 1.2 can take a change of function in its metal and via layers alone.
+Its base layers hold 713 spare cells in 44 groups (floorplan reference, Spare
+cells), and ``make metal-eco`` connects them to the released layout from a
+list of edits. The trial change below proved the stage on ``FAIL_SEEN``, a new
+sticky status flag. A metal-only change is judged by three means: the
+equivalence checker proves the new netlist equal to the changed RTL, the
+base-layer check holds every cell and every shape off the metal layers to the
+base, and sign-off runs on the new layout with a configuration of its own.
+
+ECO stage
+---------
+
+``flow/metal_eco.tcl`` starts from the ECO stage's routed database of the base
+(``build/pdec/eco.odb``) and a committed list of edits (``ECO_CHANGES``, by
+default ``eco/trial/changes.txt``), and writes into a build folder of its own
+(``ECO_BUILD``, by default ``build/trial``). Each line of the list is one edit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Meaning
+   * - ``net NAME``
+     - makes a net, which must not exist yet
+   * - ``disconnect INST PIN``
+     - takes the pin off its net
+   * - ``connect INST PIN NET``
+     - puts a pin that is on no net onto ``NET``, or onto the net of another
+       pin when ``NET`` is written ``INST/PIN``
+
+Nets of repair buffers are renamed from one layout to the next, while registers
+and synthesized gates keep their names, so the list names a net by a pin of such
+a cell where it can. The stage works in this order:
+
+#. It reads the base at both corners with the constraints of both modes,
+   extracts it and records every instance (master, place, orientation, status)
+   and the worst slack of each scene.
+#. It starts an incremental global route and makes the edits. The dont-touch
+   mark is lifted from each spare and tie net that an edit names and put back
+   afterwards.
+#. It stops with a failure if any instance was added, removed, moved, resized
+   or swapped, or if an edit names a cell, pin or net that is not there, a pin
+   that is already connected or a net that exists.
+#. It deletes the wires of every net that an edit touched, ends the
+   incremental global route and runs the detailed router, which routes only the
+   nets without wires. No cell is resized or added for timing: only spares and
+   routing can mend it.
+#. It fills again, which must add nothing because no cell moved, compares the
+   instances with the base once more, and runs the router's check.
+#. It writes ``metal.odb``, ``metal.def`` and ``metal.v``, extracts
+   ``metal.spef`` and reports each touched net's wire before and after, the
+   worst slack of each scene before and after, the worst slack through the
+   touched nets and its own run time in ``metal_eco.txt``. ``metal.gds`` is
+   merged from the DEF as the base's GDS is.
+
+The trial's sign-off configuration, ``signoff/pdec_trial.toml``, reads
+``metal.def`` and ``metal.gds``, the netlist of the changed RTL synthesized
+alone (``make trial-synth``) for its equivalence check, and a ``design.json``
+that names the changed RTL and the trial's testbench runs. Its ``[frozen]``
+table holds the base layers, ports, pin shapes and outline to the base.
+
+Trial change
+------------
+
+The trial gives bit 6 of ``STAT_DEC`` the meaning ``FAIL_SEEN``, a sticky flag set
+when a codeword leaves with ``dec_pass`` low and cleared by a core reset (its
+function and the patches are in ``eco/trial/README.rst``). In the RTL it is one new
+register, ``u_seq.fail_seen``, on bit 38 of the status word. The status copy
+(``u_cdc.stat_held[38]``), the ring's copy (``u_cdc.ring_status[38]``) and the
+shadow (``u_ring.shadow[38]``) of that bit are all in the released netlist, because
+synthesis keeps registers whose value is constant from reset. Only the copy's input
+needs a change: it loads a constant 0 today. The trial thus needs one spare register
+on the core side and none on the ring side, though spare registers on ``ring_clk``
+lie beside the ring's copy and shadow in the east strip for the case where
+synthesis had dropped them.
+
+Edits
+~~~~~
+
+The flag is built in the sequencer's group (``spare37``, at 115, 60 um, beside
+``last_pass``) and brought to the copy's input by a group in the east strip
+(``spare13``, at 197, 42 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+   * - ``spare37_nand0`` (NAND2)
+     - a codeword leaves without passing, low active
+     - ``cw_done`` and not reset (load enable of ``last_pass``), ``cw_pass`` inverted
+       (``QN`` of ``u_out.cw_pass``)
+   * - ``spare37_oai0`` (OAI21)
+     - next state of the flag
+     - the flag's ``QN``, the core reset (input of ``len_err_seen``'s gate), the NAND
+   * - ``spare37_flop0`` (SDFHx1 on ``clk``)
+     - ``u_seq.fail_seen``
+     - the OAI21, in place of its tie. It stays in its scan chain.
+   * - ``spare37_inv_strong0`` (INVx4)
+     - the flag, driven east over 107 um
+     - the flag's ``QN``
+   * - ``spare13_inv0`` (INVx1)
+     - the copy's load enable
+     - the copy's hold term
+   * - ``spare13_mux0`` (AO22)
+     - next state of ``u_cdc.stat_held[38]``
+     - the load enable and the flag, the hold term and the copy's own value
+
+``eco/trial/changes.txt`` holds the 36 edits: six new nets, the 15 tied inputs
+of the six spares taken off their ties, and the copy's ``D`` moved from its old AND
+gate, which now drives nothing, to the AO22. Nets are named by pins of registers and
+synthesized gates (``_41026_/A2``, ``u_out.cw_pass$_SDFFE_PP0P_/QN``), which keep
+their names from one layout to the next. Of the 713 spares six were taken into use
+and 707 are left, among them 52 of the 53 registers (43 on ``clk``, 9 on
+``ring_clk``).
+
+Runs
+~~~~
+
+Run ec-1 is ``make metal-eco`` with the files of commit dba843d on the layout of
+so-10 (the build of 7bda195, whose DEF and GDS are byte for byte so-10's). The
+stage took 46 to 62 s and the whole target, with the GDS merge, 2 minutes. The
+router left no violation, and the fill added nothing. ``metal_eco.txt``::
+
+   metal eco: 36 edits, 14 nets to route
+   total	164.99	409.93
+   func_slow	setup	+67.7	+67.7
+   func_fast	hold	+7.8	+7.8
+   shift_fast	hold	+6.8	+6.8
+   func_slow	setup	99.1   (through the changed nets)
+   func_fast	hold	37.9   (through the changed nets)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wire before
+     - Wire after
+   * - ``eco_fail_seen`` (the flag, east)
+     - new
+     - 106.8 um
+   * - ``net5022`` (core reset, to the OAI21)
+     - 17.1 um
+     - 86.2 um
+   * - ``_11979_`` (``cw_done`` and not reset)
+     - 84.6 um
+     - 84.7 um
+   * - ``net4974`` (the copy's hold term)
+     - 11.3 um
+     - 32.6 um
+   * - ``_05744_`` (``cw_pass`` inverted)
+     - 2.5 um
+     - 28.4 um
+   * - ``_10324_`` (the copy's own value)
+     - 2.6 um
+     - 21.9 um
+   * - ``eco_stat_held_38_next``
+     - new
+     - 18.3 um
+   * - ``spare37_flop0_scan`` (the flag's ``QN`` and the next scan input)
+     - 6.0 um
+     - 11.5 um
+   * - ``_10595_`` (the old AND gate's output)
+     - 26.8 um
+     - 0
+   * - the tie nets and three short new nets
+     - 14.2 um
+     - 19.5 um
+   * - Total of the 14 nets
+     - 165.0 um
+     - 409.9 um
+
+Sign-off's wire length rose by 246 um, from 481,611 to 481,857 um.
+
+The trial's netlist is proved equal to the changed RTL by ``make trial-equiv``
+(exit 0, EQUIVALENT, in 1.5 minutes). The equivalence checker pairs registers by
+name, and with the spare register under its own name it found no partner for
+``u_seq.fail_seen`` and gave no answer (exit 2 after 2 minutes). Naming the resets
+in the job instead ran 17 minutes without an answer and was stopped.
+``eco/trial/pairs.txt`` now names ``spare37_flop0`` as ``u_seq.fail_seen`` in the
+checker's copy of the netlist, which tells the checker where to look and proves
+nothing by itself. The same target gave no pass on the 1.1 netlist, where bit 6 is
+still 0 (exit 2).
+
+Run bl-3 is ``make base-layers`` at commit 87c1d0c, the trial's layout against
+so-10's: it passed in 126 s with every one of the 150,200 components and cell
+instances alike and the 16 base layers alike after flattening. ``make
+metal-eco-cells`` holds the trial's layout to the plan of spares: it passes with
+the six spares of the edits exempt from the tie rule, and fails without
+(``17 spare pins off their tie or driving a net``).
+
+Run tr-1 is ``signoff run signoff/pdec_trial.toml --only
+equiv,slack,corners,routing,drc,lvs,electrical,bench,frozen --out
+build/signoff/trial`` at commit dba843d. All nine checks passed (SIGNOFF PARTIAL,
+since the run left the others out). Its ``equiv`` compared the trial's netlist with
+the changed RTL synthesized alone, ``bench`` ran the workload and the trial run
+``fail_seen`` on the changed RTL, model and testbench, and ``frozen`` held base
+layers, ports, pin shapes and outline to so-10's DEF.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 204 s
+   PASS  lvs          7 of 7 items passed, 323 s
+   PASS  bench        6 of 6 items passed, 681 s
+   PASS  equiv        6 of 6 items passed, 791 s
+   PASS  electrical   13 of 13 items passed, 978 s
+   PASS  slack        36 of 36 items passed, 985 s
+   PASS  corners      11 of 11 items passed, 986 s
+   PASS  routing      6 of 6 items passed, 1574 s
+   PASS  drc          3 of 3 items passed, 3048 s
+   SIGNOFF PARTIAL pdec-trial (not signed off): 9 passed; not run: lock, design, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup, so-10
+     - Setup, tr-1
+     - Hold, so-10
+     - Hold, tr-1
+   * - func SS
+     - +74.881 ps
+     - +74.882 ps
+     - +20.515 ps
+     - +20.515 ps
+   * - func TT
+     - +179.877 ps
+     - +179.878 ps
+     - +13.753 ps
+     - +13.753 ps
+   * - func FF
+     - +232.194 ps
+     - +232.194 ps
+     - +7.754 ps
+     - +7.754 ps
+   * - shift SS
+     - +405.245 ps
+     - +405.245 ps
+     - +19.510 ps
+     - +19.517 ps
+   * - shift TT
+     - +588.759 ps
+     - +588.759 ps
+     - +10.750 ps
+     - +10.748 ps
+   * - shift FF
+     - +695.633 ps
+     - +695.633 ps
+     - +2.528 ps
+     - +2.527 ps
+
+The worst paths of the block are elsewhere, so the trial moves them by a
+thousandth of a picosecond. The changed logic keeps 99.1 ps of setup at SS and
+37.9 ps of hold at FF on the stage's own extraction. The trial closed in metal
+alone, and needed nothing more of the base.
+
+Not checked
+~~~~~~~~~~~
+
+- Sign-off's DRC read 72 windows in tr-1. The touched nets cross 23 windows, of
+  which tr-1 read 8. The router's own check found no violation on the whole
+  layout.
+- The trial was not run through sign-off's ``rtl``, ``gatesim``, ``power`` or
+  ``clocks`` checks, nor through the scan flush: the flag's register stays in its
+  chain, but no shift through the trial's netlist was simulated.
+- ``FAIL_SEEN`` across a ring reset alone was not simulated.
+
 Base-layer check
 ----------------
 
