@@ -598,3 +598,94 @@ stored verdict in the log.
      - ``12c31e38...71195cce``
    * - GDS (``eco.gds``, ``pdec.gds``)
      - ``33ce08cc...853587b0``
+
+so-10, release 1.2 record
+-------------------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+7d87487, the layout, views and spare cells of release 1.2, with an empty build
+folder, an empty home folder and the Python environment that ``.ci/run`` makes. It
+gave SIGNOFF PASS with 29 checks passed and wrote the record (``runs/signoff.csv``),
+and all eight own checks passed. It took 46.5 minutes. Its layout DEF and GDS are
+byte for byte those that the same commit's flow had built in the main build folder
+(try-1), on which the trial change and the DRC draws below were run.
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 6 s
+   PASS  lock         3 of 3 items passed, 6 s
+   PASS  structure    6 of 6 items passed, 86 s
+   PASS  crossings    9 of 9 items passed, 264 s
+   PASS  slack        36 of 36 items passed, 403 s
+   PASS  equiv        6 of 6 items passed, 569 s
+   PASS  rtl          7 of 7 items passed, 1422 s
+   PASS  gatesim      24 of 24 items passed, 1468 s
+   PASS  clocks       16 of 16 items passed, 1588 s
+   PASS  drc          3 of 3 items passed, 1677 s
+   PASS  mutants      2 of 2 items passed, 1771 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50953 die_area_um2=33473 core_area_um2=31898 cell_area_um2=8931.2 wire_length_um=4.8161e+05 power_mw=47.617 period_ns=0.941 setup_slack_ns=0.074881 hold_slack_ns=0.002528 timed_endpoints=67162 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ok: SLVT 5.0% of 57521 cells, at most 32% (RVT 81.7%, LVT 13.3%, SLVT 5.0%)
+   spare cells: 713 in 44 groups, 82.2 um2, 0 taken into use
+   scan flush PASS: 9 chains
+   views-check: 125 passed, 0 failed
+   check_macro_clocks: PASS: 11 gated macro clock pins have exactly one edge for every access, 3 word gates open only for their accesses
+   8 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - so-8 (1.1)
+     - so-10 (1.2)
+   * - Power, workload
+     - 47.66 mW
+     - 47.62 mW
+   * - Clock, sequential, combinational power
+     - 4.09, 9.32, 4.94 mW
+     - 4.12, 9.35, 4.84 mW
+   * - Workload energy
+     - 1,336.9 nJ
+     - 1,335.7 nJ
+   * - Setup, func SS / FF
+     - +77.6 / +235.6 ps
+     - +74.9 / +232.2 ps
+   * - Setup, shift SS
+     - +509.8 ps
+     - +405.2 ps
+   * - Hold, FF, func / shift
+     - +7.3 / +7.3 ps
+     - +7.8 / +2.5 ps
+   * - Clock skew, port registers from the mean, clock slew
+     - 25.5 ps, 15.2 ps, 40.0 ps
+     - 40.9 ps, 21.4 ps, 41.5 ps
+   * - Static drop
+     - 0.47%
+     - 0.47%
+   * - Placed cells (spares among them), cell area
+     - 56,868, 8,848 um2
+     - 57,521 (713), 8,931 um2 (82.2 um2)
+   * - Hold buffers
+     - 1,948
+     - 2,014
+   * - SLVT share
+     - 5.4%
+     - 5.0%
+   * - Coverage, lines / branches
+     - 1,124 of 1,124, 488 of 489
+     - the same
+   * - Mutants
+     - 27 of 30, 17 of 20
+     - the same six survivors
+
+The spares took 82.2 um2 and 713 cells, and the layout placed 60 fewer other cells
+than 1.1, so the count rose by 653. Setup at SS in mode func lost 2.7 ps to the new
+placement. Shift setup lost 105 ps. Its worst path is not a scan path but a
+configuration crossing (``u_cdc.cfg_held[36]`` to ``u_cdc.core_cfg[36]``, held to
+941 ps by its maximum delay), whose data arrive at 482 ps against 377 ps in so-9: its
+wires in the east strip, which now also holds nine spare groups, came out longer
+(10.7 fF on the launching register's output). Hold in mode shift at
+FF is the layout's smallest slack, +2.5 ps on a scan link, within the repair's 5 ps
+margin on the router's estimates and met at sign-off. Clock skew rose to 40.9 ps
+with the 53 spare registers as sinks at fixed places, under sign-off's bar.
