@@ -687,5 +687,9 @@ configuration crossing (``u_cdc.cfg_held[36]`` to ``u_cdc.core_cfg[36]``, held t
 wires in the east strip, which now also holds nine spare groups, came out longer
 (10.7 fF on the launching register's output). Hold in mode shift at
 FF is the layout's smallest slack, +2.5 ps on a scan link, within the repair's 5 ps
-margin on the router's estimates and met at sign-off. Clock skew rose to 40.9 ps
-with the 53 spare registers as sinks at fixed places, under sign-off's bar.
+margin on the router's estimates and met at sign-off. Clock skew rose to 40.9 ps,
+under sign-off's bar and the project's 60 ps. The spare registers are not its
+cause: in the tree stage's report at SS they arrive from 232 to 258 ps, inside the
+spread of the other registers, whose extremes (a lane register early, a register of
+the reference unit late) alone make the 40.8 ps of the tree. The new tree was not
+studied further.
