@@ -487,15 +487,13 @@ the 616 spare gates, which lie on no net and so are not in the VCD, and ten
 ``make power-idle`` did not finish in pw-8. Both power analyses ran, and the target
 then stopped at the record step after 9 minutes 16 s with
 ``FAIL: instance spare12_flop0 belongs to no unit and has no known top-level name``.
-``scripts/power_record.py`` gives every instance a unit by its name, and the spare
-cells (``spare00_*`` to ``spare43_*``) match neither a unit nor the top-level names,
-so the target wrote neither ``idle.txt`` nor the comparison of the check run with
-sign-off. The totals above are those of the analysis itself (its ``report.json`` and
-log). The split by kind and the comparison with sign-off were taken with a copy of
-the script that adds the spare names to the top-level names and leaves every other
-instance where it was. On so-10's sign-off folder the same copy gives 11.20 mW for
-the macro clock pins at the workload, as in 1.1. The committed script needs the same
-before ``make power-idle`` and ``make power-check`` can pass on a layout of 1.2.
+``scripts/power_record.py`` gave every instance a unit by its name, and the spare
+cells (``spare00_*`` to ``spare43_*``) matched neither a unit nor the top-level names.
+The script now takes them as top-level instances (commit a9ded77). Run pw-9 is the
+same target in pw-8's build folder at that commit. It kept pw-8's simulation, ran
+both analyses and the record step again and finished in 9 minutes: the idle block
+draws 22.053 mW (5.053 mW without the macro figures) and the check run 30.561 mW
+against sign-off's 30.617 mW (-0.18%, within its 1% bar), the figures above.
 
 Failures and what is not covered
 --------------------------------
@@ -520,8 +518,9 @@ Each check was seen to fail on a bad input.
 - ``make power-check`` against a run folder whose activity holds only the first
   100,000 lines of sign-off's stops with ``activity on 99214 of 236226 pins
   (42.00%)`` and ``FAIL: activity covers 42.00% of the pins, under 95%``.
-- ``make power-idle`` on so-10's layout (pw-8) stops at the record step on the
-  first spare cell, as described in section Idle power of release 1.2.
+- ``make power-idle`` on so-10's layout stopped at the record step on the first
+  spare cell before the script knew the spare names (pw-8), as described in section
+  Idle power of release 1.2.
 
 The simulation has no delays, so the idle figure holds no glitch power, as
 sign-off's does not. It is one seed of the unreset registers' start values, which

@@ -48,3 +48,17 @@ so-9,5b69a51,signoff,77.6,0,7.3,0,0,,56868
 pw-1,ec30ae9,power-check,,,,,,,
 pw-3,ec30ae9,power-idle,,,,,,,
 pw-5,6eaff75,power-idle,,,,,,,
+try-1,7bda195,signoff,74.9,0,2.5,0,0,,57521
+so-10,7d87487,signoff,74.9,0,2.5,0,0,,57521
+ho-4,9de9b4c,hold-classes,,,,,,,56868
+ho-5,9de9b4c,hold-classes,,,,,,,58463
+ho-8,09b41b1,hold-classes,,,,,,,56868
+ho-9,09b41b1,hold-classes,,,,,,,58463
+ho-11,61f1cd3,hold-classes,,,,,,,57521
+bl-1,0bcd671,base-layers,,,,,,,
+bl-2,0bcd671,base-layers-faults,,,,,,,
+bl-3,87c1d0c,base-layers,,,,,,,
+ec-1,dba843d,metal-eco,67.7,0,6.8,,0,,57521
+tr-1,dba843d,signoff-partial,74.9,0,2.5,0,0,,57521
+pw-8,7d87487,power-idle,,,,,,,
+pw-9,a9ded77,power-idle,,,,,,,
