@@ -1,6 +1,168 @@
 Eudialyte-PDEC releases
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 makes the block ready for a late change. Its base layers now carry 713
+spare cells in 44 groups, and a metal-only ECO stage connects them from a committed
+list of edits without adding, moving or resizing any cell. A trial change, a new
+sticky status flag, was made with the stage and signed off on its own layout. The
+RTL, the function, the ports, the cycle counts and the outline are those of 1.1, and
+the testbench is the released one, unchanged.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 7d87487, with an empty
+build folder and an empty home folder, rebuilt the block from the RTL to the GDS
+and the views and gave SIGNOFF PASS with 29 checks passed, and all eight own checks
+passed (run so-10, sign-off record). The release run, ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of the release commit, is recorded in the
+sign-off record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (so-8)
+     - 1.2 (so-10)
+   * - Power at the bench workload
+     - 47.7 mW
+     - 47.6 mW
+   * - Energy of the workload (28,051 ns)
+     - 1,337 nJ
+     - 1,336 nJ
+   * - Power, idle with both clocks running
+     - 22.1 mW (pw-5)
+     - 22.1 mW (pw-8)
+   * - Setup, func, SS / FF
+     - +77.6 / +235.6 ps
+     - +74.9 / +232.2 ps
+   * - Setup, shift, SS
+     - +509.8 ps
+     - +405.2 ps
+   * - Hold, FF, func / shift
+     - +7.3 / +7.3 ps
+     - +7.8 / +2.5 ps
+   * - Clock skew, port registers from the mean
+     - 25 ps, 15 ps
+     - 41 ps, 21 ps
+   * - Static drop
+     - 0.47%
+     - 0.47%
+   * - Placed cells, spares among them
+     - 56,868
+     - 57,521, 713 (82.2 um2, 0.93% of the cell area)
+   * - Hold buffers
+     - 1,948
+     - 2,014
+   * - SLVT share
+     - 5.4%
+     - 5.0%
+   * - Decode at Z = 32, resync, pass-through
+     - 4,557, 48 and 2 cycles
+     - the same
+   * - Outline
+     - 208.008 x 160.920 um
+     - the same
+
+Setup at SS lost 2.7 ps to the new placement. Shift setup lost 105 ps on a
+configuration crossing in the east strip, which now also holds nine spare groups,
+and keeps 405 ps (sign-off record, so-10).
+
+Changes
+~~~~~~~
+
+- Spare cells: a stage after the supply grid places 44 groups of 16 cells
+  (inverters and buffers of two strengths, NAND2, NOR2, AOI21, OAI21, AO22 as a mux,
+  XOR2, XNOR2, a scan register on ``clk`` and a tie cell), 35 on a grid and nine
+  beside the schedule unit, the sequencer, the status flags and the ring node;
+  groups in the east strip carry a register on ``ring_clk`` too. They are fixed
+  before placement, carry the dont-touch mark through every repair, and their
+  registers are clocked and scanned like the others (floorplan reference, Spare
+  cells). The floorplan and cell checks hold them to their plan.
+- Metal-only ECO stage: ``make metal-eco`` applies a list of edits to the released
+  routed database, routes the touched nets again, fills, and writes DEF, netlist,
+  parasitics and GDS into a build folder of its own. ``make base-layers`` compares
+  such a layout with its base, and ``make metal-eco-cells`` holds it to the plan of
+  spares (metal-only ECO record).
+- Trial change: ``FAIL_SEEN`` as bit 6 of ``STAT_DEC``, kept in ``eco/trial/`` as
+  patches of the RTL, model and testbench, a list of edits and a sign-off
+  configuration of its own. It is not part of the release's function.
+- The equivalence job can pair a spare register taken into use with the RTL
+  register whose part it plays (``tools/README.rst``).
+- Hold buffer record: the causes of the scan link and register path buffers
+  (ho-4 to ho-11). DRC: further draws on the release GDS (sign-off record).
+- Views built anew and committed. The layout pictures frame the spare groups.
+
+Trial change
+~~~~~~~~~~~~
+
+``FAIL_SEEN`` became bit 6 of ``STAT_DEC`` in the metal and via layers alone. Six
+spares of two groups (a NAND2, an OAI21, an INVx4 and a scan register in the
+sequencer's group, an inverter and an AO22 in the east strip) and 36 edits on 14
+nets did it, with 245 um more wire, and the stage ran in about a minute (ec-1).
+The status copy, the ring's copy and the shadow of the bit were already in the
+netlist, so no ring-side spare register was needed. The trial's netlist was proved
+equal to the changed RTL (``make trial-equiv``, exit 0), its base layers equal to
+1.2's (bl-3), and sign-off's equiv, slack, corners, routing, drc, lvs, electrical,
+bench and frozen checks passed on its layout (tr-1), with setup and hold at every
+corner within 0.007 ps of so-10's. The changed logic keeps 99 ps of setup at SS
+and 38 ps of hold at FF (metal-only ECO record).
+
+What each item of the release rests on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Test or run
+   * - Testbench and vectors as released, twelve runs
+     - ``signoff lock`` and bench in so-10 and so-11 (decode 4,557, resync 48,
+       pass-through 2 cycles)
+   * - Spare cells planned, placed, fixed, tied and kept out of repair
+     - floorplan reference (Spare cells), ``make check-floorplan`` and ``make
+       check-cells`` in so-10 and so-11, their five faults each
+       (``check-floorplan-faults``, ``check-cells-faults``)
+   * - Spare registers against sign-off's scan, clock and structure checks
+     - structure, clocks, crossings, equiv, rtl and gatesim of so-10, ``make
+       scan-flush`` in so-10
+   * - Metal-only ECO stage
+     - metal-only ECO record, ec-1
+   * - Base-layer check, and its failures on a moved and a resized cell
+     - metal-only ECO record, bl-1 to bl-3
+   * - Trial change: equivalence, base layers, sign-off
+     - metal-only ECO record: ``make trial-equiv`` (exit 0), bl-3, tr-1
+   * - DRC windows of the release GDS
+     - sign-off record, DRC windows of so-10
+   * - Hold buffer classes and causes
+     - hold buffer record, ho-4 to ho-11
+   * - Power, timing, outline, cells targets
+     - so-10, and the release run so-11
+   * - Views, integration reference and record
+     - ``rebuilt`` and record checks of so-11, ``make views-check`` (125 checks),
+       integration reference (Spare cells and metal-only changes)
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.1 stand. A spare register can't be marked dont-touch while the stitch,
+the clock tree and hold repair connect its pins, so for those steps the mark is
+lifted from the registers alone, and the checks catch any change to them. The spare
+registers in the east strip head seven of the nine scan chains. The equivalence
+checker pairs a spare register taken into use with its RTL register only by a name
+given in its copy of the netlist (``eco/trial/pairs.txt``). Sign-off's DRC read 8 of
+the 23 windows that the trial's new wires cross.
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit 5b69a51 and stays buildable: check it out in a clean clone,
+with an empty build folder, and run ``make signoff SIGNOFF_ARGS=--release`` as for
+1.2. The locked testbench, vectors and limits are those it was released with, and
+``signoff lock`` passes on that commit.
+
 Release 1.1
 -----------
 

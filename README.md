@@ -12,75 +12,79 @@ ASAP7 at 1.0625 GHz (941 ps) with eight SRAM macros and a register ring on its o
 
 ## Status
 
-Release 1.1 of the block recovers power by clocking the memories only when they are
-accessed, at unchanged function, ports, timing and outline. Every clock pin of the
-APP and message macros now has a clock gate of its own that passes an edge only in
-the cycle of an access, and three more gates clock the APP write word and the APP
-and message read words only in the cycles that load them. Sign-off's power at the
-bench workload fell from 70.1 mW to 47.7 mW, and the idle block's from 53.7 mW to
-22.1 mW (both with the specification's 17 mW of macro figures).
+Release 1.2 makes the block ready for a late change of function at unchanged RTL,
+function, ports, timing and outline. Its base layers carry 713 spare cells in 44
+groups (82.2 um2, 0.93% of the cell area): inverters and buffers of two strengths,
+NAND2, NOR2, AOI21, OAI21, AO22, XOR2, XNOR2 and 53 scan registers on both clocks,
+on a grid and beside the units most likely to change, fixed before placement and
+kept out of every repair (doc/floorplan.rst, Spare cells). `make metal-eco` connects
+spares from a committed list of edits in the metal and via layers alone, and a trial
+change, a sticky `FAIL_SEEN` flag in `STAT_DEC` bit 6, was made with it from six
+spares, proved equal to its changed RTL and passed sign-off's equiv, slack, corners,
+routing, drc, lvs, electrical, bench and frozen checks on its own layout
+(runs/eco.rst). The trial is kept apart in eco/trial/ and is not part of the
+release's function.
 
-Release 1.1 is **signed off**. `make signoff SIGNOFF_ARGS=--release` in a clean clone
-of the release commit 5b69a51, with an empty build folder and an empty home folder,
-rebuilt everything from the RTL to the GDS and the hand-off views and gave **SIGNOFF
-PASS** under the release bars (30 checks passed, `lock`, `rebuilt` and `record` among
-them; frozen, antenna, levels and faults not applicable), and all eight own checks
-passed (run so-9, runs/signoff.rst). Its figures and built files equal those of the
-record run so-8 at 54a8e9e. The release notes are in doc/release.rst.
+The record of release 1.2 was renewed by `make signoff SIGNOFF_ARGS=--record` in a
+clean clone of 7d87487, with an empty build folder and an empty home folder (run
+so-10, runs/signoff.rst): **SIGNOFF PASS**, 29 checks passed, and all eight own
+checks passed. The release run from a clean clone of the release commit is recorded
+in runs/signoff.rst. The release notes are in doc/release.rst.
 
-| Target | Specification | 1.0.1 (so-7) | 1.1 (so-8) |
+| Target | Specification | 1.1 (so-8) | 1.2 (so-10) |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +79.8 ps | +77.6 ps |
-| Hold, every mode and corner | positive | +7.9 ps (FF) | +7.3 ps (FF) |
-| Setup, shift mode, SS | 10 ns | +456.1 ps | +509.8 ps |
-| Clock skew / port registers from the mean | sign-off's bars | 22 ps / 13 ps | 25 ps / 15 ps |
+| Setup, SS 0.63 V 100 C, func | 941 ps with OCV | +77.6 ps | +74.9 ps |
+| Hold, every mode and corner | positive | +7.3 ps (FF) | +2.5 ps (shift, FF) |
+| Setup, shift mode, SS | 10 ns | +509.8 ps | +405.2 ps |
+| Clock skew / port registers from the mean | sign-off's bars | 25 ps / 15 ps | 41 ps / 21 ps |
 | Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles | 4,557 cycles |
 | Correction after a burst's last element | at most 400 cycles | 48 cycles | 48 cycles |
 | Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles |
 | Outline | 1.3:1, 46% starting utilization, die at most 33,473 um2 | 208.008 x 160.920 um, 46.1% | the same |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | the same |
-| Static IR drop | at most 2% per rail | 0.85% (estimate) | 0.47% (estimate) |
-| SLVT share | at most 32% of cells | 4.3% | 5.4% |
+| Static IR drop | at most 2% per rail | 0.47% (estimate) | 0.47% (estimate) |
+| SLVT share | at most 32% of cells | 5.4% | 5.0% |
 | Router violations, DRC, LVS | none, kit deck | 0, pass | 0, pass |
-| Placed cells | about 50,000 | 58,463 | 56,868 |
-| Hold buffers | | 4,088 | 1,948 |
-| Power, workload | at most 50.0 mW (release 1.1) | 70.1 mW | 47.7 mW (estimate) |
-| Energy of the workload | | 1,966 nJ | 1,337 nJ |
-| Power, idle | | 53.7 mW (pw-3) | 22.1 mW (pw-5, estimate) |
+| Placed cells, spares included | at most 58,463 (release 1.2) | 56,868 | 57,521, 713 of them spares |
+| Hold buffers | | 1,948 | 2,014 |
+| Power, workload | at most 48.5 mW (release 1.2) | 47.7 mW | 47.6 mW (estimate) |
+| Energy of the workload | | 1,337 nJ | 1,336 nJ |
+| Power, idle | | 22.1 mW (pw-5) | 22.1 mW (pw-8, estimate) |
 | Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 27 of 30, 17 of 20 | the same |
 
-Changed from 1.0.1:
-- Each APP and message macro clock pin is behind its own clock gate (RTL), and the
-  clock tree places these gates beside their pins on one branch buffer per macro
-  column, so the macros are clocked 22 to 37 ps ahead of the registers at FF. Their
-  inputs then meet the macros' 50 ps of hold without buffers, which took 2,284 hold
-  buffers in 1.0.1 (runs/backend.rst, runs/hold.rst).
-- The APP write word and the APP and message read words are clocked only in the
-  cycles that load them.
-- The schedule unit's two array reads are guarded, so synthesis no longer warns of
-  a read past an array's end.
-- `make macro-clocks` holds every gated macro clock pin to exactly one edge for each
-  access, and the word gates to their accesses, in the workload run
-  (runs/macro_clocks.rst). `make power-idle` gives the idle power, `make hold-classes`
-  sorts the hold buffers by cause, and `make check-clock` prints its verdict on every
-  run.
-- The power record (runs/power.rst) splits sign-off's power by unit, kind, clock
-  group and macro access, with the savings predicted before the change and measured
-  after it.
+Changed from 1.1:
+- A spares stage after the supply grid places the spare groups, ties their inputs,
+  hangs their registers on their domain's tree and lets the stitch take them into
+  the scan chains. The floorplan and cell checks hold every spare to its plan.
+- `make metal-eco` applies a list of edits to the released routed database, routes
+  the touched nets again and writes the ECO's DEF, netlist, parasitics and GDS into
+  a folder of its own. `make base-layers` compares such a layout with its base and
+  fails on a moved or resized cell or a changed base-layer shape.
+- eco/trial/ holds the trial change: patches of the RTL, model and testbench, the
+  list of edits, and signoff/pdec_trial.toml for its layout.
+- The hold buffer record gives the causes of the scan link and register path
+  buffers (runs/hold.rst), and further DRC draws cover more of the release GDS
+  (runs/signoff.rst).
+- The layout pictures frame the spare groups in yellow.
 
 Open, each written down where it is measured:
 - Timing through the three SRAM macro types, power and IR drop rest on their
   typical-only views, and one set of RC rules serves both corners.
 - Sign-off's DRC reads 72 of the die's 357 windows a run; the windows read by the
-  runs together, and those never read, are counted in runs/signoff.rst.
+  further draws on the release GDS, and those never read, are counted in
+  runs/signoff.rst.
 - Six mutants survive, each explained in doc/verification.rst, and one branch (the
   positive saturation of the frequency correction) is never taken. A clock gate held
   open changes no port, so only the own macro clock check sees one.
-- 1,948 hold buffers remain: 1,245 behind input ports, where the input delay counts
-  from one register's early clock and the capture uses another's late clock
-  (runs/hold.rst), 149 on the reference macro, which shares its resync unit's gate,
-  and the scan links.
-- Placed cells are 56,868 against a plan of about 50,000, with `LANES` = 32.
+- 2,014 hold buffers remain, most behind input ports, where the input delay counts
+  from one register's early clock and the capture uses another's late clock, and on
+  scan links, half of which pad links that meet the margin without them
+  (runs/hold.rst).
+- The spare registers lose the dont-touch mark while the stitch, the clock tree and
+  hold repair reach their pins; the checks catch any change to them. The trial's
+  equivalence needs the spare register paired by name with the RTL register
+  (tools/README.rst).
+- Placed cells are 57,521 against a plan of about 50,000, with `LANES` = 32.
 - The top's supply grid, the GDS in a top and timers other than the router's on the
   hand-off files were not tried (runs/views.rst).
 
@@ -118,6 +122,9 @@ packages first. It takes about 16 minutes on 8 threads.
 | `make macro-clocks` | edges on every macro clock pin against its accesses in the workload run |
 | `make power-idle`, `power-check` | the idle block's power, and the same analysis with sign-off's workload activity (runs/power.rst) |
 | `make hold-classes` | the hold buffers of a layout by cause (runs/hold.rst) |
+| `make metal-eco` | a metal-only change from a list of edits (`ECO_CHANGES`, default eco/trial/changes.txt) on the routed layout, into build/trial (runs/eco.rst) |
+| `make base-layers`, `metal-eco-cells` | an ECO's layout against its base's cells and base layers, and against the plan of spares |
+| `make trial-rtl`, `trial-synth`, `trial-equiv`, `trial-bench` | the trial change's RTL, synthesis, equivalence and testbench run (eco/trial/README.rst) |
 | `make cases` | regenerates the bench vectors from tests/cases/*.toml with the model |
 
 `build/` holds every output and is never committed. Make it a link to a folder
@@ -160,6 +167,7 @@ too. The ASAP7 platform is read from `$FLOW_HOME`.
 | doc/integration.rst | what the modem top needs: views, pins, clocks, resets, scan, supply |
 | doc/verification.rst | model, bench runs, assertions, coverage, mutants and own checks |
 | doc/design_review.rst | the plan review's findings and what covers each |
-| doc/release.rst | the release notes of 1.1, 1.0.1 and 1.0 |
-| runs/ | synthesis, placement and back-end runs, the freeze, and the run table |
+| doc/release.rst | the release notes of 1.2, 1.1, 1.0.1 and 1.0 |
+| runs/ | synthesis, placement and back-end runs, the freeze, the metal-only ECO, and the run table |
+| eco/trial/README.rst | the trial change FAIL_SEEN and how to build and check it |
 | model/README.rst | the reference model |
