@@ -183,8 +183,10 @@ name, and with the spare register under its own name it found no partner for
 in the job instead ran 17 minutes without an answer and was stopped.
 ``eco/trial/pairs.txt`` now names ``spare37_flop0`` as ``u_seq.fail_seen`` in the
 checker's copy of the netlist, which tells the checker where to look and proves
-nothing by itself. The same target gave no pass on the 1.1 netlist, where bit 6 is
-still 0 (exit 2).
+nothing by itself. The same target, pairing included, gives no pass on the base's
+own netlist (so-10's ``eco.v``), where the spare register is still tied and bit 6
+still reads 0: exit 2, no-proof, after 2.5 minutes. It also gave none on the 1.1
+netlist without the pairing (exit 2).
 
 Run bl-3 is ``make base-layers`` at commit 87c1d0c, the trial's layout against
 so-10's: it passed in 126 s with every one of the 150,200 components and cell
