@@ -472,7 +472,7 @@ XNOR2 and 53 spare registers, 44 on ``clk`` and 9 on ``ring_clk`` (floorplan
 reference, Spare cells). They are ordinary placed cells of the layout: the
 netlist ``pdec.v`` holds them with their inputs on tie cells and their outputs
 open, and the spare registers sit in the scan chains and on the clock trees,
-so they count in the chain lengths below and in the block's power. The top
+so they count in the chain lengths (Scan chains) and in the block's power. The top
 needs to do nothing about them.
 
 A change of the block's function that fits in the spares is made in the metal
