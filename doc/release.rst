@@ -17,9 +17,13 @@ Sign-off
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 7d87487, with an empty
 build folder and an empty home folder, rebuilt the block from the RTL to the GDS
 and the views and gave SIGNOFF PASS with 29 checks passed, and all eight own checks
-passed (run so-10, sign-off record). The release run, ``make signoff
-SIGNOFF_ARGS=--release`` in a clean clone of the release commit, is recorded in the
-sign-off record.
+passed (run so-10, sign-off record). The release commit is c4a8998. ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of it, with an empty build folder and an
+empty home folder, gave SIGNOFF PASS under the release bars: 30 checks passed,
+``lock``, ``rebuilt`` and ``record`` among them, and frozen, antenna, levels and
+faults were not applicable. All eight own checks passed (run so-11), and its layout,
+netlists, parasitics and GDS are byte for byte so-10's. The commits after c4a8998
+change documents and records only.
 
 .. list-table::
    :header-rows: 1

@@ -62,3 +62,4 @@ ec-1,dba843d,metal-eco,67.7,0,6.8,,0,,57521
 tr-1,dba843d,signoff-partial,74.9,0,2.5,0,0,,57521
 pw-8,7d87487,power-idle,,,,,,,
 pw-9,a9ded77,power-idle,,,,,,,
+so-11,c4a8998,signoff,74.9,0,2.5,0,0,,57521

@@ -693,3 +693,44 @@ cause: in the tree stage's report at SS they arrive from 232 to 258 ps, inside t
 spread of the other registers, whose extremes (a lane register early, a register of
 the reference unit late) alone make the 40.8 ps of the tree. The new tree was not
 studied further.
+
+so-11, release 1.2
+------------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--release`` ran in a fresh clone of commit
+c4a8998, the release commit, with an empty build folder, an empty home folder and
+the Python environment that ``.ci/run`` makes. Under the release bars it gave
+SIGNOFF PASS with 30 checks passed, the record check against so-10 among them, and
+all eight own checks passed. It took 65 minutes, beside three DRC runs of the
+windows below. Its layout, netlists, parasitics and GDS are byte for byte those of
+so-10.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  rebuilt      9 of 9 items passed, 10 s
+   PASS  drc          3 of 3 items passed, 2277 s
+   PASS  mutants      2 of 2 items passed, 2415 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50953 die_area_um2=33473 core_area_um2=31898 cell_area_um2=8931.2 wire_length_um=4.8161e+05 power_mw=47.617 period_ns=0.941 setup_slack_ns=0.074881 hold_slack_ns=0.002528 timed_endpoints=67162 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
+   spare cells: 713 in 44 groups, 82.2 um2, 0 taken into use
+   8 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 in so-10 and so-11
+   * - layout DEF (``eco.def``)
+     - ``c3ae22f5...63cbf5fd``
+   * - synthesized netlist
+     - ``655da600...f9397006``
+   * - scan netlist (``pdec.v``)
+     - ``239a024d...27256ce4``
+   * - parasitics (``pdec.spef``)
+     - ``7bcf4e39...24a20c3c``
+   * - GDS (``eco.gds``, ``pdec.gds``)
+     - ``b950fbcb...d963857e``
+
+The synthesized netlist is that of 1.1 (so-8 and so-9), since the RTL did not change.

@@ -25,11 +25,13 @@ routing, drc, lvs, electrical, bench and frozen checks on its own layout
 (runs/eco.rst). The trial is kept apart in eco/trial/ and is not part of the
 release's function.
 
-The record of release 1.2 was renewed by `make signoff SIGNOFF_ARGS=--record` in a
-clean clone of 7d87487, with an empty build folder and an empty home folder (run
-so-10, runs/signoff.rst): **SIGNOFF PASS**, 29 checks passed, and all eight own
-checks passed. The release run from a clean clone of the release commit is recorded
-in runs/signoff.rst. The release notes are in doc/release.rst.
+Release 1.2 is **signed off**. `make signoff SIGNOFF_ARGS=--release` in a clean clone
+of the release commit c4a8998, with an empty build folder and an empty home folder,
+rebuilt everything from the RTL to the GDS and the hand-off views and gave **SIGNOFF
+PASS** under the release bars (30 checks passed, `lock`, `rebuilt` and `record` among
+them; frozen, antenna, levels and faults not applicable), and all eight own checks
+passed (run so-11, runs/signoff.rst). Its figures and built files equal those of the
+record run so-10 at 7d87487. The release notes are in doc/release.rst.
 
 | Target | Specification | 1.1 (so-8) | 1.2 (so-10) |
 |---|---|---|---|
