@@ -97,7 +97,9 @@ Changes
 - The equivalence job can pair a spare register taken into use with the RTL
   register whose part it plays (``tools/README.rst``).
 - Hold buffer record: the causes of the scan link and register path buffers
-  (ho-4 to ho-11). DRC: further draws on the release GDS (sign-off record).
+  (ho-4 to ho-11). DRC: ten further draws on the release GDS, each clean, read 250
+  of the 357 windows until no previewed seed added five; 107 were never read
+  (sign-off record, DRC windows of release 1.2).
 - Views built anew and committed. The layout pictures frame the spare groups.
 
 Trial change
@@ -139,7 +141,8 @@ What each item of the release rests on:
    * - Trial change: equivalence, base layers, sign-off
      - metal-only ECO record: ``make trial-equiv`` (exit 0), bl-3, tr-1
    * - DRC windows of the release GDS
-     - sign-off record, DRC windows of so-10
+     - sign-off record, DRC windows of release 1.2 (seeds 23, 24, 19, 10, 7, 1, 9,
+       8, 2 and 17)
    * - Hold buffer classes and causes
      - hold buffer record, ho-4 to ho-11
    * - Power, timing, outline, cells targets

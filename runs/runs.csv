@@ -63,3 +63,13 @@ tr-1,dba843d,signoff-partial,74.9,0,2.5,0,0,,57521
 pw-8,7d87487,power-idle,,,,,,,
 pw-9,a9ded77,power-idle,,,,,,,
 so-11,c4a8998,signoff,74.9,0,2.5,0,0,,57521
+drc-23,61f1cd3,signoff-drc,,,,,0,,
+drc-24,61f1cd3,signoff-drc,,,,,0,,
+drc-19,61f1cd3,signoff-drc,,,,,0,,
+drc-10,61f1cd3,signoff-drc,,,,,0,,
+drc-7,61f1cd3,signoff-drc,,,,,0,,
+drc-1,61f1cd3,signoff-drc,,,,,0,,
+drc-9,61f1cd3,signoff-drc,,,,,0,,
+drc-8,61f1cd3,signoff-drc,,,,,0,,
+drc-2,61f1cd3,signoff-drc,,,,,0,,
+drc-17,61f1cd3,signoff-drc,,,,,0,,

@@ -599,6 +599,67 @@ stored verdict in the log.
    * - GDS (``eco.gds``, ``pdec.gds``)
      - ``33ce08cc...853587b0``
 
+DRC windows of release 1.2
+--------------------------
+
+The release GDS of 1.2 (so-10 and so-11, byte for byte the same) was checked by the
+deck on further draws, as the 1.0 GDS was above. The draw depends on the GDS as
+well as the seed: on so-10's GDS the default draw shares 70 of its 72 windows with
+so-9's. Each seed's draw is cut into window files before the deck runs, so seeds 1
+to 30 were first started with ``signoff run signoff/pdec.toml --only drc --seed N
+-j 1`` in a folder of their own and stopped once their 72 window files were written
+(about 3 minutes each), and their windows counted with ``scripts/drc_windows.py``.
+The seeds were then taken in the order of the windows each adds to those read
+before, and run in full on the GDS in the main build folder of 7bda195, byte for
+byte so-10's (``-j 4``, three at a time, at commits 61f1cd3 to c4a8998, which do not
+change the GDS). Seven of them first stopped within two minutes when the disk
+filled, and were run again from the start. Every full run passed, with no marker of
+a class that stock blocks do not have, and read exactly the windows of its preview:
+
+.. code-block:: text
+
+   seed 23:  PASS  drc  3 of 3 items passed, 1435 s   76595 stock markers in 16 rules   +57 windows
+   seed 24:  PASS  drc  3 of 3 items passed, 1359 s   72893 stock markers in 16 rules   +34 windows
+   seed 19:  PASS  drc  3 of 3 items passed, 1375 s   75444 stock markers in 16 rules   +23 windows
+   seed 10:  PASS  drc  3 of 3 items passed, 2001 s   74677 stock markers in 16 rules   +19 windows
+   seed 7:   PASS  drc  3 of 3 items passed, 1990 s   75303 stock markers in 16 rules   +13 windows
+   seed 1:   PASS  drc  3 of 3 items passed, 1991 s   75368 stock markers in 16 rules   +8 windows
+   seed 9:   PASS  drc  3 of 3 items passed, 1790 s   75433 stock markers in 16 rules   +8 windows
+   seed 8:   PASS  drc  3 of 3 items passed, 1826 s   74517 stock markers in 16 rules   +6 windows
+   seed 2:   PASS  drc  3 of 3 items passed, 1804 s   76479 stock markers in 16 rules   +5 windows
+   seed 17:  PASS  drc  3 of 3 items passed, 1466 s   75037 stock markers in 16 rules   +5 windows
+
+With the default draw of so-10 the eleven draws read 250 of the 357 windows; 107
+were never read. The windows each further draw added fell from 72 to 57, 34, 23,
+19, 13, 8, 8, 6, 5 and 5. Of the twenty seeds previewed and not run, none adds five
+or more: seed 26 adds 4, seeds 3, 4, 11, 14, 15 and 28 add 3, and the rest 2 to 0,
+so the draws stopped there. Of the windows never read, 51 lie mostly over a macro,
+34 on the ring of windows along the die edge, and 22 elsewhere. In the map below
+(north up, west left) ``#`` is a window read and ``.`` one never read::
+
+   ####..#..####..#..#.#
+   #####..#########...##
+   .##.#..#########..###
+   ......##########.....
+   ..###.##########...##
+   .####.##############.
+   ..###.##########...#.
+   #.###.##########...#.
+   ..##############..##.
+   .#################.#.
+   ..###.##############.
+   #####################
+   .###############..##.
+   ....#.##########..##.
+   ......#..########.##.
+   .###...#.#######...#.
+   .##..#...###.###...#.
+
+The 107 windows never read are unchecked by the kit's deck. The router's own check
+of the whole die (sign-off's routing check) found no violation, and the cells are
+the kit's, but neither stands in for the deck. Of the 23 windows that the trial
+change's new wires cross (metal-only ECO record), 8 were read in tr-1.
+
 so-10, release 1.2 record
 -------------------------
 

@@ -72,9 +72,9 @@ Changed from 1.1:
 Open, each written down where it is measured:
 - Timing through the three SRAM macro types, power and IR drop rest on their
   typical-only views, and one set of RC rules serves both corners.
-- Sign-off's DRC reads 72 of the die's 357 windows a run; the windows read by the
-  further draws on the release GDS, and those never read, are counted in
-  runs/signoff.rst.
+- Sign-off's DRC reads 72 of the die's 357 windows a run. Ten further draws on the
+  release GDS, until no previewed seed added five windows, read 250 of them, all
+  clean; 107 were never read, half of them mostly over a macro (runs/signoff.rst).
 - Six mutants survive, each explained in doc/verification.rst, and one branch (the
   positive saturation of the frequency correction) is never taken. A clock gate held
   open changes no port, so only the own macro clock check sees one.
