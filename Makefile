@@ -16,7 +16,7 @@ all: place
 
 include tools/tools.mk tools/sim.mk tb/bench.mk
 include flow/flow.mk
--include flow/backend.mk flow/views.mk flow/hold.mk flow/macro_clocks.mk flow/power.mk flow/metal_eco.mk eco/trial/trial.mk flow/base_layers.mk
+-include flow/backend.mk flow/views.mk flow/hold.mk flow/macro_clocks.mk flow/power.mk eco/fail_seen/eco.mk eco/fail_seen/bench.mk flow/metal_eco.mk flow/base_layers.mk
 
 # The generated table is committed; rtl writes it anew and rtl-check holds
 # the committed copy to its generator, so no build depends on file dates.

@@ -1,16 +1,16 @@
 include = "signoff/pdec.limits.toml"
-name = "pdec-trial"
-design = "build/trial/design.json"
+name = "pdec-eco"
+design = "build/eco/design.json"
 
 [files]
-synth = "build/trial/synth/pdec.v"
-def = "build/trial/metal.def"
-gds = "build/trial/metal.gds"
+synth = "build/eco/synth/pdec.v"
+def = "build/eco/metal.def"
+gds = "build/eco/metal.gds"
 
 [frozen]
 start = "build/pdec/eco.def"
-keep = ["base_layers", "ports", "pins", "outline"]
-reason = "the trial change is made in metal alone on the layout of release 1.2, so cells, places, ports, pin shapes and outline stay as they are"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is made in metal alone on the layout of release 1.2, so cells, places, ports, pin shapes and outline stay as they are"
 
 [[mode]]
 name = "func"
@@ -64,3 +64,43 @@ scheme = "qualified"
 from = ["u_cdc.stat_held"]
 to = ["u_cdc.ring_status"]
 reason = "status word held in the core domain while the ring takes it on the synchronized request"
+
+# targets of release 1.3
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0699
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 48.5
+
+[[goal]]
+figure = "placed_cells"
+max = 58463
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
+[[goal]]
+figure = "bench_decode_cycles"
+min = 4557
+max = 4557
+
+[[goal]]
+figure = "bench_resync_cycles"
+min = 48
+max = 48
+
+[[goal]]
+figure = "bench_passthrough_cycles"
+min = 2
+max = 2

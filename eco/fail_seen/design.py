@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the trial's design description: the released one with the patched RTL and the trial bench."""
+"""Writes the design description of release 1.3: the released one with the patched RTL and bench."""
 
 import argparse
 import json
@@ -8,7 +8,7 @@ import pathlib
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", required=True, help="trial build folder, relative to the project root")
+    parser.add_argument("--build", required=True, help="ECO build folder, relative to the project root")
     parser.add_argument("--run", action="append", default=[], help="bench plusargs, one run each")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
