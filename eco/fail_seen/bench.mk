@@ -28,10 +28,10 @@ $(ECO_TB): tb/pdec_tb.sv $(ECO_DIR)/pdec_tb.patch
 	grep -q '"$(ECO_BUILD)/tests/cases/"' $@.new
 	mv $@.new $@
 
-ECO_RUNS = "+test=workload +seed=1" "+test=fail_seen +seed=15"
+ECO_RUN_ARGS = --run "+test=workload +seed=1" --run "+test=fail_seen +seed=15"
 
 $(ECO_BUILD)/design.json: design.json $(ECO_DIR)/design.py $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/cases.stamp $(ECO_TB)
-	$(PYTHON) $(ECO_DIR)/design.py --build $(ECO_BUILD) $(foreach run,$(ECO_RUNS),--run $(run)) --output $@
+	$(PYTHON) $(ECO_DIR)/design.py --build $(ECO_BUILD) $(ECO_RUN_ARGS) --output $@
 
 # bench runs on the patched rtl
 # ECO_BENCH_RTL=released builds the same bench on rtl/, where the new runs must fail.
