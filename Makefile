@@ -16,7 +16,7 @@ all: place
 
 include tools/tools.mk tools/sim.mk tb/bench.mk
 include flow/flow.mk
--include flow/backend.mk flow/views.mk flow/hold.mk flow/macro_clocks.mk flow/power.mk eco/fail_seen/eco.mk eco/fail_seen/bench.mk flow/metal_eco.mk flow/base_layers.mk
+-include flow/backend.mk flow/views.mk flow/hold.mk flow/macro_clocks.mk flow/power.mk eco/fail_seen/eco.mk eco/fail_seen/bench.mk eco/fail_seen/checks.mk flow/metal_eco.mk flow/base_layers.mk
 
 # The generated table is committed; rtl writes it anew and rtl-check holds
 # the committed copy to its generator, so no build depends on file dates.
@@ -84,10 +84,26 @@ signoff-run: layout
 	  sha256sum $(BUILD)/eco.def > build/signoff/pdec/parasitics/layout.sha256; fi; \
 	exit $$status
 
+# Release 1.3 is signed off on its own configuration, after 1.2's: its layout
+# is the metal-only ECO stage on 1.2's routed database as made above.
+ECO_SIGNOFF_STEPS = eco-signoff-run eco-checks
+
+eco-signoff-run: metal-eco eco-synth eco-bench-inputs
+	signoff run signoff/pdec_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+eco-signoff:
+	@$(MAKE) --no-print-directory metal-eco
+	@$(MAKE) --no-print-directory eco-synth eco-bench-inputs
+	@$(MAKE) --no-print-directory eco-views
+	@$(call run_steps,$(ECO_SIGNOFF_STEPS))
+
 signoff:
 	@$(MAKE) --no-print-directory python-check
 	@$(MAKE) --no-print-directory layout
 	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) views
-	@$(call run_steps,$(SIGNOFF_STEPS))
+	@$(call run_steps,$(SIGNOFF_STEPS)); base=$$?; \
+	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	echo "release 1.2: $$([ $$base -eq 0 ] && echo pass || echo FAIL), release 1.3: $$([ $$eco -eq 0 ] && echo pass || echo FAIL)"; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
-.PHONY: signoff-run
+.PHONY: signoff-run eco-signoff-run eco-signoff

@@ -123,6 +123,70 @@ def mark_spares(image, plan, die, resolution):
     return marked
 
 
+def net_segments(path, names):
+    # routed segments of the named nets, in um, from the DEF's NETS section
+    units = None
+    segments = []
+    found = set()
+    section = False
+    current = None
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if words[:2] == ["UNITS", "DISTANCE"]:
+            units = float(words[3])
+        elif words[:1] == ["NETS"]:
+            section = True
+        elif words[:2] == ["END", "NETS"]:
+            break
+        elif section:
+            statement.extend(words)
+            if not words or words[-1] != ";":
+                continue
+            if statement[0] == "-" and statement[1] in names:
+                current = statement[1]
+                found.add(current)
+                last = None
+                routed = False
+                for word_index, word in enumerate(statement):
+                    if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                        routed = True
+                        last = None
+                    elif word in ("RECT", "VIRTUAL") or word.startswith("+"):
+                        routed = False
+                    elif word == "(" and routed:
+                        x, y = statement[word_index + 1], statement[word_index + 2]
+                        x = last[0] if x == "*" else float(x)
+                        y = last[1] if y == "*" else float(y)
+                        if last is not None:
+                            segments.append((last[0] / units, last[1] / units, x / units, y / units))
+                        last = (x, y)
+            statement = []
+    missing = set(names) - found
+    if missing:
+        raise SystemExit(f"{path}: no net {sorted(missing)[0]} (and {len(missing) - 1} more)")
+    return segments
+
+
+def mark_nets(image, segments, die, resolution):
+    # the changed nets' wires in white on a black edge
+    height, width = image.shape[:2]
+    scale = 1.0 / resolution
+    margin_x = (width - die[0] * scale) / 2
+    margin_y = (height - die[1] * scale) / 2
+    marked = image.copy()
+    for half, colour in ((2, (0, 0, 0)), (1, (255, 255, 255))):
+        for x0, y0, x1, y1 in segments:
+            steps = max(1, int(max(abs(x1 - x0), abs(y1 - y0)) * scale))
+            for step in range(steps + 1):
+                x = x0 + (x1 - x0) * step / steps
+                y = y0 + (y1 - y0) * step / steps
+                column = int(margin_x + x * scale)
+                row = int(margin_y + (die[1] - y) * scale)
+                marked[max(row - half, 0):row + half + 1, max(column - half, 0):column + half + 1] = colour
+    return marked
+
+
 def main():
     parser = argparse.ArgumentParser(description="Rewrite a picture of the layout as a small palette PNG.")
     parser.add_argument("source")
@@ -130,6 +194,7 @@ def main():
     parser.add_argument("--levels", type=int, default=4, help="levels kept of each colour channel")
     parser.add_argument("--spares", help="spares.tsv of the layout, whose groups are framed")
     parser.add_argument("--def", dest="layout", help="the DEF drawn, for its die")
+    parser.add_argument("--nets", help="file of net names whose wires are drawn over the picture")
     parser.add_argument("--resolution", type=float, default=0.25, help="um a pixel of the source")
     arguments = parser.parse_args()
     image = read_png(arguments.source)
@@ -137,6 +202,16 @@ def main():
         if not arguments.layout:
             raise SystemExit("--spares needs --def")
         image = mark_spares(image, arguments.spares, die_size(arguments.layout), arguments.resolution)
+    if arguments.nets:
+        if not arguments.layout:
+            raise SystemExit("--nets needs --def")
+        names = [line.split()[0] for line in open(arguments.nets) if line.strip() and not line.startswith("#")]
+        if not names:
+            raise SystemExit(f"{arguments.nets}: no nets")
+        segments = net_segments(arguments.layout, set(names))
+        if not segments:
+            raise SystemExit(f"{arguments.layout}: the nets of {arguments.nets} have no wires")
+        image = mark_nets(image, segments, die_size(arguments.layout), arguments.resolution)
     write_palette_png(arguments.target, image, arguments.levels)
 
 

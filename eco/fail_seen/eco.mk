@@ -39,3 +39,16 @@ eco-equiv-base: $(ECO_BUILD)/rtl.stamp $(ECO_DIR)/pairs.txt
 		> $(ECO_BUILD)/base_equiv.log 2>&1; then \
 	  echo "eco-equiv-base: the 1.2 netlist passed against the 1.3 rtl"; exit 1; fi
 	@echo "eco-equiv-base: no pass for the 1.2 netlist against the 1.3 rtl ($$(tail -n 1 $(ECO_BUILD)/base_equiv.log))"
+
+# picture of the 1.3 layout with the changed nets drawn over it
+$(ECO_BUILD)/changed_nets.txt: $(ECO_BUILD)/metal.odb
+	awk '$$1 == "total" { exit } found { print $$1 } $$1 == "net" { found = 1 }' $(ECO_BUILD)/metal_eco.txt > $@
+	test -s $@
+
+eco-picture: $(ECO_BUILD)/metal.odb $(ECO_BUILD)/changed_nets.txt flow/picture.tcl flow/png_palette.py
+	BUILD=$(BUILD) PICTURE=$(ECO_BUILD)/routed.png PICTURE_DEF=$(ECO_BUILD)/metal.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ECO_BUILD)/routed_picture.log 2>&1
+	$(PYTHON) flow/png_palette.py $(ECO_BUILD)/routed.png doc/layout_eco.png --spares $(BUILD)/spares.tsv \
+	  --def $(ECO_BUILD)/metal.def --nets $(ECO_BUILD)/changed_nets.txt
+
+.PHONY: eco-picture
