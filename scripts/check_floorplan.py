@@ -9,7 +9,7 @@ import tomllib
 from collections import defaultdict
 
 from layout_common import Checker, core_box, layer_number
-from spare_cells import check_spares
+from spare_cells import check_spares, edited_instances
 
 TOLERANCE_UM = 0.005
 
@@ -559,6 +559,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--spares", help="the spare cells as placed, by default spares.tsv beside the DEF")
+    parser.add_argument("--changes", help="a metal-only change, whose spares are taken into use")
     parser.add_argument("--limits", default="signoff/pdec.limits.toml")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
@@ -589,7 +590,7 @@ def main():
     check_chains(checker, placed, macros, settings, asynchronous)
     check_spares(checker, arguments.placed,
                  arguments.spares or os.path.join(os.path.dirname(arguments.placed), "spares.tsv"),
-                 arguments.settings, lefs)
+                 arguments.settings, lefs, used=edited_instances(arguments.changes) if arguments.changes else ())
     if checker.failures:
         print(f"{len(checker.failures)} floorplan checks failed")
         return 1

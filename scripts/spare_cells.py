@@ -38,6 +38,16 @@ def read_plan(path):
     return plan
 
 
+def edited_instances(path):
+    """Instances whose pins a list of metal-only edits connects or disconnects."""
+    names = set()
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if words and words[0] in ("connect", "disconnect"):
+            names.add(words[1])
+    return names
+
+
 def read_connections(path):
     """Component places and each net's pins, from a DEF."""
     components = {}
