@@ -326,6 +326,19 @@ after the end of the previous landing cycle, and the request rises at the fourth
 A start taken in the first cycle that the readies allow always waits for it, and
 its readies are back after 61 to 64 cycles at the clocks above.
 
+A ring reset holds the request too. The block's ring reset ends at the second
+``ring_clk`` edge after ``ring_rst_n`` rises (Resets), and the request rises at the
+fourth ``clk`` edge after that ``ring_clk`` edge if that is later than the second
+edge after the start. This applies to a start taken during the ring reset or just
+after it, and to a request that the ring reset cleared. The ring reset has already
+dropped the previous acknowledge, so that wait adds nothing here. With the request
+at ``clk`` edge :math:`k` after the start, the readies are high again in cycle
+:math:`n = 3 + k + r + \lceil \Delta / T_{clk} \rceil`, with :math:`\Delta` taken
+from that edge. At the clocks above a request held by the ring reset rises less
+than one ``ring_clk`` period after its end, so the copy is made at the third
+``ring_clk`` edge after the end and the readies rise in the cycle that begins at
+the fourth ``clk`` edge after the copy, or the fifth with ``seq_restore`` at 1.
+
 Register ring
 -------------
 

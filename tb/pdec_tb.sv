@@ -1779,6 +1779,113 @@ module pdec_tb;
     chatter_resume();
     run_traffic();
     check_status();
+
+    ring_reset_starts();
+  endtask
+
+  // starts in the window after a ring reset
+  int window_starts = 0;
+  int window_timed = 0;
+  int window_wait_min = 0;
+  int window_wait_max = 0;
+
+  function automatic longint time_ps(realtime at);
+    return longint'(at * 1000.0);
+  endfunction
+
+  // the count-th rising edge after t of a clock with period and an edge at reference, -1 for an edge at t itself
+  function automatic longint edge_after(longint t, longint reference, longint period, int count);
+    longint offset;
+    offset = (t - reference) % period;
+    if (offset < 0)
+      offset += period;
+    if (offset == 0 || t < 0)
+      return -1;
+    return t - offset + count * period;
+  endfunction
+
+  // A start taken from lead cycles after ring_rst_n rises (before it, if negative) waits for the core to see the
+  // end of the ring reset. Its readies are due in the cycle that the interface gives for this window.
+  task automatic ring_reset_start(int lead, bit restore);
+    int      reset_cycles;
+    longint  clk_period;
+    longint  clk_reference;
+    longint  ring_reference;
+    longint  rise;
+    longint  taken;
+    longint  core_free;
+    longint  request;
+    longint  acknowledge;
+    longint  due;
+    longint  seen;
+    int      waited;
+    reset_cycles = pick(8, 12);
+    clk_period = $rtoi(period_ns * 1000.0 + 0.5);
+    fork
+      ring_reset_pulse(reset_cycles);
+      begin
+        wait (ring_rst_n === 1'b0);
+        rise = time_ps($realtime) + reset_cycles * time_ps(RING_PERIOD);
+        do
+          core_step();
+        while (time_ps(last_rise) + clk_period < rise + lead * clk_period);
+        seq_start = 1'b1;
+        seq_lift = 6'd32;
+        seq_restore = restore;
+        @(negedge clk);
+        if (seq_ready !== 1'b1)
+          fail("bench: seq_ready low for a start in the window after a ring reset");
+        @(posedge clk);
+        taken = time_ps($realtime);
+        #(DRIVE_DELAY);
+        seq_start = 1'b0;
+        waited = 0;
+        do begin
+          @(negedge clk);
+          waited++;
+        end while (seq_ready !== 1'b1 && waited < 400);
+        seen = time_ps(last_rise);
+      end
+    join
+
+    // request at the fourth clk edge after the ring reset ends, or the second after the start if that is later
+    clk_reference = time_ps(last_rise);
+    ring_reference = time_ps(last_ring_rise);
+    core_free = edge_after(edge_after(rise, ring_reference, time_ps(RING_PERIOD), 2), clk_reference, clk_period, 4);
+    request = core_free > taken + clk_period ? core_free : taken + clk_period;
+    acknowledge = edge_after(edge_after(request, ring_reference, time_ps(RING_PERIOD), 3), clk_reference, clk_period, 3);
+    due = acknowledge + (1 + restore) * clk_period;
+    window_starts++;
+    if (core_free < 0 || acknowledge < 0) begin
+      $display("start %0d cycles from ring_rst_n rising: a clk and a ring_clk edge meet, not timed", lead);
+    end else begin
+      $display("start %0d cycles from ring_rst_n rising, seq_restore %0b: request at clk edge %0d, readies after %0d cycles",
+               lead, restore, (request - taken) / clk_period + 1, (due - taken) / clk_period + 1);
+      if (seen != due)
+        fail($sformatf("readies back %0d cycles after a start %0d cycles from ring_rst_n rising, the snapshot gives %0d",
+                       (seen - taken) / clk_period + 1, lead, (due - taken) / clk_period + 1));
+      waited = int'((due - taken) / clk_period + 1);
+      if (window_timed == 0 || waited < window_wait_min)
+        window_wait_min = waited;
+      if (waited > window_wait_max)
+        window_wait_max = waited;
+      window_timed++;
+    end
+    repeat (8) core_step();
+  endtask
+
+  task automatic ring_reset_starts();
+    int leads [$] = '{-40, -8, 0, 8, 14, 18, 20, 22, 24, 27, 30, 34, 40};
+    chatter_pause();
+    config_acquire();
+    foreach (leads[i])
+      ring_reset_start(leads[i], 1'(i % 2));
+    config_release();
+    chatter_resume();
+    $display("%0d of %0d starts after a ring reset timed, readies back after %0d to %0d cycles",
+             window_timed, window_starts, window_wait_min, window_wait_max);
+    if (window_timed == 0)
+      fail("no start after a ring reset was timed");
   endtask
 
   // core resets at every ring phase
