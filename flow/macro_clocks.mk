@@ -9,9 +9,17 @@ macro_clocks_check = $(PYTHON) scripts/check_macro_clocks --build $(1) --report 
 	--compile '$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(abspath $(1))/obj -o macro_clocks' \
 	--program $(1)/obj/macro_clocks $(3)
 
-# MACRO_CLOCKS_RTL=folder checks a copy of rtl/ kept elsewhere
+# MACRO_CLOCKS_RTL=folder checks a copy of rtl/ kept elsewhere, and
+# MACRO_CLOCKS_DESIGN=file takes the RTL, testbench and runs from another design
+# description, such as the ECO's. The held state check runs on the same program,
+# which binds every monitor in checks/.
+macro_clocks_inputs = $(if $(MACRO_CLOCKS_RTL),--rtl $(MACRO_CLOCKS_RTL)) $(if $(MACRO_CLOCKS_DESIGN),--design $(MACRO_CLOCKS_DESIGN))
+
 macro-clocks:
-	@$(call macro_clocks_check,$(MACRO_CLOCKS_DIR),$(MACRO_CLOCKS_REPORT),$(if $(MACRO_CLOCKS_RTL),--rtl $(MACRO_CLOCKS_RTL)))
+	@status=0; \
+	$(call macro_clocks_check,$(MACRO_CLOCKS_DIR),$(MACRO_CLOCKS_REPORT),$(macro_clocks_inputs)) || status=1; \
+	$(call held_state_check,$(MACRO_CLOCKS_DIR)/held_state,$(HELD_STATE_REPORT),--program $(MACRO_CLOCKS_DIR)/obj/macro_clocks $(macro_clocks_inputs)) || status=1; \
+	exit $$status
 
 # scratch RTL with one clock gate held open
 macro-clocks-fault-app_read_gate_open: FAULT_FILE = pdec_ram_app.sv
@@ -39,4 +47,61 @@ macro-clocks-fault-%:
 macro-clocks-faults:
 	@for fault in $(MACRO_CLOCKS_FAULTS); do \
 	  $(MAKE) --no-print-directory macro-clocks-fault-$$fault || exit 1; \
+	done
+
+HELD_STATE_DIR = $(BUILD)/held_state
+HELD_STATE_REPORT = $(BUILD)/reports/held_state.txt
+HELD_STATE_FAULTS = lane25_gate_open check_gate_open chunk_stage_past_end s1_single_every_edge stat_free_early
+
+.PHONY: held-state held-state-faults
+
+# check in folder, report, further options
+held_state_check = $(PYTHON) scripts/check_held_state --build $(1) --report $(2) $(3)
+held_state_build = --compile '$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(abspath $(1))/obj -o held_state' \
+	--program $(1)/obj/held_state
+
+# HELD_STATE_RTL and HELD_STATE_DESIGN as for the macro clock check
+held-state:
+	@$(call held_state_check,$(HELD_STATE_DIR),$(HELD_STATE_REPORT),$(call held_state_build,$(HELD_STATE_DIR)) \
+	  $(if $(HELD_STATE_RTL),--rtl $(HELD_STATE_RTL)) $(if $(HELD_STATE_DESIGN),--design $(HELD_STATE_DESIGN)))
+
+# scratch RTL with a surviving mutant of sign-off's draw, up to three edits
+held-state-fault-lane25_gate_open: FAULT_FILE = pdec_lane.sv
+held-state-fault-lane25_gate_open: FAULT_EDIT = s/^($$/\#(parameter bit MAIN_OPEN = 1'b0) (/
+held-state-fault-lane25_gate_open: FAULT_FILE2 = pdec_lane.sv
+held-state-fault-lane25_gate_open: FAULT_EDIT2 = /u_main_icg/,/);/ s/(rst | (lane_enable \& active))/(rst | (lane_enable \& active) | MAIN_OPEN)/
+held-state-fault-lane25_gate_open: FAULT_FILE3 = pdec.sv
+held-state-fault-lane25_gate_open: FAULT_EDIT3 = s/pdec_lane u_lane (/pdec_lane \#(.MAIN_OPEN(k == 25)) u_lane (/
+held-state-fault-check_gate_open: FAULT_FILE = pdec_check.sv
+held-state-fault-check_gate_open: FAULT_EDIT = /u_check_icg/,/);/ s/(rst | decoding)/(1'b1)/
+held-state-fault-chunk_stage_past_end: FAULT_FILE = pdec_ldr.sv
+held-state-fault-chunk_stage_past_end: FAULT_EDIT = s/((k >= chunk_stage\[2\].pointer/((k >= (k == 18 ? 5'd0 : chunk_stage[2].pointer)/
+held-state-fault-s1_single_every_edge: FAULT_FILE = pdec_trs_desc.sv
+held-state-fault-s1_single_every_edge: FAULT_EDIT = /^      s1_single <= single_now;$$/d
+held-state-fault-s1_single_every_edge: FAULT_FILE2 = pdec_trs_desc.sv
+held-state-fault-s1_single_every_edge: FAULT_EDIT2 = /^    s1_data <= trs_data;$$/ a \    s1_single <= single_now;
+held-state-fault-stat_free_early: FAULT_FILE = pdec_cdc.sv
+held-state-fault-stat_free_early: FAULT_EDIT = s/!stat_req \&\& !stat_ack_core;/!stat_req;/
+
+# Each fault leaves every port as it was, so all runs pass and only the
+# monitors can fail the check.
+held-state-fault-%:
+	@rm -rf $(HELD_STATE_DIR)/faults/$* && mkdir -p $(HELD_STATE_DIR)/faults/$*/rtl
+	@cp rtl/*.sv $(HELD_STATE_DIR)/faults/$*/rtl/
+	@for edit in "$(FAULT_FILE)|$(FAULT_EDIT)" "$(FAULT_FILE2)|$(FAULT_EDIT2)" "$(FAULT_FILE3)|$(FAULT_EDIT3)"; do \
+	  file=$${edit%%|*}; [ -n "$$file" ] || continue; \
+	  before=$$(cksum < $(HELD_STATE_DIR)/faults/$*/rtl/$$file); \
+	  sed -i "$${edit#*|}" $(HELD_STATE_DIR)/faults/$*/rtl/$$file; \
+	  [ "$$before" != "$$(cksum < $(HELD_STATE_DIR)/faults/$*/rtl/$$file)" ] || { echo "$*: an edit finds nothing in rtl/$$file"; exit 1; }; \
+	done
+	@if $(call held_state_check,$(HELD_STATE_DIR)/faults/$*,$(HELD_STATE_DIR)/faults/$*/held_state.txt,$(call held_state_build,$(HELD_STATE_DIR)/faults/$*) --rtl $(HELD_STATE_DIR)/faults/$*/rtl) \
+	  > $(HELD_STATE_DIR)/faults/$*/check.log; then echo "$*: not caught"; exit 1; fi
+	@grep -q '^bench: all ' $(HELD_STATE_DIR)/faults/$*/check.log \
+	  || { echo "$*: $$(grep -m 1 '^FAIL' $(HELD_STATE_DIR)/faults/$*/check.log)"; exit 1; }
+	@echo "$*: $$(grep -m 1 '^FAIL' $(HELD_STATE_DIR)/faults/$*/check.log)"
+
+# one fault at a time, since each build runs $(BENCH_JOBS) jobs
+held-state-faults:
+	@for fault in $(HELD_STATE_FAULTS); do \
+	  $(MAKE) --no-print-directory held-state-fault-$$fault || exit 1; \
 	done
