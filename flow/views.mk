@@ -92,7 +92,7 @@ VIEW_TEXT = $(VIEW_DIR)/pdec.lef $(VIEW_LIBS) $(VIEW_SDCS)
 
 views-update: $(VIEW_TEXT)
 	@mkdir -p views
-	@rm -f views/*
+	@find views -maxdepth 1 -type f -delete
 	cp $(VIEW_TEXT) views/
 
 $(VIEW_DIR)/pdec.gds: $(BUILD)/$(VIEW_STAGE).gds

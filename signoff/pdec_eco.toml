@@ -65,6 +65,19 @@ from = ["u_cdc.stat_held"]
 to = ["u_cdc.ring_status"]
 reason = "status word held in the core domain while the ring takes it on the synchronized request"
 
+# hand-off views of release 1.3, committed in views/1.3 by make eco-views-update
+[[rebuilt]]
+committed = "views/1.3/pdec.lef"
+built = "build/eco/views/pdec.lef"
+
+[[rebuilt]]
+committed = "views/1.3/*.lib"
+built = "build/eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/1.3/*.sdc"
+built = "build/eco/views/*.sdc"
+
 # targets of release 1.3
 [[goal]]
 figure = "setup_slack_func_SS_ns"
