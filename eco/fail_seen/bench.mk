@@ -1,20 +1,24 @@
 # model, cases, bench and design description of release 1.3
 ECO_TB = $(ECO_BUILD)/tb/pdec_tb.sv
 
-.PHONY: eco-bench-inputs eco-bench
+.PHONY: eco-bench-inputs eco-bench eco-bench-runs eco-bench-released eco-mutants
 
 eco-bench-inputs: $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/cases.stamp $(ECO_TB) $(ECO_BUILD)/design.json
 
 # model and cases
+# The generator is copied before the patch, which also makes it write STAT_DEC after
+# each codeword and the reads at each reset of a case.
+ECO_CASES = $(wildcard $(ECO_DIR)/*.toml)
+
 $(ECO_BUILD)/cases.stamp: $(wildcard model/pdec_model/*.py) scripts/gen_cases.py $(wildcard tests/cases/*.toml) \
-		$(ECO_DIR)/model.patch $(ECO_DIR)/fail_seen.toml
+		$(ECO_DIR)/model.patch $(ECO_CASES)
 	rm -rf $(ECO_BUILD)/model $(ECO_BUILD)/scripts $(ECO_BUILD)/tests
 	mkdir -p $(ECO_BUILD)/model $(ECO_BUILD)/scripts $(ECO_BUILD)/tests/cases
 	cp -r model/pdec_model $(ECO_BUILD)/model/
 	rm -rf $(ECO_BUILD)/model/pdec_model/__pycache__
-	patch -p1 -F0 --no-backup-if-mismatch -d $(ECO_BUILD) -i $(abspath $(ECO_DIR)/model.patch)
 	cp scripts/gen_cases.py $(ECO_BUILD)/scripts/
-	cp tests/cases/*.toml $(ECO_DIR)/fail_seen.toml $(ECO_BUILD)/tests/cases/
+	patch -p1 -F0 --no-backup-if-mismatch -d $(ECO_BUILD) -i $(abspath $(ECO_DIR)/model.patch)
+	cp tests/cases/*.toml $(ECO_CASES) $(ECO_BUILD)/tests/cases/
 	$(PYTHON) $(ECO_BUILD)/scripts/gen_cases.py > $(ECO_BUILD)/cases.log
 	touch $@
 
@@ -28,15 +32,17 @@ $(ECO_TB): tb/pdec_tb.sv $(ECO_DIR)/pdec_tb.patch
 	grep -q '"$(ECO_BUILD)/tests/cases/"' $@.new
 	mv $@.new $@
 
-ECO_RUN_ARGS = --run "+test=workload +seed=1" --run "+test=fail_seen +seed=15"
+# the twelve base runs, five of them with a FAIL_SEEN scenario after their own test (+eco=NAME)
+ECO_SCENARIOS = iterations=fail_sticky core_reset=fail_core_reset ring_reset=fail_ring_reset \
+	reset_phase=fail_reset_read abandon=fail_at_reset
 
 $(ECO_BUILD)/design.json: design.json $(ECO_DIR)/design.py $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/cases.stamp $(ECO_TB)
-	$(PYTHON) $(ECO_DIR)/design.py --build $(ECO_BUILD) $(ECO_RUN_ARGS) --output $@
+	$(PYTHON) $(ECO_DIR)/design.py --build $(ECO_BUILD) $(addprefix --scenario ,$(ECO_SCENARIOS)) --output $@
 
 # bench runs on the patched rtl
 # ECO_BENCH_RTL=released builds the same bench on rtl/, where the new runs must fail.
 ECO_BENCH_RTL ?= patched
-ECO_BENCH_ARGS ?= +test=fail_seen +seed=15
+ECO_BENCH_ARGS ?= +test=iterations +seed=4 +eco=fail_sticky
 ifeq ($(ECO_BENCH_RTL),released)
 eco_bench_rtl = $(ECO_SOURCES)
 else
@@ -64,3 +70,51 @@ eco-bench: $(ECO_BENCH_PROGRAM) $(ECO_BUILD)/cases.stamp
 		printf 'eco bench on the %s rtl: FAIL %.1f s  %s\n' $(ECO_BENCH_RTL) "$$seconds" "$$(grep -m 1 'ERROR' $$log)"; \
 		exit 1; \
 	fi
+
+# every run of the design description
+eco_run_list = $(PYTHON) -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+	$(ECO_BUILD)/design.json
+
+eco-bench-runs: $(ECO_BENCH_PROGRAM) $(ECO_BUILD)/cases.stamp $(ECO_BUILD)/design.json
+	@$(eco_run_list) | { failed=0; while read -r args; do \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+		log=$(ECO_BENCH_DIR)/run.$$name.log; \
+		start=$$(date +%s%N); \
+		$(ECO_BENCH_PROGRAM) $$args +period_ns=0.941 > $$log 2>&1 < /dev/null; \
+		seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+		verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | grep -v '^$$' | tail -n 1); \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			printf '%-46s pass %6.1f s\n' "$$name" "$$seconds"; \
+		else \
+			printf '%-46s FAIL %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m 1 'ERROR' $$log)"; failed=1; \
+		fi; \
+	done; grep -h '^FIGURE ' $(ECO_BENCH_DIR)/run.test=workload,*.log; exit $$failed; }
+
+# Each scenario must count errors of its own on the released rtl, where bit 6 reads 0.
+ECO_RELEASED_DIR = $(ECO_BUILD)/bench/released
+
+eco-bench-released: $(ECO_BUILD)/cases.stamp $(ECO_BUILD)/design.json
+	@$(MAKE) --no-print-directory ECO_BENCH_RTL=released $(ECO_RELEASED_DIR)/obj/bench
+	@$(eco_run_list) | grep -e '+eco=' | { failed=0; while read -r args; do \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+		scenario=$$(echo "$$args" | sed 's/.*+eco=\([a-z_]*\).*/\1/'); \
+		log=$(ECO_RELEASED_DIR)/run.$$name.log; \
+		$(ECO_RELEASED_DIR)/obj/bench $$args +period_ns=0.941 +shown_errors=1000 > $$log 2>&1 < /dev/null; \
+		count=$$(sed -n "s/^eco $$scenario: \([0-9]*\) errors$$/\1/p" $$log); \
+		if [ -n "$$count" ] && [ "$$count" -gt 0 ] && grep -q '^BENCH FAIL' $$log; then \
+			printf '%-46s fails on the released rtl, %s errors in %s: %s\n' "$$name" "$$count" "$$scenario" \
+				"$$(sed -n "/^eco $$scenario begins/,\$$p" $$log | grep -m 1 'ERROR')"; \
+		else \
+			printf '%-46s NOT FAILED on the released rtl (%s errors in %s)\n' "$$name" "$${count:-no count of}" "$$scenario"; \
+			failed=1; \
+		fi; \
+	done; exit $$failed; }
+
+# hand mutants of the patched pdec_seq.sv, four builds at a time on one thread each
+ECO_MUTANTS ?= $(ECO_DIR)/mutants.txt
+
+eco-mutants: BENCH_JOBS = 1
+eco-mutants: $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/cases.stamp $(ECO_BUILD)/design.json $(ECO_TB)
+	$(PYTHON) $(ECO_DIR)/mutants.py --list $(ECO_MUTANTS) --source $(ECO_BUILD)/rtl/pdec_seq.sv \
+		--design $(ECO_BUILD)/design.json --work $(ECO_BUILD)/mutants --jobs 4 \
+		-- $(VERILATOR) $(VERILATOR_FLAGS) $(BENCH_MODELS) $(ECO_RTL_FILES) $(ECO_TB)
