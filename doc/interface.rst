@@ -460,7 +460,8 @@ so a multi-byte value read from 0x40 upwards is consistent.
    * - 0x44
      - ``STAT_DEC``
      - 3 to 0 iterations of the last codeword, 4 its pass, 5 ``LEN_ERR`` (sticky),
-       7 ``LIFT_ERR`` (sticky); bit 6 reads 0
+       6 ``FAIL_SEEN`` (sticky, from release 1.3, reads 0 in release 1.2),
+       7 ``LIFT_ERR`` (sticky)
    * - 0x45
      - ``DEC_COUNT``
      - codewords sent out, modulo 256
@@ -470,6 +471,58 @@ so a multi-byte value read from 0x40 upwards is consistent.
    * - 0x47
      - ``ABANDON_COUNT``
      - bursts abandoned, modulo 256
+
+``FAIL_SEEN``
+~~~~~~~~~~~~~
+
+``FAIL_SEEN`` is set in the cycle in which the last word of a codeword with
+``dec_pass`` low is taken, which is a codeword that was not accepted within
+``DEC_CFG.MAX_ITER`` iterations. It stays set over later codewords, accepted ones
+too. Its reset value is 0, and only a core reset clears it.
+
+The flag reaches the ring in the status word (Crossings). A read of 0x40 and then
+0x44 returns it set once the first word captured after the codeword left has reached
+the ring's copy, at most 16 ring-clock cycles after the codeword left. A word that is
+on its way to the ring when the codeword leaves was captured before and arrives
+without the flag. The flag comes with the next capture, which the core makes as soon
+as that word has been taken, still within the 16 cycles.
+
+Where a failing codeword meets a core reset, cycles are counted on ``clk`` from the
+cycle in which ``rst_n`` falls, cycle 0. The block sees the reset from cycle 3
+(Resets), and it captures no status word while it sees the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``FAIL_SEEN`` in the core
+     - ``FAIL_SEEN`` as the ring reads it
+   * - Last word taken in cycle 0, 1 or 2, or in cycle 3 while ``dec_valid`` is
+       still high from cycle 2
+     - set at most from cycle 1 to cycle 3, and cleared at the end of cycle 3
+     - Never set by this codeword. A word captured in cycle 1 or 2 raises its
+       request at the fourth ``clk`` edge after the ``ring_clk`` edge at which the
+       ring dropped the previous acknowledge, 2.8 to 3.8 ns after that edge. The
+       reset withdraws the request at the end of cycle 3, before the next
+       ``ring_clk`` edge can sample it.
+   * - Core reset alone
+     - cleared at the end of cycle 3, and 0 until a codeword fails after the reset
+     - In its first cycle after the reset ends the ring still holds the last word
+       captured before the reset, so a read of 0x40 and then 0x44 returns the flag
+       as that word had it. The copy takes the reset values, the flag at 0 among
+       them, in the ``ring_clk`` cycle in which the ring copies the first snapshot
+       after the reset, before ``llr_ready``, ``trs_ready`` and ``seq_ready`` rise.
+   * - Ring reset alone
+     - kept, so a flag that was set stays set
+     - The copy is 0 from the ring reset on. The core captures the status again at
+       the fourth ``clk`` edge after the block's ring reset ends, and the ring loads
+       that word at the third ``ring_clk`` edge after the end. A read of 0x40 whose
+       node byte is taken in the ring's first cycle after the reset therefore
+       returns the flag as 0, and the read after it returns the flag set.
+
+No codeword leaves from cycle 4 until one sent after the reset has been decoded,
+because the reset drops the codeword in hand. None can therefore leave in the cycle
+in which the reset ends.
 
 Crossings
 ~~~~~~~~~
