@@ -36,7 +36,7 @@ $(ECO_TB): tb/pdec_tb.sv $(ECO_DIR)/pdec_tb.patch
 ECO_SCENARIOS = iterations=fail_sticky core_reset=fail_core_reset ring_reset=fail_ring_reset \
 	reset_phase=fail_reset_read abandon=fail_at_reset
 
-$(ECO_BUILD)/design.json: design.json $(ECO_DIR)/design.py $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/cases.stamp $(ECO_TB)
+$(ECO_BUILD)/design.json: design.json $(ECO_DIR)/design.py $(ECO_DIR)/bench.mk $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/cases.stamp $(ECO_TB)
 	$(PYTHON) $(ECO_DIR)/design.py --build $(ECO_BUILD) $(addprefix --scenario ,$(ECO_SCENARIOS)) --output $@
 
 # bench runs on the patched rtl
