@@ -568,7 +568,9 @@ synchronizers, and releases it the same number of cycles after the pin rises.
      - The codeword and burst in hand are dropped, with no further words or
        corrections. Loops, counters, sticky flags and the lifting size return to
        their reset values, and the configuration copy to the defaults.
-       ``dec_valid`` and ``corr_valid`` are low while it is asserted. A snapshot is
+       ``dec_valid`` and ``corr_valid`` are low from the second cycle in which
+       the block sees the reset until it ends. A word that waits on
+       ``dec_ready`` is still offered in the first such cycle. A snapshot is
        requested when it ends, and ``llr_ready``, ``trs_ready`` and ``seq_ready``
        stay low until that snapshot has landed.
      - Registers keep their values. The status copy keeps the last word until the
