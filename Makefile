@@ -48,7 +48,7 @@ python-check:
 	done; [ -z "$$missing" ] && echo "$(PYTHON) imports $(PYTHON_MODULES)"
 
 # continuous integration
-CI_STEPS = python-check rtl-check model-test signoff-function macro-clocks place check-floorplan equiv-place early reset-x
+CI_STEPS = python-check rtl-check model-test signoff-function macro-clocks eco-bench-ci place check-floorplan equiv-place early reset-x
 
 rtl-check:
 	$(PYTHON) scripts/gen_bg2.py | diff -q - rtl/pdec_bg2_pkg.sv
@@ -67,10 +67,14 @@ equiv-place: $(BUILD)/place.odb
 reset-x:
 	$(PYTHON) scripts/reset_x_check --build $(abspath $(BUILD)/xcheck)
 
+# release 1.3's patches applied to copies, and every run of its bench on the patched rtl
+eco-bench-ci:
+	@$(MAKE) --no-print-directory eco-bench-runs BENCH_JOBS=$(THREADS)
+
 ci:
 	@$(call run_steps,$(CI_STEPS))
 
-.PHONY: python-check rtl-check model-test signoff-function equiv-place reset-x
+.PHONY: python-check rtl-check model-test signoff-function equiv-place reset-x eco-bench-ci
 
 # whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
 SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush views-check reset-x macro-clocks
