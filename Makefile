@@ -90,7 +90,7 @@ signoff-run: layout
 
 # Release 1.3 is signed off on its own configuration, after 1.2's: its layout
 # is the metal-only ECO stage on 1.2's routed database as made above.
-ECO_SIGNOFF_STEPS = eco-signoff-run eco-checks
+ECO_SIGNOFF_STEPS = eco-signoff-run eco-checks eco-equiv eco-equiv-base
 
 eco-signoff-run: metal-eco eco-synth eco-bench-inputs
 	signoff run signoff/pdec_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)

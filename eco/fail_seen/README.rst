@@ -1,86 +1,146 @@
-Trial ECO: FAIL_SEEN
-====================
+Release 1.3: FAIL_SEEN
+======================
 
-The trial gives bit 6 of ``STAT_DEC``, which reads 0 in the released block, a meaning of its
-own: ``FAIL_SEEN``. It is to be made in metal alone on the released layout. The RTL and the function
-of release 1.2 are unchanged. The trial exists only in this folder, as patches that are applied
-to copies in a build folder of its own, and in the sign-off configuration
-``signoff/pdec_trial.toml``.
+Release 1.3 gives bit 6 of ``STAT_DEC``, which reads 0 in release 1.2, the meaning
+``FAIL_SEEN``: a sticky flag, set when a codeword leaves with ``dec_pass`` low and
+cleared only by a core reset (interface specification, ``FAIL_SEEN``). The change is
+made in the metal and via layers alone, on the routed layout of release 1.2 as
+``make layout`` rebuilds it. The RTL, model, testbench and flow of release 1.2 stay
+as they are. This folder holds the change as patches, which make applies to copies
+in ``build/eco``, the edits of the layout, and the make rules of the release.
 
 Function
 --------
 
-``FAIL_SEEN`` is a sticky flag. It is set when a codeword goes out with ``dec_pass`` low, which
-is a codeword that was not accepted and ran ``DEC_CFG.MAX_ITER`` iterations. It stays set over
-later codewords, accepted ones too. It is cleared by a core reset exactly as ``LEN_ERR`` is, and
-its reset value is 0. A ring reset alone leaves it set in the core. The ring's copy then reads 0
-until the next status capture, as every status bit does.
-
-In the sequencer the flag is the register ``fail_seen``, set in the cycle in which the last word
-of a codeword is taken (``cw_done``) with ``cw_pass`` low and cleared by the synchronized core
-reset. It fills bit 38 of the status word, between ``LIFT_ERR`` and ``LEN_ERR``, and reaches the
-ring like every other status bit.
+In the sequencer the flag is the register ``u_seq.fail_seen``, set in the cycle in
+which the last word of a codeword is taken (``cw_done``) with ``cw_pass`` low and
+cleared by the synchronized core reset. It fills bit 38 of the status word, between
+``LIFT_ERR`` and ``LEN_ERR``, and reaches the ring like every other status bit.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Clock
-     - Loaded
+     - In the layout
    * - ``u_seq.fail_seen``
      - ``clk``
-     - set by ``cw_done`` with ``cw_pass`` low, cleared by the core reset
+     - the spare register ``spare37_flop0``, beside ``last_pass``
    * - ``u_cdc.stat_held[38]``
      - ``clk``
-     - with the rest of the status word, whenever the previous word has been taken
+     - its register of release 1.2, whose input loaded a constant 0
    * - ``u_cdc.ring_status[38]``
      - ``ring_clk``
-     - from ``stat_held`` on the synchronized request
+     - its register of release 1.2
    * - ``u_ring.shadow[38]``
      - ``ring_clk``
-     - from ``ring_status`` by a read of 0x40
+     - its register of release 1.2
 
-The ring reads the flag as bit 6 of ``STAT_DEC`` at 0x44, which returns ``shadow[39:32]``. A read
-of 0x40 must come first, because it fills the shadow.
+Files
+-----
 
-Building and checking
----------------------
+.. list-table::
+   :header-rows: 1
 
-The make targets come from ``eco/trial/trial.mk`` and work in ``TRIAL_BUILD`` (default
-``build/trial``). They need the project's Python environment for the model, for example
-``PYTHON=build/venv/bin/python``.
+   * - File
+     - Contents
+   * - ``pdec_seq.patch``
+     - the RTL change, in the sequencer alone
+   * - ``model.patch``
+     - ``FAIL_SEEN`` in the model, with the core reset, the ring reset and the
+       ring's status copy, and the status after each codeword and each reset in
+       the generated vectors
+   * - ``fail_*.toml``
+     - the five scenarios' cases
+   * - ``pdec_tb.patch``
+     - bit 6 compared with the model in every run, and the five scenarios
+   * - ``design.py``
+     - the design description of release 1.3 (``build/eco/design.json``)
+   * - ``changes.txt``
+     - the 36 edits of the layout (metal-only ECO record)
+   * - ``pairs.txt``
+     - the spare register paired with the RTL register whose part it plays
+   * - ``mutants.txt``, ``mutants.py``
+     - hand mutants of the changed lines and their run
+   * - ``reset_x_tb.patch``
+     - the four-state reset check with ``u_seq.fail_seen`` sampled
+   * - ``eco.mk``, ``bench.mk``, ``checks.mk``
+     - the make rules below
+
+The sign-off configuration of the release is ``signoff/pdec_eco.toml``. It includes
+the same locked limits as release 1.2, judges the layout in ``build/eco``, freezes
+its base layers, ports, pin shapes and order, outline and the layers the change
+leaves alone against release 1.2's layout, and carries the release's targets as
+goals.
+
+Testbench
+---------
+
+Sign-off allows at most twelve runs in a design description, so release 1.3 keeps
+the twelve runs of release 1.2, and five of them run a scenario of their own after
+their test, selected by ``+eco=NAME``. Every run compares bit 6 of every
+codeword's ``STAT_DEC`` with the model. The workload run is unchanged, since its
+activity is the power workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scenario
+   * - ``iterations``
+     - ``fail_sticky``: a failing codeword sets the flag, passing codewords after
+       it leave it set
+   * - ``core_reset``
+     - ``fail_core_reset``: a core reset alone, in mid-traffic, clears it
+   * - ``ring_reset``
+     - ``fail_ring_reset``: a ring reset alone, in mid-traffic, leaves it set
+   * - ``reset_phase``
+     - ``fail_reset_read``: a ring read of 0x40 and then 0x44 in the first cycle
+       after each reset ends
+   * - ``abandon``
+     - ``fail_at_reset``: a failing codeword that leaves in the cycle of a core
+       reset
+
+Targets
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Result
-   * - ``trial-rtl``
-     - ``rtl/`` copied and ``pdec_seq.patch`` applied, the model copied with ``model.patch`` and
-       every case generated again with the scenario ``fail_seen.toml``, the testbench copied
-       with ``pdec_tb.patch``, and ``design.json`` naming these copies. Its bench runs are the
-       workload and the trial run.
-   * - ``trial-synth``
-     - synthesis of the patched RTL into ``synth/pdec.v``, as ``make synth`` does
-   * - ``trial-equiv``
-     - equivalence of ``TRIAL_NETLIST`` (default ``metal.v``) with the patched RTL, as
-       ``make equiv`` does. Only exit code 0 is a pass.
-   * - ``trial-bench``
-     - the trial run ``+test=fail_seen +seed=15`` on the patched RTL.
-       ``TRIAL_BENCH_RTL=released`` builds the same testbench on ``rtl/`` instead.
+   * - ``eco-rtl``, ``eco-bench-inputs``
+     - the patched RTL, model, vectors, testbench and design description in
+       ``build/eco``
+   * - ``eco-bench-runs``
+     - every run of the design description on the patched RTL (CI runs it as
+       ``eco-bench-ci``)
+   * - ``eco-bench-released``
+     - the same testbench on release 1.2's RTL, where every scenario must count
+       errors of its own
+   * - ``eco-mutants``
+     - every hand mutant of ``mutants.txt`` must fail a run (about 35 minutes)
+   * - ``eco-synth``
+     - synthesis of the patched RTL, the netlist that sign-off's equiv compares
+   * - ``metal-eco``
+     - the layout of release 1.3 from release 1.2's routed database and
+       ``changes.txt``
+   * - ``eco-equiv``, ``eco-equiv-base``
+     - equivalence of 1.3's layout netlist with the patched RTL, with the spare
+       register paired by ``pairs.txt`` (exit 0 is the only pass), and the same job
+       on release 1.2's netlist, which must not pass
+   * - ``eco-views``, ``eco-views-update``
+     - the hand-off views of the layout in ``build/eco/views``, and the text views
+       copied to ``views/1.3``
+   * - ``eco-checks``
+     - every own check on 1.3's layout, views and RTL
+   * - ``eco-spares``
+     - the spares in use and left, by master and clock domain
+   * - ``eco-signoff``
+     - the layout, views, sign-off, own checks and equivalence of release 1.3;
+       ``make signoff`` runs it after release 1.2's
+   * - ``eco-picture``
+     - ``doc/layout_eco.png`` with the changed nets drawn
 
-The trial run reads ``STAT_DEC`` after the reset, sends a codeword that does not converge in
-two iterations and then a clean one, and resets the core. It expects 0x00 after the reset, bit 6
-set after the failing codeword and still set after the clean one, and 0x00 after the core
-reset. Every codeword's ``STAT_DEC`` is compared in full, with bit 6 expected from the model's
-pass flags, and the status at the end of the case comes from the patched model.
-
-The checks were seen to fail on released inputs. ``trial-equiv`` fails on the 1.1 netlist, where
-bit 6 is still 0, and ``trial-bench`` with ``TRIAL_BENCH_RTL=released`` ends in ``BENCH FAIL``.
-
-Once the trial layout has been written to ``metal.def``, ``metal.gds`` and ``metal.v``, it is
-made by ``make metal-eco`` from the edits in ``changes.txt`` (the metal-only ECO record gives the
-method and results) and judged by ``signoff run signoff/pdec_trial.toml --only
-equiv,slack,corners,routing,drc,lvs,electrical,bench,frozen --out build/signoff/trial``. Its
-``[frozen]`` table holds the base layers, ports, pin shapes and outline to the layout of release
-1.2.
+They need the project's Python environment, for example
+``PYTHON=build/venv/bin/python``.
