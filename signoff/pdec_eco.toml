@@ -10,7 +10,8 @@ gds = "build/eco/metal.gds"
 [frozen]
 start = "build/pdec/eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is made in metal alone on the layout of release 1.2, so cells, places, ports, pin shapes and outline stay as they are"
+layers = ["V0", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 is made in metal alone on the layout of release 1.2, so cells, places, ports, pin shapes and outline stay as they are, and so do the layers whose masks the change keeps; M1 is not listed because the new VIA12s' enclosures, which lie inside the cells' M1 pins, count as M1 wires here"
 
 [[mode]]
 name = "func"
