@@ -5,18 +5,20 @@ Release 1.2 can take a change of function in its metal and via layers alone.
 Its base layers hold 713 spare cells in 44 groups (floorplan reference, Spare
 cells), and ``make metal-eco`` connects them to the released layout from a
 list of edits. The trial change below proved the stage on ``FAIL_SEEN``, a new
-sticky status flag. A metal-only change is judged by three means: the
-equivalence checker proves the new netlist equal to the changed RTL, the
-base-layer check holds every cell and every shape off the metal layers to the
-base, and sign-off runs on the new layout with a configuration of its own.
+sticky status flag, and release 1.3 made that change (Release 1.3, below). A
+metal-only change is judged by three means: the equivalence checker proves the
+new netlist equal to the changed RTL, the base-layer check holds every cell and
+every shape off the metal layers to the base, and sign-off runs on the new
+layout with a configuration of its own.
 
 ECO stage
 ---------
 
 ``flow/metal_eco.tcl`` starts from the ECO stage's routed database of the base
-(``build/pdec/eco.odb``) and a committed list of edits (``ECO_CHANGES``, by
-default ``eco/trial/changes.txt``), and writes into a build folder of its own
-(``ECO_BUILD``, by default ``build/trial``). Each line of the list is one edit:
+(``build/pdec/eco.odb``) and a committed list of edits (``ECO_CHANGES``, since
+release 1.3 ``eco/fail_seen/changes.txt``), and writes into a build folder of its
+own (``ECO_BUILD``, since release 1.3 ``build/eco``; the trial used
+``eco/trial/changes.txt`` and ``build/trial``). Each line of the list is one edit:
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +489,157 @@ Not checked
   that holds a base layer fails.
 - The check has yet to run on a layout written by the metal ECO stage. So far it
   has run only on release 1.1's layout and the copies above.
+
+Release 1.3
+-----------
+
+Release 1.3 makes the trial's change, ``FAIL_SEEN`` in bit 6 of ``STAT_DEC``, a
+part of the block's function. Its files moved from ``eco/trial/`` to
+``eco/fail_seen/`` (its README gives function, files and targets), and its
+sign-off configuration is ``signoff/pdec_eco.toml``. The RTL patch and the 36 edits
+are the trial's, unchanged. The model, testbench and scenarios are new
+(verification reference, Release 1.3).
+
+Layout
+~~~~~~
+
+Run ec-2 is ``make metal-eco`` at commit 5c21045 on release 1.2's layout as ``make
+layout`` rebuilt it in this checkout (``build/pdec/eco.def`` byte for byte so-10's
+and so-11's, with no stage run again). The stage took 49 s, the target with the GDS
+merge 1 min 54 s. Its DEF and GDS are byte for byte the trial's (ec-1), and its
+``metal_eco.txt`` is ec-1's line for line, so the wire and slack tables of the trial
+above hold for 1.3.
+
+The slack through the changed nets, on the stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup
+     - Hold
+   * - func SS
+     - +99.1 ps
+     - +92.4 ps
+   * - func FF
+     - +235.7 ps
+     - +37.9 ps
+   * - shift SS
+     - +607.8 ps
+     - +92.4 ps
+   * - shift FF
+     - +789.5 ps
+     - +37.9 ps
+
+Equivalence
+~~~~~~~~~~~
+
+``make eco-equiv`` (run ee-1) proves the netlist of 1.3's layout
+(``build/eco/metal.v``) equal to the patched RTL: exit 0, EQUIVALENT, in about 1.5
+minutes. ``eco/fail_seen/pairs.txt`` names the spare register ``spare37_flop0`` as
+``u_seq.fail_seen$_SDFFE_PP0P_``, the name synthesis gives the new register, in the
+checker's copy of the netlist. ``make eco-equiv-base`` (ee-2) runs the same job,
+pairing included, on release 1.2's netlist (``build/pdec/eco.v``): exit 2,
+INCONCLUSIVE no-proof, so it does not pass. The checker named 24 register inputs that differ
+(``_13950_[5]``, ``_14075_[0]`` and 22 more), but gave no trace to a port ("runs made
+paired registers differ, but no port showed it"), so it ends as no answer rather
+than as a disproof.
+
+Masks
+~~~~~
+
+``make base-layers`` now also lists the layers whose shapes changed
+(``scripts/changed_layers.py``, run ml-1 on ec-2 against so-10's GDS). The
+base-layer check itself passed with no finding: 150,200 components and cell
+instances alike, the 16 base layers alike after flattening.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes added, removed
+     - Note
+   * - M1
+     - 53, 49
+     - redrawn with the geometry alike: the VIA12 enclosures lie inside the cells'
+       M1 pins, so the M1 mask is unchanged
+   * - V1 to V6, M2 to M7
+     - see the report
+     - changed
+   * - V0, V7, M8, V8, M9
+     - none
+     - unchanged
+
+The change needs the twelve masks V1 to V6 and M2 to M7. Of the 24 nets whose
+shapes changed, 14 are the edits' nets and 10 are neighbours that the router moved
+(``_00339_``, ``_00616_``, ``_10158_``, ``_10304_``, ``_10306_``, ``_10329_``,
+``net4783``, ``spare06_flop0_scan`` and two more). Sign-off's ``frozen`` check
+holds V0, V7, M8, V8 and M9 to release 1.2's layout in every run of the
+configuration. M1 is not listed there, because that check counts the new VIA12s as
+M1 changes.
+
+Spares
+~~~~~~
+
+``make eco-spares`` lists the spares in use and left, and fails unless those in use
+are exactly the six of the edits. The floorplan and cell checks hold the other 707
+to the plan of release 1.2, with only the six exempt from the tie rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Clock
+     - Planned
+     - In use
+     - Left
+   * - TIELO
+     -
+     - 44
+     - 0
+     - 44
+   * - INVx1, INVx4
+     -
+     - 88, 44
+     - 1, 1
+     - 87, 43
+   * - BUFx2, BUFx4
+     -
+     - 44, 44
+     - 0, 0
+     - 44, 44
+   * - NAND2, NOR2
+     -
+     - 88, 88
+     - 1, 0
+     - 87, 88
+   * - AOI21, OAI21
+     -
+     - 44, 44
+     - 0, 1
+     - 44, 43
+   * - AO22 (mux)
+     -
+     - 44
+     - 1
+     - 43
+   * - XOR2, XNOR2
+     -
+     - 44, 44
+     - 0, 0
+     - 44, 44
+   * - SDFHx1
+     - ``clk``
+     - 44
+     - 1
+     - 43
+   * - SDFHx1
+     - ``ring_clk``
+     - 9
+     - 0
+     - 9
+   * - Total
+     -
+     - 713
+     - 6
+     - 707
