@@ -503,6 +503,56 @@ The top takes the new GDS, netlist, parasitics, timing models and constraints,
 and reruns its own timing, LVS and DRC. A change that needs more than the
 spares near the logic it touches, or new ports, needs new base layers.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is such a change of release 1.2. Bit 6 of ``STAT_DEC`` (ring address
+0x44, read after 0x40) is now ``FAIL_SEEN``, a sticky flag that a codeword leaving
+with ``dec_pass`` low sets and only a core reset clears. Its reset value is 0, and in
+release 1.2 the bit reads 0 (interface specification, ``FAIL_SEEN``). The paging
+software can read it over the ring after a paging occasion to learn that a codeword
+failed among several. No port, pin, clock, mode or cycle count changed.
+
+The flag is held by the spare register ``spare37_flop0`` (``SDFHx1`` on ``clk``, at
+120.3, 59.9 um, in the sequencer's spare group), which plays the RTL register
+``u_seq.fail_seen``. It stays in its scan chain at its place, so the chain lengths
+and orders are those of release 1.2. Five other spares (a NAND2, an OAI21 and an
+INVx4 in the same group, an INVx1 and an AO22 in the east strip) and 36 edits on 14
+nets make the change. 707 of the 713 spares are left, 43 of the 44 spare registers
+on ``clk`` and all nine on ``ring_clk``.
+
+The change needs new masks for V1 to V6 and M2 to M7. V0, M1, V7, M8, V8, M9 and
+every base layer are release 1.2's (metal-only ECO record, Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - ``pdec.lef``
+     - byte for byte the same
+   * - ``pdec.gds``
+     - new shapes on V1 to V6 and M2 to M7 only
+   * - ``pdec.v``, ``pdec.spef``
+     - new: the six spares connected, 14 nets routed again and 10 neighbouring
+       nets moved by the router
+   * - timing models (``views/1.3``)
+     - 1,156 to 1,174 arcs of each model move by 0.02 ps or less. The largest
+       moves are the setup of ``dec_ready``, 11.3 ps longer at SS in both modes,
+       the clock to output of ``corr_freq[9]``, 2.1 ps longer at SS and 1.0 ps at
+       FF, ``scan_out[7]`` 1.2 ps and the setup of ``scan_in[7]`` 0.8 ps.
+   * - constraint files (``views/1.3``)
+     - the core ports' delays move by at most 0.92 ps at SS and 0.35 ps at FF with
+       the reference register. At SS ``llr_ready``, ``dec_valid`` and ``dec_last``,
+       and at FF ``corr_time``, ``dec_pass`` and part of ``corr_freq``, no longer
+       need a budget of their own and take the common one, which moves them by 9.7
+       ps (SS) and 6.5 ps (FF). The ring outputs' minimum delay moves by 2.8 ps.
+
+Each file of ``views/1.3`` stands beside release 1.2's in ``views/``, and each
+release's sign-off configuration holds its own views to the ones it builds. The top
+takes release 1.3's GDS, netlist, parasitics, timing models and constraints, and
+keeps its floorplan, base layers and placement.
+
 What the top provides
 ---------------------
 
