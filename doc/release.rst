@@ -1,6 +1,158 @@
 Eudialyte-PDEC releases
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO of release 1.2. Bit 6 of ``STAT_DEC``, which reads 0
+in 1.2, becomes ``FAIL_SEEN``, a sticky flag set when a codeword leaves with
+``dec_pass`` low and cleared only by a core reset, so the paging software can see
+over the ring after a paging occasion that a codeword failed among several. Six
+spare cells and 36 edits of the metal and via layers make it on 1.2's routed layout,
+with no cell added, removed, moved, resized or swapped. Release 1.2's RTL, flow and
+scripts are unchanged, and ``make layout`` rebuilds 1.2's database byte for byte.
+The change is a set of patches in ``eco/fail_seen/``, which make applies to copies,
+with its own sign-off configuration ``signoff/pdec_eco.toml``.
+
+Masks
+~~~~~
+
+The change needs new masks for the twelve layers V1 to V6 and M2 to M7. V0, M1, V7,
+M8, V8, M9 and every base layer are release 1.2's (``make base-layers``, metal-only
+ECO record, Release 1.3). Ten nets besides the edits' 14 were moved by the router,
+all on those layers.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/pdec.toml --record`` on release 1.2's layout with the new
+testbench gave SIGNOFF PASS, 29 checks passed, with every recorded figure as before
+(run so-12), and ``signoff run signoff/pdec_eco.toml --record`` on 1.3's layout gave
+SIGNOFF PASS, 30 checks passed, ``frozen`` and 17 goals among them (run so-13; sign-off
+record). The release run is so-14 (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (so-12)
+     - 1.3 (so-13)
+   * - Setup, func, SS / FF
+     - +74.881 / +232.194 ps
+     - +74.882 / +232.194 ps
+   * - Setup, shift, SS
+     - +405.2 ps
+     - +405.2 ps
+   * - Hold, FF, func / shift
+     - +7.754 / +2.528 ps
+     - +7.754 / +2.527 ps
+   * - Slack through the changed nets, setup SS / hold FF
+     -
+     - +99.1 / +37.9 ps (the ECO stage's extraction)
+   * - Power at the bench workload
+     - 47.617 mW
+     - 47.617 mW
+   * - Power, idle with both clocks running
+     - 22.05 mW (pw-8)
+     - 22.05 mW (``make eco-checks``)
+   * - Static drop
+     - 0.47%
+     - 0.47%
+   * - Placed cells, spares among them
+     - 57,521, 713
+     - 57,521, 713 (6 in use)
+   * - Wire length
+     - 481,611 um
+     - 481,857 um
+   * - Clock skew, port registers from the mean
+     - 40.9 ps, 21.4 ps
+     - 40.9 ps, 21.4 ps
+   * - Decode at Z = 32, resync, pass-through
+     - 4,557, 48 and 2 cycles
+     - the same
+   * - Mutants, all / control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - Outline, pins, abstract
+     - 208.008 x 160.920 um
+     - the same, LEF byte for byte 1.2's
+
+Worst setup at SS is within 5 ps of 1.2's (a goal of the configuration), and setup
+and hold are non-negative in both modes at every corner. The SLVT share and the
+port budgets are 1.2's, since no cell and no constraint changed.
+
+Changes
+~~~~~~~
+
+- ``FAIL_SEEN`` in the RTL (``eco/fail_seen/pdec_seq.patch``), the model
+  (``model.patch``) and the testbench (``pdec_tb.patch``). The interface
+  specification gives bit 6 with its reset value and every case in which a failing
+  codeword meets a core reset, a status capture in flight or a ring reset.
+- Testbench of 1.3: bit 6 of every codeword's ``STAT_DEC`` compared with the model in
+  all twelve runs, and five scenarios on five of them (verification reference,
+  Release 1.3). Hand mutants of the changed lines (``make eco-mutants``, 16 of 16
+  caught).
+- Base testbench, which 1.2's RTL passes: the ``ring_reset`` run times thirteen
+  starts around a ring reset, which catches the ``cfg_ack`` survivor, and the
+  interface gives the snapshot's latency in that window. The held state check
+  catches the other five survivors at registers and clock pins, which no port shows
+  (verification reference, Surviving mutants).
+- ``make metal-eco`` builds 1.3's layout from 1.2's routed database, ``make
+  base-layers`` also lists the changed masks, ``make eco-checks`` runs every own check
+  on 1.3's layout and RTL, and ``make signoff`` signs off 1.2 and then 1.3.
+- The interface's reset table now says that ``dec_valid`` may still be high in the
+  first cycle of a core reset, as the RTL of every release does.
+- Views of 1.3 in ``views/1.3``; ``doc/layout_eco.png`` shows the changed nets.
+
+What each item of the release rests on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Test or run
+   * - Specification and model first: bit 6, reset value, the meeting cases
+     - interface specification (``FAIL_SEEN``), ``model.patch``, ``make
+       eco-bench-inputs``
+   * - Five scenarios and bit 6 in the twelve runs, from the model
+     - ``make eco-bench-runs`` (12 of 12), bench of so-13, ``make eco-bench-released``
+       (each scenario fails on 1.2's RTL), CI step ``eco-bench-ci``
+   * - Twelve base runs on 1.2's and 1.3's RTL, 4,557, 48 and 2 cycles
+     - bench of so-12 and so-13
+   * - Mutants of the changed module, coverage of the new lines
+     - mutants of so-13, ``make eco-mutants`` (16 of 16), coverage of so-13 (lines
+       100%, branches 99.8%, the new branch taken both ways)
+   * - Surviving mutants answered
+     - ``ring_reset`` run (cfg_ack), ``make held-state-faults`` (five), survivor
+       record
+   * - ECO stage on 1.2's database as make rebuilds it, no cell changed
+     - ec-2, ``frozen`` of so-13 (0 cells added, removed, resized or moved)
+   * - Base layers and changed masks
+     - ``make base-layers`` (ml-1, and in ``make eco-checks``), ``frozen`` layers of
+       so-13
+   * - Equivalence of 1.3's netlist with 1.3's RTL, spare register paired; not on 1.2's
+     - ``make eco-equiv`` (exit 0), ``make eco-equiv-base`` (exit 2)
+   * - Spares left by kind and clock, the others held to the plan
+     - ``make eco-spares``, ``eco-check-floorplan``, ``eco-check-cells``
+   * - Own checks on 1.3: scan flush, four-state reset, floorplan, cells, clock,
+       macro clocks, power and idle power
+     - ``make eco-checks`` (twelve steps)
+   * - DRC windows that the changed shapes cross
+     - sign-off record, DRC windows of release 1.3
+   * - Targets of 1.3
+     - goals of so-13 (17 of 17), and the release run so-14
+   * - Views of 1.3, LEF unchanged
+     - ``rebuilt`` of so-13, ``eco-abstract``, ``eco-views-check`` (125 checks)
+   * - Records renewed
+     - so-12 (pdec), so-13 (pdec-eco)
+
+Building releases 1.2 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit c4a8998 and release 1.1 commit 5b69a51. Each stays buildable:
+check it out in a clean clone, with an empty build folder, and run ``make signoff
+SIGNOFF_ARGS=--release``. ``signoff lock`` passes on both commits.
+
 Release 1.2
 -----------
 
