@@ -795,3 +795,92 @@ so-10.
      - ``b950fbcb...d963857e``
 
 The synthesized netlist is that of 1.1 (so-8 and so-9), since the RTL did not change.
+
+so-12, release 1.2 record with the testbench of release 1.3
+-----------------------------------------------------------
+
+``signoff run signoff/pdec.toml -j 8 --record`` at commit ab8d08b read release 1.2's
+layout as ``make layout`` had rebuilt it in the main build folder (DEF byte for byte
+so-10's) with the base testbench of release 1.3, whose ``ring_reset`` run times
+starts around a ring reset. It gave SIGNOFF PASS with 29 checks passed in 44
+minutes, and every recorded figure came out as before. The ``cfg_ack`` mutant is now
+caught, so the draw gave 28 of 30 and 17 of 20.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 1313 s
+   PASS  coverage     3 of 3 items passed, 1577 s
+   PASS  gatesim      24 of 24 items passed, 2291 s
+   PASS  drc          3 of 3 items passed, 2491 s
+   PASS  mutants      2 of 2 items passed, 2598 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+so-13, release 1.3 record
+-------------------------
+
+``signoff run signoff/pdec_eco.toml -j 10 --record`` at commit 4e343f9 read 1.3's
+layout (``make metal-eco``, run ec-2), the patched RTL synthesized alone as the
+netlist that ``equiv`` compares, and 1.3's design description with the twelve runs
+and five scenarios. It gave SIGNOFF PASS with 30 checks passed in 31 minutes,
+``frozen`` and the 17 goals of 1.3 among them, and wrote 1.3's rows of the record.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 371 s
+   PASS  frozen       10 of 10 items passed, 437 s
+   PASS  equiv        6 of 6 items passed, 462 s
+   PASS  coverage     3 of 3 items passed, 491 s
+   PASS  power        4 of 4 items passed, 1029 s
+   PASS  rtl          7 of 7 items passed, 1355 s
+   PASS  gatesim      24 of 24 items passed, 1488 s
+   PASS  clocks       16 of 16 items passed, 1583 s
+   PASS  drc          3 of 3 items passed, 1758 s
+   PASS  mutants      2 of 2 items passed, 1846 s
+   PASS  goals        17 of 17 items passed, 0 s
+   figures: bench_decode_cycles=4557 bench_resync_cycles=48 bench_passthrough_cycles=2 synth_cells=50840 die_area_um2=33473 core_area_um2=31898 cell_area_um2=8931.2 wire_length_um=4.8186e+05 power_mw=47.617 period_ns=0.941 setup_slack_ns=0.074882 hold_slack_ns=0.002527 timed_endpoints=67164 exceptions=11 excepted_endpoints=1052 max_delays_ns=0.941
+   SIGNOFF PASS pdec-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+``frozen`` found 0 cells added, removed, resized or moved and 24 nets routed again,
+with base layers, ports, pin shapes, pin order, outline and the layers V0, V7, M8,
+V8 and M9 as in so-10's layout. The synthesized netlist of the patched RTL has 50,840
+cells against 50,953 for 1.2's RTL, since synthesis maps the changed RTL anew; the
+layout's netlist is 1.2's with six spares connected, and ``equiv`` proved it equal
+to that netlist. Two more endpoints are timed (67,164 against 67,162); which two
+was not looked at. Setup, hold, skew, power and drop equal so-12's to
+within 0.001 ps and 0.01 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - so-12 (1.2)
+     - so-13 (1.3)
+   * - Setup, func SS / FF
+     - +74.881 / +232.194 ps
+     - +74.882 / +232.194 ps
+   * - Setup, shift SS
+     - +405.245 ps
+     - +405.245 ps
+   * - Hold, FF, func / shift
+     - +7.754 / +2.528 ps
+     - +7.754 / +2.527 ps
+   * - Clock skew, port registers from the mean, clock slew
+     - 40.863, 21.387 ps, 41.538 ps
+     - 40.862, 21.388 ps, 41.537 ps
+   * - Power, workload; clock; leakage
+     - 47.617; 4.124; 1.079 mW
+     - 47.617; 4.124; 1.079 mW
+   * - Wire length
+     - 481,611 um
+     - 481,857 um
+   * - Coverage, lines / branches
+     - 100% / 99.80%
+     - 100% / 99.80%
+   * - Mutants
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
