@@ -73,3 +73,10 @@ drc-9,61f1cd3,signoff-drc,,,,,0,,
 drc-8,61f1cd3,signoff-drc,,,,,0,,
 drc-2,61f1cd3,signoff-drc,,,,,0,,
 drc-17,61f1cd3,signoff-drc,,,,,0,,
+ec-2,5c21045,metal-eco,67.7,0,6.8,,0,,57521
+ee-1,4e56365,eco-equiv,,,,,,,
+ee-2,4e56365,eco-equiv-base,,,,,,,
+so-12,ab8d08b,signoff,74.9,0,2.5,0,0,,57521
+ml-1,9fb88bf,changed-layers,,,,,,,
+so-13,4e343f9,signoff,74.9,0,2.5,0,0,,57521
+ck-2,4e56365,eco-checks,,,,,,,
