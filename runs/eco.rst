@@ -643,3 +643,48 @@ to the plan of release 1.2, with only the six exempt from the tie rule.
      - 713
      - 6
      - 707
+
+Own checks
+~~~~~~~~~~
+
+``make eco-checks`` runs every own check of the block on 1.3's layout, views and
+RTL, each target of release 1.2 in a make of its own on ``build/eco``, which takes
+the layout, the patched RTL's netlist and 1.2's database as they are, so no check
+can start the ECO stage, synthesis or a stage of 1.2. Run ck-2, at commit 4e56365
+after so-13, passed all twelve steps in 24 minutes on a shared machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - abstract
+     - 1.3's LEF is ``views/pdec.lef`` byte for byte
+   * - floorplan, cells
+     - pass, the six spares of the edits exempt from the tie rule only
+   * - spares
+     - 6 in use, exactly the edits' six, 707 left
+   * - clock check
+     - pass on a report written from 1.3's routed database and its parasitics
+       (``scripts/clock_tree.tcl``); on 1.2's database the same script gives 1.2's
+       table within 0.36 ps
+   * - scan flush
+     - pass, 9 chains of 1.3's scan netlist
+   * - views-check
+     - 125 passed, 0 failed
+   * - four-state reset check
+     - pass on the patched RTL, 72 samples, ``u_seq.fail_seen`` among the sampled
+       registers
+   * - macro clocks, held state
+     - pass on 1.3's RTL with 1.3's testbench, all twelve runs
+   * - power check
+     - 47.562 mW against so-13's 47.617 mW (internal -0.08%, switching -0.54%)
+   * - idle power
+     - 22.054 mW (1.2: 22.053 mW, pw-8)
+   * - base layers
+     - pass, with the masks listed above
+
+``make eco-checks-faults`` shows each new part failing: the reset check with
+``fail_seen``'s reset removed, the floorplan check with spare13's edits left out of
+the list, the spare table on 1.2's layout, and the clock report with ``ring_clk``
+left out of the constraints.
