@@ -884,3 +884,117 @@ within 0.001 ps and 0.01 mW.
    * - Mutants
      - 28 of 30, 17 of 20
      - 28 of 30, 17 of 20
+
+so-14, release 1.3
+------------------
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--release`` ran in a fresh clone of commit
+af00c5d, the release commit of 1.3, with an empty build folder, an empty home folder
+and the Python environment that ``.ci/run`` makes. It rebuilt release 1.2 from the RTL
+to the GDS and its views, signed it off, ran its eight own checks, then made 1.3's
+layout with the metal-only ECO stage on that database, synthesized the patched RTL,
+built 1.3's views, signed 1.3 off and ran its twelve own checks and both equivalence
+jobs. Both configurations gave SIGNOFF PASS under the release bars, each with its
+record check against so-12 and so-13, and every own check passed. It took 100
+minutes, beside DRC runs of other seeds.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 6 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
+   8 passed, 0 failed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 6 s
+   PASS  frozen       10 of 10 items passed, 345 s
+   PASS  drc          3 of 3 items passed, 1495 s
+   PASS  mutants      2 of 2 items passed, 1566 s
+   PASS  goals        17 of 17 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pdec-eco: 31 passed; not applicable: antenna, levels, faults
+   spare cells: 713 in 44 groups, 82.2 um2, 6 taken into use
+   12 passed, 0 failed
+   eco-equiv-base: no pass for the 1.2 netlist against the 1.3 rtl (... Error 2)
+   4 passed, 0 failed
+   release 1.2: pass, release 1.3: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 in so-14
+     - The same as
+   * - 1.2 layout DEF (``eco.def``)
+     - ``c3ae22f5...``
+     - so-10, so-11
+   * - 1.2 synthesized netlist
+     - ``655da600...``
+     - so-10, so-11
+   * - 1.2 GDS (``eco.gds``)
+     - ``b950fbcb...``
+     - so-10, so-11
+   * - 1.3 layout DEF (``metal.def``)
+     - ``281a6229...``
+     - ec-1, ec-2
+   * - 1.3 GDS (``metal.gds``)
+     - ``99fe5fc8...``
+     - ec-1, ec-2
+   * - 1.3 netlist (``metal.v``, views ``pdec.v``)
+     - ``576e1822...``
+     - ec-2, so-13
+   * - 1.3 parasitics (views ``pdec.spef``)
+     - ``1aaa9e00...``
+     - so-13's build
+   * - patched RTL synthesized
+     - ``b67268c9...``
+     - so-13's build
+
+DRC windows of release 1.3
+--------------------------
+
+The changed shapes of 1.3 cross 27 of the die's 357 DRC windows (``make
+base-layers``, ``changed_layers.txt``): columns 9 to 20 in rows 3 to 12, from the
+sequencer's spare group at 115, 60 um to the east strip. Sign-off's own draw
+(so-13 and so-14 draw the same windows on the same GDS) reads 10 of them. Further
+draws with ``signoff run signoff/pdec_eco.toml --only drc --seed N`` on the 1.3 GDS
+were chosen from previews of seeds 1 to 118 (each draw's window files are cut
+before the deck runs) in the order of the changed windows they add, and run in full.
+All were clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Changed windows read
+     - New
+     - Verdict
+   * - default (so-13, so-14)
+     - 9,7 9,10 9,11 11,5 11,6 12,6 16,5 17,5 19,4 19,5
+     - 10
+     - PASS
+   * - seed 24
+     - 16, among them 19,3 and 20,5
+     - 11
+     - PASS, 1,576 s
+   * - seed 18
+     - 13
+     - 3 (9,8 9,9 11,7)
+     - PASS, 1,608 s
+   * - seed 6
+     - 8
+     - 1 (14,5)
+     - PASS, 1,558 s
+   * - seed 42
+     - 9
+     - 1 (20,4)
+     - PASS, 1,437 s
+
+26 of the 27 windows were read, all clean. Window 20,3 (198.1 to 208.0 um by 28.4
+to 37.9 um) lies on the die's east edge, where five new shapes on M3, M4 and V3
+were added, and none of the 118 previewed seeds draws it: sign-off's draw seldom
+takes a window of the edge ring (34 of the 107 windows of 1.2 that no seed read lie
+there). It is left unread by the kit's deck. The router's own check of the
+technology LEF's rules over the whole layout after the ECO's detailed routing and
+fill found no violation (``metal_final_drc.rpt`` empty), and sign-off's
+``routing`` check passed on the whole layout, but neither is the kit's DRC deck.
