@@ -81,7 +81,7 @@ ml-1,9fb88bf,changed-layers,,,,,,,
 so-13,4e343f9,signoff,74.9,0,2.5,0,0,,57521
 ck-2,4e56365,eco-checks,,,,,,,
 so-14,af00c5d,signoff,74.9,0,2.5,0,0,,57521
-drc-e24,4e343f9,signoff-drc,,,,,0,,
-drc-e18,4e343f9,signoff-drc,,,,,0,,
+drc-e24,ab8d08b,signoff-drc,,,,,0,,
+drc-e18,ab8d08b,signoff-drc,,,,,0,,
 drc-e6,4e343f9,signoff-drc,,,,,0,,
-drc-e42,4e343f9,signoff-drc,,,,,0,,
+drc-e42,9bf7db5,signoff-drc,,,,,0,,
