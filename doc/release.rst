@@ -29,7 +29,15 @@ Sign-off
 testbench gave SIGNOFF PASS, 29 checks passed, with every recorded figure as before
 (run so-12), and ``signoff run signoff/pdec_eco.toml --record`` on 1.3's layout gave
 SIGNOFF PASS, 30 checks passed, ``frozen`` and 17 goals among them (run so-13; sign-off
-record). The release run is so-14 (below).
+record). The release commit is af00c5d. ``make signoff SIGNOFF_ARGS=--release`` in a
+clean clone of it, with an empty build folder and an empty home folder, rebuilt 1.2
+from the RTL to the GDS and its views, made 1.3's layout from that database with the
+metal-only ECO stage, and gave SIGNOFF PASS under the release bars for both
+configurations: 30 checks passed for 1.2 and 31 for 1.3, ``lock``, ``rebuilt`` and
+``record`` among them and ``frozen`` and ``goals`` for 1.3. The eight own checks of
+1.2, the twelve of 1.3 and both equivalence jobs passed (run so-14, 100 minutes).
+Its layouts, netlists, parasitics and GDS are byte for byte those of so-10 (1.2) and
+ec-2 (1.3). The commits after af00c5d change documents and records only.
 
 .. list-table::
    :header-rows: 1
@@ -140,11 +148,31 @@ What each item of the release rests on:
    * - DRC windows that the changed shapes cross
      - sign-off record, DRC windows of release 1.3
    * - Targets of 1.3
-     - goals of so-13 (17 of 17), and the release run so-14
+     - goals of so-13 and so-14 (17 of 17)
+   * - 1.2's configuration still passes, and ``make signoff`` runs both from a
+       clean clone
+     - so-12, and the release run so-14
    * - Views of 1.3, LEF unchanged
      - ``rebuilt`` of so-13, ``eco-abstract``, ``eco-views-check`` (125 checks)
    * - Records renewed
      - so-12 (pdec), so-13 (pdec-eco)
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.2 stand, but for the mutants: sign-off's draw still counts five
+survivors, since it runs the testbench alone and they change no port, and each of
+them fails the held state check. Of the 27 DRC windows that 1.3's new shapes cross,
+26 were read by five draws of the kit's deck, all clean. Window 20,3 on the east
+edge was drawn by none of 118 previewed seeds; there only the router's own rule
+check and sign-off's ``routing`` check, both clean, have looked (sign-off record, DRC
+windows of release 1.3). The equivalence of 1.3 needs the spare register paired by
+name, and the same job on 1.2's netlist ends as no answer (exit 2), not as a
+disproof. Sign-off's ``frozen`` check can't hold M1, because it counts the new VIA12s
+inside cell pins as M1 wires, while the GDS shows the M1 mask unchanged. The model's
+resets serve cases with no bursts, one lifting size and the default configuration,
+and a codeword that leaves 8 to 16 cycles before a core reset is not covered. The
+router moved ten nets that the edits did not touch.
 
 Building releases 1.2 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
