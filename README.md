@@ -24,12 +24,15 @@ signoff/pdec_eco.toml. The layout picture below shows the changed nets in white.
 
 ![layout of release 1.3](doc/layout_eco.png)
 
-Release 1.3 is **signed off** on both configurations by the record runs so-12
-(`signoff run signoff/pdec.toml --record`, SIGNOFF PASS, 29 checks passed) and
-so-13 (`signoff run signoff/pdec_eco.toml --record`, SIGNOFF PASS, 30 checks
-passed, `frozen` and the 17 goals of 1.3 among them), runs/signoff.rst. The release
-run of `make signoff SIGNOFF_ARGS=--release` in a clean clone, which signs off 1.2
-and then 1.3, is so-14 (doc/release.rst). The release notes are in doc/release.rst.
+Release 1.3 is **signed off**. `make signoff SIGNOFF_ARGS=--release` in a clean
+clone of the release commit af00c5d, with an empty build folder and an empty home
+folder, rebuilt 1.2 from the RTL to the GDS, made 1.3 from it and gave **SIGNOFF
+PASS** under the release bars for both configurations (30 and 31 checks passed,
+`lock`, `rebuilt` and `record` among them, `frozen` and the 17 goals of 1.3 too),
+and every own check of both passed (run so-14). The records were renewed by so-12
+(`signoff run signoff/pdec.toml --record`) and so-13 (`signoff run
+signoff/pdec_eco.toml --record`), runs/signoff.rst. The release notes are in
+doc/release.rst.
 
 | Target | Specification | 1.2 (so-12) | 1.3 (so-13) |
 |---|---|---|---|
@@ -84,8 +87,10 @@ Open, each written down where it is measured:
 - Timing through the three SRAM macro types, power and IR drop rest on their
   typical-only views, and one set of RC rules serves both corners.
 - Sign-off's DRC reads 72 of the die's 357 windows a run. Ten further draws on the
-  release GDS, until no previewed seed added five windows, read 250 of them, all
-  clean; 107 were never read, half of them mostly over a macro (runs/signoff.rst).
+  1.2 GDS, until no previewed seed added five windows, read 250 of them, all
+  clean; 107 were never read, half of them mostly over a macro. Of the 27 windows
+  that 1.3's new shapes cross, five draws read 26, all clean; window 20,3 on the
+  east edge was drawn by none of 118 seeds (runs/signoff.rst).
 - Sign-off's mutant check still counts five survivors of its draw (28 of 30, 17 of
   20), because it runs the testbench alone and those five change no port. Each
   fails the held state check, which looks at registers and gated clock pins
