@@ -145,8 +145,9 @@ What each item of the release rests on:
    * - Own checks on 1.3: scan flush, four-state reset, floorplan, cells, clock,
        macro clocks, power and idle power
      - ``make eco-checks`` (twelve steps)
-   * - DRC windows that the changed shapes cross
-     - sign-off record, DRC windows of release 1.3
+   * - DRC windows that the changed shapes cross (27 of 27 read)
+     - sign-off record, DRC windows of release 1.3 (default draw, seeds 24, 18, 6,
+       42 and 111)
    * - Targets of 1.3
      - goals of so-13 and so-14 (17 of 17)
    * - 1.2's configuration still passes, and ``make signoff`` runs both from a
@@ -162,11 +163,9 @@ Known limitations
 
 Those of 1.2 stand, but for the mutants: sign-off's draw still counts five
 survivors, since it runs the testbench alone and they change no port, and each of
-them fails the held state check. Of the 27 DRC windows that 1.3's new shapes cross,
-26 were read by five draws of the kit's deck, all clean. Window 20,3 on the east
-edge was drawn by none of 118 previewed seeds; there only the router's own rule
-check and sign-off's ``routing`` check, both clean, have looked (sign-off record, DRC
-windows of release 1.3). The equivalence of 1.3 needs the spare register paired by
+them fails the held state check. All 27 DRC windows that 1.3's new shapes cross
+were read by six draws of the kit's deck, all clean, the one on the east edge only
+by seed 111 of 128 previewed (sign-off record, DRC windows of release 1.3). The equivalence of 1.3 needs the spare register paired by
 name, and the same job on 1.2's netlist ends as no answer (exit 2), not as a
 disproof. Sign-off's ``frozen`` check can't hold M1, because it counts the new VIA12s
 inside cell pins as M1 wires, while the GDS shows the M1 mask unchanged. The model's

@@ -85,3 +85,4 @@ drc-e24,ab8d08b,signoff-drc,,,,,0,,
 drc-e18,ab8d08b,signoff-drc,,,,,0,,
 drc-e6,4e343f9,signoff-drc,,,,,0,,
 drc-e42,9bf7db5,signoff-drc,,,,,0,,
+drc-e111,248f449,signoff-drc,,,,,0,,

@@ -958,7 +958,7 @@ base-layers``, ``changed_layers.txt``): columns 9 to 20 in rows 3 to 12, from th
 sequencer's spare group at 115, 60 um to the east strip. Sign-off's own draw
 (so-13 and so-14 draw the same windows on the same GDS) reads 10 of them. Further
 draws with ``signoff run signoff/pdec_eco.toml --only drc --seed N`` on the 1.3 GDS
-were chosen from previews of seeds 1 to 118 (each draw's window files are cut
+were chosen from previews of seeds 1 to 128 (each draw's window files are cut
 before the deck runs) in the order of the changed windows they add, and run in full.
 All were clean.
 
@@ -989,12 +989,13 @@ All were clean.
      - 9
      - 1 (20,4)
      - PASS, 1,437 s
+   * - seed 111
+     - 9
+     - 1 (20,3)
+     - PASS, 1,261 s
 
-26 of the 27 windows were read, all clean. Window 20,3 (198.1 to 208.0 um by 28.4
-to 37.9 um) lies on the die's east edge, where five new shapes on M3, M4 and V3
-were added, and none of the 118 previewed seeds draws it: sign-off's draw seldom
-takes a window of the edge ring (34 of the 107 windows of 1.2 that no seed read lie
-there). It is left unread by the kit's deck. The router's own check of the
-technology LEF's rules over the whole layout after the ECO's detailed routing and
-fill found no violation (``metal_final_drc.rpt`` empty), and sign-off's
-``routing`` check passed on the whole layout, but neither is the kit's DRC deck.
+All 27 windows were read by six draws, all clean. Window 20,3 (198.1 to 208.0 um by
+28.4 to 37.9 um), on the die's east edge, where five new shapes on M3, M4 and V3 lie,
+was the last: of 128 previewed seeds only seed 111 draws it, since sign-off's draw
+seldom takes a window of the edge ring (34 of the 107 windows of 1.2 that no seed
+read lie there).

@@ -88,9 +88,8 @@ Open, each written down where it is measured:
   typical-only views, and one set of RC rules serves both corners.
 - Sign-off's DRC reads 72 of the die's 357 windows a run. Ten further draws on the
   1.2 GDS, until no previewed seed added five windows, read 250 of them, all
-  clean; 107 were never read, half of them mostly over a macro. Of the 27 windows
-  that 1.3's new shapes cross, five draws read 26, all clean; window 20,3 on the
-  east edge was drawn by none of 118 seeds (runs/signoff.rst).
+  clean; 107 were never read, half of them mostly over a macro. All 27 windows
+  that 1.3's new shapes cross were read by six draws, all clean (runs/signoff.rst).
 - Sign-off's mutant check still counts five survivors of its draw (28 of 30, 17 of
   20), because it runs the testbench alone and those five change no port. Each
   fails the held state check, which looks at registers and gated clock pins
