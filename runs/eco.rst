@@ -582,9 +582,8 @@ Three runs of a scratch copy of the stage tried to make the change on fewer mask
 each with ``set_routing_layers -signal M2-M5`` before the incremental global route:
 with every touched net's wires destroyed as the stage does (m5), with only the
 wires of nets that lost a pin destroyed (m5lost), and with none destroyed (m5none).
-Each still changed the same twelve masks, since the router still moved neighbours
-and took the old wires off M6 and M7, and the slack through the changed nets at SS
-fell to 89.6, 98.4 and 99.7 ps against the release's 99.1 ps (t0, the stage as it
+Each still changed the same twelve masks (why shapes on M6 and M7 still changed
+was not traced), and the slack through the changed nets at SS came out at 89.6, 98.4 and 99.7 ps against the release's 99.1 ps (t0, the stage as it
 is, repeated the release's 99.1 ps and 409.9 um). The router did not make the change
 with fewer masks, so the release keeps the stage as it is.
 
