@@ -128,7 +128,7 @@ applies release 1.3's patches and runs its twelve testbench runs, takes the desi
 through synthesis, floorplan, grid, scan insertion and placement, proves the placed
 netlist equal to the RTL, runs the early sign-off check on the placed layout, holds it
 to the floorplan and scan targets and runs the four-state reset check. `.ci/run` installs the Python
-packages first. It takes about 16 minutes on 8 threads.
+packages first. It takes about 19 minutes on 8 threads.
 
 | Target | What it does |
 |---|---|
