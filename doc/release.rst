@@ -9,8 +9,10 @@ in 1.2, becomes ``FAIL_SEEN``, a sticky flag set when a codeword leaves with
 ``dec_pass`` low and cleared only by a core reset, so the paging software can see
 over the ring after a paging occasion that a codeword failed among several. Six
 spare cells and 36 edits of the metal and via layers make it on 1.2's routed layout,
-with no cell added, removed, moved, resized or swapped. Release 1.2's RTL, flow and
-scripts are unchanged, and ``make layout`` rebuilds 1.2's database byte for byte.
+with no cell added, removed, moved, resized or swapped. Release 1.2's RTL and layout
+flow are unchanged, and ``make layout`` rebuilds 1.2's database byte for byte. Some
+own checks and view rules gained options for 1.3 that leave 1.2's results as they
+were.
 The change is a set of patches in ``eco/fail_seen/``, which make applies to copies,
 with its own sign-off configuration ``signoff/pdec_eco.toml``.
 

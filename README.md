@@ -17,7 +17,7 @@ reads 0 in 1.2, is now `FAIL_SEEN`, a sticky flag that a codeword leaving with
 `dec_pass` low sets and only a core reset clears (doc/interface.rst,
 `FAIL_SEEN`). Six spare cells and 36 edits on 1.2's routed layout make it, with no
 cell added, removed, moved, resized or swapped, and new masks for V1 to V6 and M2 to
-M7 only. The abstract is 1.2's byte for byte. Release 1.2's RTL, flow and scripts
+M7 only. The abstract is 1.2's byte for byte. Release 1.2's RTL and layout flow
 are unchanged and rebuild 1.2's layout byte for byte; the change is a set of patches
 in eco/fail_seen/, applied by make to copies, with its own sign-off configuration
 signoff/pdec_eco.toml. The layout picture below shows the changed nets in white.
