@@ -47,8 +47,9 @@ a cell where it can. The stage works in this order:
    or swapped, or if an edit names a cell, pin or net that is not there, a pin
    that is already connected or a net that exists.
 #. It deletes the wires of every net that an edit touched, ends the
-   incremental global route and runs the detailed router, which routes only the
-   nets without wires. No cell is resized or added for timing: only spares and
+   incremental global route and runs the detailed router, which routes the
+   nets without wires and may also move neighbouring wires (ten nets in release
+   1.3). No cell is resized or added for timing: only spares and
    routing can mend it.
 #. It fills again, which must add nothing because no cell moved, compares the
    instances with the base once more, and runs the router's check.
@@ -573,7 +574,8 @@ instances alike, the 16 base layers alike after flattening.
 The change needs the twelve masks V1 to V6 and M2 to M7. Of the 24 nets whose
 shapes changed, 14 are the edits' nets and 10 are neighbours that the router moved
 (``_00339_``, ``_00616_``, ``_10158_``, ``_10304_``, ``_10306_``, ``_10329_``,
-``net4783``, ``spare06_flop0_scan`` and two more). Sign-off's ``frozen`` check
+``net4783``, ``spare06_flop0_scan``, ``_00228_`` and ``_10318_``), 1.2 um of wire
+in all, with ``_00228_`` now climbing to M5 and M6. Sign-off's ``frozen`` check
 holds V0, V7, M8, V8 and M9 to release 1.2's layout in every run of the
 configuration. M1 is not listed there, because that check counts the new VIA12s as
 M1 changes.
@@ -582,10 +584,13 @@ Three runs of a scratch copy of the stage tried to make the change on fewer mask
 each with ``set_routing_layers -signal M2-M5`` before the incremental global route:
 with every touched net's wires destroyed as the stage does (m5), with only the
 wires of nets that lost a pin destroyed (m5lost), and with none destroyed (m5none).
-Each still changed the same twelve masks (why shapes on M6 and M7 still changed
-was not traced), and the slack through the changed nets at SS came out at 89.6, 98.4 and 99.7 ps against the release's 99.1 ps (t0, the stage as it
+Each still changed the same twelve masks, and the slack through the changed nets at SS came out at 89.6, 98.4 and 99.7 ps against the release's 99.1 ps (t0, the stage as it
 is, repeated the release's 99.1 ps and 409.9 um). The router did not make the change
-with fewer masks, so the release keeps the stage as it is.
+with fewer masks, because the old wire of ``_10595_``, from the AND gate that fed
+``u_cdc.stat_held[38]`` to its ``D`` pin, climbs to M7 through a 0.13 um jog at
+192.2, 50.8 um, and the router deletes it whole once the net loses its load, even
+when the stage is told to keep the net's wires. M6, V6 and M7 therefore change
+whatever the new wires do. The release keeps the stage as it is.
 
 Spares
 ~~~~~~
