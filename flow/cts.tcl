@@ -220,7 +220,8 @@ proc chain_source {net} {
     if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
       return [expr {$inversions % 2 == 0 ? $inst : "NULL"}]
     }
-    if {[string match INV* $master]} {
+    # repair may put a clock inverter on a link that shares a functional net
+    if {[regexp {^(CK)?INV} $master]} {
       incr inversions
     } elseif {![string match BUF* $master]} {
       return NULL
@@ -252,7 +253,7 @@ proc remove_unloaded {net} {
         incr loads
       }
     }
-    if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
       return
     }
     set inst [$driver getInst]
