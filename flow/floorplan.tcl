@@ -211,24 +211,67 @@ proc ports_like {patterns} {
   return $names
 }
 
-set app_right [expr {$app_left + $app_width}]
-set lanes_left [expr {$app_right + $shift_band}]
-set ref_top [expr {$ref_bottom + $ref_height}]
-set middle [expr {[llength $scan_pins] / 2}]
-set ring_low [expr {[lindex $scan_pins $middle] + 2.0}]
-set ring_high [expr {[lindex $scan_pins [expr {$middle - 1}]] - 2.0}]
-set_io_pin_constraint -pin_names [ports_like {trs_*}] \
-  -region top:[format %.3f $pass_end]-[format %.3f [expr {$app_right + 1.0}]]
-set_io_pin_constraint -pin_names [ports_like {llr_*}] \
-  -region top:[format %.3f $lanes_left]-[format %.3f $msg_left]
-set_io_pin_constraint -pin_names [ports_like {seq_* clk rst_n}] \
-  -region left:[format %.3f [expr {$ref_top + 2.0}]]-[format %.3f [expr {$die_height - $pin_corner_keepout}]]
-set_io_pin_constraint -pin_names [ports_like {dec_* corr_*}] \
-  -region left:[format %.3f $pin_corner_keepout]-[format %.3f [expr {$ref_bottom - 2.0}]]
-set ring_pins [concat [ports_like {ring_* scan_en}] [list scan_in\[$scan_chains\] scan_out\[$scan_chains\]]]
-set_io_pin_constraint -pin_names $ring_pins \
-  -region right:[format %.3f $ring_low]-[format %.3f $ring_high]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
+if {$pin_places ne ""} {
+  set listed {}
+  set handle [open $pin_places]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] name layer edge x y width depth
+    if {[$block findBTerm $name] eq "NULL"} {
+      fail "$pin_places: $name is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    dict set listed $name [list $layer $x $y $width $depth]
+  }
+  close $handle
+
+  # each pin exactly as listed
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $listed $name]} {
+      fail "$pin_places has no place for port $name"
+    }
+    lassign [dict get $listed $name] layer x y width depth
+    set pins [$bterm getBPins]
+    set boxes [[lindex $pins 0] getBoxes]
+    if {[llength $pins] != 1 || [llength $boxes] != 1} {
+      fail "port $name has [llength $pins] pins"
+    }
+    set box [lindex $boxes 0]
+    set centre_x [expr {([micron [$box xMin]] + [micron [$box xMax]]) / 2}]
+    set centre_y [expr {([micron [$box yMin]] + [micron [$box yMax]]) / 2}]
+    set sizes [lsort -real [list [micron [$box getDX]] [micron [$box getDY]]]]
+    if {[[$box getTechLayer] getName] ne $layer || abs($centre_x - $x) > 0.0005 || abs($centre_y - $y) > 0.0005
+        || abs([lindex $sizes 0] - min($width, $depth)) > 0.0005 || abs([lindex $sizes 1] - max($width, $depth)) > 0.0005} {
+      fail "port $name placed at $centre_x $centre_y, listed at $x $y"
+    }
+  }
+  puts "floorplan: [dict size $listed] pins at the places of $pin_places"
+} else {
+  set app_right [expr {$app_left + $app_width}]
+  set lanes_left [expr {$app_right + $shift_band}]
+  set ref_top [expr {$ref_bottom + $ref_height}]
+  set middle [expr {[llength $scan_pins] / 2}]
+  set ring_low [expr {[lindex $scan_pins $middle] + 2.0}]
+  set ring_high [expr {[lindex $scan_pins [expr {$middle - 1}]] - 2.0}]
+  set_io_pin_constraint -pin_names [ports_like {trs_*}] \
+    -region top:[format %.3f $pass_end]-[format %.3f [expr {$app_right + 1.0}]]
+  set_io_pin_constraint -pin_names [ports_like {llr_*}] \
+    -region top:[format %.3f $lanes_left]-[format %.3f $msg_left]
+  set_io_pin_constraint -pin_names [ports_like {seq_* clk rst_n}] \
+    -region left:[format %.3f [expr {$ref_top + 2.0}]]-[format %.3f [expr {$die_height - $pin_corner_keepout}]]
+  set_io_pin_constraint -pin_names [ports_like {dec_* corr_*}] \
+    -region left:[format %.3f $pin_corner_keepout]-[format %.3f [expr {$ref_bottom - 2.0}]]
+  set ring_pins [concat [ports_like {ring_* scan_en}] [list scan_in\[$scan_chains\] scan_out\[$scan_chains\]]]
+  set_io_pin_constraint -pin_names $ring_pins \
+    -region right:[format %.3f $ring_low]-[format %.3f $ring_high]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage floorplan

@@ -25,7 +25,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(eval $(call stage,floorplan,flow/floorplan.tcl,$(PNR_NETLIST)))
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(PNR_NETLIST) flow/pins.tsv))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(BUILD)/floorplan.odb))
 $(eval $(call stage,spares,flow/spares.tcl,$(BUILD)/pdn.odb))
 $(eval $(call stage,swap,flow/scan_swap.tcl,$(BUILD)/spares.odb))
