@@ -2,8 +2,8 @@
 # The stage reads the ECO stage's database and a list of edits, and writes
 # its layout into a folder of its own. It reruns when the content of either
 # changes.
-ECO_CHANGES ?= eco/trial/changes.txt
-ECO_BUILD ?= $(dir $(BUILD))trial
+ECO_CHANGES ?= eco/changes.txt
+ECO_BUILD ?= $(dir $(BUILD))eco
 ECO_BASE_DB = $(BUILD)/eco.odb
 METAL_ENV = BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) ECO_CHANGES=$(ECO_CHANGES) ECO_BASE=eco \
 	SDC="$(PNR_SDC)" PLATFORM_DIR=$(PLATFORM_DIR)
@@ -38,3 +38,21 @@ metal-eco-cells: $(ECO_BUILD)/metal.odb
 	$(CHECK_CELLS) --def $(ECO_BUILD)/metal.def --floorplan-def $(BUILD)/swap.def --changes $(ECO_CHANGES)
 
 .PHONY: metal-eco-cells
+
+# every spare of the plan free in the layout, as long as the change list is empty
+spares-left: $(BUILD)/eco.odb
+	$(PYTHON) scripts/spares_left.py --def $(BUILD)/eco.def --spares $(BUILD)/spares.tsv --changes $(ECO_CHANGES)
+
+# The stage must run on the layout as made. With no edit listed it must
+# leave every mask as the base has it.
+eco-ready: metal-eco
+	@$(MAKE) --no-print-directory base-layers
+	@if grep -q '^[a-z]' $(ECO_CHANGES); then \
+	  echo "eco-ready: $(ECO_CHANGES) lists edits, so masks may change"; \
+	else \
+	  grep -q '^masks changed: none (' $(CHANGED_LAYERS_REPORT) || { grep '^masks' $(CHANGED_LAYERS_REPORT); \
+	    echo "eco-ready: an empty change list changed a mask"; exit 1; }; \
+	  echo "eco-ready: no edit, no mask changed"; \
+	fi
+
+.PHONY: spares-left eco-ready

@@ -1,8 +1,8 @@
 source flow/backend_settings.tcl
 set started [clock seconds]
 set base_stage [env_or ECO_BASE eco]
-set changes [env_or ECO_CHANGES eco/trial/changes.txt]
-set out [env_or ECO_BUILD [file dirname $build]/trial]
+set changes [env_or ECO_CHANGES eco/changes.txt]
+set out [env_or ECO_BUILD [file dirname $build]/eco]
 file mkdir $out
 open_scenes $base_stage
 
@@ -80,9 +80,6 @@ foreach line [split [read $handle] \n] {
   lappend edits [list $number {*}$words]
 }
 close $handle
-if {[llength $edits] == 0} {
-  fail "$changes holds no edit"
-}
 
 # timing before
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -246,8 +243,12 @@ dict for {mode files} $modes {
   foreach corner $corners {
     foreach side {max min} {
       set worst ""
-      foreach path [find_timing_paths -path_delay $side -scenes ${mode}_$corner -through $changed_nets \
-          -group_path_count 1] {
+      set paths {}
+      if {[llength $changed_nets] > 0} {
+        set paths [find_timing_paths -path_delay $side -scenes ${mode}_$corner -through $changed_nets \
+          -group_path_count 1]
+      }
+      foreach path $paths {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} {
           set worst $slack

@@ -1,0 +1,1 @@
+# edits of the next metal-only change, one a line (see flow/metal_eco.tcl); none yet
