@@ -4,6 +4,7 @@ PNR_CONSTRAINTS = $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard constraints/pdec
 PNR_ENV = BUILD=$(BUILD) NETLIST=$(PNR_NETLIST) SDC="$(PNR_SDC)" PLATFORM_DIR=$(PLATFORM_DIR)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 PICTURE ?= doc/layout.png
+PIN_PLACES = flow/pins.tsv
 
 .PHONY: spares scan-swap global-place scan-stitch picture grid-picture check-floorplan-faults check-place-faults FORCE
 
@@ -25,7 +26,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(eval $(call stage,floorplan,flow/floorplan.tcl,$(PNR_NETLIST) flow/pins.tsv))
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(PNR_NETLIST) $(PIN_PLACES)))
 $(eval $(call stage,pdn,flow/pdn.tcl,$(BUILD)/floorplan.odb))
 $(eval $(call stage,spares,flow/spares.tcl,$(BUILD)/pdn.odb))
 $(eval $(call stage,swap,flow/scan_swap.tcl,$(BUILD)/spares.odb))
@@ -102,3 +103,21 @@ check-place-faults: $(BUILD)/swap.odb
 
 early: $(BUILD)/place.odb
 	signoff run signoff/pdec.toml --early $(BUILD)/place.def
+
+# A pin list without clk, and one with rst_n off its track, must each stop
+# the floorplan with a finding.
+pins-faults: $(PNR_NETLIST)
+	@mkdir -p $(FAULT_DIR)/pins
+	@grep -v '^clk	' $(PIN_PLACES) > $(FAULT_DIR)/pins/missing.tsv
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "rst_n" { $$5 += 0.01 } { print }' $(PIN_PLACES) > $(FAULT_DIR)/pins/off_track.tsv
+	@for fault in missing off_track; do \
+	  dir=$(FAULT_DIR)/pins/$$fault; mkdir -p $$dir; \
+	  if BUILD=$$dir NETLIST=$(PNR_NETLIST) PIN_PLACES=$$dir.tsv SDC="$(PNR_SDC)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR) -exit flow/floorplan.tcl > $$dir/floorplan.log 2>&1; then \
+	    echo "$$fault: not caught"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL' $$dir/floorplan.log || { echo "$$fault: stopped without a finding"; exit 1; }; \
+	  echo "$$fault: $$(grep -m1 '^FAIL' $$dir/floorplan.log)"; \
+	done
+
+.PHONY: pins-faults

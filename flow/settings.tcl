@@ -55,7 +55,7 @@ set pass_pin_start 2.0
 set pin_corner_keepout 3.0
 # The places of the released abstract are kept, so that a new layout drops
 # into the top. Left empty, the placer chooses them within the groups.
-set pin_places flow/pins.tsv
+set pin_places [env_or PIN_PLACES flow/pins.tsv]
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
