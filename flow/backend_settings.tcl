@@ -38,7 +38,9 @@ set post_cts_setup_margin 60.0
 set hold_margin 5.0
 
 # routing
-set route_setup_margin 5.0
+# Global routes cost the scheduler's read-address paths 10 to 15 ps against
+# the placement estimate, so repair on them works to the release's setup target.
+set route_setup_margin 70.0
 set route_threads 8
 set route_end_iteration 64
 
