@@ -9,12 +9,13 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from pdec_model import block  # noqa: E402
 
-ORDER = ("cw", "llr", "dec", "trs", "corr", "ring", "stat", "bursts")
+ORDER = ("cw", "llr", "dec", "trs", "corr", "ring", "stat", "bursts", "reset")
 
 
 def lines(case):
     return {
-        "cw": [f"{lift:02x}{max_iter:02x}{iterations:02x}00" for lift, max_iter, iterations in case.codewords],
+        "cw": [f"{lift:02x}{max_iter:02x}{iterations:02x}{stat_dec:02x}"
+               for (lift, max_iter, iterations), stat_dec in zip(case.codewords, case.stat_dec)],
         "llr": [f"{last << 96 | data:025x}" for last, data in case.llr],
         "dec": [f"{passed << 33 | last << 32 | data:09x}" for passed, last, data in case.dec],
         "trs": [f"{first << 49 | last << 48 | data:013x}" for first, last, data in case.trs],
@@ -22,6 +23,7 @@ def lines(case):
         "ring": [f"{address:02x}{data:02x}" for address, data in case.ring],
         "stat": [f"{address:02x}{value:02x}" for address, value in sorted(case.status.items())],
         "bursts": [f"{beats:04x}0000" for beats in case.bursts],
+        "reset": [f"{kind:02x}{after:02x}{first:02x}{settled:02x}" for kind, after, first, settled in case.resets],
     }
 
 

@@ -28,6 +28,22 @@ class Block:
     def ring_write(self, address, data):
         self.ring.write(address, data)
 
+    def core_reset(self):
+        # the ring keeps its copy of the status until the first capture after the reset
+        self.ring.hold_status()
+        self.status.clear()
+        self.lift = ldpc.LANES
+        self.pending = []
+        self.config = self.ring.snapshot()
+        self.resync = Resync(self.config)
+
+    def ring_reset(self):
+        self.ring.reset()
+
+    def stat_dec_read(self):
+        self.ring.read(ring.STAT_FREQ)
+        return self.ring.read(ring.STAT_DEC)
+
     def seq_start(self, lift, restore=False):
         if lift in ldpc.LIFTS:
             self.lift = lift
@@ -62,6 +78,7 @@ class Block:
 
         self.status.iterations = result.iterations
         self.status.passed = result.passed
+        self.status.fail_seen |= not result.passed
         self.status.dec_count += 1
         words = result.words
         return [(int(result.passed), int(w == len(words) - 1), word) for w, word in enumerate(words)]
@@ -152,6 +169,8 @@ class Case:
     trs: list = field(default_factory=list)
     bursts: list = field(default_factory=list)
     corrections: list = field(default_factory=list)
+    stat_dec: list = field(default_factory=list)
+    resets: list = field(default_factory=list)
     status: dict = field(default_factory=dict)
 
 
@@ -180,6 +199,47 @@ def _burst_setup(scenario, writes):
     return setup
 
 
+RESET_KINDS = {"core": 1, "ring": 2}
+
+
+def _check_resets(scenario, resets):
+    if not resets:
+        return
+    codewords = scenario.get("codeword", [])
+    if scenario.get("burst"):
+        raise ValueError("resets are modelled in cases without bursts")
+    writes = scenario.get("config", {}).get("ring", [])
+    if len({c["lift"] for c in codewords}) > 1 or any("max_iter" in c for c in codewords) or writes:
+        raise ValueError("a case with resets keeps one lifting size and the default configuration")
+    for item in resets:
+        if item.get("kind") not in RESET_KINDS or not 0 <= item.get("after", -1) <= len(codewords):
+            raise ValueError(f"reset {item}: kind core or ring, after 0 to {len(codewords)} codewords")
+        if item.get("race") and (item["kind"] != "core" or item["after"] == 0):
+            raise ValueError(f"reset {item}: only a core reset after a codeword can meet its last word")
+
+
+def _reset_at(block, case, resets, index, earlier, lift):
+    """Resets between codewords index - 1 and index, with STAT_DEC read right after each and once settled."""
+    for item in (r for r in resets if r["after"] == index):
+        if item["kind"] == "core":
+            block.core_reset()
+        else:
+            block.ring_reset()
+
+        # With race, codeword index - 1 leaves in the cycle in which rst_n falls. The reset withdraws
+        # the request of any word captured after it before the ring can sample it.
+        if item.get("race"):
+            block.ring.status_copy = earlier
+        first = block.stat_dec_read()
+        block.ring.capture()
+        settled = block.stat_dec_read()
+        case.resets.append((RESET_KINDS[item["kind"]], index, first, settled))
+
+        # the bench starts again after a core reset
+        if item["kind"] == "core":
+            block.seq_start(lift)
+
+
 def run(scenario):
     """Stimulus and expected results of one scenario (a parsed TOML document)."""
     case = Case()
@@ -202,8 +262,14 @@ def run(scenario):
     lift = codewords[0]["lift"] if codewords else block.lift
     block.seq_start(lift, settings.get("restore", False))
 
+    resets = scenario.get("reset", [])
+    _check_resets(scenario, resets)
+    earlier = block.status_registers()
+
     # the bench writes DEC_CFG and sends a start whenever lift or max_iter changes
     for index, item in enumerate(codewords):
+        _reset_at(block, case, resets, index, earlier, lift)
+        earlier = block.status_registers()
         changed = item.get("max_iter", max_iter) != max_iter
         if changed:
             max_iter = item["max_iter"]
@@ -219,6 +285,8 @@ def run(scenario):
             words = block.llr_beat(last, data)
         case.dec += words
         case.codewords.append((item["lift"], max_iter, block.status.iterations))
+        case.stat_dec.append(block.status_registers()[ring.STAT_DEC])
+    _reset_at(block, case, resets, len(codewords), earlier, lift)
 
     channel = Channel()
     sent = (0, 0)

@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, fields
 
 NODE = 0x50
 
@@ -61,14 +61,19 @@ class Status:
     iterations: int = 0
     passed: bool = False
     len_err: bool = False
+    fail_seen: bool = False
     lift_err: bool = False
     dec_count: int = 0
     burst_count: int = 0
     abandon_count: int = 0
 
+    def clear(self):
+        for item in fields(self):
+            setattr(self, item.name, item.default)
+
     def registers(self):
         stat_dec = (self.iterations & 0x0F) | self.passed << 4 | self.len_err << 5
-        stat_dec |= self.lift_err << 7
+        stat_dec |= self.fail_seen << 6 | self.lift_err << 7
         return {
             STAT_FREQ: self.freq_out & 0xFF,
             STAT_FREQ + 1: (self.freq_out >> 8) & 0xFF,
@@ -85,10 +90,20 @@ class Ring:
     def __init__(self, status=None):
         self.status = status or Status()
         self.reset()
+        self.capture()
 
+    # status_copy is None while the ring's copy is within its age bound of the core's status
     def reset(self):
         self.registers = dict(DEFAULTS)
         self.shadow = {a: 0 for a in STATUS_ADDRESSES}
+        self.status_copy = dict(self.shadow)
+
+    def hold_status(self):
+        if self.status_copy is None:
+            self.status_copy = self.status.registers()
+
+    def capture(self):
+        self.status_copy = None
 
     def write(self, address, data):
         if address in MASKS:
@@ -98,7 +113,7 @@ class Ring:
         if address in self.registers:
             return self.registers[address]
         if address == STAT_FREQ:
-            self.shadow = self.status.registers()
+            self.shadow = self.status.registers() if self.status_copy is None else dict(self.status_copy)
         return self.shadow.get(address, 0)
 
     def frame(self, node, command, data):
