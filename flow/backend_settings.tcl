@@ -36,6 +36,16 @@ set clock_limit_slew 60.0
 # repair after the tree
 set post_cts_setup_margin 60.0
 set hold_margin 5.0
+# Hold repair may take the kit's delay cells, which the dont-use list bars
+# for every other repair. With buffers alone it needed 2,326 cells.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin args} {
+  set cells [get_lib_cells $::hold_delay_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $cells
+}
 
 # routing
 # Global routes cost the scheduler's read-address paths 10 to 15 ps against

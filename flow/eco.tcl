@@ -101,7 +101,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 spare_flops_free 1
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+repair_hold $eco_hold_margin -skip_cell_moves
 spare_flops_free 0
 
 # Unchanged cells are locked while the new and resized ones are legalized.

@@ -9,7 +9,7 @@ report_tns
 repair_design
 repair_timing -setup -setup_margin $post_cts_setup_margin
 spare_flops_free 1
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 spare_flops_free 0
 
 detailed_placement

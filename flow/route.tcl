@@ -23,7 +23,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 spare_flops_free 1
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 spare_flops_free 0
 detailed_placement
 check_placement

@@ -46,8 +46,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^hold\d+$} $name]} {
     continue
   }
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    fail "$name is a [[$inst getMaster] getName], not a buffer"
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    fail "$name is a [[$inst getMaster] getName], not a buffer or delay cell"
   }
   lappend buffers $name
 }
