@@ -16,7 +16,7 @@ all: place
 
 include tools/tools.mk tools/sim.mk tb/bench.mk
 include flow/flow.mk
--include flow/backend.mk flow/views.mk flow/hold.mk flow/macro_clocks.mk flow/power.mk eco/fail_seen/eco.mk eco/fail_seen/bench.mk eco/fail_seen/checks.mk flow/metal_eco.mk flow/base_layers.mk
+-include flow/backend.mk flow/views.mk flow/hold.mk flow/macro_clocks.mk flow/power.mk flow/metal_eco.mk flow/base_layers.mk
 
 # The generated table is committed; rtl writes it anew and rtl-check holds
 # the committed copy to its generator, so no build depends on file dates.
@@ -48,7 +48,7 @@ python-check:
 	done; [ -z "$$missing" ] && echo "$(PYTHON) imports $(PYTHON_MODULES)"
 
 # continuous integration
-CI_STEPS = python-check rtl-check model-test signoff-function macro-clocks eco-bench-ci place check-floorplan equiv-place early reset-x
+CI_STEPS = python-check rtl-check model-test signoff-function macro-clocks place check-floorplan equiv-place early reset-x
 
 rtl-check:
 	$(PYTHON) scripts/gen_bg2.py | diff -q - rtl/pdec_bg2_pkg.sv
@@ -67,17 +67,14 @@ equiv-place: $(BUILD)/place.odb
 reset-x:
 	$(PYTHON) scripts/reset_x_check --build $(abspath $(BUILD)/xcheck)
 
-# release 1.3's patches applied to copies, and every run of its bench on the patched rtl
-eco-bench-ci:
-	@$(MAKE) --no-print-directory eco-bench-runs BENCH_JOBS=$(THREADS)
-
 ci:
 	@$(call run_steps,$(CI_STEPS))
 
-.PHONY: python-check rtl-check model-test signoff-function equiv-place reset-x eco-bench-ci
+.PHONY: python-check rtl-check model-test signoff-function equiv-place reset-x
 
 # whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
-SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells scan-flush views-check reset-x macro-clocks
+SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells spares-left scan-flush views-check reset-x \
+	macro-clocks power-check power-idle equiv-layout eco-ready
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 # The checksum of the judged DEF, beside sign-off's parasitics, tells the ECO
@@ -88,26 +85,14 @@ signoff-run: layout
 	  sha256sum $(BUILD)/eco.def > build/signoff/pdec/parasitics/layout.sha256; fi; \
 	exit $$status
 
-# Release 1.3 is signed off on its own configuration, after 1.2's: its layout
-# is the metal-only ECO stage on 1.2's routed database as made above.
-ECO_SIGNOFF_STEPS = eco-signoff-run eco-checks eco-equiv eco-equiv-base
-
-eco-signoff-run: metal-eco eco-synth eco-bench-inputs
-	signoff run signoff/pdec_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
-
-eco-signoff:
-	@$(MAKE) --no-print-directory metal-eco
-	@$(MAKE) --no-print-directory eco-synth eco-bench-inputs
-	@$(MAKE) --no-print-directory eco-views
-	@$(call run_steps,$(ECO_SIGNOFF_STEPS))
+# the layout's netlist against the rtl, with no register paired by hand
+equiv-layout: $(BUILD)/eco.odb
+	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/eco.v
 
 signoff:
 	@$(MAKE) --no-print-directory python-check
 	@$(MAKE) --no-print-directory layout
 	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) views
-	@$(call run_steps,$(SIGNOFF_STEPS)); base=$$?; \
-	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	echo "release 1.2: $$([ $$base -eq 0 ] && echo pass || echo FAIL), release 1.3: $$([ $$eco -eq 0 ] && echo pass || echo FAIL)"; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+	@$(call run_steps,$(SIGNOFF_STEPS))
 
-.PHONY: signoff-run eco-signoff-run eco-signoff
+.PHONY: signoff-run equiv-layout

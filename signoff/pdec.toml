@@ -71,3 +71,43 @@ built = "build/pdec/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/pdec/views/*.sdc"
+
+# targets of the release
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.065
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 48.5
+
+[[goal]]
+figure = "placed_cells"
+max = 58463
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
+[[goal]]
+figure = "bench_decode_cycles"
+min = 4557
+max = 4557
+
+[[goal]]
+figure = "bench_resync_cycles"
+min = 48
+max = 48
+
+[[goal]]
+figure = "bench_passthrough_cycles"
+min = 2
+max = 2
