@@ -23,7 +23,8 @@ def lines(case):
         "ring": [f"{address:02x}{data:02x}" for address, data in case.ring],
         "stat": [f"{address:02x}{value:02x}" for address, value in sorted(case.status.items())],
         "bursts": [f"{beats:04x}0000" for beats in case.bursts],
-        "reset": [f"{kind:02x}{after:02x}{first:02x}{settled:02x}" for kind, after, first, settled in case.resets],
+        "reset": [f"{timing:02x}{bursts:02x}{kind:02x}{after:02x}{first:02x}{settled:02x}"
+                  for timing, bursts, kind, after, first, settled in case.resets],
     }
 
 

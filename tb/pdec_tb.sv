@@ -248,7 +248,7 @@ module pdec_tb;
   logic [31:0] corr_mem [0:LIST_DEPTH-1];
   logic [15:0] stat_mem [0:15];
   logic [31:0] burst_mem [0:LIST_DEPTH-1];
-  logic [31:0] reset_mem [0:15];
+  logic [47:0] reset_mem [0:15];
   int n_cw = 0;
   int n_llr = 0;
   int n_dec = 0;
@@ -1598,6 +1598,7 @@ module pdec_tb;
     stat_count_add[2] = 2;
     check_status();
     fail_at_reset();
+    fail_near_reset();
   endtask
 
   // the core is in reset: the ring gets its defaults back, then llr, trs and seq all wait for the first cycle with
@@ -1689,6 +1690,7 @@ module pdec_tb;
     core_abort = 1'b0;
     core_reset_into_b();
     fail_core_reset();
+    fail_burst_core_reset();
   endtask
 
   task automatic test_ring_reset();
@@ -1791,6 +1793,7 @@ module pdec_tb;
 
     ring_reset_starts();
     fail_ring_reset();
+    fail_burst_ring_reset();
   endtask
 
   // starts in the window after a ring reset
@@ -2275,8 +2278,13 @@ module pdec_tb;
   // FAIL_SEEN scenarios
   localparam logic [7:0] RESET_CORE = 8'h01;
   localparam logic [7:0] RESET_RING = 8'h02;
+  localparam logic [7:0] TIMED_RACE = 8'h01;
+  localparam logic [7:0] TIMED_AFTER = 8'h02;
+  localparam logic [7:0] TIMED_BEFORE = 8'h03;
 
   typedef struct packed {
+    logic [7:0] timing;
+    logic [7:0] bursts;
     logic [7:0] kind;
     logic [7:0] after;
     logic [7:0] first;
@@ -2362,6 +2370,67 @@ module pdec_tb;
     chatter_resume();
   endtask
 
+  // status crossing followed from the pins
+  // Every flop of the status handshake and of the reset handshake that gates it is mirrored, and a captured
+  // word is named by the clk edge that took it, so a codeword can be timed against the captures.
+  logic [2:0] follow_rst = '0;
+  logic       follow_core_down = 1'b1;
+  logic [2:0] follow_echo_core = '0;
+  logic [2:0] follow_ring_down_core = '0;
+  logic       follow_request = 1'b0;
+  logic [2:0] follow_ack_core = '0;
+  longint     follow_held = -1;
+  logic [1:0] follow_ring_rst = '0;
+  logic [1:0] follow_down_ring = '0;
+  logic       follow_echo = 1'b0;
+  logic [1:0] follow_request_ring = '0;
+  logic       follow_ack = 1'b0;
+  bit         follow_logging = 1'b0;
+  longint     follow_loads [$];
+
+  function automatic bit follow_free();
+    return !follow_core_down && !follow_echo_core[2] && !follow_ring_down_core[2] && !follow_request
+           && !follow_ack_core[2];
+  endfunction
+
+  always @(posedge clk) begin : status_follower_core
+    bit in_reset;
+    in_reset = !follow_rst[2];
+    follow_rst <= {follow_rst[1:0], rst_n === 1'b1};
+    follow_echo_core <= {follow_echo_core[1:0], follow_echo};
+    follow_ring_down_core <= {follow_ring_down_core[1:0], !follow_ring_rst[1]};
+    follow_ack_core <= {follow_ack_core[1:0], follow_ack};
+    if (in_reset)
+      follow_core_down <= 1'b1;
+    else if (follow_echo_core[2])
+      follow_core_down <= 1'b0;
+    if (in_reset || (follow_request && follow_ack_core[2]) || follow_ring_down_core[2])
+      follow_request <= 1'b0;
+    else if (follow_free())
+      follow_request <= 1'b1;
+    if (!in_reset && follow_free())
+      follow_held <= cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin : status_follower_ring
+    bit in_reset;
+    bit load;
+    in_reset = !follow_ring_rst[1];
+    load = follow_request_ring[1] && !follow_ack && !follow_down_ring[1];
+    follow_ring_rst <= {follow_ring_rst[0], ring_rst_n === 1'b1};
+    follow_down_ring <= {follow_down_ring[0], follow_core_down};
+    follow_request_ring <= {follow_request_ring[0], follow_request};
+    follow_echo <= !in_reset && follow_down_ring[1];
+    if (in_reset || follow_down_ring[1])
+      follow_ack <= 1'b0;
+    else if (load)
+      follow_ack <= 1'b1;
+    else if (!follow_request_ring[1])
+      follow_ack <= 1'b0;
+    if (!in_reset && load && follow_logging)
+      follow_loads.push_back(follow_held);
+  end
+
   // ring reset alone, then a read at once and the read after it
   task automatic fail_seen_ring_reset(int r);
     reset_line_t line;
@@ -2410,6 +2479,65 @@ module pdec_tb;
     end
   endtask
 
+  function automatic int bursts_before(int j);
+    int total;
+    total = 0;
+    for (int i = 0; i < j; i++)
+      total += burst_beats[i];
+    return total;
+  endfunction
+
+  task automatic send_burst_range(int from, int to);
+    for (int j = from; j < to; j++)
+      send_burst(j, bursts_before(j));
+  endtask
+
+  task automatic wait_corrections(int count);
+    while (mon_corr < count || burst_end_cycles.size() != 0)
+      @(posedge clk);
+  endtask
+
+  // a core reset while codeword k loads and a burst of random beats runs
+  task automatic reset_in_flight(int k);
+    fork
+      begin
+        for (int b = 0; b < cw_beats[k] && !core_abort; b++)
+          llr_beat(llr_mem[beats_before(k) + b][95:0], llr_mem[beats_before(k) + b][96]);
+      end
+      begin
+        for (int b = 0; b < 600 && !core_abort; b++)
+          trs_beat({16'($urandom), $urandom}, b == 0, 1'b0);
+      end
+      begin
+        while (!(cw_loading && cw_beat_count >= cw_beats[k] / 2) && !core_abort)
+          @(posedge clk);
+        if (!burst_active)
+          fail("bench: the core reset met no burst");
+        core_reset_assert();
+      end
+    join
+    llr_valid = 1'b0;
+    trs_valid = 1'b0;
+  endtask
+
+  // all but the last word of codeword k are taken, and the last waits at the port
+  task automatic hold_last_word(int k);
+    int taken;
+    dec_ready_force = 0;
+    send_codeword(k, beats_before(k), -1);
+    dec_ready_force = 1;
+    taken = 0;
+    while (taken < cw_words[k] - 1) begin
+      @(negedge clk);
+      if (dec_valid === 1'b1 && dec_ready === 1'b1)
+        taken++;
+    end
+    dec_ready_force = 0;
+    repeat (pick(2, 20)) @(negedge clk);
+    if (dec_valid !== 1'b1 || dec_last !== 1'b1 || mon_cw_out != k)
+      fail($sformatf("bench: the last word of codeword %0d is not waiting", k));
+  endtask
+
   // FAIL_SEEN rises with the failing codeword and stays set over the passing ones
   task automatic fail_sticky();
     bit bad;
@@ -2434,25 +2562,7 @@ module pdec_tb;
       fail("bench: fail_core_reset needs a failing codeword and a core reset after it");
     first_start(1'b0);
     send_with_status(0, 1);
-    fork
-      begin
-        for (int b = 0; b < cw_beats[1] && !core_abort; b++)
-          llr_beat(llr_mem[cw_beats[0] + b][95:0], llr_mem[cw_beats[0] + b][96]);
-      end
-      begin
-        for (int b = 0; b < 600 && !core_abort; b++)
-          trs_beat({16'($urandom), $urandom}, b == 0, 1'b0);
-      end
-      begin
-        while (!(cw_loading && cw_beat_count >= cw_beats[1] / 2) && !core_abort)
-          @(posedge clk);
-        if (!burst_active)
-          fail("bench: the core reset met no burst");
-        core_reset_assert();
-      end
-    join
-    llr_valid = 1'b0;
-    trs_valid = 1'b0;
+    reset_in_flight(1);
     fail_seen_core_reset(0);
     resume_after_reset(1);
     send_with_status(1, n_cw);
@@ -2521,7 +2631,6 @@ module pdec_tb;
   task automatic fail_at_reset();
     reset_line_t line;
     int last;
-    int taken;
     int from;
     bit bad;
     scenario_begin("fail_at_reset");
@@ -2529,11 +2638,11 @@ module pdec_tb;
     bad = 1'b0;
     for (int r = 0; r < n_reset - 1; r++) begin
       line = reset_line(r);
-      bad |= line.kind != RESET_CORE || line.after >= last;
+      bad |= line.kind != RESET_CORE || line.timing != 0 || line.after >= last;
     end
     line = reset_line(n_reset - 1);
-    bad |= n_reset < 1 || line.kind != RESET_CORE || line.after != n_cw || n_cw < 2 || cw_mem[last][4] !== 1'b0
-           || cw_mem[last - 1][6] !== 1'b0 || cw_words[last] < 2;
+    bad |= n_reset < 1 || line.kind != RESET_CORE || line.timing != TIMED_RACE || line.after != n_cw || n_cw < 2
+           || cw_mem[last][4] !== 1'b0 || cw_mem[last - 1][6] !== 1'b0 || cw_words[last] < 2;
     if (bad)
       fail("bench: fail_at_reset needs a core reset right after a failing codeword of two words or more, with FAIL_SEEN clear before it");
     first_start(1'b0);
@@ -2547,20 +2656,7 @@ module pdec_tb;
       from = line.after;
     end
     send_with_status(from, last);
-
-    dec_ready_force = 0;
-    send_codeword(last, beats_before(last), -1);
-    dec_ready_force = 1;
-    taken = 0;
-    while (taken < cw_words[last] - 1) begin
-      @(negedge clk);
-      if (dec_valid === 1'b1 && dec_ready === 1'b1)
-        taken++;
-    end
-    dec_ready_force = 0;
-    repeat (pick(2, 20)) @(negedge clk);
-    if (dec_valid !== 1'b1 || dec_last !== 1'b1 || mon_cw_out != last)
-      fail("bench: the last word of the failing codeword is not waiting");
+    hold_last_word(last);
 
     // dec_ready rises just after the next clk edge, and rst_n falls in the same cycle
     dec_ready_force = 1;
@@ -2570,6 +2666,171 @@ module pdec_tb;
       fail("bench: the last word was not taken in the cycle in which rst_n fell");
     fail_seen_core_reset(n_reset - 1);
     stat_count_add[0] = 0;
+    check_status();
+    scenario_end();
+  endtask
+
+  // The last word of codeword k goes in the cycle before a status capture (after) or in the cycle of one
+  // (before), and rst_n falls 8 to 16 cycles later. The capture comes at the third clk edge after the one at
+  // which the core's acknowledge synchronizer first shows the drop.
+  task automatic leave_near_reset(int k, bit capture_after, output longint captured, output longint reset_edge);
+    int lead;
+    longint taken;
+    hold_last_word(k);
+    lead = pick(8, 16);
+    follow_logging = 1'b1;
+    do @(negedge clk);
+    while (!(follow_ack_core == 3'b110 && !follow_request && !follow_core_down && !follow_echo_core[2]
+             && !follow_ring_down_core[2]));
+    follow_loads.delete();
+    captured = cycle + 3;
+    taken = captured - capture_after;
+    if (!capture_after)
+      @(negedge clk);
+    dec_ready_force = 1;
+    @(negedge clk);
+    dec_ready_force = 0;
+    repeat (lead - 1) @(posedge clk);
+    core_reset_assert();
+    dec_ready_force = -1;
+    if (mon_cw_out != k + 1)
+      fail($sformatf("bench: the last word of codeword %0d was not taken before the reset", k));
+    reset_edge = taken + lead;
+    $display("codeword %0d left at clk edge %0d, %0d cycles before rst_n fell, capture at edge %0d", k, taken,
+             lead, captured);
+  endtask
+
+  // the ring took the word captured at the planned edge, and the next one that it took came after the reset
+  function automatic void check_captures(longint captured, longint reset_edge);
+    if (follow_loads.size() < 2 || follow_loads[0] != captured || follow_loads[1] <= reset_edge + 4)
+      fail($sformatf("bench: the ring loaded the words of clk edges %p, the plan was edge %0d and none before the reset",
+                     follow_loads, captured));
+    follow_logging = 1'b0;
+  endfunction
+
+  // failing codewords leave 8 to 16 cycles before a core reset, timed against the status captures
+  task automatic fail_near_reset();
+    reset_line_t line;
+    longint captured;
+    longint reset_edge;
+    int from;
+    bit bad;
+    scenario_begin("fail_near_reset");
+    bad = n_reset < 1 || n_burst != 0;
+    from = 1;
+    for (int r = 0; r < n_reset; r++) begin
+      line = reset_line(r);
+      bad |= line.kind != RESET_CORE || (line.timing != TIMED_AFTER && line.timing != TIMED_BEFORE)
+             || line.after < from || line.after > n_cw || cw_mem[line.after - 1][4] !== 1'b0;
+      from = line.after + 1;
+    end
+    if (bad)
+      fail("bench: fail_near_reset needs core resets timed after failing codewords");
+    first_start(1'b0);
+    from = 0;
+    for (int r = 0; r < n_reset; r++) begin
+      line = reset_line(r);
+      send_with_status(from, line.after - 1);
+      leave_near_reset(line.after - 1, line.timing == TIMED_AFTER, captured, reset_edge);
+      fail_seen_core_reset(r);
+      check_captures(captured, reset_edge);
+      resume_after_reset(line.after);
+      from = line.after;
+    end
+    send_with_status(from, n_cw);
+    wait_case_done();
+    stat_count_add[0] = 0;
+    check_status();
+    scenario_end();
+  endtask
+
+  // a core reset while a codeword loads and a burst runs, between bursts of the case on its own settings
+  task automatic fail_burst_core_reset();
+    reset_line_t line;
+    scenario_begin("fail_burst_core_reset");
+    line = reset_line(0);
+    if (n_reset != 1 || line.kind != RESET_CORE || line.timing != 0 || line.after < 1 || line.after >= n_cw
+        || line.bursts < 1 || line.bursts >= n_burst || n_corr != n_burst || cw_mem[0][6] !== 1'b1 || n_ring == 0
+        || cw_lift[0] == 32)
+      fail("bench: fail_burst_core_reset needs a failing codeword, bursts on both sides of a core reset, settings and a lifting size other than 32");
+    first_start(1'b0);
+    fork
+      send_with_status(0, line.after);
+      send_burst_range(0, line.bursts);
+    join
+    wait_corrections(line.bursts);
+    reset_in_flight(line.after);
+    fail_seen_core_reset(0);
+    resume_after_reset(line.after);
+    fork
+      send_with_status(line.after, n_cw);
+      send_burst_range(line.bursts, n_burst);
+    join
+    wait_case_done();
+    stat_count_add[0] = 0;
+    check_status();
+    scenario_end();
+  endtask
+
+  // A ring reset while a codeword waits to leave and a burst of the case runs. The core keeps its settings, so the
+  // rest of the case runs on them while the ring reads back its defaults.
+  bit ring_reset_read = 1'b0;
+
+  task automatic fail_burst_ring_reset();
+    reset_line_t line;
+    int k;
+    int j;
+    scenario_begin("fail_burst_ring_reset");
+    line = reset_line(0);
+    k = line.after;
+    j = line.bursts;
+    if (n_reset != 1 || line.kind != RESET_RING || line.timing != 0 || k < 1 || k >= n_cw || j < 1 || j >= n_burst
+        || n_corr != n_burst || burst_beats[j] < 8 || cw_mem[0][6] !== 1'b1 || n_ring == 0 || cw_lift[0] == 32)
+      fail("bench: fail_burst_ring_reset needs a failing codeword, bursts on both sides of a ring reset, settings and a lifting size other than 32");
+    first_start(1'b0);
+    fork
+      send_with_status(0, k);
+      send_burst_range(0, j);
+    join
+    wait_corrections(j);
+
+    // the codeword's words and the second half of the burst wait for the reads after the reset
+    ring_reset_read = 1'b0;
+    dec_ready_force = 0;
+    fork
+      send_codeword(k, beats_before(k), -1);
+      begin
+        for (int b = 0; b < burst_beats[j]; b++) begin
+          if (b == burst_beats[j] / 2) begin
+            trs_valid = 1'b0;
+            wait (ring_reset_read);
+          end
+          trs_beat(trs_mem[bursts_before(j) + b][47:0], trs_mem[bursts_before(j) + b][49],
+                   trs_mem[bursts_before(j) + b][48]);
+        end
+        trs_valid = 1'b0;
+      end
+      begin
+        while (!(cw_in_block && burst_active && burst_beat >= 2))
+          @(posedge clk);
+        fail_seen_ring_reset(0);
+        if (!cw_in_block || mon_cw_out != k || !burst_active)
+          fail("bench: the codeword or the burst ended before the reads after the ring reset");
+        ring_reset_read = 1'b1;
+      end
+    join
+    dec_ready_force = -1;
+    codeword_status(k);
+    fork
+      send_with_status(k + 1, n_cw);
+      send_burst_range(j + 1, n_burst);
+    join
+    wait_case_done();
+    chatter_pause();
+    config_acquire();
+    check_registers();
+    config_release();
+    chatter_resume();
     check_status();
     scenario_end();
   endtask

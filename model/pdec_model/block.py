@@ -201,39 +201,104 @@ def _burst_setup(scenario, writes):
 
 RESET_KINDS = {"core": 1, "ring": 2}
 
+# How the bench places a core reset against the last word of the codeword before it: in the cycle in which
+# rst_n falls (race), or 8 to 16 cycles before it with a status capture right after the word (after) or with the
+# word taken in the cycle of a capture, so that none follows before the reset (before).
+RESET_TIMINGS = {"race": 1, "after": 2, "before": 3}
+
+
+def _reset_timing(item):
+    if item.get("race") and "capture" in item:
+        raise ValueError(f"reset {item}: race or capture, not both")
+    if item.get("race"):
+        return RESET_TIMINGS["race"]
+    if "capture" in item:
+        if item["capture"] not in ("after", "before"):
+            raise ValueError(f"reset {item}: capture after or before")
+        return RESET_TIMINGS[item["capture"]]
+    return 0
+
 
 def _check_resets(scenario, resets):
     if not resets:
         return
     codewords = scenario.get("codeword", [])
-    if scenario.get("burst"):
-        raise ValueError("resets are modelled in cases without bursts")
-    writes = scenario.get("config", {}).get("ring", [])
-    if len({c["lift"] for c in codewords}) > 1 or any("max_iter" in c for c in codewords) or writes:
-        raise ValueError("a case with resets keeps one lifting size and the default configuration")
+    bursts = scenario.get("burst", [])
+    if len({c["lift"] for c in codewords}) > 1 or any("max_iter" in c for c in codewords[1:]):
+        raise ValueError("a case with resets keeps one lifting size and one MAX_ITER")
+    position = (0, 0)
     for item in resets:
         if item.get("kind") not in RESET_KINDS or not 0 <= item.get("after", -1) <= len(codewords):
             raise ValueError(f"reset {item}: kind core or ring, after 0 to {len(codewords)} codewords")
-        if item.get("race") and (item["kind"] != "core" or item["after"] == 0):
-            raise ValueError(f"reset {item}: only a core reset after a codeword can meet its last word")
+        if bursts and "bursts" not in item:
+            raise ValueError(f"reset {item}: a case with bursts gives the bursts before each reset")
+        # a ring reset meets the burst that follows the ones before it
+        limit = len(bursts) - (item["kind"] == "ring" and bool(bursts))
+        if not 0 <= item.get("bursts", 0) <= limit:
+            raise ValueError(f"reset {item}: bursts 0 to {limit}")
+        if (item["after"], item.get("bursts", 0)) < position or item.get("bursts", 0) < position[1]:
+            raise ValueError(f"reset {item}: resets in the order of the codewords and bursts")
+        position = (item["after"], item.get("bursts", 0))
+        if _reset_timing(item) and (item["kind"] != "core" or item["after"] == 0):
+            raise ValueError(f"reset {item}: only a core reset after a codeword can be timed against its last word")
 
 
-def _reset_at(block, case, resets, index, earlier, lift):
-    """Resets between codewords index - 1 and index, with STAT_DEC read right after each and once settled."""
+class _Bursts:
+    """The scenario's bursts in order, with the channel and the last correction carried from one to the next."""
+
+    def __init__(self, items):
+        self.items = items
+        self.next = 0
+        self.channel = Channel()
+        self.sent = (0, 0)
+
+    def run(self, block, case, end):
+        while self.next < end:
+            index = self.next
+            item = self.items[index]
+            config = block.resync.config
+            if item.get("length", config.elements) != config.elements:
+                raise ValueError(f"burst {index}: length differs from TRS_LEN in force")
+            if "cinit" in item and tuple(item["cinit"]) != config.cinit:
+                raise ValueError(f"burst {index}: cinit differs from CINIT0..3 in force")
+
+            # draw the default initialisers first so the noise does not depend on them
+            rng = np.random.default_rng(item.get("seed", 0))
+            rng.integers(0, 1 << 31, 4)
+            symbols = burst_symbols(item, config.elements, config.cinit, self.channel, rng, self.sent)
+            beats = burst_beats(symbols, config.elements)
+            for first, last, data in beats:
+                case.trs.append((first, last, data))
+                correction = block.trs_beat(first, last, data)
+                if correction is not None:
+                    case.corrections.append(correction)
+                    self.sent = correction
+            case.bursts.append(len(beats))
+            self.next += 1
+
+
+def _reset_at(block, case, resets, bursts, index, earlier, lift):
+    """Resets between codewords index - 1 and index, with STAT_DEC read right after each and once settled.
+
+    The bursts before a reset run first. A core reset drops a burst in flight, which the bench makes of its own
+    beats, and a ring reset leaves the core's burst in flight to its end.
+    """
     for item in (r for r in resets if r["after"] == index):
+        bursts.run(block, case, item.get("bursts", 0))
         if item["kind"] == "core":
             block.core_reset()
         else:
             block.ring_reset()
 
-        # With race, codeword index - 1 leaves in the cycle in which rst_n falls. The reset withdraws
-        # the request of any word captured after it before the ring can sample it.
-        if item.get("race"):
+        # Without a capture after the last word of codeword index - 1, the ring keeps the word before it. In a
+        # race the reset withdraws the request of any word captured after it before the ring can sample it.
+        timing = _reset_timing(item)
+        if timing in (RESET_TIMINGS["race"], RESET_TIMINGS["before"]):
             block.ring.status_copy = earlier
         first = block.stat_dec_read()
         block.ring.capture()
         settled = block.stat_dec_read()
-        case.resets.append((RESET_KINDS[item["kind"]], index, first, settled))
+        case.resets.append((timing, item.get("bursts", 0), RESET_KINDS[item["kind"]], index, first, settled))
 
         # the bench starts again after a core reset
         if item["kind"] == "core":
@@ -264,11 +329,12 @@ def run(scenario):
 
     resets = scenario.get("reset", [])
     _check_resets(scenario, resets)
+    bursts = _Bursts(scenario.get("burst", []))
     earlier = block.status_registers()
 
     # the bench writes DEC_CFG and sends a start whenever lift or max_iter changes
     for index, item in enumerate(codewords):
-        _reset_at(block, case, resets, index, earlier, lift)
+        _reset_at(block, case, resets, bursts, index, earlier, lift)
         earlier = block.status_registers()
         changed = item.get("max_iter", max_iter) != max_iter
         if changed:
@@ -286,29 +352,9 @@ def run(scenario):
         case.dec += words
         case.codewords.append((item["lift"], max_iter, block.status.iterations))
         case.stat_dec.append(block.status_registers()[ring.STAT_DEC])
-    _reset_at(block, case, resets, len(codewords), earlier, lift)
+    _reset_at(block, case, resets, bursts, len(codewords), earlier, lift)
 
-    channel = Channel()
-    sent = (0, 0)
-    for index, item in enumerate(scenario.get("burst", [])):
-        config = block.resync.config
-        if item.get("length", config.elements) != config.elements:
-            raise ValueError(f"burst {index}: length differs from TRS_LEN in force")
-        if "cinit" in item and tuple(item["cinit"]) != config.cinit:
-            raise ValueError(f"burst {index}: cinit differs from CINIT0..3 in force")
-
-        # draw the default initialisers first so the noise does not depend on them
-        rng = np.random.default_rng(item.get("seed", 0))
-        rng.integers(0, 1 << 31, 4)
-        symbols = burst_symbols(item, config.elements, config.cinit, channel, rng, sent)
-        beats = burst_beats(symbols, config.elements)
-        for first, last, data in beats:
-            case.trs.append((first, last, data))
-            correction = block.trs_beat(first, last, data)
-            if correction is not None:
-                case.corrections.append(correction)
-                sent = correction
-        case.bursts.append(len(beats))
+    bursts.run(block, case, len(bursts.items))
 
     case.status = block.status_registers()
     return case

@@ -157,3 +157,121 @@ def test_timing_loop_scenarios_converge(name):
     target = round(0.004 * 65536)
     assert len(case.corrections) == 10
     assert all(abs(time - target) <= 4 for _, time in case.corrections[-6:])
+
+
+def failing_codeword(model, lift=8, seed=3):
+    llrs, _ = block.codeword_llrs("stubborn", lift, seed, max_iter=model.config.iterations)
+    for last, data in decoder.llr_beats(llrs):
+        words = model.llr_beat(last, data)
+    return words
+
+
+def test_fail_seen_sticky_and_resets():
+    model = block.Block()
+    model.seq_start(8)
+    for last, data in llr_stream(8)[0]:
+        model.llr_beat(last, data)
+    assert model.stat_dec_read() == 0x12
+
+    failing_codeword(model)
+    assert model.stat_dec_read() == 0x4A
+    for last, data in llr_stream(8, seed=2)[0]:
+        model.llr_beat(last, data)
+    assert model.stat_dec_read() == 0x52
+
+    # the ring's copy reads 0 after a ring reset until the next capture, and the core keeps the flag
+    model.ring_reset()
+    assert model.stat_dec_read() == 0
+    model.ring.capture()
+    assert model.stat_dec_read() == 0x52
+
+    # a core reset clears the flag, and the ring shows the old word until the first capture after it
+    model.core_reset()
+    assert model.stat_dec_read() == 0x52
+    model.ring.capture()
+    assert model.stat_dec_read() == 0
+
+
+def reset_case(resets, kinds=("stubborn", "clean", "stubborn", "clean")):
+    codewords = [{"lift": 12, "seed": 50 + i, "kind": kind} for i, kind in enumerate(kinds)]
+    return block.run({"codeword": codewords, "reset": resets})
+
+
+def test_reset_capture_timing():
+    case = reset_case([{"kind": "core", "after": 1, "capture": "after"},
+                       {"kind": "core", "after": 3, "capture": "before"}])
+    assert case.stat_dec == [0x4A, 0x12, 0x4A, 0x12]
+    assert case.resets == [(2, 0, 1, 1, 0x4A, 0), (3, 0, 1, 3, 0x12, 0)]
+    assert case.status[ring.STAT_DEC] == 0x12 and case.status[ring.DEC_COUNT] == 1
+
+    # a race gives the word before the codeword, as a capture before it does
+    race = reset_case([{"kind": "core", "after": 3, "race": True}])
+    assert race.resets == [(1, 0, 1, 3, 0x52, 0)]
+    plain = reset_case([{"kind": "core", "after": 3}])
+    assert plain.resets == [(0, 0, 1, 3, 0x4A, 0)]
+
+
+def test_ring_reset_keeps_core_settings():
+    scenario = {
+        "config": {"ring": [[0x03, 0x34]]},
+        "codeword": [{"lift": 24, "seed": 7, "kind": "stubborn", "max_iter": 5},
+                     {"lift": 24, "seed": 8, "kind": "stubborn"}],
+        "burst": [{"symbols": 2, "length": 40, "seed": 9, "freq": 0.002, "snr_db": 30.0},
+                  {"symbols": 2, "length": 40, "seed": 10, "freq": 0.002, "snr_db": 30.0}],
+        "reset": [{"kind": "ring", "after": 1, "bursts": 1}],
+    }
+    case = block.run(scenario)
+    assert [c[2] for c in case.codewords] == [5, 5]
+    assert case.resets == [(0, 1, 2, 1, 0, 0x45)]
+    assert case.bursts == [40, 40] and len(case.corrections) == 2
+    assert case.status[ring.BURST_COUNT] == 2
+
+
+def test_core_reset_restarts_bursts():
+    bursts = [{"symbols": 2, "length": 40, "seed": 11 + i, "freq": 0.002, "snr_db": 30.0} for i in range(3)]
+    scenario = {
+        "config": {"ring": [[0x03, 0x34]]},
+        "codeword": [{"lift": 20, "seed": 7, "kind": "stubborn", "max_iter": 4},
+                     {"lift": 20, "seed": 8, "kind": "clean"}],
+        "burst": bursts,
+        "reset": [{"kind": "core", "after": 1, "bursts": 2}],
+    }
+    case = block.run(scenario)
+    assert case.resets == [(0, 2, 1, 1, 0x44, 0)]
+    assert [c[2] for c in case.codewords] == [4, 2]
+    assert case.status[ring.BURST_COUNT] == 1 and case.status[ring.DEC_COUNT] == 1
+    assert case.status[ring.STAT_DEC] == 0x12
+
+    # the burst after the reset starts from cleared loops on the settings that the ring kept
+    fresh = block.Block()
+    for address, data in case.ring:
+        fresh.ring_write(address, data)
+    fresh.seq_start(20)
+    corrections = [fresh.trs_beat(*beat) for beat in case.trs[80:]]
+    assert [c for c in corrections if c is not None] == case.corrections[2:]
+    unbroken = block.run(dict(scenario, reset=[]))
+    assert unbroken.corrections[:2] == case.corrections[:2]
+    assert unbroken.corrections[2] != case.corrections[2]
+
+
+@pytest.mark.parametrize("resets", [
+    [{"kind": "ring", "after": 1, "capture": "after"}],
+    [{"kind": "core", "after": 0, "race": True}],
+    [{"kind": "core", "after": 1, "race": True, "capture": "before"}],
+    [{"kind": "core", "after": 1, "capture": "late"}],
+    [{"kind": "core", "after": 3}, {"kind": "ring", "after": 1}],
+])
+def test_reset_rules(resets):
+    with pytest.raises(ValueError):
+        reset_case(resets)
+
+
+def test_reset_rules_with_bursts():
+    burst = {"symbols": 1, "length": 40, "seed": 1, "snr_db": 30.0}
+    codeword = {"lift": 12, "seed": 1, "kind": "clean"}
+    with pytest.raises(ValueError):
+        block.run({"codeword": [codeword], "burst": [burst], "reset": [{"kind": "core", "after": 1}]})
+    with pytest.raises(ValueError):
+        block.run({"codeword": [codeword], "burst": [burst], "reset": [{"kind": "ring", "after": 1, "bursts": 1}]})
+    with pytest.raises(ValueError):
+        block.run({"codeword": [codeword, dict(codeword, max_iter=4)], "reset": [{"kind": "core", "after": 1}]})
