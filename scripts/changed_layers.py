@@ -2,6 +2,7 @@
 import argparse
 import collections
 import math
+import re
 import os
 import sys
 import time
@@ -141,18 +142,25 @@ def flat_xor(base, eco, keys, threads, tile):
 def touched_nets(path):
     """Nets that the ECO stage routed again, from its report."""
     nets = set()
-    inside = False
+    inside = ended = False
+    routed = None
     with open(path) as stream:
         for line in stream:
             fields = line.split("\t")
-            if fields[0] == "net":
+            found = re.match(r"metal eco: (\d+) edits, (\d+) nets to route$", line.strip())
+            if found:
+                routed = int(found.group(2))
+            elif fields[0] == "net":
                 inside = True
-            elif fields[0] == "total":
+            elif fields[0].strip() == "total":
+                ended = True
                 break
             elif inside:
                 nets.add(plain(fields[0]))
-    if not nets:
-        raise RuntimeError(f"{path} lists no net")
+    if routed is None or not ended:
+        raise RuntimeError(f"{path} has no count of nets to route or no table of nets")
+    if len(nets) != routed:
+        raise RuntimeError(f"{path} lists {len(nets)} nets, its count says {routed}")
     return nets
 
 
