@@ -52,50 +52,48 @@ set_false_path -hold -from $ring_registers -to [get_clocks clk]
 # clock arrival that the block's own constraints give that port at SS on the
 # eco layout, which is the reference register's late arrival for setup and its
 # early arrival for hold, less the clock path that it shares with the port's register.
-# clk reaches its registers 242.015 ps after the edge at its port, the mean at SS of the eco layout
-# ring_clk reaches its registers 120.475 ps after the edge at its port, the mean at SS of the eco layout
+# clk reaches its registers 264.422 ps after the edge at its port, the mean at SS of the eco layout
+# ring_clk reaches its registers 113.723 ps after the edge at its port, the mean at SS of the eco layout
 
 # pass-through bus
-set_input_delay -clock clk -max 686.440 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay -clock clk -min 222.590 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay -clock clk -max 189.710 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay -clock clk -min -248.740 [get_ports {pt_out_data[*] pt_out_valid}]
+set_input_delay -clock clk -max 710.030 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay -clock clk -min 243.820 [get_ports {pt_in_data[*] pt_in_valid}]
+set_output_delay -clock clk -max 167.320 [get_ports {pt_out_data[*] pt_out_valid}]
+set_output_delay -clock clk -min -271.160 [get_ports {pt_out_data[*] pt_out_valid}]
 
 # paging llrs
-set_input_delay -clock clk -max 636.440 [get_ports {llr_data[*] llr_valid llr_last}]
-set_input_delay -clock clk -min 222.590 [get_ports {llr_data[*] llr_valid llr_last}]
-set_output_delay -clock clk -max 130.960 [get_ports llr_ready]
-set_output_delay -clock clk -min -239.990 [get_ports llr_ready]
+set_input_delay -clock clk -max 660.030 [get_ports {llr_data[*] llr_valid llr_last}]
+set_input_delay -clock clk -min 243.820 [get_ports {llr_data[*] llr_valid llr_last}]
+set_output_delay -clock clk -max 117.320 [get_ports llr_ready]
+set_output_delay -clock clk -min -271.160 [get_ports llr_ready]
 
 # trs elements
-set_input_delay -clock clk -max 731.440 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_input_delay -clock clk -min 222.590 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_output_delay -clock clk -max 234.710 [get_ports trs_ready]
-set_output_delay -clock clk -min -248.740 [get_ports trs_ready]
+set_input_delay -clock clk -max 755.030 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_input_delay -clock clk -min 243.820 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_output_delay -clock clk -max 212.320 [get_ports trs_ready]
+set_output_delay -clock clk -min -271.160 [get_ports trs_ready]
 
 # sequencer
-set_input_delay -clock clk -max 731.440 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_input_delay -clock clk -min 222.590 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_output_delay -clock clk -max 234.710 [get_ports seq_ready]
-set_output_delay -clock clk -min -248.740 [get_ports seq_ready]
+set_input_delay -clock clk -max 755.030 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_input_delay -clock clk -min 243.820 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_output_delay -clock clk -max 198.110 [get_ports seq_ready]
+set_output_delay -clock clk -min -256.960 [get_ports seq_ready]
 
 # decoded words
-set_input_delay -clock clk -max 771.440 [get_ports dec_ready]
-set_input_delay -clock clk -min 222.590 [get_ports dec_ready]
-set_output_delay -clock clk -max 274.710 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31] dec_pass}]
-set_output_delay -clock clk -max 265.960 [get_ports {dec_last dec_valid}]
-set_output_delay -clock clk -min -239.990 [get_ports {dec_last dec_valid}]
-set_output_delay -clock clk -min -248.740 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31] dec_pass}]
+set_input_delay -clock clk -max 795.030 [get_ports dec_ready]
+set_input_delay -clock clk -min 243.820 [get_ports dec_ready]
+set_output_delay -clock clk -max 252.320 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
+set_output_delay -clock clk -min -271.160 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
 
 # corrections
-set_output_delay -clock clk -max 274.710 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
-set_output_delay -clock clk -min -248.740 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -max 252.320 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -min -271.160 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -max 4130.320 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_input_delay -clock ring_clk -min 110.860 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_output_delay -clock ring_clk -max 3881.770 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -122.950 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4122.970 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_input_delay -clock ring_clk -min 104.480 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_output_delay -clock ring_clk -max 3888.200 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -115.650 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out
