@@ -172,6 +172,17 @@ or below.
      - east
      - between the pins of chains 3 and 4
 
+Since release 1.4 the floorplan places every signal pin at the place listed in
+``flow/pins.tsv`` (layer, edge and centre of each of the 786 pins), which
+``scripts/pin_places.py`` wrote from the abstract of releases 1.2 and 1.3. The groups
+above are how those places were first chosen. Left to itself, the pin placer moved
+pins within their spans when the netlist changed, so a new layout would no longer
+drop into the top. The floorplan compares each placed pin with its listed layer,
+centre and size and stops on a port without a place or a listed pin that is not a
+port. ``make pins-faults`` shows a list without ``clk`` and one with ``rst_n`` off
+its track each stopping the floorplan with a finding. With ``pin_places`` set
+empty in ``flow/settings.tcl`` the placer chooses again within the groups.
+
 Every port but ``clk`` and ``ring_clk`` drives or is driven by a buffer of
 its own, added after the chains are stitched. The wire between a port and its
 buffer is kept out of repair, which would otherwise merge some port buffers
