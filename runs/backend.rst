@@ -462,6 +462,77 @@ of 60 ps lets the repair after the tree size those drivers, and be-14 ends at
 +67.2 ps. Sign-off gave be-14 +77.6 ps of setup at SS and +7.3 ps of hold at FF
 (so-p1, a run of the timing and layout groups).
 
+FAIL_SEEN in the RTL (release 1.4)
+----------------------------------
+
+Release 1.4 takes ``FAIL_SEEN`` into the sequencer's RTL and lays the block out
+afresh with the flow of 1.2, in the same outline and with the same pins. be-15 to
+be-19 took that RTL (391467d) from synthesis through the ECO stage, each in about
+ten minutes on 8 threads. Setup is the flow's own at SS after the ECO stage, and hold
+cells are counted by ``make hold-classes``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup, flow (ps)
+     - Hold cells
+     - Outcome
+   * - be-15
+     - none (the chain tracer's fix below)
+     - +65.5
+     - 1,577
+     - 786 pins moved, so the LEF differs from 1.3's on every pin
+   * - be-16
+     - pins at the places of 1.3's abstract
+     - +50.4
+     - 
+     - sign-off's slack check gave +61.6 ps at SS, under the 65 ps target
+   * - be-17
+     - repair on the global routes to a 70 ps setup margin
+     - +79.5
+     - 2,326
+     - over 1.2's 2,014 hold buffers
+   * - be-18
+     - as be-17, hold repaired on the global routes alone
+     - +92.0
+     - 2,341
+     - no fewer hold buffers
+   * - be-19
+     - as be-17, hold repair may take the kit's delay cells
+     - +91.2
+     - 1,870
+     - the layout of release 1.4
+
+The first run stopped in the clock tree stage: the trace of scan chain 5 ended
+after 205 of its 1,530 flops. Placement repair had put a ``CKINVDCx20`` on a
+link that shares a functional net (``u_trs_loop.corr_freq[14]``), and the tracer
+took only cells named ``INV*`` and ``BUF*``. It now takes clock inverters too, as
+does the sweep of buffers left without a load. No link of 1.2 held such a cell,
+or its trace would have stopped the same way.
+
+The pin placer places the pins of each group by the netlist, so the new netlist
+moved all 786 of them within their spans (be-15). The floorplan now takes every
+pin's layer and centre from ``flow/pins.tsv``, written from the abstract of 1.2 and
+1.3 (floorplan reference, Pin plan), and the LEF of be-16 on is 1.3's byte for byte.
+
+With 1.2's pins the placement came out differently again, and global routing cost
+the scheduler's read-address paths (``u_sched.fetch_index`` to ``next_read``,
+whose capture clock arrives 43 ps before the launch clock) 10 to 15 ps against the
+placement estimate. The repair on the global routes, whose margin was 5 ps, left
+them at +51.7 ps, and the flow ended at +50.4 ps. A margin of 70 ps there lets the
+repair size and buffer those paths (55 buffers), and be-17 ends at +79.5 ps.
+
+be-17 needed 2,326 hold buffers (BUFx2 and BUFx4), 312 more than 1.2. Of them
+319 sit on register paths between gated branches and all of those paths meet the
+hold margin without them on the extracted layout, so the estimates of placement and
+global routing made them. be-18 left hold repair to the global routes, and needed
+2,341. be-19 lets hold repair take the kit's delay cells ``HB1xp67`` to
+``HB4xp67`` (RVT), which the dont-use list bars for every other repair: it needs
+1,870 cells (1,400 of them ``HB1xp67``), and setup at SS ends at +91.2 ps, hold at
+FF at +7.7 ps. The hold buffer record classifies them.
+
 Open
 ----
 

@@ -16,9 +16,10 @@ ECO stage
 
 ``flow/metal_eco.tcl`` starts from the ECO stage's routed database of the base
 (``build/pdec/eco.odb``) and a committed list of edits (``ECO_CHANGES``, since
-release 1.3 ``eco/fail_seen/changes.txt``), and writes into a build folder of its
-own (``ECO_BUILD``, since release 1.3 ``build/eco``; the trial used
-``eco/trial/changes.txt`` and ``build/trial``). Each line of the list is one edit:
+release 1.4 ``eco/changes.txt``, which holds none; release 1.3 used
+``eco/fail_seen/changes.txt``), and writes into a build folder of its own
+(``ECO_BUILD``, ``build/eco``; the trial used ``eco/trial/changes.txt`` and
+``build/trial``). Each line of the list is one edit:
 
 .. list-table::
    :header-rows: 1
@@ -702,3 +703,37 @@ after so-13, passed all twelve steps in 24 minutes on a shared machine:
 ``fail_seen``'s reset removed, the floorplan check with spare13's edits left out of
 the list, the spare table on 1.2's layout, and the clock report with ``ring_clk``
 left out of the constraints.
+
+Release 1.4
+-----------
+
+Release 1.4 takes ``FAIL_SEEN`` into the RTL, model and testbench and lays the block
+out afresh, so the change of release 1.3 became the base. ``eco/fail_seen/``, the
+configuration ``signoff/pdec_eco.toml`` and the views of ``views/1.3`` left main, and
+the record above is what stays of them. Release 1.3 builds from its release commit
+af00c5d (release notes, Building earlier releases). Its spare register
+``spare37_flop0`` is free again in 1.4, with every other spare of the plan.
+
+The stage stays ready for the next change on 1.4's layout. The change list
+``eco/changes.txt`` holds no edit, and with it the stage routes nothing and leaves
+every mask as it was: ``make eco-ready``, a step of ``make signoff``, runs the stage
+on the routed database, then the base-layer check, and fails unless the listing
+finds no changed mask. Run er-1, at commit 36996bf on 1.4's layout (be-19), gave:
+
+.. code-block:: text
+
+   metal eco: 0 edits, 0 nets to route
+   metal eco: done in 60 s
+   base layers: PASS, 0 findings, 150920 components, 82 s
+   nets with shapes changed: 0
+   windows crossed by shapes of the ECO: 0 of 357, with shapes removed alone: 0
+   masks changed: none (0 of 18 routing layers)
+   eco-ready: no edit, no mask changed
+
+The stage's slacks before and after are equal in every scene. Two parts changed
+for it: the stage now accepts a list without edits, where it stopped before, and
+the listing reads the stage's count of nets to route, so a report with no net is
+read as such while one cut short or with a count that disagrees with its table
+stops it (seen on copies of 1.3's report cut after five lines and with the count
+15 for its 14 nets). On 1.2's database (so-10) the stage with the empty list
+changed no wire and no slack in 40 s.
