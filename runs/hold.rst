@@ -638,6 +638,77 @@ APP write registers held 37 of the 46 in 1.1. The scan ports grew by 9, on
 strip lie nearest the scan ports, so the stitch puts one at the head of seven of the
 nine chains (``scan_chains.txt`` of so-10). These paths are timed in mode shift alone.
 
+Release 1.4
+-----------
+
+Run ho-12 classified the ECO database of release 1.4 (be-19) with sign-off's FF
+parasitics of that layout (the physical groups' run before so-15), at commit 91de553.
+Hold repair may take the kit's delay cells since 1.4 (backend record, FAIL_SEEN in the
+RTL), so the classes count cells: 1,400 ``HB1xp67``, 306 ``HB4xp67``, 129 ``HB2xp67``,
+29 ``HB3xp67`` and 6 buffers. Repair inserted 760 after the clock tree and 1,110 on the
+global routes, and the ECO stage none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.2 (ho-11)
+     - 1.4, buffers alone (be-17)
+     - 1.4 (ho-12)
+     - Worst slack without them, 1.4
+   * - ``app_macro``
+     - 115
+     - 25
+     - 58
+     - +1.7 ps
+   * - ``msg_ref_macro``
+     - 183
+     - 52
+     - 56
+     - +8.4 ps
+   * - ``input_port``
+     - 1,006
+     - 1,266
+     - 552
+     - -25.8 ps
+   * - ``scan_link``
+     - 601
+     - 623
+     - 802
+     - -18.6 ps
+   * - ``scan_port``
+     - 44
+     - 41
+     - 41
+     - -89.1 ps
+   * - ``leaf_skew``
+     - 65
+     - 319
+     - 361
+     - +8.1 ps
+   * - total
+     - 2,014
+     - 2,326
+     - 1,870
+     -
+
+The be-17 column was classified with the router's own extraction. Where a class
+needs real delay, the delay cells take fewer cells than the buffers did: the input
+ports need 552 for the 1,266 buffers of be-17, with 333 of 407 endpoints still short
+without them. Two classes grew against 1.2:
+
+- ``leaf_skew`` grew by 296. Every one of its 361 cells is padding: each path meets
+  the hold margin without them, by 8.1 ps at worst. 208 of them lie between
+  registers behind the scheduler's path gate and registers behind the loader's load
+  gate (``u_sched.u_path_icg`` to ``u_ldr.u_load_icg``), whose capture clock comes
+  34.2 ps after the launch clock on average. be-17, with buffers alone, had the same
+  class at 319, so the cause is the new placement and tree, not the delay cells. The
+  repairs judged these paths on the estimates of placement and global routing, which
+  put them under the margin.
+- ``scan_link`` grew by 201, 179 of them against be-17. Of its 802 cells, 396 pad
+  links that meet the margin without them. Why hold repair took more delay cells
+  than buffers on these links was not studied.
+
 Extraction and checks
 ---------------------
 
