@@ -40,3 +40,16 @@ bench: $(BENCH_PROGRAM)
 			printf '%-28s FAIL %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m 1 'ERROR' $$log)"; failed=1; \
 		fi; \
 	done; exit $$failed; }
+
+# Hand mutants of the sequencer's FAIL_SEEN lines, each built with the bench and run through every run of
+# design.json, four builds at a time on one thread each. Every mutant must fail a run.
+MUTANTS_DIR = $(BUILD)/mutants
+FAIL_SEEN_MUTANTS ?= tests/mutants/fail_seen.txt
+
+.PHONY: mutants-fail-seen
+
+mutants-fail-seen: BENCH_JOBS = 1
+mutants-fail-seen:
+	$(PYTHON) scripts/hand_mutants.py --list $(FAIL_SEEN_MUTANTS) --source rtl/pdec_seq.sv --design design.json \
+		--work $(MUTANTS_DIR)/fail_seen --jobs 4 \
+		-- $(VERILATOR) $(VERILATOR_FLAGS) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES)
