@@ -488,7 +488,7 @@ cells are counted by ``make hold-classes``.
      - pins at the places of 1.3's abstract
      - +50.4
      - 
-     - sign-off's slack check gave +61.6 ps at SS, under the 65 ps target
+     - sign-off's slack check gave +61.6 ps at SS (sl-1), under the 65 ps target
    * - be-17
      - repair on the global routes to a 70 ps setup margin
      - +79.5
