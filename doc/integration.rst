@@ -153,13 +153,10 @@ arrival of the clock at the block's registers, each with a minimum of 0.
      - M9
      - 19 straps each across the full height, given under Supplies
 
-In mode shift every port is timed at 40% of the 10 ns period. The pass-through
-pins and the pins of chains 0 to 7 are placed at computed positions that never
-move. Every other group is held by the floorplan to a fixed stretch of its edge
-(floorplan reference, section Pin plan), and the pin placer orders the pins
-inside that stretch, so they can shift by a few micrometres when the netlist
-changes. The coordinates above are those of the so-10 layout (release 1.2), whose
-pins are those of 1.1.
+In mode shift every port is timed at 40% of the 10 ns period. Every pin stands
+where it stood in releases 1.1 to 1.3: since release 1.4 the floorplan places each
+one at its listed place and checks it there (floorplan reference, section Pin
+plan), so a new layout of the block keeps its LEF.
 
 Clocks
 ------
@@ -175,21 +172,21 @@ Clocks
    * - ``clk``
      - 941 ps
      - 10 ns
-     - 242 ps
-     - 152 ps
+     - 264 ps
+     - 162 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 120 ps
-     - 70 ps
+     - 114 ps
+     - 67 ps
 
 The mean arrival is the insertion delay from the clock pin to the block's
 registers, the midpoint of early and late arrival averaged over every register.
-The figures are those of run so-10 (release 1.2), measured in one session for
+The figures are those of run so-15 (release 1.4), measured in one session for
 each corner on the routed layout with its extracted parasitics when the views
-were written. Sign-off's clock check gave the same means within 1.2 ps (242 and
-152 ps for ``clk``, 119 and 70 ps for ``ring_clk``), a clock skew of 41 ps and
-port registers within 21 ps of the mean. The APP and message macros are clocked
+were written. Sign-off's clock check gave the same means within 1.3 ps (264 and
+162 ps for ``clk``, 113 and 67 ps for ``ring_clk``), a clock skew of 34 ps and
+port registers within 19 ps of the mean. The APP and message macros are clocked
 ahead of the registers (floorplan reference, Clock tree), which no port path
 sees.
 
@@ -200,9 +197,9 @@ register shares with it credited back. The hand-off constraint files write in,
 for every port, the arrival that gives that port the slack of the block's own
 constraints, so a top that times the block with them gets the same port slack as
 sign-off's constraints, within 1 ps (``make views-check`` compares the two on the
-netlist with its parasitics). In run so-10, at SS, the input delays of ``clk`` count from
-261.4 ps (setup) and 222.6 ps (hold), and its output delays from 235.3 to
-244.0 ps (setup) and 240.0 to 248.7 ps (hold). The top must clock its own
+netlist with its parasitics). In run so-15, at SS, the input delays of ``clk`` count from
+285.0 ps (setup) and 243.8 ps (hold), and its output delays from 257.7 to
+271.9 ps (setup) and 257.0 to 271.2 ps (hold). The top must clock its own
 registers on a port path near these arrivals.
 
 The block's constraints take 28 ps of setup and 8 ps of hold uncertainty on
@@ -255,9 +252,9 @@ A top must therefore derate the models' delay arcs as it derates its own cells
 (the hand-off constraint files do so with the block's ``set_timing_derate``
 lines, which apply to every cell of the top, the models included) and must not
 put a check derate on their setup and hold arcs. Left out, the 5% is missing at
-the outputs: in run so-10, in mode func at SS, the worst output slack of the model is
-135.26 ps for setup and 84.13 ps for hold with the derate on its arcs, against
-160.85 and 101.86 ps without, while the input slacks do not move
+the outputs: in run so-15, in mode func at SS, the worst output slack of the model is
+114.11 ps for setup and 84.64 ps for hold with the derate on its arcs, against
+139.82 and 103.52 ps without, while the input slacks do not move
 (``make views-check``).
 
 ``ring_clk`` is asynchronous to ``clk``, and the top need not hold any phase
@@ -318,10 +315,9 @@ chain with an odd number of flops shows its input inverted at ``scan_out``. The
 chains are stitched by location after placement and again in clock-leaf order
 after the clock tree, with their ends and lengths kept, so their order and
 lengths can change when the layout is rebuilt. The lengths below are those of
-the so-10 layout (release 1.2). Its 44 spare registers on ``clk`` and nine on
-``ring_clk`` lengthen the chains against 1.1 by five or six flops on each core
-chain and by nine on chain 8, so chains 1, 3, 4 and 6 now show their input true
-at ``scan_out`` and chain 8 shows it inverted.
+the so-15 layout (release 1.4), with the 44 spare registers on ``clk`` and nine on
+``ring_clk`` among the flops. Against release 1.2 and 1.3, chain 3 holds one flop
+more and now shows its input inverted at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -352,10 +348,10 @@ at ``scan_out`` and chain 8 shows it inverted.
      - true
    * - 3
      - ``clk``
-     - 1,530
+     - 1,531
      - 90.348
      - 90.156
-     - true
+     - inverted
    * - 4
      - ``clk``
      - 1,530
@@ -410,8 +406,8 @@ from the cell rails through M5 and M6 straps at 2.7 um and M7 and M8 straps at
 
 The static drop of each rail is limited to 2% of the supply. Sign-off's
 analysis, which feeds every M9 strap along its length, gave 0.47% inside the
-block on ``VDD`` at the workload's power in run so-10 (0.47% in 1.1 and 0.85% in
-1.0.1). The drop of the top's grid up to the straps adds to it, so 1.53% of the
+block on ``VDD`` at the workload's power in run so-15 (0.47% in 1.1 to 1.3 and 0.85%
+in 1.0.1). The drop of the top's grid up to the straps adds to it, so 1.53% of the
 supply is left to the top.
 
 Power
@@ -424,24 +420,24 @@ Power
      - Power
      - Run
    * - Whole block at the bench workload, sign-off
-     - 47.6 mW
-     - so-10
+     - 47.3 mW
+     - so-15
    * - Logic, clock tree and registers
-     - 18.3 mW
-     - so-10
+     - 18.0 mW
+     - so-15
    * - Eight SRAM macros, internal power of their typical views (clock pins 11.2 mW)
      - 12.3 mW
-     - so-10
+     - so-15
    * - Eight SRAM macros, specification's figures
      - 17 mW (1.5 mW for each APP macro, 3.0 mW for each message macro,
        2.0 mW for the reference macro)
      - limits
    * - Whole block idle, both clocks running, no traffic
-     - 22.1 mW (5.1 mW without the specification's macro figures)
-     - pw-8, ``make power-idle`` on so-10's layout
+     - 22.2 mW (5.2 mW without the specification's macro figures)
+     - pw-11, ``make power-idle`` on so-15's layout
    * - Energy of the bench workload (28,051 ns)
-     - 1,336 nJ
-     - so-10
+     - 1,327 nJ
+     - so-15
 
 The APP and message macros are clocked only in the cycles of their accesses.
 Their views charge each clock edge, so the block's power follows its traffic: at
@@ -450,13 +446,13 @@ the message macros accessed in 16%, and an idle block clocks none of them. The
 power record gives the split by unit, kind and clock group.
 
 Sign-off adds the specification's figure of each macro to the internal power
-that its typical view gives on the workload, so its 47.6 mW counts the macros at
+that its typical view gives on the workload, so its 47.3 mW counts the macros at
 29.3 mW, both figures together. The static drop of 0.47% was computed at that
-power. The top should plan its supply and its grid with 47.6 mW for a block that
-decodes and resyncs back to back, as the workload does, and with 22.1 mW for a
+power. The top should plan its supply and its grid with 47.3 mW for a block that
+decodes and resyncs back to back, as the workload does, and with 22.2 mW for a
 block that idles with its clocks running between paging occasions. Both cover
 either reading of the macros. Taking the macros at the specification's 17 mW
-alone gives 35.3 mW at the workload, and the fake macros' views are no better a
+alone gives 35.0 mW at the workload, and the fake macros' views are no better a
 guide to their real power than the specification. The placement stage checks
 the grid with the 17 mW alone. The workload runs back-to-back codewords at
 Z = 32, 24, 13 and 2, three of them for all ten iterations, with TRS bursts
@@ -553,6 +549,32 @@ release's sign-off configuration holds its own views to the ones it builds. The 
 takes release 1.3's GDS, netlist, parasitics, timing models and constraints, and
 keeps its floorplan, base layers and placement.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 has the function of release 1.3, with ``FAIL_SEEN`` now in the RTL, and a
+new layout built from it in the same outline with the same pins. It is a full mask
+set. ``FAIL_SEEN`` is held by the register ``u_seq.fail_seen$_SDFFE_PP0P_``
+(``SDFHx2`` on ``clk``, at 124.96, 47.79 um), which synthesis makes from the RTL, in
+place of the spare ``spare37_flop0`` of release 1.3. All 713 spare cells are free
+again, with their inputs tied, and the chains and their lengths are those of the new
+stitch (Scan chains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4 against release 1.3
+   * - ``pdec.lef``
+     - byte for byte the same, so the block drops into the top's floorplan
+   * - ``pdec.gds``, ``pdec.v``, ``pdec.spef``
+     - new: every layer, cell place and net
+   * - timing models, constraint files
+     - new, written from the new layout by the same rules (``views/``)
+
+The top takes every view except the LEF again, and reruns its own timing, LVS and
+DRC. No port, pin, clock, mode, register field or cycle count changed.
+
 What the top provides
 ---------------------
 
@@ -566,7 +588,7 @@ What the top provides
   ``clk`` and ``ring_clk``.
 - A ``VDD`` and a ``VSS`` connection to every M9 strap of the block, by M9
   straps of the top that overlap them, with a drop of at most 1.53% of the
-  supply up to the straps at 47.6 mW. M9 is the kit's top routing layer, so
+  supply up to the straps at 47.3 mW. M9 is the kit's top routing layer, so
   the abstract leaves the straps open on it.
 - Signal wires that reach the pins from outside the die edge on M4 (west and
   east) and M5 (north and south).
