@@ -82,9 +82,12 @@ held-state-fault-s1_single_every_edge: FAULT_FILE2 = pdec_trs_desc.sv
 held-state-fault-s1_single_every_edge: FAULT_EDIT2 = /^    s1_data <= trs_data;$$/ a \    s1_single <= single_now;
 held-state-fault-stat_free_early: FAULT_FILE = pdec_cdc.sv
 held-state-fault-stat_free_early: FAULT_EDIT = s/!stat_req \&\& !stat_ack_core;/!stat_req;/
+held-state-fault-stat_free_early: FAULT_PORT_RUNS = test=abandon,seed=7
 
 # Each fault leaves every port as it was, so all runs pass and only the
-# monitors can fail the check.
+# monitors can fail the check. Since release 1.4 the abandon run also sees
+# stat_free_early at the ports, in the ring's first read after a core reset,
+# so the runs that a fault may fail are listed with it.
 held-state-fault-%:
 	@rm -rf $(HELD_STATE_DIR)/faults/$* && mkdir -p $(HELD_STATE_DIR)/faults/$*/rtl
 	@cp rtl/*.sv $(HELD_STATE_DIR)/faults/$*/rtl/
@@ -96,8 +99,14 @@ held-state-fault-%:
 	done
 	@if $(call held_state_check,$(HELD_STATE_DIR)/faults/$*,$(HELD_STATE_DIR)/faults/$*/held_state.txt,$(call held_state_build,$(HELD_STATE_DIR)/faults/$*) --rtl $(HELD_STATE_DIR)/faults/$*/rtl) \
 	  > $(HELD_STATE_DIR)/faults/$*/check.log; then echo "$*: not caught"; exit 1; fi
-	@grep -q '^bench: all ' $(HELD_STATE_DIR)/faults/$*/check.log \
-	  || { echo "$*: $$(grep -m 1 '^FAIL' $(HELD_STATE_DIR)/faults/$*/check.log)"; exit 1; }
+	@runs=$$(sed -n 's/^run \([^:]*\): .*/\1/p' $(HELD_STATE_DIR)/faults/$*/check.log | sort); \
+	passed=$$(sed -n 's/^run \([^:]*\): BENCH PASS .*/\1/p' $(HELD_STATE_DIR)/faults/$*/check.log | sort); \
+	failed=$$(comm -23 <(echo "$$runs") <(echo "$$passed") | xargs); \
+	expected=$$(echo $(FAULT_PORT_RUNS) | xargs -n 1 | sort | xargs); \
+	[ -n "$$passed" ] && [ "$$failed" = "$$expected" ] \
+	  || { echo "$*: runs failed at the ports: $${failed:-none}, listed: $${expected:-none}"; exit 1; }; \
+	grep '^FAIL' $(HELD_STATE_DIR)/faults/$*/check.log | grep -Evq '^FAIL: [^:]*: (ERROR|BENCH FAIL|%Error)' \
+	  || { echo "$*: no monitor failed"; exit 1; }
 	@echo "$*: $$(grep -m 1 '^FAIL' $(HELD_STATE_DIR)/faults/$*/check.log)"
 
 # one fault at a time, since each build runs $(BENCH_JOBS) jobs
