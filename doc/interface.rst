@@ -460,7 +460,7 @@ so a multi-byte value read from 0x40 upwards is consistent.
    * - 0x44
      - ``STAT_DEC``
      - 3 to 0 iterations of the last codeword, 4 its pass, 5 ``LEN_ERR`` (sticky),
-       6 ``FAIL_SEEN`` (sticky, from release 1.3, reads 0 in release 1.2),
+       6 ``FAIL_SEEN`` (sticky),
        7 ``LIFT_ERR`` (sticky)
    * - 0x45
      - ``DEC_COUNT``
@@ -505,6 +505,15 @@ cycle in which ``rst_n`` falls, cycle 0. The block sees the reset from cycle 3
        ring dropped the previous acknowledge, 2.8 to 3.8 ns after that edge. The
        reset withdraws the request at the end of cycle 3, before the next
        ``ring_clk`` edge can sample it.
+   * - Last word taken 8 to 16 cycles before cycle 0
+     - set, and cleared at the end of cycle 3
+     - Set in the ring's copy when a status word captured after the last word
+       reaches the ring before the reset, as it does for a capture in the next
+       cycle. A word captured in the cycle in which the last word is taken does not
+       hold the flag, and with no capture after it before the reset the flag never
+       reaches the ring. The first read of 0x40 and then 0x44 after the reset returns
+       the copy as it stood, and the copy takes the reset values with the first
+       snapshot after the reset, as for a core reset alone.
    * - Core reset alone
      - cleared at the end of cycle 3, and 0 until a codeword fails after the reset
      - In its first cycle after the reset ends the ring still holds the last word
@@ -522,7 +531,10 @@ cycle in which ``rst_n`` falls, cycle 0. The block sees the reset from cycle 3
 
 No codeword leaves from cycle 4 until one sent after the reset has been decoded,
 because the reset drops the codeword in hand. None can therefore leave in the cycle
-in which the reset ends.
+in which the reset ends. A TRS burst in flight, the lifting size and the
+configuration change none of the outcomes above: a core reset drops the burst
+with the codeword, and a ring reset leaves the core's burst, its snapshot of the
+configuration and the flag as they are.
 
 Crossings
 ~~~~~~~~~
