@@ -190,11 +190,28 @@ Results
      - pass
      - held state check fails (hs-6)
 
+Release 1.4
+-----------
+
+Sign-off's draw on release 1.4 (so-15), whose testbench carries the ``FAIL_SEEN``
+scenarios, caught 28 of 30 and 18 of 20 and named four survivors: lane 25's main
+gate held open, the constant of ``chunk_stage``, ``u_trs_desc.accept`` stuck at 1 in
+the logic of ``s1_single`` and the check unit's gate enable stuck at 1. Each is one of
+the held state check's faults above, and ``make macro-clocks`` passed on 1.4's RTL.
+
+The ``stat_free`` mutant now fails at the ports too. ``fail_near_reset`` in the
+``abandon`` run reads the ring in its first cycle after a core reset that follows a
+failing codeword, and with the core capturing again while the ring still holds its
+acknowledge the ring reads 0x00 where the model gives 0x4a. ``make held-state-faults``
+required every run to pass with each fault, so it lists the ``abandon`` run with
+``stat_free_early`` as the one run that may fail, and still requires a monitor to
+fail. The other four faults list none.
+
 Not checked
 -----------
 
-- Sign-off's mutant check runs the testbench alone, so it still counts the five
-  mutants that only the held state check catches as survivors (sm-1).
+- Sign-off's mutant check runs the testbench alone, so it still counts the mutants
+  that only the held state check catches as survivors (five in sm-1, four in so-15).
 - The held state check holds the lane gates and the check unit's gate only. The
   gates of the shift networks and message path, the loader and the resync units
   are held by neither own check.
