@@ -86,3 +86,26 @@ drc-e18,ab8d08b,signoff-drc,,,,,0,,
 drc-e6,4e343f9,signoff-drc,,,,,0,,
 drc-e42,9bf7db5,signoff-drc,,,,,0,,
 drc-e111,248f449,signoff-drc,,,,,0,,
+be-15,d15ada2,layout,65.5,0,7.7,0,,,
+be-16,dadcf34,layout,50.4,0,7.8,0,,,
+sl-1,dadcf34,signoff-slack,61.6,0,7.7,,,,
+be-17,91969a0,layout,79.5,0,8.2,0,,,
+be-18,91969a0,layout,92.0,0,5.5,0,,,
+be-19,91de553,layout,91.2,0,7.7,0,,,
+er-1,36996bf,eco-ready,,,,,,,
+ho-12,91de553,hold-classes,,,,,,,
+so-p2,baab128,signoff-partial,99.7,0,7.8,,0,8872.5,57514
+so-15,db4d041,signoff,99.7,0,7.8,0,0,8872.5,57514
+drc14-2,baab128,signoff-drc,,,,,0,,
+drc14-19,baab128,signoff-drc,,,,,0,,
+drc14-28,baab128,signoff-drc,,,,,0,,
+drc14-15,baab128,signoff-drc,,,,,0,,
+drc14-8,baab128,signoff-drc,,,,,0,,
+drc14-7,baab128,signoff-drc,,,,,0,,
+drc14-14,baab128,signoff-drc,,,,,0,,
+drc14-11,baab128,signoff-drc,,,,,0,,
+drc14-1,baab128,signoff-drc,,,,,0,,
+drc14-9,baab128,signoff-drc,,,,,0,,
+pw-10,6eef2c9,power-check,,,,,,,
+pw-11,6eef2c9,power-idle,,,,,,,
+hm-1,db21dcc,mutants-fail-seen,,,,,,,
