@@ -681,7 +681,7 @@ after so-13, passed all twelve steps in 24 minutes on a shared machine:
      - 6 in use, exactly the edits' six, 707 left
    * - clock check
      - pass on a report written from 1.3's routed database and its parasitics
-       (``scripts/clock_tree.tcl``); on 1.2's database the same script gives 1.2's
+       (``scripts/clock_tree.tcl`` at af00c5d); on 1.2's database the same script gives 1.2's
        table within 0.36 ps
    * - scan flush
      - pass, 9 chains of 1.3's scan netlist
