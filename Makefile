@@ -67,6 +67,8 @@ equiv-place: $(BUILD)/place.odb
 reset-x:
 	$(PYTHON) scripts/reset_x_check --build $(abspath $(BUILD)/xcheck)
 
+# the testbench builds take every thread that CI is given
+ci: export BENCH_JOBS = $(THREADS)
 ci:
 	@$(call run_steps,$(CI_STEPS))
 
