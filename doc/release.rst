@@ -1,6 +1,190 @@
 Eudialyte-PDEC releases
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 has the function of release 1.3 from sources that hold it, laid out
+afresh. ``FAIL_SEEN`` (``STAT_DEC`` bit 6) is now a register of the sequencer's RTL, a
+field of the model and a plain field of the interface specification, and the
+testbench carries every ``FAIL_SEEN`` case in its twelve runs. The layout is built
+from the RTL by the flow of 1.2 in 1.3's outline with 1.3's pins, so the abstract is
+1.3's byte for byte and the top takes 1.4 as a drop-in. Every one of the 713 spare
+cells of the plan is free again. It is a full mask set.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-run SIGNOFF_ARGS=--record`` gave SIGNOFF PASS with 29 checks passed,
+the 17 goals of 1.4 among them, and renewed the record (run so-15, sign-off record).
+The release commit is df5f465. ``make signoff SIGNOFF_ARGS=--release`` in a clean
+clone of it, with an empty build folder and an empty home folder, built 1.4 from the
+RTL to the GDS and its views and gave SIGNOFF PASS under the release bars with 30
+checks passed, ``lock``, ``rebuilt``, ``goals`` and ``record`` among them, and all 13
+own steps passed (run so-16, 68 minutes). Its netlist, DEF and GDS are byte for byte
+those that so-15 read. The commits after df5f465 change documents, records, CI's
+thread count for the testbench builds and the held state faults' rule for a fault
+that a port shows (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (so-13)
+     - 1.4 (so-15)
+   * - Setup, func, SS / FF
+     - +74.882 / +232.194 ps
+     - +99.678 / +240.796 ps
+   * - Setup, shift, SS
+     - +405.2 ps
+     - +483.6 ps
+   * - Hold, FF, func / shift
+     - +7.754 / +2.527 ps
+     - +7.799 / +7.799 ps
+   * - Power at the bench workload
+     - 47.617 mW
+     - 47.311 mW
+   * - Power, idle with both clocks running
+     - 22.05 mW (``make eco-checks``)
+     - 22.18 mW (pw-11)
+   * - Static drop
+     - 0.47%
+     - 0.47%
+   * - SLVT share
+     - 5.0%
+     - 5.2%
+   * - Placed cells, spares among them
+     - 57,521, 713 (6 in use)
+     - 57,514, 713 (none in use)
+   * - Hold cells
+     - 2,014 (1.2's)
+     - 1,870
+   * - Wire length
+     - 481,857 um
+     - 477,456 um
+   * - Clock skew, port registers from the mean
+     - 40.9 ps, 21.4 ps
+     - 33.7 ps, 18.7 ps
+   * - Decode at Z = 32, resync, pass-through
+     - 4,557, 48 and 2 cycles
+     - the same
+   * - Coverage, lines / branches
+     - 100% / 99.8%
+     - 100% / 99.8%
+   * - Mutants, all / control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+   * - Outline, pins, abstract
+     - 208.008 x 160.920 um
+     - the same, LEF byte for byte 1.3's
+
+Setup and hold are non-negative in both modes at every corner, and worst setup at
+SS in mode func is above the 65 ps target. The port budgets and the outline are
+1.3's, and the IR drop stays under 2% per rail.
+
+Changes
+~~~~~~~
+
+- RTL: ``u_seq.fail_seen`` in ``rtl/pdec_seq.sv``, set by a codeword that leaves with
+  ``dec_pass`` low and cleared by the core reset, as 1.3's patch made it. The model,
+  the case generator and the testbench take 1.3's changes in place, and the
+  four-state reset check samples ``u_seq.fail_seen``.
+- Testbench: the five scenarios of 1.3 run inside the ``iterations``, ``core_reset``,
+  ``ring_reset``, ``reset_phase`` and ``abandon`` runs, with design.json's plusargs
+  unchanged, and bit 6 is compared with the model in all twelve. Three new scenarios
+  cover what 1.3 left open: failing codewords that leave 8 to 16 cycles before a core
+  reset (in ``abandon``), and a core reset and a ring reset each alone with a TRS
+  burst in flight at lifting sizes 20 and 24 with settings other than the defaults
+  (in ``core_reset`` and ``ring_reset``). The model now gives resets in cases with
+  bursts, settings and a lifting size of their own (verification reference).
+- Hand mutants of the new lines are in the base (``make mutants-fail-seen``).
+- Layout: the floorplan keeps every pin at the place of the released abstract
+  (``flow/pins.tsv``), repair on the global routes works to a 70 ps setup margin,
+  hold repair may take the kit's delay cells, and the clock tree stage's chain
+  tracer takes clock inverters. Each change and its cause is in the backend record.
+- ``make signoff`` signs off the one layout and runs every own check, now with the
+  spares left, power and idle power, the layout netlist's equivalence with the RTL
+  (no register paired) and ``make eco-ready``, which runs the metal-only ECO stage
+  with the empty change list ``eco/changes.txt`` and fails if a mask changes.
+- ``eco/fail_seen/``, ``signoff/pdec_eco.toml``, ``views/1.3`` and the clock report
+  script of 1.3's own checks left main. The metal-only ECO record keeps their
+  history.
+- ``make held-state-faults`` lets a fault list the runs that see it at the ports:
+  since 1.4 the ``abandon`` run also catches ``stat_free_early`` (survivor record).
+
+What each item of the release rests on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Test or run
+   * - ``FAIL_SEEN`` in the RTL, model, testbench and four-state reset bench
+     - commits 391467d, 7674d0e, d329c28; ``make model-test``; bench of so-15
+       (12 of 12)
+   * - Interface: bit 6 a plain field, the meeting cases of 1.3 kept and the new ones
+       added
+     - interface specification, ``FAIL_SEEN``
+   * - Five 1.3 scenarios in the base runs, bit 6 compared in all twelve
+     - bench of so-15 and of CI (``signoff-function``)
+   * - Failing codeword 8 to 16 cycles before a core reset
+     - scenario ``fail_near_reset`` in ``abandon``, case ``fail_near_reset``
+   * - Core reset and ring reset alone with a burst in flight, lifting size other than
+       32, settings other than the defaults
+     - scenarios ``fail_burst_core_reset`` (Z = 20) and ``fail_burst_ring_reset``
+       (Z = 24), model tests
+   * - Each scenario fails on an RTL without ``FAIL_SEEN``
+     - verification reference, ``FAIL_SEEN`` cases
+   * - Bench figures 4,557, 48 and 2 cycles, no check weakened
+     - bench and goals of so-15
+   * - Mutants on the new RTL, coverage
+     - mutants of so-15 (28 of 30, 18 of 20), ``make mutants-fail-seen`` (16 of 16),
+       coverage of so-15 (lines 100%, branches 99.8%)
+   * - Held state check in the base checks
+     - ``make macro-clocks`` (step of ``make signoff`` and CI)
+   * - Layout from the RTL with 1.2's flow, outline, pins and spare plan
+     - be-19, ``make check-floorplan``, ``check-cells``, ``spares-left`` (713 free)
+   * - LEF byte for byte 1.3's
+     - ``rebuilt`` of so-15 (``views/pdec.lef`` unchanged since 1.2)
+   * - Netlist of the layout equal to the RTL, no pairing
+     - ``make equiv-layout`` (exit 0), ``equiv`` and ``rtl`` of so-15
+   * - Hold cells at most 2,014, causes of the classes that grew
+     - ho-12 (1,870), hold buffer record
+   * - ECO stage ready: empty change list, masks unchanged
+     - ``make eco-ready`` (er-1, and in ``make signoff``)
+   * - 1.3 buildable from its release commit
+     - ``signoff lock`` passes at af00c5d; Building earlier releases
+   * - Own checks: scan flush, four-state reset, floorplan, cells and spares, clock,
+       macro clocks and held state, power and idle power, views
+     - ``make signoff`` of so-16
+   * - DRC windows, at least 1.2's 250
+     - sign-off record, DRC windows of release 1.4 (257 of 357, map of the 100 never
+       read)
+   * - Targets of 1.4
+     - goals of so-15 and so-16 (17 of 17)
+   * - Views of 1.4
+     - ``rebuilt`` of so-15, ``make views-check`` (125 checks)
+   * - Record renewed
+     - so-15
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of 1.2 stand, but for the mutants and the DRC windows. Sign-off's draw counts
+four survivors, since it runs the testbench alone and they change no port, and each
+fails the held state check. The deck read 257 of the 357 windows of 1.4's GDS over
+eleven draws; the other 100 were never read. 319 to 361 hold cells on register paths
+between gated branches meet the hold margin without them on the extracted layout
+(hold buffer record). Placed cells are 57,514 against a plan of about 50,000.
+
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is commit af00c5d, release 1.2 commit c4a8998 and release 1.1 commit
+5b69a51. Each stays buildable: check it out in a clean clone, with an empty build
+folder, and run ``make signoff SIGNOFF_ARGS=--release``. ``signoff lock`` passes on
+all three commits. Release 1.3's run builds 1.2 first and makes 1.3 from it.
+
 Release 1.3
 -----------
 

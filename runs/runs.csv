@@ -109,3 +109,6 @@ drc14-9,baab128,signoff-drc,,,,,0,,
 pw-10,6eef2c9,power-check,,,,,,,
 pw-11,6eef2c9,power-idle,,,,,,,
 hm-1,db21dcc,mutants-fail-seen,,,,,,,
+ci-9,df5f465,ci,,,,,,,
+so-16,df5f465,signoff,99.7,0,7.8,0,0,8872.5,57514
+hs-7,e72f5ca,held-state-faults,,,,,,,
