@@ -1,5 +1,8 @@
 BENCH_DIR = $(BUILD)/bench
 BENCH_JOBS ?= 4
+# The testbench's tasks compile into one large function, which took 7 minutes
+# at -O1 and 1 minute at -O0, while every run stays within seconds.
+BENCH_OPT ?= -O0
 BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_MODELS = $(sort $(wildcard models/*.sv)) tb/icg_cell.sv
@@ -9,7 +12,7 @@ VERILATOR ?= verilator
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY \
 	--x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
-	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+	-MAKEFLAGS "OPT_FAST=$(BENCH_OPT) OPT_GLOBAL=$(BENCH_OPT)"
 
 .PHONY: bench bench-build cases
 
