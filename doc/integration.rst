@@ -544,10 +544,10 @@ every base layer are release 1.2's (metal-only ECO record, Release 1.3).
        need a budget of their own and take the common one, which moves them by 9.7
        ps (SS) and 6.5 ps (FF). The ring outputs' minimum delay moves by 2.8 ps.
 
-Each file of ``views/1.3`` stands beside release 1.2's in ``views/``, and each
-release's sign-off configuration holds its own views to the ones it builds. The top
-takes release 1.3's GDS, netlist, parasitics, timing models and constraints, and
-keeps its floorplan, base layers and placement.
+Release 1.3's views stood in ``views/1.3`` beside release 1.2's in ``views/``, and
+they stay at its release commit af00c5d. The top took release 1.3's GDS, netlist,
+parasitics, timing models and constraints, and kept its floorplan, base layers and
+placement.
 
 Release 1.4
 ~~~~~~~~~~~
