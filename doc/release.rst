@@ -22,9 +22,10 @@ clone of it, with an empty build folder and an empty home folder, built 1.4 from
 RTL to the GDS and its views and gave SIGNOFF PASS under the release bars with 30
 checks passed, ``lock``, ``rebuilt``, ``goals`` and ``record`` among them, and all 13
 own steps passed (run so-16, 68 minutes). Its netlist, DEF and GDS are byte for byte
-those that so-15 read. The commits after df5f465 change documents, records, CI's
-thread count for the testbench builds and the held state faults' rule for a fault
-that a port shows (below).
+those that so-15 read. The commits after df5f465 change documents, records, the
+testbench builds (every thread that CI is given, and -O0, which took CI from 23 to
+18 minutes), the held state faults' rule for a fault that a port shows (below) and
+remove a script that only 1.3's own checks used.
 
 .. list-table::
    :header-rows: 1

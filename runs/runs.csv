@@ -112,3 +112,5 @@ hm-1,db21dcc,mutants-fail-seen,,,,,,,
 ci-9,df5f465,ci,,,,,,,
 so-16,df5f465,signoff,99.7,0,7.8,0,0,8872.5,57514
 hs-7,e72f5ca,held-state-faults,,,,,,,
+ci-10,e72f5ca,ci,,,,,,,
+ci-11,c323b3a,ci,,,,,,,

@@ -100,7 +100,7 @@ cases among them) and the macro clock and held state checks, takes the design
 through synthesis, floorplan, grid, scan insertion and placement, proves the placed
 netlist equal to the RTL, runs the early sign-off check on the placed layout, holds it
 to the floorplan and scan targets and runs the four-state reset check. `.ci/run` installs the Python
-packages first. It takes about 17 minutes on 8 threads.
+packages first. It takes about 18 minutes on 8 threads (run ci-11).
 
 | Target | What it does |
 |---|---|
