@@ -23,8 +23,8 @@ RTL to the GDS and its views and gave SIGNOFF PASS under the release bars with 3
 checks passed, ``lock``, ``rebuilt``, ``goals`` and ``record`` among them, and all 13
 own steps passed (run so-16, 68 minutes). Its netlist, DEF and GDS are byte for byte
 those that so-15 read. The commits after df5f465 change documents, records, the
-testbench builds (every thread that CI is given, and -O0, which took CI from 23 to
-18 minutes), the held state faults' rule for a fault that a port shows (below) and
+testbench builds (every thread that CI is given, and -O0, which took CI from 20.5 to
+18 minutes, ci-10 and ci-11), the held state faults' rule for a fault that a port shows (below) and
 remove a script that only 1.3's own checks used.
 
 .. list-table::
