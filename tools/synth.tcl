@@ -35,8 +35,18 @@ if {[llength $gates]} {
 # constraints
 # Port budgets count from the registers' mean clock arrival, so no clock tree is added
 # at the ports. A unit run has no constraints and takes one period for every clock.
+# The grade's file sets the period and the mode's file uses it: the reader runs
+# each file in a session of its own, so one file in the build folder sources
+# them in order, and the reader may open their folders.
 if {$::env(SYNTH_SDC) ne ""} {
-  read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+  set entry [open $out/constraints.sdc w]
+  set folders {}
+  foreach sdc $::env(SYNTH_SDC) {
+    puts $entry "source [file normalize $sdc]"
+    lappend folders -read_dir [file dirname [file normalize $sdc]]
+  }
+  close $entry
+  read_sdc -read_dir /opt/signoff {*}[lsort -unique -stride 2 -index 1 $folders] $out/constraints.sdc
   set_clock_latency 0 [all_clocks]
   set period {}
 } else {

@@ -18,18 +18,22 @@ DESIGN_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.js
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
-SYNTH_SDC = constraints/pdec_func.sdc
+SYNTH_SDC = $(GRADE_SDC) constraints/pdec_func.sdc
 SYNTH_KEEP = pdec_lane pdec_shift
 TOP_PARAMS = LANES=$(LANES)
 
 synth: $(SYNTH_NETLIST)
 
+# The reader only warns of a constraint line that it can't run (SDC-002), which
+# would leave synthesis without the grade's clock: such a line stops the build.
 $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	set -o pipefail; SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(SYNTH_SDC)" \
 	SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_PARAMS="$(addprefix -parameter ,$(TOP_PARAMS))" \
 	$(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@if grep 'SDC-002\] [^ ]*\.sdc:' $(SYNTH_DIR)/synth.log; then \
+	  rm -f $@; echo "FAIL: synthesis could not run a constraint line"; exit 1; fi
 
 # one unit alone, for its cell count and worst paths (make synth-unit UNIT=pdec_lane)
 UNIT ?= pdec_lane
