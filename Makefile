@@ -1,7 +1,6 @@
 # Eudialyte-PDEC build
 SHELL := /bin/bash
 PYTHON ?= python3
-BUILD ?= build/pdec
 THREADS ?= 8
 VIEW_JOBS ?= 4
 LANES ?= 32
@@ -9,6 +8,24 @@ LANES ?= 32
 ifneq ($(LANES),32)
 $(error LANES=$(LANES): the RTL as it stands supports 32 lanes only)
 endif
+
+# speed grade: base, clk at 941 ps (1.0625 GHz), or fast, clk at 800 ps
+# (1.25 GHz). The period stands in constraints/grade_$(GRADE).sdc, and the
+# rest that differs in flow/grade_$(GRADE).mk and the Tcl file that it names.
+GRADE ?= base
+GRADES = base fast
+ifneq ($(words $(filter $(GRADE),$(GRADES))),1)
+$(error GRADE=$(GRADE): the grades are $(GRADES))
+endif
+include flow/grade_$(GRADE).mk
+GRADE_SDC = constraints/grade_$(GRADE).sdc
+CLK_PERIOD_PS := $(shell sed -n 's/^set clk_period \([0-9.]*\)$$/\1/p' $(GRADE_SDC))
+ifeq ($(CLK_PERIOD_PS),)
+$(error $(GRADE_SDC) sets no clk_period)
+endif
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_LIMITS = signoff/$(SIGNOFF_NAME).limits.toml
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
 
 .PHONY: all rtl cases bench synth floorplan pdn place early equiv check-floorplan ci signoff views clean
 
@@ -53,11 +70,19 @@ CI_STEPS = python-check rtl-check model-test signoff-function macro-clocks place
 rtl-check:
 	$(PYTHON) scripts/gen_bg2.py | diff -q - rtl/pdec_bg2_pkg.sv
 
+# Each grade but the 1.0625 GHz one has a design description written from
+# design.json with its period; design-check holds the committed ones to it.
+grade-designs:
+	$(foreach grade,$(filter-out base,$(GRADES)),$(PYTHON) scripts/grade_design.py $(grade);)
+
+design-check:
+	$(foreach grade,$(filter-out base,$(GRADES)),$(PYTHON) scripts/grade_design.py $(grade) --check;)
+
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 signoff-function:
-	signoff run signoff/pdec.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-function -j $(THREADS)
 
 $(BUILD)/place.v: $(BUILD)/place.odb ;
 
@@ -72,7 +97,7 @@ ci: export BENCH_JOBS = $(THREADS)
 ci:
 	@$(call run_steps,$(CI_STEPS))
 
-.PHONY: python-check rtl-check model-test signoff-function equiv-place reset-x
+.PHONY: python-check rtl-check grade-designs design-check model-test signoff-function equiv-place reset-x
 
 # whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
 SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells spares-left scan-flush views-check reset-x \
@@ -82,9 +107,9 @@ SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells spares-left 
 # The checksum of the judged DEF, beside sign-off's parasitics, tells the ECO
 # stage whether they belong to its input.
 signoff-run: layout
-	signoff run signoff/pdec.toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
-	if [ -d build/signoff/pdec/parasitics ]; then \
-	  sha256sum $(BUILD)/eco.def > build/signoff/pdec/parasitics/layout.sha256; fi; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
+	if [ -d $(SIGNOFF_OUT)/parasitics ]; then \
+	  sha256sum $(BUILD)/eco.def > $(SIGNOFF_OUT)/parasitics/layout.sha256; fi; \
 	exit $$status
 
 # the layout's netlist against the rtl, with no register paired by hand
@@ -98,3 +123,23 @@ signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS))
 
 .PHONY: signoff-run equiv-layout
+
+# A routed layout of another grade (by default the 1.0625 GHz one) timed
+# under this grade's constraints at SS and FF in both modes, with its
+# sign-off parasitics, and its failing endpoints classed by unit and cause:
+# make GRADE=fast grade-trial
+TRIAL_LAYOUT ?= build/pdec
+TRIAL_PARASITICS ?= build/signoff/pdec/parasitics
+TRIAL_OUT = $(BUILD)/trial
+
+grade-trial:
+	@mkdir -p $(TRIAL_OUT)
+	@for mode in func shift; do for corner in SS FF; do \
+	  TRIAL_DB=$(TRIAL_LAYOUT)/eco.odb TRIAL_SPEF=$(TRIAL_PARASITICS)/$$corner.spef TRIAL_CORNER=$$corner \
+	  TRIAL_MODE=$$mode TRIAL_OUT=$(TRIAL_OUT) GRADE_SDC=$(GRADE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) -exit scripts/grade_trial.tcl > $(TRIAL_OUT)/$${mode}_$$corner.log 2>&1 || \
+	    { tail -n 5 $(TRIAL_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/grade_trial.py $(TRIAL_OUT) | tee $(TRIAL_OUT)/classes.txt
+
+.PHONY: grade-trial

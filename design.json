@@ -49,7 +49,7 @@
   "model": "model/pdec_model",
   "macros": ["fakeregfile_64x64", "fakeram7_64x256", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/pdec_func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/grade_base.sdc", "constraints/pdec_func.sdc"]},
   "goal": {"figure": "bench_decode_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": ["TS 38.212, section 5.3.2 and Table 5.3.2-3", "TS 38.211, section 5.2.1"]}
 }

@@ -21,7 +21,7 @@ set_load 5 [all_outputs]
 # asynchronous resets
 # rst_n and ring_rst_n are asynchronous at the pins and reach only the first stage of their
 # synchronizers, so the path is bounded to one core period instead of being timed to a clock.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # hold has no meaning for an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -32,8 +32,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # because scan_en is timed against both clocks in shift mode and must keep its own budget.
 set core_registers [all_registers -clock clk -clock_pins]
 set ring_registers [all_registers -clock ring_clk -clock_pins]
-set_max_delay 941 -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
-set_max_delay 941 -ignore_clock_latency -from $ring_registers -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from $ring_registers -to [get_clocks clk]
 # the two clocks have no phase relation, so a hold check between their registers means nothing.
 set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
 set_false_path -hold -from $ring_registers -to [get_clocks clk]

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # scan_en is held low in functional mode, so only capture paths are timed
@@ -52,8 +52,8 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_in_ready ring_out_data[*] ring
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out
 # carries no function, so both are bounded to one core period instead of timed to a budget.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # hold of the chains matters only while they shift, and shift mode times it.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -1,6 +1,6 @@
 BACKEND_INPUTS = flow/backend_settings.tcl $(PNR_CONSTRAINTS) constraints/pdec_shift.sdc
 CLOCK_CHECK = $(BUILD)/reports/clock_check.txt
-export ECO_PARASITICS ?= build/signoff/pdec/parasitics
+export ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 ECO_SPEF = $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_PARASITICS)/layout.sha256)
 
 .PHONY: cts post-cts route finish eco layout check-clock check-clock-faults

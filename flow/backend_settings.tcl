@@ -5,7 +5,7 @@ source flow/common.tcl
 # corner, so shift mode gets its hold repair too. The macros have typical
 # views only, which every corner shares.
 set corners {slow fast}
-set modes [dict create func $sdc_files shift constraints/pdec_shift.sdc]
+set modes [dict create func $sdc_files shift [concat $grade_sdc constraints/pdec_shift.sdc]]
 set corner_tags {slow SS fast FF typical TT}
 proc corner_libs {corner} {
   set tag [dict get $::corner_tags $corner]
@@ -113,3 +113,5 @@ proc open_scenes {name} {
   }
   set_mode [lindex [dict keys $::modes] 0]
 }
+
+read_grade_settings

@@ -1,8 +1,9 @@
 PNR_NETLIST ?= $(BUILD)/synth/pdec.v
 PNR_SDC ?= constraints/pdec_func.sdc
-PNR_CONSTRAINTS = $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard constraints/pdec_common.sdc))
-PNR_ENV = BUILD=$(BUILD) NETLIST=$(PNR_NETLIST) SDC="$(PNR_SDC)" PLATFORM_DIR=$(PLATFORM_DIR)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl
+PNR_CONSTRAINTS = $(GRADE_SDC) $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard constraints/pdec_common.sdc))
+PNR_ENV = BUILD=$(BUILD) NETLIST=$(PNR_NETLIST) SDC="$(PNR_SDC)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	GRADE_SDC=$(GRADE_SDC) GRADE_FLOW=$(GRADE_FLOW)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(GRADE_FLOW)
 PICTURE ?= doc/layout.png
 PIN_PLACES = flow/pins.tsv
 
@@ -94,7 +95,7 @@ check-place-faults: $(BUILD)/swap.odb
 	    *.sdc) cp $(BUILD)/swap.odb $$dir/swap.odb; sdc="$(PNR_SDC) $$fault" ;; \
 	  esac; \
 	  if BUILD=$$dir NETLIST=$(PNR_NETLIST) SDC="$$sdc" PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR) -exit flow/place.tcl > $$dir/place.log 2>&1; then \
+	    GRADE_SDC=$(GRADE_SDC) GRADE_FLOW=$(GRADE_FLOW) $(PNR) -exit flow/place.tcl > $$dir/place.log 2>&1; then \
 	    echo "$$name: not caught"; exit 1; \
 	  fi; \
 	  grep -q '^FAIL' $$dir/place.log || { echo "$$name: stopped without a finding"; exit 1; }; \
@@ -102,7 +103,7 @@ check-place-faults: $(BUILD)/swap.odb
 	done
 
 early: $(BUILD)/place.odb
-	signoff run signoff/pdec.toml --early $(BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
 # A pin list without clk, and one with rst_n off its track, must each stop
 # the floorplan with a finding.
@@ -113,7 +114,7 @@ pins-faults: $(PNR_NETLIST)
 	@for fault in missing off_track; do \
 	  dir=$(FAULT_DIR)/pins/$$fault; mkdir -p $$dir; \
 	  if BUILD=$$dir NETLIST=$(PNR_NETLIST) PIN_PLACES=$$dir.tsv SDC="$(PNR_SDC)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR) -exit flow/floorplan.tcl > $$dir/floorplan.log 2>&1; then \
+	    GRADE_SDC=$(GRADE_SDC) GRADE_FLOW=$(GRADE_FLOW) $(PNR) -exit flow/floorplan.tcl > $$dir/floorplan.log 2>&1; then \
 	    echo "$$fault: not caught"; exit 1; \
 	  fi; \
 	  grep -q '^FAIL' $$dir/floorplan.log || { echo "$$fault: stopped without a finding"; exit 1; }; \

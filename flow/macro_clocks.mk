@@ -13,6 +13,9 @@ macro_clocks_check = $(PYTHON) scripts/check_macro_clocks --build $(1) --report 
 # MACRO_CLOCKS_DESIGN=file takes the RTL, testbench and runs from another design
 # description, such as the ECO's. The held state check runs on the same program,
 # which binds every monitor in checks/.
+# The runs take the grade's clk period from its design description.
+MACRO_CLOCKS_DESIGN ?= $(DESIGN_JSON)
+HELD_STATE_DESIGN ?= $(DESIGN_JSON)
 macro_clocks_inputs = $(if $(MACRO_CLOCKS_RTL),--rtl $(MACRO_CLOCKS_RTL)) $(if $(MACRO_CLOCKS_DESIGN),--design $(MACRO_CLOCKS_DESIGN))
 
 macro-clocks:

@@ -3,7 +3,6 @@
 # its layout into a folder of its own. It reruns when the content of either
 # changes.
 ECO_CHANGES ?= eco/changes.txt
-ECO_BUILD ?= $(dir $(BUILD))eco
 ECO_BASE_DB = $(BUILD)/eco.odb
 METAL_ENV = BUILD=$(BUILD) ECO_BUILD=$(ECO_BUILD) ECO_CHANGES=$(ECO_CHANGES) ECO_BASE=eco \
 	SDC="$(PNR_SDC)" PLATFORM_DIR=$(PLATFORM_DIR)

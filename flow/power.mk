@@ -1,6 +1,6 @@
 POWER_DIR = $(BUILD)/power
-POWER_SPEF ?= build/signoff/pdec/parasitics/TT.spef
-POWER_RUN ?= build/signoff/pdec
+POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+POWER_RUN ?= $(SIGNOFF_OUT)
 POWER_SETTLE ?= 400
 POWER_WINDOW ?= 2000
 POWER_MIN_COVERAGE ?= 0.95
@@ -19,9 +19,9 @@ POWER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 POWER_SDC = constraints/pdec_func.sdc constraints/pdec_common.sdc
 POWER_MACRO_MW = $(shell $(PYTHON) -c 'import tomllib; \
-	print(" ".join(f"{k} {v}" for k, v in tomllib.load(open("signoff/pdec.limits.toml", "rb"))["power"]["macro_mw"].items()))')
+	print(" ".join(f"{k} {v}" for k, v in tomllib.load(open("$(SIGNOFF_LIMITS)", "rb"))["power"]["macro_mw"].items()))')
 POWER_PERIODS = $(shell $(PYTHON) -c 'import json; \
-	print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open("design.json"))["clocks"]))')
+	print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 POWER_ENV = POWER_LIBS="$(POWER_LIBS)" POWER_LEFS="$(POWER_LEFS)" POWER_SPEF=$(POWER_SPEF) \
 	POWER_SDC="$(POWER_SDC)" POWER_MACRO_MW="$(POWER_MACRO_MW)" POWER_PERIODS="$(POWER_PERIODS)" \
 	POWER_MIN_COVERAGE=$(POWER_MIN_COVERAGE)

@@ -9,7 +9,9 @@ proc env_or {name default} {
 set design pdec
 set build [env_or BUILD build/pdec]
 set netlist [env_or NETLIST $build/synth/pdec.v]
-set sdc_files [env_or SDC constraints/pdec_func.sdc]
+# the grade's period is read ahead of every mode's constraints
+set grade_sdc [env_or GRADE_SDC constraints/grade_base.sdc]
+set sdc_files [concat $grade_sdc [env_or SDC constraints/pdec_func.sdc]]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set vt_flavours {R L SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -123,3 +125,13 @@ set async_inputs {rst_n ring_rst_n}
 set scan_balance 4
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* DFFLQx* ICGx*DC* SDFL*}
 set setup_margin 30.0
+
+# The grade's own settings stand over the flow's. They are read again at the
+# end of the backend settings, over those too.
+proc read_grade_settings {} {
+  set file [env_or GRADE_FLOW ""]
+  if {$file ne ""} {
+    uplevel #0 [list source $file]
+  }
+}
+read_grade_settings

@@ -4,14 +4,14 @@ VIEW_WORK = $(BUILD)/views.work
 VIEW_DB = $(BUILD)/$(VIEW_STAGE).odb
 VIEW_CLOCK_TREE ?= $(if $(filter place,$(VIEW_STAGE)),0,1)
 VIEW_ENV = BUILD=$(BUILD) VIEWS=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) VIEW_STAGE=$(VIEW_STAGE) \
-	VIEW_CLOCK_TREE=$(VIEW_CLOCK_TREE) PLATFORM_DIR=$(PLATFORM_DIR)
+	VIEW_CLOCK_TREE=$(VIEW_CLOCK_TREE) PLATFORM_DIR=$(PLATFORM_DIR) GRADE_SDC=$(GRADE_SDC)
 VIEW_CORNERS = ss ff
 VIEW_MODES = func shift
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pdec_$(corner).lib $(VIEW_DIR)/pdec_shift_$(corner).lib)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pdec_$(mode)_$(corner).sdc))
 VIEW_FILES = $(VIEW_DIR)/pdec.lef $(VIEW_DIR)/pdec.v $(VIEW_DIR)/pdec.spef $(VIEW_LIBS) $(VIEW_SDCS) \
 	$(if $(filter place,$(VIEW_STAGE)),,$(VIEW_DIR)/pdec.gds)
-SDC_SOURCES = constraints/pdec_common.sdc flow/views_sdc.py
+SDC_SOURCES = $(GRADE_SDC) constraints/pdec_common.sdc flow/views_sdc.py
 VIEW_COMMON = $(FLOW_COMMON) flow/views_stamp.tcl
 SIGNOFF_SDC = /opt/signoff/sdc.tcl
 
@@ -26,7 +26,7 @@ views: $(VIEW_FILES)
 # constraints for the timing models, with the shared file inlined
 $(VIEW_WORK)/%.sdc: constraints/pdec_%.sdc $(SDC_SOURCES)
 	@mkdir -p $(VIEW_WORK)
-	$(PYTHON) flow/views_sdc.py --no-driver $< -o $@
+	$(PYTHON) flow/views_sdc.py --grade $(GRADE_SDC) --no-driver $< -o $@
 
 # constraints for the top, one for each mode and corner
 # Every port gets the clock arrival that the block's own constraints give it,
@@ -36,7 +36,7 @@ $(VIEW_WORK)/%.sdc: constraints/pdec_%.sdc $(SDC_SOURCES)
 # the gap between the two moves each port onto the block's own slack.
 define handoff_sdc
 $(VIEW_WORK)/arrival_$(1)_$(2).txt $(VIEW_WORK)/own_$(1)_$(2).slacks &: $(VIEW_DB) $(VIEW_DIR)/pdec.spef \
-		constraints/pdec_$(1).sdc constraints/pdec_common.sdc $(SIGNOFF_SDC) flow/views_timing.tcl $(VIEW_COMMON)
+		$(GRADE_SDC) constraints/pdec_$(1).sdc constraints/pdec_common.sdc $(SIGNOFF_SDC) flow/views_timing.tcl $(VIEW_COMMON)
 	@mkdir -p $(VIEW_WORK) $(BUILD)/logs
 	@$(VIEW_ENV) VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_SDC=constraints/pdec_$(1).sdc \
 	  VIEW_ARRIVALS=$(VIEW_WORK)/arrival_$(1)_$(2).txt.new VIEW_SLACKS=$(VIEW_WORK)/own_$(1)_$(2).slacks.new \
@@ -47,7 +47,7 @@ $(VIEW_WORK)/arrival_$(1)_$(2).txt $(VIEW_WORK)/own_$(1)_$(2).slacks &: $(VIEW_D
 	@grep '^views: mean arrival' $(BUILD)/logs/views_arrival_$(1)_$(2).log
 
 $(VIEW_WORK)/mean_$(1)_$(2).sdc: constraints/pdec_$(1).sdc $(VIEW_WORK)/arrival_$(1)_$(2).txt $(SDC_SOURCES)
-	$(PYTHON) flow/views_sdc.py --arrivals $(VIEW_WORK)/arrival_$(1)_$(2).txt $$< -o $$@
+	$(PYTHON) flow/views_sdc.py --grade $(GRADE_SDC) --arrivals $(VIEW_WORK)/arrival_$(1)_$(2).txt $$< -o $$@
 
 $(VIEW_WORK)/mean_$(1)_$(2).slacks: $(VIEW_WORK)/mean_$(1)_$(2).sdc $(VIEW_DB) $(VIEW_DIR)/pdec.spef \
 		flow/views_timing.tcl $(VIEW_COMMON)
@@ -59,7 +59,7 @@ $(VIEW_WORK)/mean_$(1)_$(2).slacks: $(VIEW_WORK)/mean_$(1)_$(2).sdc $(VIEW_DB) $
 $(VIEW_DIR)/pdec_$(1)_$(2).sdc: constraints/pdec_$(1).sdc $(VIEW_WORK)/arrival_$(1)_$(2).txt \
 		$(VIEW_WORK)/own_$(1)_$(2).slacks $(VIEW_WORK)/mean_$(1)_$(2).slacks $(SDC_SOURCES)
 	@mkdir -p $(VIEW_DIR)
-	$(PYTHON) flow/views_sdc.py --arrivals $(VIEW_WORK)/arrival_$(1)_$(2).txt \
+	$(PYTHON) flow/views_sdc.py --grade $(GRADE_SDC) --arrivals $(VIEW_WORK)/arrival_$(1)_$(2).txt \
 	  --slacks $(VIEW_WORK)/own_$(1)_$(2).slacks $(VIEW_WORK)/mean_$(1)_$(2).slacks $$< -o $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
@@ -91,9 +91,9 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,shift_,$(corner),shif
 VIEW_TEXT = $(VIEW_DIR)/pdec.lef $(VIEW_LIBS) $(VIEW_SDCS)
 
 views-update: $(VIEW_TEXT)
-	@mkdir -p views
-	@find views -maxdepth 1 -type f -delete
-	cp $(VIEW_TEXT) views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	@find $(VIEWS_COMMITTED) -maxdepth 1 -type f -delete
+	cp $(VIEW_TEXT) $(VIEWS_COMMITTED)/
 
 $(VIEW_DIR)/pdec.gds: $(BUILD)/$(VIEW_STAGE).gds
 	@mkdir -p $(VIEW_DIR)
@@ -110,7 +110,7 @@ view_check_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,$(VIEW_CHECK_GROUPS)
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
 	$(foreach macro,$(VIEW_CHECK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 VIEW_CHECK_SESSION = VIEWS=$(VIEW_CHECK_DIR) VIEW_CHECK_WORK=$(VIEW_CHECK_WORK) PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_CHECK_CONSTRAINTS=$(abspath constraints) \
+	VIEW_CHECK_CONSTRAINTS=$(abspath constraints) VIEW_CHECK_GRADE=$(abspath $(GRADE_SDC)) \
 	$(PNR) -exit flow/views_check.tcl
 VIEW_CHECK_PARTS = views place $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	model_$(mode)_$(corner) netlist_$(mode)_$(corner) own_$(mode)_$(corner)))
@@ -120,7 +120,7 @@ views-check: $(if $(filter $(VIEW_DIR),$(VIEW_CHECK_DIR)),views) scripts/check_v
 	@mkdir -p $(VIEW_CHECK_WORK)
 	@-$(PYTHON) scripts/check_views.py --views $(VIEW_CHECK_DIR) --files "$(notdir $(VIEW_FILES))" \
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --document doc/integration.rst \
-	  --constraints constraints --wrapper $(VIEW_CHECK_WORK)/pdec_top.v > $(VIEW_CHECK_WORK)/views.log 2>&1
+	  --constraints constraints --grade $(GRADE_SDC) --wrapper $(VIEW_CHECK_WORK)/pdec_top.v > $(VIEW_CHECK_WORK)/views.log 2>&1
 	@-VIEW_CHECK_PART=place $(VIEW_CHECK_SESSION) > $(VIEW_CHECK_WORK)/place.log 2>&1
 	@-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach part,model netlist own, \
 	  VIEW_CHECK_PART=$(part) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) \

@@ -390,7 +390,10 @@ switch $part {
     link_design pdec
     read_spef [need $views/pdec.spef]
     set ::clock_tree_built 1
-    set status [catch {read_sdc [need $::env(VIEW_CHECK_CONSTRAINTS)/pdec_$mode.sdc]} message]
+    set status [catch {
+      read_sdc [need $::env(VIEW_CHECK_GRADE)]
+      read_sdc [need $::env(VIEW_CHECK_CONSTRAINTS)/pdec_$mode.sdc]
+    } message]
     verdict [expr {!$status}] "the block's own pdec_$mode.sdc reads without error[expr {$status ? ": $message" : ""}]"
     if {$status} {
       finish

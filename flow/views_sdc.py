@@ -13,6 +13,7 @@ REGISTER_PINS = re.compile(r"\[all_registers -clock (\w+) -clock_pins\]")
 GET_PORTS = re.compile(r"\[get_ports\s+(\{[^}]*\}|\S+?)\]")
 PORT_LIST = re.compile(r"\$(\w+)")
 SET_PORTS = re.compile(r"^\s*set\s+(\w+)\s+\[get_ports\s+(\{[^}]*\}|\S+?)\]\s*$")
+GRADE_SET = re.compile(r"^\s*set\s+(\w+)\s+(-?\d+(?:\.\d+)?)\s*$")
 OUTSIDE = re.compile(r"\bsource\b|at_mean_arrival|mean_clock_arrival|/opt/signoff|\{\*\}\$")
 
 
@@ -31,6 +32,32 @@ def flatten(path, drop_driver, seen):
         else:
             lines.append(line)
     return lines
+
+
+def read_grade(path):
+    """{name: value} of the numbers that a grade's file sets, such as clk_period."""
+    values = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = GRADE_SET.match(line)
+        if not match:
+            sys.exit(f"{path}:{number}: a grade's file only sets numbers: {line.strip()}")
+        values[match.group(1)] = match.group(2)
+    if not values:
+        sys.exit(f"{path}: sets nothing")
+    return values
+
+
+def put_grade(sdc, lines, values):
+    """Write the grade's numbers in for their variables, so that the file stands alone."""
+    written = []
+    for line in lines:
+        if not line.lstrip().startswith("#"):
+            for name, value in values.items():
+                line = re.sub(r"\$" + name + r"\b", value, line)
+        written.append(line)
+    return written
 
 
 def read_arrivals(path):
@@ -229,6 +256,8 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--no-driver", action="store_true",
                         help="leave out set_driving_cell, for writing timing models")
+    parser.add_argument("--grade", required=True,
+                        help="the speed grade's file, whose numbers (the clock period) are written in")
     parser.add_argument("--arrivals",
                         help="mean clock arrivals of one corner, written in instead of the sign-off helper")
     parser.add_argument("--slacks", nargs=2, metavar=("OWN", "MEAN"),
@@ -238,7 +267,7 @@ def main():
     if arguments.slacks and not arguments.arrivals:
         parser.error("--slacks needs --arrivals")
 
-    lines = flatten(arguments.sdc, arguments.no_driver, set())
+    lines = put_grade(arguments.sdc, flatten(arguments.sdc, arguments.no_driver, set()), read_grade(arguments.grade))
     if arguments.no_driver and any("set_driving_cell" in line and not line.lstrip().startswith("#")
                                    for line in lines):
         sys.exit(f"{arguments.sdc}: a set_driving_cell is left that is not on a line of its own")

@@ -27,7 +27,9 @@ set ::clock_tree_built [env_or VIEW_CLOCK_TREE 1]
 # register, and the mean arrivals are measured with them. With
 # VIEW_ARRIVALS unset the session times constraints written from the means.
 if {[info exists ::env(VIEW_SLACKS)]} {
-  read_sdc $::env(VIEW_SDC)
+  foreach sdc [concat $grade_sdc $::env(VIEW_SDC)] {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
   if {[info exists ::env(VIEW_ARRIVALS)]} {
     set out [open $::env(VIEW_ARRIVALS) w]

@@ -364,6 +364,33 @@ def flatten(path):
     return lines
 
 
+def grade_values(path):
+    """{name: value} of the numbers that the speed grade's file sets, such as clk_period."""
+    values = {}
+    for line in open(path):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        match = re.fullmatch(rf"set\s+(\w+)\s+({NUMBER})", text)
+        if not match:
+            fail(f"{path}: a grade's file only sets numbers: {text}")
+            continue
+        values[match.group(1)] = match.group(2)
+    if not values:
+        fail(f"{path}: sets nothing")
+    return values
+
+
+def with_grade(lines, values):
+    """The reference lines with the grade's numbers written in for their variables."""
+    written = []
+    for line in lines:
+        for name, value in values.items():
+            line = re.sub(r"\$" + name + r"\b", value, line)
+        written.append(line)
+    return written
+
+
 def statements(lines):
     joined = []
     for line in lines:
@@ -428,7 +455,7 @@ def port_delay(text, clocks, variables, ports):
     return command, clock, side, value, (rest[:spec.start()] + "PORTS" + rest[spec.end():]).strip(), named
 
 
-def check_sdc(path, reference, tree, name, ports):
+def check_sdc(path, reference, grade, tree, name, ports):
     lines = open(path).read().splitlines()
     outside = [line for line in lines if not line.lstrip().startswith("#")
                and re.search(r"\bsource\b|at_mean_arrival|mean_clock_arrival|/opt/signoff|\$::env|\{\*\}", line)]
@@ -445,7 +472,7 @@ def check_sdc(path, reference, tree, name, ports):
     variables = {}
     expected_delays = []
     expected_other = []
-    for text in statements(flatten(reference)):
+    for text in statements(with_grade(flatten(reference), grade)):
         mean = re.match(r"set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$", text)
         if mean:
             clocks[mean.group(1)] = mean.group(2)
@@ -537,6 +564,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--document", required=True)
     parser.add_argument("--constraints", required=True, help="folder of the block's own constraints")
+    parser.add_argument("--grade", required=True, help="the speed grade's file, which sets the clock period")
     parser.add_argument("--wrapper", required=True, help="top netlist to write")
     arguments = parser.parse_args()
     views = arguments.views
@@ -633,7 +661,7 @@ def main():
         mode, corner = match.groups()
         model = f"pdec_{'' if mode == 'func' else 'shift_'}{corner}.lib"
         check_sdc(os.path.join(views, name), os.path.join(arguments.constraints, f"pdec_{mode}.sdc"),
-                  trees.get(model, {}), name, set(bits) if "pdec.v" in sets else set())
+                  grade_values(arguments.grade), trees.get(model, {}), name, set(bits) if "pdec.v" in sets else set())
 
     print(f"{results['PASS']} passed, {results['FAIL']} failed")
     return 1 if results["FAIL"] else 0

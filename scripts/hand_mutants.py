@@ -71,7 +71,7 @@ def check(name, source, args):
     for plusargs in args.runs:
         run = plusargs.lstrip("+").replace(" +", ",")
         try:
-            result = subprocess.run([str(folder / "obj" / "bench"), *shlex.split(plusargs), "+period_ns=0.941"],
+            result = subprocess.run([str(folder / "obj" / "bench"), *shlex.split(plusargs), args.period],
                                     stdin=subprocess.DEVNULL, capture_output=True, text=True, timeout=args.timeout)
             text = result.stdout + result.stderr
             ok = result.returncode == 0 and passed(text)
@@ -98,7 +98,10 @@ def main():
     parser.add_argument("build", nargs=argparse.REMAINDER, help="-- and the bench build command")
     args = parser.parse_args()
     args.build = args.build[1:] if args.build[:1] == ["--"] else args.build
-    args.runs = json.loads(args.design.read_text())["bench"]["plusargs"]
+    design = json.loads(args.design.read_text())
+    args.runs = design["bench"]["plusargs"]
+    # the first clock's period, as sign-off gives it to every run
+    args.period = "+period_ns=%g" % design["clocks"][0]["period_ns"]
     if not args.build or not args.runs:
         raise SystemExit("a build command and at least one run are needed")
 

@@ -8,11 +8,11 @@ gds = "build/pdec/eco.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pdec_func.sdc"]
+sdc = ["constraints/grade_base.sdc", "constraints/pdec_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pdec_shift.sdc"]
+sdc = ["constraints/grade_base.sdc", "constraints/pdec_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -3,8 +3,10 @@ BENCH_JOBS ?= 4
 # The testbench's tasks compile into one large function, which took 7 minutes
 # at -O1 and 1 minute at -O0, while every run stays within seconds.
 BENCH_OPT ?= -O0
-BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+# the grade's clk period, as sign-off gives it to every run
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print("%g" % json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 BENCH_MODELS = $(sort $(wildcard models/*.sv)) tb/icg_cell.sv
 BENCH_PROGRAM = $(BENCH_DIR)/obj/bench
 
@@ -29,12 +31,12 @@ $(BENCH_PROGRAM): $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
 
 # each run is named after its plusargs, as sign-off names it
 bench: $(BENCH_PROGRAM)
-	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' \
 	| { failed=0; while read -r args; do \
 		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 		log=$(BENCH_DIR)/run.$$name.log; \
 		start=$$(date +%s%N); \
-		$(BENCH_PROGRAM) $$args +period_ns=0.941 > $$log 2>&1 < /dev/null; \
+		$(BENCH_PROGRAM) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
 		seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 		verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | grep -v '^$$' | tail -n 1); \
 		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
@@ -53,6 +55,6 @@ FAIL_SEEN_MUTANTS ?= tests/mutants/fail_seen.txt
 
 mutants-fail-seen: BENCH_JOBS = 1
 mutants-fail-seen:
-	$(PYTHON) scripts/hand_mutants.py --list $(FAIL_SEEN_MUTANTS) --source rtl/pdec_seq.sv --design design.json \
+	$(PYTHON) scripts/hand_mutants.py --list $(FAIL_SEEN_MUTANTS) --source rtl/pdec_seq.sv --design $(DESIGN_JSON) \
 		--work $(MUTANTS_DIR)/fail_seen --jobs 4 \
 		-- $(VERILATOR) $(VERILATOR_FLAGS) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES)
