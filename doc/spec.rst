@@ -621,3 +621,144 @@ and message macros at their accesses (Memories), and three clock the APP write
 word and the APP and message read words only in the cycles that load them. The
 registers behind these fourteen have no reset, so their enables carry no reset
 term.
+
+Speed grade 1.25 GHz
+--------------------
+
+The block is built in two speed grades from the same RTL, chosen at build time
+(``make GRADE=base`` or ``make GRADE=fast``). The 1.25 GHz grade runs ``clk`` at
+800 ps in mode func, for a modem that wants the paging decode sooner after
+wake-up; everything else that the top sees stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0625 GHz grade (release 1.4)
+     - 1.25 GHz grade
+   * - ``clk`` in func, at SS with 5% OCV
+     - 941 ps
+     - 800 ps
+   * - Uncertainty setup / hold
+     - 28 / 8 ps
+     - 28 / 8 ps
+   * - ``ring_clk``; both clocks in shift
+     - 10 ns; 10 ns
+     - 10 ns; 10 ns
+   * - Codeword, Z = 32, ten iterations
+     - 4,557 cycles, 4.29 us
+     - 4,557 cycles, 3.65 us
+   * - Correction after a burst; pass-through
+     - 48 cycles; 2 cycles
+     - 48 cycles; 2 cycles
+   * - Outline, pins, macros
+     - 208.008 x 160.920 um, 786 pins, 8 macros
+     - the same; the abstract byte for byte the 1.0625 GHz grade's
+   * - Power at the workload
+     - at most 48.5 mW
+     - at most 57.0 mW (the same energy for each workload)
+   * - SLVT share
+     - at most 32% of cells
+     - at most 32% of cells
+   * - Spares
+     - 713 in 44 groups
+     - the same plan
+
+Port shares
+~~~~~~~~~~~
+
+The port budgets (Ports in the interface specification) stay absolute and count
+from the mean clock arrival at the registers, so the share left inside the block
+shrinks with the period. Net of the 28 ps setup uncertainty, a port register up
+to 19 ps from the mean arrival, and the 5% derate on its clock path of about
+268 ps (13.4 ps), the inside of each port path has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Inside the block at 941 ps
+     - Inside the block at 800 ps
+   * - ``pt_in_*``, ``pt_out_*``
+     - 425 ps
+     - 456 ps
+     - 315 ps
+   * - ``llr_*``
+     - 375 ps
+     - 506 ps
+     - 365 ps
+   * - ``trs_*``, ``seq_*``
+     - 470 ps
+     - 411 ps
+     - 270 ps
+   * - ``dec_*``, ``corr_*``
+     - 510 ps
+     - 371 ps
+     - 230 ps
+
+For an input the share holds the wires and logic to the first register, its setup
+time included; for an output it holds the register's clock-to-output and the path
+to the pin. The ring's budgets (4.0 ns of 10 ns) do not change.
+
+Crossings and resets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronizers and the qualified crossings keep their structure. A
+three-stage core synchronizer gives a new level two core periods to settle, less
+each stage's clock-to-output and setup: about 2 x 730 ps at 800 ps, where it had
+about 2 x 870 ps at 941 ps. The kit gives no metastability figures, so no failure
+rate is stated; the settling time is the figure that the grade changes. The ring's
+two-stage synchronizers run at 10 ns in both grades. A word held for a qualified
+crossing is bounded to one core period (800 ps) from its register to the taking
+register, while its qualifier needs at least two periods of the taking clock to
+pass that domain's synchronizer.
+
+A core reset of the minimum eight cycles lasts 6.4 ns, less than one ring clock
+period, so the ring learns of it from the core's down level
+(``u_cdc.core_down``), which is held from the core's synchronized reset until the
+ring's echo (``down_echo``) comes back through the core's synchronizer, and never
+from the reset pulse itself (Clocks, resets and modes). The grade's bench runs, the
+reset phase sweep among them, run ``clk`` at 800 ps against the 10 ns ring clock.
+
+Trial of the 1.0625 GHz layout at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's routed layout (sign-off run so-16), timed with its sign-off
+parasitics under the grade's constraints (trial tr-1, ``make GRADE=fast
+grade-trial``; runs/grade.rst), misses setup at SS in func by 42.2 ps at worst,
+with 919 failing endpoints and -13.2 ns TNS. Func at FF and shift at SS and FF have
+no failing endpoint, setup or hold. The misses fall into three causes:
+
+- logic depth (313 endpoints, worst -42.2 ps): the lanes' minimum search
+  (``final_min2``), the TRS correlator's accumulators (``u_trs_corr.t_i``), the
+  loop filter and CORDIC (``u_trs_loop``, ``u_trs_angle``) and the scheduler's
+  read address (``u_sched.next_read``), paths of 19 to 24 cells;
+- clock skew (407 endpoints, worst -27.0 ps): the same units, where the capture
+  register's clock, net of the derate, arrives 15 to 27 ps before the launch
+  register's;
+- port budget (199 endpoints, worst -34.0 ps): ``trs_first`` and ``trs_valid`` into
+  the descrambler's backlog counter, ``dec_ready`` into the sequencer, output
+  stage and loader, and the ``corr_*``, ``trs_ready`` and ``seq_ready`` outputs.
+
+No path through a macro and no wire- or fanout-bound path fails.
+
+Closing plan
+~~~~~~~~~~~~
+
+The grade is closed in the layout, in this order: synthesis at 800 ps, which
+restructures the logic-depth paths for the new period (trial synthesis: 51,260
+cells, 0.7% more area than at 941 ps, 6.2% SLVT); then repair with the Vt mix
+and sizing after placement, the tree and global routing; then the clock tree's
+skew where a capture clock is early. The port paths close by sizing and by the
+placement of their first and last registers near the pins. The RTL changes only
+for a path group that the layout cannot close, with the report that shows it,
+and keeps every cycle figure above and the layer loop at ten cycles or fewer.
+
+SLVT cells stay well under the 32% limit: they are used by repair where a path
+needs them, and the workload's power bounds them before the limit does. At
+1.25 GHz the switching part of 1.4's 47.3 mW (all but 1.1 mW of leakage at TT)
+grows by 1.25 / 1.0625, to about 55.5 mW with the same cells, which leaves about
+1.5 mW under the 57.0 mW limit for added cells and faster flavors. The static
+drop, 0.47% of the rail at 1.4's power, is computed again on the grade's layout
+at its power, and stays under 2%.
