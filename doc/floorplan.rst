@@ -544,3 +544,27 @@ stage a database or constraints with one fault each from
 constraint on a missing port, an output without a delay) and requires it to
 stop with a finding. ``make picture`` draws ``doc/layout.png`` from the placed
 DEF. ``make early`` runs the sign-off checks that need no routing on it.
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade (``make GRADE=fast``, Speed grade 1.25 GHz in the
+specification) is laid out by the same stages into ``build/pdec_fast``, from a
+netlist synthesized at 800 ps. Its outline, pin places (``flow/pins.tsv``), macro
+set, bands, keep-outs, grid and spare plan are those above, so the abstract is
+byte for byte the 1.0625 GHz grade's and the top takes either grade without a
+change. Macro places and bands may move only where a report of the grade asks
+for it, and each move is recorded with its cause in the grade's run record.
+
+The settings that differ stand in ``flow/grade_fast.tcl``, read over the flow's,
+each with the report that asked for it. The margins follow the period: repair
+after placement aims 30 ps past it for the tree's skew, and repair after the tree
+and on the global routes aims far enough past it to cover what routing costs,
+with sign-off's setup at SS non-negative as the target. Hold is repaired to 5 ps
+at every corner, with at most 2,014 hold cells. The clock tree keeps its 30 ps
+skew bound and its insertion limit.
+
+At the grade's expected power of about 55.5 mW the static drop scales from 1.4's
+0.47% to about 0.55% of the rail, well under the 2% limit; the grade's sign-off
+computes it on its own layout. Scan shift runs both clocks at 10 ns in both
+grades, so shift timing and the chains do not change with the grade.
