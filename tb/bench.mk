@@ -58,3 +58,25 @@ mutants-fail-seen:
 	$(PYTHON) scripts/hand_mutants.py --list $(FAIL_SEEN_MUTANTS) --source rtl/pdec_seq.sv --design $(DESIGN_JSON) \
 		--work $(MUTANTS_DIR)/fail_seen --jobs 4 \
 		-- $(VERILATOR) $(VERILATOR_FLAGS) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES)
+
+# The reset phase sweep wants a clk edge within 0.1 ns of each of twenty ring
+# clock phases. At 800 ps the two clocks meet every 20 ns, so clk edges stand at
+# only 25 ring phases 0.4 ns apart and half the sweep finds no edge. These runs
+# take clk 1 ps either side of the grade's period, where the phases walk.
+PHASE_WALK_RUN = +test=reset_phase +seed=13
+PHASE_WALK_PERIODS_PS = $(shell echo $$(( $(CLK_PERIOD_PS) - 1 )) $$(( $(CLK_PERIOD_PS) + 1 )))
+
+bench-phase-walk: $(BENCH_PROGRAM)
+	@grep -qF -- '"$(PHASE_WALK_RUN)"' $(DESIGN_JSON) || { echo "FAIL: $(DESIGN_JSON) has no run $(PHASE_WALK_RUN)"; exit 1; }
+	@failed=0; for ps in $(PHASE_WALK_PERIODS_PS); do \
+	  log=$(BENCH_DIR)/phase_walk.$$ps.log; \
+	  $(BENCH_PROGRAM) $(PHASE_WALK_RUN) +period_ns=$$(awk "BEGIN { print $$ps / 1000 }") > $$log 2>&1 < /dev/null; \
+	  verdict=$$(grep -v '^- ' $$log | grep -v '^FIGURE ' | grep -v '^$$' | tail -n 1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "reset_phase at $$ps ps: pass, $$(grep -m1 'core resets over' $$log)"; \
+	  else \
+	    echo "reset_phase at $$ps ps: FAIL $$(grep -m 1 'ERROR' $$log)"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+.PHONY: bench-phase-walk
