@@ -143,3 +143,17 @@ grade-trial:
 	$(PYTHON) scripts/grade_trial.py $(TRIAL_OUT) | tee $(TRIAL_OUT)/classes.txt
 
 .PHONY: grade-trial
+
+# Each synchronizer's stage-to-stage setup slack at SS on the grade's layout,
+# the settling time of its first stages. The kit gives no metastability
+# figures, so the floor is half the period and the records give each figure.
+SETTLE_FLOOR = $(shell echo $$(( $(CLK_PERIOD_PS) / 2 )))
+
+sync-settling: $(BUILD)/eco.odb
+	@mkdir -p $(BUILD)/reports
+	@SETTLE_DB=$(BUILD)/eco.odb SETTLE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef GRADE_SDC=$(GRADE_SDC) \
+	  SETTLE_FLOOR=$(SETTLE_FLOOR) SETTLE_OUT=$(BUILD)/reports/sync_settling.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) -exit scripts/sync_settling.tcl > $(BUILD)/logs/sync_settling.log 2>&1; status=$$?; \
+	  grep '^\(PASS\|FAIL\)' $(BUILD)/logs/sync_settling.log; tail -n 1 $(BUILD)/logs/sync_settling.log; exit $$status
+
+.PHONY: sync-settling

@@ -25,7 +25,7 @@ clock arrival at the registers.
      - 1
      - west
      -
-     - core clock, 941 ps
+     - core clock, 941 ps (800 ps in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -267,7 +267,8 @@ codeword, burst or start is taken before the core holds the ring's configuration
 They rise in the cycle after the landing, in which the snapshot is already in
 force. The reset is first echoed through the ring and the snapshot then makes its
 own round trip, so with the ring running this takes 85 to 100 core cycles from the
-rise of ``rst_n``. It lasts to the end of a ring reset.
+rise of ``rst_n`` at 941 ps. Most of that time is counted in ring clock periods,
+so at 800 ps (1.25 GHz grade) it takes 98 to 118 core cycles. It lasts to the end of a ring reset.
 
 ``llr_ready`` is also low from the last beat of a codeword until its last decoded
 word has been taken, and below Z = 16 for ceil(16/Z) - 1 cycles after each beat.
@@ -317,14 +318,17 @@ where :math:`r` is ``seq_restore`` (0 or 1) and :math:`\Delta`, more than two an
 most three ``ring_clk`` periods, is the time from the ``clk`` edge that raises the
 request to the third ``ring_clk`` edge after it. At 941 ps and 10 ns the rounded
 term is 22 to 32, so :math:`n` is 27 to 37 without restore and 28 to 38 with
-restore, depending on the phase of ``ring_clk`` at the request.
+restore, depending on the phase of ``ring_clk`` at the request. At 800 ps the
+rounded term is 26 to 38, and :math:`n` is 31 to 43 without restore and 32 to 44
+with restore.
 
 The request also waits until the core no longer sees the acknowledge of the
 previous snapshot. The ring drops that acknowledge at its third ``ring_clk`` edge
 after the end of the previous landing cycle, and the request rises at the fourth
 ``clk`` edge after the drop if that is later than the second edge after the start.
 A start taken in the first cycle that the readies allow always waits for it, and
-its readies are back after 61 to 64 cycles at the clocks above.
+its readies are back after 61 to 64 cycles at 941 ps, and after 72 to 75 cycles at
+800 ps.
 
 A ring reset holds the request too. The block's ring reset ends at the second
 ``ring_clk`` edge after ``ring_rst_n`` rises (Resets), and the request rises at the
@@ -502,10 +506,11 @@ cycle in which ``rst_n`` falls, cycle 0. The block sees the reset from cycle 3
      - set at most from cycle 1 to cycle 3, and cleared at the end of cycle 3
      - Never set by this codeword. A word captured in cycle 1 or 2 raises its
        request at the fourth ``clk`` edge after the ``ring_clk`` edge at which the
-       ring dropped the previous acknowledge, 2.8 to 3.8 ns after that edge. The
+       ring dropped the previous acknowledge, 2.8 to 3.8 ns after that edge (2.4
+       to 3.2 ns at 800 ps). The
        reset withdraws the request at the end of cycle 3, before the next
        ``ring_clk`` edge can sample it.
-   * - Last word taken 8 to 16 cycles before cycle 0
+   * - Last word taken 8 to 16 cycles before cycle 0 (10 to 16 cycles at 800 ps)
      - set, and cleared at the end of cycle 3
      - Set in the ring's copy when a status word captured after the last word
        reaches the ring before the reset, as it does for a capture in the next

@@ -2,7 +2,8 @@ HOLD_DB ?= $(BUILD)/eco.odb
 HOLD_LOGS ?= $(dir $(HOLD_DB))logs
 # fast-corner parasitics to read; left empty, the layout is extracted
 HOLD_SPEF ?=
-HOLD_ENV = BUILD=$(BUILD) HOLD_DB=$(HOLD_DB) HOLD_LOGS=$(HOLD_LOGS) HOLD_SPEF=$(HOLD_SPEF) PLATFORM_DIR=$(PLATFORM_DIR)
+HOLD_ENV = BUILD=$(BUILD) HOLD_DB=$(HOLD_DB) HOLD_LOGS=$(HOLD_LOGS) HOLD_SPEF=$(HOLD_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	GRADE_SDC=$(GRADE_SDC) GRADE_FLOW=$(GRADE_FLOW)
 HOLD_FAULT_DIR = $(BUILD)/faults/hold
 
 .PHONY: hold-classes hold-classes-faults
@@ -32,7 +33,7 @@ hold-classes-faults:
 	    output_buffer) database=$(HOLD_FAULT_DIR)/output_buffer/eco.odb ;; \
 	  esac; \
 	  if BUILD=$(HOLD_FAULT_DIR)/$$fault HOLD_DB=$$database HOLD_LOGS=$$logs HOLD_SPEF=$$spef \
-	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit scripts/hold_classes.tcl > $(HOLD_FAULT_DIR)/$$fault.log 2>&1; then \
+	    PLATFORM_DIR=$(PLATFORM_DIR) GRADE_SDC=$(GRADE_SDC) GRADE_FLOW=$(GRADE_FLOW) $(PNR) -exit scripts/hold_classes.tcl > $(HOLD_FAULT_DIR)/$$fault.log 2>&1; then \
 	    echo "$$fault: not caught"; exit 1; \
 	  fi; \
 	  grep -q '^FAIL' $(HOLD_FAULT_DIR)/$$fault.log || { echo "$$fault: stopped without a finding"; exit 1; }; \
