@@ -65,7 +65,11 @@ python-check:
 	done; [ -z "$$missing" ] && echo "$(PYTHON) imports $(PYTHON_MODULES)"
 
 # continuous integration
-CI_STEPS = python-check rtl-check model-test signoff-function macro-clocks place check-floorplan equiv-place early reset-x
+# CI takes the 1.25 GHz grade, whose bench runs and closing are the harder,
+# through placement; make signoff builds and signs off both grades.
+CI_GRADE = fast
+CI_STEPS = python-check rtl-check design-check model-test signoff-function macro-clocks bench-phase-walk \
+	place check-floorplan equiv-place early reset-x
 
 rtl-check:
 	$(PYTHON) scripts/gen_bg2.py | diff -q - rtl/pdec_bg2_pkg.sv
@@ -94,14 +98,19 @@ reset-x:
 
 # the testbench builds take every thread that CI is given
 ci: export BENCH_JOBS = $(THREADS)
+ci: export GRADE = $(CI_GRADE)
 ci:
 	@$(call run_steps,$(CI_STEPS))
 
 .PHONY: python-check rtl-check grade-designs design-check model-test signoff-function equiv-place reset-x
 
 # whole sign-off from a clean checkout: the layout to GDS, the views, the command and the own checks
-SIGNOFF_STEPS = signoff-run check-floorplan check-clock check-cells spares-left scan-flush views-check reset-x \
-	macro-clocks power-check power-idle equiv-layout eco-ready
+# The own checks in SIGNOFF_OWN read the layout and views alone, those in
+# SIGNOFF_AFTER the sign-off run's parasitics too.
+SIGNOFF_OWN = check-floorplan check-clock check-cells spares-left scan-flush views-check reset-x \
+	macro-clocks equiv-layout
+SIGNOFF_AFTER = power-check power-idle eco-ready sync-settling
+SIGNOFF_STEPS = signoff-run $(SIGNOFF_OWN) $(SIGNOFF_AFTER)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 # The checksum of the judged DEF, beside sign-off's parasitics, tells the ECO
@@ -116,13 +125,44 @@ signoff-run: layout
 equiv-layout: $(BUILD)/eco.odb
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/eco.v
 
-signoff:
+# one grade: make signoff-grade GRADE=fast
+signoff-grade:
 	@$(MAKE) --no-print-directory python-check
-	@$(MAKE) --no-print-directory layout
-	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) views
+	@$(MAKE) --no-print-directory signoff-build
 	@$(call run_steps,$(SIGNOFF_STEPS))
 
-.PHONY: signoff-run equiv-layout
+signoff-build:
+	@$(MAKE) --no-print-directory layout
+	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) views
+
+signoff-own:
+	@$(call run_steps,$(SIGNOFF_OWN))
+
+signoff-after:
+	@$(call run_steps,$(SIGNOFF_AFTER))
+
+# Both grades from the RTL. The layouts and views are built side by side,
+# then each grade's sign-off run goes alone, beside the other grade's own
+# checks on four threads, and the checks that read the sign-off runs come last.
+SIGNOFF_LOGS = build/logs
+side_by_side = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(3).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(3).status & \
+	$(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(4).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(4).status; wait; \
+	for part in $(3) $(4); do echo "==== $$part"; cat $(SIGNOFF_LOGS)/$$part.log; done
+
+signoff:
+	@$(MAKE) --no-print-directory python-check
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call side_by_side,GRADE=base signoff-build,GRADE=fast signoff-build,build-base,build-fast)
+	@$(call side_by_side,GRADE=base signoff-run,GRADE=fast THREADS=4 signoff-own,run-base,own-fast)
+	@$(call side_by_side,GRADE=fast signoff-run,GRADE=base THREADS=4 signoff-own,run-fast,own-base)
+	@$(call side_by_side,GRADE=base THREADS=4 signoff-after,GRADE=fast THREADS=4 signoff-after,after-base,after-fast)
+	@failed=""; for part in build-base build-fast run-base run-fast own-base own-fast after-base after-fast; do \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$part.status)" = 0 ] || failed="$$failed $$part"; \
+	  echo "$$part: $$(grep -h 'SIGNOFF \|passed, [0-9]* failed$$' $(SIGNOFF_LOGS)/$$part.log | tail -n 1)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; echo "signoff: both grades passed every step"
+
+.PHONY: signoff-run equiv-layout signoff-grade signoff-build signoff-own signoff-after
 
 # A routed layout of another grade (by default the 1.0625 GHz one) timed
 # under this grade's constraints at SS and FF in both modes, with its
