@@ -166,3 +166,139 @@ the reset and snapshot rules through concrete cases, gave DR-14 to DR-16.
      - The bench run ``config_hold`` (beats offered from the first cycle after a
        reset on non-default settings, and starts and writes during a decode and
        a burst)
+
+1.25 GHz grade
+--------------
+
+The grade's plan (Speed grade 1.25 GHz in the specification, 1.25 GHz grade in
+the floorplan) was reviewed before its layout, from the specification, the
+interface specification and the floorplan alone, by working concrete cases
+through it: port paths at 800 ps at each corner, synchronizer settling, resets and
+handshakes against the 10 ns ring clock, hold, power and drop, and scan shift.
+DR-17 and DR-18 come from the plan's first pass, DR-19 to DR-29 from this review.
+No RTL change was made for the grade, so no RTL review followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - A core reset of the minimum eight cycles lasts 6.4 ns at 800 ps, less than
+       one ring period. With ring edges at 0 and 10 ns and ``rst_n`` low from 1.0 to
+       7.4 ns, no ring edge samples the pulse, so a ring that learned of the reset
+       from the pulse would miss it in about 36% of phases.
+     - high as written
+     - None needed: the core's down level (``u_cdc.core_down``) is held from the
+       synchronized reset until the ring's echo returns, and the plan says so.
+     - The ``reset_phase`` run at 800 ps (64 core resets, every design check
+       passed, but the sweep reaches only 10 of its 20 phases, DR-19), and
+       ``make GRADE=fast bench-phase-walk`` at 799 and 801 ps (60 resets of
+       exactly eight cycles over all 20 phases, no status event, current
+       settings on every start)
+   * - DR-18
+     - The plan first gave 347, 302 and 262 ps inside the block, taking only the
+       budget and the uncertainty off the period. A port register 19 ps late on a
+       268 ps clock path derated by 5% leaves 229.6 ps for a decoded-word output.
+     - low
+     - The shares are stated net of the register offset and the derate (Port
+       shares in the specification).
+     - Sign-off's port budget (sdc) and port register (clocks) checks on the
+       grade's layout at SS: every port path met, port registers within 14.4 ps
+       of the mean (sl-2, so-17)
+   * - DR-19
+     - 10,000 / 800 = 12.5, so in simulation clk edges stand at only 25 ring
+       phases 0.4 ns apart. The reset phase sweep asks for a clk edge within
+       0.1 ns of each of 20 phases and finds none at 10 of them; other crossing
+       cases see few phases.
+     - high
+     - The testbench is locked, so the run stays in the grade's sign-off and is
+       listed in tb/pending with its figure and cause. The sweep also runs with
+       clk 1 ps either side of 800 ps, where the phases walk.
+     - ``make GRADE=fast bench-phase-walk`` (in CI): both periods pass with all
+       20 phases; it fails at exactly 800 ps. The other runs at 800 ps keep the
+       phase coverage of their clock ratio only (open).
+   * - DR-20
+     - Interface figures counted at 941 ps change at 800 ps: readies after a core
+       reset (85 to 100 cycles), snapshot wait n (27 to 37), back-to-back start
+       (61 to 64 cycles), FAIL_SEEN request delay (2.8 to 3.8 ns), and the clock
+       entry of the port table.
+     - medium
+     - The interface states the 800 ps figures beside them: 98 to 118 cycles, 31
+       to 43 (32 to 44 with restore), 72 to 75 cycles, 2.4 to 3.2 ns, 800 ps.
+     - The bench runs at 800 ps report readies up 100 to 113 cycles after a core
+       reset and starts back after 31 to 43 cycles, 39 to 74 with a
+       back-to-back start (bench-2)
+   * - DR-21
+     - The FAIL_SEEN row for a last word taken 8 to 16 cycles before a core reset
+       needs the status request high for at least one ring period. At 800 ps, 8 + 3
+       cycles are 8.8 ns, so in about 12% of ring phases the flag misses the ring.
+     - medium
+     - The row starts at 10 cycles at 800 ps.
+     - The ``abandon`` run's near-reset scenario at 800 ps passes at the phases it
+       meets; no run holds the 8- and 9-cycle cases over all phases at 800 ps
+       (open, as the 1-to-7-cycle window of both grades)
+   * - DR-22
+     - The three-stage core synchronizers lose 2 x 141 ps of settling time, and
+       hold cells or skew between stages take more. The kit gives no
+       metastability figures, so no failure rate can be stated.
+     - medium
+     - The settling time of every stage pair is measured on each grade's layout
+       and held to half the period.
+     - ``make sync-settling``: 446 to 590 ps on clk at 800 ps (be-20), 594 to 704
+       ps at 941 ps (1.4's layout); ring stages about 9.7 ns
+   * - DR-23
+     - The trial's clock-skew class (capture clocks 15 to 27 ps early net of the
+       derate) is inside the tree's 30 ps bound, so a skew step has no setting
+       behind it, and useful skew would add hold cells.
+     - medium
+     - No skew step was needed: synthesis at 800 ps and repair closed the class
+       with the tree as built (skew 19.3 ps at SS).
+     - Sign-off setup at SS +35.3 ps (sl-2); hold cells 1,544 of at most 2,014
+       (ho-13)
+   * - DR-24
+     - Registers near the pins and faster cells shorten the port paths' minimum
+       delay, so FF hold repair can put cells on port paths and take from their
+       setup share.
+     - medium
+     - The grade's hold record counts the hold cells of each class, port inputs
+       among them, and sign-off times both sides of every port path.
+     - Sign-off slack and port budgets at SS and FF (sl-2, so-17); hold classes
+       of ho-13
+   * - DR-25
+     - ``dec_ready`` fans out to the sequencer, output stage and loader over about
+       190 um, so a register at the pin cannot close it, and an RTL change could
+       move the interface's ready cycles.
+     - medium
+     - The layout closed it without an RTL change. An RTL change for the grade
+       must keep every cycle rule of the interface, not only the cycle figures.
+     - Sign-off setup at SS, func, every ``dec_ready`` path met (sl-2)
+   * - DR-26
+     - Output shares are about 1 ps smaller than stated: a register 19 ps late has
+       a 287 ps clock path, whose late derate is 14.3 ps.
+     - low
+     - The output shares are given as 229, 269, 364 and 314 ps.
+     - Sign-off's port checks (sl-2, so-17)
+   * - DR-27
+     - The workload power leaves 1.5 mW under 57.0 mW by scaling, and faster
+       cells, repair and hold cells all add to it.
+     - medium
+     - Power is read at sign-off on the grade's layout, with the SLVT share.
+     - Sign-off power 52.49 mW, SLVT 7.2% of 57,523 cells (sl-2, check-cells)
+   * - DR-28
+     - The drop estimate of the floorplan uses the specification's macro powers,
+       which do not follow the access rate.
+     - low
+     - Sign-off computes the drop at the grade's simulated power.
+     - Sign-off ir 0.52% (sl-2)
+   * - DR-29
+     - The scan chains are stitched anew on the grade's netlist and tree, so their
+       order and inversion differ from 1.4's.
+     - low
+     - Each grade's chain list comes from its own build and goes with its views.
+     - ``make GRADE=fast scan-flush`` through all nine chains of the grade's
+       netlist (be-20)

@@ -697,6 +697,11 @@ to 19 ps from the mean arrival, and the 5% derate on its clock path of about
      - 371 ps
      - 230 ps
 
+These figures hold for inputs. An output register 19 ps late has a clock path of
+about 287 ps, whose late derate takes 14.3 ps, so outputs have about 1 ps less:
+229 ps for ``dec_*`` and ``corr_*``, 269 ps for ``trs_ready`` and ``seq_ready``,
+364 ps for ``llr_ready`` and 314 ps for ``pt_out_*``.
+
 For an input the share holds the wires and logic to the first register, its setup
 time included; for an output it holds the register's clock-to-output and the path
 to the pin. The ring's budgets (4.0 ns of 10 ns) do not change.
@@ -753,7 +758,13 @@ and sizing after placement, the tree and global routing; then the clock tree's
 skew where a capture clock is early. The port paths close by sizing and by the
 placement of their first and last registers near the pins. The RTL changes only
 for a path group that the layout cannot close, with the report that shows it,
-and keeps every cycle figure above and the layer loop at ten cycles or fewer.
+and keeps every cycle figure above, every cycle rule of the interface
+specification and the layer loop at ten cycles or fewer.
+
+The first layout of the grade (be-20) closed every group this way, with the
+flow's settings unchanged and no RTL change: sign-off's setup at SS in func is
++35.3 ps, hold +4.9 ps, with the tree's skew at 19.3 ps, so no clock skew step
+was needed.
 
 SLVT cells stay well under the 32% limit: they are used by repair where a path
 needs them, and the workload's power bounds them before the limit does. At
