@@ -4,18 +4,18 @@ POPPY_THREADS ?= 2
 
 .PHONY: bench-four-state
 
-$(POPPY_FILELIST): design.json
+$(POPPY_FILELIST): $(DESIGN_JSON)
 	mkdir -p $(POPPY_DIR)
 	printf '%s\n' $(sort $(wildcard models/*.sv)) tb/icg_cell.sv $(RTL_FILES) \
-		$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') > $@
+		$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))') > $@
 
 bench-four-state: $(POPPY_FILELIST)
-	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' \
 	| { failed=0; while read -r args; do \
 		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 		log=$(POPPY_DIR)/run.$$name.log; \
 		$(SIM) sim -f $(POPPY_FILELIST) --top pdec_tb --seed 1 --threads $(POPPY_THREADS) \
-			--timescale 1ns/1ps $$args +period_ns=0.941 > $$log 2>&1 < /dev/null; \
+			--timescale 1ns/1ps $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
 		if [ "$$(grep -v '^FIGURE ' $$log | grep -v '^poppy: ' | grep -v '^$$' | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "$$name pass"; \
 		else \
