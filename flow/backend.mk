@@ -69,6 +69,6 @@ $(eval $(call gds,eco))
 routed-picture: $(BUILD)/eco.odb flow/picture.tcl flow/png_palette.py
 	BUILD=$(BUILD) PICTURE=$(BUILD)/routed.png PICTURE_DEF=$(BUILD)/eco.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
-	$(PYTHON) flow/png_palette.py $(BUILD)/routed.png doc/layout_routed.png --spares $(BUILD)/spares.tsv --def $(BUILD)/eco.def
+	$(PYTHON) flow/png_palette.py $(BUILD)/routed.png $(ROUTED_PICTURE) --spares $(BUILD)/spares.tsv --def $(BUILD)/eco.def
 
 .PHONY: routed-picture

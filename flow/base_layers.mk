@@ -1,5 +1,5 @@
 BASE_LAYOUT ?= $(BUILD)/eco
-ECO_LAYOUT ?= $(dir $(BUILD))eco/metal
+ECO_LAYOUT ?= $(ECO_BUILD)/metal
 BASE_LAYERS_REPORT = $(BUILD)/reports/base_layers.txt
 BASE_LAYERS_FAULT_DIR = $(BUILD)/faults/base_layers
 CHANGED_LAYERS_REPORT = $(BUILD)/reports/changed_layers.txt

@@ -7,3 +7,5 @@ VIEWS_COMMITTED = views
 ECO_BUILD ?= build/eco
 # flow settings of the grade, over flow/settings.tcl: none, the flow's own
 GRADE_FLOW =
+# the routed layout's picture in doc/
+ROUTED_PICTURE = doc/layout_routed.png

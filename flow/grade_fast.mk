@@ -7,3 +7,5 @@ VIEWS_COMMITTED = views/fast
 ECO_BUILD ?= build/eco_fast
 # flow settings of the grade, each with its cause
 GRADE_FLOW = flow/grade_fast.tcl
+# the routed layout's picture in doc/
+ROUTED_PICTURE = doc/layout_fast.png

@@ -40,10 +40,11 @@ $(POWER_SIM)/cells.v: $(POWER_CELL_MODELS)
 
 POWER_SIM_FILES = $(POWER_SIM)/cells.v $(POWER_MACRO_MODELS) $(BUILD)/eco.v power/idle_tb.sv
 
-$(POWER_SIM)/idle.vcd $(POWER_SIM)/run.log &: $(POWER_SIM_FILES)
+# clk runs at the grade's period, as in the workload run
+$(POWER_SIM)/idle.vcd $(POWER_SIM)/run.log &: $(POWER_SIM_FILES) $(DESIGN_JSON)
 	rm -f $(POWER_SIM)/idle.vcd
 	$(call sim_netlist,pdec_idle_tb,$(POWER_SIM_FILES),$(POWER_SIM)/run.log,+settle=$(POWER_SETTLE) \
-		+window=$(POWER_WINDOW) +vcd=$(POWER_SIM)/idle.vcd) || { tail -n 5 $(POWER_SIM)/run.log; exit 1; }
+		+window=$(POWER_WINDOW) +period_ns=$(BENCH_PERIOD_NS) +vcd=$(POWER_SIM)/idle.vcd) || { tail -n 5 $(POWER_SIM)/run.log; exit 1; }
 	@grep -q '^IDLE PASS' $(POWER_SIM)/run.log || { tail -n 5 $(POWER_SIM)/run.log; exit 1; }
 
 $(POWER_DIR)/idle/activity/activity.tsv: $(POWER_SIM)/idle.vcd $(POWER_SIM)/run.log power/activity.py scripts/power_record.py

@@ -66,10 +66,20 @@ module pdec_idle_tb;
   );
 
   // clocks
-  // The ring clock starts 1.3 ns late, at a phase unrelated to clk.
-  initial forever begin
-    #0.471 clk = 1'b1;
-    #0.470 clk = 1'b0;
+  // clk runs at the grade's period (+period_ns, 941 ps by default), high for
+  // the shorter half of an odd number of ps. The ring clock starts 1.3 ns
+  // late, at a phase unrelated to clk.
+  real period_ns = 0.941;
+  int  period_ps;
+  int  high_ps;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #((period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(high_ps / 1000.0) clk = 1'b0;
+    end
   end
 
   initial begin
