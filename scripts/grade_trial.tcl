@@ -11,25 +11,9 @@ set out $::env(TRIAL_OUT)/${mode}_$corner
 file mkdir $::env(TRIAL_OUT)
 
 # one corner a session, as sign-off times it
-foreach lib $slow_libs {
-  set lib [string map [list _SS_ _${corner}_] $lib]
-  if {![file exists $lib]} {
-    fail "no $corner library $lib"
-  }
-  read_liberty $lib
-}
-read_db $::env(TRIAL_DB)
-if {[lindex [exec grep -m1 {^\*DIVIDER} $::env(TRIAL_SPEF)] 1] ne "/"} {
-  fail "$::env(TRIAL_SPEF) does not divide names by /"
-}
-read_spef $::env(TRIAL_SPEF)
-
-# the port budgets count from the built tree's mean arrival
-set ::clock_tree_built 1
-foreach sdc [concat $::env(GRADE_SDC) constraints/pdec_$mode.sdc] {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+source scripts/timed_layout.tcl
+open_timed_layout $::env(TRIAL_DB) $::env(TRIAL_SPEF) $corner \
+  [concat $::env(GRADE_SDC) constraints/pdec_$mode.sdc]
 
 # every failing endpoint's worst path, setup and hold; the summary is counted from them
 foreach side {max min} {

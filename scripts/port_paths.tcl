@@ -9,23 +9,9 @@ set corner $::env(PORTS_CORNER)
 set side [dict get {SS max FF min} $corner]
 
 # one corner a session, as sign-off times it
-foreach lib $slow_libs {
-  set lib [string map [list _SS_ _${corner}_] $lib]
-  if {![file exists $lib]} {
-    fail "no $corner library $lib"
-  }
-  read_liberty $lib
-}
-read_db $::env(PORTS_DB)
-if {[lindex [exec grep -m1 {^\*DIVIDER} $::env(PORTS_SPEF)] 1] ne "/"} {
-  fail "$::env(PORTS_SPEF) does not divide names by /"
-}
-read_spef $::env(PORTS_SPEF)
-set ::clock_tree_built 1
-foreach sdc [concat $::env(GRADE_SDC) constraints/pdec_func.sdc] {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+source scripts/timed_layout.tcl
+open_timed_layout $::env(PORTS_DB) $::env(PORTS_SPEF) $corner \
+  [concat $::env(GRADE_SDC) constraints/pdec_func.sdc]
 
 # the interfaces, as constraints/pdec_func.sdc gives them budgets
 set interfaces {

@@ -4,17 +4,9 @@
 # and SETTLE_OUT come from make sync-settling.
 source flow/common.tcl
 
-read_libraries
-read_db $::env(SETTLE_DB)
-if {[lindex [exec grep -m1 {^\*DIVIDER} $::env(SETTLE_SPEF)] 1] ne "/"} {
-  fail "$::env(SETTLE_SPEF) does not divide names by /"
-}
-read_spef $::env(SETTLE_SPEF)
-set ::clock_tree_built 1
-foreach sdc [concat $::env(GRADE_SDC) constraints/pdec_func.sdc] {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+source scripts/timed_layout.tcl
+open_timed_layout $::env(SETTLE_DB) $::env(SETTLE_SPEF) SS \
+  [concat $::env(GRADE_SDC) constraints/pdec_func.sdc]
 
 # stage registers by synchronizer, in stage order
 set stages [dict create]
