@@ -568,3 +568,10 @@ At the grade's expected power of about 55.5 mW the static drop scales from 1.4's
 0.47% to about 0.55% of the rail, well under the 2% limit; the grade's sign-off
 computes it on its own layout. Scan shift runs both clocks at 10 ns in both
 grades, so shift timing and the chains do not change with the grade.
+
+The grade's first layout (be-20) met these targets with the flow's settings as
+they stand, so ``flow/grade_fast.tcl`` holds no setting and no macro or band
+moved: repair after placement left +14.3 ps, after the tree +4.9 ps and on the
+global routes +21.7 ps by the router's timer, and sign-off's setup at SS is
++35.3 ps with hold +4.9 ps and 1,544 hold cells (so-17, ho-13). The drop came to
+0.52% at 52.5 mW (so-17). The stage figures are in the grade's run record.

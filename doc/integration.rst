@@ -48,6 +48,74 @@ In mode func ``scan_en`` is held at 0, so the top must time its mode shift with
 the shift models. ``make views-check`` reads the views in fresh sessions as the
 top would, and its results are kept in the run record of the views.
 
+Speed grades
+------------
+
+The block comes in two grades built from one RTL and one flow, and the top takes
+either as a drop-in: the same outline, pins and abstract (``pdec.lef`` of both
+grades is 1.4's byte for byte), the same eight macros, the same 713 spare cells,
+the same nine scan chains with the lengths and inversions given under Scan chains,
+the same ``ring_clk`` at 10 ns and the same port budgets, which are absolute. The
+1.0625 GHz grade is built by ``make`` (``GRADE=base``) into ``build/pdec`` and its
+text views are committed in ``views/``; the 1.25 GHz grade is built by ``make
+GRADE=fast`` into ``build/pdec_fast`` and its text views are committed in
+``views/fast/``. The GDS, netlist and parasitics of each grade come from its own
+build folder, ``views/`` below it, and belong together with that grade's Liberty
+and SDC: the two layouts differ in cells and wires. Everything else in this
+reference holds for both grades, with the 1.25 GHz grade's figures in this table
+where they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The top sets or reads
+     - 1.0625 GHz grade
+     - 1.25 GHz grade
+   * - ``clk`` period in mode func
+     - 941 ps
+     - 800 ps
+   * - Liberty and SDC
+     - ``views/pdec_*.lib``, ``views/pdec_*_*.sdc``
+     - ``views/fast/pdec_*.lib``, ``views/fast/pdec_*_*.sdc``
+   * - Mean arrival of ``clk``, SS / FF
+     - 264.4 / 161.7 ps (so-15)
+     - 252.5 / 154.8 ps (so-17)
+   * - Mean arrival of ``ring_clk``, SS / FF
+     - 113.7 / 67.1 ps (so-15)
+     - 124.2 / 72.6 ps (so-17)
+   * - Input delays of ``clk`` count from, SS (setup / hold)
+     - 285.0 / 243.8 ps
+     - 272.1 / 232.9 ps
+   * - Output delays of ``clk`` count from, SS (setup / hold)
+     - 257.7 to 271.9 / 257.0 to 271.2 ps
+     - 245.0 to 258.4 / 246.6 to 260.0 ps
+   * - Clock skew, port registers from the mean, SS
+     - 33.7 ps, 18.7 ps (so-15)
+     - 25.6 ps, 14.4 ps (so-17)
+   * - Power at the bench workload, sign-off
+     - 47.3 mW (so-15)
+     - 52.5 mW (so-17)
+   * - Power, idle with both clocks running
+     - 22.2 mW (pw-11)
+     - 22.9 mW (pw-13; 5.9 mW without the specification's macro figures)
+   * - Static drop inside the block, ``VDD``
+     - 0.47% (so-15)
+     - 0.52% (so-17), so 1.48% of the supply is left to the top
+   * - Scan chains
+     - 8 x 1,530 or 1,531 flops on ``clk``, 531 on ``ring_clk``
+     - the same lengths, ends and inversions (chains 3, 7 and 8 inverted)
+   * - Abstract
+     - ``views/pdec.lef``
+     - ``views/fast/pdec.lef``, the same file byte for byte
+
+The arrivals are those that the hand-off constraint files of each grade write in
+(``make views`` on the grade's layout). At 800 ps the top must keep the jitter and
+skew at the block's clock pins within the same 28 ps of setup and 8 ps of hold
+uncertainty. The internal share of each port path at 800 ps is given in the
+specification (Speed grade 1.25 GHz, Port shares); the budgets that the top sees
+do not change. The interface specification gives the cycle counts that change
+with the clock ratio, such as the readies after a core reset.
+
 Pins
 ----
 

@@ -1,6 +1,172 @@
 Eudialyte-PDEC releases
 =======================
 
+Release 2.0
+-----------
+
+Release 2.0 adds a 1.25 GHz speed grade, ``clk`` at 800 ps, beside the 1.0625 GHz
+grade of release 1.4, which stays a product. One RTL, 1.4's, unchanged, and one flow
+build both: ``make GRADE=fast`` the new grade into ``build/pdec_fast``, ``make`` (or
+``GRADE=base``) release 1.4's layout into ``build/pdec``. The new grade keeps 1.4's
+function, outline, pins, abstract (its LEF is 1.4's byte for byte), eight macros and
+713 spare cells, so the top takes it as a drop-in; a lifting-32 codeword of ten
+iterations takes the same 4,557 cycles, 3.65 us in place of 4.29 us.
+
+Sign-off
+~~~~~~~~
+
+The 1.25 GHz grade is **not signed off**. ``make GRADE=fast signoff-grade
+SIGNOFF_ARGS=--record`` (so-17, commit 94cedc2) renewed its record: every timing,
+physical, power, drop, equivalence and layout check passed, with the 17 goals, and
+the verdict was SIGNOFF FAIL for the one testbench run ``reset_phase``, which the
+locked testbench cannot pass at exactly 800 ps (verification reference, The 1.25
+GHz grade). Its bench and gate-level items were on tb/pending, and its coverage and
+mutant items, which error on the same run, were put there after so-17. Under the
+release bars nothing may be open, so the release run gives SIGNOFF FAIL for the
+grade (SO18). The own held state check fails on the same run; every other own check
+passed on the grade. ``make GRADE=fast bench-phase-walk`` passes the sweep at 799
+and 801 ps.
+
+The 1.0625 GHz grade is signed off as released: SO18_BASE_TEXT
+
+Figures of the 1.25 GHz grade against release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (so-15), 941 ps
+     - 2.0, 1.25 GHz grade (so-17), 800 ps
+   * - Setup, func, SS / FF
+     - +99.678 / +240.796 ps
+     - +35.313 / +126.822 ps
+   * - Setup, shift, SS
+     - +483.6 ps
+     - +281.7 ps
+   * - Hold, worst
+     - +7.799 ps (FF)
+     - +4.892 ps (shift FF)
+   * - Power at the bench workload
+     - 47.311 mW (at most 48.5)
+     - 52.492 mW (at most 57.0)
+   * - Power, idle with both clocks running
+     - 22.18 mW (pw-11)
+     - 22.88 mW (pw-13)
+   * - Static drop
+     - 0.47%
+     - 0.52%
+   * - SLVT share
+     - 5.2%
+     - 7.2%
+   * - Placed cells, spares among them
+     - 57,514, 713 (none in use)
+     - 57,523, 713 (none in use)
+   * - Cell area
+     - 8,872.5 um2
+     - 8,972.2 um2
+   * - Hold cells
+     - 1,870
+     - 1,544 (ho-13)
+   * - Wire length
+     - 477,456 um
+     - 478,010 um
+   * - Clock skew, port registers from the mean
+     - 33.7 ps, 18.7 ps
+     - 25.6 ps, 14.4 ps
+   * - Decode at Z = 32, resync, pass-through
+     - 4,557, 48 and 2 cycles
+     - the same
+   * - Bench runs passed
+     - 12 of 12
+     - 11 of 12 (``reset_phase`` on tb/pending)
+   * - Coverage, mutants
+     - 100% lines, 99.8% branches; 28 of 30, 18 of 20
+     - not measured at 800 ps (tb/pending)
+   * - DRC windows read
+     - 257 of 357
+     - DRCWIN_NOTE
+   * - Outline, pins, abstract
+     - 208.008 x 160.920 um
+     - the same, LEF byte for byte 1.4's
+
+Changes
+~~~~~~~
+
+- ``GRADE`` chooses the grade in make: the period file
+  ``constraints/grade_GRADE.sdc`` (the one place that sets ``clk_period``, which the
+  constraints read), the design description (``design.json`` or
+  ``design_fast.json``, written by ``make grade-designs``; ``make design-check`` holds
+  the committed one to its generator), the flow settings (``flow/grade_GRADE.mk``;
+  ``flow/grade_fast.tcl`` holds none, since the flow's closed the grade), the build
+  and ECO folders and the committed views (``views/`` and ``views/fast/``).
+- ``signoff/pdec_fast.toml`` includes the locked ``signoff/pdec_fast.limits.toml``
+  and reads the grade's netlist, DEF, GDS and views, with 1.4's goals and the
+  locked power goal.
+- ``make signoff`` builds and signs off both grades from the RTL, the layouts and
+  views side by side, then each sign-off run beside the other grade's own checks.
+- New own checks: ``make sync-settling`` and ``make port-paths``; ``make GRADE=fast
+  grade-trial`` times a routed layout under another grade's constraints (gt-1);
+  ``make GRADE=fast bench-phase-walk``.
+- The idle power bench and the four-state bench run at the grade's period; the
+  base-layer check takes the grade's ECO folder.
+- CI takes the 1.25 GHz grade through placement, and runs the macro clock and held
+  state checks at 941 ps.
+- Documents: the grade's plan in the specification (Speed grade 1.25 GHz) and the
+  floorplan reference (1.25 GHz grade), its review (design review, DR-17 to DR-29),
+  the interface's figures at 800 ps, the integration reference per grade (Speed
+  grades), and the grade's run record.
+
+What each item of the release rests on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Test or run
+   * - Locked limits, testbench and vectors copied first; ``signoff lock`` passes
+     - commit e2272d1; lock in so-17 and CI
+   * - Trial of 1.4's layout at 800 ps, by unit and cause
+     - gt-1 (grade run record)
+   * - The grade's plan: clock, port shares, margins, Vt, settling, power, drop
+     - specification, Speed grade 1.25 GHz; floorplan reference, 1.25 GHz grade
+   * - Twelve bench runs at 800 ps against the 10 ns ring
+     - bench of so-17 (11 of 12), bench-2
+   * - Minimum core reset shorter than a ring period (DR-17)
+     - ``reset_phase`` at 800 ps (its resets pass every design check; the sweep
+       misses 10 phases), ``make GRADE=fast bench-phase-walk``
+   * - Port shares net of uncertainty, offset and derate (DR-18)
+     - sign-off's sdc and clocks checks of so-17; pp-1
+   * - The plan's review, a row for each finding
+     - design review, DR-17 to DR-29
+   * - Both grades from one RTL and flow; the period from one place
+     - ``GRADE``; constraints/grade_*.sdc; ``make design-check``
+   * - 1.0625 GHz grade byte for byte so-16; views unchanged
+     - SO18_BASE_REBUILT
+   * - Same outline, pins, LEF, spares and macros
+     - check-floorplan, check-cells, spares-left of so-17; views/fast/pdec.lef equal
+       to views/pdec.lef
+   * - Path groups of the trial closed at their cause, no RTL change
+     - synthesis at 800 ps and be-20 (grade run record)
+   * - Hold cells at most 2,014, classes and padding
+     - ho-13 (hold record)
+   * - Metal-only ECO stage with the empty list changes no mask
+     - ``make GRADE=fast eco-ready`` (grade run record)
+   * - Setup and hold non-negative, worst paths named
+     - so-17 (grade run record)
+   * - Power at most 57.0 mW, idle recorded, Vt shares
+     - so-17, pw-12, pw-13, check-cells of so-17
+   * - DRC windows on the grade's GDS, with the map of those never read
+     - DRCWIN_RUNS
+   * - Views built and committed, views check per grade
+     - views/fast; views-check of so-17 (125 passed); rebuilt of so-17 (9 of 9)
+   * - Integration reference per grade
+     - integration reference, Speed grades
+   * - CI in 20 minutes on the 1.25 GHz grade
+     - ci-12: .ci/run on a clean clone of 41d128c with an empty home folder, 12 passed, 16.5 minutes
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the release
+       commit
+     - SO18
+
 Release 1.4
 -----------
 

@@ -730,7 +730,7 @@ Trial of the 1.0625 GHz layout at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4's routed layout (sign-off run so-16), timed with its sign-off
-parasitics under the grade's constraints (trial tr-1, ``make GRADE=fast
+parasitics under the grade's constraints (trial gt-1, ``make GRADE=fast
 grade-trial``; runs/grade.rst), misses setup at SS in func by 42.2 ps at worst,
 with 919 failing endpoints and -13.2 ns TNS. Func at FF and shift at SS and FF have
 no failing endpoint, setup or hold. The misses fall into three causes:

@@ -709,6 +709,79 @@ without them. Two classes grew against 1.2:
   links that meet the margin without them. Why hold repair took more delay cells
   than buffers on these links was not studied.
 
+1.25 GHz grade
+--------------
+
+Run ho-13 classified the ECO database of the 1.25 GHz grade (be-20, the layout that
+so-17 signed off) with ``make GRADE=fast hold-classes
+HOLD_SPEF=build/signoff/pdec_fast/parasitics/FF.spef``, sign-off's FF parasitics
+of that layout, at the fast corner in both modes. Repair inserted 757 hold cells
+after the clock tree and 787 on the global routes, and the ECO stage none: 1,544 in
+all, against 1.4's 1,870 and the bar of 2,014. Run ho-14, the same with the router's
+own extraction, put the same cells in the same classes, with 541 endpoints short
+without them against 538 and worst slacks within 1.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.4 (ho-12)
+     - 1.25 GHz (ho-13)
+     - Endpoints short without them (ho-13)
+     - Worst slack without them, 1.4 / 1.25 GHz
+   * - ``app_macro``
+     - 58
+     - 0
+     - 
+     - +1.7 ps / -
+   * - ``msg_ref_macro``
+     - 56
+     - 77
+     - 74 of 74
+     - +8.4 / -19.8 ps
+   * - ``input_port``
+     - 552
+     - 528
+     - 360 of 419
+     - -25.8 / -22.1 ps
+   * - ``scan_link``
+     - 802
+     - 730
+     - 89 of 558
+     - -18.6 / -18.7 ps
+   * - ``scan_port``
+     - 41
+     - 31
+     - 15 of 17
+     - -89.1 / -69.2 ps
+   * - ``leaf_skew``
+     - 361
+     - 178
+     - 0 of 178
+     - +8.1 / +13.4 ps
+   * - total
+     - 1,870
+     - 1,544
+     - 538 of 1,246
+     -
+
+The input ports hold 528 cells (``pt_in_data`` 307, ``llr_data`` 131,
+``trs_data`` 67), where the port budget's minimum delay of 0 meets registers near
+the pins. Padding remains in two classes:
+
+- ``leaf_skew``: all 178 cells pad paths that meet the hold margin without them,
+  by 13.4 ps at worst. 172 lie between two clock gates, 84 of them between the
+  scheduler's path gate and the loader's load gate (``u_sched.u_path_icg`` to
+  ``u_ldr.u_load_icg``), as in 1.4, the rest mostly between the push and final
+  gates of lanes 17, 20, 19 and 7; the capture clock comes 31.4 ps after the
+  launch clock on average. The cause is that of 1.4: repair judged these paths
+  on the estimates of placement and global routing, which put them under the
+  margin.
+- ``scan_link``: 382 of the 730 cells pad links that are above the 5.0 ps margin
+  without them, and 163 more sit on links inside it; 537 of the cells lie on links
+  between two clock gates, with the capture clock 26.0 ps after the launch clock
+  on average. Why repair pads these links was not studied further than in 1.4.
+
 Extraction and checks
 ---------------------
 

@@ -527,3 +527,35 @@ sign-off's does not. It is one seed of the unreset registers' start values, whic
 moves the figure by less than 1 uW (pw-5 to pw-7). All the macro figures rest on
 the fake macros' typical views. The gating plan's figures are first-order estimates until 1.1 is laid out and
 measured.
+
+1.25 GHz grade
+--------------
+
+Run pw-12 is ``make GRADE=fast power-check`` on the grade's layout (be-20) with so-17's
+activity and TT parasitics: 52.417 mW against sign-off's 52.492 mW (internal -0.09%,
+switching -0.65%, leakage 0.00%), at most 57.0 mW.
+
+The first idle figure of the grade, 22.182 mW in so-17's own checks, was not the
+grade's: the idle bench ran ``clk`` at 941 ps whatever the grade, so the window
+of 2,000 cycles was 1,882 ns long. The bench now takes ``+period_ns`` from the
+grade's design description (0.941 by default, with the same clock edges as
+before). Run pw-13, ``make GRADE=fast power-idle`` after that change, took 2,000
+cycles of 800 ps (415.8 to 2,015.8 ns):
+
+.. code-block:: text
+
+   Kind                                        Cells  Internal mW  Switching mW  Leakage mW  Total mW  Share %
+   Macro clock pins                            8      0.000        0.000         0.000       0.000     0.0
+   Macro data pins and the rest of each macro  8      0.000        0.000         1.031       1.031     4.5
+   Specification's macro figures               8      17.000       0.000         0.000       17.000    74.3
+   Clock tree buffers and inverters            1109   0.736        1.284         0.003       2.023     8.8
+   Clock gates                                 120    0.095        0.000         0.004       0.099     0.4
+   Registers                                   12773  2.640        0.000         0.025       2.666     11.7
+   Hold buffers (hold<N>)                      1544   0.000        0.000         0.000       0.000     0.0
+   Other combinational cells                   41977  0.000        0.003         0.058       0.061     0.3
+   total                                                                                     22.880    100.0
+
+The idle block draws 22.880 mW, 5.880 mW without the specification's macro
+figures, against 22.182 and 5.182 mW at 941 ps on the same layout: the internal
+and switching power (4.759 against 4.061 mW) grows by 17.2% with the 17.6% faster
+clock, and leakage (1.121 mW) stays.

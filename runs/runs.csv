@@ -114,3 +114,15 @@ so-16,df5f465,signoff,99.7,0,7.8,0,0,8872.5,57514
 hs-7,e72f5ca,held-state-faults,,,,,,,
 ci-10,e72f5ca,ci,,,,,,,
 ci-11,c323b3a,ci,,,,,,,
+gt-1,2206ab3,grade-trial,-42.2,-13216,,,,,
+synthesis-fast-1,9eecddd,synthesis,-3,0,,,,13574.8,51260
+be-20,9eecddd,layout,28.3,0,7.7,0,,,
+sl-2,9eecddd,signoff-partial,35.3,0,4.9,,,,
+bench-2,9eecddd,bench,,,,,,,
+so-17,94cedc2,signoff,35.3,0,4.9,0,0,8972.2,57523
+pw-12,94cedc2,power-check,,,,,,,
+ho-13,94cedc2,hold-classes,,,,,,,
+ho-14,94cedc2,hold-classes,,,,,,,
+pw-13,41d128c,power-idle,,,,,,,
+pp-1,41d128c,port-paths,36.0,0,12.4,,,,
+ci-12,41d128c,ci,,,,,,,
