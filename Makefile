@@ -153,8 +153,8 @@ signoff-after:
 # then each grade's sign-off run goes alone, beside the other grade's own
 # checks on four threads, and the checks that read the sign-off runs come last.
 SIGNOFF_LOGS = build/logs
-side_by_side = $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(3).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(3).status & \
-	$(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(4).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(4).status; wait; \
+side_by_side = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(3).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(3).status; } & \
+	{ $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(4).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(4).status; }; wait; \
 	for part in $(3) $(4); do echo "==== $$part"; cat $(SIGNOFF_LOGS)/$$part.log; done
 
 signoff:
