@@ -23,11 +23,22 @@ locked testbench cannot pass at exactly 800 ps (verification reference, The 1.25
 GHz grade). Its bench and gate-level items were on tb/pending, and its coverage and
 mutant items, which error on the same run, were put there after so-17. Under the
 release bars nothing may be open, so the release run gives SIGNOFF FAIL for the
-grade (SO18). The own held state check fails on the same run; every other own check
+grade (so-19). The own held state check fails on the same run; every other own check
 passed on the grade. ``make GRADE=fast bench-phase-walk`` passes the sweep at 799
 and 801 ps.
 
-The 1.0625 GHz grade is signed off as released: SO18_BASE_TEXT
+The 1.0625 GHz grade is signed off as released. ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` in a clean clone of 5f641a6, the release commit of 2.0,
+with an empty build folder and an empty home folder and the Python environment that
+``.ci/run`` makes (so-19, 110 minutes), built both grades from the RTL side by side
+and gave SIGNOFF PASS for ``signoff/pdec.toml`` under the release bars, 30 checks
+passed (``lock``, ``rebuilt``, ``goals`` and ``record`` among them), with all 14 own
+steps passed and the figures of so-15 and so-16. For ``signoff/pdec_fast.toml`` it
+gave SIGNOFF FAIL with 26 checks passed and bench, coverage, mutants and gatesim
+failed on ``reset_phase``; 13 of the grade's 14 own steps passed and macro-clocks
+failed in its held state part on the same run. The 1.25 GHz grade's netlist, DEF
+and GDS equal so-17's byte for byte. The commits after 5f641a6 change documents and
+records only.
 
 Figures of the 1.25 GHz grade against release 1.4:
 
@@ -141,7 +152,7 @@ What each item of the release rests on:
    * - Both grades from one RTL and flow; the period from one place
      - ``GRADE``; constraints/grade_*.sdc; ``make design-check``
    * - 1.0625 GHz grade byte for byte so-16; views unchanged
-     - SO18_BASE_REBUILT
+     - rb-1: ``make layout`` at df5f465, 1.4's release commit, and the 1.0625 GHz build of so-19 give the same synthesized netlist (``b67268c9...``), ``eco.def`` (``7fd3d601...``), ``eco.gds`` (``bbc339bf...``) and ``eco.v`` (``46435e5e...``); views/ unchanged (``rebuilt`` of so-19)
    * - Same outline, pins, LEF, spares and macros
      - check-floorplan, check-cells, spares-left of so-17; views/fast/pdec.lef equal
        to views/pdec.lef
@@ -165,7 +176,7 @@ What each item of the release rests on:
      - ci-12: .ci/run on a clean clone of 41d128c with an empty home folder, 12 passed, 16.5 minutes
    * - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the release
        commit
-     - SO18
+     - so-19
 
 Release 1.4
 -----------

@@ -126,3 +126,13 @@ ho-14,94cedc2,hold-classes,,,,,,,
 pw-13,41d128c,power-idle,,,,,,,
 pp-1,41d128c,port-paths,36.0,0,12.4,,,,
 ci-12,41d128c,ci,,,,,,,
+rb-1,df5f465,layout,,,,,,,
+so-18,5a9fe0d,signoff,,,,,,,
+so-19,5f641a6,signoff,35.3,0,4.9,0,0,8972.2,57523
+drc20-2,94cedc2,signoff-drc,,,,,0,,
+drc20-19,94cedc2,signoff-drc,,,,,0,,
+drc20-9,94cedc2,signoff-drc,,,,,0,,
+drc20-17,5a9fe0d,signoff-drc,,,,,0,,
+drc20-15,5f641a6,signoff-drc,,,,,0,,
+drc20-28,5f641a6,signoff-drc,,,,,0,,
+drc20-24,5f641a6,signoff-drc,,,,,0,,

@@ -24,7 +24,10 @@ the new grade (constraints/grade_fast.sdc sets its period, the one place that
 does), and `make` or `make GRADE=base` builds release 1.4's layout byte for byte.
 
 **The 1.0625 GHz grade is signed off** as released in 1.4: SIGNOFF PASS under the
-release bars with every own check passed (SO18_BASE).
+release bars with all 30 checks and every own check passed (run so-19: `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of the release commit 5f641a6 with an empty
+build folder and an empty home folder, which built both grades from the RTL). Its
+netlist, DEF and GDS are release 1.4's byte for byte.
 
 **The 1.25 GHz grade is not signed off.** Every physical, timing, power and
 equivalence check of sign-off passes on its layout, but the locked testbench
@@ -33,11 +36,11 @@ simulated `clk` edges stand at only 25 ring phases 0.4 ns apart, and the sweep
 finds no `clk` edge within its 0.1 ns tolerance at 10 of its 20 phases (30 errors,
 all "no clk edge within 0.10 ns of ring phase"). That one run fails in the bench,
 the gate-level runs, and therefore in the coverage and mutant checks, which need
-every run to pass. The four items stand on tb/pending with this cause, so
-`signoff run signoff/pdec_fast.toml --record` gives SIGNOFF FAIL only for items
-that the pending list now holds (run so-17, before the coverage and mutant rows
-were listed), and the release bars, under which nothing may be open, give SIGNOFF
-FAIL (SO18_FAST). The own held state check runs the same twelve runs and fails on
+every run to pass. The four items stand on tb/pending with this cause. The record
+run so-17 gave SIGNOFF FAIL with 25 checks passed, bench and gatesim open and
+coverage and mutants failed on that run, whose rows went on tb/pending after it;
+under the release bars nothing may be open, so the release run gives SIGNOFF FAIL
+for the grade (so-19: 26 passed; failed bench, coverage, mutants and gatesim). The own held state check runs the same twelve runs and fails on
 the same run. `make GRADE=fast bench-phase-walk` runs the sweep with `clk` at 799
 and 801 ps, where the phases walk: both pass with all 20 phases reached, 60 core
 resets of exactly eight cycles, no status event taken and the current settings on
@@ -46,7 +49,7 @@ testbench's owner: a tolerance or sweep that follows the clock ratio.
 
 Targets, with the runs that made each figure. so-15 and so-16 are release 1.4's
 sign-off runs; so-17 is the 1.25 GHz grade's record run on layout be-20 (commit
-94cedc2); SO18 is `make signoff SIGNOFF_ARGS=--release` of release 2.0.
+94cedc2); so-19 is `make signoff SIGNOFF_ARGS=--release` of release 2.0.
 
 | Target | Specification | 1.0625 GHz grade (so-15) | 1.25 GHz grade (so-17) |
 |---|---|---|---|
@@ -54,7 +57,7 @@ sign-off runs; so-17 is the 1.25 GHz grade's record run on layout be-20 (commit
 | Setup, shift mode, SS | 10 ns | +483.6 ps | +281.7 ps (`u_cdc.cfg_held[113]` to `u_cdc.core_cfg[113]`) |
 | Hold, every mode and corner | non-negative | +7.8 ps (FF) | +4.9 ps (shift FF, `scan_in[8]` to `spare34_ring_flop0`) |
 | Clock skew / port registers from the mean | sign-off's bars | 34 ps / 19 ps | 25.6 ps / 14.4 ps |
-| Port paths, every interface | budgets of the interface, absolute | met | met, worst +36.0 ps (`dec_ready`), runs/grade.rst |
+| Port paths, every interface | budgets of the interface, absolute | met, worst +107.0 ps (`trs_first`, so-19) | met, worst +36.0 ps (`dec_ready`), runs/grade.rst |
 | Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles (4.29 us) | 4,557 cycles (3.65 us) |
 | Correction after a burst's last element | at most 400 cycles | 48 cycles | 48 cycles |
 | Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles |
@@ -183,7 +186,7 @@ Each release builds from its release commit with that commit's README:
 
 | Release | Commit | Grades |
 |---|---|---|
-| 2.0 | RELEASE_COMMIT | 1.0625 GHz (`make`) and 1.25 GHz (`make GRADE=fast`) |
+| 2.0 | 5f641a6 | 1.0625 GHz (`make`) and 1.25 GHz (`make GRADE=fast`) |
 | 1.4 | df5f465 | 1.0625 GHz |
 | 1.3 | af00c5d | 1.0625 GHz |
 | 1.2 | c4a8998 | 1.0625 GHz |
@@ -194,7 +197,7 @@ folder with its own empty build/. Sign-off's lock check compares a checkout with
 today's locked files, which gained the 1.25 GHz grade's limits after 1.4, so at
 the older commits it is expected to fail; it was not run there for 2.0. Release
 2.0's 1.0625 GHz grade builds release 1.4's layout byte for byte, so 1.4 is also
-built by `make` at RELEASE_COMMIT.
+built by `make` at 5f641a6.
 
 ### Python
 
