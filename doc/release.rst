@@ -95,7 +95,7 @@ Figures of the 1.25 GHz grade against release 1.4:
      - not measured at 800 ps (tb/pending)
    * - DRC windows read
      - 257 of 357
-     - DRCWIN_NOTE
+     - 253 of 357 (eleven draws, all clean)
    * - Outline, pins, abstract
      - 208.008 x 160.920 um
      - the same, LEF byte for byte 1.4's
@@ -167,13 +167,15 @@ What each item of the release rests on:
    * - Power at most 57.0 mW, idle recorded, Vt shares
      - so-17, pw-12, pw-13, check-cells of so-17
    * - DRC windows on the grade's GDS, with the map of those never read
-     - DRCWIN_RUNS
+     - the default draw of so-17 and seeds 2, 19, 9, 17, 15, 28, 24, 8, 14 and 11
+       (sign-off record, DRC windows of the 1.25 GHz grade)
    * - Views built and committed, views check per grade
      - views/fast; views-check of so-17 (125 passed); rebuilt of so-17 (9 of 9)
    * - Integration reference per grade
      - integration reference, Speed grades
    * - CI in 20 minutes on the 1.25 GHz grade
-     - ci-12: .ci/run on a clean clone of 41d128c with an empty home folder, 12 passed, 16.5 minutes
+     - ci-12 and ci-13: .ci/run on clean clones of 41d128c and d79fa4c with an empty home
+       folder, 12 passed, 16.5 minutes each
    * - ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of the release
        commit
      - so-19

@@ -136,3 +136,7 @@ drc20-17,5a9fe0d,signoff-drc,,,,,0,,
 drc20-15,5f641a6,signoff-drc,,,,,0,,
 drc20-28,5f641a6,signoff-drc,,,,,0,,
 drc20-24,5f641a6,signoff-drc,,,,,0,,
+ci-13,d79fa4c,ci,,,,,,,
+drc20-8,5f641a6,signoff-drc,,,,,0,,
+drc20-14,5f641a6,signoff-drc,,,,,0,,
+drc20-11,5f641a6,signoff-drc,,,,,0,,

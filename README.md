@@ -66,7 +66,7 @@ sign-off runs; so-17 is the 1.25 GHz grade's record run on layout be-20 (commit
 | Static IR drop | at most 2% per rail | 0.47% (estimate) | 0.52% (estimate) |
 | SLVT share | at most 32% of cells | 5.2% | 7.2% |
 | Router violations, DRC, LVS | none, kit deck | 0, pass | 0, pass |
-| DRC windows read | at least 250 of 357 | 257 (eleven draws) | DRCWIN |
+| DRC windows read | at least 250 of 357 | 257 (eleven draws) | 253 (eleven draws, all clean; map in runs/signoff.rst) |
 | Placed cells, spares included | at most 58,463 | 57,514, all 713 spares free | 57,523, all 713 spares free |
 | Cell area | recorded | 8,872.5 um2 | 8,972.2 um2 (+1.1%) |
 | Hold cells | at most 1.2's 2,014 | 1,870 | 1,544 (ho-13) |
@@ -103,8 +103,10 @@ Open, each written down where it is measured:
   kit gives no metastability constant, so no failure rate is stated.
 - Timing through the three SRAM macro types, power and IR drop rest on their
   typical-only views, and one set of RC rules serves both corners.
-- Sign-off's DRC reads 72 of the die's 357 windows a run; the further draws and the
-  windows never read are in runs/signoff.rst for each grade.
+- Sign-off's DRC reads 72 of the die's 357 windows a run. Ten further draws on each
+  grade's GDS read 257 (1.0625 GHz) and 253 (1.25 GHz) of them with the default
+  draw, all clean; on the 1.25 GHz grade 104 were never read, 46 of them mostly over
+  a macro and 34 on the die's edge (runs/signoff.rst).
 - Sign-off's mutant check counts four survivors of its draw at 941 ps (28 of 30, 18
   of 20), because it runs the testbench alone and they change no port. Each fails
   the held state check (doc/verification.rst, Surviving mutants). One branch (the
@@ -138,7 +140,7 @@ proves the placed netlist equal to the RTL, runs the early sign-off check on the
 placed layout, holds it to the floorplan and scan targets and runs the four-state
 reset check. CI places the 1.25 GHz grade only; the 1.0625 GHz grade is placed by
 `make signoff`. `.ci/run` installs the Python packages first. It takes about 16.5
-minutes on 8 threads (run ci-12).
+minutes on 8 threads (runs ci-12 and ci-13).
 
 Every target takes `GRADE=base` (the default: `clk` at 941 ps, build/pdec, views/)
 or `GRADE=fast` (`clk` at 800 ps, build/pdec_fast, views/fast/). The period stands
