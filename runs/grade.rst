@@ -320,7 +320,7 @@ skew 19.3 ps, port 9.7 ps), check-cells (SLVT 7.2% of 57,523 cells, RVT 77.3%, L
 15.5%; all 713 spares in place and tied), spares-left (713 free), scan-flush (nine
 chains, 1,530 or 1,531 flops on ``clk`` and 531 on ``ring_clk``, chains 3, 7 and 8
 inverted), views-check (125 passed), reset-x (72 samples, none unknown) and
-equiv-layout (eqcheck exit 0, EQUIVALENT, no register paired) passed, and so did
+equiv-layout (the equivalence checker's exit 0, EQUIVALENT, no register paired) passed, and so did
 power-check (pw-12: 52.417 mW with sign-off's activity against sign-off's 52.492) and
 sync-settling (14 stage pairs, 446.5 to 589.7 ps on ``clk``, floor 400 ps). Three
 steps failed:
