@@ -9,7 +9,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from pdec_model import block  # noqa: E402
 
-ORDER = ("cw", "llr", "dec", "trs", "corr", "ring", "stat", "bursts", "reset")
+ORDER = ("cw", "llr", "dec", "trs", "corr", "ring", "stat", "bursts", "reset", "start")
 
 
 def lines(case):
@@ -22,9 +22,12 @@ def lines(case):
         "corr": [f"{time & 0xFFFF:04x}{freq & 0xFFFF:04x}" for freq, time in case.corrections],
         "ring": [f"{address:02x}{data:02x}" for address, data in case.ring],
         "stat": [f"{address:02x}{value:02x}" for address, value in sorted(case.status.items())],
-        "bursts": [f"{beats:04x}0000" for beats in case.bursts],
+        "bursts": [f"{beats:04x}{whole:04x}" for beats, whole in zip(case.bursts, case.burst_whole)],
         "reset": [f"{timing:02x}{bursts:02x}{kind:02x}{after:02x}{first:02x}{settled:02x}"
                   for timing, bursts, kind, after, first, settled in case.resets],
+        "start": [f"{after:02x}{bursts:02x}{lift:02x}{restore:02x}{flags:02x}{beats:04x}"
+                  + "".join(f"{status[a]:02x}" for a in sorted(status, reverse=True))
+                  for after, bursts, lift, restore, flags, beats, status in case.starts],
     }
 
 

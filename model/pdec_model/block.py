@@ -45,6 +45,13 @@ class Block:
         return self.ring.read(ring.STAT_DEC)
 
     def seq_start(self, lift, restore=False):
+        """Returns whether the start abandoned a partly loaded codeword and an open burst."""
+        abandoned = (bool(self.pending), self.resync.active)
+        if self.pending:
+            self.pending = []
+            self.status.len_err = True
+        if self.resync.active:
+            self.resync.abandon()
         if lift in ldpc.LIFTS:
             self.lift = lift
         else:
@@ -54,6 +61,7 @@ class Block:
         if restore:
             self.resync.restore(self.config.ctx_freq, self.config.ctx_time)
         self._update()
+        return abandoned
 
     def llr_beat(self, last, data):
         """Returns the decoded words (dec_pass, dec_last, dec_data) when a codeword completes."""
@@ -168,9 +176,11 @@ class Case:
     dec: list = field(default_factory=list)
     trs: list = field(default_factory=list)
     bursts: list = field(default_factory=list)
+    burst_whole: list = field(default_factory=list)
     corrections: list = field(default_factory=list)
     stat_dec: list = field(default_factory=list)
     resets: list = field(default_factory=list)
+    starts: list = field(default_factory=list)
     status: dict = field(default_factory=dict)
 
 
@@ -267,6 +277,12 @@ class _Bursts:
             rng.integers(0, 1 << 31, 4)
             symbols = burst_symbols(item, config.elements, config.cinit, self.channel, rng, self.sent)
             beats = burst_beats(symbols, config.elements)
+            whole = 0
+            if "stop" in item:
+                if not 0 < item["stop"] < len(beats):
+                    raise ValueError(f"burst {index}: stop 1 to {len(beats) - 1} beats")
+                whole = len(beats)
+                beats = beats[:item["stop"]]
             for first, last, data in beats:
                 case.trs.append((first, last, data))
                 correction = block.trs_beat(first, last, data)
@@ -274,6 +290,7 @@ class _Bursts:
                     case.corrections.append(correction)
                     self.sent = correction
             case.bursts.append(len(beats))
+            case.burst_whole.append(whole)
             self.next += 1
 
 
@@ -305,6 +322,51 @@ def _reset_at(block, case, resets, bursts, index, earlier, lift):
             block.seq_start(lift)
 
 
+START_CODEWORD = 1
+START_BURST = 2
+
+
+def _check_starts(scenario, starts, resets):
+    codewords = scenario.get("codeword", [])
+    bursts = scenario.get("burst", [])
+    if starts and resets:
+        raise ValueError("a case gives starts or resets, not both")
+    position = (0, 0)
+    for item in starts:
+        if not 0 <= item.get("after", -1) <= len(codewords) or not 0 <= item.get("bursts", 0) <= len(bursts):
+            raise ValueError(f"start {item}: after 0 to {len(codewords)} codewords, bursts 0 to {len(bursts)}")
+        if "lift" not in item:
+            raise ValueError(f"start {item}: no lifting size")
+        if (item["after"], item.get("bursts", 0)) < position or item.get("bursts", 0) < position[1]:
+            raise ValueError(f"start {item}: starts in the order of the codewords and bursts")
+        position = (item["after"], item.get("bursts", 0))
+        if item["after"] < len(codewords) and item["lift"] != codewords[item["after"]]["lift"]:
+            raise ValueError(f"start {item}: the next codeword has lifting size {codewords[item['after']]['lift']}")
+    for index, item in enumerate(codewords):
+        if "stop" in item and not any(s["after"] == index + 1 for s in starts):
+            raise ValueError(f"codeword {index}: a stopped codeword needs a start after it")
+    for index, item in enumerate(bursts):
+        if "stop" in item and not any(s.get("bursts", 0) == index + 1 for s in starts):
+            raise ValueError(f"burst {index}: a stopped burst needs a start after it")
+
+
+def _start_at(block, case, starts, bursts, index):
+    """Starts between codewords index - 1 and index, each after the bursts before it. Returns whether any ran."""
+    taken = False
+    for item in (s for s in starts if s["after"] == index):
+        bursts.run(block, case, item.get("bursts", 0))
+        beats = len(block.pending)
+        codeword, burst = block.seq_start(item["lift"], item.get("restore", False))
+        flags = START_CODEWORD * codeword | START_BURST * burst
+        case.starts.append((index, item.get("bursts", 0), item["lift"], int(item.get("restore", False)), flags, beats,
+                            block.status_registers()))
+        taken = True
+
+    # a stopped codeword gives its status once the start has abandoned it
+    case.stat_dec = [block.status_registers()[ring.STAT_DEC] if v is None else v for v in case.stat_dec]
+    return taken
+
+
 def run(scenario):
     """Stimulus and expected results of one scenario (a parsed TOML document)."""
     case = Case()
@@ -329,10 +391,12 @@ def run(scenario):
 
     resets = scenario.get("reset", [])
     _check_resets(scenario, resets)
+    starts = scenario.get("start", [])
+    _check_starts(scenario, starts, resets)
     bursts = _Bursts(scenario.get("burst", []))
     earlier = block.status_registers()
 
-    # the bench writes DEC_CFG and sends a start whenever lift or max_iter changes
+    # the bench writes DEC_CFG and sends a start whenever lift or max_iter changes, unless the case gives the start
     for index, item in enumerate(codewords):
         _reset_at(block, case, resets, bursts, index, earlier, lift)
         earlier = block.status_registers()
@@ -340,19 +404,30 @@ def run(scenario):
         if changed:
             max_iter = item["max_iter"]
             block.ring_write(ring.DEC_CFG, max_iter)
-        if index > 0 and (changed or item["lift"] != codewords[index - 1]["lift"]):
+        given = _start_at(block, case, starts, bursts, index)
+        if index > 0 and not given and (changed or item["lift"] != codewords[index - 1]["lift"]):
             block.seq_start(item["lift"])
 
         lift = block.lift
         llrs, _ = codeword_llrs(item.get("kind", "clean"), lift, item.get("seed", 0),
                                 item.get("ebno_db"), block.config.iterations)
-        for last, data in decoder.llr_beats(llrs):
+        beats = decoder.llr_beats(llrs)
+        if "stop" in item:
+            if not 0 < item["stop"] < len(beats):
+                raise ValueError(f"codeword {index}: stop 1 to {len(beats) - 1} beats")
+            beats = beats[:item["stop"]]
+        for last, data in beats:
             case.llr.append((last, data))
             words = block.llr_beat(last, data)
+        if "stop" in item:
+            case.codewords.append((item["lift"], max_iter, 0))
+            case.stat_dec.append(None)
+            continue
         case.dec += words
         case.codewords.append((item["lift"], max_iter, block.status.iterations))
         case.stat_dec.append(block.status_registers()[ring.STAT_DEC])
     _reset_at(block, case, resets, bursts, len(codewords), earlier, lift)
+    _start_at(block, case, starts, bursts, len(codewords))
 
     bursts.run(block, case, len(bursts.items))
 

@@ -123,7 +123,7 @@ class Resync:
         self.ti, self.time_out = ctx_time << 8, ctx_time
         self.time_sent = ctx_time
 
-    def _abandon(self):
+    def abandon(self):
         self.active = False
         self.abandon_count += 1
 
@@ -163,7 +163,7 @@ class Resync:
     def beat(self, first, last, data):
         if first:
             if self.active:
-                self._abandon()
+                self.abandon()
             self._start()
         if not self.active:
             return None
@@ -191,7 +191,7 @@ class Resync:
 
         if last:
             if not symbol_end:
-                self._abandon()
+                self.abandon()
                 return None
             self.active = False
             self.burst_count += 1

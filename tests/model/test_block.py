@@ -275,3 +275,88 @@ def test_reset_rules_with_bursts():
         block.run({"codeword": [codeword], "burst": [burst], "reset": [{"kind": "ring", "after": 1, "bursts": 1}]})
     with pytest.raises(ValueError):
         block.run({"codeword": [codeword, dict(codeword, max_iter=4)], "reset": [{"kind": "core", "after": 1}]})
+
+
+def stopped_burst_scenario(restore=True):
+    burst = {"symbols": 2, "cinit": [0, 0, 0, 0], "offset": 0.002, "freq": 0.003, "timing": 0.0005, "snr_db": 25.0}
+    return {
+        "config": {"ring": [[0x18, 0xC8], [0x19, 0x00], [0x1A, 0xC0], [0x1B, 0xFF]]},
+        "burst": [dict(burst, seed=21, phase=0.3, stop=246), dict(burst, seed=22, phase=-0.2)],
+        "start": [{"after": 0, "bursts": 1, "lift": 32, "restore": restore}],
+    }
+
+
+def test_stopped_burst_then_restore():
+    case = block.run(stopped_burst_scenario())
+    assert case.ring == [(0x18, 0xC8), (0x19, 0x00), (0x1A, 0xC0), (0x1B, 0xFF)]
+    assert case.bursts == [246, 256] and case.burst_whole == [256, 0]
+    assert len(case.corrections) == 1
+
+    # the start abandons the burst and the restore replaces the loops that its symbol 0 had moved
+    after, bursts, lift, restore, flags, beats, status = case.starts[0]
+    assert (after, bursts, lift, restore, flags, beats) == (0, 1, 32, 1, block.START_BURST, 0)
+    assert [status[a] for a in range(0x40, 0x44)] == [0xC8, 0x00, 0xC0, 0xFF]
+    assert status[ring.ABANDON_COUNT] == 1 and status[ring.BURST_COUNT] == 0
+    assert case.status[ring.ABANDON_COUNT] == 1 and case.status[ring.BURST_COUNT] == 1
+
+    # the correction is that of the whole burst alone on loops restored from the context
+    fresh = block.Block()
+    for address, data in case.ring:
+        fresh.ring_write(address, data)
+    fresh.seq_start(32, restore=True)
+    corrections = [fresh.trs_beat(*beat) for beat in case.trs[246:]]
+    assert [c for c in corrections if c is not None] == case.corrections
+
+    # without the restore the loops of symbol 0 stand and the correction differs
+    kept = block.run(stopped_burst_scenario(restore=False))
+    assert kept.starts[0][6][ring.STAT_TIME] != 0xC0
+    assert kept.corrections != case.corrections
+
+
+def test_stopped_codeword_then_start():
+    scenario = {
+        "codeword": [{"lift": 24, "seed": 31, "kind": "clean", "stop": 40},
+                     {"lift": 16, "seed": 32, "kind": "clean"}],
+        "start": [{"after": 1, "lift": 16}],
+    }
+    case = block.run(scenario)
+    assert len(case.llr) == 40 + decoder.beats_per_codeword(16)
+    assert case.starts[0][4:6] == (block.START_CODEWORD, 40)
+    assert case.codewords[0] == (24, 10, 0) and case.stat_dec[0] == 0x20
+
+    # no words for the stopped codeword, and the whole one is decoded at the start's lifting size
+    _, info = llr_stream(16, seed=32)
+    assert [w[2] for w in case.dec] == decoder.output_words(info)
+    assert all(w[0] == 1 for w in case.dec)
+    assert case.status[ring.DEC_COUNT] == 1
+    assert case.status[ring.STAT_DEC] & 0x30 == 0x30
+
+
+def test_start_abandons_open_burst_only():
+    model = block.Block()
+    model.seq_start(32)
+    beats = block.burst_beats([[(100, 0)] * 256] * 2, 256)
+    for beat in beats[:130]:
+        model.trs_beat(*beat)
+    assert model.seq_start(32) == (False, True)
+    assert model.status.abandon_count == 1
+
+    # later beats of the burst are dropped, and a start between bursts abandons nothing
+    assert [model.trs_beat(*beat) for beat in beats[130:]] == [None] * 126
+    assert model.seq_start(32) == (False, False)
+    assert model.status.abandon_count == 1 and model.status.burst_count == 0
+
+
+@pytest.mark.parametrize("scenario", [
+    {"codeword": [{"lift": 8, "stop": 5}, {"lift": 8}]},
+    {"codeword": [{"lift": 8, "stop": 5}, {"lift": 12}], "start": [{"after": 1, "lift": 8}]},
+    {"codeword": [{"lift": 8, "stop": 25}], "start": [{"after": 1, "lift": 8}]},
+    {"burst": [{"length": 40, "stop": 3}, {"length": 40}]},
+    {"burst": [{"length": 40, "stop": 20}], "start": [{"bursts": 1, "after": 0, "lift": 32}]},
+    {"codeword": [{"lift": 8}], "start": [{"after": 1}]},
+    {"codeword": [{"lift": 8}, {"lift": 8}], "start": [{"after": 2, "lift": 8}, {"after": 1, "lift": 8}]},
+    {"codeword": [{"lift": 8}], "start": [{"after": 1, "lift": 8}], "reset": [{"kind": "core", "after": 1}]},
+])
+def test_start_rules(scenario):
+    with pytest.raises(ValueError):
+        block.run(scenario)
