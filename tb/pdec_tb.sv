@@ -13,6 +13,10 @@ module pdec_tb;
   localparam int STATUS_AGE = 16;
   localparam int ESTIMATE_WAIT = 64;
   localparam int ESTIMATE_BANKS = 5;
+  // a start waits for at most a full estimator of finished symbols, one estimate each
+  localparam int START_LIMIT = ESTIMATE_BANKS * ESTIMATE_WAIT;
+  // cycles that llr_ready may stay low after a start abandoned a codeword, while the loader empties
+  localparam int LOADER_EMPTY = 16;
   // three cycles of reset synchronizer and the shortest snapshot of 20 cycles
   localparam int READY_MIN = 23;
   localparam realtime RING_PERIOD = 10.0;
@@ -215,6 +219,8 @@ module pdec_tb;
     $display("%0d core resets, readies up %0d to %0d cycles after rst_n rose", core_resets, hold_shortest, hold_longest);
     $display("%0d of %0d starts timed by the snapshot handshake, readies back after %0d to %0d cycles without restore, %0d to %0d with restore",
              starts_timed, starts_taken, start_wait_min[0], start_wait_max[0], start_wait_min[1], start_wait_max[1]);
+    if (starts_abandoning > 0)
+      $display("%0d bursts or codewords abandoned by a start", starts_abandoning);
     if (starts_taken > 0 && starts_timed == 0)
       fail("no start was timed by the snapshot handshake");
     if (errors == 0)
@@ -239,7 +245,7 @@ module pdec_tb;
 
   // case data
   string       case_name = "";
-  logic [31:0] count_mem [0:8];
+  logic [31:0] count_mem [0:9];
   logic [15:0] ring_mem [0:LIST_DEPTH-1];
   logic [31:0] cw_mem [0:LIST_DEPTH-1];
   logic [96:0] llr_mem [0:LLR_DEPTH-1];
@@ -249,6 +255,7 @@ module pdec_tb;
   logic [15:0] stat_mem [0:15];
   logic [31:0] burst_mem [0:LIST_DEPTH-1];
   logic [47:0] reset_mem [0:15];
+  logic [119:0] start_mem [0:15];
   int n_cw = 0;
   int n_llr = 0;
   int n_dec = 0;
@@ -258,12 +265,14 @@ module pdec_tb;
   int n_stat = 0;
   int n_burst = 0;
   int n_reset = 0;
+  int n_start = 0;
   int cw_lift [0:LIST_DEPTH-1];
   int cw_max_iter [0:LIST_DEPTH-1];
   int cw_iterations [0:LIST_DEPTH-1];
   int cw_beats [0:LIST_DEPTH-1];
   int cw_words [0:LIST_DEPTH-1];
   int burst_beats [0:LIST_DEPTH-1];
+  int burst_whole [0:LIST_DEPTH-1];
 
   function automatic int beats_of(int lift);
     return (50 * lift + 15) / 16;
@@ -305,8 +314,9 @@ module pdec_tb;
     n_stat = count_mem[6];
     n_burst = count_mem[7];
     n_reset = count_mem[8];
+    n_start = count_mem[9];
     if (n_cw > LIST_DEPTH || n_llr > LLR_DEPTH || n_dec > DEC_DEPTH || n_trs > TRS_DEPTH || n_corr > LIST_DEPTH
-        || n_ring > LIST_DEPTH || n_stat > 16 || n_burst > LIST_DEPTH || n_reset > 16) begin
+        || n_ring > LIST_DEPTH || n_stat > 16 || n_burst > LIST_DEPTH || n_reset > 16 || n_start > 16) begin
       fail($sformatf("case %s is larger than the bench holds", name));
       finish_run();
     end
@@ -319,6 +329,7 @@ module pdec_tb;
     if (n_stat > 0) $readmemh({folder, "stat.hex"}, stat_mem);
     if (n_burst > 0) $readmemh({folder, "bursts.hex"}, burst_mem);
     if (n_reset > 0) $readmemh({folder, "reset.hex"}, reset_mem);
+    if (n_start > 0) $readmemh({folder, "start.hex"}, start_mem);
 
     total = 0;
     for (int k = 0; k < n_cw; k++) begin
@@ -331,6 +342,16 @@ module pdec_tb;
       if (!lift_valid(cw_lift[k]))
         fail($sformatf("case %s: codeword %0d has lifting size %0d", name, k, cw_lift[k]));
     end
+
+    // a codeword that a start abandons sends only its first beats and gives no words
+    for (int i = 0; i < n_start; i++)
+      if (start_mem[i][80]) begin
+        int k;
+        k = int'(start_mem[i][119:112]) - 1;
+        total = total - cw_beats[k] + int'(start_mem[i][79:64]);
+        cw_beats[k] = int'(start_mem[i][79:64]);
+        cw_words[k] = 0;
+      end
     if (total != n_llr)
       fail($sformatf("case %s: %0d LLR beats, the lifting sizes give %0d", name, n_llr, total));
     total = 0;
@@ -341,6 +362,7 @@ module pdec_tb;
     total = 0;
     for (int j = 0; j < n_burst; j++) begin
       burst_beats[j] = int'(burst_mem[j][31:16]);
+      burst_whole[j] = int'(burst_mem[j][15:0]);
       total += burst_beats[j];
     end
     if (total != n_trs)
@@ -411,6 +433,11 @@ module pdec_tb;
   int     burst_symbol_beats = 128;
   longint burst_end_cycles [$];
   longint seq_free_after = 0;
+  longint last_symbol_end = 0;
+  bit     symbol_wait_next = 1'b0;
+  bit     start_blocked = 1'b0;
+  longint llr_flush_until = 0;
+  int     starts_abandoning = 0;
   bit     trs_drop_next = 1'b0;
   longint estimate_free = 0;
   longint estimate_done [$];
@@ -508,6 +535,10 @@ module pdec_tb;
     burst_active = 1'b0;
     burst_end_cycles.delete();
     seq_free_after = 0;
+    last_symbol_end = 0;
+    symbol_wait_next = 1'b0;
+    start_blocked = 1'b0;
+    llr_flush_until = 0;
     trs_drop_next = 1'b0;
     estimate_free = 0;
     estimate_done.delete();
@@ -550,6 +581,9 @@ module pdec_tb;
     bit drop_now;
     bit window;
     bit landed;
+    bit symbol_wait;
+    bit start_now;
+    bit llr_dropped;
     in_reset = !core_pin_history[2];
     pin_low = !core_pin_history[0] || !rst_n;
     core_pin_history <= {core_pin_history[6:0], rst_n};
@@ -570,6 +604,8 @@ module pdec_tb;
 
     drop_now = trs_drop_next;
     trs_drop_next = 1'b0;
+    symbol_wait = symbol_wait_next;
+    symbol_wait_next = 1'b0;
 
     // the handshake is followed again once resets and snapshots have been quiet for a while
     if (rst_n !== 1'b1 || ring_rst_n !== 1'b1)
@@ -640,6 +676,7 @@ module pdec_tb;
       end else if (cw_loading && cycle <= llr_low_until) begin
         if (llr_ready !== 1'b0) fail($sformatf("llr_ready high within %0d cycles of a beat at lifting size %0d",
                                                (15 + cw_z) / cw_z - 1, cw_z));
+      end else if (!cw_loading && cycle <= llr_flush_until) begin
       end else if (llr_ready !== 1'b1) begin
         fail($sformatf("llr_ready low (codeword loading %0d, lifting size %0d)", cw_loading, cw_z));
       end
@@ -670,21 +707,24 @@ module pdec_tb;
         end
       end
 
+      // seq_ready waits for the loop updates of finished symbols, not for the end of a burst
       if (window) begin
-        if (seq_ready !== 1'b0 && (cycle == start_cycle + 1 || burst_active))
-          fail("seq_ready high in the cycle after a taken start or during a burst");
+        if (seq_ready !== 1'b0 && !landed)
+          fail("seq_ready high before the snapshot of a taken start landed");
         if (landed)
           start_window = 1'b0;
-      end else if (burst_active) begin
-        if (seq_ready !== 1'b0) fail("seq_ready high while a burst is in progress");
+      end else if (symbol_wait) begin
+        if (seq_ready !== 1'b0) fail("seq_ready high in the cycle after a symbol's last beat, before its loop update");
       end else if (cycle > seq_free_after && burst_end_cycles.size() == 0) begin
-        if (seq_ready !== 1'b1) fail("seq_ready low with no start pending and no burst");
+        if (seq_ready !== 1'b1) fail("seq_ready low with no start pending and no finished symbol waiting for the loops");
       end
 
       if (window && !landed) begin
         if (trs_ready !== 1'b0) fail("trs_ready high before the snapshot of a taken start landed");
       end else if (drop_now) begin
         if (trs_ready !== 1'b0) fail($sformatf("trs_ready high in the cycle after the last beat of a symbol of %0d elements", burst_elements));
+      end else if (start_blocked) begin
+        if (trs_ready !== 1'b0) fail("trs_ready high while a start waits for seq_ready");
       end else if (trs_ready !== 1'b1) begin
         // an estimator backlog of short symbols may hold the port, for at most one estimate at a time
         if (!landed && estimate_done.size() >= ESTIMATE_BANKS - 1 && estimate_hold < ESTIMATE_WAIT)
@@ -713,6 +753,27 @@ module pdec_tb;
           fail("bench: start withdrawn or changed while seq_ready was low");
       end
 
+      // A start taken while a burst is open (first beat in an earlier cycle, no trs_last yet) abandons it, and so
+      // it does with a partly loaded codeword. The beats of the start's own cycle are dropped with them, but for
+      // a first beat, which begins a burst that the start leaves alone.
+      start_now = seq_start === 1'b1 && seq_ready === 1'b1;
+      llr_dropped = 1'b0;
+      if (start_now && burst_active) begin
+        burst_active = 1'b0;
+        bursts_abandoned++;
+        starts_abandoning++;
+      end
+      if (start_now && cw_loading) begin
+        cw_loading = 1'b0;
+        seen_len_err = 1'b1;
+        llr_dropped = llr_valid === 1'b1 && llr_ready === 1'b1;
+        llr_flush_until = cycle + LOADER_EMPTY;
+        starts_abandoning++;
+        $display("codeword %0d abandoned by a start after %0d of %0d beats", mon_cw_in, cw_beat_count, beats_of(cw_z));
+        mon_cw_in++;
+        mon_cw_out++;
+      end
+
       // TRS beat
       if (trs_valid === 1'b1 && trs_ready === 1'b1) begin
         bit symbol_end;
@@ -736,6 +797,10 @@ module pdec_tb;
           if (symbol_end) begin
             estimate_free = (estimate_free > cycle ? estimate_free : cycle) + ESTIMATE_WAIT;
             estimate_done.push_back(estimate_free);
+            symbol_wait_next = 1'b1;
+            last_symbol_end = cycle;
+            if (seq_free_after < cycle + CORR_LIMIT)
+              seq_free_after = cycle + CORR_LIMIT;
           end
           if (trs_last) begin
             burst_active = 1'b0;
@@ -752,7 +817,7 @@ module pdec_tb;
       end
 
       // LLR beat, ahead of a start in the same cycle, which does not apply to it
-      if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
+      if (llr_valid === 1'b1 && llr_ready === 1'b1 && !llr_dropped) begin
         last_progress = cycle;
         if (!cw_loading) begin
           if (seq_start === 1'b1 && seq_ready === 1'b1)
@@ -834,7 +899,9 @@ module pdec_tb;
           fail($sformatf("correction %h/%h with no cleanly ended burst", corr_time, corr_freq));
         end else begin
           int latency;
-          latency = int'(cycle - burst_end_cycles.pop_front());
+          longint ended;
+          ended = burst_end_cycles.pop_front();
+          latency = int'(cycle - ended);
           if (latency > resync_cycles)
             resync_cycles = latency;
           if (mon_corr >= n_corr)
@@ -843,7 +910,7 @@ module pdec_tb;
             fail($sformatf("correction %0d: got time %h freq %h, expected time %h freq %h", mon_corr, corr_time, corr_freq,
                            corr_mem[mon_corr][31:16], corr_mem[mon_corr][15:0]));
           mon_corr++;
-          if (burst_end_cycles.size() == 0 && seq_free_after < cycle + 1)
+          if (burst_end_cycles.size() == 0 && last_symbol_end <= ended)
             seq_free_after = cycle + 1;
         end
       end
@@ -864,6 +931,7 @@ module pdec_tb;
     trs_waiting = trs_valid === 1'b1 && trs_ready !== 1'b1 && !in_reset;
     trs_before = {trs_first, trs_last, trs_data};
     seq_waiting = seq_start === 1'b1 && seq_ready !== 1'b1 && !in_reset;
+    start_blocked = seq_waiting && core_checks_on && !ready_hold && !start_window;
     seq_before = {1'b0, seq_restore, seq_lift};
     dec_waiting = dec_valid === 1'b1 && dec_ready !== 1'b1 && !in_reset;
     dec_before = {1'b1, dec_pass, dec_last, dec_data};
@@ -1249,6 +1317,22 @@ module pdec_tb;
 
   int bad_lifts [0:6] = '{0, 1, 17, 19, 31, 33, 63};
 
+  // A start that the codewords need goes between bursts, because one taken while a burst is open abandons it.
+  bit burst_sending = 1'b0;
+  bit start_claim = 1'b0;
+
+  task automatic claim_start();
+    start_claim = 1'b1;
+    while (burst_sending && !core_abort)
+      @(posedge clk);
+  endtask
+
+  task automatic start_between_bursts(int lift);
+    claim_start();
+    seq_request(lift, 1'b0, 1'b1);
+    start_claim = 1'b0;
+  endtask
+
   task automatic send_codewords();
     int beat;
     bit started;
@@ -1265,13 +1349,13 @@ module pdec_tb;
           config_acquire();
           if (new_max)
             ring_write(8'h00, 8'(cw_max_iter[k]));
-          seq_request(cw_lift[k], 1'b0, 1'b1);
+          start_between_bursts(cw_lift[k]);
           config_release();
         end
       end
       if (k == lift_error_codeword) begin
         config_acquire();
-        seq_request(bad_lifts[pick(0, 6)], 1'b0, 1'b1);
+        start_between_bursts(bad_lifts[pick(0, 6)]);
         config_release();
       end
       if (cw_gap_max > 0 && !llr_hold[cw_lift[k]])
@@ -1287,12 +1371,14 @@ module pdec_tb;
         if (b == 0 && early) begin
           config_acquire();
           llr_valid = 1'b0;
+          claim_start();
           do @(negedge clk); while (llr_ready !== 1'b1);
           core_step();
           fork
             seq_request(cw_lift[k+1], 1'b0, 1'b0);
             llr_beat(llr_mem[beat][95:0], last);
           join
+          start_claim = 1'b0;
           config_release();
         end else begin
           llr_beat(llr_mem[beat][95:0], last);
@@ -1313,6 +1399,9 @@ module pdec_tb;
     for (int j = 0; j < n_burst && !core_abort; j++) begin
       if (burst_gap_max > 0)
         trs_idle(pick(burst_gap_min, burst_gap_max));
+      while (start_claim && !core_abort)
+        @(posedge clk);
+      burst_sending = 1'b1;
       for (int b = 0; b < burst_beats[j] && !core_abort; b++) begin
         if (trs_gap_pct > 0 && chance(trs_gap_pct))
           trs_idle(pick(1, 3));
@@ -1320,6 +1409,7 @@ module pdec_tb;
         beat++;
       end
       trs_valid = 1'b0;
+      burst_sending = 1'b0;
     end
     trs_valid = 1'b0;
   endtask
@@ -2140,6 +2230,7 @@ module pdec_tb;
 
   // new settings and a new lifting size arrive while codeword 0 loads and while codeword 1 decodes
   task automatic hold_over_decode();
+    int on_first;
     begin_case("config_hold_b");
     if (n_cw != 3 || n_burst != 0)
       fail("config_hold_b needs three codewords and no burst");
@@ -2148,19 +2239,23 @@ module pdec_tb;
         fail("config_hold_b needs a new lifting size and MAX_ITER at each codeword");
     first_start(1'b0);
 
+    // the start comes with codeword 0's first beat, since one taken while a codeword loads abandons it
+    config_acquire();
+    ring_write(8'h00, 8'(cw_max_iter[1]));
+    do @(negedge clk); while (seq_ready !== 1'b1 || llr_ready !== 1'b1);
+    core_step();
+    on_first = starts_on_first_beat;
     fork
       send_codeword(0, 0, 20);
       begin
-        while (!(cw_loading && cw_beat_count >= 10))
-          @(posedge clk);
-        config_acquire();
-        ring_write(8'h00, 8'(cw_max_iter[1]));
         seq_request(cw_lift[1], 1'b0, 1'b1);
-        config_release();
         if (!cw_loading)
           fail("bench: the snapshot landed after codeword 0 had loaded");
       end
     join
+    config_release();
+    if (starts_on_first_beat != on_first + 1)
+      fail("bench: the start and the first beat of codeword 0 were not taken together");
     codeword_status(0);
 
     send_codeword(1, cw_beats[0], -1);
@@ -2179,10 +2274,11 @@ module pdec_tb;
     check_status();
   endtask
 
-  // new settings during a burst: a start raised in mid-burst waits for its end, and one taken with a first beat
-  // lands in mid-burst, and neither changes the burst in flight
+  // new settings during a burst: settings written in mid-burst with their start sent after its last beat, and a
+  // start taken with a first beat that lands in mid-burst, and neither changes the burst in flight
   task automatic hold_over_burst();
     int on_burst;
+    bit burst_sent;
     begin_case("config_hold_c2");
     if (n_burst != 2 || n_corr != 2 || n_cw != 0)
       fail("config_hold_c2 needs two bursts with their corrections and no codeword");
@@ -2205,18 +2301,21 @@ module pdec_tb;
         fail("bench: the restores below need a zero context");
     first_start(1'b0);
 
+    // a start taken while the burst is open would abandon it, so it waits for the burst's last beat
     settings_written = 1'b0;
+    burst_sent = 1'b0;
     fork
       begin
         for (int b = 0; b < burst_beats[0]; b++) begin
           if (b == burst_beats[0] / 3) begin
             trs_valid = 1'b0;
-            while (!settings_written || seq_start !== 1'b1)
+            while (!settings_written)
               core_step();
           end
           trs_beat(trs_mem[b][47:0], trs_mem[b][49], trs_mem[b][48]);
         end
         trs_valid = 1'b0;
+        burst_sent = 1'b1;
       end
       begin
         while (!(burst_active && burst_beat >= 4))
@@ -2224,6 +2323,8 @@ module pdec_tb;
         config_acquire();
         write_settings(1'b1);
         settings_written = 1'b1;
+        while (!burst_sent)
+          @(posedge clk);
         seq_request(32, 1'b0, 1'b1);
         config_release();
       end
@@ -2273,6 +2374,245 @@ module pdec_tb;
     hold_over_decode();
     both_resets();
     hold_over_burst();
+  endtask
+
+  // starts that meet open bursts and partly loaded codewords
+  function automatic logic [7:0] start_status(int i, int address);
+    return start_mem[i][8 * (address - 8'h40) +: 8];
+  endfunction
+
+  // the status after start i of the case, with nothing in flight that changes it
+  task automatic check_start_status(int i);
+    repeat (STATUS_AGE) @(posedge ring_clk);
+    config_acquire();
+    read_status();
+    config_release();
+    for (int a = 0; a < 8; a++)
+      if (status_read[a] !== start_status(i, 8'h40 + a))
+        fail($sformatf("case %s, after start %0d: status %h read %h, expected %h", case_name, i, 8'h40 + a,
+                       status_read[a], start_status(i, 8'h40 + a)));
+    $display("case %s: status after start %0d %h %h %h %h %h %h %h %h", case_name, i, status_read[0], status_read[1],
+             status_read[2], status_read[3], status_read[4], status_read[5], status_read[6], status_read[7]);
+  endtask
+
+  // Offers a start and holds it until it is taken or limit cycles have passed. Gives the cycles it waited (-1
+  // when not taken), the cycle in which it was taken, and whether a TRS beat was taken in that cycle.
+  task automatic start_offer(int lift, bit restore, int limit, output int waited, output longint taken_at,
+                             output bit with_beat);
+    bit taken;
+    core_align();
+    seq_start = 1'b1;
+    seq_lift = 6'(lift);
+    seq_restore = restore;
+    waited = 0;
+    taken = 1'b0;
+    while (!taken && waited <= limit) begin
+      @(negedge clk);
+      if (seq_ready === 1'b1)
+        taken = 1'b1;
+      else
+        waited++;
+    end
+    if (!taken) begin
+      waited = -1;
+      return;
+    end
+    taken_at = cycle;
+    with_beat = trs_valid === 1'b1 && trs_ready === 1'b1;
+    core_step();
+    seq_start = 1'b0;
+    if (idle_noise) begin
+      seq_lift = 6'($urandom);
+      seq_restore = 1'($urandom);
+    end
+  endtask
+
+  // from the cycle after a taken start, trs_ready stays low until seq_ready shows the landing, and the restore
+  // with it, and both rise together
+  task automatic check_trs_held(longint taken_at, bit restore);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+      if (seq_ready !== 1'b1 && trs_ready !== 1'b0)
+        fail($sformatf("trs_ready high %0d cycles after a start with seq_restore %0b, before seq_ready", cycles, restore));
+    end while (seq_ready !== 1'b1 && cycles < 400);
+    if (trs_ready !== 1'b1)
+      fail($sformatf("trs_ready low when seq_ready rose %0d cycles after a start", cycles));
+    $display("start taken in cycle %0d, seq_restore %0b: trs_ready low until cycle %0d, seq_ready and trs_ready back together",
+             taken_at, restore, cycle);
+    core_step();
+  endtask
+
+  function automatic bit start_fits(int i, int bursts, bit restore, int abandons);
+    return int'(start_mem[i][111:104]) == bursts && start_mem[i][88] == restore && int'(start_mem[i][81:80]) == abandons;
+  endfunction
+
+  // beats 0 to 245 of a two-symbol burst, trs_valid low, and 20,000 cycles later a start with restore, held
+  task automatic test_stop_burst();
+    int waited;
+    longint taken_at;
+    bit with_beat;
+    chatter = 1'b1;
+    begin_case("stop_burst");
+    if (n_start != 1 || n_burst != 2 || n_corr != 1 || n_cw != 0 || burst_beats[0] != 246 || burst_whole[0] != 256
+        || burst_whole[1] != 0 || !start_fits(0, 1, 1'b1, 2))
+      fail("bench: stop_burst needs 246 of the 256 beats of a burst, a start with restore and a whole burst");
+    first_start(1'b0);
+    if (mirror_trs_len() != 255)
+      fail("bench: stop_burst runs at TRS_LEN 255");
+    send_burst(0, 0);
+
+    // the start is offered in the 20,000th cycle after the last beat
+    trs_idle(19999);
+    last_progress = cycle;
+    start_offer(32, 1'b1, START_LIMIT, waited, taken_at, with_beat);
+    if (waited < 0) begin
+      fail($sformatf("start with seq_restore 1 not taken within %0d cycles, 20000 cycles after a burst stopped in symbol 1",
+                     START_LIMIT));
+      finish_run();
+    end
+    $display("start taken %0d cycles after it was offered", waited);
+    if (waited != 0)
+      fail($sformatf("start waited %0d cycles with no finished symbol waiting for the loops", waited));
+    check_trs_held(taken_at, 1'b1);
+    check_start_status(0);
+
+    send_burst(1, burst_beats[0]);
+    wait_case_done();
+    check_status();
+  endtask
+
+  // 40 of the 75 beats of a codeword at Z = 24, llr_valid low, a start at Z = 16 and a whole codeword
+  task automatic test_stop_codeword();
+    int lift;
+    chatter = 1'b1;
+    begin_case("stop_codeword");
+    if (n_start != 1 || n_cw != 2 || !start_fits(0, 0, 1'b0, 1) || cw_words[0] != 0 || cw_beats[0] >= beats_of(cw_lift[0])
+        || cw_lift[1] == cw_lift[0])
+      fail("bench: stop_codeword needs a stopped codeword, a start at another lifting size and a whole codeword");
+    first_start(1'b0);
+    send_codeword(0, 0, 0);
+    llr_idle(pick(200, 2000));
+    if (!cw_loading || cw_beat_count != cw_beats[0])
+      fail("bench: codeword 0 is not partly loaded");
+
+    lift = int'(start_mem[0][103:96]);
+    config_acquire();
+    seq_request(lift, start_mem[0][88], 1'b1);
+    config_release();
+    if (mon_cw_in != 1 || cw_loading)
+      fail("bench: the start did not abandon codeword 0");
+    check_start_status(0);
+
+    stat_count_add[0] = -1;
+    send_codeword(1, cw_beats[0], 0);
+    codeword_status(1);
+    wait_case_done();
+    stat_count_add[0] = 0;
+    check_status();
+  endtask
+
+  // the rest of a burst after the start that abandoned it, taken and dropped, the last beat with trs_last
+  task automatic rest_of_burst(int j);
+    for (int b = burst_beats[j]; b < burst_whole[j]; b++)
+      trs_beat({16'($urandom), $urandom}, 1'b0, b == burst_whole[j] - 1);
+    trs_valid = 1'b0;
+  endtask
+
+  task automatic test_start_open_burst();
+    int waited;
+    longint taken_at;
+    bit with_beat;
+    int symbol_beats;
+    int first;
+    int on_burst;
+    chatter = 1'b1;
+    begin_case("start_open_burst");
+    if (n_start != 3 || n_burst != 3 || n_corr != 1 || n_cw != 0 || burst_whole[0] == 0 || burst_whole[1] == 0
+        || burst_whole[2] != 0 || !start_fits(0, 1, 1'b0, 2) || !start_fits(1, 2, 1'b0, 2) || !start_fits(2, 2, 1'b1, 0))
+      fail("bench: start_open_burst needs two stopped bursts, a start after each, a start with restore and a whole burst");
+    first_start(1'b0);
+    symbol_beats = (mirror_trs_len() + 2) / 2;
+    if (burst_beats[0] <= symbol_beats + 8 || burst_beats[0] >= 2 * symbol_beats || burst_beats[1] % symbol_beats != 0)
+      fail("bench: burst 0 must stop in symbol 1 and burst 1 at the end of a symbol");
+
+    // Burst 0 pauses in symbol 1 for longer than symbol 0's loop update may take, so seq_ready is up again when
+    // the beats flow once more. The start comes with the first beat past the case's, which is dropped.
+    for (int b = 0; b < burst_beats[0]; b++) begin
+      if (b == burst_beats[0] - 8)
+        trs_idle(CORR_LIMIT + 20);
+      trs_beat(trs_mem[b][47:0], trs_mem[b][49], trs_mem[b][48]);
+    end
+    fork
+      rest_of_burst(0);
+      start_offer(32, 1'b0, START_LIMIT, waited, taken_at, with_beat);
+    join
+    if (waited != 0 || !with_beat)
+      fail($sformatf("start in mid-burst not taken with the beat of its first cycle (waited %0d, beat %0b)", waited, with_beat));
+    if (waited < 0)
+      finish_run();
+    wait_start_landed();
+    check_start_status(0);
+
+    // burst 1 meets the start in the cycle after the last beat of its symbol 1, which still waits for the loops
+    first = burst_beats[0];
+    for (int b = 0; b < burst_beats[1]; b++)
+      trs_beat(trs_mem[first + b][47:0], trs_mem[first + b][49], trs_mem[first + b][48]);
+    fork
+      rest_of_burst(1);
+      start_offer(32, 1'b0, START_LIMIT, waited, taken_at, with_beat);
+    join
+    $display("start after the last beat of a symbol taken after %0d cycles", waited);
+    if (waited < 0) begin
+      fail($sformatf("start after the last beat of a symbol not taken within %0d cycles", START_LIMIT));
+      finish_run();
+    end
+    if (waited == 0)
+      fail("start taken in the cycle after the last beat of a symbol, before its loop update");
+    wait_start_landed();
+    check_start_status(1);
+
+    // burst 2 begins in the cycle of a start with restore, and its next beat waits until after the restore
+    first = burst_beats[0] + burst_beats[1];
+    config_acquire();
+    trs_valid = 1'b0;
+    do @(negedge clk); while (seq_ready !== 1'b1 || trs_ready !== 1'b1);
+    core_step();
+    on_burst = starts_on_burst;
+    fork
+      seq_request(32, 1'b1, 1'b0);
+      trs_beat(trs_mem[first][47:0], trs_mem[first][49], trs_mem[first][48]);
+    join
+    config_release();
+    if (starts_on_burst != on_burst + 1)
+      fail("bench: the start and the first beat of burst 2 were not taken together");
+    taken_at = start_cycle;
+    trs_beat(trs_mem[first + 1][47:0], trs_mem[first + 1][49], trs_mem[first + 1][48]);
+    trs_valid = 1'b0;
+    $display("burst 2: beat 1 taken %0d cycles after the start with restore", cycle - 1 - taken_at);
+    if (cycle - 1 - taken_at < 7 + $rtoi($floor(2 * RING_PERIOD / period_ns)))
+      fail($sformatf("burst 2: beat 1 taken %0d cycles after the start with restore, before the restore can have been made",
+                     cycle - 1 - taken_at));
+    check_start_status(2);
+    for (int b = 2; b < burst_beats[2]; b++)
+      trs_beat(trs_mem[first + b][47:0], trs_mem[first + b][49], trs_mem[first + b][48]);
+    trs_valid = 1'b0;
+    wait_case_done();
+    check_status();
+  endtask
+
+  task automatic wait_start_landed();
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (start_window && cycles < 400);
+    if (start_window)
+      fail("the snapshot of a start did not land within 400 cycles");
+    core_step();
   endtask
 
   // FAIL_SEEN scenarios
@@ -2887,6 +3227,9 @@ module pdec_tb;
       "timing_loop": resync_cases('{"timing_loop_a", "timing_loop_b"});
       "reset_phase": test_reset_phase();
       "config_hold": test_config_hold();
+      "stop_burst": test_stop_burst();
+      "stop_codeword": test_stop_codeword();
+      "start_open_burst": test_start_open_burst();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
