@@ -2389,7 +2389,7 @@ module pdec_tb;
     config_release();
     for (int a = 0; a < 8; a++)
       if (status_read[a] !== start_status(i, 8'h40 + a))
-        fail($sformatf("case %s, after start %0d: status %h read %h, expected %h", case_name, i, 8'h40 + a,
+        fail($sformatf("case %s, after start %0d: status %h read %h, expected %h", case_name, i, 8'(8'h40 + a),
                        status_read[a], start_status(i, 8'h40 + a)));
     $display("case %s: status after start %0d %h %h %h %h %h %h %h %h", case_name, i, status_read[0], status_read[1],
              status_read[2], status_read[3], status_read[4], status_read[5], status_read[6], status_read[7]);
@@ -2472,6 +2472,7 @@ module pdec_tb;
       fail($sformatf("start with seq_restore 1 not taken within %0d cycles, 20000 cycles after a burst stopped in symbol 1",
                      START_LIMIT));
       finish_run();
+      return;
     end
     $display("start taken %0d cycles after it was offered", waited);
     if (waited != 0)
@@ -2549,10 +2550,13 @@ module pdec_tb;
       rest_of_burst(0);
       start_offer(32, 1'b0, START_LIMIT, waited, taken_at, with_beat);
     join
+    if (waited < 0) begin
+      fail($sformatf("start in mid-burst not taken within %0d cycles", START_LIMIT));
+      finish_run();
+      return;
+    end
     if (waited != 0 || !with_beat)
       fail($sformatf("start in mid-burst not taken with the beat of its first cycle (waited %0d, beat %0b)", waited, with_beat));
-    if (waited < 0)
-      finish_run();
     wait_start_landed();
     check_start_status(0);
 
@@ -2564,11 +2568,12 @@ module pdec_tb;
       rest_of_burst(1);
       start_offer(32, 1'b0, START_LIMIT, waited, taken_at, with_beat);
     join
-    $display("start after the last beat of a symbol taken after %0d cycles", waited);
     if (waited < 0) begin
       fail($sformatf("start after the last beat of a symbol not taken within %0d cycles", START_LIMIT));
       finish_run();
+      return;
     end
+    $display("start after the last beat of a symbol taken after %0d cycles", waited);
     if (waited == 0)
       fail("start taken in the cycle after the last beat of a symbol, before its loop update");
     wait_start_landed();
