@@ -224,12 +224,12 @@ No RTL change was made for the grade, so no RTL review followed.
        phase coverage of their clock ratio only (open).
    * - DR-20
      - Interface figures counted at 941 ps change at 800 ps: readies after a core
-       reset (85 to 100 cycles), snapshot wait n (27 to 37), back-to-back start
-       (61 to 64 cycles), FAIL_SEEN request delay (2.8 to 3.8 ns), and the clock
-       entry of the port table.
+       reset (at most 100 cycles), snapshot wait n (27 to 37), back-to-back start
+       (63 to 64 cycles without restore), FAIL_SEEN request delay (2.8 to 3.8 ns),
+       and the clock entry of the port table.
      - medium
-     - The interface states the 800 ps figures beside them: 98 to 118 cycles, 31
-       to 43 (32 to 44 with restore), 72 to 75 cycles, 2.4 to 3.2 ns, 800 ps.
+     - The interface states the 800 ps figures beside them: at most 118 cycles, 31
+       to 43 (32 to 44 with restore), 75 cycles, 2.4 to 3.2 ns, 800 ps.
      - The bench runs at 800 ps report readies up 100 to 113 cycles after a core
        reset and starts back after 31 to 43 cycles, 39 to 74 with a
        back-to-back start (bench-2)

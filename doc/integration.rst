@@ -352,14 +352,19 @@ stages have neither.
      - three ``clk`` flops
      - 8 cycles of ``clk``
      - The codeword and burst in hand are dropped. ``dec_valid`` and
-       ``corr_valid`` are low while it is asserted. ``llr_ready``,
-       ``trs_ready`` and ``seq_ready`` are low until the first configuration
-       snapshot after it has landed. The ring ports keep running.
+       ``corr_valid`` are low from the second cycle in which the block sees the
+       reset until it ends, and the block sees it from three ``clk`` cycles
+       after the pin falls to three after it rises (interface specification,
+       Resets). ``llr_ready``, ``trs_ready`` and ``seq_ready`` are low until the
+       first configuration snapshot after it has landed. The ring ports keep
+       running.
    * - ``ring_rst_n``
      - two ``ring_clk`` flops
      - 8 cycles of ``ring_clk``
-     - ``ring_in_ready`` and ``ring_out_valid`` are low while it is asserted, a
-       byte held in the node is dropped and the frame count restarts. The
+     - ``ring_in_ready`` and ``ring_out_valid`` are low in every cycle in which
+       the block sees the reset, from two ``ring_clk`` cycles after the pin
+       falls to two after it rises (interface specification, Resets). A byte
+       held in the node is dropped and the frame count restarts. The
        configuration registers return to their defaults. The core ports carry
        on with the configuration the core already holds, but a start taken
        meanwhile gets its snapshot, and ``trs_ready`` and ``seq_ready`` rise
@@ -368,9 +373,10 @@ stages have neither.
 After a core reset the core first echoes the reset through the ring and then
 requests a snapshot of the configuration. With both clocks at their functional
 rates and the ring out of reset, ``llr_ready``, ``trs_ready`` and ``seq_ready``
-rise 85 to 100 ``clk`` cycles after ``rst_n`` rises, with the snapshot already
-in force. A ring reset in progress delays them to its end. The lifting size
-after a core reset is 32.
+rise at most 100 ``clk`` cycles after ``rst_n`` rises (118 in the 1.25 GHz
+grade), and sooner after a longer reset, with the snapshot already in force
+(interface specification, Ready rules). A ring reset in progress delays them to
+its end. The lifting size after a core reset is 32.
 
 Scan chains
 -----------

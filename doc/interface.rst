@@ -169,13 +169,15 @@ clock arrival at the registers.
      - 16
      - west
      - 510 ps
-     - frequency correction, two's complement
+     - frequency correction, two's complement, valid while ``corr_valid`` is high
+       and held at the last correction between the pulses
    * - ``corr_time``
      - out
      - 16
      - west
      - 510 ps
-     - timing correction, two's complement
+     - timing correction, two's complement, valid while ``corr_valid`` is high
+       and held at the last correction between the pulses
    * - ``corr_valid``
      - out
      - 1
@@ -266,9 +268,15 @@ until the snapshot that the core requests after its reset has landed, so that no
 codeword, burst or start is taken before the core holds the ring's configuration.
 They rise in the cycle after the landing, in which the snapshot is already in
 force. The reset is first echoed through the ring and the snapshot then makes its
-own round trip, so with the ring running this takes 85 to 100 core cycles from the
-rise of ``rst_n`` at 941 ps. Most of that time is counted in ring clock periods,
-so at 800 ps (1.25 GHz grade) it takes 98 to 118 core cycles. It lasts to the end of a ring reset.
+own round trip. With the ring running, the readies rise at most 100 core cycles
+after ``rst_n`` rises at 941 ps, whatever the length of the pulse. Most of that
+time is counted in ring clock periods, so at 800 ps (1.25 GHz grade) the bound is
+118 core cycles. A reset longer than the echo's round trip has its echo back
+before it ends, and only the echo's drop and the snapshot remain after it. The
+readies then rise sooner (66 cycles after ``rst_n`` rises at the end of a reset of
+40 cycles at 941 ps, and 71 at 800 ps). After a reset that comes while the block
+is still recovering from another, they can rise as few as 38 cycles after
+``rst_n`` rises. The wait lasts to the end of a ring reset.
 
 ``llr_ready`` is also low from the last beat of a codeword until its last decoded
 word has been taken, and below Z = 16 for ceil(16/Z) - 1 cycles after each beat.
@@ -327,8 +335,9 @@ previous snapshot. The ring drops that acknowledge at its third ``ring_clk`` edg
 after the end of the previous landing cycle, and the request rises at the fourth
 ``clk`` edge after the drop if that is later than the second edge after the start.
 A start taken in the first cycle that the readies allow always waits for it, and
-its readies are back after 61 to 64 cycles at 941 ps, and after 72 to 75 cycles at
-800 ps.
+its readies are back after 63 to 64 cycles at 941 ps, and after 75 cycles at
+800 ps, with ``seq_restore`` at 0 in both starts; a restore in the start adds one
+cycle, and a restore in the start before takes one off.
 
 A ring reset holds the request too. The block's ring reset ends at the second
 ``ring_clk`` edge after ``ring_rst_n`` rises (Resets), and the request rises at the
@@ -347,8 +356,9 @@ Register ring
 -------------
 
 The ring node passes every byte from ``ring_in`` to ``ring_out`` through one
-register stage. Bytes form frames of three: node, command and data. The node
-counts bytes modulo three from the end of a ring reset.
+register stage. The node holds up to two bytes, and ``ring_in_ready`` is low while
+it holds two. Bytes form frames of three: node, command and data. The node counts
+bytes modulo three from the end of a ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -371,9 +381,10 @@ counts bytes modulo three from the end of a ring reset.
        register's value
 
 A write to this node is performed and its frame forwarded unchanged. A read to this
-node is forwarded with byte 2 replaced. A write to a read-only or unmapped address
-is ignored, and a read of an unmapped address returns 0. Register bits that the
-tables below do not name are not stored and read as 0.
+node is forwarded with byte 2 replaced. A read returns the register as it stands in
+the ring cycle in which its data byte is taken. A write to a read-only or unmapped
+address is ignored, and a read of an unmapped address returns 0. Register bits that
+the tables below do not name are not stored and read as 0.
 
 Registers
 ~~~~~~~~~
@@ -446,8 +457,11 @@ reset. The core works on a snapshot of them, taken on request.
      - stored timing context
 
 Status registers are read-only copies of the core's status. A read of 0x40 copies
-every status register into a shadow, and reads of 0x41 to 0x47 return the shadow,
-so a multi-byte value read from 0x40 upwards is consistent.
+every status register into a shadow in the ring cycle in which its data byte is
+taken, and reads of 0x41 to 0x47 return the shadow, so a multi-byte value read
+from 0x40 upwards is consistent. A ring reset clears the shadow to 0.
+
+Every status field is 0 after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -465,10 +479,13 @@ so a multi-byte value read from 0x40 upwards is consistent.
      - ``STAT_DEC``
      - 3 to 0 iterations of the last codeword, 4 its pass, 5 ``LEN_ERR`` (sticky),
        6 ``FAIL_SEEN`` (sticky),
-       7 ``LIFT_ERR`` (sticky)
+       7 ``LIFT_ERR`` (sticky). The iteration count and the pass bit change in
+       the cycle in which the codeword's last word is taken, as ``FAIL_SEEN``
+       does.
    * - 0x45
      - ``DEC_COUNT``
-     - codewords sent out, modulo 256
+     - codewords sent out, modulo 256, counted in the cycle in which a
+       codeword's last word is taken, as ``FAIL_SEEN`` is set
    * - 0x46
      - ``BURST_COUNT``
      - bursts ended cleanly, modulo 256
@@ -501,8 +518,7 @@ cycle in which ``rst_n`` falls, cycle 0. The block sees the reset from cycle 3
    * - Event
      - ``FAIL_SEEN`` in the core
      - ``FAIL_SEEN`` as the ring reads it
-   * - Last word taken in cycle 0, 1 or 2, or in cycle 3 while ``dec_valid`` is
-       still high from cycle 2
+   * - Last word taken in cycle 0, 1, 2 or 3
      - set at most from cycle 1 to cycle 3, and cleared at the end of cycle 3
      - Never set by this codeword. A word captured in cycle 1 or 2 raises its
        request at the fourth ``clk`` edge after the ``ring_clk`` edge at which the
@@ -587,9 +603,10 @@ synchronizers, and releases it the same number of cycles after the pin rises.
        their reset values, and the configuration copy to the defaults.
        ``dec_valid`` and ``corr_valid`` are low from the second cycle in which
        the block sees the reset until it ends. A word that waits on
-       ``dec_ready`` is still offered in the first such cycle. A snapshot is
-       requested when it ends, and ``llr_ready``, ``trs_ready`` and ``seq_ready``
-       stay low until that snapshot has landed.
+       ``dec_ready``, or one first offered in the first cycle in which the block
+       sees the reset, is still offered in that cycle and can be taken there. A
+       snapshot is requested when the reset ends, and ``llr_ready``,
+       ``trs_ready`` and ``seq_ready`` stay low until that snapshot has landed.
      - Registers keep their values. The status copy keeps the last word until the
        core's first capture after its reset, which carries the reset values.
    * - Ring reset alone
@@ -599,8 +616,8 @@ synchronizers, and releases it the same number of cycles after the pin rises.
        ring reset closely.
      - Configuration registers return to their defaults and the status copy to
        zero until the next capture. ``ring_in_ready`` and ``ring_out_valid`` are low
-       while it is asserted, a byte held in the node is dropped, and the frame count
-       restarts.
+       in every ring cycle in which the block sees the reset, a byte held in the
+       node is dropped, and the frame count restarts.
 
 The pass-through stages have no reset and run through either reset.
 
@@ -617,6 +634,12 @@ Order where requests meet
   not used by it. It is used from the next cycle.
 - A ring write and a snapshot copy in the same ring cycle: the snapshot has the old
   value.
+- A snapshot copy at the ``ring_clk`` edge at which the block's ring reset begins:
+  the snapshot either lands with the registers as they were before the reset, or
+  is ignored and requested again after the reset. Which one is free. The
+  acknowledge and the ring reset reach the core through separate synchronizers,
+  so either can be seen first. Both outcomes give a valid configuration, and
+  neither hangs.
 - A ring read of status while a new status word lands: the read returns either the
   old or the new byte, and a read of 0x40 copies one whole word into the shadow.
 - A burst and a codeword share no resource and run in any order or overlap.

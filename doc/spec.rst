@@ -53,8 +53,10 @@ of ``pdec``, which the build passes to synthesis.
      - about 4,450 cycles
      - 4,280 plus the gap between iterations
    * - Codeword latency at Z = 32
-     - about 4,600 cycles, against 6,500
-     - loading, ten iterations and ten output words
+     - 4,557 cycles with ten iterations, against 6,500
+     - loading, ten iterations and ten output words, from the cycle of the first
+       LLR beat to the cycle in which the last word is taken, with ``dec_ready``
+       held high
 
 Other lane counts
 ~~~~~~~~~~~~~~~~~
@@ -570,8 +572,8 @@ symbols stand.
 Burst framing
 ~~~~~~~~~~~~~
 
-- A beat with ``trs_first`` starts a burst. If a burst is in progress, that burst is
-  abandoned first.
+- A beat with ``trs_first`` starts a burst. If a burst has begun and its ending
+  beat has not yet come, that burst is abandoned first.
 - A beat with ``trs_last`` that is the last beat of a symbol ends the burst cleanly.
   On any other beat it abandons the burst.
 - A beat without ``trs_first`` outside a burst is taken and ignored.
@@ -710,14 +712,21 @@ Crossings and resets at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The synchronizers and the qualified crossings keep their structure. A
-three-stage core synchronizer gives a new level two core periods to settle, less
-each stage's clock-to-output and setup: about 2 x 730 ps at 800 ps, where it had
-about 2 x 870 ps at 941 ps. The kit gives no metastability figures, so no failure
-rate is stated; the settling time is the figure that the grade changes. The ring's
-two-stage synchronizers run at 10 ns in both grades. A word held for a qualified
-crossing is bounded to one core period (800 ps) from its register to the taking
-register, while its qualifier needs at least two periods of the taking clock to
-pass that domain's synchronizer.
+three-stage core synchronizer gives a new level two stage pairs to settle, each
+one core period less the first stage's clock-to-output, the second stage's setup
+and any skew or delay between them, so the settling time is the figure that the
+grade changes. ``make sync-settling`` measures it as the setup slack of every
+stage pair at SS on the routed layout with sign-off's parasitics. On ``clk`` a
+stage pair has 446 to 590 ps at 800 ps (layout be-20) and 594 to 704 ps at
+941 ps (release 1.4's layout), as given in the run record 1.25 GHz grade runs,
+section Synchronizer settling. The check holds every stage pair to at least half
+the period (400 ps at 800 ps). The kit gives no metastability constant, so no
+failure rate can be derived, and the floor is a bound of the plan rather than a
+failure rate. The ring's two-stage synchronizers run at 10 ns in both grades, with
+about 9.7 ns for each stage pair. A word held for a qualified crossing is bounded
+to one core period (800 ps) from its register to the taking register, while its
+qualifier needs at least two periods of the taking clock to pass that domain's
+synchronizer.
 
 A core reset of the minimum eight cycles lasts 6.4 ns, less than one ring clock
 period, so the ring learns of it from the core's down level

@@ -58,7 +58,7 @@ sign-off runs; so-17 is the 1.25 GHz grade's record run on layout be-20 (commit
 | Hold, every mode and corner | non-negative | +7.8 ps (FF) | +4.9 ps (shift FF, `scan_in[8]` to `spare34_ring_flop0`) |
 | Clock skew / port registers from the mean | sign-off's bars | 34 ps / 19 ps | 25.6 ps / 14.4 ps |
 | Port paths, every interface | budgets of the interface, absolute | met, worst +107.0 ps (`trs_first`, so-19) | met, worst +36.0 ps (`dec_ready`), runs/grade.rst |
-| Codeword at Z = 32, ten iterations | at most 6,500 cycles | 4,557 cycles (4.29 us) | 4,557 cycles (3.65 us) |
+| Codeword at Z = 32, ten iterations, from the first LLR beat to the last word taken with `dec_ready` high | at most 6,500 cycles | 4,557 cycles (4.29 us) | 4,557 cycles (3.65 us) |
 | Correction after a burst's last element | at most 400 cycles | 48 cycles | 48 cycles |
 | Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles |
 | Outline, pins | die at most 33,473 um2 | 208.008 x 160.920 um | the same, LEF byte for byte 1.4's |
