@@ -78,7 +78,8 @@ module pdec #(
   logic [3:0]   cw_iters;
   logic         cw_pass;
   logic         len_err;
-  logic         burst_active;
+  logic         loops_pending;
+  logic         restore_taken;
   logic         burst_done;
   logic         burst_abandon;
   logic [15:0]  freq_out;
@@ -96,13 +97,14 @@ module pdec #(
     .loop_restore  (loop_restore),
     .trs_hold      (trs_hold),
     .llr_hold      (llr_hold),
+    .restore_taken (restore_taken),
     .snap_req      (snap_req),
     .snap_landed   (snap_landed),
     .cw_done       (cw_done),
     .cw_iters      (cw_iters),
     .cw_pass       (cw_pass),
     .len_err       (len_err),
-    .burst_active  (burst_active),
+    .loops_pending (loops_pending),
     .burst_done    (burst_done),
     .burst_abandon (burst_abandon),
     .freq_out      (freq_out),
@@ -189,6 +191,7 @@ module pdec #(
     .trs_last          (trs_last),
     .trs_ready         (trs_ready),
     .trs_hold          (trs_hold),
+    .restore_taken     (restore_taken),
     .cfg_trs_len       (cfg_trs_len),
     .cfg_freq_kp       (cfg_freq_kp),
     .cfg_freq_ki       (cfg_freq_ki),
@@ -209,7 +212,7 @@ module pdec #(
     .symbol_frequency  (resync_symbol_frequency),
     .symbol_clean      (resync_symbol_clean),
     .symbol_gains      (resync_symbol_gains),
-    .burst_active      (burst_active),
+    .loops_pending     (loops_pending),
     .burst_abandon     (burst_abandon)
   );
 

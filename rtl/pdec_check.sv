@@ -26,7 +26,7 @@ module pdec_check #(
     .gated_clk (check_clk)
   );
 
-  // parity and stability over the iteration
+  // syndrome over the iteration's check reads
   logic fail_seen;
   logic failed;
 

@@ -158,10 +158,10 @@ module pdec_lane
   end
 
   // Q queue, shifted on every push
-  logic [8:0] queue [QUEUE_DEPTH];
+  logic [7:0] queue [QUEUE_DEPTH];
 
   always_ff @(posedge push_clk) begin
-    queue[0] <= {app_in[7], q};
+    queue[0] <= q;
     for (int i = 1; i < QUEUE_DEPTH; i++) begin
       queue[i] <= queue[i-1];
     end
@@ -185,15 +185,10 @@ module pdec_lane
   // new message a cycle ahead of its APP value
   logic              new_negative;
   logic signed [5:0] new_message;
-  logic [8:0]        entry;
+  logic [7:0]        entry;
   logic signed [8:0] new_sum;
   logic signed [7:0] new_app;
-  logic              hard;
-  logic              parity;
-  logic              parity_next;
   logic [7:0]        app_result;
-  logic              read_hard;
-  logic              fail;
 
   assign new_negative = final_product ^ (|(final_signs & write_select));
 
@@ -208,9 +203,9 @@ module pdec_lane
   always_comb begin
     entry = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      entry = entry | (queue[i] & {9{tap[i]}});
+      entry = entry | (queue[i] & {8{tap[i]}});
     end
-    new_sum = 9'($signed(entry[7:0])) + 9'(new_message);
+    new_sum = 9'($signed(entry)) + 9'(new_message);
     if (new_sum > 9'sd127) begin
       new_app = 8'sd127;
     end else if (new_sum < -9'sd128) begin
@@ -222,16 +217,22 @@ module pdec_lane
 
   always_ff @(posedge main_clk) begin
     app_result <= new_app;
-    read_hard <= entry[8];
   end
 
-  // parity and stability one cycle behind the write-back, off its adder path
-  assign hard = app_result[7];
+  // syndrome of the row over the check reads, from the sign of each rotated APP value
+  logic hard;
+  logic parity;
+  logic parity_next;
+  logic fail;
+
+  assign hard = app_in[7];
   assign parity_next = check_first ? hard : parity ^ hard;
 
   always_ff @(posedge main_clk) begin
-    parity <= parity_next;
-    fail <= check_valid & ((hard != read_hard) | (check_last & parity_next));
+    if (check_valid) begin
+      parity <= parity_next;
+    end
+    fail <= check_valid & check_last & parity_next;
   end
 
   // lanes at or beyond the lifting size put out zero

@@ -51,10 +51,12 @@ module pdec_sched
 );
 
   localparam int SCAN_COLUMNS = 10;
+  localparam int GAP_CYCLES = 240;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     RUN,
+    CHECK,
     SCAN,
     DECIDE
   } state_t;
@@ -66,6 +68,7 @@ module pdec_sched
     logic       last;
     logic [3:0] position;
     logic [5:0] layer;
+    logic       check;
   } read_t;
 
   state_t     state;
@@ -142,6 +145,7 @@ module pdec_sched
         next_read.last <= fetch_entry.last;
         next_read.position <= fetch_position;
         next_read.layer <= fetch_layer;
+        next_read.check <= state == CHECK;
         if (fetch_index < 8'(EDGES)) begin
           fetch_index <= fetch_index + 8'd1;
           fetch_position <= fetch_entry.last ? 4'd0 : fetch_position + 4'd1;
@@ -171,7 +175,9 @@ module pdec_sched
     end
   end
 
-  assign issue = (state == RUN) && head_read.valid && !column_pending && (!head_read.last || hold_count == 4'd0);
+  // the syndrome reads wait only for the last writes of the iteration
+  assign issue = head_read.valid && !column_pending
+               && ((state == RUN && (!head_read.last || hold_count == 4'd0)) || state == CHECK);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,13 +185,13 @@ module pdec_sched
       hold_count <= '0;
     end else begin
       for (int c = 0; c < COLUMNS; c++) begin
-        if (issue && head_read.column == 6'(c)) begin
+        if (issue && !head_read.check && head_read.column == 6'(c)) begin
           pending[c] <= 1'b1;
         end else if (write_enable && write_column == 6'(c)) begin
           pending[c] <= 1'b0;
         end
       end
-      if (issue && head_read.last) begin
+      if (issue && !head_read.check && head_read.last) begin
         hold_count <= head_read.position;
       end else if (hold_count != 4'd0) begin
         hold_count <= hold_count - 4'd1;
@@ -214,7 +220,7 @@ module pdec_sched
     end else begin
       iteration_start <= 1'b0;
       decode_done <= 1'b0;
-      if (issue && head_read.last && head_read.layer == 6'(LAYERS - 1)) begin
+      if (issue && !head_read.check && head_read.last && head_read.layer == 6'(LAYERS - 1)) begin
         issued_all <= 1'b1;
       end
       case (state)
@@ -228,7 +234,14 @@ module pdec_sched
           end
         end
         RUN: begin
-          if (drained) begin
+          if (issue && head_read.last && head_read.layer == 6'(LAYERS - 1)) begin
+            state <= CHECK;
+            fetching <= 1'b0;
+          end
+        end
+        CHECK: begin
+          fetching <= 1'b1;
+          if (issue && head_read.last && head_read.layer == 6'(LAYERS - 1)) begin
             state <= SCAN;
             fetching <= 1'b0;
             scan_index <= '0;
@@ -311,7 +324,7 @@ module pdec_sched
   assign scan_valid = scan_stage[2];
   assign scan_last = scan_final[2];
   assign forward_shift = stage[1].shift;
-  assign msg_read_request = stage[0].valid && stage[0].position == 4'd0 && iteration != 4'd0;
+  assign msg_read_request = stage[0].valid && !stage[0].check && stage[0].position == 4'd0 && iteration != 4'd0;
   assign msg_read_layer = stage[0].layer;
 
   // write-back sequence of one layer at a time
@@ -321,7 +334,7 @@ module pdec_sched
   logic [3:0] write_final;
   logic [5:0] write_layer;
 
-  assign layer_end = stage[3].valid && stage[3].last;
+  assign layer_end = stage[3].valid && !stage[3].check && stage[3].last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -356,14 +369,13 @@ module pdec_sched
   logic       pop;
   logic       pop_ahead;
   logic       pop_first_ahead;
-  logic       pop_last_ahead;
   logic [5:0] pop_layer;
   logic [10:0] queue [QUEUE_DEPTH];
   logic [10:0] queue_entry;
 
   pdec_icg u_queue_icg (
     .clk       (clk),
-    .enable    (rst | stage[4].valid),
+    .enable    (rst | (stage[4].valid & !stage[4].check)),
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
@@ -375,7 +387,7 @@ module pdec_sched
     end
   end
 
-  assign queue_count_next = queue_count + 4'(stage[4].valid) - 4'(pop);
+  assign queue_count_next = queue_count + 4'(stage[4].valid && !stage[4].check) - 4'(pop);
   // A tap past the queue's end, only with the queue empty, reads as zero.
   always_comb begin
     queue_entry = '0;
@@ -407,7 +419,6 @@ module pdec_sched
   logic [2:0][5:0] write_stage_column;
   logic [2:0][5:0] write_stage_layer;
   logic            pop_first;
-  logic            pop_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -419,9 +430,7 @@ module pdec_sched
     write_stage_column <= {write_stage_column[1:0], queue_entry[10:5]};
     write_stage_layer <= {write_stage_layer[1:0], pop_layer};
     pop_first_ahead <= write_index == 4'd0;
-    pop_last_ahead <= write_index == write_final;
     pop_first <= pop_first_ahead;
-    pop_last <= pop_last_ahead;
   end
 
   assign write_enable = write_stage_valid[2];
@@ -438,8 +447,8 @@ module pdec_sched
       position[g] <= stage[3].position;
       select[g] <= 10'd1 << stage[3].position;
       first[g] <= stage[3].position == 4'd0;
-      check_first[g] <= pop_first;
-      check_last[g] <= pop_last;
+      check_first[g] <= stage[3].position == 4'd0;
+      check_last[g] <= stage[3].last;
       write_position[g] <= write_index;
       write_select[g] <= 10'd1 << write_index;
       tap[g] <= QUEUE_DEPTH'(1) << (queue_count_next - 4'd1);
@@ -457,9 +466,9 @@ module pdec_sched
       end else begin
         lane_active[g] <= state != IDLE;
         old_zero[g] <= iteration == 4'd0;
-        push[g] <= stage[3].valid;
-        final_load[g] <= stage[3].valid && stage[3].last;
-        check_valid[g] <= pop;
+        push[g] <= stage[3].valid && !stage[3].check;
+        final_load[g] <= stage[3].valid && !stage[3].check && stage[3].last;
+        check_valid[g] <= stage[3].valid && stage[3].check;
       end
     end
   end
@@ -469,22 +478,28 @@ module pdec_sched
   logic [15:0] iteration_cycles;
   logic [15:0] gap_cycles;
   logic [15:0] last_read_cycle [LAYERS];
+  logic        drained_before;
+  logic        last_write;
+
+  assign last_write = drained && !drained_before;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cycle <= '0;
+      drained_before <= 1'b0;
     end else begin
       cycle <= cycle + 16'd1;
+      drained_before <= drained;
     end
-    if (stage[0].valid && stage[0].last) begin
+    if (stage[0].valid && !stage[0].check && stage[0].last) begin
       last_read_cycle[stage[0].layer] <= cycle;
     end
-    if (issue && head_read.layer == 6'd0 && head_read.position == 4'd0) begin
+    if (issue && !head_read.check && head_read.layer == 6'd0 && head_read.position == 4'd0) begin
       iteration_cycles <= 16'd1;
     end else begin
       iteration_cycles <= iteration_cycles + 16'd1;
     end
-    if (state == RUN && drained) begin
+    if (last_write) begin
       gap_cycles <= 16'd1;
     end else begin
       gap_cycles <= gap_cycles + 16'd1;
@@ -493,10 +508,11 @@ module pdec_sched
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      iteration_length: assert (!(state == RUN && drained) || iteration_cycles == 16'(ITERATION_CYCLES));
+      iteration_length: assert (!last_write || iteration_cycles == 16'(ITERATION_CYCLES));
       layer_loop: assert (!(write_enable && write_stage_first[2]) || cycle + 16'd1 - last_read_cycle[write_stage_layer[2]] <= 16'd10);
       one_layer_written: assert (!(layer_end && write_busy && write_index != write_final));
-      iteration_gap: assert (!(issue && head_read.layer == 6'd0 && head_read.position == 4'd0 && iteration != 4'd0) || gap_cycles + 16'd1 <= 16'd24);
+      iteration_gap: assert (!(issue && !head_read.check && head_read.layer == 6'd0 && head_read.position == 4'd0 && iteration != 4'd0) || gap_cycles + 16'd1 <= 16'(GAP_CYCLES));
+      written_before_scan: assert (state != SCAN || pending == '0);
       queue_bound: assert (queue_count <= 4'(QUEUE_DEPTH));
       column_in_table: assert (!head_read.valid || head_read.column < 6'(COLUMNS));
       pop_in_queue: assert (!pop || pop_tap < 4'(QUEUE_DEPTH));

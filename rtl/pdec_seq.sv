@@ -12,6 +12,7 @@ module pdec_seq (
   output logic        loop_restore,
   output logic        trs_hold,
   output logic        llr_hold,
+  output logic        restore_taken,
 
   output logic        snap_req,
   input  logic        snap_landed,
@@ -20,7 +21,7 @@ module pdec_seq (
   input  logic [3:0]  cw_iters,
   input  logic        cw_pass,
   input  logic        len_err,
-  input  logic        burst_active,
+  input  logic        loops_pending,
   input  logic        burst_done,
   input  logic        burst_abandon,
   input  logic [15:0] freq_out,
@@ -42,13 +43,15 @@ module pdec_seq (
   // start port
   logic start_taken;
   logic start_wait;
+  logic start_blocked;
   logic restore_wanted;
   logic lift_ok;
   logic settled;
 
-  assign seq_ready   = !rst && !start_wait && !loop_restore && !burst_active;
+  assign seq_ready   = !rst && !start_wait && !loop_restore && !loops_pending;
   assign start_taken = seq_start && seq_ready;
-  assign trs_hold    = start_wait || loop_restore;
+  assign restore_taken = start_taken && seq_restore;
+  assign trs_hold    = start_wait || loop_restore || start_blocked;
   assign llr_hold    = !settled;
 
   // bg2 lifting sizes up to 32
@@ -73,6 +76,15 @@ module pdec_seq (
   // its landing, so that nothing runs on the defaults in place of the ring's
   // configuration. No start is taken while a request is open.
   assign snap_req = start_wait;
+
+  // A start that waits for loop updates holds the TRS port, so that no new symbol
+  // can keep it waiting.
+  always_ff @(posedge clk) begin
+    if (rst)
+      start_blocked <= 1'b0;
+    else
+      start_blocked <= seq_start && loops_pending;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -8,6 +8,7 @@ module pdec_trs_desc (
   input  logic        trs_last,
   output logic        trs_ready,
   input  logic        trs_hold,
+  input  logic        restore_taken,
   input  logic [8:0]  cfg_trs_len,
   input  logic [3:0]  cfg_freq_kp,
   input  logic [3:0]  cfg_freq_ki,
@@ -28,7 +29,7 @@ module pdec_trs_desc (
   output logic        symbol_frequency,
   output logic        symbol_clean,
   output logic [11:0] symbol_gains,
-  output logic        burst_active,
+  output logic        loops_pending,
   output logic        burst_abandon
 );
 
@@ -95,6 +96,8 @@ module pdec_trs_desc (
   logic        symbol_last;
   logic        abandon_old;
   logic        abandon_last;
+  logic        abandon_cut;
+  logic        start_cut;
   logic        clean;
   logic        accept;
   logic        symbol_end;
@@ -135,7 +138,7 @@ module pdec_trs_desc (
     .gated_clk (gated_clk)
   );
 
-  assign clock_enable = rst | trs_valid | s1_valid | s2_valid | beat_valid | estimate_pop | burst_abandon;
+  assign clock_enable = rst | trs_valid | s1_valid | s2_valid | beat_valid | estimate_pop | burst_abandon | start_cut;
 
   // port, held off for one cycle after a 4k+1 or 4k+2 symbol and while every bank waits for the loops
   assign trs_ready = !rst & !trs_hold & !blocked;
@@ -145,13 +148,15 @@ module pdec_trs_desc (
   assign len_now = trs_first ? cfg_trs_len : burst_len;
   assign index_now = trs_first ? 8'd0 : beat_count;
   assign symbol_last = (index_now == len_now[8:1]);
-  assign member = take & (trs_first | in_burst);
+  // a restoring start abandons the open burst, and a beat of it in the start's cycle is dropped
+  assign member = take & (trs_first | (in_burst & !restore_taken));
   assign abandon_old = take & trs_first & in_burst;
+  assign abandon_cut = start_cut & in_burst;
   assign abandon_last = member & trs_last & !symbol_last;
   assign clean = member & trs_last & symbol_last;
   assign accept = member & !abandon_last;
   assign symbol_end = accept & symbol_last;
-  assign abandon_now = 2'(abandon_old) + 2'(abandon_last);
+  assign abandon_now = 2'(abandon_old) + 2'(abandon_last) + 2'(abandon_cut);
 
   // the first symbol reads no reference, and the one-element beat that ends an odd symbol
   assign symbol_zero_now = trs_first | symbol_zero;
@@ -167,6 +172,8 @@ module pdec_trs_desc (
     end else begin
       if (member)
         in_burst <= !trs_last;
+      else if (start_cut)
+        in_burst <= 1'b0;
       if (accept) begin
         beat_count <= symbol_last ? 8'd0 : index_now + 8'd1;
         symbol_zero <= symbol_zero_now & !symbol_last;
@@ -202,6 +209,15 @@ module pdec_trs_desc (
       pending <= pending_next;
   end
 
+  // The abandon of a start comes in the cycle after it, in which trs_ready is low,
+  // and keeps the port off the clock gate's enable. A burst begun with the start is kept.
+  always_ff @(posedge clk) begin
+    if (rst)
+      start_cut <= 1'b0;
+    else
+      start_cut <= restore_taken & !(take & trs_first);
+  end
+
   // on the free-running clock, so that trs_ready leaves at the mean clock arrival
   always_ff @(posedge clk) begin
     if (rst)
@@ -210,7 +226,7 @@ module pdec_trs_desc (
       blocked <= (symbol_end & !len_now[1]) | (pending_next == 3'(BANKS));
   end
 
-  assign burst_active = in_burst | (pending != 3'd0);
+  assign loops_pending = pending != 3'd0;
 
   // abandon pulses, two can come from one beat
   always_ff @(posedge gated_clk) begin
