@@ -59,10 +59,12 @@ mutants-fail-seen:
 		--work $(MUTANTS_DIR)/fail_seen --jobs 4 \
 		-- $(VERILATOR) $(VERILATOR_FLAGS) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES)
 
-# The reset phase sweep wants a clk edge within 0.1 ns of each of twenty ring
-# clock phases. At 800 ps the two clocks meet every 20 ns, so clk edges stand at
-# only 25 ring phases 0.4 ns apart and half the sweep finds no edge. These runs
-# take clk 1 ps either side of the grade's period, where the phases walk.
+# The reset phase sweep takes twenty ring clock phases, each moved to the
+# nearest phase that clk edges reach. At 800 ps the two clocks meet every 20 ns,
+# so clk edges stand at only 25 ring phases 0.4 ns apart and the sweep runs on
+# twenty of them. These runs take clk 1 ps either side of the grade's period,
+# where the edges walk through the ring period in 1 ps steps and the sweep
+# keeps its evenly spaced phases.
 PHASE_WALK_RUN = +test=reset_phase +seed=13
 PHASE_WALK_PERIODS_PS = $(shell echo $$(( $(CLK_PERIOD_PS) - 1 )) $$(( $(CLK_PERIOD_PS) + 1 )))
 

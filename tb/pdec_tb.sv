@@ -1911,6 +1911,32 @@ module pdec_tb;
     return offset - RING_PERIOD * $floor(offset / RING_PERIOD);
   endfunction
 
+  // Clk edges step gcd(clk period, ring period) against ring_clk (1 ps at 941 ps, 0.4 ns at 800 ps), so each
+  // nominal phase is moved to the nearest one that a pin change after a clk edge can take.
+  function automatic longint phase_grid_ps();
+    longint a;
+    longint b;
+    longint r;
+    a = $rtoi(period_ns * 1000.0 + 0.5);
+    b = time_ps(RING_PERIOD);
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  function automatic realtime reachable_phase(realtime nominal);
+    realtime grid;
+    realtime origin;
+    realtime phase;
+    grid = phase_grid_ps() / 1000.0;
+    origin = ring_phase(last_rise + 0.3 * period_ns);
+    phase = origin + grid * $floor((nominal - origin) / grid + 0.5);
+    return phase - RING_PERIOD * $floor(phase / RING_PERIOD);
+  endfunction
+
   // returns on the clk edge that lies lead cycles before a pin change at the given ring phase
   task automatic wait_ring_phase(realtime phase, int lead);
     realtime distance;
@@ -2019,6 +2045,8 @@ module pdec_tb;
     logic [15:0] freq;
     logic [15:0] timing;
     realtime phase;
+    realtime phases [PHASE_STEPS];
+    string phase_list;
     int lead;
     int resets;
     names = '{"reset_phase_a", "reset_phase_b"};
@@ -2033,11 +2061,24 @@ module pdec_tb;
       if (i == 1)
         both_resets();
     end
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      phases[step] = reachable_phase(step * RING_PERIOD / PHASE_STEPS);
+      phase_list = {phase_list, $sformatf(" %0.3f", phases[step])};
+      for (int other = 0; other < step; other++) begin
+        realtime apart;
+        apart = phases[step] - phases[other];
+        apart = apart - RING_PERIOD * $floor(apart / RING_PERIOD + 0.5);
+        if (apart < phase_grid_ps() / 2000.0 && apart > -phase_grid_ps() / 2000.0)
+          fail($sformatf("bench: sweep phases %0d and %0d both fall on %0.3f ns", other, step, phases[step]));
+      end
+    end
+    $display("ring phases of the sweep, clk edges %0d ps apart against ring_clk:%s", phase_grid_ps(), phase_list);
+
     freq = '0;
     timing = '0;
     resets = 0;
     for (int step = 0; step < PHASE_STEPS; step++) begin
-      phase = step * RING_PERIOD / PHASE_STEPS;
+      phase = phases[step];
       for (int state = 0; state < 3; state++) begin
 
         // two starts since the last reset, or a third for an odd count
