@@ -4,7 +4,7 @@ from functools import lru_cache
 import numpy as np
 
 from .ldpc import (COLUMNS, INFO_COLUMNS, ROWS, SENT_COLUMNS, check_lift, crc16,
-                   row_columns, shift)
+                   parity_ok, row_columns, shift)
 
 LLR_BITS = 6
 LLRS_PER_BEAT = 16
@@ -184,11 +184,7 @@ def _layer(app, row, order, lift, message):
 
     for c, a, value in zip(order, addresses, written):
         app[c][a] = value
-
-    hard = written < 0
-    parity = not np.bitwise_xor.reduce(hard, axis=0).any()
-    stable = bool((hard == (read < 0)).all())
-    return new_message, parity, stable
+    return new_message
 
 
 def decode(llrs, lift, max_iter=10, trace=None):
@@ -203,16 +199,15 @@ def decode(llrs, lift, max_iter=10, trace=None):
     messages = [None] * ROWS
 
     for iteration in range(limit):
-        parity = stable = True
         for row, order in enumerate(orders):
-            messages[row], layer_parity, layer_stable = _layer(app, row, order, lift, messages[row])
-            parity &= layer_parity
-            stable &= layer_stable
+            messages[row] = _layer(app, row, order, lift, messages[row])
             if trace is not None:
                 trace.append((iteration, row, messages[row], app.copy()))
 
-        bits = [int(v < 0) for v in app[:INFO_COLUMNS].ravel()]
-        passed = parity and stable and crc16(bits) == 0
+        # every variable's decision after the last write, punctured columns included
+        hard = (app < 0).astype(np.int64)
+        bits = [int(v) for v in hard[:INFO_COLUMNS].ravel()]
+        passed = parity_ok(hard.ravel(), lift) and crc16(bits) == 0
         if passed:
             break
 

@@ -4,7 +4,7 @@ from pathlib import Path
 
 import pytest
 
-from pdec_model import block, decoder, ring
+from pdec_model import block, decoder, ldpc, ring
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
@@ -66,7 +66,7 @@ def test_block_codeword_and_status():
     assert [w[1] for w in words] == [0] * 6 + [1]
     assert all(w[0] == 1 for w in words)
     assert words[0][2] == sum(bit << i for i, bit in enumerate(info[:32]))
-    assert model.status_registers()[ring.STAT_DEC] == 0x12
+    assert model.status_registers()[ring.STAT_DEC] == 0x11
     assert model.status_registers()[ring.DEC_COUNT] == 1
 
 
@@ -115,7 +115,7 @@ def test_scenario_kinds():
     case = block.run(scenario)
     assert case.ring == [(ring.DEC_CFG, 4)]
     assert case.codewords == [(10, 4, 4), (10, 4, 4), (16, 0, 1)]
-    assert [w[0] for w in case.dec] == [0] * (4 + 4 + 5)
+    assert [w[0] for w in case.dec] == [0] * (4 + 4) + [1] * 5
     assert case.status[ring.DEC_COUNT] == 3
 
 
@@ -159,6 +159,53 @@ def test_timing_loop_scenarios_converge(name):
     assert all(abs(time - target) <= 4 for _, time in case.corrections[-6:])
 
 
+def load_scenario(name):
+    with open(ROOT / "tests" / "cases" / f"{name}.toml", "rb") as handle:
+        return tomllib.load(handle)
+
+
+@pytest.mark.parametrize("name", ["one_iteration_a", "one_iteration_b", "one_iteration_c", "one_iteration_d"])
+def test_one_iteration_scenarios(name):
+    scenario = load_scenario(name)
+    (item,) = scenario["codeword"]
+    assert item["kind"] == "clean" and item["max_iter"] in (0, 1)
+    case = block.run(scenario)
+    _, info = block.codeword_llrs("clean", item["lift"], item["seed"])
+    assert case.ring == [(ring.DEC_CFG, item["max_iter"])]
+    assert case.codewords == [(item["lift"], item["max_iter"], 1)]
+    assert [w[2] for w in case.dec] == decoder.output_words(info)
+    assert all(w[0] == 1 for w in case.dec)
+    assert case.stat_dec == [0x11]
+
+
+def syndromes_after_iterations(llrs, lift, max_iter):
+    trace = []
+    result = decoder.decode(llrs, lift, max_iter, trace)
+    states = [app for _, row, _, app in trace if row == ldpc.ROWS - 1]
+    return result, [ldpc.parity_ok((app < 0).astype(int).ravel(), lift) for app in states]
+
+
+# every codeword but the last becomes valid in its last allowed iteration, and the last is the one before
+# it with one iteration fewer
+def test_last_iteration_scenario():
+    scenario = load_scenario("last_iteration")
+    items = scenario["codeword"]
+    case = block.run(scenario)
+    for k, item in enumerate(items):
+        llrs, info = block.codeword_llrs(item["kind"], item["lift"], item["seed"], item["ebno_db"])
+        result, valid = syndromes_after_iterations(llrs, item["lift"], item["max_iter"])
+        assert result.iterations == item["max_iter"] == case.codewords[k][2]
+        if k < len(items) - 1:
+            assert result.passed and result.bits == info
+            assert valid == [False] * (item["max_iter"] - 1) + [True]
+            assert case.stat_dec[k] == 0x10 | item["max_iter"]
+        else:
+            assert not result.passed and not any(valid)
+            assert case.stat_dec[k] == 0x40 | item["max_iter"]
+    assert {**items[-1], "max_iter": items[-1]["max_iter"] + 1} == items[-2]
+    assert max(i["max_iter"] for i in items) == 15
+
+
 def failing_codeword(model, lift=8, seed=3):
     llrs, _ = block.codeword_llrs("stubborn", lift, seed, max_iter=model.config.iterations)
     for last, data in decoder.llr_beats(llrs):
@@ -171,23 +218,23 @@ def test_fail_seen_sticky_and_resets():
     model.seq_start(8)
     for last, data in llr_stream(8)[0]:
         model.llr_beat(last, data)
-    assert model.stat_dec_read() == 0x12
+    assert model.stat_dec_read() == 0x11
 
     failing_codeword(model)
     assert model.stat_dec_read() == 0x4A
     for last, data in llr_stream(8, seed=2)[0]:
         model.llr_beat(last, data)
-    assert model.stat_dec_read() == 0x52
+    assert model.stat_dec_read() == 0x51
 
     # the ring's copy reads 0 after a ring reset until the next capture, and the core keeps the flag
     model.ring_reset()
     assert model.stat_dec_read() == 0
     model.ring.capture()
-    assert model.stat_dec_read() == 0x52
+    assert model.stat_dec_read() == 0x51
 
     # a core reset clears the flag, and the ring shows the old word until the first capture after it
     model.core_reset()
-    assert model.stat_dec_read() == 0x52
+    assert model.stat_dec_read() == 0x51
     model.ring.capture()
     assert model.stat_dec_read() == 0
 
@@ -200,13 +247,13 @@ def reset_case(resets, kinds=("stubborn", "clean", "stubborn", "clean")):
 def test_reset_capture_timing():
     case = reset_case([{"kind": "core", "after": 1, "capture": "after"},
                        {"kind": "core", "after": 3, "capture": "before"}])
-    assert case.stat_dec == [0x4A, 0x12, 0x4A, 0x12]
-    assert case.resets == [(2, 0, 1, 1, 0x4A, 0), (3, 0, 1, 3, 0x12, 0)]
-    assert case.status[ring.STAT_DEC] == 0x12 and case.status[ring.DEC_COUNT] == 1
+    assert case.stat_dec == [0x4A, 0x11, 0x4A, 0x11]
+    assert case.resets == [(2, 0, 1, 1, 0x4A, 0), (3, 0, 1, 3, 0x11, 0)]
+    assert case.status[ring.STAT_DEC] == 0x11 and case.status[ring.DEC_COUNT] == 1
 
     # a race gives the word before the codeword, as a capture before it does
     race = reset_case([{"kind": "core", "after": 3, "race": True}])
-    assert race.resets == [(1, 0, 1, 3, 0x52, 0)]
+    assert race.resets == [(1, 0, 1, 3, 0x51, 0)]
     plain = reset_case([{"kind": "core", "after": 3}])
     assert plain.resets == [(0, 0, 1, 3, 0x4A, 0)]
 
@@ -238,9 +285,9 @@ def test_core_reset_restarts_bursts():
     }
     case = block.run(scenario)
     assert case.resets == [(0, 2, 1, 1, 0x44, 0)]
-    assert [c[2] for c in case.codewords] == [4, 2]
+    assert [c[2] for c in case.codewords] == [4, 1]
     assert case.status[ring.BURST_COUNT] == 1 and case.status[ring.DEC_COUNT] == 1
-    assert case.status[ring.STAT_DEC] == 0x12
+    assert case.status[ring.STAT_DEC] == 0x11
 
     # the burst after the reset starts from cleared loops on the settings that the ring kept
     fresh = block.Block()

@@ -21,11 +21,10 @@ def test_clean_codeword(lift):
     assert code[:10 * lift] == block
     assert ldpc.parity_ok(code, lift)
 
-    # columns 0 and 1 start at zero, so their first update flips hard decisions
     result = decoder.decode(clean_llrs(block, lift), lift, 10)
     assert result.passed
     assert result.bits == block
-    assert result.iterations == 2
+    assert result.iterations == 1
 
 
 @pytest.mark.parametrize("lift", ldpc.LIFTS)
@@ -54,11 +53,43 @@ def test_bad_crc_runs_max_iter():
     assert result.bits == block
 
 
-def test_max_iter_zero_acts_as_one():
-    lift = 8
-    result = decoder.decode(clean_llrs(random_block(lift, 9), lift), lift, 0)
+@pytest.mark.parametrize("max_iter", [1, 0])
+@pytest.mark.parametrize("lift", [2, 4, 8, 16, 32])
+def test_clean_codeword_within_one_iteration(lift, max_iter):
+    block = random_block(lift, 40 + lift)
+    result = decoder.decode(clean_llrs(block, lift), lift, max_iter)
+    assert result.passed
     assert result.iterations == 1
-    assert not result.passed
+    assert result.bits == block
+
+
+def layer_syndrome(app, row, lift):
+    lanes = np.arange(lift)
+    check = np.zeros(lift, dtype=int)
+    for c in ldpc.row_columns(row):
+        check ^= (app[c][(lanes + ldpc.shift(row, c, lift)) % lift] < 0).astype(int)
+    return check
+
+
+@pytest.mark.parametrize("lift", [2, 4, 8, 16, 32])
+def test_accepted_on_the_state_after_the_iteration(lift):
+    block = random_block(lift, 40 + lift)
+    code = ldpc.encode(block, lift)
+    assert any(code[:2 * lift])
+
+    trace = []
+    result = decoder.decode(clean_llrs(block, lift), lift, 1, trace)
+    assert result.passed and result.iterations == 1
+    assert len(trace) == ldpc.ROWS
+
+    # columns 0 and 1 are loaded as zero, so their decisions start at 0 and end as the codeword's bits
+    after = trace[-1][3]
+    assert [int(v < 0) for v in after[:2].ravel()] == code[:2 * lift]
+
+    # layer 0 reads both punctured columns at zero, so the decisions it writes miss their parity
+    assert layer_syndrome(trace[0][3], 0, lift).any()
+    for row in range(ldpc.ROWS):
+        assert not layer_syndrome(after, row, lift).any()
 
 
 def test_noisy_codeword_converges():
