@@ -1495,6 +1495,41 @@ module pdec_tb;
     fail_sticky();
   endtask
 
+  // a clean codeword after both resets, at MAX_ITER 1 and 0 and at Z = 4 and 32, leaves after its one iteration
+  task automatic test_one_iteration();
+    string names [$] = '{"one_iteration_a", "one_iteration_b", "one_iteration_c", "one_iteration_d"};
+    stat_each_codeword = 1'b1;
+    dec_ready_force = 1;
+    chatter = 1'b1;
+    foreach (names[i]) begin
+      both_resets();
+      begin_case(names[i]);
+      if (n_cw != 1 || n_ring != 1 || ring_mem[0][15:8] != 8'h00 || cw_max_iter[0] > 1 || cw_mem[0][7:0] != 8'h11)
+        fail($sformatf("bench: %s needs one codeword that passes in one iteration at MAX_ITER 1 or 0", names[i]));
+      first_start(1'b0);
+      run_traffic();
+      check_status();
+    end
+  endtask
+
+  // codewords that first become valid in their last allowed iteration, then the last of them one iteration short
+  task automatic test_last_iteration();
+    bit bad;
+    stat_each_codeword = 1'b1;
+    llr_gap_pct = 5;
+    dec_stall_pct = 10;
+    chatter = 1'b1;
+    begin_case("last_iteration");
+    bad = n_cw < 2 || cw_mem[n_cw-1][4] !== 1'b0 || cw_iterations[n_cw-1] != cw_max_iter[n_cw-1];
+    for (int k = 0; k < n_cw - 1; k++)
+      bad |= cw_max_iter[k] < 2 || cw_mem[k][7:0] != (8'h10 | 8'(cw_max_iter[k]));
+    if (bad)
+      fail("bench: last_iteration needs codewords that pass in exactly MAX_ITER iterations, then one that fails");
+    first_start(1'b0);
+    run_traffic();
+    check_status();
+  endtask
+
   task automatic resync_cases(string names [$]);
     chatter = 1'b1;
     foreach (names[i]) begin
@@ -2920,6 +2955,8 @@ module pdec_tb;
       "lifts": test_lifts();
       "backpressure": test_backpressure();
       "iterations": test_iterations();
+      "one_iteration": test_one_iteration();
+      "last_iteration": test_last_iteration();
       "resync_short": resync_cases('{"resync_n1", "resync_n2", "resync_n3", "resync_n4", "resync_n5"});
       "resync_long": resync_cases('{"resync_n256", "resync_n510", "resync_n509", "resync_n512"});
       "abandon": test_abandon();
