@@ -350,6 +350,7 @@ module pdec #(
     .llr_last      (llr_last),
     .llr_ready     (llr_ready),
     .llr_hold      (llr_hold),
+    .restore_taken (restore_taken),
     .cur_lift      (cur_lift),
     .cfg_max_iter  (cfg_max_iter),
     .cw_done       (cw_done),

@@ -9,6 +9,7 @@ module pdec_ldr #(
   input  logic               llr_last,
   output logic               llr_ready,
   input  logic               llr_hold,
+  input  logic               restore_taken,
   input  logic [5:0]         cur_lift,
   input  logic [3:0]         cfg_max_iter,
   input  logic               cw_done,
@@ -51,6 +52,9 @@ module pdec_ldr #(
   logic [6:0] total;
   logic       last_beat;
   logic [1:0] zero_count;
+  logic [1:0] flush;
+  logic       restore_cut;
+  logic       abandon;
   logic       load_write;
   logic       zero_write;
   chunk_t     chunk_stage [3];
@@ -58,7 +62,11 @@ module pdec_ldr #(
   assign take = llr_valid & llr_ready;
   assign llr_ready = ready & !rst & !llr_hold;
   assign last_beat = receiving && beats + 7'(taken) == total - 7'd1;
-  assign load_active = busy | (zero_count != 2'd0);
+  assign load_active = busy | (zero_count != 2'd0) | (flush != 2'd0);
+
+  // A restoring start drops a codeword that began before it and has not had its
+  // last beat, in the cycle after the start, and a beat of it taken meanwhile.
+  assign abandon = restore_cut & receiving & accepting;
 
   logic load_clk;
 
@@ -123,6 +131,8 @@ module pdec_ldr #(
       restart <= 1'b0;
       beats <= '0;
       zero_count <= 2'd2;
+      flush <= 2'd0;
+      restore_cut <= 1'b0;
       len_err <= 1'b0;
       load_done <= 1'b0;
       lift <= 6'd32;
@@ -167,6 +177,30 @@ module pdec_ldr #(
         pointer <= '0;
         column <= 6'd2;
         zero_count <= 2'd2;
+      end
+
+      // a codeword whose first beat comes with the start is kept
+      restore_cut <= restore_taken & !(take & !receiving);
+
+      // the port stays low until the chunk stages hold no beat of the dropped codeword
+      if (flush != 2'd0) begin
+        flush <= flush - 2'd1;
+        ready <= flush == 2'd1;
+      end
+      if (abandon) begin
+        ready <= 1'b0;
+        accepting <= 1'b1;
+        receiving <= 1'b0;
+        busy <= 1'b0;
+        beat_valid <= 1'b0;
+        offset <= '0;
+        taken <= 1'b0;
+        beats <= '0;
+        pointer <= '0;
+        column <= 6'd2;
+        zero_count <= 2'd2;
+        flush <= 2'd3;
+        len_err <= 1'b1;
       end
     end
   end

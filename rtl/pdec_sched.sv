@@ -51,7 +51,7 @@ module pdec_sched
 );
 
   localparam int SCAN_COLUMNS = 10;
-  localparam int GAP_CYCLES = 240;
+  localparam int GAP_CYCLES = 206;
 
   typedef enum logic [2:0] {
     IDLE,

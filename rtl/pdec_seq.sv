@@ -45,13 +45,16 @@ module pdec_seq (
   logic start_wait;
   logic start_blocked;
   logic restore_wanted;
+  logic restore_due;
+  logic restore_landing;
+  logic restore_now;
   logic lift_ok;
   logic settled;
 
-  assign seq_ready   = !rst && !start_wait && !loop_restore && !loops_pending;
+  assign seq_ready   = !rst && !start_wait && !restore_due && !loop_restore && !loops_pending;
   assign start_taken = seq_start && seq_ready;
   assign restore_taken = start_taken && seq_restore;
-  assign trs_hold    = start_wait || loop_restore || start_blocked;
+  assign trs_hold    = start_wait || restore_due || loop_restore || start_blocked;
   assign llr_hold    = !settled;
 
   // bg2 lifting sizes up to 32
@@ -86,21 +89,26 @@ module pdec_seq (
       start_blocked <= seq_start && loops_pending;
   end
 
+  // the restore waits for a symbol's loop update in flight, so that it never meets one
+  assign restore_landing = snap_landed && start_wait && restore_wanted;
+  assign restore_now = (restore_due || restore_landing) && !loops_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       settled        <= 1'b0;
       start_wait     <= 1'b1;
       restore_wanted <= 1'b0;
+      restore_due    <= 1'b0;
       loop_restore   <= 1'b0;
     end else begin
-      loop_restore <= 1'b0;
+      loop_restore <= restore_now;
+      restore_due  <= (restore_due || restore_landing) && !restore_now;
       if (start_taken) begin
         start_wait     <= 1'b1;
         restore_wanted <= seq_restore;
       end else if (snap_landed) begin
         settled      <= 1'b1;
         start_wait   <= 1'b0;
-        loop_restore <= start_wait && restore_wanted;
       end
     end
   end
