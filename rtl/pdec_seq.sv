@@ -12,6 +12,7 @@ module pdec_seq (
   output logic        loop_restore,
   output logic        trs_hold,
   output logic        llr_hold,
+  output logic        restore_taken,
 
   output logic        snap_req,
   input  logic        snap_landed,
@@ -20,7 +21,7 @@ module pdec_seq (
   input  logic [3:0]  cw_iters,
   input  logic        cw_pass,
   input  logic        len_err,
-  input  logic        burst_active,
+  input  logic        loops_pending,
   input  logic        burst_done,
   input  logic        burst_abandon,
   input  logic [15:0] freq_out,
@@ -42,13 +43,18 @@ module pdec_seq (
   // start port
   logic start_taken;
   logic start_wait;
+  logic start_blocked;
   logic restore_wanted;
+  logic restore_due;
+  logic restore_landing;
+  logic restore_now;
   logic lift_ok;
   logic settled;
 
-  assign seq_ready   = !rst && !start_wait && !loop_restore && !burst_active;
+  assign seq_ready   = !rst && !start_wait && !restore_due && !loop_restore && !loops_pending;
   assign start_taken = seq_start && seq_ready;
-  assign trs_hold    = start_wait || loop_restore;
+  assign restore_taken = start_taken && seq_restore;
+  assign trs_hold    = start_wait || restore_due || loop_restore || start_blocked;
   assign llr_hold    = !settled;
 
   // bg2 lifting sizes up to 32
@@ -74,21 +80,35 @@ module pdec_seq (
   // configuration. No start is taken while a request is open.
   assign snap_req = start_wait;
 
+  // A start that waits for loop updates holds the TRS port, so that no new symbol
+  // can keep it waiting.
+  always_ff @(posedge clk) begin
+    if (rst)
+      start_blocked <= 1'b0;
+    else
+      start_blocked <= seq_start && loops_pending;
+  end
+
+  // the restore waits for a symbol's loop update in flight, so that it never meets one
+  assign restore_landing = snap_landed && start_wait && restore_wanted;
+  assign restore_now = (restore_due || restore_landing) && !loops_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       settled        <= 1'b0;
       start_wait     <= 1'b1;
       restore_wanted <= 1'b0;
+      restore_due    <= 1'b0;
       loop_restore   <= 1'b0;
     end else begin
-      loop_restore <= 1'b0;
+      loop_restore <= restore_now;
+      restore_due  <= (restore_due || restore_landing) && !restore_now;
       if (start_taken) begin
         start_wait     <= 1'b1;
         restore_wanted <= seq_restore;
       end else if (snap_landed) begin
         settled      <= 1'b1;
         start_wait   <= 1'b0;
-        loop_restore <= start_wait && restore_wanted;
       end
     end
   end

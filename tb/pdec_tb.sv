@@ -1585,6 +1585,41 @@ module pdec_tb;
     fail_sticky();
   endtask
 
+  // a clean codeword after both resets, at MAX_ITER 1 and 0 and at Z = 4 and 32, leaves after its one iteration
+  task automatic test_one_iteration();
+    string names [$] = '{"one_iteration_a", "one_iteration_b", "one_iteration_c", "one_iteration_d"};
+    stat_each_codeword = 1'b1;
+    dec_ready_force = 1;
+    chatter = 1'b1;
+    foreach (names[i]) begin
+      both_resets();
+      begin_case(names[i]);
+      if (n_cw != 1 || n_ring != 1 || ring_mem[0][15:8] != 8'h00 || cw_max_iter[0] > 1 || cw_mem[0][7:0] != 8'h11)
+        fail($sformatf("bench: %s needs one codeword that passes in one iteration at MAX_ITER 1 or 0", names[i]));
+      first_start(1'b0);
+      run_traffic();
+      check_status();
+    end
+  endtask
+
+  // codewords that first become valid in their last allowed iteration, then the last of them one iteration short
+  task automatic test_last_iteration();
+    bit bad;
+    stat_each_codeword = 1'b1;
+    llr_gap_pct = 5;
+    dec_stall_pct = 10;
+    chatter = 1'b1;
+    begin_case("last_iteration");
+    bad = n_cw < 2 || cw_mem[n_cw-1][4] !== 1'b0 || cw_iterations[n_cw-1] != cw_max_iter[n_cw-1];
+    for (int k = 0; k < n_cw - 1; k++)
+      bad |= cw_max_iter[k] < 2 || cw_mem[k][7:0] != (8'h10 | 8'(cw_max_iter[k]));
+    if (bad)
+      fail("bench: last_iteration needs codewords that pass in exactly MAX_ITER iterations, then one that fails");
+    first_start(1'b0);
+    run_traffic();
+    check_status();
+  endtask
+
   task automatic resync_cases(string names [$]);
     chatter = 1'b1;
     foreach (names[i]) begin
@@ -2001,6 +2036,32 @@ module pdec_tb;
     return offset - RING_PERIOD * $floor(offset / RING_PERIOD);
   endfunction
 
+  // Clk edges step gcd(clk period, ring period) against ring_clk (1 ps at 941 ps, 0.4 ns at 800 ps), so each
+  // nominal phase is moved to the nearest one that a pin change after a clk edge can take.
+  function automatic longint phase_grid_ps();
+    longint a;
+    longint b;
+    longint r;
+    a = $rtoi(period_ns * 1000.0 + 0.5);
+    b = time_ps(RING_PERIOD);
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  function automatic realtime reachable_phase(realtime nominal);
+    realtime grid;
+    realtime origin;
+    realtime phase;
+    grid = phase_grid_ps() / 1000.0;
+    origin = ring_phase(last_rise + 0.3 * period_ns);
+    phase = origin + grid * $floor((nominal - origin) / grid + 0.5);
+    return phase - RING_PERIOD * $floor(phase / RING_PERIOD);
+  endfunction
+
   // returns on the clk edge that lies lead cycles before a pin change at the given ring phase
   task automatic wait_ring_phase(realtime phase, int lead);
     realtime distance;
@@ -2109,6 +2170,8 @@ module pdec_tb;
     logic [15:0] freq;
     logic [15:0] timing;
     realtime phase;
+    realtime phases [PHASE_STEPS];
+    string phase_list;
     int lead;
     int resets;
     names = '{"reset_phase_a", "reset_phase_b"};
@@ -2123,11 +2186,24 @@ module pdec_tb;
       if (i == 1)
         both_resets();
     end
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      phases[step] = reachable_phase(step * RING_PERIOD / PHASE_STEPS);
+      phase_list = {phase_list, $sformatf(" %0.3f", phases[step])};
+      for (int other = 0; other < step; other++) begin
+        realtime apart;
+        apart = phases[step] - phases[other];
+        apart = apart - RING_PERIOD * $floor(apart / RING_PERIOD + 0.5);
+        if (apart < phase_grid_ps() / 2000.0 && apart > -phase_grid_ps() / 2000.0)
+          fail($sformatf("bench: sweep phases %0d and %0d both fall on %0.3f ns", other, step, phases[step]));
+      end
+    end
+    $display("ring phases of the sweep, clk edges %0d ps apart against ring_clk:%s", phase_grid_ps(), phase_list);
+
     freq = '0;
     timing = '0;
     resets = 0;
     for (int step = 0; step < PHASE_STEPS; step++) begin
-      phase = step * RING_PERIOD / PHASE_STEPS;
+      phase = phases[step];
       for (int state = 0; state < 3; state++) begin
 
         // two starts since the last reset, or a third for an odd count
@@ -3224,6 +3300,8 @@ module pdec_tb;
       "lifts": test_lifts();
       "backpressure": test_backpressure();
       "iterations": test_iterations();
+      "one_iteration": test_one_iteration();
+      "last_iteration": test_last_iteration();
       "resync_short": resync_cases('{"resync_n1", "resync_n2", "resync_n3", "resync_n4", "resync_n5"});
       "resync_long": resync_cases('{"resync_n256", "resync_n510", "resync_n509", "resync_n512"});
       "abandon": test_abandon();
