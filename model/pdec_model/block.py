@@ -45,12 +45,16 @@ class Block:
         return self.ring.read(ring.STAT_DEC)
 
     def seq_start(self, lift, restore=False):
-        """Returns whether the start abandoned a partly loaded codeword and an open burst."""
-        abandoned = (bool(self.pending), self.resync.active)
-        if self.pending:
+        """Returns whether the start dropped a partly loaded codeword and abandoned an open burst.
+
+        Only a start with restore drops either. Without it, a loading codeword keeps the lifting size and
+        settings of its first beat, and an open burst goes on with the settings of its first beat.
+        """
+        abandoned = (restore and bool(self.pending), restore and self.resync.active)
+        if abandoned[0]:
             self.pending = []
             self.status.len_err = True
-        if self.resync.active:
+        if abandoned[1]:
             self.resync.abandon()
         if lift in ldpc.LIFTS:
             self.lift = lift
@@ -342,12 +346,13 @@ def _check_starts(scenario, starts, resets):
         position = (item["after"], item.get("bursts", 0))
         if item["after"] < len(codewords) and item["lift"] != codewords[item["after"]]["lift"]:
             raise ValueError(f"start {item}: the next codeword has lifting size {codewords[item['after']]['lift']}")
+    # only a restoring start drops what it meets, so a stopped codeword or burst is followed by one
     for index, item in enumerate(codewords):
-        if "stop" in item and not any(s["after"] == index + 1 for s in starts):
-            raise ValueError(f"codeword {index}: a stopped codeword needs a start after it")
+        if "stop" in item and not any(s["after"] == index + 1 and s.get("restore", False) for s in starts):
+            raise ValueError(f"codeword {index}: a stopped codeword needs a start with restore after it")
     for index, item in enumerate(bursts):
-        if "stop" in item and not any(s.get("bursts", 0) == index + 1 for s in starts):
-            raise ValueError(f"burst {index}: a stopped burst needs a start after it")
+        if "stop" in item and not any(s.get("bursts", 0) == index + 1 and s.get("restore", False) for s in starts):
+            raise ValueError(f"burst {index}: a stopped burst needs a start with restore after it")
 
 
 def _start_at(block, case, starts, bursts, index):

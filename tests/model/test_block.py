@@ -354,17 +354,16 @@ def test_stopped_burst_then_restore():
     corrections = [fresh.trs_beat(*beat) for beat in case.trs[246:]]
     assert [c for c in corrections if c is not None] == case.corrections
 
-    # without the restore the loops of symbol 0 stand and the correction differs
-    kept = block.run(stopped_burst_scenario(restore=False))
-    assert kept.starts[0][6][ring.STAT_TIME] != 0xC0
-    assert kept.corrections != case.corrections
+    # a start without restore would leave the stopped burst open, so the scenario is refused
+    with pytest.raises(ValueError):
+        block.run(stopped_burst_scenario(restore=False))
 
 
 def test_stopped_codeword_then_start():
     scenario = {
         "codeword": [{"lift": 24, "seed": 31, "kind": "clean", "stop": 40},
                      {"lift": 16, "seed": 32, "kind": "clean"}],
-        "start": [{"after": 1, "lift": 16}],
+        "start": [{"after": 1, "lift": 16, "restore": True}],
     }
     case = block.run(scenario)
     assert len(case.llr) == 40 + decoder.beats_per_codeword(16)
@@ -379,24 +378,82 @@ def test_stopped_codeword_then_start():
     assert case.status[ring.STAT_DEC] & 0x30 == 0x30
 
 
-def test_start_abandons_open_burst_only():
+def two_symbol_burst():
+    return block.burst_beats([[(100, 0)] * 256, [(90, 40)] * 256], 256)
+
+
+def test_plain_start_keeps_open_burst():
+    beats = two_symbol_burst()
+    alone = block.Block()
+    alone.seq_start(32)
+    expected = [c for c in (alone.trs_beat(*beat) for beat in beats) if c is not None]
+
+    # a start in symbol 1, after symbol 0 has updated the loops, leaves the burst and its correction alone
     model = block.Block()
     model.seq_start(32)
-    beats = block.burst_beats([[(100, 0)] * 256] * 2, 256)
     for beat in beats[:130]:
         model.trs_beat(*beat)
-    assert model.seq_start(32) == (False, True)
+    assert model.seq_start(32) == (False, False)
+    corrections = [c for c in (model.trs_beat(*beat) for beat in beats[130:]) if c is not None]
+    assert corrections == expected and len(expected) == 1
+    assert model.status.abandon_count == 0 and model.status.burst_count == 1
+    assert model.status_registers() == alone.status_registers()
+
+
+def test_restoring_start_abandons_open_burst():
+    beats = two_symbol_burst()
+    model = block.Block()
+    model.seq_start(32)
+    for beat in beats[:130]:
+        model.trs_beat(*beat)
+    assert model.seq_start(32, restore=True) == (False, True)
     assert model.status.abandon_count == 1
 
-    # later beats of the burst are dropped, and a start between bursts abandons nothing
+    # later beats of the burst are dropped, and a restoring start between bursts abandons nothing
     assert [model.trs_beat(*beat) for beat in beats[130:]] == [None] * 126
-    assert model.seq_start(32) == (False, False)
+    assert model.seq_start(32, restore=True) == (False, False)
     assert model.status.abandon_count == 1 and model.status.burst_count == 0
+
+
+def test_plain_start_keeps_loading_codeword():
+    beats, info = llr_stream(24, seed=41)
+    model = block.Block()
+    model.seq_start(24)
+    for last, data in beats[:30]:
+        model.llr_beat(last, data)
+
+    # the codeword keeps its lifting size of 24, and the start's 16 serves the next one
+    assert model.seq_start(16) == (False, False)
+    words = [model.llr_beat(last, data) for last, data in beats[30:]][-1]
+    assert [w[2] for w in words] == decoder.output_words(info)
+    assert all(w[0] == 1 for w in words)
+    status = model.status_registers()
+    assert status[ring.DEC_COUNT] == 1 and status[ring.STAT_DEC] & 0x20 == 0
+    assert model.lift == 16
+
+
+def test_restoring_start_drops_loading_codeword():
+    beats, _ = llr_stream(24, seed=41)
+    model = block.Block()
+    model.seq_start(24)
+    for last, data in beats[:30]:
+        model.llr_beat(last, data)
+    assert model.seq_start(16, restore=True) == (True, False)
+    status = model.status_registers()
+    assert status[ring.DEC_COUNT] == 0 and status[ring.STAT_DEC] & 0x20 == 0x20
+
+    # the next beat frames a codeword of its own at the start's lifting size
+    following, info = llr_stream(16, seed=42)
+    words = [model.llr_beat(last, data) for last, data in following][-1]
+    assert [w[2] for w in words] == decoder.output_words(info)
+    assert model.status_registers()[ring.DEC_COUNT] == 1
 
 
 @pytest.mark.parametrize("scenario", [
     {"codeword": [{"lift": 8, "stop": 5}, {"lift": 8}]},
-    {"codeword": [{"lift": 8, "stop": 5}, {"lift": 12}], "start": [{"after": 1, "lift": 8}]},
+    {"codeword": [{"lift": 8, "stop": 5}, {"lift": 12}], "start": [{"after": 1, "lift": 8, "restore": True}]},
+    {"codeword": [{"lift": 8, "stop": 5}, {"lift": 8}], "start": [{"after": 1, "lift": 8}]},
+    {"burst": [{"length": 40, "stop": 20}, {"length": 40}], "start": [{"bursts": 1, "after": 0, "lift": 32}]},
     {"codeword": [{"lift": 8, "stop": 25}], "start": [{"after": 1, "lift": 8}]},
     {"burst": [{"length": 40, "stop": 3}, {"length": 40}]},
     {"burst": [{"length": 40, "stop": 20}], "start": [{"bursts": 1, "after": 0, "lift": 32}]},
