@@ -13,10 +13,9 @@ module pdec_tb;
   localparam int STATUS_AGE = 16;
   localparam int ESTIMATE_WAIT = 64;
   localparam int ESTIMATE_BANKS = 5;
-  // a start waits for at most a full estimator of finished symbols, one estimate each
-  localparam int START_LIMIT = ESTIMATE_BANKS * ESTIMATE_WAIT;
-  // cycles that llr_ready may stay low after a start abandoned a codeword, while the loader empties
-  localparam int LOADER_EMPTY = 16;
+  localparam int CORRELATE_WAIT = 10;
+  // five finished symbols, each waiting for one estimate behind the correlator
+  localparam int START_LIMIT = 340;
   // three cycles of reset synchronizer and the shortest snapshot of 20 cycles
   localparam int READY_MIN = 23;
   localparam realtime RING_PERIOD = 10.0;
@@ -197,6 +196,8 @@ module pdec_tb;
   // verdict
   int starts_taken = 0;
   int starts_on_first_beat = 0;
+  int starts_on_last_beat = 0;
+  int llr_beats_dropped = 0;
   int starts_on_burst = 0;
   int bursts_clean = 0;
   int bursts_abandoned = 0;
@@ -219,8 +220,9 @@ module pdec_tb;
     $display("%0d core resets, readies up %0d to %0d cycles after rst_n rose", core_resets, hold_shortest, hold_longest);
     $display("%0d of %0d starts timed by the snapshot handshake, readies back after %0d to %0d cycles without restore, %0d to %0d with restore",
              starts_timed, starts_taken, start_wait_min[0], start_wait_max[0], start_wait_min[1], start_wait_max[1]);
-    if (starts_abandoning > 0)
-      $display("%0d bursts or codewords abandoned by a start", starts_abandoning);
+    if (starts_dropping > 0)
+      $display("%0d bursts or codewords dropped by a start with restore, %0d starts in mid-burst, %0d starts that waited for the loops (longest %0d cycles)",
+               starts_dropping, starts_in_burst, starts_on_loops, start_loop_wait_max);
     if (starts_taken > 0 && starts_timed == 0)
       fail("no start was timed by the snapshot handshake");
     if (errors == 0)
@@ -432,12 +434,19 @@ module pdec_tb;
   int     burst_elements = 256;
   int     burst_symbol_beats = 128;
   longint burst_end_cycles [$];
-  longint seq_free_after = 0;
-  longint last_symbol_end = 0;
   bit     symbol_wait_next = 1'b0;
+  bit     loops_wait = 1'b0;
+  longint loops_free = 0;
   bit     start_blocked = 1'b0;
-  longint llr_flush_until = 0;
-  int     starts_abandoning = 0;
+  bit     start_blocked_maybe = 1'b0;
+  int     start_loop_wait = 0;
+  int     start_loop_wait_max = 0;
+  int     starts_on_loops = 0;
+  bit     start_waited_loops = 1'b0;
+  bit     llr_cut_next = 1'b0;
+  longint llr_cut_cycle = -10;
+  int     starts_dropping = 0;
+  int     starts_in_burst = 0;
   bit     trs_drop_next = 1'b0;
   longint estimate_free = 0;
   longint estimate_done [$];
@@ -534,11 +543,15 @@ module pdec_tb;
     start_window = 1'b0;
     burst_active = 1'b0;
     burst_end_cycles.delete();
-    seq_free_after = 0;
-    last_symbol_end = 0;
     symbol_wait_next = 1'b0;
+    loops_wait = 1'b0;
+    loops_free = 0;
     start_blocked = 1'b0;
-    llr_flush_until = 0;
+    start_blocked_maybe = 1'b0;
+    start_loop_wait = 0;
+    start_waited_loops = 1'b0;
+    llr_cut_next = 1'b0;
+    llr_cut_cycle = -10;
     trs_drop_next = 1'b0;
     estimate_free = 0;
     estimate_done.delete();
@@ -583,7 +596,10 @@ module pdec_tb;
     bit landed;
     bit symbol_wait;
     bit start_now;
+    bit restore_now;
     bit llr_dropped;
+    bit trs_dropped;
+    bit llr_cut;
     in_reset = !core_pin_history[2];
     pin_low = !core_pin_history[0] || !rst_n;
     core_pin_history <= {core_pin_history[6:0], rst_n};
@@ -606,6 +622,8 @@ module pdec_tb;
     trs_drop_next = 1'b0;
     symbol_wait = symbol_wait_next;
     symbol_wait_next = 1'b0;
+    llr_cut = llr_cut_next;
+    llr_cut_next = 1'b0;
 
     // the handshake is followed again once resets and snapshots have been quiet for a while
     if (rst_n !== 1'b1 || ring_rst_n !== 1'b1)
@@ -664,24 +682,24 @@ module pdec_tb;
     end else if (core_checks_on && !ready_hold) begin
 
       // readies before this edge's transfers
-      // a burst that met the start holds seq_ready low, so trs_ready shows the landing
+      // the window of a start lasts until trs_ready or seq_ready rises, since a finished symbol may hold seq_ready
       window = start_window;
-      if (burst_active)
-        landed = window && trs_ready === 1'b1 && cycle != start_cycle + 1;
-      else
-        landed = window && seq_ready === 1'b1 && cycle != start_cycle + 1;
+      landed = window && (trs_ready === 1'b1 || seq_ready === 1'b1) && cycle != start_cycle + 1;
 
       if (cw_in_block) begin
         if (llr_ready !== 1'b0) fail("llr_ready high while a codeword is in the block");
+      end else if (cycle >= llr_cut_cycle + 2 && cycle <= llr_cut_cycle + 4) begin
+        if (llr_ready !== 1'b0) fail($sformatf("llr_ready high %0d cycles after a start with seq_restore 1 dropped a codeword",
+                                               cycle - llr_cut_cycle));
       end else if (cw_loading && cycle <= llr_low_until) begin
         if (llr_ready !== 1'b0) fail($sformatf("llr_ready high within %0d cycles of a beat at lifting size %0d",
                                                (15 + cw_z) / cw_z - 1, cw_z));
-      end else if (!cw_loading && cycle <= llr_flush_until) begin
       end else if (llr_ready !== 1'b1) begin
         fail($sformatf("llr_ready low (codeword loading %0d, lifting size %0d)", cw_loading, cw_z));
       end
 
-      // readies back in the cycle after the landing, one later after a restore
+      // Readies back in the cycle after the landing, one later after a restore. A restore waits for the loop
+      // update of a finished symbol, so it may come later while one can still wait.
       if (window && start_timed) begin
         if (start_due == 0 && snap_request && snap_ack_core[2])
           start_due = cycle + 1 + start_restore;
@@ -694,42 +712,65 @@ module pdec_tb;
             start_wait_max[start_restore] = waited;
           starts_timed++;
           start_timed = 1'b0;
-        end else if (landed) begin
+        end else if (landed && (start_due == 0 || cycle < start_due)) begin
           fail($sformatf("readies back %0d cycles after a start with seq_restore %0b, before the cycle after the snapshot's landing%s",
                          cycle - start_cycle, start_restore, start_restore ? " and the restore" : ""));
           start_timed = 1'b0;
         end else if (start_due != 0 && cycle >= start_due) begin
-          // the estimator's backlog may hold trs_ready, which then shows a later landing
-          if (!(burst_active && estimate_done.size() >= ESTIMATE_BANKS - 1))
-            fail($sformatf("readies still low %0d cycles after a start with seq_restore %0b, the snapshot's landing gives %0d",
-                           cycle - start_cycle, start_restore, start_due - start_cycle));
-          start_timed = 1'b0;
+          if (start_restore && loops_wait) begin
+            if (landed || cycle > loops_free + 2) begin
+              if (!landed)
+                fail($sformatf("readies still low %0d cycles after a start with seq_restore 1, later than the cycle after a restore behind the last loop update",
+                               cycle - start_cycle));
+              start_timed = 1'b0;
+            end
+          end else begin
+            // the estimator's backlog may hold trs_ready, which then shows a later landing
+            if (!(estimate_done.size() >= ESTIMATE_BANKS - 1) && !(start_blocked_maybe && loops_wait))
+              fail($sformatf("readies still low %0d cycles after a start with seq_restore %0b, the snapshot's landing gives %0d",
+                             cycle - start_cycle, start_restore, start_due - start_cycle));
+            start_timed = 1'b0;
+          end
         end
       end
 
-      // seq_ready waits for the loop updates of finished symbols, not for the end of a burst
-      if (window) begin
-        if (seq_ready !== 1'b0 && !landed)
+      // Besides a start's window, seq_ready is low exactly while a finished symbol waits for its loop update,
+      // from the cycle after the symbol's last beat. A rise shows that no symbol waits any more.
+      if (window && !landed) begin
+        if (seq_ready !== 1'b0)
           fail("seq_ready high before the snapshot of a taken start landed");
-        if (landed)
-          start_window = 1'b0;
       end else if (symbol_wait) begin
         if (seq_ready !== 1'b0) fail("seq_ready high in the cycle after a symbol's last beat, before its loop update");
-      end else if (cycle > seq_free_after && burst_end_cycles.size() == 0) begin
-        if (seq_ready !== 1'b1) fail("seq_ready low with no start pending and no finished symbol waiting for the loops");
+      end else if (seq_ready !== 1'b1) begin
+        if (!loops_wait)
+          fail(landed ? "seq_ready low after a start's readies rose, with no finished symbol waiting for the loops"
+                      : "seq_ready low with no start pending and no finished symbol waiting for the loops");
+        else if (cycle > loops_free) begin
+          fail($sformatf("seq_ready low %0d cycles after the estimator and correlator give the last loop update",
+                         cycle - loops_free));
+          loops_wait = 1'b0;
+        end
       end
+      if (landed) begin
+        start_window = 1'b0;
+        if (start_restore && {trs_ready, seq_ready} !== 2'b11)
+          fail($sformatf("readies rose apart after a start with seq_restore 1: trs_ready %b, seq_ready %b", trs_ready, seq_ready));
+      end
+      if (seq_ready === 1'b1)
+        loops_wait = 1'b0;
 
+      // trs_ready is low in the cycle after one with seq_start high while a finished symbol waits
       if (window && !landed) begin
         if (trs_ready !== 1'b0) fail("trs_ready high before the snapshot of a taken start landed");
       end else if (drop_now) begin
         if (trs_ready !== 1'b0) fail($sformatf("trs_ready high in the cycle after the last beat of a symbol of %0d elements", burst_elements));
       end else if (start_blocked) begin
-        if (trs_ready !== 1'b0) fail("trs_ready high while a start waits for seq_ready");
+        if (trs_ready !== 1'b0) fail("trs_ready high in the cycle after a start waited for a loop update");
       end else if (trs_ready !== 1'b1) begin
         // an estimator backlog of short symbols may hold the port, for at most one estimate at a time
         if (!landed && estimate_done.size() >= ESTIMATE_BANKS - 1 && estimate_hold < ESTIMATE_WAIT)
           estimate_hold++;
-        else
+        else if (!start_blocked_maybe)
           fail(landed ? "trs_ready low when seq_ready showed the snapshot landed" : "trs_ready low");
       end else begin
         estimate_hold = 0;
@@ -753,38 +794,49 @@ module pdec_tb;
           fail("bench: start withdrawn or changed while seq_ready was low");
       end
 
-      // A start taken while a burst is open (first beat in an earlier cycle, no trs_last yet) abandons it, and so
-      // it does with a partly loaded codeword. The beats of the start's own cycle are dropped with them, but for
-      // a first beat, which begins a burst that the start leaves alone.
+      // A start with seq_restore 1 abandons a burst open before its cycle, and a beat of it in that cycle is
+      // dropped, but a first beat begins a burst that the start keeps. It drops a codeword loading before its
+      // cycle unless that cycle takes the last beat, in the cycle after it with any beat taken there. A start
+      // with seq_restore 0 drops nothing.
       start_now = seq_start === 1'b1 && seq_ready === 1'b1;
-      llr_dropped = 1'b0;
-      if (start_now && burst_active) begin
+      restore_now = start_now && seq_restore === 1'b1;
+      trs_dropped = 1'b0;
+      if (start_now && burst_active)
+        starts_in_burst++;
+      if (restore_now && burst_active) begin
         burst_active = 1'b0;
         bursts_abandoned++;
-        starts_abandoning++;
+        starts_dropping++;
+        trs_dropped = trs_valid === 1'b1 && trs_ready === 1'b1 && trs_first !== 1'b1;
+        $display("burst abandoned by a start with seq_restore 1 after %0d beats%s", burst_beat,
+                 trs_dropped ? ", with the beat of the start's cycle dropped" : "");
       end
-      if (start_now && cw_loading) begin
+      if (restore_now && cw_loading)
+        llr_cut_next = 1'b1;
+      llr_dropped = 1'b0;
+      if (llr_cut && cw_loading) begin
         cw_loading = 1'b0;
         seen_len_err = 1'b1;
         llr_dropped = llr_valid === 1'b1 && llr_ready === 1'b1;
-        llr_flush_until = cycle + LOADER_EMPTY;
-        starts_abandoning++;
-        $display("codeword %0d abandoned by a start after %0d of %0d beats", mon_cw_in, cw_beat_count, beats_of(cw_z));
+        if (llr_dropped)
+          llr_beats_dropped++;
+        llr_cut_cycle = cycle - 1;
+        starts_dropping++;
+        $display("codeword %0d dropped by a start with seq_restore 1 after %0d of %0d beats%s", mon_cw_in, cw_beat_count,
+                 beats_of(cw_z), llr_dropped ? ", with the beat of the next cycle" : "");
         mon_cw_in++;
         mon_cw_out++;
       end
 
       // TRS beat
-      if (trs_valid === 1'b1 && trs_ready === 1'b1) begin
+      if (trs_valid === 1'b1 && trs_ready === 1'b1 && !trs_dropped) begin
         bit symbol_end;
         last_progress = cycle;
         if (trs_first) begin
           if (seq_start === 1'b1 && seq_ready === 1'b1)
             starts_on_burst++;
-          if (burst_active) begin
+          if (burst_active)
             bursts_abandoned++;
-            seq_free_after = cycle + CORR_LIMIT;
-          end
           burst_active = 1'b1;
           burst_beat = 0;
           burst_elements = core_trs_len + 1;
@@ -798,9 +850,8 @@ module pdec_tb;
             estimate_free = (estimate_free > cycle ? estimate_free : cycle) + ESTIMATE_WAIT;
             estimate_done.push_back(estimate_free);
             symbol_wait_next = 1'b1;
-            last_symbol_end = cycle;
-            if (seq_free_after < cycle + CORR_LIMIT)
-              seq_free_after = cycle + CORR_LIMIT;
+            loops_wait = 1'b1;
+            loops_free = (loops_free > cycle + CORRELATE_WAIT ? loops_free : cycle + CORRELATE_WAIT) + ESTIMATE_WAIT + 1;
           end
           if (trs_last) begin
             burst_active = 1'b0;
@@ -809,7 +860,6 @@ module pdec_tb;
               burst_end_cycles.push_back(cycle);
             end else begin
               bursts_abandoned++;
-              seq_free_after = cycle + CORR_LIMIT;
             end
           end
           burst_beat++;
@@ -836,6 +886,8 @@ module pdec_tb;
         cw_beat_count++;
         llr_low_until = cycle + (15 + cw_z) / cw_z - 1;
         if (cw_beat_count == beats_of(cw_z)) begin
+          if (start_now)
+            starts_on_last_beat++;
           cw_loading = 1'b0;
           cw_in_block = 1'b1;
           cw_word_count = 0;
@@ -846,6 +898,11 @@ module pdec_tb;
       // start
       if (seq_start === 1'b1 && seq_ready === 1'b1) begin
         last_progress = cycle;
+        if (start_waited_loops) begin
+          starts_on_loops++;
+          if (start_loop_wait > start_loop_wait_max)
+            start_loop_wait_max = start_loop_wait;
+        end
         start_window = 1'b1;
         start_cycle = cycle;
         starts_taken++;
@@ -899,9 +956,7 @@ module pdec_tb;
           fail($sformatf("correction %h/%h with no cleanly ended burst", corr_time, corr_freq));
         end else begin
           int latency;
-          longint ended;
-          ended = burst_end_cycles.pop_front();
-          latency = int'(cycle - ended);
+          latency = int'(cycle - burst_end_cycles.pop_front());
           if (latency > resync_cycles)
             resync_cycles = latency;
           if (mon_corr >= n_corr)
@@ -910,8 +965,6 @@ module pdec_tb;
             fail($sformatf("correction %0d: got time %h freq %h, expected time %h freq %h", mon_corr, corr_time, corr_freq,
                            corr_mem[mon_corr][31:16], corr_mem[mon_corr][15:0]));
           mon_corr++;
-          if (burst_end_cycles.size() == 0 && last_symbol_end <= ended)
-            seq_free_after = cycle + 1;
         end
       end
       if (burst_end_cycles.size() != 0 && cycle - burst_end_cycles[0] > CORR_LIMIT) begin
@@ -932,6 +985,18 @@ module pdec_tb;
     trs_before = {trs_first, trs_last, trs_data};
     seq_waiting = seq_start === 1'b1 && seq_ready !== 1'b1 && !in_reset;
     start_blocked = seq_waiting && core_checks_on && !ready_hold && !start_window;
+    start_blocked_maybe = seq_waiting && start_window && loops_wait;
+
+    // a start that waits for loop updates alone is taken within START_LIMIT cycles
+    if (start_blocked) begin
+      start_loop_wait++;
+      start_waited_loops = 1'b1;
+      if (start_loop_wait == START_LIMIT + 1)
+        fail($sformatf("start not taken within %0d cycles while it waited for loop updates", START_LIMIT));
+    end else if (seq_start !== 1'b1 || (seq_ready === 1'b1 && !in_reset)) begin
+      start_loop_wait = 0;
+      start_waited_loops = 1'b0;
+    end
     seq_before = {1'b0, seq_restore, seq_lift};
     dec_waiting = dec_valid === 1'b1 && dec_ready !== 1'b1 && !in_reset;
     dec_before = {1'b1, dec_pass, dec_last, dec_data};
@@ -1317,22 +1382,6 @@ module pdec_tb;
 
   int bad_lifts [0:6] = '{0, 1, 17, 19, 31, 33, 63};
 
-  // A start that the codewords need goes between bursts, because one taken while a burst is open abandons it.
-  bit burst_sending = 1'b0;
-  bit start_claim = 1'b0;
-
-  task automatic claim_start();
-    start_claim = 1'b1;
-    while (burst_sending && !core_abort)
-      @(posedge clk);
-  endtask
-
-  task automatic start_between_bursts(int lift);
-    claim_start();
-    seq_request(lift, 1'b0, 1'b1);
-    start_claim = 1'b0;
-  endtask
-
   task automatic send_codewords();
     int beat;
     bit started;
@@ -1349,13 +1398,13 @@ module pdec_tb;
           config_acquire();
           if (new_max)
             ring_write(8'h00, 8'(cw_max_iter[k]));
-          start_between_bursts(cw_lift[k]);
+          seq_request(cw_lift[k], 1'b0, 1'b1);
           config_release();
         end
       end
       if (k == lift_error_codeword) begin
         config_acquire();
-        start_between_bursts(bad_lifts[pick(0, 6)]);
+        seq_request(bad_lifts[pick(0, 6)], 1'b0, 1'b1);
         config_release();
       end
       if (cw_gap_max > 0 && !llr_hold[cw_lift[k]])
@@ -1371,14 +1420,12 @@ module pdec_tb;
         if (b == 0 && early) begin
           config_acquire();
           llr_valid = 1'b0;
-          claim_start();
           do @(negedge clk); while (llr_ready !== 1'b1);
           core_step();
           fork
             seq_request(cw_lift[k+1], 1'b0, 1'b0);
             llr_beat(llr_mem[beat][95:0], last);
           join
-          start_claim = 1'b0;
           config_release();
         end else begin
           llr_beat(llr_mem[beat][95:0], last);
@@ -1399,9 +1446,6 @@ module pdec_tb;
     for (int j = 0; j < n_burst && !core_abort; j++) begin
       if (burst_gap_max > 0)
         trs_idle(pick(burst_gap_min, burst_gap_max));
-      while (start_claim && !core_abort)
-        @(posedge clk);
-      burst_sending = 1'b1;
       for (int b = 0; b < burst_beats[j] && !core_abort; b++) begin
         if (trs_gap_pct > 0 && chance(trs_gap_pct))
           trs_idle(pick(1, 3));
@@ -1409,7 +1453,6 @@ module pdec_tb;
         beat++;
       end
       trs_valid = 1'b0;
-      burst_sending = 1'b0;
     end
     trs_valid = 1'b0;
   endtask
@@ -2306,7 +2349,6 @@ module pdec_tb;
 
   // new settings and a new lifting size arrive while codeword 0 loads and while codeword 1 decodes
   task automatic hold_over_decode();
-    int on_first;
     begin_case("config_hold_b");
     if (n_cw != 3 || n_burst != 0)
       fail("config_hold_b needs three codewords and no burst");
@@ -2315,23 +2357,19 @@ module pdec_tb;
         fail("config_hold_b needs a new lifting size and MAX_ITER at each codeword");
     first_start(1'b0);
 
-    // the start comes with codeword 0's first beat, since one taken while a codeword loads abandons it
-    config_acquire();
-    ring_write(8'h00, 8'(cw_max_iter[1]));
-    do @(negedge clk); while (seq_ready !== 1'b1 || llr_ready !== 1'b1);
-    core_step();
-    on_first = starts_on_first_beat;
     fork
       send_codeword(0, 0, 20);
       begin
+        while (!(cw_loading && cw_beat_count >= 10))
+          @(posedge clk);
+        config_acquire();
+        ring_write(8'h00, 8'(cw_max_iter[1]));
         seq_request(cw_lift[1], 1'b0, 1'b1);
+        config_release();
         if (!cw_loading)
           fail("bench: the snapshot landed after codeword 0 had loaded");
       end
     join
-    config_release();
-    if (starts_on_first_beat != on_first + 1)
-      fail("bench: the start and the first beat of codeword 0 were not taken together");
     codeword_status(0);
 
     send_codeword(1, cw_beats[0], -1);
@@ -2350,11 +2388,13 @@ module pdec_tb;
     check_status();
   endtask
 
-  // new settings during a burst: settings written in mid-burst with their start sent after its last beat, and a
-  // start taken with a first beat that lands in mid-burst, and neither changes the burst in flight
+  // new settings during a burst: a start raised in mid-burst is taken at once and lands there, so does one taken
+  // with a first beat, and neither changes the burst in flight
   task automatic hold_over_burst();
     int on_burst;
-    bit burst_sent;
+    int in_burst;
+    longint raised_at;
+    bit start_raised;
     begin_case("config_hold_c2");
     if (n_burst != 2 || n_corr != 2 || n_cw != 0)
       fail("config_hold_c2 needs two bursts with their corrections and no codeword");
@@ -2377,21 +2417,20 @@ module pdec_tb;
         fail("bench: the restores below need a zero context");
     first_start(1'b0);
 
-    // a start taken while the burst is open would abandon it, so it waits for the burst's last beat
     settings_written = 1'b0;
-    burst_sent = 1'b0;
+    start_raised = 1'b0;
+    in_burst = starts_in_burst;
     fork
       begin
         for (int b = 0; b < burst_beats[0]; b++) begin
           if (b == burst_beats[0] / 3) begin
             trs_valid = 1'b0;
-            while (!settings_written)
+            while (!settings_written || !start_raised)
               core_step();
           end
           trs_beat(trs_mem[b][47:0], trs_mem[b][49], trs_mem[b][48]);
         end
         trs_valid = 1'b0;
-        burst_sent = 1'b1;
       end
       begin
         while (!(burst_active && burst_beat >= 4))
@@ -2399,12 +2438,20 @@ module pdec_tb;
         config_acquire();
         write_settings(1'b1);
         settings_written = 1'b1;
-        while (!burst_sent)
-          @(posedge clk);
+        core_align();
+        raised_at = cycle;
+        start_raised = 1'b1;
         seq_request(32, 1'b0, 1'b1);
         config_release();
       end
     join
+
+    // the start does not wait for the burst's end, and the burst's correction is that of the old settings
+    if (starts_in_burst != in_burst + 1)
+      fail("config_hold_c: the start raised in mid-burst was not taken while the burst was open");
+    else if (start_cycle > raised_at + 1)
+      fail($sformatf("config_hold_c: the start raised in mid-burst waited %0d cycles with no finished symbol waiting",
+                     start_cycle - raised_at));
     wait_case_done();
 
     // a restore from the zero context starts the loops as a reset does
@@ -2561,14 +2608,14 @@ module pdec_tb;
     check_status();
   endtask
 
-  // 40 of the 75 beats of a codeword at Z = 24, llr_valid low, a start at Z = 16 and a whole codeword
+  // 40 of the 75 beats of a codeword at Z = 24, llr_valid low, a start with restore at Z = 16 and a whole codeword
   task automatic test_stop_codeword();
     int lift;
     chatter = 1'b1;
     begin_case("stop_codeword");
-    if (n_start != 1 || n_cw != 2 || !start_fits(0, 0, 1'b0, 1) || cw_words[0] != 0 || cw_beats[0] >= beats_of(cw_lift[0])
+    if (n_start != 1 || n_cw != 2 || !start_fits(0, 0, 1'b1, 1) || cw_words[0] != 0 || cw_beats[0] >= beats_of(cw_lift[0])
         || cw_lift[1] == cw_lift[0])
-      fail("bench: stop_codeword needs a stopped codeword, a start at another lifting size and a whole codeword");
+      fail("bench: stop_codeword needs a stopped codeword, a start with restore at another lifting size and a whole codeword");
     first_start(1'b0);
     send_codeword(0, 0, 0);
     llr_idle(pick(200, 2000));
@@ -2577,10 +2624,10 @@ module pdec_tb;
 
     lift = int'(start_mem[0][103:96]);
     config_acquire();
-    seq_request(lift, start_mem[0][88], 1'b1);
+    seq_request(lift, 1'b1, 1'b1);
     config_release();
     if (mon_cw_in != 1 || cw_loading)
-      fail("bench: the start did not abandon codeword 0");
+      fail("bench: the start did not drop codeword 0");
     check_start_status(0);
 
     stat_count_add[0] = -1;
@@ -2598,90 +2645,14 @@ module pdec_tb;
     trs_valid = 1'b0;
   endtask
 
-  task automatic test_start_open_burst();
-    int waited;
-    longint taken_at;
-    bit with_beat;
-    int symbol_beats;
-    int first;
-    int on_burst;
-    chatter = 1'b1;
-    begin_case("start_open_burst");
-    if (n_start != 3 || n_burst != 3 || n_corr != 1 || n_cw != 0 || burst_whole[0] == 0 || burst_whole[1] == 0
-        || burst_whole[2] != 0 || !start_fits(0, 1, 1'b0, 2) || !start_fits(1, 2, 1'b0, 2) || !start_fits(2, 2, 1'b1, 0))
-      fail("bench: start_open_burst needs two stopped bursts, a start after each, a start with restore and a whole burst");
-    first_start(1'b0);
-    symbol_beats = (mirror_trs_len() + 2) / 2;
-    if (burst_beats[0] <= symbol_beats + 8 || burst_beats[0] >= 2 * symbol_beats || burst_beats[1] % symbol_beats != 0)
-      fail("bench: burst 0 must stop in symbol 1 and burst 1 at the end of a symbol");
-
-    // Burst 0 pauses in symbol 1 for longer than symbol 0's loop update may take, so seq_ready is up again when
-    // the beats flow once more. The start comes with the first beat past the case's, which is dropped.
-    for (int b = 0; b < burst_beats[0]; b++) begin
-      if (b == burst_beats[0] - 8)
+  // beats from..to - 1 of burst j, which begins at beat first of the case, with a pause before beat pause_at
+  task automatic burst_part(int first, int from, int to, int pause_at);
+    for (int b = from; b < to; b++) begin
+      if (b == pause_at)
         trs_idle(CORR_LIMIT + 20);
-      trs_beat(trs_mem[b][47:0], trs_mem[b][49], trs_mem[b][48]);
-    end
-    fork
-      rest_of_burst(0);
-      start_offer(32, 1'b0, START_LIMIT, waited, taken_at, with_beat);
-    join
-    if (waited < 0) begin
-      fail($sformatf("start in mid-burst not taken within %0d cycles", START_LIMIT));
-      finish_run();
-      return;
-    end
-    if (waited != 0 || !with_beat)
-      fail($sformatf("start in mid-burst not taken with the beat of its first cycle (waited %0d, beat %0b)", waited, with_beat));
-    wait_start_landed();
-    check_start_status(0);
-
-    // burst 1 meets the start in the cycle after the last beat of its symbol 1, which still waits for the loops
-    first = burst_beats[0];
-    for (int b = 0; b < burst_beats[1]; b++)
       trs_beat(trs_mem[first + b][47:0], trs_mem[first + b][49], trs_mem[first + b][48]);
-    fork
-      rest_of_burst(1);
-      start_offer(32, 1'b0, START_LIMIT, waited, taken_at, with_beat);
-    join
-    if (waited < 0) begin
-      fail($sformatf("start after the last beat of a symbol not taken within %0d cycles", START_LIMIT));
-      finish_run();
-      return;
     end
-    $display("start after the last beat of a symbol taken after %0d cycles", waited);
-    if (waited == 0)
-      fail("start taken in the cycle after the last beat of a symbol, before its loop update");
-    wait_start_landed();
-    check_start_status(1);
-
-    // burst 2 begins in the cycle of a start with restore, and its next beat waits until after the restore
-    first = burst_beats[0] + burst_beats[1];
-    config_acquire();
     trs_valid = 1'b0;
-    do @(negedge clk); while (seq_ready !== 1'b1 || trs_ready !== 1'b1);
-    core_step();
-    on_burst = starts_on_burst;
-    fork
-      seq_request(32, 1'b1, 1'b0);
-      trs_beat(trs_mem[first][47:0], trs_mem[first][49], trs_mem[first][48]);
-    join
-    config_release();
-    if (starts_on_burst != on_burst + 1)
-      fail("bench: the start and the first beat of burst 2 were not taken together");
-    taken_at = start_cycle;
-    trs_beat(trs_mem[first + 1][47:0], trs_mem[first + 1][49], trs_mem[first + 1][48]);
-    trs_valid = 1'b0;
-    $display("burst 2: beat 1 taken %0d cycles after the start with restore", cycle - 1 - taken_at);
-    if (cycle - 1 - taken_at < 7 + $rtoi($floor(2 * RING_PERIOD / period_ns)))
-      fail($sformatf("burst 2: beat 1 taken %0d cycles after the start with restore, before the restore can have been made",
-                     cycle - 1 - taken_at));
-    check_start_status(2);
-    for (int b = 2; b < burst_beats[2]; b++)
-      trs_beat(trs_mem[first + b][47:0], trs_mem[first + b][49], trs_mem[first + b][48]);
-    trs_valid = 1'b0;
-    wait_case_done();
-    check_status();
   endtask
 
   task automatic wait_start_landed();
@@ -2694,6 +2665,237 @@ module pdec_tb;
     if (start_window)
       fail("the snapshot of a start did not land within 400 cycles");
     core_step();
+  endtask
+
+  task automatic wait_burst_corrections(int count);
+    longint begun;
+    begun = cycle;
+    while (mon_corr < count && cycle - begun < 2 * CORR_LIMIT)
+      @(posedge clk);
+    if (mon_corr < count)
+      fail($sformatf("case %s: %0d of %0d corrections", case_name, mon_corr, count));
+    do @(negedge clk); while (seq_ready !== 1'b1);
+    core_step();
+  endtask
+
+  task automatic test_start_open_burst();
+    int waited;
+    longint taken_at;
+    bit with_beat;
+    int symbol_beats;
+    int first;
+    int on_burst;
+    int in_burst;
+    int abandoned;
+    chatter = 1'b1;
+    begin_case("start_open_burst");
+    if (n_start != 5 || n_burst != 5 || n_corr != 3 || n_cw != 0 || burst_whole[0] == 0 || burst_whole[1] != 0
+        || burst_whole[2] != 0 || burst_whole[3] != burst_beats[3] + 1 || burst_whole[4] != 0 || !start_fits(0, 1, 1'b1, 2)
+        || !start_fits(1, 2, 1'b0, 0) || !start_fits(2, 3, 1'b0, 0) || !start_fits(3, 4, 1'b1, 2) || !start_fits(4, 4, 1'b1, 0))
+      fail("bench: start_open_burst needs its five bursts and five starts");
+    first_start(1'b0);
+    symbol_beats = (mirror_trs_len() + 2) / 2;
+    if (burst_beats[0] <= symbol_beats + 8 || burst_beats[0] >= 2 * symbol_beats || burst_beats[1] < 2 * symbol_beats
+        || burst_beats[2] < 2 * symbol_beats || burst_whole[3] % symbol_beats != 0)
+      fail("bench: burst 0 must stop in symbol 1, bursts 1 and 2 have two symbols or more, and burst 3 stop at its ending beat");
+
+    // Burst 0 pauses in symbol 1 for longer than symbol 0's loop update may take, so seq_ready is up when the
+    // beats flow again. A start with restore comes with the first beat past the case's, which is dropped with
+    // the rest of the burst.
+    burst_part(0, 0, burst_beats[0], burst_beats[0] - 8);
+    abandoned = bursts_abandoned;
+    fork
+      rest_of_burst(0);
+      start_offer(32, 1'b1, START_LIMIT, waited, taken_at, with_beat);
+    join
+    if (waited < 0) begin
+      fail($sformatf("start with seq_restore 1 in mid-burst not taken within %0d cycles", START_LIMIT));
+      finish_run();
+      return;
+    end
+    if (waited != 0 || !with_beat)
+      fail($sformatf("start with seq_restore 1 in mid-burst not taken with the beat of its first cycle (waited %0d, beat %0b)",
+                     waited, with_beat));
+    if (bursts_abandoned != abandoned + 1)
+      fail("bench: the start with seq_restore 1 did not abandon burst 0");
+    wait_start_landed();
+    check_start_status(0);
+
+    // A start without restore in mid-symbol 1 of burst 1 is taken at once. The burst goes on after the landing
+    // and gives the correction of the model, and ABANDON_COUNT stays.
+    first = burst_beats[0];
+    in_burst = starts_in_burst;
+    burst_part(first, 0, symbol_beats + 20, symbol_beats + 12);
+    fork
+      burst_part(first, symbol_beats + 20, burst_beats[1], -1);
+      start_offer(32, 1'b0, START_LIMIT, waited, taken_at, with_beat);
+    join
+    if (waited < 0) begin
+      fail($sformatf("start with seq_restore 0 in mid-burst not taken within %0d cycles", START_LIMIT));
+      finish_run();
+      return;
+    end
+    if (waited != 0 || !with_beat || starts_in_burst != in_burst + 1)
+      fail($sformatf("start with seq_restore 0 in mid-burst not taken at once with a beat of the burst (waited %0d, beat %0b)",
+                     waited, with_beat));
+    wait_burst_corrections(1);
+    check_start_status(1);
+
+    // A start without restore offered in the cycle after the last beat of symbol 0 of burst 2 waits for that
+    // symbol's loop update, and trs_ready holds the next symbol meanwhile. The burst then goes on.
+    first = burst_beats[0] + burst_beats[1];
+    in_burst = starts_in_burst;
+    fork
+      burst_part(first, 0, burst_beats[2], -1);
+      begin
+        do core_step(); while (!(burst_active && burst_beat >= symbol_beats));
+        start_offer(32, 1'b0, START_LIMIT, waited, taken_at, with_beat);
+      end
+    join
+    if (waited < 0) begin
+      fail($sformatf("start after the last beat of a symbol not taken within %0d cycles", START_LIMIT));
+      finish_run();
+      return;
+    end
+    $display("start after the last beat of symbol 0 taken after %0d cycles", waited);
+    if (waited == 0)
+      fail("start taken in the cycle after the last beat of a symbol, before its loop update");
+    if (starts_in_burst != in_burst + 1)
+      fail("start after the last beat of symbol 0 not taken while the burst was open");
+    wait_burst_corrections(2);
+    check_start_status(2);
+
+    // burst 3 stops before its ending beat, which comes with a start with restore and is dropped
+    first = burst_beats[0] + burst_beats[1] + burst_beats[2];
+    abandoned = bursts_abandoned;
+    burst_part(first, 0, burst_beats[3], burst_beats[3] - 8);
+    fork
+      begin
+        trs_beat({16'($urandom), $urandom}, 1'b0, 1'b1);
+        trs_valid = 1'b0;
+      end
+      start_offer(32, 1'b1, START_LIMIT, waited, taken_at, with_beat);
+    join
+    if (waited < 0) begin
+      fail($sformatf("start with seq_restore 1 with an ending beat not taken within %0d cycles", START_LIMIT));
+      finish_run();
+      return;
+    end
+    if (waited != 0 || !with_beat)
+      fail($sformatf("start with seq_restore 1 not taken with the ending beat of burst 3 (waited %0d, beat %0b)", waited, with_beat));
+    if (bursts_abandoned != abandoned + 1)
+      fail("bench: the start with seq_restore 1 did not abandon burst 3");
+    wait_start_landed();
+    check_start_status(3);
+
+    // burst 4 begins in the cycle of a start with restore, and its next beat waits until after the restore
+    first = first + burst_beats[3];
+    config_acquire();
+    trs_valid = 1'b0;
+    do @(negedge clk); while (seq_ready !== 1'b1 || trs_ready !== 1'b1);
+    core_step();
+    on_burst = starts_on_burst;
+    fork
+      seq_request(32, 1'b1, 1'b0);
+      trs_beat(trs_mem[first][47:0], trs_mem[first][49], trs_mem[first][48]);
+    join
+    config_release();
+    if (starts_on_burst != on_burst + 1)
+      fail("bench: the start and the first beat of burst 4 were not taken together");
+    taken_at = start_cycle;
+    trs_beat(trs_mem[first + 1][47:0], trs_mem[first + 1][49], trs_mem[first + 1][48]);
+    trs_valid = 1'b0;
+    $display("burst 4: beat 1 taken %0d cycles after the start with restore", cycle - 1 - taken_at);
+    if (cycle - 1 - taken_at < 7 + $rtoi($floor(2 * RING_PERIOD / period_ns)))
+      fail($sformatf("burst 4: beat 1 taken %0d cycles after the start with restore, before the restore can have been made",
+                     cycle - 1 - taken_at));
+    check_start_status(4);
+    for (int b = 2; b < burst_beats[4]; b++)
+      trs_beat(trs_mem[first + b][47:0], trs_mem[first + b][49], trs_mem[first + b][48]);
+    trs_valid = 1'b0;
+    wait_case_done();
+    check_status();
+  endtask
+
+  // a start with restore and the beat of codeword k that the index gives, taken in one cycle
+  task automatic start_with_llr_beat(int beat, int lift);
+    config_acquire();
+    llr_valid = 1'b0;
+    do @(negedge clk); while (seq_ready !== 1'b1 || llr_ready !== 1'b1);
+    core_step();
+    fork
+      seq_request(lift, 1'b1, 1'b0);
+      llr_beat(llr_mem[beat][95:0], llr_mem[beat][96]);
+    join
+    config_release();
+  endtask
+
+  // Starts with restore meet codeword 0's last beat and codeword 1's first beat, and keep both. One in codeword 3
+  // drops it with the beat of the next cycle, and llr_ready is low in the three cycles after that.
+  task automatic test_start_codeword();
+    int beat;
+    int on_first;
+    int on_last;
+    int dropped;
+    chatter = 1'b1;
+    begin_case("start_codeword");
+    if (n_start != 3 || n_cw != 5 || n_burst != 0 || !start_fits(0, 0, 1'b1, 0) || !start_fits(1, 0, 1'b1, 0)
+        || !start_fits(2, 0, 1'b1, 1) || cw_lift[1] != cw_lift[0] || cw_lift[2] == cw_lift[1] || cw_words[3] != 0
+        || cw_lift[4] != cw_lift[3] || cw_beats[3] < 2)
+      fail("bench: start_codeword needs its five codewords and three starts with restore");
+    first_start(1'b0);
+
+    // codeword 0 keeps its last beat, taken with the start
+    beat = 0;
+    for (int b = 0; b < cw_beats[0] - 1; b++)
+      llr_beat(llr_mem[beat + b][95:0], llr_mem[beat + b][96]);
+    on_last = starts_on_last_beat;
+    start_with_llr_beat(beat + cw_beats[0] - 1, cw_lift[1]);
+    llr_valid = 1'b0;
+    if (starts_on_last_beat != on_last + 1)
+      fail("bench: the start and the last beat of codeword 0 were not taken together");
+    codeword_status(0);
+    beat += cw_beats[0];
+
+    // codeword 1 begins with the start, which gives the next lifting size, and keeps its own
+    on_first = starts_on_first_beat;
+    start_with_llr_beat(beat, cw_lift[2]);
+    if (starts_on_first_beat != on_first + 1)
+      fail("bench: the start and the first beat of codeword 1 were not taken together");
+    for (int b = 1; b < cw_beats[1]; b++)
+      llr_beat(llr_mem[beat + b][95:0], llr_mem[beat + b][96]);
+    llr_valid = 1'b0;
+    codeword_status(1);
+    beat += cw_beats[1];
+
+    send_codeword(2, beat, -1);
+    codeword_status(2);
+    beat += cw_beats[2];
+
+    // codeword 3 comes after the start that its new lifting size needs, and its last beat is never sent
+    config_acquire();
+    seq_request(cw_lift[3], 1'b0, 1'b1);
+    config_release();
+    for (int b = 0; b < cw_beats[3] - 1; b++)
+      llr_beat(llr_mem[beat + b][95:0], llr_mem[beat + b][96]);
+    dropped = llr_beats_dropped;
+    start_with_llr_beat(beat + cw_beats[3] - 1, cw_lift[4]);
+    llr_beat(random_llr_word(), 1'b0);
+    llr_valid = 1'b0;
+    if (mon_cw_in != 4 || cw_loading)
+      fail("bench: the start with seq_restore 1 did not drop codeword 3");
+    if (llr_beats_dropped != dropped + 1)
+      fail("bench: the beat after the start was not taken in the cycle after it");
+    wait_start_landed();
+    check_start_status(2);
+    beat += cw_beats[3];
+
+    stat_count_add[0] = -1;
+    send_codeword(4, beat, -1);
+    codeword_status(4);
+    wait_case_done();
+    stat_count_add[0] = 0;
+    check_status();
   endtask
 
   // FAIL_SEEN scenarios
@@ -3313,6 +3515,7 @@ module pdec_tb;
       "stop_burst": test_stop_burst();
       "stop_codeword": test_stop_codeword();
       "start_open_burst": test_start_open_burst();
+      "start_codeword": test_start_codeword();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
