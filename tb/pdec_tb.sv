@@ -1636,6 +1636,10 @@ module pdec_tb;
     chatter = 1'b1;
     foreach (names[i]) begin
       both_resets();
+
+      // the start waits for the handshake to be followed again, so that its readies are timed
+      do @(negedge clk); while (seq_ready !== 1'b1);
+      repeat (snap_settle + 1) @(posedge clk);
       begin_case(names[i]);
       if (n_cw != 1 || n_ring != 1 || ring_mem[0][15:8] != 8'h00 || cw_max_iter[0] > 1 || cw_mem[0][7:0] != 8'h11)
         fail($sformatf("bench: %s needs one codeword that passes in one iteration at MAX_ITER 1 or 0", names[i]));
