@@ -66,18 +66,10 @@ python-check:
 
 # continuous integration
 # CI takes the 1.25 GHz grade, whose bench runs and closing are the harder,
-# through placement; make signoff builds and signs off both grades. The
-# macro clock and held state checks run the twelve bench runs, whose reset
-# phase sweep fails at 800 ps (tb/pending), so CI runs them at 941 ps; at
-# 800 ps they run in make signoff, where that run fails them.
+# through placement; make signoff builds and signs off both grades.
 CI_GRADE = fast
-CI_STEPS = python-check rtl-check design-check model-test signoff-function macro-clocks-base bench-phase-walk \
+CI_STEPS = python-check rtl-check design-check model-test signoff-function macro-clocks bench-phase-walk \
 	place check-floorplan equiv-place early reset-x
-
-macro-clocks-base:
-	@$(MAKE) --no-print-directory GRADE=base macro-clocks
-
-.PHONY: macro-clocks-base
 
 rtl-check:
 	$(PYTHON) scripts/gen_bg2.py | diff -q - rtl/pdec_bg2_pkg.sv

@@ -302,3 +302,112 @@ No RTL change was made for the grade, so no RTL review followed.
      - Each grade's chain list comes from its own build and goes with its views.
      - ``make GRADE=fast scan-flush`` through all nine chains of the grade's
        netlist (be-20)
+
+Release 2.1
+-----------
+
+Release 2.1 changes the decoder's early exit and the rules where a start meets an
+open burst or a loading codeword (specification, Early exit and CRC, Loading and
+Burst framing; interface specification, Sequencer and Order where requests meet).
+The plan of the change was reviewed before its tests were written, from the
+requirements, the plan and the specification alone, by working it through
+concrete cases: a cycle model of the scheduler with both holds and the check
+pass, directed simulations of a noise-free and a random codeword at Z = 32 on the
+RTL before and after the change, and each order in which a start can meet a beat,
+a symbol's loop update, a snapshot and a waiting codeword.
+
+The review found the acceptance rule exact (a codeword is accepted if and only if
+the syndrome of its final decisions over the 42 rows and the lanes below Z and the
+CRC of the block are zero), every check read fresh under hold 1 of the schedule
+(one stall of 2 cycles on layer 0, column 11), and the next iteration untouched
+by the check pass. Its cycle model gave the 6,437 cycles of a ten-iteration
+codeword at Z = 32 that the bench measures, 63 cycles inside the 6,500 of the
+requirements, with Z = 32 the worst lifting size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - The LLR port marks no first beat, so a start cannot tell where the next
+       codeword begins. At Z = 32, beats 0 to 39 of codeword A are taken, the source
+       pauses, a start is taken, and A's beats 40 to 99 resume. They are framed as
+       a new codeword, which B's first 40 beats complete, and B's last 60 beats
+       then wait in the loader.
+     - medium
+     - A start with ``seq_restore`` at 1 drops a codeword that it interrupts, and
+       the interface says that the source must not send the rest of it. A
+       codeword whose beats stop with no restoring start after it stays framed by
+       count, as for any length error. A framing rule from an early ``llr_last``
+       would change the length-error rule of the interface, which the
+       ``iterations`` run holds, so it was not taken. Open: recovery from a cut
+       codeword without a restoring start needs a core reset.
+     - ``stop_codeword`` run (a restoring start after 40 of 75 beats, then a
+       whole codeword at the start's lifting size)
+   * - DR-31
+     - The first plan let every start abandon an open burst and a loading
+       codeword. A start that only changes the lifting size for the next codeword
+       would then drop a burst in flight, and the configuration hold run's start
+       raised while a codeword loads would drop that codeword.
+     - medium
+     - Only a start with ``seq_restore`` at 1 abandons or drops: its restore
+       replaces the loop state that an open burst is tracked on, and it opens a
+       new paging occasion. A start with ``seq_restore`` at 0 drops nothing, and
+       a burst open at it goes on after its snapshot.
+     - ``config_hold`` run (starts raised in mid-burst and while a codeword
+       loads, bursts and codewords as the model gives), start runs of the bench
+   * - DR-32
+     - Release 2.0 accepts a noise-free codeword after one iteration whenever the
+       2Z bits of columns 0 and 1 are all 0, so a test on such a codeword cannot
+       tell the rules apart.
+     - low
+     - The tests use random blocks, whose columns 0 and 1 hold ones.
+     - ``one_iteration`` run, which fails on the RTL of release 2.0
+   * - DR-33
+     - With the ring's defaults both context registers are 0, so a restore
+       that misses the frequency loop passes unseen.
+     - low
+     - The stopped-burst test writes nonzero contexts before its start.
+     - ``stop_burst`` run
+   * - DR-34
+     - A restoring start taken with the first beat of a burst whose first symbol
+       ends with that beat (TRS_LEN 0 or 1): at a ring phase with a rounded
+       snapshot term of 23 cycles the restore falls in the cycle of the symbol's
+       loop update, which it overrides. The correction then carries the context
+       alone, which neither order allowed by the interface gives.
+     - low
+     - The restore waits until no finished symbol waits for its loop update, and
+       the readies rise after it. The order is then fixed (update, restore).
+     - The bench's ready monitor (restore and readies after the update), start
+       runs of the bench
+   * - DR-35
+     - The plan gave no outcome for a start taken while a decoded codeword's
+       words wait on ``dec_ready``.
+     - low
+     - None needed in the RTL: no start changes a codeword whose last beat has
+       been taken. The interface says so.
+     - ``config_hold`` run (a start taken while codeword 1 is in the block)
+   * - DR-36
+     - The plan left bounds as estimates (the ``llr_ready`` drop after a dropped
+       codeword, the wait of a start for loop updates), and left statements false:
+       the codeword latency, the gap between iterations of at most 24 cycles, and
+       the parity and stability wording.
+     - low
+     - The interface gives the exact cycles (``llr_ready`` low in the second to
+       fourth cycle after the start, a start taken within 340 cycles) and the
+       specification the new figures (6,437 cycles, a gap of 205 or 206 cycles,
+       which the RTL asserts).
+     - The bench's ready monitor and the RTL's ``iteration_gap`` assertion in
+       every run
+
+The other waits that could hold a request were worked through too. The ring's
+frame count recovers only at a ring reset, which is the ring master's own
+recovery, and no core ready waits on ring frames. The snapshot and the reset echo
+need a running ``ring_clk``, which the interface requires. A missing ``llr_last``
+causes no wait, since the loader counts beats, and output words wait only on the
+consumer's ``dec_ready``.

@@ -157,7 +157,7 @@ clock arrival at the registers.
      - 1
      - west
      - 510 ps
-     - the codeword was accepted (CRC and parity)
+     - the codeword was accepted (zero syndrome and CRC)
    * - ``dec_ready``
      - in
      - 1
@@ -279,11 +279,17 @@ is still recovering from another, they can rise as few as 38 cycles after
 ``rst_n`` rises. The wait lasts to the end of a ring reset.
 
 ``llr_ready`` is also low from the last beat of a codeword until its last decoded
-word has been taken, and below Z = 16 for ceil(16/Z) - 1 cycles after each beat.
+word has been taken, below Z = 16 for ceil(16/Z) - 1 cycles after each beat, and in
+the second to fourth cycles after a start that drops a partly loaded codeword
+(Sequencer).
 
 ``trs_ready`` is also low from a taken start until the cycle after its snapshot has
-landed, or the second cycle after it with ``seq_restore`` at 1 (Sequencer), and for
-one cycle after the last beat of a symbol of 4k+1 or 4k+2 elements. It is also low while five finished symbols wait for the phase
+landed, or the second cycle after it with ``seq_restore`` at 1, or later while the
+restore waits for a loop update (Sequencer), and for
+one cycle after the last beat of a symbol of 4k+1 or 4k+2 elements. It is low in
+the cycle after each cycle in which ``seq_start`` is high while a finished symbol
+waits for its loop update, whether or not the start could be taken, so that no new
+symbol can keep a start waiting (Sequencer). It is also low while five finished symbols wait for the phase
 estimator, which needs about 38 cycles a symbol. That happens only when symbols
 of fewer than about 74 elements follow each other beyond a burst of four symbols
 started with the estimator idle. Each such wait lasts at most 64 cycles, the time
@@ -304,11 +310,43 @@ A taken start does the following.
 ``seq_ready`` and ``trs_ready`` are low from a taken start until the cycle after its
 snapshot has landed. With ``seq_restore`` at 1 they also stay low in the cycle of
 the restore and rise in the second cycle after the landing, with the loops
-restored. ``seq_ready`` is also low while a burst is in progress, besides the time
-after a core reset given above. A burst is in progress from its first beat until
-its last symbol has updated the loops, so after a clean burst ``seq_ready`` can
-rise in the cycle in which ``corr_valid`` is high. The lifting size after a core
-reset is 32.
+restored. If a finished symbol still waits for its loop update at the landing, the
+restore waits for it, so that a restore never meets an update: the restore comes
+in the second cycle after the update, and the readies rise in the cycle after the
+restore.
+
+Besides these times and the time after a core reset given above, ``seq_ready`` is
+low only while a finished symbol waits for its loop update, from the cycle after
+the symbol's last beat until the cycle after the update. It does not wait for a
+burst to end. After a clean burst it can rise in the cycle in which ``corr_valid``
+is high. Since ``trs_ready`` is low while a start waits (Ready rules), a start
+that waits only for loop updates is taken within 340 cycles of being offered: at
+most five finished symbols can wait, each for at most 64 cycles of the estimator,
+behind 10 cycles of the correlator, which gives 331. The lifting size after a core reset is 32.
+
+A start with ``seq_restore`` at 1 opens a new paging occasion, and it drops what is
+still open of the last one:
+
+- A burst whose first beat was taken before the start's cycle and whose ending beat
+  has not been taken is abandoned in the cycle after the start. ``ABANDON_COUNT``
+  counts it and no correction comes from it. A beat of it taken in the start's
+  cycle is dropped, and so are its later beats, which carry no ``trs_first``. Its
+  symbols that ended before the start have updated the loops, and the restore then
+  replaces them.
+- A codeword whose first beat was taken before the start's cycle and whose last
+  beat has not been taken by the end of that cycle is dropped in the cycle after
+  the start. No words go out for it, ``DEC_COUNT`` does not count it and
+  ``STAT_DEC.LEN_ERR`` is set. A beat taken in the cycle after the start is dropped
+  with it. The next beat begins a new codeword, with the start's lifting size, so
+  the source must not send the rest of the dropped codeword. A codeword whose
+  beats stop with no restoring start after them stays in the loader, and the next
+  beats complete it, as for any length error (Loading in the specification).
+
+A start with ``seq_restore`` at 0 drops nothing. A burst open at it goes on after
+the start's snapshot has landed and gives its correction, and a codeword that is
+loading keeps the lifting size and settings of its first beat. No start changes a
+codeword whose last beat has been taken: its words go out after the start as they
+would have before it.
 
 The snapshot makes one round trip through the synchronizers (Crossings). The core
 raises its request at the second ``clk`` edge after the start. The ring copies the
@@ -477,7 +515,8 @@ Every status field is 0 after a core reset.
      - timing loop output time_out, low byte first
    * - 0x44
      - ``STAT_DEC``
-     - 3 to 0 iterations of the last codeword, 4 its pass, 5 ``LEN_ERR`` (sticky),
+     - 3 to 0 iterations of the last codeword, 4 its pass, 5 ``LEN_ERR`` (sticky,
+       a codeword's length error or one dropped by a restoring start),
        6 ``FAIL_SEEN`` (sticky),
        7 ``LIFT_ERR`` (sticky). The iteration count and the pass bit change in
        the cycle in which the codeword's last word is taken, as ``FAIL_SEEN``
@@ -625,11 +664,17 @@ Order where requests meet
 -------------------------
 
 - A start taken in the same cycle as a codeword's first beat does not apply to that
-  codeword.
-- A start taken in the same cycle as a burst's first beat holds the rest of the burst
-  until ``trs_ready`` rises again after the start (Sequencer), so with
-  ``seq_restore`` at 1 until after the restore. Whether the restore comes before or
-  after the burst's first loop update is free.
+  codeword, and does not drop it with ``seq_restore`` at 1.
+- A start with ``seq_restore`` at 1 taken in the same cycle as a codeword's last
+  beat does not drop that codeword.
+- A start taken in the same cycle as a burst's first beat does not abandon that
+  burst. The rest of the burst waits until ``trs_ready`` rises again after the start
+  (Sequencer), so with ``seq_restore`` at 1 until after the restore. If that beat
+  ends the burst's first symbol, the symbol's loop update comes before the restore,
+  which waits for it.
+- A start with ``seq_restore`` at 1 taken in the same cycle as the ending beat of a
+  burst that began earlier: the beat is dropped and the burst is abandoned, with no
+  correction. With ``seq_restore`` at 0 the burst ends with that beat as usual.
 - A snapshot that lands in the same cycle as a burst's or codeword's first beat is
   not used by it. It is used from the next cycle.
 - A ring write and a snapshot copy in the same ring cycle: the snapshot has the old

@@ -47,13 +47,14 @@ of ``pdec``, which the build passes to synthesis.
      - 10Z bits, ten 32-bit words at Z = 32
      - the ten systematic columns
    * - One iteration
-     - 428 cycles
-     - 197 edges with both schedule holds, first read to last write
+     - 632 cycles (633 at some lifting sizes)
+     - 428 from the first read to the last write of the layers (197 edges with
+       both schedule holds), then the check pass and the block reads
    * - Ten iterations
-     - about 4,450 cycles
-     - 4,280 plus the gap between iterations
+     - 6,320 cycles
+     - from the first read of iteration 0 to the decision of iteration 9
    * - Codeword latency at Z = 32
-     - 4,557 cycles with ten iterations, against 6,500
+     - 6,437 cycles with ten iterations, against 6,500
      - loading, ten iterations and ten output words, from the cycle of the first
        LLR beat to the cycle in which the last word is taken, with ``dec_ready``
        held high
@@ -171,7 +172,7 @@ Units
      - 64x64 1R1W wrappers
      - clk
    * - ``pdec_check``
-     - parity and change flags, hard decisions, CRC-16
+     - syndrome flag, hard decisions, CRC-16
      - clk
    * - ``pdec_out``
      - decoded word packing, valid/ready
@@ -281,7 +282,10 @@ columns, and the loader takes at most Z LLRs a cycle, so ``llr_ready`` is low fo
 ceil(16/Z) - 1 cycles after each beat. At Z = 16 and above it does not drop within
 a codeword. ``llr_last`` is expected on the last beat of the codeword. A
 mismatch sets the length error flag, and the codeword is decoded with the beats
-counted from Z (the loader ignores ``llr_last`` for framing).
+counted from Z (the loader ignores ``llr_last`` for framing). A start with
+``seq_restore`` at 1 drops a codeword whose beats it interrupts and sets the same
+flag, so a codeword whose beats stopped never holds the framing of the next
+paging occasion (interface specification, Sequencer).
 
 One codeword is in the block at a time. ``llr_ready`` is low from the last beat of a
 codeword until its last decoded word has been taken.
@@ -309,10 +313,12 @@ one a cycle, under two holds:
    earlier layer of the same iteration, if that write is still to come;
 2. the last read of layer L+1 comes no earlier than rl(L) + d(L).
 
-With these rules one iteration takes 428 cycles from its first read to its last
-write. The RTL asserts this count for every completed iteration. Iterations do not
-overlap. The first read of iteration i+1 comes after the early-exit decision of
-iteration i, at most 24 cycles after the last write of iteration i.
+With these rules the layers of an iteration take 428 cycles from the first read to
+the last write. The RTL asserts this count for every completed iteration. The check
+pass and the block reads of the early exit follow (Early exit and CRC). Iterations
+do not overlap. The first read of iteration i+1 comes after the early-exit decision
+of iteration i, 205 or 206 cycles after the last write of iteration i, which the
+RTL asserts as a bound of 206.
 
 The pipeline from a layer's last read to its first write-back is:
 
@@ -343,8 +349,7 @@ The pipeline from a layer's last read to its first write-back is:
    * - 10
      - APP write
 
-Edge e follows e cycles behind the first edge at every step. The parity and
-stability flags of an edge are taken one cycle after its write-back.
+Edge e follows e cycles behind the first edge at every step.
 
 Lane arithmetic
 ~~~~~~~~~~~~~~~
@@ -397,19 +402,31 @@ each iteration, in lane order across the three macros (lane k in bits 24k to
 Early exit and CRC
 ~~~~~~~~~~~~~~~~~~
 
-During an iteration two flags are kept over the lanes below Z.
+After every iteration the codeword is judged on the hard decisions that the
+iteration ends with. It is accepted when both of these hold:
 
-- Parity: for every layer, the XOR of the hard decisions of APP' over the layer's
-  edges is 0 in every lane.
-- Stability: for every edge, the hard decision of APP' equals that of the APP value
-  read for that edge.
+- the syndrome is zero: for every layer r and every lane k below Z, the XOR over the
+  layer's edges of the hard decision of variable cZ + ((k + s) mod Z) is 0, over
+  all 52Z variables, columns 0 and 1 included;
+- the CRC-16 of the 10Z-bit block (the hard decisions of columns 0 to 9) is zero.
 
-After the iteration's last write, the hard decisions of columns 0 to 9, as last
-written, form the 10Z-bit block. If both flags held, the CRC-16 of the block is
-computed. The codeword is accepted when both flags held and the CRC of the whole
-block is zero. An accepted codeword, or one that has run the configured largest
-number of iterations (``DEC_CFG.MAX_ITER``, 10 after reset), goes out with its hard
-decisions, and ``dec_pass`` tells which.
+An accepted codeword, or one that has run the configured largest number of
+iterations (``DEC_CFG.MAX_ITER``, 10 after reset), goes out with its hard
+decisions, and ``dec_pass`` tells which. A codeword whose decisions form a valid
+codeword after its last allowed iteration is therefore accepted, and a noise-free
+codeword is accepted after iteration 0.
+
+The syndrome comes from a check pass. The first read of the pass comes four cycles
+after the iteration's last read, and the pass reads the 197 edges once more in
+schedule order, one a cycle, through the forward rotation. A check read of a column
+whose write-back is still to come waits for it (hold 1 of the schedule), which
+happens only for a column of layer 0 that layer 41 writes, so every check read sees
+the iteration's final value. Check reads write nothing back, read no message and
+leave the lanes' minimum search alone. Lane k XORs the sign bits of its rotated
+values over each layer's edges and flags the layer when the result is 1 at its last
+edge. Lanes at or beyond Z flag nothing. The pass takes 198 cycles from its first
+to its last read. The ten reads of columns 0 to 9 that form the block and its CRC
+follow at once, and the decision is taken when the last word is formed.
 
 Decoded words
 ~~~~~~~~~~~~~
@@ -579,6 +596,8 @@ Burst framing
 - A beat without ``trs_first`` outside a burst is taken and ignored.
 - A beat with both flags is a burst of one symbol of at most two elements when it
   is a symbol's last beat, and is abandoned otherwise.
+- A start with ``seq_restore`` at 1 abandons a burst that began before it and has
+  not ended (interface specification, Sequencer).
 
 Pass-through
 ------------
@@ -648,8 +667,8 @@ wake-up; everything else that the top sees stays.
      - 10 ns; 10 ns
      - 10 ns; 10 ns
    * - Codeword, Z = 32, ten iterations
-     - 4,557 cycles, 4.29 us
-     - 4,557 cycles, 3.65 us
+     - 6,437 cycles, 6.06 us
+     - 6,437 cycles, 5.15 us
    * - Correction after a burst; pass-through
      - 48 cycles; 2 cycles
      - 48 cycles; 2 cycles

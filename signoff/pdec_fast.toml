@@ -96,8 +96,8 @@ max = 2.0
 
 [[goal]]
 figure = "bench_decode_cycles"
-min = 4557
-max = 4557
+min = 6437
+max = 6437
 
 [[goal]]
 figure = "bench_resync_cycles"
