@@ -52,50 +52,48 @@ set_false_path -hold -from $ring_registers -to [get_clocks clk]
 # clock arrival that the block's own constraints give that port at FF on the
 # eco layout, which is the reference register's late arrival for setup and its
 # early arrival for hold, less the clock path that it shares with the port's register.
-# clk reaches its registers 161.654 ps after the edge at its port, the mean at FF of the eco layout
-# ring_clk reaches its registers 67.051 ps after the edge at its port, the mean at FF of the eco layout
+# clk reaches its registers 159.319 ps after the edge at its port, the mean at FF of the eco layout
+# ring_clk reaches its registers 65.780 ps after the edge at its port, the mean at FF of the eco layout
 
 # pass-through bus
-set_input_delay -clock clk -max 598.930 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay -clock clk -min 149.370 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay -clock clk -max 261.880 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay -clock clk -min -160.190 [get_ports {pt_out_data[*] pt_out_valid}]
+set_input_delay -clock clk -max 595.800 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay -clock clk -min 147.840 [get_ports {pt_in_data[*] pt_in_valid}]
+set_output_delay -clock clk -max 269.450 [get_ports {pt_out_data[*] pt_out_valid}]
+set_output_delay -clock clk -min -163.090 [get_ports {pt_out_data[*] pt_out_valid}]
 
 # paging llrs
-set_input_delay -clock clk -max 548.930 [get_ports {llr_data[*] llr_valid llr_last}]
-set_input_delay -clock clk -min 149.370 [get_ports {llr_data[*] llr_valid llr_last}]
-set_output_delay -clock clk -max 218.420 [get_ports llr_ready]
-set_output_delay -clock clk -min -166.730 [get_ports llr_ready]
+set_input_delay -clock clk -max 545.800 [get_ports {llr_data[*] llr_valid llr_last}]
+set_input_delay -clock clk -min 147.840 [get_ports {llr_data[*] llr_valid llr_last}]
+set_output_delay -clock clk -max 219.450 [get_ports llr_ready]
+set_output_delay -clock clk -min -163.090 [get_ports llr_ready]
 
 # trs elements
-set_input_delay -clock clk -max 643.930 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_input_delay -clock clk -min 149.370 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_output_delay -clock clk -max 313.420 [get_ports trs_ready]
-set_output_delay -clock clk -min -166.730 [get_ports trs_ready]
+set_input_delay -clock clk -max 640.800 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_input_delay -clock clk -min 147.840 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_output_delay -clock clk -max 314.450 [get_ports trs_ready]
+set_output_delay -clock clk -min -163.090 [get_ports trs_ready]
 
 # sequencer
-set_input_delay -clock clk -max 643.930 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_input_delay -clock clk -min 149.370 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_output_delay -clock clk -max 313.420 [get_ports seq_ready]
-set_output_delay -clock clk -min -166.730 [get_ports seq_ready]
+set_input_delay -clock clk -max 640.800 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_input_delay -clock clk -min 147.840 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_output_delay -clock clk -max 314.450 [get_ports seq_ready]
+set_output_delay -clock clk -min -163.090 [get_ports seq_ready]
 
 # decoded words
-set_input_delay -clock clk -max 683.930 [get_ports dec_ready]
-set_input_delay -clock clk -min 149.370 [get_ports dec_ready]
-set_output_delay -clock clk -max 353.420 [get_ports {dec_last dec_pass dec_valid}]
-set_output_delay -clock clk -max 346.880 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
-set_output_delay -clock clk -min -160.190 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
-set_output_delay -clock clk -min -166.730 [get_ports {dec_last dec_pass dec_valid}]
+set_input_delay -clock clk -max 680.800 [get_ports dec_ready]
+set_input_delay -clock clk -min 147.840 [get_ports dec_ready]
+set_output_delay -clock clk -max 354.450 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
+set_output_delay -clock clk -min -163.090 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
 
 # corrections
-set_output_delay -clock clk -max 353.420 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
-set_output_delay -clock clk -min -166.730 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -max 350.570 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -min -159.210 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -max 4071.910 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_input_delay -clock ring_clk -min 62.080 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_output_delay -clock ring_clk -max 3934.150 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -68.140 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4070.780 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_input_delay -clock ring_clk -min 60.780 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_output_delay -clock ring_clk -max 3935.440 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -67.010 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out

@@ -52,50 +52,48 @@ set_false_path -hold -from $ring_registers -to [get_clocks clk]
 # clock arrival that the block's own constraints give that port at FF on the
 # eco layout, which is the reference register's late arrival for setup and its
 # early arrival for hold, less the clock path that it shares with the port's register.
-# clk reaches its registers 154.823 ps after the edge at its port, the mean at FF of the eco layout
-# ring_clk reaches its registers 72.586 ps after the edge at its port, the mean at FF of the eco layout
+# clk reaches its registers 158.035 ps after the edge at its port, the mean at FF of the eco layout
+# ring_clk reaches its registers 70.487 ps after the edge at its port, the mean at FF of the eco layout
 
 # pass-through bus
-set_input_delay -clock clk -max 591.930 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay -clock clk -min 142.720 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay -clock clk -max 275.310 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay -clock clk -min -159.960 [get_ports {pt_out_data[*] pt_out_valid}]
+set_input_delay -clock clk -max 594.640 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay -clock clk -min 146.430 [get_ports {pt_in_data[*] pt_in_valid}]
+set_output_delay -clock clk -max 271.100 [get_ports {pt_out_data[*] pt_out_valid}]
+set_output_delay -clock clk -min -162.170 [get_ports {pt_out_data[*] pt_out_valid}]
 
 # paging llrs
-set_input_delay -clock clk -max 541.930 [get_ports {llr_data[*] llr_valid llr_last}]
-set_input_delay -clock clk -min 142.720 [get_ports {llr_data[*] llr_valid llr_last}]
-set_output_delay -clock clk -max 225.310 [get_ports llr_ready]
-set_output_delay -clock clk -min -159.960 [get_ports llr_ready]
+set_input_delay -clock clk -max 544.640 [get_ports {llr_data[*] llr_valid llr_last}]
+set_input_delay -clock clk -min 146.430 [get_ports {llr_data[*] llr_valid llr_last}]
+set_output_delay -clock clk -max 221.100 [get_ports llr_ready]
+set_output_delay -clock clk -min -162.170 [get_ports llr_ready]
 
 # trs elements
-set_input_delay -clock clk -max 636.930 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_input_delay -clock clk -min 142.720 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_output_delay -clock clk -max 320.310 [get_ports trs_ready]
-set_output_delay -clock clk -min -159.960 [get_ports trs_ready]
+set_input_delay -clock clk -max 639.640 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_input_delay -clock clk -min 146.430 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_output_delay -clock clk -max 316.100 [get_ports trs_ready]
+set_output_delay -clock clk -min -162.170 [get_ports trs_ready]
 
 # sequencer
-set_input_delay -clock clk -max 636.930 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_input_delay -clock clk -min 142.720 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_output_delay -clock clk -max 316.210 [get_ports seq_ready]
-set_output_delay -clock clk -min -157.590 [get_ports seq_ready]
+set_input_delay -clock clk -max 639.640 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_input_delay -clock clk -min 146.430 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_output_delay -clock clk -max 316.100 [get_ports seq_ready]
+set_output_delay -clock clk -min -162.170 [get_ports seq_ready]
 
 # decoded words
-set_input_delay -clock clk -max 676.930 [get_ports dec_ready]
-set_input_delay -clock clk -min 142.720 [get_ports dec_ready]
-set_output_delay -clock clk -max 360.310 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
-set_output_delay -clock clk -min -159.960 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
+set_input_delay -clock clk -max 679.640 [get_ports dec_ready]
+set_input_delay -clock clk -min 146.430 [get_ports dec_ready]
+set_output_delay -clock clk -max 356.100 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
+set_output_delay -clock clk -min -162.170 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
 
 # corrections
-set_output_delay -clock clk -max 360.310 [get_ports {corr_freq[0] corr_freq[1] corr_freq[2] corr_freq[3] corr_freq[4] corr_freq[5] corr_freq[6] corr_freq[7] corr_freq[8] corr_freq[9] corr_freq[10] corr_freq[11] corr_freq[12] corr_freq[13] corr_freq[14] corr_freq[15] corr_time[0] corr_time[1] corr_time[2] corr_time[3] corr_time[4] corr_time[5] corr_time[6] corr_time[7] corr_time[8] corr_time[9] corr_time[10] corr_time[11] corr_time[12] corr_time[13] corr_time[14] corr_time[15]}]
-set_output_delay -clock clk -max 351.490 [get_ports {corr_valid}]
-set_output_delay -clock clk -min -151.140 [get_ports {corr_valid}]
-set_output_delay -clock clk -min -159.960 [get_ports {corr_freq[0] corr_freq[1] corr_freq[2] corr_freq[3] corr_freq[4] corr_freq[5] corr_freq[6] corr_freq[7] corr_freq[8] corr_freq[9] corr_freq[10] corr_freq[11] corr_freq[12] corr_freq[13] corr_freq[14] corr_freq[15] corr_time[0] corr_time[1] corr_time[2] corr_time[3] corr_time[4] corr_time[5] corr_time[6] corr_time[7] corr_time[8] corr_time[9] corr_time[10] corr_time[11] corr_time[12] corr_time[13] corr_time[14] corr_time[15]}]
+set_output_delay -clock clk -max 356.100 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -min -162.170 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -max 4078.080 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_input_delay -clock ring_clk -min 67.070 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_output_delay -clock ring_clk -max 3929.290 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -74.440 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4075.690 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_input_delay -clock ring_clk -min 65.320 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_output_delay -clock ring_clk -max 3931.070 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -72.080 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out

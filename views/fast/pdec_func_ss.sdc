@@ -52,54 +52,50 @@ set_false_path -hold -from $ring_registers -to [get_clocks clk]
 # clock arrival that the block's own constraints give that port at SS on the
 # eco layout, which is the reference register's late arrival for setup and its
 # early arrival for hold, less the clock path that it shares with the port's register.
-# clk reaches its registers 252.500 ps after the edge at its port, the mean at SS of the eco layout
-# ring_clk reaches its registers 124.182 ps after the edge at its port, the mean at SS of the eco layout
+# clk reaches its registers 256.036 ps after the edge at its port, the mean at SS of the eco layout
+# ring_clk reaches its registers 120.759 ps after the edge at its port, the mean at SS of the eco layout
 
 # pass-through bus
-set_input_delay -clock clk -max 697.090 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay -clock clk -min 232.910 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay -clock clk -max 166.630 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay -clock clk -min -246.630 [get_ports {pt_out_data[*] pt_out_valid}]
+set_input_delay -clock clk -max 701.280 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay -clock clk -min 235.790 [get_ports {pt_in_data[*] pt_in_valid}]
+set_output_delay -clock clk -max 165.350 [get_ports {pt_out_data[*] pt_out_valid}]
+set_output_delay -clock clk -min -252.430 [get_ports {pt_out_data[*] pt_out_valid}]
 
 # paging llrs
-set_input_delay -clock clk -max 647.090 [get_ports {llr_data[*] llr_valid llr_last}]
-set_input_delay -clock clk -min 232.910 [get_ports {llr_data[*] llr_valid llr_last}]
-set_output_delay -clock clk -max 130.020 [get_ports llr_ready]
-set_output_delay -clock clk -min -260.020 [get_ports llr_ready]
+set_input_delay -clock clk -max 651.280 [get_ports {llr_data[*] llr_valid llr_last}]
+set_input_delay -clock clk -min 235.790 [get_ports {llr_data[*] llr_valid llr_last}]
+set_output_delay -clock clk -max 126.050 [get_ports llr_ready]
+set_output_delay -clock clk -min -263.120 [get_ports llr_ready]
 
 # trs elements
-set_input_delay -clock clk -max 742.090 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_input_delay -clock clk -min 232.910 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_output_delay -clock clk -max 225.020 [get_ports trs_ready]
-set_output_delay -clock clk -min -260.020 [get_ports trs_ready]
+set_input_delay -clock clk -max 746.280 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_input_delay -clock clk -min 235.790 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_output_delay -clock clk -max 221.050 [get_ports trs_ready]
+set_output_delay -clock clk -min -263.120 [get_ports trs_ready]
 
 # sequencer
-set_input_delay -clock clk -max 742.090 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_input_delay -clock clk -min 232.910 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_output_delay -clock clk -max 225.020 [get_ports seq_ready]
-set_output_delay -clock clk -min -260.020 [get_ports seq_ready]
+set_input_delay -clock clk -max 746.280 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_input_delay -clock clk -min 235.790 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_output_delay -clock clk -max 221.050 [get_ports seq_ready]
+set_output_delay -clock clk -min -263.120 [get_ports seq_ready]
 
 # decoded words
-set_input_delay -clock clk -max 782.090 [get_ports dec_ready]
-set_input_delay -clock clk -min 232.910 [get_ports dec_ready]
-set_output_delay -clock clk -max 265.020 [get_ports {dec_last dec_pass dec_valid}]
-set_output_delay -clock clk -max 258.890 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
-set_output_delay -clock clk -min -253.890 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
-set_output_delay -clock clk -min -260.020 [get_ports {dec_last dec_pass dec_valid}]
+set_input_delay -clock clk -max 786.280 [get_ports dec_ready]
+set_input_delay -clock clk -min 235.790 [get_ports dec_ready]
+set_output_delay -clock clk -max 261.050 [get_ports {dec_last dec_pass dec_valid}]
+set_output_delay -clock clk -max 241.810 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
+set_output_delay -clock clk -min -243.880 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
+set_output_delay -clock clk -min -263.120 [get_ports {dec_last dec_pass dec_valid}]
 
 # corrections
-set_output_delay -clock clk -max 265.020 [get_ports {corr_valid}]
-set_output_delay -clock clk -max 258.890 [get_ports {corr_freq[0] corr_freq[1] corr_freq[2] corr_freq[3] corr_freq[4] corr_freq[5] corr_freq[6] corr_freq[7] corr_freq[8] corr_freq[9] corr_freq[10] corr_freq[11] corr_freq[12] corr_freq[13] corr_freq[14] corr_freq[15] corr_time[0] corr_time[1] corr_time[2] corr_time[3] corr_time[4] corr_time[5] corr_time[6] corr_time[7] corr_time[8] corr_time[9] corr_time[10] corr_time[11] corr_time[12] corr_time[13] corr_time[14] corr_time[15]}]
-set_output_delay -clock clk -min -253.890 [get_ports {corr_freq[0] corr_freq[1] corr_freq[2] corr_freq[3] corr_freq[4] corr_freq[5] corr_freq[6] corr_freq[7] corr_freq[8] corr_freq[9] corr_freq[10] corr_freq[11] corr_freq[12] corr_freq[13] corr_freq[14] corr_freq[15] corr_time[0] corr_time[1] corr_time[2] corr_time[3] corr_time[4] corr_time[5] corr_time[6] corr_time[7] corr_time[8] corr_time[9] corr_time[10] corr_time[11] corr_time[12] corr_time[13] corr_time[14] corr_time[15]}]
-set_output_delay -clock clk -min -260.020 [get_ports {corr_valid}]
+set_output_delay -clock clk -max 261.050 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -min -263.120 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -max 4133.940 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_input_delay -clock ring_clk -min 114.430 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_output_delay -clock ring_clk -max 3878.510 [get_ports {ring_out_data[0] ring_out_data[1] ring_out_data[3] ring_out_data[4] ring_out_data[6] ring_out_data[7]}]
-set_output_delay -clock ring_clk -max 3873.600 [get_ports {ring_in_ready ring_out_data[2] ring_out_data[5] ring_out_valid}]
-set_output_delay -clock ring_clk -min -121.970 [get_ports {ring_out_data[2] ring_out_data[5]}]
-set_output_delay -clock ring_clk -min -126.880 [get_ports {ring_in_ready ring_out_data[0] ring_out_data[1] ring_out_data[3] ring_out_data[4] ring_out_data[6] ring_out_data[7] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4130.250 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_input_delay -clock ring_clk -min 111.320 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_output_delay -clock ring_clk -max 3881.700 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -123.270 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out
