@@ -1458,6 +1458,31 @@ module pdec_tb;
   endtask
 
   // case flow
+  // a run holds at most twelve entries of sign-off, so some runs go on with a further
+  // test from both resets, with the settings of the test before undone
+  task automatic next_test();
+    wait_case_done();
+    llr_gap_pct = 0;
+    trs_gap_pct = 0;
+    dec_stall_pct = 0;
+    dec_pause_permille = 0;
+    ring_stall_pct = 0;
+    ring_gap_pct = 0;
+    pt_valid_pct = 100;
+    cw_gap_max = 0;
+    burst_gap_min = 0;
+    burst_gap_max = 0;
+    idle_noise = 1'b1;
+    chatter = 1'b0;
+    decode_bound = 1'b0;
+    stat_each_codeword = 1'b0;
+    early_starts = 1'b0;
+    len_error_codeword = -1;
+    lift_error_codeword = -1;
+    dec_ready_force = -1;
+    both_resets();
+  endtask
+
   task automatic begin_case(string name);
     load_case(name);
     mon_cw_in = 0;
@@ -3505,21 +3530,33 @@ module pdec_tb;
       "workload": test_workload();
       "lifts": test_lifts();
       "backpressure": test_backpressure();
-      "iterations": test_iterations();
-      "one_iteration": test_one_iteration();
-      "last_iteration": test_last_iteration();
+      "iterations": begin
+        test_iterations();
+        next_test();
+        test_one_iteration();
+        next_test();
+        test_last_iteration();
+      end
       "resync_short": resync_cases('{"resync_n1", "resync_n2", "resync_n3", "resync_n4", "resync_n5"});
       "resync_long": resync_cases('{"resync_n256", "resync_n510", "resync_n509", "resync_n512"});
-      "abandon": test_abandon();
+      "abandon": begin
+        test_abandon();
+        next_test();
+        test_stop_burst();
+        next_test();
+        test_start_open_burst();
+      end
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "timing_loop": resync_cases('{"timing_loop_a", "timing_loop_b"});
       "reset_phase": test_reset_phase();
-      "config_hold": test_config_hold();
-      "stop_burst": test_stop_burst();
-      "stop_codeword": test_stop_codeword();
-      "start_open_burst": test_start_open_burst();
-      "start_codeword": test_start_codeword();
+      "config_hold": begin
+        test_config_hold();
+        next_test();
+        test_stop_codeword();
+        next_test();
+        test_start_codeword();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
