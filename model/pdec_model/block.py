@@ -50,12 +50,35 @@ class Block:
         Only a start with restore drops either. Without it, a loading codeword keeps the lifting size and
         settings of its first beat, and an open burst goes on with the settings of its first beat.
         """
+        abandoned = self._drop(restore)
+        self._take_start(lift, restore)
+        return abandoned
+
+    def seq_start_with_trs_beat(self, lift, restore, first, last, data):
+        """A start and the first beat of a burst taken in one cycle. Returns what the start dropped and the beat's
+        correction.
+
+        The start does not abandon the burst that the beat begins, and the burst keeps the configuration in force
+        before the start. A symbol that the beat ends has its loop update before the restore, which waits for it,
+        so the loops hold the context after the restore.
+        """
+        if not first:
+            raise ValueError("a start meets a burst at its first beat")
+        abandoned = self._drop(restore)
+        correction = self.trs_beat(first, last, data)
+        self._take_start(lift, restore)
+        return abandoned, correction
+
+    def _drop(self, restore):
         abandoned = (restore and bool(self.pending), restore and self.resync.active)
         if abandoned[0]:
             self.pending = []
             self.status.len_err = True
         if abandoned[1]:
             self.resync.abandon()
+        return abandoned
+
+    def _take_start(self, lift, restore):
         if lift in ldpc.LIFTS:
             self.lift = lift
         else:
@@ -65,7 +88,6 @@ class Block:
         if restore:
             self.resync.restore(self.config.ctx_freq, self.config.ctx_time)
         self._update()
-        return abandoned
 
     def llr_beat(self, last, data):
         """Returns the decoded words (dec_pass, dec_last, dec_data) when a codeword completes."""
@@ -268,34 +290,47 @@ class _Bursts:
 
     def run(self, block, case, end):
         while self.next < end:
-            index = self.next
-            item = self.items[index]
-            config = block.resync.config
-            if item.get("length", config.elements) != config.elements:
-                raise ValueError(f"burst {index}: length differs from TRS_LEN in force")
-            if "cinit" in item and tuple(item["cinit"]) != config.cinit:
-                raise ValueError(f"burst {index}: cinit differs from CINIT0..3 in force")
+            self.run_next(block, case)
 
-            # draw the default initialisers first so the noise does not depend on them
-            rng = np.random.default_rng(item.get("seed", 0))
-            rng.integers(0, 1 << 31, 4)
-            symbols = burst_symbols(item, config.elements, config.cinit, self.channel, rng, self.sent)
-            beats = burst_beats(symbols, config.elements)
-            whole = 0
-            if "stop" in item:
-                if not 0 < item["stop"] < len(beats):
-                    raise ValueError(f"burst {index}: stop 1 to {len(beats) - 1} beats")
-                whole = len(beats)
-                beats = beats[:item["stop"]]
-            for first, last, data in beats:
-                case.trs.append((first, last, data))
+    def run_next(self, block, case, start=None):
+        """Runs the next burst. With start, given as (lift, restore), the start is taken with the burst's first beat,
+        and what it dropped and the status after it are returned."""
+        index = self.next
+        if index >= len(self.items):
+            raise ValueError("a start meets the first beat of a burst that the case does not give")
+        item = self.items[index]
+        taken = None
+        config = block.resync.config
+        if item.get("length", config.elements) != config.elements:
+            raise ValueError(f"burst {index}: length differs from TRS_LEN in force")
+        if "cinit" in item and tuple(item["cinit"]) != config.cinit:
+            raise ValueError(f"burst {index}: cinit differs from CINIT0..3 in force")
+
+        # draw the default initialisers first so the noise does not depend on them
+        rng = np.random.default_rng(item.get("seed", 0))
+        rng.integers(0, 1 << 31, 4)
+        symbols = burst_symbols(item, config.elements, config.cinit, self.channel, rng, self.sent)
+        beats = burst_beats(symbols, config.elements)
+        whole = 0
+        if "stop" in item:
+            if not 0 < item["stop"] < len(beats):
+                raise ValueError(f"burst {index}: stop 1 to {len(beats) - 1} beats")
+            whole = len(beats)
+            beats = beats[:item["stop"]]
+        for beat, (first, last, data) in enumerate(beats):
+            case.trs.append((first, last, data))
+            if beat == 0 and start is not None:
+                abandoned, correction = block.seq_start_with_trs_beat(*start, first, last, data)
+                taken = abandoned, block.status_registers()
+            else:
                 correction = block.trs_beat(first, last, data)
-                if correction is not None:
-                    case.corrections.append(correction)
-                    self.sent = correction
-            case.bursts.append(len(beats))
-            case.burst_whole.append(whole)
-            self.next += 1
+            if correction is not None:
+                case.corrections.append(correction)
+                self.sent = correction
+        case.bursts.append(len(beats))
+        case.burst_whole.append(whole)
+        self.next += 1
+        return taken
 
 
 def _reset_at(block, case, resets, bursts, index, earlier, lift):
@@ -328,6 +363,7 @@ def _reset_at(block, case, resets, bursts, index, earlier, lift):
 
 START_CODEWORD = 1
 START_BURST = 2
+START_FIRST_BEAT = 4
 
 
 def _check_starts(scenario, starts, resets):
@@ -343,7 +379,10 @@ def _check_starts(scenario, starts, resets):
             raise ValueError(f"start {item}: no lifting size")
         if (item["after"], item.get("bursts", 0)) < position or item.get("bursts", 0) < position[1]:
             raise ValueError(f"start {item}: starts in the order of the codewords and bursts")
-        position = (item["after"], item.get("bursts", 0))
+        # a start with a burst's first beat comes after that beat's burst has begun
+        position = (item["after"], item.get("bursts", 0) + bool(item.get("first_beat")))
+        if item.get("first_beat") and item.get("bursts", 0) >= len(bursts):
+            raise ValueError(f"start {item}: no burst {item.get('bursts', 0)} for its first beat")
         if item["after"] < len(codewords) and item["lift"] != codewords[item["after"]]["lift"]:
             raise ValueError(f"start {item}: the next codeword has lifting size {codewords[item['after']]['lift']}")
     # only a restoring start drops what it meets, so a stopped codeword or burst is followed by one
@@ -361,10 +400,14 @@ def _start_at(block, case, starts, bursts, index):
     for item in (s for s in starts if s["after"] == index):
         bursts.run(block, case, item.get("bursts", 0))
         beats = len(block.pending)
-        codeword, burst = block.seq_start(item["lift"], item.get("restore", False))
-        flags = START_CODEWORD * codeword | START_BURST * burst
-        case.starts.append((index, item.get("bursts", 0), item["lift"], int(item.get("restore", False)), flags, beats,
-                            block.status_registers()))
+        restore = item.get("restore", False)
+        if item.get("first_beat"):
+            (codeword, burst), status = bursts.run_next(block, case, (item["lift"], restore))
+        else:
+            codeword, burst = block.seq_start(item["lift"], restore)
+            status = block.status_registers()
+        flags = START_CODEWORD * codeword | START_BURST * burst | START_FIRST_BEAT * bool(item.get("first_beat"))
+        case.starts.append((index, item.get("bursts", 0), item["lift"], int(restore), flags, beats, status))
         taken = True
 
     # a stopped codeword gives its status once the start has abandoned it

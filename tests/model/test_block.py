@@ -464,3 +464,65 @@ def test_restoring_start_drops_loading_codeword():
 def test_start_rules(scenario):
     with pytest.raises(ValueError):
         block.run(scenario)
+
+
+CONTEXT_WRITES = [(0x04, 0x02), (0x18, 0x40), (0x19, 0x02), (0x1A, 0x80), (0x1B, 0xFE)]
+
+
+def first_beat_scenario(length, first_beat=True):
+    burst = {"symbols": 3, "length": length, "cinit": [5, 6, 7, 8], "offset": 0.04, "freq": 0.01, "snr_db": 30.0}
+    return {
+        "config": {"ring": [list(w) for w in CONTEXT_WRITES]},
+        "burst": [dict(burst, seed=51, phase=0.2), dict(burst, seed=52, phase=-0.1)],
+        "start": [{"after": 0, "bursts": 1, "lift": 32, "restore": True, "first_beat": first_beat}],
+    }
+
+
+def context_block():
+    model = block.Block()
+    for address, data in CONTEXT_WRITES + ring.trs_len_writes(2) + ring.cinit_writes([5, 6, 7, 8]):
+        model.ring_write(address, data)
+    model.seq_start(32)
+    return model
+
+
+def test_start_with_first_beat_ending_symbol():
+    case = block.run(first_beat_scenario(2))
+    assert case.bursts == [3, 3] and len(case.corrections) == 2
+    after, bursts, lift, restore, flags, beats, status = case.starts[0]
+    assert (after, bursts, restore, flags) == (0, 1, 1, block.START_FIRST_BEAT)
+
+    # symbol 0 updates the loops before the restore, so they hold the context after it
+    assert [status[a] for a in range(0x40, 0x44)] == [0x40, 0x02, 0x80, 0xFE]
+    assert status[ring.BURST_COUNT] == 1 and status[ring.ABANDON_COUNT] == 0
+
+    # the rest of the burst is tracked from the context, whatever the loops held before the start
+    beats = case.trs[3:]
+    model = context_block()
+    model.trs_beat(*beats[0])
+    model.resync.restore(0x0240, -0x0180)
+    assert [c for c in (model.trs_beat(*b) for b in beats[1:]) if c is not None] == case.corrections[1:]
+    idle = context_block()
+    assert idle.seq_start_with_trs_beat(32, True, *beats[0]) == ((False, False), None)
+    assert [c for c in (idle.trs_beat(*b) for b in beats[1:]) if c is not None] == case.corrections[1:]
+
+    # a restore before symbol 0's update would add that update to the timing context
+    early = context_block()
+    early.seq_start(32, restore=True)
+    wrong = [c for c in (early.trs_beat(*b) for b in beats) if c is not None]
+    assert wrong[0][0] == case.corrections[1][0] and wrong[0][1] != case.corrections[1][1]
+
+
+def test_start_with_first_beat_in_mid_symbol():
+    # a first beat that ends no symbol leaves the loops alone, so the start acts as one just before the burst
+    met = block.run(first_beat_scenario(40))
+    before = block.run(first_beat_scenario(40, first_beat=False))
+    assert met.trs == before.trs and met.corrections == before.corrections and met.status == before.status
+    assert met.starts[0][4] == block.START_FIRST_BEAT and before.starts[0][4] == 0
+
+    with pytest.raises(ValueError):
+        context_block().seq_start_with_trs_beat(32, True, 0, 0, 0)
+    scenario = first_beat_scenario(2)
+    scenario["start"][0]["bursts"] = 2
+    with pytest.raises(ValueError):
+        block.run(scenario)
