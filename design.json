@@ -45,7 +45,7 @@
                  "+test=ring_reset +seed=9", "+test=timing_loop +seed=12", "+test=reset_phase +seed=13",
                  "+test=config_hold +seed=14", "+test=one_iteration +seed=15", "+test=last_iteration +seed=16",
                  "+test=stop_burst +seed=17", "+test=stop_codeword +seed=18", "+test=start_open_burst +seed=19",
-                 "+test=start_codeword +seed=20"]
+                 "+test=start_codeword +seed=20", "+test=start_first_symbol +seed=21"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pdec_model",

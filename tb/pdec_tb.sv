@@ -2902,6 +2902,131 @@ module pdec_tb;
     check_status();
   endtask
 
+  // Starts with restore at TRS_LEN 1, each taken with the first beat of a burst, which ends its symbol 0. The
+  // restore waits for that symbol's loop update, so the readies rise together in the cycle after the restore,
+  // which comes in the second cycle after the update, and the loops hold the context. Burst 0 goes alone first and
+  // gives the cycles from a first beat to the rise of seq_ready after its update. The starts are spread over the
+  // ring phases, which move the landing against the update.
+  int first_symbol_waits = 0;
+  int first_symbol_meets = 0;
+  int first_symbol_untimed = 0;
+
+  task automatic first_symbol_start(int i, int first, int update);
+    int      on_burst;
+    longint  taken_at;
+    longint  landing;
+    longint  rise;
+    longint  due;
+    realtime phase;
+    string   kind;
+    phase = reachable_phase(i * RING_PERIOD / n_start);
+    trs_valid = 1'b0;
+    do @(negedge clk); while (seq_ready !== 1'b1 || trs_ready !== 1'b1 || estimate_done.size() != 0);
+    config_acquire();
+    wait_ring_phase(phase, 0);
+    core_step();
+    on_burst = starts_on_burst;
+    fork
+      seq_request(32, 1'b1, 1'b0);
+      trs_beat(trs_mem[first][47:0], trs_mem[first][49], trs_mem[first][48]);
+    join
+    trs_valid = 1'b0;
+    config_release();
+    taken_at = start_cycle;
+    if (starts_on_burst != on_burst + 1 || !start_restore || !trs_mem[first][49])
+      fail($sformatf("bench: start %0d and the first beat of burst %0d were not taken together", i, i + 1));
+
+    // readies rise together, later than the landing allows while symbol 0's update is still to come
+    do begin
+      @(negedge clk);
+      if (seq_ready !== 1'b1 && trs_ready !== 1'b0)
+        fail($sformatf("start %0d: trs_ready high %0d cycles after the start, before seq_ready", i, cycle - taken_at));
+    end while (seq_ready !== 1'b1 && cycle - taken_at < 400);
+    rise = cycle;
+    if (trs_ready !== 1'b1)
+      fail($sformatf("start %0d: seq_ready rose %0d cycles after the start without trs_ready", i, rise - taken_at));
+    due = start_due;
+    if (due == 0) begin
+      first_symbol_untimed++;
+      $display("start %0d at ring phase %0.2f ns: a clk and a ring_clk edge meet, readies after %0d cycles, not timed",
+               i, phase, rise - taken_at);
+    end else begin
+      landing = due - 2;
+      kind = "update before the landing";
+      if (taken_at + update > landing) begin
+        first_symbol_waits++;
+        kind = "restore waits for the update";
+        // the restore would otherwise be in the cycle after the landing, that of the update
+        if (taken_at + update == landing + 2) begin
+          first_symbol_meets++;
+          kind = "restore waits for the update of its own cycle";
+        end
+        due = taken_at + update + 2;
+      end
+      $display("start %0d at ring phase %0.2f ns: landing %0d, update %0d, readies %0d cycles after the start, %s",
+               i, phase, landing - taken_at, update - 1, rise - taken_at, kind);
+      if (rise != due)
+        fail($sformatf("start %0d: readies back %0d cycles after a start with seq_restore 1 and a symbol's last beat, the landing %0d and the update %0d cycles after it give %0d",
+                       i, rise - taken_at, landing - taken_at, update - 1, due - taken_at));
+    end
+    core_step();
+  endtask
+
+  task automatic test_start_first_symbol();
+    bit     shape;
+    int     first;
+    int     update;
+    int     earliest;
+    longint taken_at;
+    chatter = 1'b1;
+    begin_case("start_first_symbol");
+    shape = n_cw == 0 && n_start >= 10 && n_burst == n_start + 1 && n_corr == n_burst;
+    for (int i = 0; i < n_start && shape; i++)
+      shape = start_fits(i, i + 1, 1'b1, 0) && start_mem[i][82] && burst_beats[i + 1] >= 2;
+    if (!shape)
+      fail("bench: start_first_symbol needs a burst alone, then bursts of two symbols or more, each met by a start with restore at its first beat");
+    first_start(1'b0);
+    if (mirror_trs_len() != 1)
+      fail("bench: start_first_symbol runs at TRS_LEN 1");
+
+    // seq_ready is low from the cycle after symbol 0's beat until the cycle after its update
+    do @(negedge clk); while (seq_ready !== 1'b1 || trs_ready !== 1'b1);
+    core_step();
+    trs_beat(trs_mem[0][47:0], trs_mem[0][49], trs_mem[0][48]);
+    trs_valid = 1'b0;
+    taken_at = cycle - 1;
+    do @(negedge clk); while (seq_ready !== 1'b1 && cycle - taken_at < 400);
+    update = int'(cycle - taken_at);
+    $display("burst 0: seq_ready back %0d cycles after the beat that ends symbol 0", update);
+    core_step();
+    burst_part(0, 1, burst_beats[0], -1);
+    wait_burst_corrections(1);
+
+    first = burst_beats[0];
+    for (int i = 0; i < n_start; i++) begin
+      first_symbol_start(i, first, update);
+      check_start_status(i);
+      burst_part(first, 1, burst_beats[i + 1], -1);
+      wait_burst_corrections(i + 2);
+      first += burst_beats[i + 1];
+    end
+    $display("%0d of %0d starts waited for the update of symbol 0, %0d of them where the restore would have met it, %0d not timed",
+             first_symbol_waits, n_start, first_symbol_meets, first_symbol_untimed);
+
+    // The earliest landing with restore is 4 + ceil(2 ring periods / clk period) cycles after the start. At 800 ps
+    // that is 30, no earlier than the update of a symbol that meets an idle estimator, so no restore can wait.
+    earliest = 5 + $rtoi($floor(2 * RING_PERIOD / period_ns));
+    if (update - 2 >= earliest && first_symbol_meets == 0)
+      fail("no start had its restore wait for an update that would have come in the restore's own cycle");
+    else if (update > earliest && first_symbol_waits == 0)
+      fail("no start had its restore wait for symbol 0's update");
+    else if (update <= earliest)
+      $display("unmet at this clk period: the earliest landing, %0d cycles after a start, leaves no update of symbol 0 to wait for",
+               earliest);
+    wait_case_done();
+    check_status();
+  endtask
+
   // FAIL_SEEN scenarios
   localparam logic [7:0] RESET_CORE = 8'h01;
   localparam logic [7:0] RESET_RING = 8'h02;
@@ -3520,6 +3645,7 @@ module pdec_tb;
       "stop_codeword": test_stop_codeword();
       "start_open_burst": test_start_open_burst();
       "start_codeword": test_start_codeword();
+      "start_first_symbol": test_start_first_symbol();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
