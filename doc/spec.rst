@@ -736,9 +736,9 @@ one core period less the first stage's clock-to-output, the second stage's setup
 and any skew or delay between them, so the settling time is the figure that the
 grade changes. ``make sync-settling`` measures it as the setup slack of every
 stage pair at SS on the routed layout with sign-off's parasitics. On ``clk`` a
-stage pair has 446 to 590 ps at 800 ps (layout be-20) and 594 to 704 ps at
-941 ps (release 1.4's layout), as given in the run record 1.25 GHz grade runs,
-section Synchronizer settling. The check holds every stage pair to at least half
+stage pair has 523 to 587 ps at 800 ps and 609 to 710 ps at 941 ps on the
+layouts of release 2.1 (be-22 and be-21, measured in so-20; sign-off record,
+so-20). The check holds every stage pair to at least half
 the period (400 ps at 800 ps). The kit gives no metastability constant, so no
 failure rate can be derived, and the floor is a bound of the plan rather than a
 failure rate. The ring's two-stage synchronizers run at 10 ns in both grades, with

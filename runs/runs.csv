@@ -140,3 +140,9 @@ ci-13,d79fa4c,ci,,,,,,,
 drc20-8,5f641a6,signoff-drc,,,,,0,,
 drc20-14,5f641a6,signoff-drc,,,,,0,,
 drc20-11,5f641a6,signoff-drc,,,,,0,,
+lt-1,9aed5c1,layout,-31.7,,7.4,0,,,
+be-21,ea6847b,layout,86.6,0,7.3,0,,,
+be-22,ea6847b,layout,37.7,0,8.1,0,,,
+so-20,48aa1f0,signoff,93.5,0,7.2,0,0,8659.4,55428
+so-20-fast,48aa1f0,signoff,36.3,0,7.8,0,0,8814.5,56934
+ci-14,48aa1f0,ci,,,,,,,

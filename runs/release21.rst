@@ -1,0 +1,146 @@
+Release 2.1 runs
+================
+
+Runs that decided release 2.1: the early exit on the syndrome of the final
+decisions, and the starts that abandon an open burst or drop a loading codeword.
+The run table (``runs/runs.csv``) gives each run's commit.
+
+Trial lt-1: the first layouts of the changed RTL
+------------------------------------------------
+
+``make GRADE=base layout`` and ``make GRADE=fast layout`` on four threads each, on
+the RTL of 9aed5c1 with a first loader change in the working tree (a start of any
+kind dropped a loading codeword, and the abandon of a burst was taken in the
+start's own cycle). Each layout took about five minutes to its ECO stage. The
+1.0625 GHz grade met timing at the flow's final report (+84.8 ps at SS). The
+1.25 GHz grade did not:
+
+.. code-block:: text
+
+   u_trs_desc.u_icg.u_cell/ENA (ICGx5_ASAP7_75t_R)  798.59  830.25  -31.66 (VIOLATED)
+   u_trs_corr.across_i[16]$_DFF_P_/D (SDFHx3_ASAP7_75t_L) 1016.60 1024.71   -8.11 (VIOLATED)
+   u_trs_corr.p_i[0][15]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  999.26 1007.02   -7.72 (VIOLATED)
+
+The worst path ran from ``seq_start`` through the start's accept to the enable of
+the TRS framing unit's clock gate, which had to clear the open burst in a cycle
+with no beat. A clock gate's enable is sampled early, and the port gives its
+input 470 ps of the 800 ps period. The abandon was moved to the cycle after the
+start, from a register (``start_cut``), in which ``trs_ready`` is low anyway, and
+only the dropping of a beat in the start's own cycle stays on the port's path to
+data registers. The loader's drop was made the same way (``restore_cut``), and
+both were limited to starts with ``seq_restore`` at 1 (design review, DR-31).
+The ``u_trs_corr`` misses were placement noise of the same run and did not
+return.
+
+Layouts be-21 and be-22
+-----------------------
+
+``make GRADE=base layout`` and ``make GRADE=fast layout`` at ea6847b, four threads
+each, side by side, about seven minutes. The flow's settings are those of release
+2.0; neither grade needed a change of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the flow's final report)
+     - be-21, 941 ps
+     - be-22, 800 ps
+   * - Worst setup, func
+     - +86.6 ps, ``g_lane[14].u_lane.min2[2]``
+     - +37.7 ps, ``u_trs_desc.blocked``
+   * - Worst hold
+     - +7.3 ps
+     - +8.1 ps
+   * - Hold cells (``hold<N>``)
+     - 1,439
+     - 1,607
+
+The ECO stage found nothing to mend in either and passed the layouts through.
+Against release 2.0 the placed cells fell (55,428 and 56,934 against 57,514 and
+57,523 in sign-off's count), since the lane queues lost their read signs, and the
+new worst paths of the 1.25 GHz grade are the TRS port's, from ``trs_first`` and
+``seq_start`` into the framing unit (+36.2 and +37.9 ps in the port path check).
+
+Sign-off record so-20
+---------------------
+
+``make signoff THREADS=7 SIGNOFF_ARGS=--record`` at 48aa1f0 in the working build
+folder (the layouts above, with their views committed in 4d0edb5),
+both grades, 48 minutes. Both gave SIGNOFF PASS and every own step passed:
+
+.. code-block:: text
+
+   run-base: SIGNOFF PASS pdec: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   run-fast: SIGNOFF PASS pdec_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   own-base: 9 passed, 0 failed
+   own-fast: 9 passed, 0 failed
+   after-base: 5 passed, 0 failed
+   after-fast: 5 passed, 0 failed
+   signoff: both grades passed every step
+
+``record`` wrote 16 figures of each grade to ``runs/signoff.csv``. The 1.25 GHz
+grade's bench, gate-level, coverage and mutant checks ran at 800 ps for the first
+time with every run passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0625 GHz grade
+     - 1.25 GHz grade
+   * - Setup, func, SS / FF
+     - +93.452 / +233.444 ps
+     - +36.294 / +131.2 ps
+   * - Setup, shift, SS
+     - +404.3 ps
+     - +281.6 ps
+   * - Hold, worst (FF)
+     - +7.206 ps
+     - +7.762 ps
+   * - Clock skew, port registers from the mean
+     - 39.7 ps, 21.2 ps
+     - 30.7 ps, 17.6 ps
+   * - Power at the workload (sign-off), power-check, idle
+     - 46.194, 46.129, 22.044 mW
+     - 51.664, 51.583, 23.049 mW
+   * - Static drop, ``VDD``
+     - 0.486%
+     - 0.538%
+   * - Placed cells, cell area, wire
+     - 55,428, 8,659.4 um2, 474,146 um
+     - 56,934, 8,814.5 um2, 481,583 um
+   * - SLVT share (check-cells)
+     - 5.6% (RVT 82.1%, LVT 12.3%)
+     - 8.6% (RVT 74.1%, LVT 17.4%)
+   * - Synchronizer settling, least stage pair (floor)
+     - 608.7 ps (470 ps)
+     - 523.1 ps (400 ps)
+   * - Port paths, worst setup at SS
+     - +93.0 ps, ``trs_last`` to ``u_trs_desc.beat_count[2]``
+     - +36.2 ps, ``trs_first`` to ``u_trs_desc.blocked``
+   * - Coverage: lines, branches
+     - 100%, 99.8%
+     - 100%, 99.8%
+   * - Mutants caught: all, control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - Bench figures: decode, resync, pass-through
+     - 6,437, 48, 2 cycles
+     - 6,437, 48, 2 cycles
+
+Why the workload power fell by about 1.1 mW in both grades, with the decoder
+reading every edge twice an iteration, was not analysed. The workload's
+codewords take longer at the same traffic, and the lane queues lost 352
+registers. The four mutant survivors are the classes that the held state check
+catches (verification reference, Surviving mutants): the main clock gate of lane
+25 held open, a constant bit in the loader's chunk stage, the TRS framing's
+accept stuck at 1 in the single-element register, and the check unit's gate held
+open.
+
+CI run ci-14
+------------
+
+``make ci THREADS=4`` in a clean clone of 48aa1f0 with an empty home folder and
+the Python environment that ``.ci/run`` makes, beside so-20: 12 passed, 0 failed,
+631 s. The mutant check ran in full at 800 ps, as did the macro clock and held
+state checks.
