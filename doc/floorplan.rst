@@ -29,6 +29,11 @@ replaces it (0.27 um2 a flop at x1). The taps are counted for the rows of the
 core itself, so the area is found by iteration. The height is rounded to whole
 rows (0.27 um) and the width to whole sites (0.054 um).
 
+The outline is frozen at the core it was first sized to (``frozen_core`` in the
+settings), so the abstract stays the same when the netlist changes. The
+floorplan reports the core that the cells ask for and uses the frozen one. For
+the 1.0625 GHz layout of release 2.1 (be-21):
+
 .. list-table::
    :header-rows: 1
 
@@ -37,13 +42,18 @@ rows (0.27 um) and the width to whole sites (0.054 um).
    * - Macros
      - 6,306.9 um2 (4 x 8.36 x 28.0, 3 x 33.25 x 46.8, 1 x 16.72 x 42.0)
    * - Cells of the scan netlist
-     - 8,264.7 um2 (12,687 flops)
+     - 8,090.3 um2 (12,345 flops)
    * - Taps
-     - 131.0 um2 (4,494 cells)
-   * - Core
+     - 100.8 um2 (about 3,456 cells)
+   * - Core that the cells ask for
+     - 202.284 x 155.790 um
+   * - Core, frozen
      - 203.688 x 156.600 um (31,897.5 um2)
    * - Die
      - 208.008 x 160.920 um
+
+The frozen core is filled to 45.8% at the floorplan (so-20), within the point
+that the checks allow.
 
 The core sits 2.16 um (eight rows) inside the die on every side. The margin
 holds the pin shapes and the first bends of their wires, so the grid straps,
@@ -409,7 +419,7 @@ registers of a constant that only the scan path sees: structure (no loop,
 constant output or unread input, since open outputs make no net), clocks (they
 are sinks of the tree near the mean arrival), crossings (a tie is no foreign
 signal) and equiv and rtl (their outputs reach no port in functional mode)
-all pass on release 1.2's layout. The cost is 53 sinks on the trees.
+all pass on the layouts of release 2.1 (so-20). The cost is 53 sinks on the trees.
 
 Spares and their tie nets carry the dont-touch mark, which keeps them out of
 every repair and resizing. The registers lose the mark only while a step must
@@ -564,14 +574,13 @@ with sign-off's setup at SS non-negative as the target. Hold is repaired to 5 ps
 at every corner, with at most 2,014 hold cells. The clock tree keeps its 30 ps
 skew bound and its insertion limit.
 
-At the grade's expected power of about 55.5 mW the static drop scales from 1.4's
-0.47% to about 0.55% of the rail, well under the 2% limit; the grade's sign-off
-computes it on its own layout. Scan shift runs both clocks at 10 ns in both
-grades, so shift timing and the chains do not change with the grade.
+The grade's sign-off computes the static drop on its own layout at its own
+power. Scan shift runs both clocks at 10 ns in both grades, so shift timing and
+the chains do not change with the grade.
 
-The grade's first layout (be-20) met these targets with the flow's settings as
-they stand, so ``flow/grade_fast.tcl`` holds no setting and no macro or band
-moved: repair after placement left +14.3 ps, after the tree +4.9 ps and on the
-global routes +21.7 ps by the router's timer, and sign-off's setup at SS is
-+35.3 ps with hold +4.9 ps and 1,544 hold cells (so-17, ho-13). The drop came to
-0.52% at 52.5 mW (so-17). The stage figures are in the grade's run record.
+The grade's first layout (be-20, release 2.0) met these targets with the flow's
+settings as they stand, so ``flow/grade_fast.tcl`` holds no setting and no macro
+or band moved. Its layout of release 2.1 (be-22) met them the same way: repair
+after placement left +24.3 ps, after the tree +0.3 ps and on the global routes
++32.4 ps by the router's timer, and sign-off's setup at SS is +36.3 ps with hold
++7.8 ps and 1,607 hold cells (so-20). The drop came to 0.54% at 51.7 mW (so-20).

@@ -78,38 +78,40 @@ where they differ.
      - ``views/pdec_*.lib``, ``views/pdec_*_*.sdc``
      - ``views/fast/pdec_*.lib``, ``views/fast/pdec_*_*.sdc``
    * - Mean arrival of ``clk``, SS / FF
-     - 264.4 / 161.7 ps (so-15)
-     - 252.5 / 154.8 ps (so-17)
+     - 257.9 / 159.8 ps (so-20)
+     - 256.8 / 159.4 ps (so-20)
    * - Mean arrival of ``ring_clk``, SS / FF
-     - 113.7 / 67.1 ps (so-15)
-     - 124.2 / 72.6 ps (so-17)
+     - 110.3 / 65.6 ps (so-20)
+     - 122.3 / 71.2 ps (so-20)
    * - Input delays of ``clk`` count from, SS (setup / hold)
-     - 285.0 / 243.8 ps
-     - 272.1 / 232.9 ps
+     - 277.8 / 237.6 ps
+     - 276.3 / 235.8 ps
    * - Output delays of ``clk`` count from, SS (setup / hold)
-     - 257.7 to 271.9 / 257.0 to 271.2 ps
-     - 245.0 to 258.4 / 246.6 to 260.0 ps
+     - 250.3 to 269.8 / 245.6 to 265.1 ps
+     - 248.9 to 268.2 / 243.9 to 263.1 ps
    * - Clock skew, port registers from the mean, SS
-     - 33.7 ps, 18.7 ps (so-15)
-     - 25.6 ps, 14.4 ps (so-17)
+     - 39.7 ps, 21.2 ps (so-20)
+     - 30.7 ps, 17.6 ps (so-20)
    * - Power at the bench workload, sign-off
-     - 47.3 mW (so-15)
-     - 52.5 mW (so-17)
+     - 46.2 mW (so-20)
+     - 51.7 mW (so-20)
    * - Power, idle with both clocks running
-     - 22.2 mW (pw-11)
-     - 22.9 mW (pw-13; 5.9 mW without the specification's macro figures)
+     - 22.0 mW (so-20; 5.0 mW without the specification's macro figures)
+     - 23.0 mW (so-20; 6.0 mW without the specification's macro figures)
    * - Static drop inside the block, ``VDD``
-     - 0.47% (so-15)
-     - 0.52% (so-17), so 1.48% of the supply is left to the top
+     - 0.49% (so-20)
+     - 0.54% (so-20), so 1.46% of the supply is left to the top
    * - Scan chains
-     - 8 x 1,530 or 1,531 flops on ``clk``, 531 on ``ring_clk``
-     - the same lengths, ends and inversions (chains 3, 7 and 8 inverted)
+     - 8 x 1,483 or 1,484 flops on ``clk``, 531 on ``ring_clk``
+     - the same lengths, ends and inversions
    * - Abstract
      - ``views/pdec.lef``
      - ``views/fast/pdec.lef``, the same file byte for byte
 
-The arrivals are those that the hand-off constraint files of each grade write in
-(``make views`` on the grade's layout). At 800 ps the top must keep the jitter and
+The arrivals and the skew are those of sign-off's clock check. The hand-off
+constraint files write in the means that ``make views`` measured on the same
+layouts, which lie within 1.6 ps of them (Clocks). The input and output delays
+are those of the hand-off files. At 800 ps the top must keep the jitter and
 skew at the block's clock pins within the same 28 ps of setup and 8 ps of hold
 uncertainty. The internal share of each port path at 800 ps is given in the
 specification (Speed grade 1.25 GHz, Port shares); the budgets that the top sees
@@ -240,23 +242,24 @@ Clocks
    * - ``clk``
      - 941 ps
      - 10 ns
-     - 264 ps
-     - 162 ps
+     - 257.7 ps
+     - 159.3 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 114 ps
-     - 67 ps
+     - 111.0 ps
+     - 65.8 ps
 
 The mean arrival is the insertion delay from the clock pin to the block's
 registers, the midpoint of early and late arrival averaged over every register.
-The figures are those of run so-15 (release 1.4), measured in one session for
-each corner on the routed layout with its extracted parasitics when the views
-were written. Sign-off's clock check gave the same means within 1.3 ps (264 and
-162 ps for ``clk``, 113 and 67 ps for ``ring_clk``), a clock skew of 34 ps and
-port registers within 19 ps of the mean. The APP and message macros are clocked
-ahead of the registers (floorplan reference, Clock tree), which no port path
-sees.
+The figures are those that the hand-off constraint files of the 1.0625 GHz grade
+write in, measured on layout be-21 with its extracted parasitics in one session
+for each corner when the views were written (run so-20). In the 1.25 GHz grade's
+files (be-22) they are 256.0 and 158.0 ps for ``clk`` and 120.8 and 70.5 ps for
+``ring_clk``. Sign-off's clock check of so-20 gave means within 1.6 ps of these,
+with the clock skew and the spread of the port registers given under Speed
+grades. The APP and message macros are clocked ahead of the registers (floorplan
+reference, Clock tree), which no port path sees.
 
 The block's own constraints count each budget from one reference register, the
 one nearest the mean: a maximum delay from its late arrival and a minimum delay
@@ -265,10 +268,9 @@ register shares with it credited back. The hand-off constraint files write in,
 for every port, the arrival that gives that port the slack of the block's own
 constraints, so a top that times the block with them gets the same port slack as
 sign-off's constraints, within 1 ps (``make views-check`` compares the two on the
-netlist with its parasitics). In run so-15, at SS, the input delays of ``clk`` count from
-285.0 ps (setup) and 243.8 ps (hold), and its output delays from 257.7 to
-271.9 ps (setup) and 257.0 to 271.2 ps (hold). The top must clock its own
-registers on a port path near these arrivals.
+netlist with its parasitics). The arrivals from which the input and output
+delays of ``clk`` count at SS are given for each grade under Speed grades. The
+top must clock its own registers on a port path near these arrivals.
 
 The block's constraints take 28 ps of setup and 8 ps of hold uncertainty on
 both clocks, with derates of 5% (10% on the SRAM macros). The top must keep
@@ -320,10 +322,11 @@ A top must therefore derate the models' delay arcs as it derates its own cells
 (the hand-off constraint files do so with the block's ``set_timing_derate``
 lines, which apply to every cell of the top, the models included) and must not
 put a check derate on their setup and hold arcs. Left out, the 5% is missing at
-the outputs: in run so-15, in mode func at SS, the worst output slack of the model is
-114.11 ps for setup and 84.64 ps for hold with the derate on its arcs, against
-139.82 and 103.52 ps without, while the input slacks do not move
-(``make views-check``).
+the outputs: in run so-20, in mode func at SS, the worst output slack of the
+1.0625 GHz grade's model is 101.16 ps for setup and 92.19 ps for hold with the
+derate on its arcs, against 128.96 and 110.45 ps without, while the input slacks
+do not move (``make views-check``). In the 1.25 GHz grade's model they are 59.00
+and 79.82 ps with the derate and 82.07 and 97.99 ps without.
 
 ``ring_clk`` is asynchronous to ``clk``, and the top need not hold any phase
 relation between them. Every path between the two domains ends in a synchronizer or in a held
@@ -389,9 +392,12 @@ chain with an odd number of flops shows its input inverted at ``scan_out``. The
 chains are stitched by location after placement and again in clock-leaf order
 after the clock tree, with their ends and lengths kept, so their order and
 lengths can change when the layout is rebuilt. The lengths below are those of
-the so-15 layout (release 1.4), with the 44 spare registers on ``clk`` and nine on
-``ring_clk`` among the flops. Against release 1.2 and 1.3, chain 3 holds one flop
-more and now shows its input inverted at ``scan_out``.
+the layouts of release 2.1 (so-20), the same in both grades, with the 44 spare
+registers on ``clk`` and nine on ``ring_clk`` among the flops. Release 2.1 has 375
+registers on ``clk`` fewer than release 2.0 (the 352 read signs of the lane queues
+among them), so each core chain is 46 to 48 flops shorter, and
+chains 0, 1, 4 and 6 now show their input inverted at ``scan_out`` and chain 7 no
+longer does.
 
 .. list-table::
    :header-rows: 1
@@ -404,52 +410,52 @@ more and now shows its input inverted at ``scan_out``.
      - ``scan_out``
    * - 0
      - ``clk``
-     - 1,530
+     - 1,483
      - 149.052
      - 148.860
-     - true
+     - inverted
    * - 1
      - ``clk``
-     - 1,530
+     - 1,483
      - 129.516
      - 129.324
-     - true
+     - inverted
    * - 2
      - ``clk``
-     - 1,530
+     - 1,484
      - 109.932
      - 109.740
      - true
    * - 3
      - ``clk``
-     - 1,531
+     - 1,483
      - 90.348
      - 90.156
      - inverted
    * - 4
      - ``clk``
-     - 1,530
+     - 1,483
      - 70.764
      - 70.572
-     - true
+     - inverted
    * - 5
      - ``clk``
-     - 1,530
+     - 1,484
      - 51.180
      - 50.988
      - true
    * - 6
      - ``clk``
-     - 1,530
+     - 1,483
      - 31.596
      - 31.404
-     - true
+     - inverted
    * - 7
      - ``clk``
-     - 1,531
+     - 1,484
      - 12.060
      - 11.868
-     - inverted
+     - true
    * - 8
      - ``ring_clk``
      - 531
@@ -479,10 +485,11 @@ from the cell rails through M5 and M6 straps at 2.7 um and M7 and M8 straps at
 10.8 um up to these pins (floorplan reference, section Power grid).
 
 The static drop of each rail is limited to 2% of the supply. Sign-off's
-analysis, which feeds every M9 strap along its length, gave 0.47% inside the
-block on ``VDD`` at the workload's power in run so-15 (0.47% in 1.1 to 1.3 and 0.85%
-in 1.0.1). The drop of the top's grid up to the straps adds to it, so 1.53% of the
-supply is left to the top.
+analysis, which feeds every M9 strap along its length, gave 0.49% inside the
+block on ``VDD`` at the workload's power in run so-20 (1.0625 GHz grade, 0.47% in
+releases 1.1 to 1.4 and 0.85% in 1.0.1). The drop of the top's grid up to the
+straps adds to it, so 1.51% of the supply is left to the top. The 1.25 GHz
+grade's figures are given under Speed grades.
 
 Power
 -----
@@ -494,40 +501,43 @@ Power
      - Power
      - Run
    * - Whole block at the bench workload, sign-off
-     - 47.3 mW
-     - so-15
+     - 46.2 mW
+     - so-20
    * - Logic, clock tree and registers
-     - 18.0 mW
-     - so-15
-   * - Eight SRAM macros, internal power of their typical views (clock pins 11.2 mW)
-     - 12.3 mW
-     - so-15
+     - 16.7 mW
+     - so-20
+   * - Eight SRAM macros, internal power of their typical views (clock pins 11.4 mW)
+     - 12.5 mW
+     - so-20
    * - Eight SRAM macros, specification's figures
      - 17 mW (1.5 mW for each APP macro, 3.0 mW for each message macro,
        2.0 mW for the reference macro)
      - limits
    * - Whole block idle, both clocks running, no traffic
-     - 22.2 mW (5.2 mW without the specification's macro figures)
-     - pw-11, ``make power-idle`` on so-15's layout
-   * - Energy of the bench workload (28,051 ns)
-     - 1,327 nJ
-     - so-15
+     - 22.0 mW (5.0 mW without the specification's macro figures)
+     - so-20, ``make power-idle``
+   * - Energy of the bench workload (36,461 ns)
+     - 1,684 nJ
+     - so-20
 
-The APP and message macros are clocked only in the cycles of their accesses.
-Their views charge each clock edge, so the block's power follows its traffic: at
-the workload the APP macros are read in 42% and written in 42% of the cycles and
-the message macros accessed in 16%, and an idle block clocks none of them. The
-power record gives the split by unit, kind and clock group.
+The table gives the 1.0625 GHz grade, and the 1.25 GHz grade's totals are given
+under Speed grades. The APP and message macros are clocked only in the cycles of
+their accesses. Their views charge each clock edge, so the block's power follows
+its traffic: at the workload the APP macros are read in 59% and written in 30% of
+the cycles and the message macros accessed in 11.5% (macro clock check of so-20),
+and an idle block clocks none of them. The power record gives the split by unit,
+kind and clock group.
 
 Sign-off adds the specification's figure of each macro to the internal power
-that its typical view gives on the workload, so its 47.3 mW counts the macros at
-29.3 mW, both figures together. The static drop of 0.47% was computed at that
-power. The top should plan its supply and its grid with 47.3 mW for a block that
-decodes and resyncs back to back, as the workload does, and with 22.2 mW for a
-block that idles with its clocks running between paging occasions. Both cover
-either reading of the macros. Taking the macros at the specification's 17 mW
-alone gives 35.0 mW at the workload, and the fake macros' views are no better a
-guide to their real power than the specification. The placement stage checks
+that its typical view gives on the workload, so its 46.2 mW counts the macros at
+29.5 mW, both figures together. The static drop of 0.49% was computed at that
+power. The top should plan its supply and its grid with 46.2 mW for a block that
+decodes and resyncs back to back, as the workload does, and with 22.0 mW for a
+block that idles with its clocks running between paging occasions, or with the
+1.25 GHz grade's figures under Speed grades. Both cover either reading of the
+macros. Taking the macros at the specification's 17 mW alone gives 33.7 mW at the
+workload, and the fake macros' views are no better a guide to their real power
+than the specification. The placement stage checks
 the grid with the 17 mW alone. The workload runs back-to-back codewords at
 Z = 32, 24, 13 and 2, three of them for all ten iterations, with TRS bursts
 during the decodes. Glitch power is left out. All these figures rest on
@@ -549,7 +559,7 @@ A change of the block's function that fits in the spares is made in the metal
 and via layers alone (metal-only ECO record). Its base layers, cells, places,
 pins and outline stay those of the release, so the top's own base layers, its
 floorplan and its placement around the block are unchanged. The views change
-as follows, measured on the trial change of that record against the release:
+as follows, measured on the trial change of that record against release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -631,8 +641,8 @@ new layout built from it in the same outline with the same pins. It is a full ma
 set. ``FAIL_SEEN`` is held by the register ``u_seq.fail_seen$_SDFFE_PP0P_``
 (``SDFHx2`` on ``clk``, at 124.96, 47.79 um), which synthesis makes from the RTL, in
 place of the spare ``spare37_flop0`` of release 1.3. All 713 spare cells are free
-again, with their inputs tied, and the chains and their lengths are those of the new
-stitch (Scan chains).
+again, with their inputs tied, and the chains and their lengths were those of the
+new stitch.
 
 .. list-table::
    :header-rows: 1
@@ -644,10 +654,36 @@ stitch (Scan chains).
    * - ``pdec.gds``, ``pdec.v``, ``pdec.spef``
      - new: every layer, cell place and net
    * - timing models, constraint files
-     - new, written from the new layout by the same rules (``views/``)
+     - new, written from the new layout by the same rules (``views/`` at df5f465)
 
 The top takes every view except the LEF again, and reruns its own timing, LVS and
 DRC. No port, pin, clock, mode, register field or cycle count changed.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 changes when the decoder accepts a codeword and what a start with
+``seq_restore`` high does to an open TRS burst or a partly loaded codeword
+(specification and interface specification). Both grades are new layouts of the
+changed RTL in the same outline with the same pins, be-21 at 1.0625 GHz and be-22
+at 1.25 GHz, signed off by so-21 (record so-20). Each is a full mask set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.1 against release 2.0
+   * - ``pdec.lef``
+     - byte for byte the same in both grades
+   * - ``pdec.gds``, ``pdec.v``, ``pdec.spef``
+     - new: every layer, cell place and net
+   * - timing models, constraint files
+     - new, written from the new layouts by the same rules (``views/`` and
+       ``views/fast/``)
+
+The top takes every view except the LEF again, reruns its own timing, LVS and DRC,
+and takes the shorter scan chains (Scan chains). No port, pin, clock or mode
+changed.
 
 What the top provides
 ---------------------
@@ -661,8 +697,9 @@ What the top provides
 - ``scan_en`` low in mode func, and a lockup latch wherever it joins chains of
   ``clk`` and ``ring_clk``.
 - A ``VDD`` and a ``VSS`` connection to every M9 strap of the block, by M9
-  straps of the top that overlap them, with a drop of at most 1.53% of the
-  supply up to the straps at 47.3 mW. M9 is the kit's top routing layer, so
+  straps of the top that overlap them, with a drop up to the straps within the
+  share of the supply left to the top at the workload's power (Supplies, and
+  Speed grades for the 1.25 GHz grade). M9 is the kit's top routing layer, so
   the abstract leaves the straps open on it.
 - Signal wires that reach the pins from outside the die edge on M4 (west and
   east) and M5 (north and south).

@@ -1,6 +1,138 @@
 Eudialyte-PDEC releases
 =======================
 
+Release 2.1
+-----------
+
+Release 2.1 mends two defects of the RTL of 2.0 and lays out both speed grades
+anew from the mended RTL. The outline, pins, macros and spare cells stay, and the
+abstract of each grade is 2.0's byte for byte, so the top takes either grade as a
+drop-in. Liberty, SDC, netlist, parasitics and GDS are new.
+
+- Early exit. A codeword is accepted after any iteration, the last allowed one
+  included, when the syndrome of the hard decisions that the iteration ends with
+  is zero over all 52Z variables and the CRC of the block is zero (specification,
+  Early exit and CRC). Release 2.0 also required that no decision change within
+  the iteration. A noise-free codeword at ``MAX_ITER`` 1 or 0 therefore went out
+  with ``dec_pass`` 0 and ``FAIL_SEEN`` set, and any codeword that first became
+  valid in its last allowed iteration was dropped. The decoder now reads every
+  edge once more after the layers (the check pass), so an iteration takes 632
+  cycles in place of about 445, and a ten-iteration codeword at Z = 32 takes 6,437
+  cycles in place of 4,557 (target 6,500). A codeword that converges needs one
+  iteration fewer than in 2.0: a noise-free one passes after one.
+- Starts and bursts. ``seq_ready`` no longer waits for a TRS burst to end, only
+  for the loop updates of finished symbols, and ``trs_ready`` is held while a
+  start waits for them, so a start is taken within 340 cycles. In 2.0 a burst
+  whose beats stopped held ``seq_ready`` low until a core reset. A start with
+  ``seq_restore`` at 1 abandons a burst and drops a codeword that its beats left
+  open, and its restore waits for a loop update in flight, so the restore always
+  comes after it. A start without restore drops nothing (interface specification,
+  Sequencer and Order where requests meet).
+- Testbench. The reset phase sweep aims at the ring phases that ``clk`` edges
+  reach, so the 1.25 GHz grade's bench, gate-level, coverage and mutant checks run
+  at 800 ps and pass. New tests in the ``iterations``, ``abandon``,
+  ``config_hold`` and ``resync_short`` runs hold both mends, and each fails on the
+  RTL of 2.0 (verification reference).
+- The plan of the change was reviewed before its tests (design review, DR-30 to
+  DR-36).
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=7 SIGNOFF_ARGS=--record`` at 48aa1f0 (so-20) renewed the
+record of both grades: SIGNOFF PASS for each, 29 checks passed, with every own
+step passed. ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of
+bda1633, the release commit, with an empty build folder and an empty home folder
+and the Python environment that ``.ci/run`` makes (so-21), built both grades from
+the RTL and gave SIGNOFF PASS for each under the release bars, with every own step
+passed (sign-off record, so-21). The commits after bda1633 change documents and
+records only.
+
+Figures of release 2.1 (so-20) against release 2.0 (so-19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0, 941 ps
+     - 2.1, 941 ps
+     - 2.0, 800 ps
+     - 2.1, 800 ps
+   * - Setup, func, SS
+     - +99.7 ps
+     - +93.5 ps
+     - +35.3 ps
+     - +36.3 ps
+   * - Hold, worst
+     - +7.8 ps
+     - +7.2 ps
+     - +4.9 ps
+     - +7.8 ps
+   * - Power at the bench workload (estimate)
+     - 47.3 mW
+     - 46.2 mW
+     - 52.5 mW
+     - 51.7 mW
+   * - Idle power (estimate)
+     - 22.2 mW
+     - 22.0 mW
+     - 22.9 mW
+     - 23.0 mW
+   * - Static drop
+     - 0.47%
+     - 0.49%
+     - 0.52%
+     - 0.54%
+   * - Placed cells; cell area
+     - 57,514; 8,872.5 um2
+     - 55,428; 8,659.4 um2
+     - 57,523; 8,972.2 um2
+     - 56,934; 8,814.5 um2
+   * - Hold cells
+     - 1,870
+     - 1,439
+     - 1,544
+     - 1,607
+   * - Codeword, Z = 32, ten iterations
+     - 4,557 cycles
+     - 6,437 cycles
+     - 4,557 cycles
+     - 6,437 cycles
+   * - Coverage; mutants caught
+     - 100%, 99.8%; 28 of 30, 18 of 20
+     - the same
+     - not measured
+     - 100%, 99.8%; 28 of 30, 18 of 20
+
+What each item of the release rests on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Test or run
+   * - Acceptance on the syndrome and the CRC after every iteration
+     - ``iterations`` run (``one_iteration`` and ``last_iteration`` cases), model
+       tests; fails on 2.0's RTL
+   * - A burst whose beats stopped holds no start
+     - ``abandon`` run (``stop_burst``, ``start_open_burst``); fails on 2.0's RTL
+   * - A restoring start drops a codeword left open, and one without restore
+       drops nothing
+     - ``config_hold`` run (``stop_codeword``, ``start_codeword``, the start
+       raised while a codeword loads)
+   * - The restore waits for a loop update in flight
+     - ``resync_short`` run (``start_first_symbol``), which fails on an RTL whose
+       restore does not wait (at 941 ps)
+   * - Reset phase sweep at 800 ps
+     - ``reset_phase`` at 941 and 800 ps in so-20 and so-21
+   * - The cycle figures within their targets
+     - bench figure 6,437 cycles (goal), RTL assertions on the 428-cycle layers,
+       the 10-cycle layer loop and the 206-cycle gap
+   * - Both grades laid out from the mended RTL, outline and pins kept
+     - be-21 and be-22; LEF byte for byte 2.0's; so-20 and so-21
+   * - CI's coverage and mutant checks can fail a landing again
+     - ci-14 (the 1.25 GHz grade's coverage and mutants run in full)
+
 Release 2.0
 -----------
 

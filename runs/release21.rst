@@ -55,7 +55,10 @@ each, side by side, about seven minutes. The flow's settings are those of releas
      - 1,439
      - 1,607
 
-The ECO stage found nothing to mend in either and passed the layouts through.
+By the router's timer the 1.25 GHz layout kept +24.3 ps after placement, +0.3 ps
+after the clock tree and +32.4 ps on the global routes (``place.log``,
+``post_cts.log`` and ``route.log`` of be-22). The ECO stage found nothing to mend in
+either grade and passed the layouts through.
 Against release 2.0 the placed cells fell (55,428 and 56,934 against 57,514 and
 57,523 in sign-off's count), since the lane queues lost their read signs, and the
 new worst paths of the 1.25 GHz grade are the TRS port's, from ``trs_first`` and
@@ -144,3 +147,44 @@ CI run ci-14
 the Python environment that ``.ci/run`` makes, beside so-20: 12 passed, 0 failed,
 631 s. The mutant check ran in full at 800 ps, as did the macro clock and held
 state checks.
+
+Release run so-21
+-----------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of bda1633, the
+release commit, with an empty build folder, an empty home folder and the Python
+environment that ``.ci/run`` makes, 39 minutes. It built both grades from the RTL
+and gave SIGNOFF PASS for each under the release bars, with every own step:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 211 s
+   PASS  bench        16 of 16 items passed, 517 s
+   PASS  coverage     3 of 3 items passed, 570 s
+   PASS  gatesim      24 of 24 items passed, 793 s
+   PASS  drc          3 of 3 items passed, 809 s
+   PASS  mutants      2 of 2 items passed, 904 s
+   PASS  goals        17 of 17 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  bench        16 of 16 items passed, 323 s
+   PASS  coverage     3 of 3 items passed, 337 s
+   PASS  gatesim      24 of 24 items passed, 799 s
+   PASS  mutants      2 of 2 items passed, 908 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pdec_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   own-base: 9 passed, 0 failed
+   own-fast: 9 passed, 0 failed
+   after-base: 5 passed, 0 failed
+   after-fast: 5 passed, 0 failed
+   signoff: both grades passed every step
+
+Every figure of sign-off equals so-20's, and the layouts are so-20's byte for
+byte: ``eco.def`` ``44e65118...`` and ``5195bd15...``, ``eco.gds`` ``c88aaa98...``
+and ``26cea653...``, synthesized netlists ``baca9143...`` and ``a6125b2d...`` (1.0625
+and 1.25 GHz grade). ``rebuilt`` found views/ and views/fast/ equal to the views
+just built.

@@ -146,3 +146,5 @@ be-22,ea6847b,layout,37.7,0,8.1,0,,,
 so-20,48aa1f0,signoff,93.5,0,7.2,0,0,8659.4,55428
 so-20-fast,48aa1f0,signoff,36.3,0,7.8,0,0,8814.5,56934
 ci-14,48aa1f0,ci,,,,,,,
+so-21,bda1633,signoff,93.5,0,7.2,0,0,8659.4,55428
+so-21-fast,bda1633,signoff,36.3,0,7.8,0,0,8814.5,56934

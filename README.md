@@ -4,123 +4,111 @@ Eudialyte-PDEC is the NR paging fast-resync and short-LDPC decoder of a low-powe
 handset modem. After a paging early indication it restores its frequency and timing
 loops from stored context, tracks them on TRS bursts and sends corrections to the RF
 front end. It decodes short paging codewords of LDPC base graph 2 with lifting sizes up
-to 32 on 32 offset min-sum lanes, with early exit on parity and CRC-16. The main
+to 32 on 32 offset min-sum lanes, with early exit on the syndrome and CRC-16. The main
 demapper's 256-bit LLR bus passes through it in two cycles. It is one flat macro on
 ASAP7 with eight SRAM macros and a register ring on its own clock, in two speed
 grades from one RTL and one flow: `clk` at 941 ps (1.0625 GHz), as released since
 1.1, and at 800 ps (1.25 GHz), new in release 2.0. Both grades have the same
 outline, pins and abstract, so the top takes either as a drop-in.
 
-The 1.25 GHz grade's routed layout (be-20, the layout that so-17 judged; spare groups
-framed):
+The 1.25 GHz grade's routed layout (be-22, the layout that so-20 and so-21 judged;
+spare groups framed):
 
 ![layout of the 1.25 GHz grade](doc/layout_fast.png)
 
 ## Status
 
-Release 2.0 adds the 1.25 GHz grade beside the 1.0625 GHz grade of release 1.4. The
-RTL, the testbench and the vectors are 1.4's, unchanged. `make GRADE=fast` builds
-the new grade (constraints/grade_fast.sdc sets its period, the one place that
-does), and `make` or `make GRADE=base` builds release 1.4's layout byte for byte.
+Release 2.1 mends two defects of the RTL of release 2.0 and lays out both grades
+anew from the mended RTL, with the outline, pins and abstract of 2.0 (the LEF is
+byte for byte the same).
 
-**The 1.0625 GHz grade is signed off** as released in 1.4: SIGNOFF PASS under the
-release bars with all 30 checks and every own check passed (run so-19: `make signoff
-SIGNOFF_ARGS=--release` in a clean clone of the release commit 5f641a6 with an empty
-build folder and an empty home folder, which built both grades from the RTL). Its
-netlist, DEF and GDS are release 1.4's byte for byte.
+- A codeword is accepted after any iteration, the last allowed one included, when
+  the syndrome of the hard decisions that the iteration ends with is zero and the
+  CRC of the block is zero. Release 2.0 also required that no decision change in
+  the iteration, so a noise-free codeword at `MAX_ITER` 1 went out as failed and
+  any codeword that became valid in its last allowed iteration was dropped. The
+  decoder forms the syndrome in a check pass of 197 reads after each iteration,
+  so an iteration takes 632 cycles and a ten-iteration codeword at Z = 32 6,437
+  (4,557 in 2.0, target 6,500).
+- `seq_ready` no longer waits for a TRS burst to end, only for the loop updates of
+  finished symbols, so a burst whose beats stopped no longer holds every later
+  start until a core reset. A start with `seq_restore` at 1 abandons a burst and
+  drops a codeword that its previous beats left open, and its restore waits for a
+  loop update in flight. A start without restore drops nothing.
+- The testbench's reset phase sweep aims at the ring phases that `clk` edges reach,
+  so it runs at 800 ps, and new tests hold both mends.
 
-**The 1.25 GHz grade is not signed off.** Every physical, timing, power and
-equivalence check of sign-off passes on its layout, but the locked testbench
-cannot run its reset phase sweep at exactly 800 ps: 10,000 / 800 = 12.5, so
-simulated `clk` edges stand at only 25 ring phases 0.4 ns apart, and the sweep
-finds no `clk` edge within its 0.1 ns tolerance at 10 of its 20 phases (30 errors,
-all "no clk edge within 0.10 ns of ring phase"). That one run fails in the bench,
-the gate-level runs, and therefore in the coverage and mutant checks, which need
-every run to pass. The four items stand on tb/pending with this cause. The record
-run so-17 gave SIGNOFF FAIL with 25 checks passed, bench and gatesim open and
-coverage and mutants failed on that run, whose rows went on tb/pending after it;
-under the release bars nothing may be open, so the release run gives SIGNOFF FAIL
-for the grade (so-19: 26 passed; failed bench, coverage, mutants and gatesim). The own held state check runs the same twelve runs and fails on
-the same run. `make GRADE=fast bench-phase-walk` runs the sweep with `clk` at 799
-and 801 ps, where the phases walk: both pass with all 20 phases reached, 60 core
-resets of exactly eight cycles, no status event taken and the current settings on
-every start. The testbench is locked and changes no more, so the item needs the
-testbench's owner: a tolerance or sweep that follows the clock ratio.
+**Both grades are signed off.** `make signoff SIGNOFF_ARGS=--release` in a clean
+clone of the release commit bda1633, with an empty build folder and an empty home
+folder, built both grades from the RTL and gave SIGNOFF PASS for each under the
+release bars, with every own check passed (run so-21). The record run so-20 renewed
+runs/signoff.csv. The 1.25 GHz grade's bench, gate-level, coverage and mutant
+checks run at 800 ps with every run passing.
 
-Targets, with the runs that made each figure. so-15 and so-16 are release 1.4's
-sign-off runs; so-17 is the 1.25 GHz grade's record run on layout be-20 (commit
-94cedc2); so-19 is `make signoff SIGNOFF_ARGS=--release` of release 2.0.
+Targets, with the runs that made each figure (so-20, release 2.1's record run;
+both grades' figures equal in so-21):
 
-| Target | Specification | 1.0625 GHz grade (so-15) | 1.25 GHz grade (so-17) |
+| Target | Specification | 1.0625 GHz grade (so-20) | 1.25 GHz grade (so-20) |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, func | the grade's period with OCV, non-negative | +99.7 ps at 941 ps | +35.3 ps at 800 ps (`dec_ready` to `u_out.u_store_icg`) |
-| Setup, shift mode, SS | 10 ns | +483.6 ps | +281.7 ps (`u_cdc.cfg_held[113]` to `u_cdc.core_cfg[113]`) |
-| Hold, every mode and corner | non-negative | +7.8 ps (FF) | +4.9 ps (shift FF, `scan_in[8]` to `spare34_ring_flop0`) |
-| Clock skew / port registers from the mean | sign-off's bars | 34 ps / 19 ps | 25.6 ps / 14.4 ps |
-| Port paths, every interface | budgets of the interface, absolute | met, worst +107.0 ps (`trs_first`, so-19) | met, worst +36.0 ps (`dec_ready`), runs/grade.rst |
-| Codeword at Z = 32, ten iterations, from the first LLR beat to the last word taken with `dec_ready` high | at most 6,500 cycles | 4,557 cycles (4.29 us) | 4,557 cycles (3.65 us) |
+| Setup, SS 0.63 V 100 C, func | the grade's period with OCV, non-negative | +93.5 ps at 941 ps | +36.3 ps at 800 ps |
+| Setup, shift mode, SS | 10 ns | +404.3 ps | +281.6 ps |
+| Hold, every mode and corner | non-negative | +7.2 ps (FF) | +7.8 ps (FF) |
+| Clock skew / port registers from the mean | sign-off's bars | 39.7 ps / 21.2 ps | 30.7 ps / 17.6 ps |
+| Port paths, every interface | budgets of the interface, absolute | met, worst +93.0 ps (`trs_last`) | met, worst +36.2 ps (`trs_first`) |
+| Codeword at Z = 32, ten iterations, from the first LLR beat to the last word taken with `dec_ready` high | at most 6,500 cycles | 6,437 cycles (6.06 us) | 6,437 cycles (5.15 us) |
 | Correction after a burst's last element | at most 400 cycles | 48 cycles | 48 cycles |
 | Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles |
-| Outline, pins | die at most 33,473 um2 | 208.008 x 160.920 um | the same, LEF byte for byte 1.4's |
+| Outline, pins | die at most 33,473 um2 | 208.008 x 160.920 um | the same, LEF byte for byte |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | the same |
-| Static IR drop | at most 2% per rail | 0.47% (estimate) | 0.52% (estimate) |
-| SLVT share | at most 32% of cells | 5.2% | 7.2% |
+| Static IR drop | at most 2% per rail | 0.49% (estimate) | 0.54% (estimate) |
+| SLVT share | at most 32% of cells | 5.6% | 8.6% |
 | Router violations, DRC, LVS | none, kit deck | 0, pass | 0, pass |
-| DRC windows read | at least 250 of 357 | 257 (eleven draws) | 253 (eleven draws, all clean; map in runs/signoff.rst) |
-| Placed cells, spares included | at most 58,463 | 57,514, all 713 spares free | 57,523, all 713 spares free |
-| Cell area | recorded | 8,872.5 um2 | 8,972.2 um2 (+1.1%) |
-| Hold cells | at most 1.2's 2,014 | 1,870 | 1,544 (ho-13) |
-| Power, workload | 48.5 mW (1.0625 GHz), 57.0 mW (1.25 GHz) | 47.3 mW (estimate) | 52.5 mW (estimate) |
-| Power, idle | recorded | 22.2 mW (pw-11, estimate) | 22.9 mW (pw-13, estimate) |
-| Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 28 of 30, 18 of 20 | not measured at 800 ps (tb/pending); the same RTL and runs at 941 ps as in the left column |
-| Bench, twelve runs | all pass | 12 of 12 | 11 of 12, `reset_phase` fails (tb/pending) |
+| DRC windows read | at least 250 of 357 | see runs/release21.rst | see runs/release21.rst |
+| Placed cells, spares included | at most 58,463 | 55,428, all 713 spares free | 56,934, all 713 spares free |
+| Cell area | recorded | 8,659.4 um2 | 8,814.5 um2 |
+| Hold cells | at most 1.2's 2,014 | 1,439 | 1,607 |
+| Power, workload | 48.5 mW (1.0625 GHz), 57.0 mW (1.25 GHz) | 46.2 mW (estimate) | 51.7 mW (estimate) |
+| Power, idle | recorded | 22.0 mW (estimate) | 23.0 mW (estimate) |
+| Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 28 of 30, 18 of 20 | the same |
+| Bench, twelve runs | all pass | 12 of 12 | 12 of 12 |
 
-What 2.0 changed:
-- One RTL and one flow build both grades. `GRADE` (base or fast) chooses the period
-  file constraints/grade_GRADE.sdc, the design description (design.json or
-  design_fast.json, written by `make grade-designs` from design.json and the
-  period file), the grade's flow settings (flow/grade_GRADE.mk and
-  flow/grade_fast.tcl, which holds none: the flow's settings closed the grade) and
-  the build folder (build/pdec or build/pdec_fast). Constraints take the period
-  from `$clk_period`.
-- signoff/pdec_fast.toml signs off the new grade under its locked limits, with 1.4's
-  goals and the locked power goal; its text views are committed in views/fast.
-- `make signoff` builds and signs off both grades from the RTL side by side, with the
-  new own checks `make sync-settling` (the time a synchronizer's first stage has to
-  settle, at least half the period) and `make port-paths` (the worst port path of
-  each interface at SS and FF). The idle power bench and the four-state bench run
-  at the grade's period.
-- The trial of 1.4's layout at 800 ps (gt-1), the grade's plan (specification, Speed
-  grade 1.25 GHz; floorplan reference, 1.25 GHz grade) and its review (DR-17 to
-  DR-29) came before the layout.
+The release notes (doc/release.rst) give what each release changed, with its
+figures against the release before.
 
 Open, each written down where it is measured:
-- The 1.25 GHz grade is not signed off, for the testbench item above.
+- A codeword whose beats stop with no restoring start after it stays framed by
+  count, so the next beats complete it and only a core reset or a restoring start
+  realigns the framing: the LLR port marks no first beat (design review, DR-30).
+- The restore that waits for a loop update in flight is met by the bench at 941 ps
+  only: at 800 ps no snapshot lands before the update of a first symbol
+  (doc/verification.rst, Not covered).
 - The runs at 800 ps cover the crossing cases only at the phases that the 12.5
-  clock ratio reaches; no run holds the 8- and 9-cycle `FAIL_SEEN` cases before a
-  core reset over all phases at 800 ps (DR-21).
+  clock ratio reaches (20 of its 25 in the reset phase sweep); no run holds the 8-
+  and 9-cycle `FAIL_SEEN` cases before a core reset over all phases at 800 ps
+  (DR-21).
 - The synchronizers' settling floor of half the period is a bound of the plan: the
   kit gives no metastability constant, so no failure rate is stated.
 - Timing through the three SRAM macro types, power and IR drop rest on their
   typical-only views, and one set of RC rules serves both corners.
-- Sign-off's DRC reads 72 of the die's 357 windows a run. Ten further draws on each
-  grade's GDS read 257 (1.0625 GHz) and 253 (1.25 GHz) of them with the default
-  draw, all clean; on the 1.25 GHz grade 104 were never read, 46 of them mostly over
-  a macro and 34 on the die's edge (runs/signoff.rst).
-- Sign-off's mutant check counts four survivors of its draw at 941 ps (28 of 30, 18
-  of 20), because it runs the testbench alone and they change no port. Each fails
-  the held state check (doc/verification.rst, Surviving mutants). One branch (the
-  positive saturation of the frequency correction) is never taken.
-- Hold cells pad paths that meet the margin without them: in the 1.25 GHz grade all
-  178 `leaf_skew` cells and 382 of the 730 `scan_link` cells (runs/hold.rst).
+- Sign-off's DRC reads 72 of the die's 357 windows a run; the further draws on
+  release 2.1's GDS are in runs/release21.rst.
+- Sign-off's mutant check counts four survivors of its draw in each grade (28 of 30,
+  18 of 20), because it runs the testbench alone and they change no port. Each
+  fails the held state check (doc/verification.rst, Surviving mutants). One branch
+  (the positive saturation of the frequency correction) is never taken.
+- The twelve bench runs take about 40 s together at 941 ps on one thread each, at
+  the edge of the 40 s that sign-off asks for.
+- Hold cells pad paths that meet the margin without them (runs/hold.rst, measured
+  on release 2.0's layouts and not repeated on 2.1's).
 - The spare registers lose the dont-touch mark while the stitch, the clock tree and
   hold repair reach their pins; the checks catch any change to them.
-- Placed cells are about 57,500 against a plan of about 50,000, with `LANES` = 32.
+- Placed cells are about 55,400 and 56,900 against a plan of about 50,000, with
+  `LANES` = 32.
 - The top's supply grid, the GDS in a top and timers other than the router's on the
   hand-off files were not tried (runs/views.rst).
 
 Runs are recorded in runs/ (runs/runs.csv is the table; runs/grade.rst holds the 1.25
-GHz grade's runs). The design is one flat level, so there is no hierarchy to time
+GHz grade's runs of release 2.0 and runs/release21.rst those of release 2.1). The design is one flat level, so there is no hierarchy to time
 flat.
 
 ## Use
@@ -131,16 +119,14 @@ The test command, which CI runs, is
 
 It checks the generated schedule table and the grades' design descriptions, runs the
 model's tests, runs sign-off's lock, design, bench, coverage and mutant checks on the
-1.25 GHz grade (the twelve testbench runs at 800 ps, whose `reset_phase` item and
-the coverage and mutant items that depend on it stand open on tb/pending), runs the
-macro clock and held state checks at 941 ps (the held state check fails on
-`reset_phase` at 800 ps), runs the reset phase sweep at 799 and 801 ps, takes the
+1.25 GHz grade (the twelve testbench runs at 800 ps), runs the macro clock and held
+state checks on the same grade, runs the reset phase sweep at 799 and 801 ps, takes the
 1.25 GHz grade through synthesis, floorplan, grid, scan insertion and placement,
 proves the placed netlist equal to the RTL, runs the early sign-off check on the
 placed layout, holds it to the floorplan and scan targets and runs the four-state
 reset check. CI places the 1.25 GHz grade only; the 1.0625 GHz grade is placed by
-`make signoff`. `.ci/run` installs the Python packages first. It takes about 16.5
-minutes on 8 threads (runs ci-12 and ci-13).
+`make signoff`. `.ci/run` installs the Python packages first. It took 10.5
+minutes on 4 threads beside a sign-off run (run ci-14).
 
 Every target takes `GRADE=base` (the default: `clk` at 941 ps, build/pdec, views/)
 or `GRADE=fast` (`clk` at 800 ps, build/pdec_fast, views/fast/). The period stands
@@ -188,6 +174,7 @@ Each release builds from its release commit with that commit's README:
 
 | Release | Commit | Grades |
 |---|---|---|
+| 2.1 | bda1633 | 1.0625 GHz (`make`) and 1.25 GHz (`make GRADE=fast`) |
 | 2.0 | 5f641a6 | 1.0625 GHz (`make`) and 1.25 GHz (`make GRADE=fast`) |
 | 1.4 | df5f465 | 1.0625 GHz |
 | 1.3 | af00c5d | 1.0625 GHz |
@@ -197,9 +184,9 @@ Each release builds from its release commit with that commit's README:
 For example `git worktree add ../pdec-1.4 df5f465`, then `make signoff` in that
 folder with its own empty build/. Sign-off's lock check compares a checkout with
 today's locked files, which gained the 1.25 GHz grade's limits after 1.4, so at
-the older commits it is expected to fail; it was not run there for 2.0. Release
-2.0's 1.0625 GHz grade builds release 1.4's layout byte for byte, so 1.4 is also
-built by `make` at 5f641a6.
+the older commits it is expected to fail; it was not run there for 2.0 or 2.1.
+Release 2.0's 1.0625 GHz grade builds release 1.4's layout byte for byte, so 1.4
+is also built by `make` at 5f641a6.
 
 ### Python
 
@@ -236,6 +223,6 @@ too. The ASAP7 platform is read from `$FLOW_HOME`.
 | doc/integration.rst | what the modem top needs: views, pins, clocks, resets, scan, supply |
 | doc/verification.rst | model, bench runs, assertions, coverage, mutants and own checks |
 | doc/design_review.rst | the plan review's findings and what covers each |
-| doc/release.rst | the release notes of 2.0, 1.4, 1.3, 1.2, 1.1, 1.0.1 and 1.0 |
-| runs/ | synthesis, placement and back-end runs, the freeze, the metal-only ECO, the 1.25 GHz grade (runs/grade.rst), and the run table |
+| doc/release.rst | the release notes of 2.1, 2.0, 1.4, 1.3, 1.2, 1.1, 1.0.1 and 1.0 |
+| runs/ | synthesis, placement and back-end runs, the freeze, the metal-only ECO, the 1.25 GHz grade (runs/grade.rst), release 2.1 (runs/release21.rst), and the run table |
 | model/README.rst | the reference model |
