@@ -18,25 +18,22 @@ spare groups framed):
 
 ## Status
 
-Release 2.1 mends two defects of the RTL of release 2.0 and lays out both grades
-anew from the mended RTL, with the outline, pins and abstract of 2.0 (the LEF is
-byte for byte the same).
+Release 2.1 is the current release of both grades, with the outline, pins and
+abstract of release 2.0.
 
-- A codeword is accepted after any iteration, the last allowed one included, when
-  the syndrome of the hard decisions that the iteration ends with is zero and the
-  CRC of the block is zero. Release 2.0 also required that no decision change in
-  the iteration, so a noise-free codeword at `MAX_ITER` 1 went out as failed and
-  any codeword that became valid in its last allowed iteration was dropped. The
-  decoder forms the syndrome in a check pass of 197 reads after each iteration,
-  so an iteration takes 632 cycles and a ten-iteration codeword at Z = 32 6,437
-  (4,557 in 2.0, target 6,500).
-- `seq_ready` no longer waits for a TRS burst to end, only for the loop updates of
-  finished symbols, so a burst whose beats stopped no longer holds every later
-  start until a core reset. A start with `seq_restore` at 1 abandons a burst and
-  drops a codeword that its previous beats left open, and its restore waits for a
-  loop update in flight. A start without restore drops nothing.
-- The testbench's reset phase sweep aims at the ring phases that `clk` edges reach,
-  so it runs at 800 ps, and new tests hold both mends.
+- The decoder accepts a codeword after any iteration, the last allowed one
+  included, when the syndrome of the hard decisions that the iteration ends with
+  and the CRC of the block are zero. It forms the syndrome in a check pass of 197
+  reads after each iteration, so an iteration takes 632 cycles and a
+  ten-iteration codeword at Z = 32 6,437.
+- `seq_ready` waits only for the loop updates of finished symbols, never for a
+  TRS burst to end. A start with `seq_restore` at 1 abandons a burst and drops a
+  codeword that earlier beats left open, and its restore waits for a loop update
+  in flight. A start without restore drops nothing.
+- The testbench's reset phase sweep aims at the ring phases that `clk` edges
+  reach, so every run passes at both periods.
+
+The release notes (doc/release.rst) say what each release changed.
 
 **Both grades are signed off.** `make signoff SIGNOFF_ARGS=--release` in a clean
 clone of the release commit bda1633, with an empty build folder and an empty home
@@ -71,9 +68,6 @@ both grades' figures equal in so-21):
 | Power, idle | recorded | 22.0 mW (estimate) | 23.0 mW (estimate) |
 | Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 28 of 30, 18 of 20 | the same |
 | Bench, twelve runs | all pass | 12 of 12 | 12 of 12 |
-
-The release notes (doc/release.rst) give what each release changed, with its
-figures against the release before.
 
 Open, each written down where it is measured:
 - A codeword whose beats stop with no restoring start after it stays framed by
