@@ -130,6 +130,9 @@ What each item of the release rests on:
        the 10-cycle layer loop and the 206-cycle gap
    * - Both grades laid out from the mended RTL, outline and pins kept
      - be-21 and be-22; LEF byte for byte 2.0's; so-20 and so-21
+   * - DRC windows of both grades' GDS, at least 250 of 357
+     - the default draw of so-20 and nine (1.0625 GHz: 253 windows) and ten
+       (1.25 GHz: 252) further seeds, all clean (release 2.1 run record)
    * - CI's coverage and mutant checks can fail a landing again
      - ci-14 (the 1.25 GHz grade's coverage and mutants run in full)
 

@@ -188,3 +188,87 @@ byte: ``eco.def`` ``44e65118...`` and ``5195bd15...``, ``eco.gds`` ``c88aaa98...
 and ``26cea653...``, synthesized netlists ``baca9143...`` and ``a6125b2d...`` (1.0625
 and 1.25 GHz grade). ``rebuilt`` found views/ and views/fast/ equal to the views
 just built.
+
+DRC windows of release 2.1
+--------------------------
+
+The GDS of both grades (be-21 and be-22, byte for byte the ones so-20 and so-21
+read) was checked by the kit's deck on further draws, as each earlier release's
+GDS was. Seeds 1 to 30 were previewed for each grade with ``signoff run
+signoff/pdec.toml --only drc --seed N -j 1`` (``pdec_fast.toml`` for the 1.25 GHz
+grade) in folders of their own, each stopped once its 72 window files were
+written, and counted with ``scripts/drc_windows.py``. The seeds were chosen in the
+order of the windows each adds to those read before, until the count passed 250,
+and run in full on the GDS in the main build folder (``-j 2``, five to seven at a time, at commits ac2beed to
+acd46cd, which do not change the GDS). Every run passed, with no marker of a class
+that stock blocks do not have. They are listed in the order they ended, each with
+the windows it adds to the default draw and the draws above it:
+
+.. code-block:: text
+
+   base seed 23:  PASS  drc  3 of 3 items passed, 987 s   74882 stock markers in 16 rules   +60 windows
+   base seed 28:  PASS  drc  3 of 3 items passed, 938 s   74170 stock markers in 16 rules   +29 windows
+   base seed 2:   PASS  drc  3 of 3 items passed, 954 s   76545 stock markers in 16 rules   +29 windows
+   base seed 19:  PASS  drc  3 of 3 items passed, 970 s   75881 stock markers in 16 rules   +19 windows
+   base seed 9:   PASS  drc  3 of 3 items passed, 936 s   74833 stock markers in 16 rules   +13 windows
+   base seed 8:   PASS  drc  3 of 3 items passed, 948 s   73809 stock markers in 16 rules   +10 windows
+   base seed 24:  PASS  drc  3 of 3 items passed, 952 s   73623 stock markers in 16 rules   +9 windows
+   base seed 14:  PASS  drc  3 of 3 items passed, 965 s   74947 stock markers in 16 rules   +6 windows
+   base seed 17:  PASS  drc  3 of 3 items passed, 972 s   75405 stock markers in 16 rules   +6 windows
+   fast seed 23:  PASS  drc  3 of 3 items passed, 1024 s   76490 stock markers in 16 rules   +54 windows
+   fast seed 7:   PASS  drc  3 of 3 items passed, 976 s   75908 stock markers in 16 rules   +33 windows
+   fast seed 20:  PASS  drc  3 of 3 items passed, 1006 s   76302 stock markers in 16 rules   +25 windows
+   fast seed 15:  PASS  drc  3 of 3 items passed, 950 s   74131 stock markers in 16 rules   +17 windows
+   fast seed 10:  PASS  drc  3 of 3 items passed, 979 s   73944 stock markers in 16 rules   +12 windows
+   fast seed 19:  PASS  drc  3 of 3 items passed, 966 s   75306 stock markers in 16 rules   +11 windows
+   fast seed 28:  PASS  drc  3 of 3 items passed, 927 s   73408 stock markers in 16 rules   +9 windows
+   fast seed 2:   PASS  drc  3 of 3 items passed, 989 s   76338 stock markers in 16 rules   +8 windows
+   fast seed 14:  PASS  drc  3 of 3 items passed, 986 s   75174 stock markers in 16 rules   +6 windows
+   fast seed 5:   PASS  drc  3 of 3 items passed, 962 s   75570 stock markers in 16 rules   +5 windows
+
+With the default draw of so-20 the further draws read 253 of the 357 windows of
+the 1.0625 GHz grade's GDS (nine seeds) and 252 of the 1.25 GHz grade's (ten
+seeds); 104 and 105 were never read. In the maps below (north up, west left)
+``#`` is a window read and ``.`` one never read. 1.0625 GHz grade::
+
+   ####..#..####..#.#..#
+   #####..#########...#.
+   #####.##########..###
+   ....#.##########..##.
+   .#.##.##########...##
+   .#.##.##############.
+   ..###.######.###...#.
+   #.##############...#.
+   ..###.##########..###
+   .#################...
+   ..##################.
+   #####################
+   .###############.#.#.
+   ....###.########..##.
+   .........########.##.
+   .#.#...#.#######.#.#.
+   .##..#....##.###.#.#.
+
+1.25 GHz grade::
+
+   ###......####..#.##..
+   #####....#######..##.
+   .#.##.#.########..#..
+   ...#..##########..##.
+   .###############...##
+   ..###.##############.
+   #.###.##########...#.
+   #.##############...#.
+   ..##############..###
+   #.###############..#.
+   ..##############.###.
+   ####################.
+   ################...#.
+   ....############..##.
+   .......##########.#..
+   ####....#.######.#.#.
+   .##..#....######.#.#.
+
+The windows never read are unchecked by the kit's deck, and were not sorted by
+place for this release. The router's own check of the whole die (sign-off's
+routing check) found no violation.

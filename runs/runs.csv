@@ -148,3 +148,22 @@ so-20-fast,48aa1f0,signoff,36.3,0,7.8,0,0,8814.5,56934
 ci-14,48aa1f0,ci,,,,,,,
 so-21,bda1633,signoff,93.5,0,7.2,0,0,8659.4,55428
 so-21-fast,bda1633,signoff,36.3,0,7.8,0,0,8814.5,56934
+drc21-base-23,acd46cd,signoff-drc,,,,,0,,
+drc21-base-28,acd46cd,signoff-drc,,,,,0,,
+drc21-base-2,acd46cd,signoff-drc,,,,,0,,
+drc21-base-19,acd46cd,signoff-drc,,,,,0,,
+drc21-base-9,acd46cd,signoff-drc,,,,,0,,
+drc21-base-8,acd46cd,signoff-drc,,,,,0,,
+drc21-base-24,acd46cd,signoff-drc,,,,,0,,
+drc21-base-14,acd46cd,signoff-drc,,,,,0,,
+drc21-base-17,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-23,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-7,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-20,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-15,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-10,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-19,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-28,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-2,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-14,acd46cd,signoff-drc,,,,,0,,
+drc21-fast-5,acd46cd,signoff-drc,,,,,0,,

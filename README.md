@@ -60,7 +60,7 @@ both grades' figures equal in so-21):
 | Static IR drop | at most 2% per rail | 0.49% (estimate) | 0.54% (estimate) |
 | SLVT share | at most 32% of cells | 5.6% | 8.6% |
 | Router violations, DRC, LVS | none, kit deck | 0, pass | 0, pass |
-| DRC windows read | at least 250 of 357 | see runs/release21.rst | see runs/release21.rst |
+| DRC windows read | at least 250 of 357 | 253 (ten draws, all clean) | 252 (eleven draws, all clean; maps in runs/release21.rst) |
 | Placed cells, spares included | at most 58,463 | 55,428, all 713 spares free | 56,934, all 713 spares free |
 | Cell area | recorded | 8,659.4 um2 | 8,814.5 um2 |
 | Hold cells | at most 1.2's 2,014 | 1,439 | 1,607 |
@@ -84,8 +84,9 @@ Open, each written down where it is measured:
   kit gives no metastability constant, so no failure rate is stated.
 - Timing through the three SRAM macro types, power and IR drop rest on their
   typical-only views, and one set of RC rules serves both corners.
-- Sign-off's DRC reads 72 of the die's 357 windows a run; the further draws on
-  release 2.1's GDS are in runs/release21.rst.
+- Sign-off's DRC reads 72 of the die's 357 windows a run. Further draws on release
+  2.1's GDS read 253 (1.0625 GHz) and 252 (1.25 GHz) of them, all clean; 104 and
+  105 were never read (runs/release21.rst).
 - Sign-off's mutant check counts four survivors of its draw in each grade (28 of 30,
   18 of 20), because it runs the testbench alone and they change no port. Each
   fails the held state check (doc/verification.rst, Surviving mutants). One branch
