@@ -146,7 +146,9 @@ CI run ci-14
 ``make ci THREADS=4`` in a clean clone of 48aa1f0 with an empty home folder and
 the Python environment that ``.ci/run`` makes, beside so-20: 12 passed, 0 failed,
 631 s. The mutant check ran in full at 800 ps, as did the macro clock and held
-state checks.
+state checks. ci-15, the same at acd46cd (the release commit's testbench and
+runs, with documents after it) beside the DRC draws below, gave 12 passed, 0
+failed, in 613 s.
 
 Release run so-21
 -----------------
