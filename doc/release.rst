@@ -134,7 +134,8 @@ What each item of the release rests on:
      - the default draw of so-20 and nine (1.0625 GHz: 253 windows) and ten
        (1.25 GHz: 252) further seeds, all clean (release 2.1 run record)
    * - CI's coverage and mutant checks can fail a landing again
-     - ci-14 (the 1.25 GHz grade's coverage and mutants run in full)
+     - ci-14, ci-15 and ci-16 (the 1.25 GHz grade's coverage and mutants run in
+       full; ci-16, ``.ci/run`` in a clean clone, 8 minutes)
 
 Release 2.0
 -----------

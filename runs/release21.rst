@@ -148,7 +148,9 @@ the Python environment that ``.ci/run`` makes, beside so-20: 12 passed, 0 failed
 631 s. The mutant check ran in full at 800 ps, as did the macro clock and held
 state checks. ci-15, the same at acd46cd (the release commit's testbench and
 runs, with documents after it) beside the DRC draws below, gave 12 passed, 0
-failed, in 613 s.
+failed, in 613 s. ci-16, ``.ci/run`` itself (eight threads) in a clean clone of
+8007652 with an empty home folder on an idle machine, gave 12 passed, 0 failed,
+in 486 s.
 
 Release run so-21
 -----------------

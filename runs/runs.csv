@@ -168,3 +168,4 @@ drc21-fast-2,acd46cd,signoff-drc,,,,,0,,
 drc21-fast-14,acd46cd,signoff-drc,,,,,0,,
 drc21-fast-5,acd46cd,signoff-drc,,,,,0,,
 ci-15,acd46cd,ci,,,,,,,
+ci-16,8007652,ci,,,,,,,

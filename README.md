@@ -120,8 +120,8 @@ state checks on the same grade, runs the reset phase sweep at 799 and 801 ps, ta
 proves the placed netlist equal to the RTL, runs the early sign-off check on the
 placed layout, holds it to the floorplan and scan targets and runs the four-state
 reset check. CI places the 1.25 GHz grade only; the 1.0625 GHz grade is placed by
-`make signoff`. `.ci/run` installs the Python packages first. It took 10.5
-minutes on 4 threads beside a sign-off run (run ci-14).
+`make signoff`. `.ci/run` installs the Python packages first. It takes about
+8 minutes on 8 threads (run ci-16).
 
 Every target takes `GRADE=base` (the default: `clk` at 941 ps, build/pdec, views/)
 or `GRADE=fast` (`clk` at 800 ps, build/pdec_fast, views/fast/). The period stands
