@@ -273,8 +273,8 @@ after ``rst_n`` rises at 941 ps, whatever the length of the pulse. Most of that
 time is counted in ring clock periods, so at 800 ps (1.25 GHz grade) the bound is
 118 core cycles. A reset longer than the echo's round trip has its echo back
 before it ends, and only the echo's drop and the snapshot remain after it. The
-readies then rise sooner (66 cycles after ``rst_n`` rises at the end of a reset of
-40 cycles at 941 ps, and 71 at 800 ps). After a reset that comes while the block
+readies then rise sooner, by how much depending on the phase of ``ring_clk``,
+since the echo's drop and the snapshot cross to the ring and back. After a reset that comes while the block
 is still recovering from another, they can rise as few as 38 cycles after
 ``rst_n`` rises. The wait lasts to the end of a ring reset.
 
