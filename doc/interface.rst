@@ -281,7 +281,8 @@ is still recovering from another, they can rise as few as 38 cycles after
 ``llr_ready`` is also low from the last beat of a codeword until its last decoded
 word has been taken, below Z = 16 for ceil(16/Z) - 1 cycles after each beat, and in
 the second to fourth cycles after a start that drops a partly loaded codeword
-(Sequencer).
+(Sequencer). In the cycle after such a start it is high, even inside the gap after
+a beat, so that a beat waiting there is dropped with the codeword.
 
 ``trs_ready`` is also low from a taken start until the cycle after its snapshot has
 landed, or the second cycle after it with ``seq_restore`` at 1, or later while the
@@ -336,9 +337,12 @@ still open of the last one:
 - A codeword whose first beat was taken before the start's cycle and whose last
   beat has not been taken by the end of that cycle is dropped in the cycle after
   the start. No words go out for it, ``DEC_COUNT`` does not count it and
-  ``STAT_DEC.LEN_ERR`` is set. A beat taken in the cycle after the start is dropped
-  with it. The next beat begins a new codeword, with the start's lifting size, so
-  the source must not send the rest of the dropped codeword. A codeword whose
+  ``STAT_DEC.LEN_ERR`` is set. ``llr_ready`` is high in the cycle after the start,
+  whatever the beat gap below Z = 16, and a beat taken there is dropped with the
+  codeword. A beat that was offered before the drop and held, as the handshake
+  requires, therefore leaves with it. The next beat begins a new codeword, with
+  the start's lifting size, so the source must not send the rest of the dropped
+  codeword. A codeword whose
   beats stop with no restoring start after them stays in the loader, and the next
   beats complete it, as for any length error (Loading in the specification).
 

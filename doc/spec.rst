@@ -283,8 +283,8 @@ ceil(16/Z) - 1 cycles after each beat. At Z = 16 and above it does not drop with
 a codeword. ``llr_last`` is expected on the last beat of the codeword. A
 mismatch sets the length error flag, and the codeword is decoded with the beats
 counted from Z (the loader ignores ``llr_last`` for framing). A start with
-``seq_restore`` at 1 drops a codeword whose beats it interrupts and sets the same
-flag, so a codeword whose beats stopped never holds the framing of the next
+``seq_restore`` at 1 drops a codeword whose beats it interrupts, together with a
+beat of it that waits on ``llr_ready``, and sets the same flag, so a codeword whose beats stopped never holds the framing of the next
 paging occasion (interface specification, Sequencer).
 
 One codeword is in the block at a time. ``llr_ready`` is low from the last beat of a

@@ -60,12 +60,14 @@ module pdec_ldr #(
   chunk_t     chunk_stage [3];
 
   assign take = llr_valid & llr_ready;
-  assign llr_ready = ready & !rst & !llr_hold;
+  // In the cycle of an abandon the port is open whatever the beat gap, so that a beat
+  // of the dropped codeword that waits there leaves with it.
+  assign llr_ready = (ready | abandon) & !rst & !llr_hold;
   assign last_beat = receiving && beats + 7'(taken) == total - 7'd1;
   assign load_active = busy | (zero_count != 2'd0) | (flush != 2'd0);
 
   // A restoring start drops a codeword that began before it and has not had its
-  // last beat, in the cycle after the start, and a beat of it taken meanwhile.
+  // last beat, in the cycle after the start, with the beat taken in that cycle.
   assign abandon = restore_cut & receiving & accepting;
 
   logic load_clk;
