@@ -421,6 +421,7 @@ module pdec_tb;
   int     cw_beat_count = 0;
   int     cw_word_count = 0;
   longint llr_low_until = 0;
+  longint llr_beat_cycle = 0;
   longint cw_first_cycle = 0;
   int     mon_cw_in = 0;
   int     mon_cw_out = 0;
@@ -686,8 +687,12 @@ module pdec_tb;
       window = start_window;
       landed = window && (trs_ready === 1'b1 || seq_ready === 1'b1) && cycle != start_cycle + 1;
 
+      // the port opens in the cycle of a drop even inside a beat gap, so that a held beat leaves with the codeword
       if (cw_in_block) begin
         if (llr_ready !== 1'b0) fail("llr_ready high while a codeword is in the block");
+      end else if (llr_cut && cw_loading) begin
+        if (llr_ready !== 1'b1) fail($sformatf("llr_ready low in the cycle after a start with seq_restore 1 that drops a codeword (lifting size %0d, %0d cycles after a beat)",
+                                               cw_z, cycle - llr_beat_cycle));
       end else if (cycle >= llr_cut_cycle + 2 && cycle <= llr_cut_cycle + 4) begin
         if (llr_ready !== 1'b0) fail($sformatf("llr_ready high %0d cycles after a start with seq_restore 1 dropped a codeword",
                                                cycle - llr_cut_cycle));
@@ -884,6 +889,7 @@ module pdec_tb;
         if (llr_last !== (cw_beat_count == beats_of(cw_z) - 1))
           seen_len_err = 1'b1;
         cw_beat_count++;
+        llr_beat_cycle = cycle;
         llr_low_until = cycle + (15 + cw_z) / cw_z - 1;
         if (cw_beat_count == beats_of(cw_z)) begin
           if (start_now)
@@ -2927,6 +2933,135 @@ module pdec_tb;
     check_status();
   endtask
 
+  // Codeword a stops at beat k + 1, which is offered from the cycle after beat k and held through the gap after
+  // it. The start with restore is taken offset cycles after beat k and must drop the codeword with the held beat.
+  task automatic start_in_beat_gap(int a, int first, int offset);
+    int lift;
+    int held;
+    int b;
+    int dropping;
+    int dropped;
+    longint due;
+    longint beat_cycle;
+    longint taken_at;
+    longint held_at;
+    lift = cw_lift[a];
+    held = cw_beats[a] - 1;
+    dropping = starts_dropping;
+    dropped = llr_beats_dropped;
+    due = -1;
+    beat_cycle = -1;
+    taken_at = -1;
+    held_at = -1;
+
+    config_acquire();
+    core_align();
+    llr_valid = 1'b1;
+    b = 0;
+    while (b <= held || taken_at < 0) begin
+      if (b <= held) begin
+        llr_data = llr_mem[first + b][95:0];
+        llr_last = llr_mem[first + b][96];
+      end else begin
+        llr_valid = 1'b0;
+      end
+      if (cycle == due) begin
+        seq_start = 1'b1;
+        seq_lift = 6'(lift);
+        seq_restore = 1'b1;
+      end
+      @(negedge clk);
+      if (seq_start === 1'b1 && seq_ready === 1'b1)
+        taken_at = cycle;
+      if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
+        // timed from beat k - 1, since at offset 0 the start must be up before beat k is taken
+        if (b == held - 2)
+          due = cycle + (15 + lift) / lift + offset;
+        if (b == held - 1)
+          beat_cycle = cycle;
+        if (b == held)
+          held_at = cycle;
+        b++;
+      end
+      core_step();
+      if (taken_at >= 0 && seq_start === 1'b1) begin
+        seq_start = 1'b0;
+        if (idle_noise) begin
+          seq_lift = 6'($urandom);
+          seq_restore = 1'($urandom);
+        end
+      end
+    end
+    llr_valid = 1'b0;
+    config_release();
+
+    if (taken_at != beat_cycle + offset)
+      fail($sformatf("bench: start with seq_restore 1 taken %0d cycles after beat %0d of codeword %0d, not %0d", taken_at - beat_cycle,
+                     held - 1, a, offset));
+    if (starts_dropping != dropping + 1)
+      fail($sformatf("bench: the start with seq_restore 1 did not drop codeword %0d", a));
+    if (held_at != taken_at + 1 || llr_beats_dropped != dropped + 1)
+      fail($sformatf("codeword %0d: beat %0d, held since the cycle after beat %0d, taken %0d cycles after the start with seq_restore 1 (lifting size %0d), not in the cycle after it with the drop",
+                     a, held, held - 1, held_at - taken_at, lift));
+    wait_start_landed();
+  endtask
+
+  // At each lifting size one start with restore in every cycle from a beat to the end of its gap, each followed by
+  // a whole codeword that must come out as its own, with the beats counted from its first.
+  task automatic test_start_held_beat();
+    int first;
+    int offset;
+    int pairs;
+    begin_case("start_held_beat");
+    if (n_burst != 0 || n_cw != 2 * n_start)
+      fail("bench: start_held_beat needs codewords in pairs, each pair with one start and no burst");
+    pairs = 0;
+    for (int i = 0; i < n_start; i++) begin
+      int a;
+      a = 2 * i;
+      pairs++;
+      if (!start_fits(i, 0, 1'b1, 1) || int'(start_mem[i][119:112]) != a + 1 || cw_words[a] != 0 || cw_beats[a] < 3
+          || cw_lift[a + 1] != cw_lift[a] || cw_lift[a] >= 16)
+        fail($sformatf("bench: start_held_beat pair %0d needs a codeword stopped at beat 2 or later below lifting size 16, a start with restore and a whole codeword", i));
+      if (i + 1 == n_start || cw_lift[a + 2] != cw_lift[a]) begin
+        if (pairs != (15 + cw_lift[a]) / cw_lift[a])
+          fail($sformatf("bench: start_held_beat needs %0d pairs at lifting size %0d, one for each cycle of a beat and its gap",
+                         (15 + cw_lift[a]) / cw_lift[a], cw_lift[a]));
+        pairs = 0;
+      end
+    end
+    first_start(1'b0);
+
+    first = 0;
+    offset = 0;
+    for (int i = 0; i < n_start; i++) begin
+      int a;
+      a = 2 * i;
+      if (i > 0 && cw_lift[a] != cw_lift[a - 1]) begin
+        config_acquire();
+        seq_request(cw_lift[a], 1'b0, 1'b1);
+        config_release();
+        offset = 0;
+      end
+      start_in_beat_gap(a, first, offset);
+      first += cw_beats[a];
+
+      // The status read after the drop overlaps the next codeword. Its first read captures the status long before
+      // that codeword's last word, since one iteration alone takes 428 cycles.
+      stat_count_add[0] = -(i + 1);
+      fork
+        check_start_status(i);
+        send_codeword(a + 1, first, -1);
+      join
+      codeword_status(a + 1);
+      first += cw_beats[a + 1];
+      offset++;
+    end
+    wait_case_done();
+    stat_count_add[0] = 0;
+    check_status();
+  endtask
+
   // Starts with restore at TRS_LEN 1, each taken with the first beat of a burst, which ends its symbol 0. The
   // restore waits for that symbol's loop update, so the readies rise together in the cycle after the restore,
   // which comes in the second cycle after the update, and the loops hold the context. Burst 0 goes alone first and
@@ -3685,6 +3820,8 @@ module pdec_tb;
         test_stop_codeword();
         next_test();
         test_start_codeword();
+        next_test();
+        test_start_held_beat();
       end
       default: fail({"unknown test ", test_name});
     endcase
