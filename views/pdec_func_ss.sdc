@@ -52,50 +52,48 @@ set_false_path -hold -from $ring_registers -to [get_clocks clk]
 # clock arrival that the block's own constraints give that port at SS on the
 # eco layout, which is the reference register's late arrival for setup and its
 # early arrival for hold, less the clock path that it shares with the port's register.
-# clk reaches its registers 257.700 ps after the edge at its port, the mean at SS of the eco layout
-# ring_clk reaches its registers 110.980 ps after the edge at its port, the mean at SS of the eco layout
+# clk reaches its registers 247.819 ps after the edge at its port, the mean at SS of the eco layout
+# ring_clk reaches its registers 122.287 ps after the edge at its port, the mean at SS of the eco layout
 
 # pass-through bus
-set_input_delay -clock clk -max 702.780 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay -clock clk -min 237.620 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay -clock clk -max 162.730 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay -clock clk -min -253.130 [get_ports {pt_out_data[*] pt_out_valid}]
+set_input_delay -clock clk -max 693.610 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay -clock clk -min 227.030 [get_ports {pt_in_data[*] pt_in_valid}]
+set_output_delay -clock clk -max 186.100 [get_ports {pt_out_data[*] pt_out_valid}]
+set_output_delay -clock clk -min -256.740 [get_ports {pt_out_data[*] pt_out_valid}]
 
 # paging llrs
-set_input_delay -clock clk -max 652.780 [get_ports {llr_data[*] llr_valid llr_last}]
-set_input_delay -clock clk -min 237.620 [get_ports {llr_data[*] llr_valid llr_last}]
-set_output_delay -clock clk -max 118.320 [get_ports llr_ready]
-set_output_delay -clock clk -min -265.060 [get_ports llr_ready]
+set_input_delay -clock clk -max 643.610 [get_ports {llr_data[*] llr_valid llr_last}]
+set_input_delay -clock clk -min 227.030 [get_ports {llr_data[*] llr_valid llr_last}]
+set_output_delay -clock clk -max 136.100 [get_ports llr_ready]
+set_output_delay -clock clk -min -256.740 [get_ports llr_ready]
 
 # trs elements
-set_input_delay -clock clk -max 747.780 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_input_delay -clock clk -min 237.620 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_output_delay -clock clk -max 213.320 [get_ports trs_ready]
-set_output_delay -clock clk -min -265.060 [get_ports trs_ready]
+set_input_delay -clock clk -max 738.610 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_input_delay -clock clk -min 227.030 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_output_delay -clock clk -max 231.100 [get_ports trs_ready]
+set_output_delay -clock clk -min -249.210 [get_ports trs_ready]
 
 # sequencer
-set_input_delay -clock clk -max 747.780 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_input_delay -clock clk -min 237.620 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_output_delay -clock clk -max 219.660 [get_ports seq_ready]
-set_output_delay -clock clk -min -265.060 [get_ports seq_ready]
+set_input_delay -clock clk -max 738.610 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_input_delay -clock clk -min 227.030 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_output_delay -clock clk -max 231.100 [get_ports seq_ready]
+set_output_delay -clock clk -min -256.740 [get_ports seq_ready]
 
 # decoded words
-set_input_delay -clock clk -max 787.780 [get_ports dec_ready]
-set_input_delay -clock clk -min 237.620 [get_ports dec_ready]
-set_output_delay -clock clk -max 253.320 [get_ports {dec_last dec_pass dec_valid}]
-set_output_delay -clock clk -max 240.160 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
-set_output_delay -clock clk -min -245.560 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
-set_output_delay -clock clk -min -258.720 [get_ports {dec_last dec_pass dec_valid}]
+set_input_delay -clock clk -max 778.610 [get_ports dec_ready]
+set_input_delay -clock clk -min 227.030 [get_ports dec_ready]
+set_output_delay -clock clk -max 271.100 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
+set_output_delay -clock clk -min -256.740 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
 
 # corrections
-set_output_delay -clock clk -max 259.660 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
-set_output_delay -clock clk -min -265.060 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -max 263.580 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -min -249.210 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -max 4119.990 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_input_delay -clock ring_clk -min 102.060 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_output_delay -clock ring_clk -max 3890.660 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -112.710 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4131.340 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_input_delay -clock ring_clk -min 113.210 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_output_delay -clock ring_clk -max 3879.620 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -124.160 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out

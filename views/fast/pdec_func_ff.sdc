@@ -52,48 +52,50 @@ set_false_path -hold -from $ring_registers -to [get_clocks clk]
 # clock arrival that the block's own constraints give that port at FF on the
 # eco layout, which is the reference register's late arrival for setup and its
 # early arrival for hold, less the clock path that it shares with the port's register.
-# clk reaches its registers 158.035 ps after the edge at its port, the mean at FF of the eco layout
-# ring_clk reaches its registers 70.487 ps after the edge at its port, the mean at FF of the eco layout
+# clk reaches its registers 150.920 ps after the edge at its port, the mean at FF of the eco layout
+# ring_clk reaches its registers 68.749 ps after the edge at its port, the mean at FF of the eco layout
 
 # pass-through bus
-set_input_delay -clock clk -max 594.640 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay -clock clk -min 146.430 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay -clock clk -max 271.100 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay -clock clk -min -162.170 [get_ports {pt_out_data[*] pt_out_valid}]
+set_input_delay -clock clk -max 586.800 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay -clock clk -min 140.040 [get_ports {pt_in_data[*] pt_in_valid}]
+set_output_delay -clock clk -max 277.660 [get_ports {pt_out_data[*] pt_out_valid}]
+set_output_delay -clock clk -min -154.500 [get_ports {pt_out_data[*] pt_out_valid}]
 
 # paging llrs
-set_input_delay -clock clk -max 544.640 [get_ports {llr_data[*] llr_valid llr_last}]
-set_input_delay -clock clk -min 146.430 [get_ports {llr_data[*] llr_valid llr_last}]
-set_output_delay -clock clk -max 221.100 [get_ports llr_ready]
-set_output_delay -clock clk -min -162.170 [get_ports llr_ready]
+set_input_delay -clock clk -max 536.800 [get_ports {llr_data[*] llr_valid llr_last}]
+set_input_delay -clock clk -min 140.040 [get_ports {llr_data[*] llr_valid llr_last}]
+set_output_delay -clock clk -max 227.660 [get_ports llr_ready]
+set_output_delay -clock clk -min -154.500 [get_ports llr_ready]
 
 # trs elements
-set_input_delay -clock clk -max 639.640 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_input_delay -clock clk -min 146.430 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_output_delay -clock clk -max 316.100 [get_ports trs_ready]
-set_output_delay -clock clk -min -162.170 [get_ports trs_ready]
+set_input_delay -clock clk -max 631.800 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_input_delay -clock clk -min 140.040 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_output_delay -clock clk -max 322.660 [get_ports trs_ready]
+set_output_delay -clock clk -min -154.500 [get_ports trs_ready]
 
 # sequencer
-set_input_delay -clock clk -max 639.640 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_input_delay -clock clk -min 146.430 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_output_delay -clock clk -max 316.100 [get_ports seq_ready]
-set_output_delay -clock clk -min -162.170 [get_ports seq_ready]
+set_input_delay -clock clk -max 631.800 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_input_delay -clock clk -min 140.040 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_output_delay -clock clk -max 322.660 [get_ports seq_ready]
+set_output_delay -clock clk -min -154.500 [get_ports seq_ready]
 
 # decoded words
-set_input_delay -clock clk -max 679.640 [get_ports dec_ready]
-set_input_delay -clock clk -min 146.430 [get_ports dec_ready]
-set_output_delay -clock clk -max 356.100 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
-set_output_delay -clock clk -min -162.170 [get_ports {dec_data[*] dec_valid dec_last dec_pass}]
+set_input_delay -clock clk -max 671.800 [get_ports dec_ready]
+set_input_delay -clock clk -min 140.040 [get_ports dec_ready]
+set_output_delay -clock clk -max 362.660 [get_ports {dec_last dec_pass dec_valid}]
+set_output_delay -clock clk -max 355.820 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
+set_output_delay -clock clk -min -147.660 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
+set_output_delay -clock clk -min -154.500 [get_ports {dec_last dec_pass dec_valid}]
 
 # corrections
-set_output_delay -clock clk -max 356.100 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
-set_output_delay -clock clk -min -162.170 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -max 362.660 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -min -154.500 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -max 4075.690 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_input_delay -clock ring_clk -min 65.320 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_output_delay -clock ring_clk -max 3931.070 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -72.080 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4073.780 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_input_delay -clock ring_clk -min 63.700 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_output_delay -clock ring_clk -max 3932.660 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -70.130 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out

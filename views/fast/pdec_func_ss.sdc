@@ -52,50 +52,52 @@ set_false_path -hold -from $ring_registers -to [get_clocks clk]
 # clock arrival that the block's own constraints give that port at SS on the
 # eco layout, which is the reference register's late arrival for setup and its
 # early arrival for hold, less the clock path that it shares with the port's register.
-# clk reaches its registers 256.036 ps after the edge at its port, the mean at SS of the eco layout
-# ring_clk reaches its registers 120.759 ps after the edge at its port, the mean at SS of the eco layout
+# clk reaches its registers 240.597 ps after the edge at its port, the mean at SS of the eco layout
+# ring_clk reaches its registers 117.690 ps after the edge at its port, the mean at SS of the eco layout
 
 # pass-through bus
-set_input_delay -clock clk -max 701.280 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay -clock clk -min 235.790 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay -clock clk -max 165.350 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay -clock clk -min -252.430 [get_ports {pt_out_data[*] pt_out_valid}]
+set_input_delay -clock clk -max 684.670 [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay -clock clk -min 221.520 [get_ports {pt_in_data[*] pt_in_valid}]
+set_output_delay -clock clk -max 191.000 [get_ports {pt_out_data[0] pt_out_data[1] pt_out_data[2] pt_out_data[3] pt_out_data[4] pt_out_data[5] pt_out_data[6] pt_out_data[7] pt_out_data[8] pt_out_data[9] pt_out_data[10] pt_out_data[11] pt_out_data[12] pt_out_data[13] pt_out_data[14] pt_out_data[15] pt_out_data[16] pt_out_data[17] pt_out_data[18] pt_out_data[19] pt_out_data[20] pt_out_data[21] pt_out_data[22] pt_out_data[23] pt_out_data[24] pt_out_data[25] pt_out_data[26] pt_out_data[27] pt_out_data[28] pt_out_data[29] pt_out_data[30] pt_out_data[31] pt_out_data[32] pt_out_data[33] pt_out_data[34] pt_out_data[35] pt_out_data[36] pt_out_data[37] pt_out_data[38] pt_out_data[39] pt_out_data[40] pt_out_data[41] pt_out_data[42] pt_out_data[43] pt_out_data[44] pt_out_data[45] pt_out_data[46] pt_out_data[47] pt_out_data[48] pt_out_data[49] pt_out_data[50] pt_out_data[51] pt_out_data[52] pt_out_data[53] pt_out_data[54] pt_out_data[55] pt_out_data[56] pt_out_data[57] pt_out_data[58] pt_out_data[59] pt_out_data[60] pt_out_data[61] pt_out_data[62] pt_out_data[63] pt_out_data[64] pt_out_data[65] pt_out_data[66] pt_out_data[67] pt_out_data[68] pt_out_data[69] pt_out_data[70] pt_out_data[71] pt_out_data[72] pt_out_data[73] pt_out_data[74] pt_out_data[75] pt_out_data[76] pt_out_data[77] pt_out_data[78] pt_out_data[79] pt_out_data[80] pt_out_data[81] pt_out_data[82] pt_out_data[83] pt_out_data[84] pt_out_data[85] pt_out_data[86] pt_out_data[87] pt_out_data[88] pt_out_data[89] pt_out_data[90] pt_out_data[91] pt_out_data[92] pt_out_data[93] pt_out_data[94] pt_out_data[95] pt_out_data[96] pt_out_data[97] pt_out_data[98] pt_out_data[99] pt_out_data[100] pt_out_data[101] pt_out_data[102] pt_out_data[103] pt_out_data[104] pt_out_data[105] pt_out_data[106] pt_out_data[107] pt_out_data[108] pt_out_data[109] pt_out_data[110] pt_out_data[111] pt_out_data[112] pt_out_data[113] pt_out_data[114] pt_out_data[115] pt_out_data[116] pt_out_data[117] pt_out_data[118] pt_out_data[119] pt_out_data[120] pt_out_data[121] pt_out_data[122] pt_out_data[123] pt_out_data[124] pt_out_data[125] pt_out_data[126] pt_out_data[127] pt_out_data[128] pt_out_data[129] pt_out_data[130] pt_out_data[131] pt_out_data[132] pt_out_data[133] pt_out_data[134] pt_out_data[135] pt_out_data[136] pt_out_data[137] pt_out_data[138] pt_out_data[139] pt_out_data[140] pt_out_data[141] pt_out_data[142] pt_out_data[143] pt_out_data[144] pt_out_data[145] pt_out_data[146] pt_out_data[147] pt_out_data[148] pt_out_data[149] pt_out_data[150] pt_out_data[151] pt_out_data[152] pt_out_data[153] pt_out_data[154] pt_out_data[155] pt_out_data[156] pt_out_data[157] pt_out_data[158] pt_out_data[159] pt_out_data[160] pt_out_data[161] pt_out_data[162] pt_out_data[163] pt_out_data[164] pt_out_data[165] pt_out_data[166] pt_out_data[167] pt_out_data[168] pt_out_data[169] pt_out_data[170] pt_out_data[171] pt_out_data[172] pt_out_data[173] pt_out_data[174] pt_out_data[175] pt_out_data[176] pt_out_data[177] pt_out_data[178] pt_out_data[179] pt_out_data[180] pt_out_data[181] pt_out_data[182] pt_out_data[183] pt_out_data[184] pt_out_data[185] pt_out_data[186] pt_out_data[187] pt_out_data[188] pt_out_data[189] pt_out_data[190] pt_out_data[191] pt_out_data[192] pt_out_data[193] pt_out_data[194] pt_out_data[195] pt_out_data[196] pt_out_data[197] pt_out_data[198] pt_out_data[199] pt_out_data[200] pt_out_data[201] pt_out_data[202] pt_out_data[203] pt_out_data[204] pt_out_data[205] pt_out_data[207] pt_out_data[208] pt_out_data[209] pt_out_data[210] pt_out_data[211] pt_out_data[212] pt_out_data[213] pt_out_data[216] pt_out_data[221] pt_out_data[222]}]
+set_output_delay -clock clk -max 183.490 [get_ports {pt_out_data[206] pt_out_data[214] pt_out_data[215] pt_out_data[217] pt_out_data[218] pt_out_data[219] pt_out_data[220] pt_out_data[223] pt_out_data[224] pt_out_data[225] pt_out_data[226] pt_out_data[227] pt_out_data[228] pt_out_data[229] pt_out_data[230] pt_out_data[231] pt_out_data[232] pt_out_data[233] pt_out_data[234] pt_out_data[235] pt_out_data[236] pt_out_data[237] pt_out_data[238] pt_out_data[239] pt_out_data[240] pt_out_data[241] pt_out_data[242] pt_out_data[243] pt_out_data[244] pt_out_data[245] pt_out_data[246] pt_out_data[247] pt_out_data[248] pt_out_data[249] pt_out_data[250] pt_out_data[251] pt_out_data[252] pt_out_data[253] pt_out_data[254] pt_out_data[255] pt_out_valid}]
+set_output_delay -clock clk -min -239.690 [get_ports {pt_out_data[206] pt_out_data[214] pt_out_data[215] pt_out_data[217] pt_out_data[218] pt_out_data[219] pt_out_data[220] pt_out_data[223] pt_out_data[224] pt_out_data[225] pt_out_data[226] pt_out_data[227] pt_out_data[228] pt_out_data[229] pt_out_data[230] pt_out_data[231] pt_out_data[232] pt_out_data[233] pt_out_data[234] pt_out_data[235] pt_out_data[236] pt_out_data[237] pt_out_data[238] pt_out_data[239] pt_out_data[240] pt_out_data[241] pt_out_data[242] pt_out_data[243] pt_out_data[244] pt_out_data[245] pt_out_data[246] pt_out_data[247] pt_out_data[248] pt_out_data[249] pt_out_data[250] pt_out_data[251] pt_out_data[252] pt_out_data[253] pt_out_data[254] pt_out_data[255] pt_out_valid}]
+set_output_delay -clock clk -min -247.190 [get_ports {pt_out_data[0] pt_out_data[1] pt_out_data[2] pt_out_data[3] pt_out_data[4] pt_out_data[5] pt_out_data[6] pt_out_data[7] pt_out_data[8] pt_out_data[9] pt_out_data[10] pt_out_data[11] pt_out_data[12] pt_out_data[13] pt_out_data[14] pt_out_data[15] pt_out_data[16] pt_out_data[17] pt_out_data[18] pt_out_data[19] pt_out_data[20] pt_out_data[21] pt_out_data[22] pt_out_data[23] pt_out_data[24] pt_out_data[25] pt_out_data[26] pt_out_data[27] pt_out_data[28] pt_out_data[29] pt_out_data[30] pt_out_data[31] pt_out_data[32] pt_out_data[33] pt_out_data[34] pt_out_data[35] pt_out_data[36] pt_out_data[37] pt_out_data[38] pt_out_data[39] pt_out_data[40] pt_out_data[41] pt_out_data[42] pt_out_data[43] pt_out_data[44] pt_out_data[45] pt_out_data[46] pt_out_data[47] pt_out_data[48] pt_out_data[49] pt_out_data[50] pt_out_data[51] pt_out_data[52] pt_out_data[53] pt_out_data[54] pt_out_data[55] pt_out_data[56] pt_out_data[57] pt_out_data[58] pt_out_data[59] pt_out_data[60] pt_out_data[61] pt_out_data[62] pt_out_data[63] pt_out_data[64] pt_out_data[65] pt_out_data[66] pt_out_data[67] pt_out_data[68] pt_out_data[69] pt_out_data[70] pt_out_data[71] pt_out_data[72] pt_out_data[73] pt_out_data[74] pt_out_data[75] pt_out_data[76] pt_out_data[77] pt_out_data[78] pt_out_data[79] pt_out_data[80] pt_out_data[81] pt_out_data[82] pt_out_data[83] pt_out_data[84] pt_out_data[85] pt_out_data[86] pt_out_data[87] pt_out_data[88] pt_out_data[89] pt_out_data[90] pt_out_data[91] pt_out_data[92] pt_out_data[93] pt_out_data[94] pt_out_data[95] pt_out_data[96] pt_out_data[97] pt_out_data[98] pt_out_data[99] pt_out_data[100] pt_out_data[101] pt_out_data[102] pt_out_data[103] pt_out_data[104] pt_out_data[105] pt_out_data[106] pt_out_data[107] pt_out_data[108] pt_out_data[109] pt_out_data[110] pt_out_data[111] pt_out_data[112] pt_out_data[113] pt_out_data[114] pt_out_data[115] pt_out_data[116] pt_out_data[117] pt_out_data[118] pt_out_data[119] pt_out_data[120] pt_out_data[121] pt_out_data[122] pt_out_data[123] pt_out_data[124] pt_out_data[125] pt_out_data[126] pt_out_data[127] pt_out_data[128] pt_out_data[129] pt_out_data[130] pt_out_data[131] pt_out_data[132] pt_out_data[133] pt_out_data[134] pt_out_data[135] pt_out_data[136] pt_out_data[137] pt_out_data[138] pt_out_data[139] pt_out_data[140] pt_out_data[141] pt_out_data[142] pt_out_data[143] pt_out_data[144] pt_out_data[145] pt_out_data[146] pt_out_data[147] pt_out_data[148] pt_out_data[149] pt_out_data[150] pt_out_data[151] pt_out_data[152] pt_out_data[153] pt_out_data[154] pt_out_data[155] pt_out_data[156] pt_out_data[157] pt_out_data[158] pt_out_data[159] pt_out_data[160] pt_out_data[161] pt_out_data[162] pt_out_data[163] pt_out_data[164] pt_out_data[165] pt_out_data[166] pt_out_data[167] pt_out_data[168] pt_out_data[169] pt_out_data[170] pt_out_data[171] pt_out_data[172] pt_out_data[173] pt_out_data[174] pt_out_data[175] pt_out_data[176] pt_out_data[177] pt_out_data[178] pt_out_data[179] pt_out_data[180] pt_out_data[181] pt_out_data[182] pt_out_data[183] pt_out_data[184] pt_out_data[185] pt_out_data[186] pt_out_data[187] pt_out_data[188] pt_out_data[189] pt_out_data[190] pt_out_data[191] pt_out_data[192] pt_out_data[193] pt_out_data[194] pt_out_data[195] pt_out_data[196] pt_out_data[197] pt_out_data[198] pt_out_data[199] pt_out_data[200] pt_out_data[201] pt_out_data[202] pt_out_data[203] pt_out_data[204] pt_out_data[205] pt_out_data[207] pt_out_data[208] pt_out_data[209] pt_out_data[210] pt_out_data[211] pt_out_data[212] pt_out_data[213] pt_out_data[216] pt_out_data[221] pt_out_data[222]}]
 
 # paging llrs
-set_input_delay -clock clk -max 651.280 [get_ports {llr_data[*] llr_valid llr_last}]
-set_input_delay -clock clk -min 235.790 [get_ports {llr_data[*] llr_valid llr_last}]
-set_output_delay -clock clk -max 126.050 [get_ports llr_ready]
-set_output_delay -clock clk -min -263.120 [get_ports llr_ready]
+set_input_delay -clock clk -max 634.670 [get_ports {llr_data[*] llr_valid llr_last}]
+set_input_delay -clock clk -min 221.520 [get_ports {llr_data[*] llr_valid llr_last}]
+set_output_delay -clock clk -max 133.490 [get_ports llr_ready]
+set_output_delay -clock clk -min -247.190 [get_ports llr_ready]
 
 # trs elements
-set_input_delay -clock clk -max 746.280 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_input_delay -clock clk -min 235.790 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
-set_output_delay -clock clk -max 221.050 [get_ports trs_ready]
-set_output_delay -clock clk -min -263.120 [get_ports trs_ready]
+set_input_delay -clock clk -max 729.670 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_input_delay -clock clk -min 221.520 [get_ports {trs_data[*] trs_valid trs_first trs_last}]
+set_output_delay -clock clk -max 236.000 [get_ports trs_ready]
+set_output_delay -clock clk -min -247.190 [get_ports trs_ready]
 
 # sequencer
-set_input_delay -clock clk -max 746.280 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_input_delay -clock clk -min 235.790 [get_ports {seq_start seq_lift[*] seq_restore}]
-set_output_delay -clock clk -max 221.050 [get_ports seq_ready]
-set_output_delay -clock clk -min -263.120 [get_ports seq_ready]
+set_input_delay -clock clk -max 729.670 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_input_delay -clock clk -min 221.520 [get_ports {seq_start seq_lift[*] seq_restore}]
+set_output_delay -clock clk -max 236.000 [get_ports seq_ready]
+set_output_delay -clock clk -min -247.190 [get_ports seq_ready]
 
 # decoded words
-set_input_delay -clock clk -max 786.280 [get_ports dec_ready]
-set_input_delay -clock clk -min 235.790 [get_ports dec_ready]
-set_output_delay -clock clk -max 261.050 [get_ports {dec_last dec_pass dec_valid}]
-set_output_delay -clock clk -max 241.810 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
-set_output_delay -clock clk -min -243.880 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
-set_output_delay -clock clk -min -263.120 [get_ports {dec_last dec_pass dec_valid}]
+set_input_delay -clock clk -max 769.670 [get_ports dec_ready]
+set_input_delay -clock clk -min 221.520 [get_ports dec_ready]
+set_output_delay -clock clk -max 276.000 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
+set_output_delay -clock clk -max 268.490 [get_ports {dec_last dec_pass dec_valid}]
+set_output_delay -clock clk -min -239.690 [get_ports {dec_last dec_pass dec_valid}]
+set_output_delay -clock clk -min -247.190 [get_ports {dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4] dec_data[5] dec_data[6] dec_data[7] dec_data[8] dec_data[9] dec_data[10] dec_data[11] dec_data[12] dec_data[13] dec_data[14] dec_data[15] dec_data[16] dec_data[17] dec_data[18] dec_data[19] dec_data[20] dec_data[21] dec_data[22] dec_data[23] dec_data[24] dec_data[25] dec_data[26] dec_data[27] dec_data[28] dec_data[29] dec_data[30] dec_data[31]}]
 
 # corrections
-set_output_delay -clock clk -max 261.050 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
-set_output_delay -clock clk -min -263.120 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -max 276.000 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
+set_output_delay -clock clk -min -247.190 [get_ports {corr_freq[*] corr_time[*] corr_valid}]
 
 # register ring
-set_input_delay -clock ring_clk -max 4130.250 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_input_delay -clock ring_clk -min 111.320 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
-set_output_delay -clock ring_clk -max 3881.700 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
-set_output_delay -clock ring_clk -min -123.270 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_input_delay -clock ring_clk -max 4127.400 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_input_delay -clock ring_clk -min 108.930 [get_ports {ring_in_data[*] ring_in_valid ring_out_ready}]
+set_output_delay -clock ring_clk -max 3884.040 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
+set_output_delay -clock ring_clk -min -120.370 [get_ports {ring_in_ready ring_out_data[*] ring_out_valid}]
 
 # scan chains
 # The chains shift only in shift mode. Here scan_in is ignored behind scan_en and scan_out
