@@ -7,6 +7,9 @@ module decode_window_monitor (
   input logic       dec_valid,
   input logic       dec_ready,
   input logic       dec_last,
+  input logic       seq_start,
+  input logic       seq_ready,
+  input logic       seq_restore,
   input logic [5:0] lift
 );
 
@@ -16,6 +19,9 @@ module decode_window_monitor (
   bit     lift_known = 1'b0;
   int     load_lift = 0;
   int     beats = 0;
+  bit     cut = 1'b0;
+  bit     cutting;
+  bit     was_loading;
   longint idle_cycles = 0;
   longint blocks [64];
   longint block_cycles [64];
@@ -28,18 +34,26 @@ module decode_window_monitor (
 
   // The loader holds the lifting size from the first beat on, so it is read
   // one cycle later, before the second beat can come.
+  // A start with restore drops, in the next cycle, a codeword that was loading
+  // before it and did not end with it, together with a beat taken in that cycle.
   always @(posedge clk) begin
     if (rst === 1'b1) begin
       in_block = 1'b0;
       loading = 1'b0;
+      cut = 1'b0;
     end else begin
+      cutting = cut;
+      cut = 1'b0;
+      if (cutting)
+        loading = 1'b0;
       if (loading && !lift_known) begin
         load_lift = int'(lift);
         lift_known = 1'b1;
       end
       if (in_block && dec_valid === 1'b1 && dec_ready === 1'b1 && dec_last === 1'b1)
         in_block = 1'b0;
-      if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
+      was_loading = loading;
+      if (llr_valid === 1'b1 && llr_ready === 1'b1 && !cutting) begin
         if (!loading) begin
           loading = 1'b1;
           lift_known = 1'b0;
@@ -53,6 +67,8 @@ module decode_window_monitor (
           blocks[block_lift]++;
         end
       end
+      if (seq_start === 1'b1 && seq_ready === 1'b1 && seq_restore === 1'b1)
+        cut = was_loading && loading;
     end
   end
 
@@ -317,7 +333,8 @@ endmodule
 
 bind pdec decode_window_monitor decode_window (
   .clk(clk), .rst(rst), .llr_valid(llr_valid), .llr_ready(llr_ready),
-  .dec_valid(dec_valid), .dec_ready(dec_ready), .dec_last(dec_last), .lift(dec_lift));
+  .dec_valid(dec_valid), .dec_ready(dec_ready), .dec_last(dec_last), .seq_start(seq_start), .seq_ready(seq_ready),
+  .seq_restore(seq_restore), .lift(dec_lift));
 bind pdec_lane stopped_clock_monitor #(.GATE("main")) main_clock_monitor (.clk(clk), .rst(rst), .gated_clk(main_clk));
 bind pdec_lane stopped_clock_monitor #(.GATE("push")) push_clock_monitor (.clk(clk), .rst(rst), .gated_clk(push_clk));
 bind pdec_lane stopped_clock_monitor #(.GATE("final")) final_clock_monitor (.clk(clk), .rst(rst), .gated_clk(final_clk));
