@@ -249,8 +249,8 @@ No RTL change was made for the grade, so no RTL review followed.
      - medium
      - The settling time of every stage pair is measured on each grade's layout
        and held to half the period.
-     - ``make sync-settling``: 523 to 587 ps on clk at 800 ps (be-22), 609 to 710
-       ps at 941 ps (be-21), both in so-20; ring stages about 9.7 ns
+     - ``make sync-settling``: 557 to 604 ps on clk at 800 ps (be-24), 681 to 763
+       ps at 941 ps (be-23), both in so-22; ring stages 9.7 to 9.8 ns
    * - DR-23
      - The trial's clock-skew class (capture clocks 15 to 27 ps early net of the
        derate) is inside the tree's 30 ps bound, so a skew step has no setting

@@ -32,7 +32,7 @@ rows (0.27 um) and the width to whole sites (0.054 um).
 The outline is frozen at the core it was first sized to (``frozen_core`` in the
 settings), so the abstract stays the same when the netlist changes. The
 floorplan reports the core that the cells ask for and uses the frozen one. For
-the 1.0625 GHz layout of release 2.1 (be-21):
+the 1.0625 GHz layout of release 2.2 (be-23):
 
 .. list-table::
    :header-rows: 1
@@ -42,17 +42,17 @@ the 1.0625 GHz layout of release 2.1 (be-21):
    * - Macros
      - 6,306.9 um2 (4 x 8.36 x 28.0, 3 x 33.25 x 46.8, 1 x 16.72 x 42.0)
    * - Cells of the scan netlist
-     - 8,090.3 um2 (12,345 flops)
+     - 8,079.1 um2 (12,345 flops)
    * - Taps
      - 100.8 um2 (about 3,456 cells)
    * - Core that the cells ask for
-     - 202.284 x 155.790 um
+     - 202.500 x 155.520 um
    * - Core, frozen
      - 203.688 x 156.600 um (31,897.5 um2)
    * - Die
      - 208.008 x 160.920 um
 
-The frozen core is filled to 45.8% at the floorplan (so-20), within the point
+The frozen core is filled to 45.8% at the floorplan (so-22), within the point
 that the checks allow.
 
 The core sits 2.16 um (eight rows) inside the die on every side. The margin
@@ -419,7 +419,7 @@ registers of a constant that only the scan path sees: structure (no loop,
 constant output or unread input, since open outputs make no net), clocks (they
 are sinks of the tree near the mean arrival), crossings (a tie is no foreign
 signal) and equiv and rtl (their outputs reach no port in functional mode)
-all pass on the layouts of release 2.1 (so-20). The cost is 53 sinks on the trees.
+all pass on the layouts of release 2.2 (so-22). The cost is 53 sinks on the trees.
 
 Spares and their tie nets carry the dont-touch mark, which keeps them out of
 every repair and resizing. The registers lose the mark only while a step must
@@ -580,7 +580,7 @@ the chains do not change with the grade.
 
 The grade's first layout (be-20, release 2.0) met these targets with the flow's
 settings as they stand, so ``flow/grade_fast.tcl`` holds no setting and no macro
-or band moved. Its layout of release 2.1 (be-22) met them the same way: repair
-after placement left +24.3 ps, after the tree +0.3 ps and on the global routes
-+32.4 ps by the router's timer, and sign-off's setup at SS is +36.3 ps with hold
-+7.8 ps and 1,607 hold cells (so-20). The drop came to 0.54% at 51.7 mW (so-20).
+or band moved. Its layout of release 2.2 (be-24) met them the same way: repair
+after placement left +9.4 ps, after the tree -1.8 ps and on the global routes
++13.1 ps by the router's timer, with 1,405 hold cells, and sign-off's setup at SS
+is +13.2 ps with hold +7.2 ps (so-22). The drop came to 0.54% at 51.3 mW (so-22).

@@ -78,29 +78,29 @@ where they differ.
      - ``views/pdec_*.lib``, ``views/pdec_*_*.sdc``
      - ``views/fast/pdec_*.lib``, ``views/fast/pdec_*_*.sdc``
    * - Mean arrival of ``clk``, SS / FF
-     - 257.9 / 159.8 ps (so-20)
-     - 256.8 / 159.4 ps (so-20)
+     - 248.2 / 151.0 ps (so-22)
+     - 242.1 / 152.9 ps (so-22)
    * - Mean arrival of ``ring_clk``, SS / FF
-     - 110.3 / 65.6 ps (so-20)
-     - 122.3 / 71.2 ps (so-20)
+     - 121.2 / 70.9 ps (so-22)
+     - 116.8 / 68.4 ps (so-22)
    * - Input delays of ``clk`` count from, SS (setup / hold)
-     - 277.8 / 237.6 ps
-     - 276.3 / 235.8 ps
+     - 268.6 / 227.0 ps (be-23)
+     - 259.7 / 221.5 ps (be-24)
    * - Output delays of ``clk`` count from, SS (setup / hold)
-     - 250.3 to 269.8 / 245.6 to 265.1 ps
-     - 248.9 to 268.2 / 243.9 to 263.1 ps
+     - 238.9 to 246.4 / 249.2 to 256.7 ps (be-23)
+     - 234.0 to 241.5 / 239.7 to 247.2 ps (be-24)
    * - Clock skew, port registers from the mean, SS
-     - 39.7 ps, 21.2 ps (so-20)
-     - 30.7 ps, 17.6 ps (so-20)
+     - 39.3 ps, 23.4 ps (so-22)
+     - 26.1 ps, 15.0 ps (so-22)
    * - Power at the bench workload, sign-off
-     - 46.2 mW (so-20)
-     - 51.7 mW (so-20)
+     - 46.4 mW (so-22)
+     - 51.3 mW (so-22)
    * - Power, idle with both clocks running
-     - 22.0 mW (so-20; 5.0 mW without the specification's macro figures)
-     - 23.0 mW (so-20; 6.0 mW without the specification's macro figures)
+     - 22.3 mW (so-22; 5.3 mW without the specification's macro figures)
+     - 22.9 mW (so-22; 5.9 mW without the specification's macro figures)
    * - Static drop inside the block, ``VDD``
-     - 0.49% (so-20)
-     - 0.54% (so-20), so 1.46% of the supply is left to the top
+     - 0.49% (so-22)
+     - 0.54% (so-22), so 1.46% of the supply is left to the top
    * - Scan chains
      - 8 x 1,483 or 1,484 flops on ``clk``, 531 on ``ring_clk``
      - the same lengths, ends and inversions
@@ -110,7 +110,7 @@ where they differ.
 
 The arrivals and the skew are those of sign-off's clock check. The hand-off
 constraint files write in the means that ``make views`` measured on the same
-layouts, which lie within 1.6 ps of them (Clocks). The input and output delays
+layouts, which lie within 2.0 ps of them (Clocks). The input and output delays
 are those of the hand-off files. At 800 ps the top must keep the jitter and
 skew at the block's clock pins within the same 28 ps of setup and 8 ps of hold
 uncertainty. The internal share of each port path at 800 ps is given in the
@@ -242,21 +242,21 @@ Clocks
    * - ``clk``
      - 941 ps
      - 10 ns
-     - 257.7 ps
-     - 159.3 ps
+     - 247.8 ps
+     - 150.2 ps
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 111.0 ps
-     - 65.8 ps
+     - 122.3 ps
+     - 71.2 ps
 
 The mean arrival is the insertion delay from the clock pin to the block's
 registers, the midpoint of early and late arrival averaged over every register.
 The figures are those that the hand-off constraint files of the 1.0625 GHz grade
-write in, measured on layout be-21 with its extracted parasitics in one session
-for each corner when the views were written (run so-20). In the 1.25 GHz grade's
-files (be-22) they are 256.0 and 158.0 ps for ``clk`` and 120.8 and 70.5 ps for
-``ring_clk``. Sign-off's clock check of so-20 gave means within 1.6 ps of these,
+write in, measured on layout be-23 with its extracted parasitics in one session
+for each corner when the views were written (run so-22). In the 1.25 GHz grade's
+files (be-24) they are 240.6 and 150.9 ps for ``clk`` and 117.7 and 68.7 ps for
+``ring_clk``. Sign-off's clock check of so-22 gave means within 2.0 ps of these,
 with the clock skew and the spread of the port registers given under Speed
 grades. The APP and message macros are clocked ahead of the registers (floorplan
 reference, Clock tree), which no port path sees.
@@ -322,11 +322,11 @@ A top must therefore derate the models' delay arcs as it derates its own cells
 (the hand-off constraint files do so with the block's ``set_timing_derate``
 lines, which apply to every cell of the top, the models included) and must not
 put a check derate on their setup and hold arcs. Left out, the 5% is missing at
-the outputs: in run so-20, in mode func at SS, the worst output slack of the
-1.0625 GHz grade's model is 101.16 ps for setup and 92.19 ps for hold with the
-derate on its arcs, against 128.96 and 110.45 ps without, while the input slacks
-do not move (``make views-check``). In the 1.25 GHz grade's model they are 59.00
-and 79.82 ps with the derate and 82.07 and 97.99 ps without.
+the outputs: in run so-22, in mode func at SS, the worst output slack of the
+1.0625 GHz grade's model is 107.69 ps for setup and 85.20 ps for hold with the
+derate on its arcs, against 134.73 and 103.37 ps without, while the input slacks
+do not move (``make views-check``). In the 1.25 GHz grade's model they are 51.41
+and 71.55 ps with the derate and 74.23 and 88.55 ps without.
 
 ``ring_clk`` is asynchronous to ``clk``, and the top need not hold any phase
 relation between them. Every path between the two domains ends in a synchronizer or in a held
@@ -392,8 +392,9 @@ chain with an odd number of flops shows its input inverted at ``scan_out``. The
 chains are stitched by location after placement and again in clock-leaf order
 after the clock tree, with their ends and lengths kept, so their order and
 lengths can change when the layout is rebuilt. The lengths below are those of
-the layouts of release 2.1 (so-20), the same in both grades, with the 44 spare
-registers on ``clk`` and nine on ``ring_clk`` among the flops. Release 2.1 has 375
+the layouts of release 2.2 (so-22), the same in both grades and as in release
+2.1, with the 44 spare registers on ``clk`` and nine on ``ring_clk`` among the
+flops. Release 2.1 has 375
 registers on ``clk`` fewer than release 2.0 (the 352 read signs of the lane queues
 among them), so each core chain is 46 to 48 flops shorter, and
 chains 0, 1, 4 and 6 now show their input inverted at ``scan_out`` and chain 7 no
@@ -486,7 +487,7 @@ from the cell rails through M5 and M6 straps at 2.7 um and M7 and M8 straps at
 
 The static drop of each rail is limited to 2% of the supply. Sign-off's
 analysis, which feeds every M9 strap along its length, gave 0.49% inside the
-block on ``VDD`` at the workload's power in run so-20 (1.0625 GHz grade, 0.47% in
+block on ``VDD`` at the workload's power in run so-22 (1.0625 GHz grade, 0.47% in
 releases 1.1 to 1.4 and 0.85% in 1.0.1). The drop of the top's grid up to the
 straps adds to it, so 1.51% of the supply is left to the top. The 1.25 GHz
 grade's figures are given under Speed grades.
@@ -501,41 +502,41 @@ Power
      - Power
      - Run
    * - Whole block at the bench workload, sign-off
-     - 46.2 mW
-     - so-20
+     - 46.4 mW
+     - so-22
    * - Logic, clock tree and registers
-     - 16.7 mW
-     - so-20
+     - 16.9 mW
+     - so-22
    * - Eight SRAM macros, internal power of their typical views (clock pins 11.4 mW)
      - 12.5 mW
-     - so-20
+     - so-22
    * - Eight SRAM macros, specification's figures
      - 17 mW (1.5 mW for each APP macro, 3.0 mW for each message macro,
        2.0 mW for the reference macro)
      - limits
    * - Whole block idle, both clocks running, no traffic
-     - 22.0 mW (5.0 mW without the specification's macro figures)
-     - so-20, ``make power-idle``
+     - 22.3 mW (5.3 mW without the specification's macro figures)
+     - so-22, ``make power-idle``
    * - Energy of the bench workload (36,461 ns)
-     - 1,684 nJ
-     - so-20
+     - 1,692 nJ
+     - so-22
 
 The table gives the 1.0625 GHz grade, and the 1.25 GHz grade's totals are given
 under Speed grades. The APP and message macros are clocked only in the cycles of
 their accesses. Their views charge each clock edge, so the block's power follows
 its traffic: at the workload the APP macros are read in 59% and written in 30% of
-the cycles and the message macros accessed in 11.5% (macro clock check of so-20),
+the cycles and the message macros accessed in 11.5% (macro clock check of so-22),
 and an idle block clocks none of them. The power record gives the split by unit,
 kind and clock group.
 
 Sign-off adds the specification's figure of each macro to the internal power
-that its typical view gives on the workload, so its 46.2 mW counts the macros at
+that its typical view gives on the workload, so its 46.4 mW counts the macros at
 29.5 mW, both figures together. The static drop of 0.49% was computed at that
-power. The top should plan its supply and its grid with 46.2 mW for a block that
-decodes and resyncs back to back, as the workload does, and with 22.0 mW for a
+power. The top should plan its supply and its grid with 46.4 mW for a block that
+decodes and resyncs back to back, as the workload does, and with 22.3 mW for a
 block that idles with its clocks running between paging occasions, or with the
 1.25 GHz grade's figures under Speed grades. Both cover either reading of the
-macros. Taking the macros at the specification's 17 mW alone gives 33.7 mW at the
+macros. Taking the macros at the specification's 17 mW alone gives 33.9 mW at the
 workload, and the fake macros' views are no better a guide to their real power
 than the specification. The placement stage checks
 the grid with the 17 mW alone. The workload runs back-to-back codewords at

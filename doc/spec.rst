@@ -736,13 +736,13 @@ one core period less the first stage's clock-to-output, the second stage's setup
 and any skew or delay between them, so the settling time is the figure that the
 grade changes. ``make sync-settling`` measures it as the setup slack of every
 stage pair at SS on the routed layout with sign-off's parasitics. On ``clk`` a
-stage pair has 523 to 587 ps at 800 ps and 609 to 710 ps at 941 ps on the
-layouts of release 2.1 (be-22 and be-21, measured in so-20; sign-off record,
-so-20). The check holds every stage pair to at least half
+stage pair has 557 to 604 ps at 800 ps and 681 to 763 ps at 941 ps on the
+layouts of release 2.2 (be-24 and be-23, measured in so-22; sign-off record,
+so-22). The check holds every stage pair to at least half
 the period (400 ps at 800 ps). The kit gives no metastability constant, so no
 failure rate can be derived, and the floor is a bound of the plan rather than a
 failure rate. The ring's two-stage synchronizers run at 10 ns in both grades, with
-about 9.7 ns for each stage pair. A word held for a qualified crossing is bounded
+9.7 to 9.8 ns for each stage pair. A word held for a qualified crossing is bounded
 to one core period (800 ps) from its register to the taking register, while its
 qualifier needs at least two periods of the taking clock to pass that domain's
 synchronizer.
