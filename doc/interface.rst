@@ -282,7 +282,8 @@ is still recovering from another, they can rise as few as 38 cycles after
 word has been taken, below Z = 16 for ceil(16/Z) - 1 cycles after each beat, and in
 the second to fourth cycles after a start that drops a partly loaded codeword
 (Sequencer). In the cycle after such a start it is high, even inside the gap after
-a beat, so that a beat waiting there is dropped with the codeword.
+a beat, so that a beat waiting there is dropped with the codeword. The drop ends
+the gap after the dropped codeword's beats.
 
 ``trs_ready`` is also low from a taken start until the cycle after its snapshot has
 landed, or the second cycle after it with ``seq_restore`` at 1, or later while the

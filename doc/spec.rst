@@ -279,7 +279,8 @@ and lanes at or beyond Z are zero. Columns 0 and 1 are written as zero words.
 Because the APP macros take one write a cycle, ``llr_ready`` drops while completed
 column words wait for the write port. Below Z = 16 a beat can complete several
 columns, and the loader takes at most Z LLRs a cycle, so ``llr_ready`` is low for
-ceil(16/Z) - 1 cycles after each beat. At Z = 16 and above it does not drop within
+ceil(16/Z) - 1 cycles after each beat, unless a restoring start's drop ends the gap
+(interface specification, Ready rules). At Z = 16 and above it does not drop within
 a codeword. ``llr_last`` is expected on the last beat of the codeword. A
 mismatch sets the length error flag, and the codeword is decoded with the beats
 counted from Z (the loader ignores ``llr_last`` for framing). A start with
