@@ -169,3 +169,31 @@ drc21-fast-14,acd46cd,signoff-drc,,,,,0,,
 drc21-fast-5,acd46cd,signoff-drc,,,,,0,,
 ci-15,acd46cd,ci,,,,,,,
 ci-16,8007652,ci,,,,,,,
+be-23,e01e3b8,layout,85.1,0,7.4,0,,,
+be-24,e01e3b8,layout,14.1,0,7.0,0,,,
+so-22,dddbca9,signoff,97.9,0,5.4,0,0,8617.5,54931
+so-22-fast,dddbca9,signoff,13.2,0,7.2,0,0,8821.2,57475
+so-23,5398229,signoff,97.9,0,5.4,0,0,8617.5,54931
+so-23-fast,5398229,signoff,13.2,0,7.2,0,0,8821.2,57475
+drc22-base-23,5398229,signoff-drc,,,,,0,,
+drc22-base-1,5398229,signoff-drc,,,,,0,,
+drc22-base-2,5398229,signoff-drc,,,,,0,,
+drc22-base-14,5398229,signoff-drc,,,,,0,,
+drc22-base-8,5398229,signoff-drc,,,,,0,,
+drc22-base-17,5398229,signoff-drc,,,,,0,,
+drc22-base-19,5398229,signoff-drc,,,,,0,,
+drc22-base-28,5398229,signoff-drc,,,,,0,,
+drc22-base-9,5398229,signoff-drc,,,,,0,,
+drc22-base-11,5398229,signoff-drc,,,,,0,,
+drc22-base-7,5398229,signoff-drc,,,,,0,,
+drc22-fast-8,5398229,signoff-drc,,,,,0,,
+drc22-fast-19,5398229,signoff-drc,,,,,0,,
+drc22-fast-23,5398229,signoff-drc,,,,,0,,
+drc22-fast-9,5398229,signoff-drc,,,,,0,,
+drc22-fast-24,5398229,signoff-drc,,,,,0,,
+drc22-fast-10,5398229,signoff-drc,,,,,0,,
+drc22-fast-2,5398229,signoff-drc,,,,,0,,
+drc22-fast-28,5398229,signoff-drc,,,,,0,,
+drc22-fast-17,5398229,signoff-drc,,,,,0,,
+drc22-fast-15,5398229,signoff-drc,,,,,0,,
+ci-17,5e54777,ci,,,,,,,
