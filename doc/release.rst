@@ -1,6 +1,116 @@
 Eudialyte-PDEC releases
 =======================
 
+Release 2.2
+-----------
+
+Release 2.2 mends one defect of the RTL of 2.1 and lays out both speed grades
+anew from the mended RTL. The outline, pins, macros and spare cells stay, and the
+abstract of each grade is 2.1's byte for byte, so the top takes either grade as a
+drop-in. Liberty, SDC, netlist, parasitics and GDS are new.
+
+- Restoring start in a beat gap. Below Z = 16 ``llr_ready`` is low after each
+  beat. In 2.1 a start with ``seq_restore`` at 1 taken in such a gap dropped the
+  loading codeword, but the beat that the source held at the port was taken after
+  the drop as the first beat of a new codeword, so every later codeword was framed
+  one beat off until the next restoring start or a core reset. ``llr_ready`` is
+  now high in the cycle after such a start whatever the gap, and the beat taken
+  there is dropped with the codeword (interface specification, Sequencer and
+  Ready rules). No other rule of the drop changed.
+- Testbench. The ``config_hold`` run holds a restoring start in every cycle of a
+  beat gap at Z = 2, 4 and 7, each followed by a whole codeword that must come
+  out as its own (``start_held_beat``); it fails on the RTL of 2.1. The held
+  state check follows the drop of a restoring start.
+
+Sign-off
+~~~~~~~~
+
+``make signoff THREADS=7 SIGNOFF_ARGS=--record`` at dddbca9 (so-22) renewed the
+record of both grades: SIGNOFF PASS for each, 29 checks passed, with every own
+step passed but the held state check, which failed on its own framing and passed
+once mended (release 2.2 run record). ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of the release commit 5398229, with empty
+build and home folders (so-23), gave SIGNOFF PASS for each grade under the release
+bars, 30 checks passed, with every own step passed; its layouts are so-22's byte
+for byte.
+
+Figures of release 2.2 (so-22) against release 2.1 (so-20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1, 941 ps
+     - 2.2, 941 ps
+     - 2.1, 800 ps
+     - 2.2, 800 ps
+   * - Setup, func, SS
+     - +93.5 ps
+     - +97.9 ps
+     - +36.3 ps
+     - +13.2 ps
+   * - Hold, worst
+     - +7.2 ps
+     - +5.4 ps
+     - +7.8 ps
+     - +7.2 ps
+   * - Power at the bench workload (estimate)
+     - 46.2 mW
+     - 46.4 mW
+     - 51.7 mW
+     - 51.3 mW
+   * - Idle power (estimate)
+     - 22.0 mW
+     - 22.3 mW
+     - 23.0 mW
+     - 22.9 mW
+   * - Static drop
+     - 0.49%
+     - 0.49%
+     - 0.54%
+     - 0.54%
+   * - Placed cells; cell area
+     - 55,428; 8,659.4 um2
+     - 54,931; 8,617.5 um2
+     - 56,934; 8,814.5 um2
+     - 57,475; 8,821.2 um2
+   * - Hold cells
+     - 1,439
+     - 972
+     - 1,607
+     - 1,405
+   * - Codeword, Z = 32, ten iterations
+     - 6,437 cycles
+     - 6,437 cycles
+     - 6,437 cycles
+     - 6,437 cycles
+   * - Coverage; mutants caught
+     - 100%, 99.8%; 28 of 30, 18 of 20
+     - the same
+     - the same
+     - the same
+
+What each item of the release rests on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Test or run
+   * - A restoring start drops the beat held in a beat gap with the codeword
+     - ``config_hold`` run (``start_held_beat``, 15 starts at Z = 2, 4 and 7);
+       fails on 2.1's RTL at 941 and 800 ps
+   * - The drop's other rules unchanged
+     - ``config_hold`` (``stop_codeword``, ``start_codeword``) and ``abandon``
+       runs; the bench's ready monitor (``llr_ready`` high in the cycle after a
+       dropping start, low in the second to fourth)
+   * - Both grades laid out from the mended RTL, outline and pins kept
+     - be-23 and be-24; LEF byte for byte 2.1's; so-22 and so-23
+   * - DRC windows of both grades' GDS, at least 250 of 357
+     - 258 (1.0625 GHz, eleven draws) and 253 (1.25 GHz, ten
+       draws) of 357, all clean, with so-23's default draw (release 2.2 run
+       record)
+
 Release 2.1
 -----------
 

@@ -11,15 +11,19 @@ grades from one RTL and one flow: `clk` at 941 ps (1.0625 GHz), as released sinc
 1.1, and at 800 ps (1.25 GHz), new in release 2.0. Both grades have the same
 outline, pins and abstract, so the top takes either as a drop-in.
 
-The 1.25 GHz grade's routed layout (be-22, the layout that so-20 and so-21 judged;
+The 1.25 GHz grade's routed layout (be-24, the layout that so-22 and so-23 judged;
 spare groups framed):
 
 ![layout of the 1.25 GHz grade](doc/layout_fast.png)
 
 ## Status
 
-Release 2.1 is the current release of both grades, with the outline, pins and
+Release 2.2 is the current release of both grades, with the outline, pins and
 abstract of release 2.0.
+
+- A start with `seq_restore` at 1 that drops a loading codeword also drops the
+  beat that the source holds at the port in the gap after a beat below Z = 16:
+  `llr_ready` is high in the cycle after the start whatever the gap.
 
 - The decoder accepts a codeword after any iteration, the last allowed one
   included, when the syndrome of the hard decisions that the iteration ends with
@@ -36,36 +40,36 @@ abstract of release 2.0.
 The release notes (doc/release.rst) say what each release changed.
 
 **Both grades are signed off.** `make signoff SIGNOFF_ARGS=--release` in a clean
-clone of the release commit bda1633, with an empty build folder and an empty home
+clone of the release commit 5398229, with an empty build folder and an empty home
 folder, built both grades from the RTL and gave SIGNOFF PASS for each under the
-release bars, with every own check passed (run so-21). The record run so-20 renewed
+release bars, with every own check passed (run so-23). The record run so-22 renewed
 runs/signoff.csv. The 1.25 GHz grade's bench, gate-level, coverage and mutant
 checks run at 800 ps with every run passing.
 
-Targets, with the runs that made each figure (so-20, release 2.1's record run;
-both grades' figures equal in so-21):
+Targets, with the runs that made each figure (so-22, release 2.2's record run;
+both grades' figures equal in so-23):
 
-| Target | Specification | 1.0625 GHz grade (so-20) | 1.25 GHz grade (so-20) |
+| Target | Specification | 1.0625 GHz grade (so-22) | 1.25 GHz grade (so-22) |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, func | the grade's period with OCV, non-negative | +93.5 ps at 941 ps | +36.3 ps at 800 ps |
-| Setup, shift mode, SS | 10 ns | +404.3 ps | +281.6 ps |
-| Hold, every mode and corner | non-negative | +7.2 ps (FF) | +7.8 ps (FF) |
-| Clock skew / port registers from the mean | sign-off's bars | 39.7 ps / 21.2 ps | 30.7 ps / 17.6 ps |
-| Port paths, every interface | budgets of the interface, absolute | met, worst +93.0 ps (`trs_last`) | met, worst +36.2 ps (`trs_first`) |
+| Setup, SS 0.63 V 100 C, func | the grade's period with OCV, non-negative | +97.9 ps at 941 ps | +13.2 ps at 800 ps |
+| Setup, shift mode, SS | 10 ns | +373.1 ps | +328.2 ps |
+| Hold, every mode and corner | non-negative | +5.4 ps (FF) | +7.2 ps (FF) |
+| Clock skew / port registers from the mean | sign-off's bars | 39.3 ps / 23.4 ps | 26.1 ps / 15.0 ps |
+| Port paths, every interface | budgets of the interface, absolute | met, worst +115.0 ps (`dec_ready`) | met, worst +12.3 ps (`trs_first`) |
 | Codeword at Z = 32, ten iterations, from the first LLR beat to the last word taken with `dec_ready` high | at most 6,500 cycles | 6,437 cycles (6.06 us) | 6,437 cycles (5.15 us) |
 | Correction after a burst's last element | at most 400 cycles | 48 cycles | 48 cycles |
 | Pass-through latency | exactly 2 cycles | 2 cycles | 2 cycles |
 | Outline, pins | die at most 33,473 um2 | 208.008 x 160.920 um | the same, LEF byte for byte |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M9 pins | the same |
 | Static IR drop | at most 2% per rail | 0.49% (estimate) | 0.54% (estimate) |
-| SLVT share | at most 32% of cells | 5.6% | 8.6% |
+| SLVT share | at most 32% of cells | 6.2% | 7.9% |
 | Router violations, DRC, LVS | none, kit deck | 0, pass | 0, pass |
-| DRC windows read | at least 250 of 357 | 253 (ten draws, all clean) | 252 (eleven draws, all clean; maps in runs/release21.rst) |
-| Placed cells, spares included | at most 58,463 | 55,428, all 713 spares free | 56,934, all 713 spares free |
-| Cell area | recorded | 8,659.4 um2 | 8,814.5 um2 |
-| Hold cells | at most 1.2's 2,014 | 1,439 | 1,607 |
-| Power, workload | 48.5 mW (1.0625 GHz), 57.0 mW (1.25 GHz) | 46.2 mW (estimate) | 51.7 mW (estimate) |
-| Power, idle | recorded | 22.0 mW (estimate) | 23.0 mW (estimate) |
+| DRC windows read | at least 250 of 357 | 258 (eleven draws, all clean) | 253 (ten draws, all clean; maps in runs/release22.rst) |
+| Placed cells, spares included | at most 58,463 | 54,931, all 713 spares free | 57,475, all 713 spares free |
+| Cell area | recorded | 8,617.5 um2 | 8,821.2 um2 |
+| Hold cells | at most 1.2's 2,014 | 972 | 1,405 |
+| Power, workload | 48.5 mW (1.0625 GHz), 57.0 mW (1.25 GHz) | 46.4 mW (estimate) | 51.3 mW (estimate) |
+| Power, idle | recorded | 22.3 mW (estimate) | 22.9 mW (estimate) |
 | Coverage, mutants | sign-off's bars | 100% lines, 99.8% branches; 28 of 30, 18 of 20 | the same |
 | Bench, twelve runs | all pass | 12 of 12 | 12 of 12 |
 
@@ -73,6 +77,13 @@ Open, each written down where it is measured:
 - A codeword whose beats stop with no restoring start after it stays framed by
   count, so the next beats complete it and only a core reset or a restoring start
   realigns the framing: the LLR port marks no first beat (design review, DR-30).
+- A beat that the source holds at the port across a core reset is taken after the
+  reset as the first beat of a codeword. The interface gives the source no rule
+  at a core reset, and the block does not drop such a beat (runs/release22.rst).
+- The held beat test (`start_held_beat`) sees `LEN_ERR` set by the drop alone only
+  at its first drop, since the flag is sticky until a core reset; after that a
+  misframed codeword shows in its words and `dec_pass`. It does not hold a held
+  beat that is the dropped codeword's last, which the model's cases cannot give.
 - The restore that waits for a loop update in flight is met by the bench at 941 ps
   only: at 800 ps no snapshot lands before the update of a first symbol
   (doc/verification.rst, Not covered).
@@ -85,26 +96,27 @@ Open, each written down where it is measured:
 - Timing through the three SRAM macro types, power and IR drop rest on their
   typical-only views, and one set of RC rules serves both corners.
 - Sign-off's DRC reads 72 of the die's 357 windows a run. Further draws on release
-  2.1's GDS read 253 (1.0625 GHz) and 252 (1.25 GHz) of them, all clean; 104 and
-  105 were never read (runs/release21.rst).
+  2.2's GDS read 258 (1.0625 GHz) and 253 (1.25 GHz) of them, all clean; 99 and
+  104 were never read (runs/release22.rst).
 - Sign-off's mutant check counts four survivors of its draw in each grade (28 of 30,
   18 of 20), because it runs the testbench alone and they change no port. Each
   fails the held state check (doc/verification.rst, Surviving mutants). One branch
   (the positive saturation of the frequency correction) is never taken.
-- The twelve bench runs take about 40 s together at 941 ps on one thread each, at
-  the edge of the 40 s that sign-off asks for.
+- The twelve bench runs take about 42 s together at 941 ps on one thread each,
+  above the 40 s that sign-off asks for; `start_held_beat` added about 1.5 s.
 - Hold cells pad paths that meet the margin without them (runs/hold.rst, measured
-  on release 2.0's layouts and not repeated on 2.1's).
+  on release 2.0's layouts and not repeated on 2.1's or 2.2's).
 - The spare registers lose the dont-touch mark while the stitch, the clock tree and
   hold repair reach their pins; the checks catch any change to them.
-- Placed cells are about 55,400 and 56,900 against a plan of about 50,000, with
+- Placed cells are about 54,900 and 57,500 against a plan of about 50,000, with
   `LANES` = 32.
 - The top's supply grid, the GDS in a top and timers other than the router's on the
   hand-off files were not tried (runs/views.rst).
 
 Runs are recorded in runs/ (runs/runs.csv is the table; runs/grade.rst holds the 1.25
-GHz grade's runs of release 2.0 and runs/release21.rst those of release 2.1). The design is one flat level, so there is no hierarchy to time
-flat.
+GHz grade's runs of release 2.0, runs/release21.rst and runs/release22.rst those
+of releases 2.1 and 2.2). The design is one flat level, so there is no hierarchy to
+time flat.
 
 ## Use
 
@@ -120,8 +132,9 @@ state checks on the same grade, runs the reset phase sweep at 799 and 801 ps, ta
 proves the placed netlist equal to the RTL, runs the early sign-off check on the
 placed layout, holds it to the floorplan and scan targets and runs the four-state
 reset check. CI places the 1.25 GHz grade only; the 1.0625 GHz grade is placed by
-`make signoff`. `.ci/run` installs the Python packages first. It takes about
-8 minutes on 8 threads (run ci-16).
+`make signoff`. `.ci/run` installs the Python packages first. It took 8 minutes on 8
+threads in run ci-16 and 22 minutes in ci-17, on a day when the machine ran every
+step about twice as slowly (runs/release22.rst).
 
 Every target takes `GRADE=base` (the default: `clk` at 941 ps, build/pdec, views/)
 or `GRADE=fast` (`clk` at 800 ps, build/pdec_fast, views/fast/). The period stands
@@ -169,6 +182,7 @@ Each release builds from its release commit with that commit's README:
 
 | Release | Commit | Grades |
 |---|---|---|
+| 2.2 | 5398229 | 1.0625 GHz (`make`) and 1.25 GHz (`make GRADE=fast`) |
 | 2.1 | bda1633 | 1.0625 GHz (`make`) and 1.25 GHz (`make GRADE=fast`) |
 | 2.0 | 5f641a6 | 1.0625 GHz (`make`) and 1.25 GHz (`make GRADE=fast`) |
 | 1.4 | df5f465 | 1.0625 GHz |
@@ -182,6 +196,12 @@ today's locked files, which gained the 1.25 GHz grade's limits after 1.4, so at
 the older commits it is expected to fail; it was not run there for 2.0 or 2.1.
 Release 2.0's 1.0625 GHz grade builds release 1.4's layout byte for byte, so 1.4
 is also built by `make` at 5f641a6.
+
+Release 1.3 was a metal-only ECO on 1.2's layout. Its change list, scripts and
+patches (eco/fail_seen/) and its configuration (signoff/pdec_eco.toml) run at
+af00c5d and are not on main, since every layout from 1.4 on carries the change in
+its RTL (runs/eco.rst). Release 2.2 was laid out anew and needs no ECO: the ECO
+stage on main runs with an empty change list (`make eco-ready`).
 
 ### Python
 
@@ -218,6 +238,6 @@ too. The ASAP7 platform is read from `$FLOW_HOME`.
 | doc/integration.rst | what the modem top needs: views, pins, clocks, resets, scan, supply |
 | doc/verification.rst | model, bench runs, assertions, coverage, mutants and own checks |
 | doc/design_review.rst | the plan review's findings and what covers each |
-| doc/release.rst | the release notes of 2.1, 2.0, 1.4, 1.3, 1.2, 1.1, 1.0.1 and 1.0 |
-| runs/ | synthesis, placement and back-end runs, the freeze, the metal-only ECO, the 1.25 GHz grade (runs/grade.rst), release 2.1 (runs/release21.rst), and the run table |
+| doc/release.rst | the release notes of 2.2, 2.1, 2.0, 1.4, 1.3, 1.2, 1.1, 1.0.1 and 1.0 |
+| runs/ | synthesis, placement and back-end runs, the freeze, the metal-only ECO, the 1.25 GHz grade (runs/grade.rst), releases 2.1 and 2.2 (runs/release21.rst, runs/release22.rst), and the run table |
 | model/README.rst | the reference model |
